@@ -1,0 +1,488 @@
+=======================================
+Ventoux-ITE Interface Specification
+=======================================
+
+Ventoux-ITE keeps a counter tree over 8 GiB of protected device memory for
+four CXL hosts. The top level ``ite`` holds four copies of the partition
+``ite_slice``, one for each host, and the shared upper levels of the tree.
+This document gives what is seen at the ports of both levels and at the
+register port, fully enough to build a testbench from. Every port of both
+levels is synchronous to ``clk_core`` except the register port, which is
+synchronous to ``clk_reg``.
+
+1. Tree and addressing
+======================
+
+1.1 Lines and nodes
+-------------------
+
+Protected memory is addressed by a 27-bit line address ``A`` (byte address
+bits [32:6]). Memory is interleaved in 2 MiB granules. Granule ``g = A[26:15]``
+belongs to host ``g mod 4``, so host ``h`` owns exactly the lines with
+``A[16:15] = h``.
+
+A node is one 64-byte line holding eight 56-bit counters and a 64-bit MAC.
+The node at level ``k`` (0 to 7) that covers line ``A`` has the number
+``n = A >> (3k + 3)``, and its counter for child ``j`` is counter ``j``. The
+child index of a line within its L0 node is ``A[2:0]``, and the child index
+of a node ``n`` within its parent is ``n[2:0]``. The root (L8) is one node of
+eight counters held in flops, with no MAC. Levels L0 to L4 of host ``h`` are
+kept by slice ``h``, and L5 to L7 by the top.
+
+The following table gives the node numbers of each level.
+
+=====  ==============  ===========  ===========================
+Level  Number          Bits         Kept by
+=====  ==============  ===========  ===========================
+L0     ``A[26:3]``     24           slice
+L1     ``A[26:6]``     21           slice
+L2     ``A[26:9]``     18           slice
+L3     ``A[26:12]``    15           slice
+L4     ``A[26:15]``    12           slice (the granule number)
+L5     ``A[26:18]``    9            top
+L6     ``A[26:21]``    6            top
+L7     ``A[26:24]``    3            top
+L8     (root)          0            top flops
+=====  ==============  ===========  ===========================
+
+Every L5 node has children ``c = 0`` to ``7``, and child ``c`` belongs to host
+``c mod 4``. Each host therefore owns two children of every L5 node.
+
+1.2 Node layout
+---------------
+
+A node occupies 512 bits. Bits ``[56j+55:56j]`` hold counter ``j`` for
+``j = 0`` to ``7``, and bits ``[511:448]`` hold the MAC. A node travels on
+the memory channel as two beats, bits [255:0] first.
+
+A node is kept in DRAM at the 32-bit memory line address ``{1'b0, k[2:0],
+n[27:0]}``, where ``k`` is its level and ``n`` its number zero-extended to 28
+bits. Data lines never cross the memory channel of this engine.
+
+1.3 MAC
+-------
+
+A line of eight 64-bit words ``w0`` to ``w7`` has the MAC
+
+``acc = 0; for i in 0..7: acc = (acc xor wi) * H; MAC = acc xor pad``
+
+with multiplication in GF(2^64) modulo ``x^64 + x^4 + x^3 + x + 1``. For a
+data line, word ``i`` is bits ``[64i+63:64i]`` of the line (words 0 to 3
+arrive in the first beat), and the pad is the encryption engine's pad for the
+line's own L0 counter and the crypto address ``{4'hF, 1'b0, A[26:0]}``. For a
+node, word ``i`` is counter ``i`` zero-extended to 64 bits, and the pad is the
+engine's pad for the parent's counter of that node and the node's memory line
+address. Data lines and nodes L0 to L4 use the hash key ``H`` of their slice.
+Nodes L5 to L7 use the top's key.
+
+1.4 Unwritten nodes and lines
+-----------------------------
+
+A counter of zero means that its child was never written. A node whose parent
+counter is zero is taken as all zeros, without a DRAM read or a MAC check, and
+a data line whose counter is zero is reported as unwritten. After a reset of
+``clk_core`` the root is zero, so the whole tree starts empty and no
+initialization pass is needed. A core reset therefore discards every counter
+that the engine held, and software must write new hash keys and have the
+encryption engine change its keys before protected traffic resumes.
+
+2. Top-level ports
+==================
+
+2.1 Port list
+-------------
+
+The top's ports are listed below by interface. ``h`` stands for 0 to 3.
+
+==============================  =====  =====  ==========================================
+Port                            Dir    Width  Description
+==============================  =====  =====  ==========================================
+``clk_core``                    in     1      core clock, 850 MHz
+``rst_core_n``                  in     1      core reset, asynchronous, active low
+``clk_reg``                     in     1      register port clock, 100 MHz
+``rst_reg_n``                   in     1      register port reset, asynchronous, active low
+``hosth_req_valid``             in     1      host request valid
+``hosth_req_ready``             out    1      host request ready
+``hosth_req_header``            in     64     host request header
+``hosth_req_data``              in     256    host request data
+``hosth_rsp_valid``             out    1      host response valid
+``hosth_rsp_ready``             in     1      host response ready
+``hosth_rsp_header``            out    64     host response header
+``hosth_rsp_data``              out    256    host response data
+``mem_req_valid``               out    1      memory request valid
+``mem_req_ready``               in     1      memory request ready
+``mem_req_header``              out    64     memory request header
+``mem_req_data``                out    256    memory write data
+``mem_rsp_valid``               in     1      memory response valid
+``mem_rsp_ready``               out    1      memory response ready
+``mem_rsp_header``              in     64     memory response header
+``mem_rsp_data``                in     256    memory read data
+``crypto_req_valid``            out    1      pad request valid
+``crypto_req_ready``            in     1      pad request ready
+``crypto_req_counter``          out    56     counter for the pad
+``crypto_req_address``          out    32     crypto address for the pad
+``crypto_rsp_valid``            in     1      pad valid
+``crypto_rsp_ready``            out    1      pad ready
+``crypto_rsp_pad``              in     64     pad
+``reg_req``                     in     1      register request
+``reg_write``                   in     1      1 for a write
+``reg_addr``                    in     12     byte address
+``reg_wdata``                   in     32     write data
+``reg_ack``                     out    1      register acknowledge
+``reg_rdata``                   out    32     read data, valid while ``reg_ack`` is high
+``scan_en``                     in     1      scan shift enable
+``scan_mode``                   in     1      scan test mode
+``scan_in``                     in     20     scan chain inputs
+``scan_out``                    out    20     scan chain outputs
+==============================  =====  =====  ==========================================
+
+2.2 Valid and ready channels
+----------------------------
+
+Every host, memory and crypto channel transfers one beat in each cycle in
+which both ``valid`` and ``ready`` are high at the rising edge of
+``clk_core``. A sender that raises ``valid`` holds it, and holds the payload
+stable, until the beat is transferred. ``ready`` may be raised or lowered at
+any time and may wait for ``valid``. The engine never makes ``valid`` wait
+for ``ready``.
+
+3. Host channels
+================
+
+3.1 Operations
+--------------
+
+Each host channel carries requests and responses in order. The engine returns
+the responses of one host in the order of its requests. The channels of
+different hosts are independent, and one host holding ``rsp_ready`` low never
+stops the other hosts.
+
+The two operations are given below.
+
+=========  ==========================================  ==============================================
+Operation  Request                                     Response
+=========  ==========================================  ==============================================
+VERIFY     two beats: header and words 0 to 3, then    two beats: header and words 0 to 3, then the
+           the stored MAC as the header and words      same header and words 4 to 7 (the line as
+           4 to 7                                      received)
+UPDATE     two beats: header and words 0 to 3, then    one beat: header with the new counter, the new
+           any header and words 4 to 7                 MAC in ``data[63:0]`` and zero above
+=========  ==========================================  ==============================================
+
+3.2 Request header
+------------------
+
+The first beat's header has the following fields. Other bits are ignored.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+[26:0]     line address ``A``; bits [16:15] are replaced by the host number
+[33:32]    opcode: 0 VERIFY, 1 UPDATE, other values are taken as VERIFY
+[39:34]    tag, returned in the response
+=========  ===================================================================
+
+3.3 Response header
+-------------------
+
+The response header has the following fields.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+[55:0]     the line's counter (for UPDATE the new one)
+[57:56]    status
+[63:58]    tag of the request
+=========  ===================================================================
+
+The status codes are given below.
+
+=====  ============  ==================================================================
+Code   Name          Meaning
+=====  ============  ==================================================================
+0      PASS          VERIFY: the stored MAC matches. UPDATE: the counter was incremented
+1      MISMATCH      VERIFY: the stored MAC does not match the line
+2      TREE_FAULT    a node on the line's path failed its MAC check, nothing was changed
+3      UNWRITTEN     VERIFY: the line's counter is zero, its MAC was not checked
+=====  ============  ==================================================================
+
+A VERIFY returns the line's current counter, the number of UPDATEs of that
+line since the last core reset. An UPDATE increments the counter first and
+returns the new value and the MAC of the line under it. A TREE_FAULT response
+carries a counter of zero, and for UPDATE a MAC of zero. A node that fails its
+check is not cached, so a later access to it reads it again.
+
+3.4 Ordering between hosts
+--------------------------
+
+Hosts own disjoint lines and disjoint L0 to L4 nodes, so no two hosts'
+requests meet on a line. They meet only in the shared levels, where the lock
+table orders them (section 6), and in the memory and crypto arbiters, whose
+order between slices is free.
+
+3.5 Throughput
+--------------
+
+With the planned 64-bit MAC digit, a slice completes one VERIFY that hits in
+its cache every 8 cycles when requests are sent back to back and responses
+are taken at once.
+
+4. Memory channel
+=================
+
+4.1 Requests and responses
+--------------------------
+
+The memory channel carries only tree nodes. A read request is one beat. A
+write request is two beats, which the engine sends back to back. Every request
+gets one tagged response: two beats for a read, sent back to back by the DRAM
+controller, and one beat for a write. Responses may return in any order, but
+the DRAM controller keeps the order of requests to one address. The engine
+holds ``mem_rsp_ready`` high whenever it is out of reset, because every
+requester reserves room for its response before it sends a request.
+
+4.2 Memory header
+-----------------
+
+The request and response headers have the same fields. A response repeats its
+request's header, with the beat bit set for its own beat.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+[0]        1 for a write, 0 for a read
+[1]        beat: 0 for the first, 1 for the second
+[9:2]      tag: [9:7] requester (0 to 3 slice, 4 shared walker), [6:2] its own
+[41:10]    memory line address
+[63:42]    zero
+=========  ===================================================================
+
+4.3 Write-back order
+--------------------
+
+A dirty node leaving a cache stays in its requester's write-back buffer until
+its write response returns. A read of a node that is in the write-back buffer
+waits for that response before it is sent, so the DRAM controller's
+same-address order always returns the newest copy.
+
+5. Crypto channel
+=================
+
+A pad request carries a 56-bit counter and a 32-bit crypto address, and the
+encryption engine returns one 64-bit pad for each request, in request order.
+The engine holds ``crypto_rsp_ready`` high whenever it is out of reset,
+because each requester reserves room for its pad before the request. The
+order in which the five requesters (four slices and the shared walker) reach
+the crypto port is free. A round-robin arbiter at the top takes at most one
+request per cycle.
+
+6. Lock protocol
+================
+
+6.1 Requests
+------------
+
+A slice sends two kinds of request to the top's lock table for an L5 node and
+a child: INCREMENT, when it writes back a dirty L4 node, and READ, when it
+must verify a fetched L4 node against the L5 counter. A slice holds one
+request at a time in its output register. The table reads the four slices'
+registers directly.
+
+The slice ports of the lock interface are listed below.
+
+========================  =====  =====  =========================================
+Port                      Dir    Width  Description
+========================  =====  =====  =========================================
+``lock_req_valid``        out    1      request valid
+``lock_req_increment``    out    1      1 for INCREMENT, 0 for READ
+``lock_req_node``         out    9      L5 node number
+``lock_req_child``        out    3      child index (the L4 node number's [2:0])
+``lock_grant``            in     1      one-cycle pulse: the request was taken
+``lock_done_valid``       in     1      completion valid
+``lock_done_node``        in     9      L5 node of the completion
+``lock_done_child``       in     3      child index
+``lock_done_counter``     in     56     the child's counter after the update
+``lock_done_count``       in     4      increments merged (0 for a READ)
+========================  =====  =====  =========================================
+
+6.2 The table
+-------------
+
+The table has 16 entries, kept in allocation order. Each entry holds an L5
+node, a kind, an open flag, a holder mask of the slices that have joined it,
+and a 4-bit pending count for each of the eight children. In each cycle the
+table picks at most one slice request by round-robin, compares it with every
+entry as updated at the end of the previous cycle, and then does one of the
+following.
+
+=======================================================  ================================================
+Case                                                     Outcome
+=======================================================  ================================================
+INCREMENT, an open INCREMENT entry holds the node,       merge: the child's count rises by one and the
+and the child's count is below 15                        slice joins the holder mask; granted
+INCREMENT, no open entry holds the node, a free entry    allocate an open entry with a count of one;
+                                                         granted
+READ, no entry (open or closed) holds the node, a free   allocate a closed READ entry; granted
+entry
+anything else (table full, count at 15, READ behind an   not taken; the request waits and is not
+entry of its node)                                       conflict-free
+=======================================================  ================================================
+
+Only one entry of a node is ever open, so a merge never has a choice. The
+round-robin pointer moves past the slice that was granted. A slice whose
+request was taken is not considered for the two cycles after the cycle that
+took it, because its input register shows the grant one cycle after the
+table's output register does. The slice must replace or drop its request at
+the end of the second of those cycles, and the table looks at it again in the
+third.
+
+6.3 Grant bound
+---------------
+
+The reference point is the first cycle in which a request is visible at the
+slice's ``lock_req_*`` ports. ``lock_grant`` rises at the slice's port in a
+later cycle. A conflict-free request (one that would be taken in an empty
+table with its count below 15) is granted no later than four cycles after the
+reference point, whatever the other slices request in the same cycle. A
+request that is not conflict-free has no bound.
+
+6.4 Retirement
+--------------
+
+The shared walker retires the oldest entry. It closes the entry in the same
+cycle as the slice pick, through a port of its own. A merge taken in that
+cycle still counts, and the walker reads the entry's final counts in the next
+cycle. After the close, a later INCREMENT for the node allocates a new entry.
+The walker then brings the L5 node into the node cache, verifying upward as
+needed, adds the pending counts, marks the node dirty and frees the entry.
+For an INCREMENT entry it then sends one completion for each child with a
+nonzero count, carrying the child's new counter and the count. For a READ
+entry it sends one completion with the child's counter and a count of zero.
+Completions go to slice ``c mod 4`` for child ``c``, at most one per cycle for
+each slice, and a slice always accepts them.
+
+A slice can receive two completions from one entry, one for each of its two
+children. The shared walker is the only writer of L5 to L7, so its own
+write-backs of those levels update the parent counter directly and do not use
+the table.
+
+7. Register port
+================
+
+7.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
+engine raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for
+a read. The host then drops ``reg_req``, and the engine drops ``reg_ack``. The
+host may raise ``reg_req`` again once ``reg_ack`` is low. Each access crosses
+into ``clk_core`` and back, and takes about four ``clk_reg`` cycles.
+
+7.2 Registers
+-------------
+
+The registers are listed below. Addresses are byte addresses. Other addresses
+read as zero and ignore writes, and are acknowledged.
+
+=======  ================  ======  ===========  ==========================================
+Offset   Name              Access  Reset        Description
+=======  ================  ======  ===========  ==========================================
+0x000    ID                RO      0x1E7E0100   block identifier
+0x004    CONTROL           RW      0            bit 0 ENABLE: hosts' requests are taken
+0x010    KEY_TOP_LO        WO      0            top key [31:0], to the shadow register
+0x014    KEY_TOP_HI        WO      0            top key [63:32], commits the whole key
+0x018    KEY_SLICE0_LO     WO      0            slice 0 key [31:0]
+0x01C    KEY_SLICE0_HI     WO      0            slice 0 key [63:32], commits
+0x020    KEY_SLICE1_LO     WO      0            slice 1 key [31:0]
+0x024    KEY_SLICE1_HI     WO      0            slice 1 key [63:32], commits
+0x028    KEY_SLICE2_LO     WO      0            slice 2 key [31:0]
+0x02C    KEY_SLICE2_HI     WO      0            slice 2 key [63:32], commits
+0x030    KEY_SLICE3_LO     WO      0            slice 3 key [31:0]
+0x034    KEY_SLICE3_HI     WO      0            slice 3 key [63:32], commits
+0x040    REKEY             RO      0            kept free for the per-host re-key bits
+=======  ================  ======  ===========  ==========================================
+
+Key registers read as zero. A write of a ``_LO`` register loads the shadow
+register. A write of the ``_HI`` register commits ``{wdata, shadow}`` as the
+active key in one ``clk_core`` cycle. Each MAC unit samples its key with the
+first word of a line and holds it for the line, so every MAC is computed under
+exactly one key. Host requests are taken only while ENABLE is set. Clearing
+ENABLE stops new requests, and requests already taken complete.
+
+8. Resets
+=========
+
+8.1 Reset of one domain
+-----------------------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each level
+asserts its reset at once and releases it through a two-stage synchronizer in
+its own domain. While ``clk_core`` logic is in reset, every ``ready`` and
+``valid`` output of the host, memory and crypto channels is low, so no port
+accepts a transfer. ``ready`` outputs rise no earlier than the third rising
+edge of ``clk_core`` after ``rst_core_n`` rises.
+
+The effect of each reset alone is given below.
+
+=================  =================================================================================
+Reset              Effect
+=================  =================================================================================
+``rst_core_n``     Clears every request in flight, the caches, the lock table, the root, the keys and
+                   CONTROL. The DRAM controller, the encryption engine and the CXL transaction layer
+                   are reset with it and drop their own requests in flight. The core side of the
+                   register handshake returns to idle. A register access that is waiting is held and
+                   completes after the reset ends, so a write just before the reset can take effect
+                   twice. The register side is not reset.
+``rst_reg_n``      Returns the register side of the handshake to idle and drops ``reg_ack``. The core
+                   side completes any access that it has started and then returns to idle. The
+                   register side takes no new request until it has seen the core side idle.
+=================  =================================================================================
+
+8.2 Minimum lengths
+-------------------
+
+``rst_core_n`` must stay low for at least 4 cycles of ``clk_core``, and
+``rst_reg_n`` for at least 4 cycles of ``clk_reg``, with both clocks running.
+These lengths cover the two-stage synchronizers and one cycle of margin. The
+two resets may be applied in any order and may overlap.
+
+9. Slice ports
+==============
+
+The slice's ports are registered next to their pins, with skid buffers, so
+that ``ready`` is registered too. The top feeds each host channel straight to
+its slice. The slice's ports are listed below, apart from the lock ports of
+section 6.1.
+
+========================  =====  =====  ====================================================
+Port                      Dir    Width  Description
+========================  =====  =====  ====================================================
+``clk_core``              in     1      core clock
+``rst_core_n``            in     1      core reset, asynchronous, active low
+``host_req_*``            in     ...    host request channel, as the top's ``hosth_req_*``
+``host_rsp_*``            out    ...    host response channel, as the top's ``hosth_rsp_*``
+``mem_req_valid``         out    1      memory request valid
+``mem_req_ready``         in     1      memory request ready
+``mem_req_header``        out    64     header with the tag's requester field zero
+``mem_req_data``          out    256    write data
+``mem_rsp_valid``         in     1      response for this slice, always accepted
+``mem_rsp_header``        in     64     response header
+``mem_rsp_data``          in     256    response data
+``crypto_req_valid``      out    1      pad request valid
+``crypto_req_ready``      in     1      pad request ready
+``crypto_req_counter``    out    56     counter
+``crypto_req_address``    out    32     crypto address
+``crypto_rsp_valid``      in     1      pad for this slice, always accepted
+``crypto_rsp_pad``        in     64     pad
+``cfg_host``              in     2      host number, tied at the top
+``cfg_enable``            in     1      CONTROL.ENABLE
+``cfg_key``               in     64     the slice's active hash key
+``scan_en``               in     1      scan shift enable
+``scan_mode``             in     1      scan test mode
+``scan_in``               in     4      scan chain inputs
+``scan_out``              out    4      scan chain outputs
+========================  =====  =====  ====================================================
+
+Slice ``h`` uses scan chains ``scan_in[4h+3:4h]`` of the top, and the top's
+own chains are 16 to 19.
