@@ -1,0 +1,476 @@
+==================================
+Ventoux-ITE Design Specification
+==================================
+
+Ventoux-ITE is the integrity tree engine of a CXL memory expander controller,
+built on ASAP7 at 850 MHz. It keeps a counter tree over 8 GiB of protected
+device memory for four hosts and checks every protected line against it. The
+partition ``ite_slice`` is placed four times, once per host, and keeps that
+host's lower tree levels in a 4-way metadata cache with its own MAC unit. The
+top level ``ite`` keeps the shared upper levels, the root, the lock table that
+orders slice updates to shared nodes, the memory and crypto arbitration and
+the register port. The ports, formats and registers are given in the Ventoux-ITE
+Interface Specification, which this document does not repeat.
+
+1. Integrity tree
+=================
+
+1.1 Levels
+----------
+
+A node is one 64-byte line of eight 56-bit counters and a 64-bit MAC. An L0
+node (counter block) holds one counter for each of eight data lines, and every
+other node holds one counter for each of its eight children. The tree has
+nine levels, and the root is held in flops.
+
+The following table gives the size of each level.
+
+=====  =========  ===============  ============  ================
+Level  Nodes      Nodes per host   Held in       Cached in
+=====  =========  ===============  ============  ================
+L0     2^24       2^22             DRAM          slice cache
+L1     2^21       2^19             DRAM          slice cache
+L2     2^18       2^16             DRAM          slice cache
+L3     2^15       2^13             DRAM          slice cache
+L4     2^12       2^10             DRAM          slice cache
+L5     2^9        shared           DRAM          top node cache
+L6     2^6        shared           DRAM          top node cache
+L7     2^3        shared           DRAM          top node cache
+L8     1          shared           top flops     none
+=====  =========  ===============  ============  ================
+
+Memory is interleaved in 2 MiB granules and granule ``g`` belongs to host
+``g mod 4``, so one L4 node covers exactly one granule of one host, and every
+L5 node has two children from each host.
+
+1.2 MAC and trust
+-----------------
+
+The MAC of a line is a Horner sum over GF(2^64) with the field polynomial
+``x^64 + x^4 + x^3 + x + 1``, keyed by a 64-bit hash key, and masked with a
+64-bit pad from the inline encryption engine for the pair (counter, address).
+Each slice has its own key for its data lines and nodes L0 to L4, and the top
+has one for L5 to L7.
+
+A cached node is trusted. A fetched node is checked against its parent's
+counter before it is used, so a walk fetches upward until it finds a cached
+ancestor and verifies downward. Updates are lazy. A counter is incremented in
+the cache, and a dirty node's parent counter is incremented only when the node
+is written back, which is when its new MAC is computed.
+
+1.3 Empty tree
+--------------
+
+A counter of zero means that its child was never written. A node whose parent
+counter is zero is taken as all zeros, with no DRAM read and no MAC check, and
+a data line whose counter is zero is reported as UNWRITTEN. The root resets to
+zero, so the tree is empty after every core reset and no initialization pass
+over the 19 million nodes in DRAM is needed. Every counter is lost with a core
+reset, so software must load new hash keys, and the encryption engine must
+change its own keys, before protected traffic resumes. Otherwise a replay of
+lines written before the reset would verify again under the same counters.
+
+2. Host operations
+==================
+
+Each host channel carries VERIFY and UPDATE requests in order, and responses
+return in request order. A VERIFY reads the line's L0 counter, requests the
+pad for (counter, line address), computes the MAC over the eight words and
+compares it with the stored MAC from the request. An UPDATE increments the
+L0 counter in the cache, which marks the counter block dirty, and returns the
+new counter with the MAC of the line under it. A VERIFY whose counter block
+hits costs one MAC, which is eight cycles at the planned 64-bit digit, so a
+slice verifies one line every eight cycles with several requests in flight.
+
+A miss starts a walk. The walk fetches nodes upward to the first cached
+ancestor, the first node whose parent counter is zero, or the L4 node, whose
+parent counter is read from the top with a lock READ. It then verifies each
+fetched node downward and installs it. A node that fails its MAC check ends
+the walk with TREE_FAULT and is not installed.
+
+3. Slice
+========
+
+3.1 Units
+---------
+
+The slice holds four units and its port registers.
+
+==================  ==============================================  ==================================================
+Unit                Function                                        Sizing
+==================  ==============================================  ==================================================
+``slice_cache``     4-way metadata cache, 64 sets, 256 lines,       4 x fakeram7_64x28 tags (one a way), 4 x
+                    pseudo-LRU, child counts for inclusion          fakeram_256x128 data (128 bits of every line each)
+``mac_unit``        Horner MAC, one multiply step a cycle           ``MAC_DIGIT`` = 64
+``slice_merge``     counter increment, write-back merge, dirty      56-bit incrementer
+                    eviction, parent increment
+``slice_walker``    walks up the subtree, verifies down, lock       one walk at a time
+                    READ and INCREMENT to the top
+==================  ==============================================  ==================================================
+
+The tag is read first, and the hit way then reads all four data macros at
+once, so one access returns a 512-bit line. Every slice port is registered
+next to its pin, with skid buffers so that ``ready`` is registered too.
+
+3.2 Sets by level
+-----------------
+
+The 64 sets are divided between the levels, so that the nodes of one tree
+path never share a set. With sets taken from the low bits of the node number,
+the L0 to L4 nodes of line 0 all fall into set 0 and need five ways of a
+4-way set, and the fill could then neither keep nor evict the L1 node.
+
+The following table gives the set of each level, where ``n`` is the node
+number of section 1.1 of the Interface Specification.
+
+=====  =====  ===================  =================================
+Level  Sets   Set index            Lines
+=====  =====  ===================  =================================
+L0     32     ``n[4:0]``           128
+L1     16     ``32 + n[3:0]``      64
+L2     8      ``48 + n[2:0]``      32
+L3     4      ``56 + n[1:0]``      16
+L4     4      ``60 + n[3:2]``      16
+=====  =====  ===================  =================================
+
+Bits [1:0] of an L4 node number are the host number, which is the same for
+every L4 node of a slice, so the L4 set index skips them.
+
+3.3 Inclusion and eviction
+--------------------------
+
+The cache is inclusive along the tree. Each tag word holds a count of the
+node's cached children, and a node stays cached while the count is nonzero,
+so every L0 to L3 write-back finds its parent cached and needs no walk. A
+fill takes a victim whose count is zero, by pseudo-LRU among those. Where
+every way of the set has cached children, the fill first evicts the cached
+children of the LRU way, recursing down until that way's count is zero.
+
+A dirty victim at L0 to L3 increments its parent's counter in the cache,
+which makes the parent dirty, and is then written back with its MAC under
+the new counter. A dirty L4 victim sends a lock INCREMENT and waits for the
+completion that carries its new counter. Every dirty victim stays in the
+write-back buffer until its memory write response returns, and a fetch of an
+address in the buffer waits for that response, so the DRAM controller's
+same-address order returns the new copy.
+
+3.4 One walk at a time
+----------------------
+
+A slice runs one walk at a time, and the walk's nodes stay pinned until it
+ends. Responses return in request order, so a second walk would only overlap
+memory latency for requests that must wait for the first anyway. One walk at
+a time also rules out two walks fetching the same node, where the older copy
+could replace a newer one after a write-back.
+
+3.5 Reserved responses
+----------------------
+
+A slice sends a memory read only with room reserved for both response beats,
+and a pad request only with room reserved for the pad. Memory responses and
+pads are therefore always accepted, whatever the host channel does, and one
+slice whose host holds ``rsp_ready`` low never stops the shared return paths.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top holds the following units.
+
+====================  ===========================================  ===============================================
+Unit                  Function                                     Sizing
+====================  ===========================================  ===============================================
+``node_cache``        shared-level node cache, 2-way, 64 sets,     2 x fakeram7_64x28 tags, 4 x fakeram7_64x256
+                      tags and data read in parallel               data (two a way)
+``root_node``         L8 counters                                  8 x 56 flops
+``mac_unit``          the slice's module                           ``MAC_DIGIT`` = 32
+``lock_table``        orders and merges slice updates to L5 nodes  16 entries
+``shared_walker``     retires lock entries, walks L5 to L7,        one walk at a time
+                      updates the root
+``mem_chain``         request chain under the slices, response     four slice stages, one port stage, one
+                      register broadcast west                      response register
+``crypto_arbiter``    pad requests of five requesters              round-robin, source FIFO
+``reg_port``          clk_reg front end, handshake into clk_core,  32-bit data
+                      keys and control
+====================  ===========================================  ===============================================
+
+The top's MAC unit uses a 32-bit digit, within the accepted range, since one
+walk at a time needs far less than a line every eight cycles.
+
+4.2 Node cache sets
+-------------------
+
+The node cache divides its sets by level in the same way. L5 node ``n`` uses
+set ``n[4:0]``, L6 node ``n`` uses set ``32 + n[4:0]``, and L7 node ``n`` uses
+set ``56 + n[2:0]``. A walk pins at most one L6 and one L7 node in any set of
+the upper half, which fits its two ways. Only the nodes of the walk in
+progress are pinned. A node with a pending lock entry may be evicted, since
+its counts stay in the table.
+
+5. Lock table
+=============
+
+5.1 Loop
+--------
+
+A slice sends an INCREMENT when it writes back a dirty L4 node and a READ
+when it must verify a fetched L4 node. Each child of an L5 node belongs to one
+host, so increments to one counter come from one slice. A slice holds its
+request in its output register until it is granted, and the table reads those
+registers directly, with no register of its own in between. In one cycle the
+table picks one request by round-robin, compares it with all 16 entries as
+updated at the end of the previous cycle, and merges, allocates or leaves the
+request waiting. The grant is registered. The outcomes are given in section
+6.2 of the Interface Specification.
+
+The walker closes and frees entries through ports of its own, in parallel with
+the slice pick. A close in the same cycle as the pick would otherwise cost a
+loop cycle, and the fourth of four simultaneous conflict-free requests would
+be granted five cycles after it reached the top.
+
+5.2 Re-request mask
+-------------------
+
+The grant reaches the slice's input register one cycle after the table's
+output register, so the slice can change its request only at the end of the
+second cycle after the cycle that took it. The table ignores a slice for those
+two cycles. Without the mask, an INCREMENT taken in cycle 0 and closed by the
+walker in cycle 1 would allocate a second entry in cycle 2, and the node's
+counter would be raised twice for one write-back.
+
+5.3 Retirement
+--------------
+
+The shared walker retires the oldest entry. After the close it reads the final
+counts, brings the L5 node into the node cache (verifying upward as needed),
+adds the counts, marks the node dirty, frees the entry and sends one completion
+for each child with a nonzero count, with the child index, its new counter and
+the number of increments merged. A READ entry gives one completion with the
+child's counter.
+
+5.4 Provision for the re-key change
+-----------------------------------
+
+Every entry keeps its holder mask, the register address 0x040 is kept free,
+the loop leaves slack for one more term in the merge condition, and spare
+cells are placed beside the table. The change refuses a merge into an entry
+held by a re-keying host and serializes that update instead.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The design has two clocks and two modes.
+
+=============  ===================  =========  ================================
+Clock          func                 shift      Source
+=============  ===================  =========  ================================
+``clk_core``   1.176 ns (850 MHz)   10 ns      top pin, south edge centre
+``clk_reg``    10 ns, asynchronous  10 ns      top pin, south edge
+=============  ===================  =========  ================================
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0, and mode ``shift``
+holds both at 1 and shifts every chain at 100 MHz. Uncertainty is 35 ps for
+setup and 8 ps for hold in both modes. Setup is closed at SS (0.63 V, 100 C),
+and hold at SS and FF. Crossings between the clocks carry a ``set_max_delay``
+of one clk_core period with ``-ignore_clock_latency`` and a
+``set_false_path -hold``.
+
+6.2 Resets
+----------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each
+level asserts them at once and releases them through a two-stage synchronizer
+in its own domain, and all other flops take the result as a synchronous reset,
+since the ASAP7 scan flops have none. The effect of each reset and the minimum
+lengths are given in section 8 of the Interface Specification.
+
+6.3 Clock tree budgets
+----------------------
+
+Insertion from the top's clock pin to any sink is at most 595 ps. Of that,
+245 ps is given to the top's trunk from its pin to each slice's clock pin and
+350 ps to the slice's own tree. Skew is at most 80 ps inside a slice, which
+leaves 20 ps for the mismatch of the trunk's arrivals at the four slice pins
+and the band's clusters within the 100 ps across the hierarchy. The SRAM clock
+pins hang on the register tree of their level.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice is a 1.5:1 rectangle at 53% utilization, macros included. The
+macro area is fixed by the kit's views.
+
+==================  =====  ================  ============
+Macro               Count  Size (um)         Area (um2)
+==================  =====  ================  ============
+fakeram_256x128     4      16.72 x 84.00     5,618
+fakeram7_64x28      4      14.63 x 6.00      351
+Total                                        5,969
+==================  =====  ================  ============
+
+With about 4,200 um2 of cells after the tree and repair, the core needs
+(5,969 + 4,200) / 0.53 = 19,190 um2, which is 169.6 um by 113.1 um at 1.5:1.
+The outline is set from the first synthesis (section 10).
+
+The four data macros stand upright in two facing pairs, one pair at each end.
+Each pair's pins (M4, left edge, the west macro mirrored MY) face a 13 um
+channel that holds that pair's read and write registers. The centre holds the
+MAC, the line buffers, the merge stage and the walker, with the four tag
+macros near the north-side request pipeline. Routing over the data macros uses
+M5 and M6.
+
+7.2 Slice pins
+--------------
+
+The host channels use the north edge and every other port the south edge.
+Pins go on the vertical layers M3 (0.036 um pitch) and M5 (0.048 um pitch).
+
+========  ======================================================  =====  ==============
+Edge      Ports                                                   Pins   Pitch per pin
+========  ======================================================  =====  ==============
+north     ``host_req_*``, ``host_rsp_*``                          644    0.26 um
+south     ``mem_*``, ``crypto_*``, ``lock_*``, ``cfg_*``,         965    0.18 um
+          ``scan_*``, clock and reset
+========  ======================================================  =====  ==============
+
+The two layers give about 48 tracks per micron together, so the south edge
+uses under a fifth of them.
+
+7.3 Top
+-------
+
+The top is a wide rectangle of about 722 um by 210 um. The four slices stand
+in a row along the north edge, 10 um apart, with a 5 um strip above them for
+the host port buffers. The south band, about 90 um high, holds the node cache
+macros along its south edge near the centre, with the lock table above them
+between the two middle slices. The ``mem_chain`` stages sit under the slices,
+running west to east to the memory port on the east edge, and the response
+broadcast runs back above them. The crypto chains meet at the arbiter at the
+south edge centre, and the register port sits beside it. The band's upper
+40 um above the macros carries the west to east buses on M2, M4 and M6.
+
+The top's macros are the following.
+
+==================  =====  ================  ============
+Macro               Count  Size (um)         Area (um2)
+==================  =====  ================  ============
+fakeram7_64x256     4      33.25 x 46.80     6,224
+fakeram7_64x28      2      14.63 x 6.00      176
+ite_slice           4      169.6 x 113.1     76,730
+==================  =====  ================  ============
+
+7.4 Band wiring
+---------------
+
+The busiest cut through the band lies west of the lock table. It carries the
+memory request chain (322 wires), the response broadcast (321), the western
+crypto chain (155), the lock wires of slices 0 and 1 (2 x 88) and their keys
+and control (130), about 1,100 wires. The upper 40 um of the band holds
+1,111 tracks on M2, 833 on M4 and 625 on M6, 2,569 in all, so the buses need
+about 43% of them and the rest is left to local routing.
+
+7.5 Layers and grid
+-------------------
+
+Signals route M1 to M6 in the slices and M1 to M7 in the top. The slice grid
+has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
+adds M7 straps and an M8 and M9 mesh, fed from a bump array at a 50 um pitch
+for each rail. Each bump is given to sign-off as a pad about 16 um wide with
+feed points on the M9 straps under it.
+
+8. Port budgets
+===============
+
+8.1 Top
+-------
+
+The top's port budgets are the specification's and are applied against the
+mean clock arrival.
+
+=========  ===========  =============================
+Interface  Clock        Input and output delay
+=========  ===========  =============================
+host       clk_core     530 ps
+memory     clk_core     470 ps
+crypto     clk_core     590 ps
+register   clk_reg      4 ns
+scan       clk_core     500 ps (shift mode only)
+=========  ===========  =============================
+
+8.2 Slice
+---------
+
+The slice's budgets follow from the top's floorplan. A host port passes
+through the top's port buffer and the 5 um strip, about 100 ps, so the slice
+sees the top's 530 ps plus 100 ps. The lock requests feed the lock loop
+directly, up to about 330 um from slice 0's pin, so the slice may use only
+the clock-to-output and its pin buffer. The other slice ports meet a top
+register within the band, and the memory responses come from the east edge,
+up to about 620 um away for slice 0.
+
+The following table gives the slice's budgets.
+
+=======================================  ==========  ========================================
+Ports                                    Delay       Reason
+=======================================  ==========  ========================================
+``host_*``                               630 ps      top budget plus the top's buffer and strip
+``lock_req_*`` outputs                   950 ps      the lock loop takes the rest of the cycle
+``lock_grant``, ``lock_done_*`` inputs   400 ps      registered in the lock table, band wire
+``mem_req_*``, ``crypto_req_*`` outputs  600 ps      chain stage under the slice
+``mem_req_ready``, ``crypto_req_ready``  600 ps      registered in the chain stage
+``mem_rsp_*`` inputs                     750 ps      broadcast from the east edge
+``crypto_rsp_*`` inputs                  550 ps      arbiter at the south edge centre
+``cfg_*`` inputs                         550 ps      register port at the south edge centre
+=======================================  ==========  ========================================
+
+9. Power
+========
+
+Static IR drop is at most 3% per rail, split as 0.5% inside a slice and 2.5%
+in the top, since the drops of the two levels add. For IR the macros count
+5 mW for each fakeram_256x128, 4 mW for each fakeram7_64x256 and 1 mW for each
+fakeram7_64x28, so a slice draws 24 mW in macros. Cells are LVT, with SLVT at
+most 32% of cells, only where a path needs it, and RVT where slack allows.
+
+10. Size
+========
+
+The cell estimates count logic cells. Port buffers, clock buffers and the
+hold buffers at the SRAM inputs come on top and are counted apart. The plan
+estimates 25,000 cells for each slice and 17,000 for the top's own logic,
+about 117,000 in all, with ``MAC_DIGIT`` of 64 in the slices.
+
+11. Verification
+================
+
+11.1 Reference models
+---------------------
+
+The package ``ite_model_pkg`` models the tree, the MAC and the counters and
+gives the testbench its expected results. The module
+``lock_table_reference`` is a plain single-cycle lock table, and the
+production ``lock_table`` is proved cycle-equivalent to it at its ports.
+
+11.2 Protocol models
+--------------------
+
+Two Murphi models, run by ``make model``, check the lock protocol's messages
+and the lock pipeline cycle by cycle. Their contents and findings are given
+in the Model Checking section.
+
+11.3 Testbench
+--------------
+
+The top-level testbench is written from the Interface Specification. It has
+models of the DRAM controller, the encryption engine, four hosts and the
+register port, and tests every slice where it stands. One run is the
+sustained workload, which prints ``FIGURE cycles_per_line`` and gives the
+activity for power.
