@@ -311,9 +311,10 @@ Port                      Dir    Width  Description
 The table has 16 entries, kept in allocation order. Each entry holds an L5
 node, a kind, an open flag, a holder mask of the slices that have joined it,
 and a 4-bit pending count for each of the eight children. In each cycle the
-table picks at most one slice request by round-robin, compares it with every
-entry as updated at the end of the previous cycle, and then does one of the
-following.
+table compares every slice's request with every entry as updated at the end
+of the previous cycle, picks one of the requests that can be taken by
+round-robin, and does one of the following for it. A request that must wait
+never holds back another slice's request.
 
 =======================================================  ================================================
 Case                                                     Outcome
@@ -329,7 +330,8 @@ entry of its node)                                       conflict-free
 =======================================================  ================================================
 
 Only one entry of a node is ever open, so a merge never has a choice. The
-round-robin pointer moves past the slice that was granted. A slice whose
+round-robin pointer moves past the slice that was granted. An entry freed in
+a cycle can be allocated again from the next cycle on. A slice whose
 request was taken is not considered for the two cycles after the cycle that
 took it, because its input register shows the grant one cycle after the
 table's output register does. The slice must replace or drop its request at
@@ -341,10 +343,11 @@ third.
 
 The reference point is the first cycle in which a request is visible at the
 slice's ``lock_req_*`` ports. ``lock_grant`` rises at the slice's port in a
-later cycle. A conflict-free request (one that would be taken in an empty
-table with its count below 15) is granted no later than four cycles after the
-reference point, whatever the other slices request in the same cycle. A
-request that is not conflict-free has no bound.
+later cycle. A request is conflict-free if it could be taken, against the
+table as it stands at the end of the previous cycle, in every cycle from its
+reference point until it is taken. A conflict-free request is granted no
+later than four cycles after the reference point, whatever the other slices
+request. A request that is not conflict-free has no bound.
 
 6.4 Retirement
 --------------

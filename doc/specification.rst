@@ -203,11 +203,15 @@ walk at a time needs far less than a line every eight cycles.
 -------------------
 
 The node cache divides its sets by level in the same way. L5 node ``n`` uses
-set ``n[4:0]``, L6 node ``n`` uses set ``32 + n[4:0]``, and L7 node ``n`` uses
-set ``56 + n[2:0]``. A walk pins at most one L6 and one L7 node in any set of
-the upper half, which fits its two ways. Only the nodes of the walk in
-progress are pinned. A node with a pending lock entry may be evicted, since
-its counts stay in the table.
+set ``n mod 28`` (sets 0 to 27), L6 node ``n`` uses set ``28 + n[4:0]`` (28 to
+59), and L7 node ``n`` uses set ``60 + n[1:0]`` (60 to 63). Every level has
+sets of its own, so the two ways of a set never hold nodes of two levels of
+one walk. With L7 sharing the L6 sets, a walk that pins L6 node 63 and L7
+node 7 in one set leaves no way for the write-back of a dirty L5 victim whose
+parent lies in that set, and the walker stops. All 64 L6 nodes and all eight
+L7 nodes fit in their sets, and 56 of the 512 L5 nodes. Only the nodes of the
+walk in progress are pinned. A node with a pending lock entry may be evicted, since its counts
+stay in the table.
 
 5. Lock table
 =============

@@ -1,0 +1,258 @@
+==================================
+Lock Protocol Model Checking
+==================================
+
+The lock protocol of the interface specification (section 6) is checked with
+two Murphi models before the lock table and shared walker RTL are written. The
+protocol model follows the messages between slices, lock table and shared
+walker. The pipeline model follows the lock table and shared walker cycle by
+cycle. Both are explicit-state models, checked exhaustively with rumur at the
+smallest sizes where requests collide.
+
+1. Models
+=========
+
+1.1 Protocol model
+------------------
+
+``model/lock_protocol.m`` holds one L5 node with four children, two slices
+that own two children each (child ``c`` belongs to slice ``c mod 2``), a
+two-entry lock table and the shared walker. Every message is a separate
+transition, so every order of delivery is explored. The messages are listed
+below.
+
+==========================  ==================  ==========================================
+Message                     From, to            Content
+==========================  ==================  ==========================================
+INCREMENT, READ             slice to table      child, held in the slice's output register
+grant                       table to slice      the register may be reloaded
+close                       walker to table     oldest entry takes no further merge
+read counts                 table to walker     the closed entry's kind and counts
+free                        walker to table     oldest entry leaves the table
+completion                  walker to slice     child, counter, count
+write-back                  slice to DRAM       L4 node under the completed counter
+fetch                       DRAM to slice       L4 node, verified with a READ completion
+==========================  ==================  ==========================================
+
+A slice evicts a clean L4 node at any time, and evicts a dirty one (a host
+UPDATE below it) through INCREMENT, completion and write-back. The node stays
+in the write-back buffer until the write response returns, and a fetch of it
+waits for that. A fetch takes the L4 node from DRAM and a counter from a READ,
+and the node must pass its check against that counter (a zero counter means an
+all-zero node that was never written). A slice walks one node at a time. To
+keep the counters finite, the first child of each slice is written and fetched
+at most twice and the second one at most once. The L5 node's counters are
+trusted, as if it were cached.
+
+1.2 Pipeline model
+------------------
+
+``model/lock_pipeline.m`` makes one rule one ``clk_core`` cycle. It holds the
+slices' output registers, the table's grant register, each slice's registered
+view of its grant, the lock table with its round-robin pointer, the shared
+walker and one 2-way node-cache set. The three L5 nodes of the model all map
+to that set. A slice owns one child of each node (child index equal to the
+slice number). In every cycle a slice with an empty register, or one that
+sees its grant, loads any request or none, and the table, the walker's close
+and free ports and both grant registers update together at the clock edge.
+
+The walker's retirement of an entry takes the following cycles.
+
+=====  ==============  ================================================================
+Cycle  State           Action
+=====  ==============  ================================================================
+t      IDLE            ``close`` asserted for the head entry, merges of cycle t count
+t+1    COUNTS          final counts read, node-cache lookup, victim way chosen on a miss
+t+2    WRITE_BACK      dirty victim written back (only if the victim is dirty)
+t+3    FETCH           L5 node installed and pinned (on a miss only)
+t+4    APPLY           counts added, node marked dirty, ``free`` asserted, completions sent
+=====  ==============  ================================================================
+
+The model runs in two configurations of the same file. The second is written
+by the Makefile into the build folder with four constants changed.
+
+=============================  ======  =====  =======  =========  ====================================
+Configuration                  Slices  Nodes  Entries  Count cap  Purpose
+=============================  ======  =====  =======  =========  ====================================
+``lock_pipeline``              2       3      3        2          retirement, node-cache set, full table
+``lock_pipeline_contention``   4       1      2        1          round-robin and the grant bound
+=============================  ======  =====  =======  =========  ====================================
+
+In both configurations a slice may request INCREMENT for any node and READ
+for the first node only.
+
+2. Properties
+=============
+
+Each model stops at the first violated property. The properties are listed
+below.
+
+==================================================  ==========  ==========
+Property                                            Protocol    Pipeline
+==================================================  ==========  ==========
+At most one open entry per node                     yes         yes
+Every taken increment is counted exactly once       yes         yes
+A request is taken at most once                     yes         yes
+Completion counter equals the L5 counter            yes         no
+READ returns the current counter, with every        yes         no
+increment taken before it
+Write-back counter never used before for the node   yes         no
+Fetched node passes its check                       yes         no
+When quiescent, L5 counter = increments taken =     yes         no
+counter of the last write
+Grant within 4 cycles for a conflict-free request   no          yes
+Shared walker makes progress within 4 cycles        no          yes
+No deadlock                                         yes         yes
+A grant that the slice does not expect is an error  yes         yes
+A completion that the slice does not expect is an   yes         no
+error
+==================================================  ==========  ==========
+
+Increments are counted against a ghost record of the requests that the table
+took. In the protocol model the L5 counter plus the pending counts of all
+entries must equal the increments taken for each child, and in the pipeline
+model the pending counts must equal the increments taken and not yet
+completed. In the protocol model every step other than the quiescent idle step
+consumes a finite budget, so a state without an enabled rule that is not
+quiescent is a deadlock. The pipeline model always has a next cycle, so a
+stalled walker is caught by its progress bound. Cover properties make sure
+that the collisions arise: an entry held by both slices, both children of one
+slice in one entry, two completions queued at one slice, a READ behind an
+entry of its node, a merge in the closing cycle, a count at the cap, a full
+table, three pending nodes with two of them cached, and a conflict-free
+request in the last cycle of its bound. A cover that is never hit fails the
+run.
+
+3. Results
+==========
+
+``make -C model model`` builds and runs all three with rumur 2025.02.02 (four
+threads, generated C compiled with ``-O2 -mcx16``) and fails on any error,
+deadlock, cover not hit or a run over 300 s. The results below are from one
+run on a shared machine.
+
+============================  ==========  ===========  ==========  ======
+Model                         States      Rules fired  Time (s)    Result
+============================  ==========  ===========  ==========  ======
+``lock_protocol``             2,401,362   9,608,280    22          pass
+``lock_pipeline``             3,557,115   12,058,547   92          pass
+``lock_pipeline_contention``  113,519     607,927      7           pass
+============================  ==========  ===========  ==========  ======
+
+No property fails in the design as specified, given the decisions of section
+4. Two statements of the interface specification had to be settled first
+(items 1 and 2 of section 4), and one hazard outside the models is noted in
+section 5.
+
+4. Decisions
+============
+
+The models settle the following points, which the interface specification
+leaves open. The RTL must follow them.
+
+1. The table compares every unmasked slice request with the entries and picks
+   by round-robin among those that can be taken. If it picked first and then
+   compared, a waiting request at the pointer would hold back every other
+   slice, and the grant bound fails (section 6, item 6).
+2. A request is conflict-free when, in every cycle from its reference point
+   until it is taken, it could be taken against the table as of the end of the
+   previous cycle. The parenthesis in the interface specification, section
+   6.3, reads as if every request were conflict-free, since any request is
+   taken by an empty table.
+3. A merge needs the open entry only. An allocation needs a free entry as of
+   the end of the previous cycle, so an entry freed in the current cycle is
+   not reused before the next one.
+4. A merge, allocation, close and free of one cycle all take effect at the same
+   clock edge. The walker reads the counts in the cycle after the close, and a
+   merge of the closing cycle is in them.
+5. A READ entry is closed when it is allocated. The walker still asserts
+   ``close`` for it, which has no effect.
+6. The walker sends the completions of an entry lowest child first. A slice
+   matches a completion to its L4 node by the child and by whether the count
+   is zero, so it does not rely on that order, but only that order was
+   checked.
+7. The write-back buffer holds a dirty L4 node from the eviction until the
+   write response, so its INCREMENT completion, its write and any fetch of
+   the same node happen in that order.
+8. On a miss the walker takes the least recently used way of the set that is
+   not pinned, and only the node of the walk in progress is pinned.
+
+5. Left out
+===========
+
+The models leave out the following.
+
+- Counter and MAC values other than the counter under which a node was
+  written. The MAC check is the comparison of that counter with the parent's.
+- The eight children of an L5 node. The protocol model has four, and the
+  pipeline model one per slice, so the holder mask equals the set of slices
+  with a nonzero count and is not kept apart.
+- A count cap of 15. The pipeline model uses 2 and 1, so the cap is reached.
+  In the protocol model a child never has two increments pending, because its
+  node stays in the write-back buffer until the first completes.
+- Variable memory, crypto and node-cache latencies. The pipeline model fixes
+  each at one cycle, so a retirement takes three to five cycles.
+- L6, L7 and the root. A miss on an L5 node needs only its own fetch.
+- In the protocol model, a full table for an INCREMENT. With one node only the
+  oldest entry can be closed, so an INCREMENT always finds the open entry.
+- Re-keying (the holder mask's use in the ECO).
+- A second write and fetch of the second child of each slice. With the full
+  budget for all four children the protocol model has 19.2 million states and
+  took 138 to 220 s without error, too close to the five-minute limit.
+- Four slices together with three nodes and three entries. That size did not
+  finish in five minutes, so the pipeline model is run in two configurations.
+
+A check by hand, outside the models, finds a hazard in the node-cache sets
+shared by L6 and L7. A walk can pin both ways of such a set, for example L7
+node 7 and L6 node 63, which both map to set 63 on the path of L5 nodes 504
+to 511. If the walker then evicts a
+dirty L5 victim whose parent is L6 node 31 (L5 nodes 248 to 255, in the same
+L5 sets), the write-back needs L6 node 31 in set 63, and no way is free. The
+walker must therefore write back the victim of a level before it pins the
+ancestors that it fetches above that level.
+
+6. Counterexamples and directed tests
+=====================================
+
+Each model was run once with a seeded error in a copy under the build folder,
+and each was caught. The seeded errors, and one real ambiguity, are listed
+below with the counterexample found.
+
+===  =======================================  ==================  ===========================================================
+No.  Change                                   Model, states       Counterexample
+===  =======================================  ==================  ===========================================================
+1    INCREMENT merges into a closed entry     protocol, 7,686     Slice 1's INCREMENT for child 3 joins slice 0's entry after
+                                                                  the walker closed it and read its counts, and is lost.
+2    One completion per holder, not per       protocol,           Slice 0 evicts children 0 and 2, both join one entry, only
+     child                                    1,937,537           child 0 completes, and child 2 stays in the write-back
+                                                                  buffer for ever (deadlock).
+3    No two-cycle mask                        contention, 198     The table takes a request and takes it again in the next
+                                                                  cycle, while the slice does not yet see its grant.
+4    Counts read in the closing cycle         pipeline, 2,235     Slice 1's INCREMENT merges in the closing cycle, the
+                                                                  walker's counts miss it, and it is lost.
+5    Nodes with pending entries pinned        pipeline, 751,281   Entries for nodes A, B, C are pending with B and C cached,
+                                                                  the walk for A finds no way, and the walker stalls.
+6    Pick first, then compare                 contention, 18,079  Slice 1's READ waits behind slice 0's entry at the pointer,
+                                                                  and slice 2's conflict-free INCREMENT waits 4 cycles.
+===  =======================================  ==================  ===========================================================
+
+The testbench should get the directed tests below, one for each
+counterexample.
+
+===  =================================================================================================
+No.  Directed test
+===  =================================================================================================
+1    Retire an entry while another slice offers an INCREMENT for the same node in every cycle from the
+     close to the free. Each increment must appear in exactly one completion, in a new entry once the
+     old one is closed.
+2    Let one host write back both of its children under one L5 node, and the same child twice, before
+     the entry retires. The host must get one completion per child, each with its count.
+3    Send a single INCREMENT with no other traffic and check a single grant pulse, a count of one in
+     the completion, and no table activity for the slice in the two cycles after the grant.
+4    Offer an INCREMENT in exactly the cycle in which the walker closes an entry of the same node. Its
+     count must be in that entry's completion.
+5    Make entries for three L5 nodes of one node-cache set pending, in that order, with the second and
+     third cached. All three must retire and complete.
+6    Hold a READ behind an entry of its node at the round-robin pointer while another slice sends a
+     conflict-free INCREMENT for the same node. The INCREMENT must be granted within four cycles.
+===  =================================================================================================
