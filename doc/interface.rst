@@ -311,10 +311,12 @@ Port                      Dir    Width  Description
 The table has 16 entries, kept in allocation order. Each entry holds an L5
 node, a kind, an open flag, a holder mask of the slices that have joined it,
 and a 4-bit pending count for each of the eight children. In each cycle the
-table compares every slice's request with every entry as updated at the end
-of the previous cycle, picks one of the requests that can be taken by
-round-robin, and does one of the following for it. A request that must wait
-never holds back another slice's request.
+table picks one slice by round-robin among the slices with a valid request
+that is not masked (see below), compares that request with every entry as
+updated at the end of the previous cycle, and does one of the following for
+it. The round-robin pointer moves past the picked slice whether or not its
+request is taken, so a request that must wait never holds back another
+slice's request for more than one cycle in four.
 
 =======================================================  ================================================
 Case                                                     Outcome
@@ -330,8 +332,11 @@ entry of its node)                                       conflict-free
 =======================================================  ================================================
 
 Only one entry of a node is ever open, so a merge never has a choice. The
-round-robin pointer moves past the slice that was granted. An entry freed in
-a cycle can be allocated again from the next cycle on. A slice whose
+table is full when all 16 entries were valid at the end of the previous
+cycle, so an entry freed in a cycle can be allocated again from the next
+cycle on. A full table blocks allocation only, and merges still go in. An
+INCREMENT whose child count is at 15 waits, and allocates a new entry once
+the walker has closed the full one. A slice whose
 request was taken is not considered for the two cycles after the cycle that
 took it, because its input register shows the grant one cycle after the
 table's output register does. The slice must replace or drop its request at
@@ -343,9 +348,14 @@ third.
 
 The reference point is the first cycle in which a request is visible at the
 slice's ``lock_req_*`` ports. ``lock_grant`` rises at the slice's port in a
-later cycle. A request is conflict-free if it could be taken, against the
-table as it stands at the end of the previous cycle, in every cycle from its
-reference point until it is taken. A conflict-free request is granted no
+later cycle. A request is conflict-free if it would be taken if picked,
+against the table as it stands at the end of the previous cycle, in every
+cycle from its reference point until it is taken. An INCREMENT would be taken
+if an open entry of its node has a count below 15 for its child, or if no
+entry of its node is open and the table is not full. A READ would be taken if
+no entry holds its node and the table is not full. Another slice's request
+taken in the meantime can end a request's conflict-free run (it can fill the
+table, or allocate the entry that a READ then waits for). A conflict-free request is granted no
 later than four cycles after the reference point, whatever the other slices
 request. A request that is not conflict-free has no bound.
 
@@ -355,7 +365,10 @@ request. A request that is not conflict-free has no bound.
 The shared walker retires the oldest entry. It closes the entry in the same
 cycle as the slice pick, through a port of its own. A merge taken in that
 cycle still counts, and the walker reads the entry's final counts in the next
-cycle. After the close, a later INCREMENT for the node allocates a new entry.
+cycle. The table's head outputs show the state at the end of the previous
+cycle. The walker frees the entry no earlier than the cycle after the close,
+since a merge decided in the cycle of a free would be lost. A READ entry
+marks its child with a count of one, and the walker adds nothing for it. After the close, a later INCREMENT for the node allocates a new entry.
 The walker then brings the L5 node into the node cache, verifying upward as
 needed, adds the pending counts, marks the node dirty and frees the entry.
 For an INCREMENT entry it then sends one completion for each child with a
