@@ -134,9 +134,9 @@ run on a shared machine.
 ============================  ==========  ===========  ==========  ======
 Model                         States      Rules fired  Time (s)    Result
 ============================  ==========  ===========  ==========  ======
-``lock_protocol``             2,401,362   9,608,280    22          pass
-``lock_pipeline``             3,557,115   12,058,547   92          pass
-``lock_pipeline_contention``  113,519     607,927      7           pass
+``lock_protocol``             2,401,362   9,608,280    15          pass
+``lock_pipeline``             3,560,987   11,959,635   79          pass
+``lock_pipeline_contention``  130,393     629,801      6           pass
 ============================  ==========  ===========  ==========  ======
 
 No property fails in the design as specified, given the decisions of section
@@ -150,10 +150,11 @@ section 5.
 The models settle the following points, which the interface specification
 leaves open. The RTL must follow them.
 
-1. The table compares every unmasked slice request with the entries and picks
-   by round-robin among those that can be taken. If it picked first and then
-   compared, a waiting request at the pointer would hold back every other
-   slice, and the grant bound fails (section 6, item 6).
+1. The table picks one unmasked slice request by round-robin and compares it
+   with the entries in the same cycle, and the pointer moves past the picked
+   slice even when its request must wait. If the pointer moved only on a
+   grant, a waiting request at the pointer would hold back every other slice,
+   and the grant bound fails (section 6, item 6).
 2. A request is conflict-free when, in every cycle from its reference point
    until it is taken, it could be taken against the table as of the end of the
    previous cycle. The parenthesis in the interface specification, section
@@ -232,7 +233,7 @@ No.  Change                                   Model, states       Counterexample
                                                                   walker's counts miss it, and it is lost.
 5    Nodes with pending entries pinned        pipeline, 751,281   Entries for nodes A, B, C are pending with B and C cached,
                                                                   the walk for A finds no way, and the walker stalls.
-6    Pick first, then compare                 contention, 18,079  Slice 1's READ waits behind slice 0's entry at the pointer,
+6    Pointer moves only on a grant            contention, 18,079  Slice 1's READ waits behind slice 0's entry at the pointer,
                                                                   and slice 2's conflict-free INCREMENT waits 4 cycles.
 ===  =======================================  ==================  ===========================================================
 

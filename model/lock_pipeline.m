@@ -278,6 +278,8 @@ rule "cycle"
 var
   choice      : array [Slice] of Choice;
   can_take    : array [Slice] of boolean;
+  eligible    : array [Slice] of boolean;
+  chosen      : boolean;
   picked      : boolean;
   pick        : Slice;
   candidate   : Slice;
@@ -295,18 +297,24 @@ begin
   -- compare every slice against the table as of the end of the last cycle
   for s : Slice do
     can_take[s] := takeable(s);
+    eligible[s] := request[s].valid & !masked(s);
   endfor;
 
-  -- round-robin among takeable slices, starting after the last grant
-  picked := false;
+  -- round-robin among unmasked requests, in parallel with the compare; the
+  -- pointer moves past the chosen slice even when its request must wait
+  chosen := false;
   undefine pick;
   for k : 1..SLICES do
     candidate := (last_grant + k) % SLICES;
-    if !picked & can_take[candidate] then
-      picked := true;
+    if !chosen & eligible[candidate] then
+      chosen := true;
       pick := candidate;
     endif;
   endfor;
+  picked := chosen & can_take[pick];
+  if chosen then
+    last_grant := pick;
+  endif;
   if picked then
     decision := decide(pick);
   else
@@ -408,7 +416,6 @@ begin
     if request[pick].kind = INCREMENT then
       outstanding[request[pick].node][pick] := outstanding[request[pick].node][pick] + 1;
     endif;
-    last_grant := pick;
   endif;
 
   if close then
