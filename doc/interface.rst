@@ -207,7 +207,10 @@ Code   Name          Meaning
 =====  ============  ==================================================================
 
 A VERIFY returns the line's current counter, the number of UPDATEs of that
-line since the last core reset. An UPDATE increments the counter first and
+line since the last core reset. Likewise every node counter is the number of
+write-backs of that child since the last core reset, since each write-back
+raises its parent's counter by exactly one. A node that has been written back
+has left the cache, so the next access below it fetches it again. An UPDATE increments the counter first and
 returns the new value and the MAC of the line under it. A TREE_FAULT response
 carries a counter of zero, and for UPDATE a MAC of zero. A node that fails its
 check is not cached, so a later access to it reads it again.
@@ -419,11 +422,18 @@ Offset   Name              Access  Reset        Description
 0x040    REKEY             RO      0            kept free for the per-host re-key bits
 =======  ================  ======  ===========  ==========================================
 
-Key registers read as zero. A write of a ``_LO`` register loads the shadow
-register. A write of the ``_HI`` register commits ``{wdata, shadow}`` as the
-active key in one ``clk_core`` cycle. Each MAC unit samples its key with the
+Key registers read as zero, and CONTROL bits above ENABLE read as zero. Each
+key has a shadow register of its own. A write of a ``_LO`` register loads that
+key's shadow register, and a write of the ``_HI`` register commits
+``{wdata, shadow}`` as the active key in one ``clk_core`` cycle, before its
+``reg_ack`` rises. A host request taken after that ``reg_ack`` uses the new
+key. Each MAC unit samples its key with the
 first word of a line and holds it for the line, so every MAC is computed under
-exactly one key. Host requests are taken only while ENABLE is set. Clearing
+exactly one key. A key change applies to MACs computed after the commit.
+Lines and nodes whose MACs were computed under the old key fail their checks
+afterwards, so a key is changed only after a core reset, or for a host whose
+protected lines are rewritten under the new key. Host requests are taken only
+while ENABLE is set. Clearing
 ENABLE stops new requests, and requests already taken complete.
 
 8. Resets
@@ -434,10 +444,13 @@ ENABLE stops new requests, and requests already taken complete.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each level
 asserts its reset at once and releases it through a two-stage synchronizer in
-its own domain. While ``clk_core`` logic is in reset, every ``ready`` and
-``valid`` output of the host, memory and crypto channels is low, so no port
-accepts a transfer. ``ready`` outputs rise no earlier than the third rising
-edge of ``clk_core`` after ``rst_core_n`` rises.
+its own domain. The reset acts at the first rising edge of the clock after
+its input falls, so every ``ready`` and ``valid`` output of the host, memory
+and crypto channels is low from the second rising edge of ``clk_core`` after
+``rst_core_n`` falls, and no port accepts a transfer while the logic behind it
+is in reset. ``ready`` outputs stay low up to and including the third rising
+edge after ``rst_core_n`` rises. ``mem_rsp_ready`` and ``crypto_rsp_ready``
+are high from the eighth rising edge after it rises.
 
 The effect of each reset alone is given below.
 
