@@ -226,9 +226,11 @@ order between slices is free.
 3.5 Throughput
 --------------
 
-With the planned 64-bit MAC digit, a slice completes one VERIFY that hits in
-its cache every 8 cycles when requests are sent back to back and responses
-are taken at once.
+With the 32-bit MAC digit of the slices, a slice completes one VERIFY that
+hits in its cache every 16 cycles when requests are sent back to back and
+responses are taken at once. A 64-bit digit would give one every 8 cycles.
+The rate holds while every pad reaches the slice within 21 cycles of its
+request leaving the slice.
 
 4. Memory channel
 =================

@@ -449,8 +449,29 @@ most 32% of cells, only where a path needs it, and RVT where slack allows.
 
 The cell estimates count logic cells. Port buffers, clock buffers and the
 hold buffers at the SRAM inputs come on top and are counted apart. The plan
-estimates 25,000 cells for each slice and 17,000 for the top's own logic,
+estimated 25,000 cells for each slice and 17,000 for the top's own logic,
 about 117,000 in all, with ``MAC_DIGIT`` of 64 in the slices.
+
+The first synthesis of each level gave the counts below (logic cells, without
+buffers and ties, from the flow's Yosys run with the slice's MAC at a 64-bit
+digit).
+
+==========================  ===========  ==========  ===================
+Level                       Logic cells  Flip-flops  Plan
+==========================  ===========  ==========  ===================
+``ite_slice``               28,807       5,898       25,000
+``ite`` (own logic)         46,814       9,105       17,000
+Total (four slices, top)    162,042                  117,000
+==========================  ===========  ==========  ===================
+
+The MAC unit alone is 10,643 cells at a 64-bit digit and 6,127 at 32, so a
+32-bit digit in the slices saves about 4,500 cells a slice and brings the
+total to about 144,000, which is nearer 117,000 than the 162,000 at 64.
+``MAC_DIGIT`` is therefore set to 32 in the slices, which verifies one line
+every 16 cycles per slice, within the accepted range. The top's own logic is
+larger than planned mainly in the memory request chain, whose five stages
+each hold a registered request and a skid buffer of 322 bits (17,900 cells),
+the shared walker's line registers (10,300) and the lock table (6,600).
 
 11. Verification
 ================

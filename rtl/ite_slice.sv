@@ -4,7 +4,7 @@
 module ite_slice
   import ite_pkg::*;
 #(
-  parameter int MAC_DIGIT = 64
+  parameter int MAC_DIGIT = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
