@@ -207,13 +207,15 @@ Code   Name          Meaning
 =====  ============  ==================================================================
 
 A VERIFY returns the line's current counter, the number of UPDATEs of that
-line since the last core reset. Likewise every node counter is the number of
-write-backs of that child since the last core reset, since each write-back
-raises its parent's counter by exactly one. A node that has been written back
-has left the cache, so the next access below it fetches it again. An UPDATE increments the counter first and
+line since the last core reset. An UPDATE increments the counter first and
 returns the new value and the MAC of the line under it. A TREE_FAULT response
 carries a counter of zero, and for UPDATE a MAC of zero. A node that fails its
 check is not cached, so a later access to it reads it again.
+
+Every node counter is likewise the number of write-backs of that child since
+the last core reset, since each write-back raises its parent's counter by
+exactly one. A node that has been written back has left the cache, so the
+next access below it fetches it again.
 
 3.4 Ordering between hosts
 --------------------------
@@ -381,6 +383,13 @@ nonzero count, carrying the child's new counter and the count. For a READ
 entry it sends one completion with the child's counter and a count of zero.
 Completions go to slice ``c mod 4`` for child ``c``, at most one per cycle for
 each slice, and a slice always accepts them.
+
+Where the L5 node or a node above it fails its MAC check, the walker retries
+nothing. An INCREMENT entry then sends its completions with a counter of zero
+and their counts, and the slice writes its L4 node under that counter, which
+no later check accepts. A READ entry sends a counter of zero with a count of
+15, and the slice reports TREE_FAULT for the request that needed the node. A
+normal completion never carries a zero counter with a nonzero count.
 
 A slice can receive two completions from one entry, one for each of its two
 children. The shared walker is the only writer of L5 to L7, so its own

@@ -92,6 +92,7 @@ module ite_slice
   logic [8:0]   lock_done_node_q;
   logic [2:0]   lock_done_child_q;
   logic [55:0]  lock_done_counter_q;
+  logic         lock_done_fault_q;
   logic [1:0]   cfg_host_q;
   logic         cfg_enable_q;
   logic [63:0]  cfg_key_q;
@@ -154,6 +155,7 @@ module ite_slice
     lock_done_node_q    <= lock_done_node;
     lock_done_child_q   <= lock_done_child;
     lock_done_counter_q <= lock_done_counter;
+    lock_done_fault_q   <= lock_done_count != 4'd0;
   end
 
   always_ff @(posedge clk_core) begin
@@ -347,7 +349,8 @@ module ite_slice
     .lock_done_valid    (lock_done_valid_q),
     .lock_done_node     (lock_done_node_q),
     .lock_done_child    (lock_done_child_q),
-    .lock_done_counter  (lock_done_counter_q)
+    .lock_done_counter  (lock_done_counter_q),
+    .lock_done_fault    (lock_done_fault_q)
   );
 
   slice_cache u_cache (

@@ -90,7 +90,8 @@ module slice_walker
   input  logic             lock_done_valid,
   input  logic [8:0]       lock_done_node,
   input  logic [2:0]       lock_done_child,
-  input  logic [55:0]      lock_done_counter
+  input  logic [55:0]      lock_done_counter,
+  input  logic             lock_done_fault
 );
 
   // ==========================================================================
@@ -743,9 +744,11 @@ module slice_walker
           end
         end
 
+        // A READ completion that carries a count marks a failed check at L5
+        // or above, so the L4 fill ends in a tree fault.
         S_LOCK_DONE: begin
           if (done_match) begin
-            state <= return_state;
+            state <= !lock_req_increment && lock_done_fault ? S_FAULT : return_state;
           end
         end
 
