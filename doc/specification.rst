@@ -335,7 +335,8 @@ M5 and M6.
 --------------
 
 The host channels use the north edge and every other port the south edge.
-Pins go on the vertical layers M3 (0.036 um pitch) and M5 (0.048 um pitch).
+Pins go on the vertical layer M5 (0.048 um pitch), with at least two free
+tracks between neighbours.
 
 ========  ======================================================  =====  ==============
 Edge      Ports                                                   Pins   Pitch per pin
@@ -345,8 +346,8 @@ south     ``mem_*``, ``crypto_*``, ``lock_*``, ``cfg_*``,         965    0.18 um
           ``scan_*``, clock and reset
 ========  ======================================================  =====  ==============
 
-The two layers give about 48 tracks per micron together, so the south edge
-uses under a fifth of them.
+M5 gives about 21 tracks per micron, so the south edge uses under a third
+of them.
 
 7.3 Top
 -------
@@ -412,28 +413,25 @@ scan       clk_core     500 ps (shift mode only)
 8.2 Slice
 ---------
 
-The slice's budgets follow from the top's floorplan. A host port passes
-through the top's port buffer and the 5 um strip, about 100 ps, so the slice
-sees the top's 530 ps plus 100 ps. The lock requests feed the lock loop
-directly, up to about 330 um from slice 0's pin, so the slice may use only
-the clock-to-output and its pin buffer. The other slice ports meet a top
-register within the band, and the memory responses come from the east edge,
-up to about 620 um away for slice 0.
+The slice's budgets follow from the top's floorplan. Each budget is the part
+of the 1,176 ps cycle, less 35 ps of uncertainty, that lies outside the
+partition, counted from the mean clock arrival at its registers. Every slice
+port is registered next to its pin, and 400 ps covers a register, its port
+buffer and up to 100 um of wire inside the partition. A host port passes
+through the top's port buffer and the 5 um strip, about 40 ps. The other
+ports cross the south band to a register of the top. The lock request feeds
+the lock table, which compares it with all 16 entries in the cycle it
+arrives, so the slice sends it straight from a register at its pin.
 
 The following table gives the slice's budgets.
 
-=======================================  ==========  ========================================
-Ports                                    Delay       Reason
-=======================================  ==========  ========================================
-``host_*``                               630 ps      top budget plus the top's buffer and strip
-``lock_req_*`` outputs                   950 ps      the lock loop takes the rest of the cycle
-``lock_grant``, ``lock_done_*`` inputs   400 ps      registered in the lock table, band wire
-``mem_req_*``, ``crypto_req_*`` outputs  600 ps      chain stage under the slice
-``mem_req_ready``, ``crypto_req_ready``  600 ps      registered in the chain stage
-``mem_rsp_*`` inputs                     750 ps      broadcast from the east edge
-``crypto_rsp_*`` inputs                  550 ps      arbiter at the south edge centre
-``cfg_*`` inputs                         550 ps      register port at the south edge centre
-=======================================  ==========  ========================================
+=========================================  ==========  ============================================
+Ports                                      Delay       Derivation
+=========================================  ==========  ============================================
+``host_*``                                 570 ps      530 ps outside the chip, 40 ps in the top
+``lock_req_*`` outputs                     891 ps      1,176 - 35 - 250 ps for the slice's register
+every other port                           741 ps      1,176 - 35 - 400 ps
+=========================================  ==========  ============================================
 
 9. Power
 ========
