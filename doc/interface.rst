@@ -504,7 +504,7 @@ Port                      Dir    Width  Description
 ``host_rsp_*``            out    ...    host response channel, as the top's ``hosth_rsp_*``
 ``mem_req_valid``         out    1      memory request valid
 ``mem_req_ready``         in     1      memory request ready
-``mem_req_header``        out    64     header with the tag's requester field zero
+``mem_req_header``        out    64     header with tag bits [9:7] and [5:4] zero
 ``mem_req_data``          out    256    write data
 ``mem_rsp_valid``         in     1      response for this slice, always accepted
 ``mem_rsp_header``        in     64     response header

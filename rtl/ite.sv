@@ -324,12 +324,28 @@ module ite
   logic [255:0] walker_mem_req_data;
   logic         walker_mem_rsp_valid;
 
+  // Header bits that the interface holds at zero from a slice (requester,
+  // unused tag bits, address bits above a 24-bit node number and the upper
+  // header) are not carried. The slice drives them as constants, which its
+  // timing view gives no arc, so carrying them would leave the chain's
+  // registers for them untimed.
+  localparam logic [63:0] SLICE_HEADER_USED = 64'h0000_01C3_FFFF_FC4F;
+  localparam logic [31:0] SLICE_ADDRESS_USED = 32'hF7FF_FFFF;
+
+  logic [HOSTS-1:0][63:0] slice_mem_req_fields;
+  logic [HOSTS-1:0][31:0] slice_crypto_req_fields;
+
+  for (genvar host = 0; host < HOSTS; host++) begin : g_used_fields
+    assign slice_mem_req_fields[host]    = slice_mem_req_header[host] & SLICE_HEADER_USED;
+    assign slice_crypto_req_fields[host] = slice_crypto_req_address[host] & SLICE_ADDRESS_USED;
+  end
+
   mem_chain u_mem_chain (
     .clk               (clk_core),
     .reset_n           (core_reset_n),
     .slice_req_valid   (slice_mem_req_valid),
     .slice_req_ready   (slice_mem_req_ready),
-    .slice_req_header  (slice_mem_req_header),
+    .slice_req_header  (slice_mem_req_fields),
     .slice_req_data    (slice_mem_req_data),
     .slice_rsp_valid   (slice_mem_rsp_valid),
     .walker_req_valid  (walker_mem_req_valid),
@@ -364,7 +380,7 @@ module ite
     .slice_req_valid    (slice_crypto_req_valid),
     .slice_req_ready    (slice_crypto_req_ready),
     .slice_req_counter  (slice_crypto_req_counter),
-    .slice_req_address  (slice_crypto_req_address),
+    .slice_req_address  (slice_crypto_req_fields),
     .slice_rsp_valid    (slice_crypto_rsp_valid),
     .walker_req_valid   (walker_crypto_req_valid),
     .walker_req_ready   (walker_crypto_req_ready),

@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# Makefile : Ventoux-ITE flow and checks
+# ------------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+LEVELS  = ite_slice ite
+DESIGN  = $(if $(filter ite,$(1)),design.json,designs/$(1).json)
+RESULTS = build/$(1)/results/asap7/$(1)/base
+REPORTS = build/$(1)/reports/asap7/$(1)/base
+
+# The platform sets DONT_USE_CELLS itself, so the list is given here. DFFHQx4
+# has no scan twin, so every flop is mapped to DFFHQN. The scan flops stay
+# usable, so that repair can size them once they are swapped in. The flow's
+# own steps run one at a time, since some of their outputs have no rule.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* *DFFHQx4*
+ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/$(1)/config.mk NUM_CORES=4 \
+           DONT_USE_CELLS='$(DONT_USE)'
+
+FLOW_SCRIPTS  = flow/common.mk flow/synth.tcl flow/sync_reset_map.v
+PLACE_SCRIPTS = flow/post_floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+                flow/post_place.tcl
+
+.PHONY: all synth place views ci clean
+all: place
+
+# ==============================================================================
+# Synthesis and placement
+# ==============================================================================
+# A change of sources, constraints or settings restarts that level's flow.
+# The partition is placed first, and the top on the partition's views.
+define LEVEL_RULES
+.PHONY: synth-$(1) place-$(1)
+synth-$(1): build/$(1)/synth.stamp
+place-$(1): build/$(1)/place.stamp
+
+build/$(1)/synth.stamp: $(call DESIGN,$(1)) $(shell flow/design_files $(call DESIGN,$(1))) \
+                        constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)
+	$(call ORFS,$(1)) clean_synth clean_floorplan clean_place
+	$(call ORFS,$(1)) $(call RESULTS,$(1))/1_2_yosys.v
+	flow/count_cells $(call REPORTS,$(1))/synth_stat.json | tee build/$(1)/synth_cells.txt
+	test -e build/$(1)/first_synth_cells.txt || cp build/$(1)/synth_cells.txt build/$(1)/first_synth_cells.txt
+	touch $$@
+
+build/$(1)/place.stamp: build/$(1)/synth.stamp $(wildcard flow/$(1)/*.tcl) $(PLACE_SCRIPTS) \
+                        scripts/ci_place_check.tcl
+	$(call ORFS,$(1)) clean_floorplan clean_place
+	$(call ORFS,$(1)) place
+	$(call ORFS,$(1)) run RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+build/ite/place.stamp: build/ite_slice/views/ite_slice.lef
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# ==============================================================================
+# Partition views
+# ==============================================================================
+# One session for each corner: with several loaded, every view would get the
+# slow corner's clock-to-output and hide hold misses at the top.
+VIEW_CORNERS = slow typical fast
+
+views: build/ite_slice/views/ite_slice.lef
+
+build/ite_slice/views/ite_slice.lef: build/ite_slice/place.stamp flow/write_views.tcl
+	mkdir -p build/ite_slice/views
+	for corner in $(VIEW_CORNERS); do \
+	  $(call ORFS,ite_slice) run CORNERS=$$corner ITE_VIEW=1 \
+	    RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+# The partition's flow and the benches run side by side. A signoff verdict of
+# OPEN or PARTIAL exits 0, FAIL or ERROR does not.
+SLICE_PLACED = $(call RESULTS,ite_slice)/3_place.odb
+TOP_NETLIST  = $(call RESULTS,ite)/1_2_yosys.v
+
+.PHONY: ci ci-bench ci-flow ci-early check-place-fails check-floorplan
+ci:
+	$(MAKE) --no-print-directory -k -j2 ci-bench ci-flow ci-early
+
+ci-bench:
+	signoff run signoff/ite_slice.toml --only lock,design,bench
+	signoff run signoff/ite.toml --only lock,design,bench
+
+ci-flow: place-ite_slice check-place-fails check-floorplan
+
+ci-early: build/ite_slice/place.stamp build/ite_slice/views/ite_slice.lef build/ite/synth.stamp
+	signoff run signoff/ite_slice.toml --early $(SLICE_PLACED)
+	signoff run signoff/ite.toml --early $(TOP_NETLIST)
+
+# The placement check must fail on an SDC that names a missing port.
+check-place-fails: build/ite_slice/place.stamp
+	cp constraints/ite_slice.sdc build/ite_slice/missing_port.sdc
+	echo 'set_input_delay -max 100 -clock clk_core [get_ports no_such_port]' >> build/ite_slice/missing_port.sdc
+	if $(call ORFS,ite_slice) run CHECK_SDC=build/ite_slice/missing_port.sdc \
+	     RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check_missing_port \
+	     > build/ite_slice/missing_port.log 2>&1; then \
+	  echo "placement check passed an SDC with a missing port"; exit 1; fi
+	grep "get_ports no_such_port matches nothing" build/ite_slice/missing_port.log
+
+check-floorplan: build/ite_slice/place.stamp
+	CHECK_ODB=$(SLICE_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------------------
+# config.mk : ORFS settings for the ite top level
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME               = ite
+export DESIGN_NICKNAME           = ite
+
+include flow/common.mk
+
+# ==============================================================================
+# Sources
+# ==============================================================================
+export VERILOG_FILES             = $(shell $(ITE_FLOW)/design_files design.json)
+export ASYNC_INPUTS              = rst_core_n rst_reg_n
+export SDC_FILE                  = constraints/ite.sdc
+export MACROS                    = fakeram7_64x256 fakeram7_64x28
+
+# The partition is a hardened block, read from the views of its placed run.
+export SYNTH_BLACKBOXES          = ite_slice
+export SYNTH_BLACKBOX_PARAMETERS = MAC_DIGIT
+SLICE_VIEWS                      = build/ite_slice/views
+export BLOCK_LEFS                = $(SLICE_VIEWS)/ite_slice.lef
+export BLOCK_SLOW_LIBS           = $(SLICE_VIEWS)/ite_slice_slow.lib
+export BLOCK_FAST_LIBS           = $(SLICE_VIEWS)/ite_slice_fast.lib
+export BLOCK_TYPICAL_LIBS        = $(SLICE_VIEWS)/ite_slice_typical.lib
+
+# The front end checks every module it reads, so synthesis also needs the
+# partition's own SRAM as a black box.
+export ADDITIONAL_LIBS           = $(MACRO_LIBS) $(MACRO_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+# A first outline only: floorplan.tcl sets the real one from the slice views.
+export DIE_AREA                  = 0 0 722 210
+export CORE_AREA                 = 2 2 720 208
+export PLACE_DENSITY             = 0.55
+
+# Host pins line up with the slices' own pins, so they follow the macros.
+export IO_CONSTRAINTS            =
+export POST_MACRO_PLACE_TCL      = $(DESIGN_DIR)/pins.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+export MIN_ROUTING_LAYER         = M2
+export MAX_ROUTING_LAYER         = M7

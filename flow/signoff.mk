@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# signoff.mk : own measurements beside the sign-off command
+# ------------------------------------------------------------------------------
+
+# Included by the Makefile. Every input is a variable, and by default points
+# at what a signoff run of each level leaves under build/signoff. A SPEF name
+# holds % for the corner (SS, FF, TT). Each session's log goes to
+# $(CHECK_LOGS), and only the verdict lines are echoed. check-targets-fail
+# shows the SLVT and clock slew checks failing on bad inputs.
+#
+#   SIGNOFF_OUT                the signoff command's output folder
+#   CHECK_SLICE_ODB            the slice's routed database
+#   CHECK_SLICE_NETLIST        the slice's final netlist
+#   CHECK_SLICE_SPEF           the slice's parasitics per corner, or empty to
+#                              estimate the slice alone from its placement
+#   CHECK_SLICE_FLOORPLAN_ODB  the slice's floorplan, for utilization
+#   CHECK_TOP_ODB              the top's routed database, for the channels
+#   CHECK_TOP_NETLIST          the top's final netlist
+#   CHECK_TOP_SPEF             the top's parasitics per corner
+#   CHECK_MODES                modes, each read from its level's SDC
+#   CHECK_CLOCK_CORNERS        corners of the clock tree check
+#   CHECK_FLAT_CORNERS         corners of flat timing
+#   CHECK_TIMEOUT              time-out of one session, in seconds
+#   CHECK_LOGS                 folder of the logs
+
+SIGNOFF_OUT                ?= build/signoff
+CHECK_SLICE_ODB            ?= $(SIGNOFF_OUT)/ite_slice/layout/final.odb
+CHECK_SLICE_NETLIST        ?= $(SIGNOFF_OUT)/ite_slice/layout/final.v
+CHECK_SLICE_SPEF           ?= $(SIGNOFF_OUT)/ite_slice/parasitics/%.spef
+CHECK_SLICE_FLOORPLAN_ODB  ?= build/ite_slice/results/asap7/ite_slice/base/2_1_floorplan.odb
+CHECK_TOP_ODB              ?= $(SIGNOFF_OUT)/ite/layout/final.odb
+CHECK_TOP_NETLIST          ?= $(SIGNOFF_OUT)/ite/layout/final.v
+CHECK_TOP_SPEF             ?= $(SIGNOFF_OUT)/ite/parasitics/%.spef
+CHECK_MODES                ?= func shift
+CHECK_CLOCK_CORNERS        ?= SS FF TT
+CHECK_FLAT_CORNERS         ?= SS FF
+CHECK_TIMEOUT              ?= 3600
+CHECK_LOGS                 ?= build/scripts/checks
+
+OPENROAD_CHECK = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash -threads 4
+STA_CHECK      = timeout $(CHECK_TIMEOUT) sta -exit -no_init -no_splash -threads 4
+VERDICTS       = grep -E '^(READ|PASS|FAIL|NOTE)' $$log || true
+
+.PHONY: check-targets check-clock-tree check-flat-timing check-figures check-targets-fail
+
+# Every measurement runs, and the first failure fails the target at the end
+check-targets:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-clock-tree check-flat-timing check-figures
+
+# ==============================================================================
+# Clock tree: the slice alone, then the hierarchy flat
+# ==============================================================================
+check-clock-tree:
+	mkdir -p $(CHECK_LOGS)
+	status=0; \
+	for corner in $(CHECK_CLOCK_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_LOGS)/clock_tree_ite_slice_$${corner}_$$mode.log; \
+	    echo "== clock tree, ite_slice, $$corner, $$mode"; \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(CHECK_SLICE_ODB) \
+	    CLOCK_SPEF=$(subst %,$$corner,$(CHECK_SLICE_SPEF)) \
+	      $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	    $(VERDICTS); \
+	    log=$(CHECK_LOGS)/clock_tree_ite_$${corner}_$$mode.log; \
+	    echo "== clock tree, ite flat, $$corner, $$mode"; \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	    CLOCK_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_BLOCK_NETLIST=$(CHECK_SLICE_NETLIST) \
+	    CLOCK_SPEF=$(subst %,$$corner,$(CHECK_TOP_SPEF)) CLOCK_BLOCK_SPEF=$(subst %,$$corner,$(CHECK_SLICE_SPEF)) \
+	      $(STA_CHECK) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	    $(VERDICTS); \
+	  done; \
+	done; \
+	exit $$status
+
+# ==============================================================================
+# Flat timing
+# ==============================================================================
+check-flat-timing:
+	mkdir -p $(CHECK_LOGS)
+	status=0; \
+	for corner in $(CHECK_FLAT_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_LOGS)/flat_timing_$${corner}_$$mode.log; \
+	    echo "== flat timing, $$corner, $$mode"; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_NETLIST=$(CHECK_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(CHECK_SLICE_NETLIST) \
+	    FLAT_SPEF=$(subst %,$$corner,$(CHECK_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst %,$$corner,$(CHECK_SLICE_SPEF)) \
+	      $(STA_CHECK) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    $(VERDICTS); \
+	  done; \
+	done; \
+	exit $$status
+
+# ==============================================================================
+# SLVT share, slice outline and channels
+# ==============================================================================
+check-figures:
+	mkdir -p $(CHECK_LOGS)
+	log=$(CHECK_LOGS)/targets.log; \
+	TARGETS_SLICE=$(CHECK_SLICE_ODB) TARGETS_SLICE_FLOORPLAN=$(CHECK_SLICE_FLOORPLAN_ODB) TARGETS_TOP=$(CHECK_TOP_ODB) \
+	  $(OPENROAD_CHECK) scripts/check_targets.tcl > $$log 2>&1 || status=1; \
+	$(VERDICTS); \
+	exit $${status:-0}
+
+# ==============================================================================
+# The checks must fail on bad inputs
+# ==============================================================================
+check-targets-fail:
+	mkdir -p $(CHECK_LOGS)
+	if TARGETS_SLICE=tests/scripts/slvt_heavy.v $(OPENROAD_CHECK) scripts/check_targets.tcl \
+	     > $(CHECK_LOGS)/targets_slvt_heavy.log 2>&1; then \
+	  echo "check_targets.tcl passed a netlist that is 75% SLVT"; exit 1; fi
+	grep '^FAIL  slvt/ite_slice' $(CHECK_LOGS)/targets_slvt_heavy.log
+	if CLOCK_CORNER=SS CLOCK_MODE=func CLOCK_ODB=$(CHECK_SLICE_ODB) CLOCK_SDC=tests/scripts/clock_slew_limit.sdc \
+	     $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $(CHECK_LOGS)/clock_slew_limit.log 2>&1; then \
+	  echo "check_clock_tree.tcl passed a 20 ps clock slew limit"; exit 1; fi
+	grep '^FAIL  clock_slew' $(CHECK_LOGS)/clock_slew_limit.log

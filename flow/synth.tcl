@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------------------
+# synth.tcl : hierarchical synthesis with inferred clock gates
+# ------------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ==============================================================================
+# Coarse synthesis, every module kept
+# ==============================================================================
+synth -run :fine
+keep_hierarchy
+synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+chformal -remove
+delete t:\$print
+opt -purge
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+# Every group of enabled flops that is large enough gets an ICG. Its test
+# enable is tied low here and joined to scan_en by the scan insertion.
+# Synchronous resets become logic first, since the kit's flops have none.
+techmap -map $::env(ITE_FLOW)/sync_reset_map.v
+techmap
+opt_merge
+dffunmap -srst-only
+opt -fast
+clockgate -pos $::env(SYNTH_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(SYNTH_CLOCK_GATE_FLOPS)
+opt -purge
+
+# Registers take the name of the signal they drive, so that equivalence
+# and the scan scripts find them by their RTL name.
+splitnets
+yosys rename -wire t:*DFF*
+
+# ==============================================================================
+# Mapping
+# ==============================================================================
+# Logic is mapped to LVT alone. SLVT is capped at a share of the cells, so
+# only timing repair swaps it in, on the paths that need it.
+set lvt_only [list -dont_use *_ASAP7_75t_R -dont_use *_ASAP7_75t_SL]
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args {*}$lvt_only
+opt
+setundef -zero
+log_cmd abc {*}$abc_args {*}$lvt_only
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ==============================================================================
+# Reports and netlist
+# ==============================================================================
+# A hardened block is a cell of its own Liberty view. The front end writes
+# its default parameters onto each instance, which the netlist can't carry.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach box $::env(SYNTH_BLACKBOXES) {
+    foreach parameter $::env(SYNTH_BLACKBOX_PARAMETERS) {
+      setparam -unset $parameter t:$box
+    }
+  }
+}
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+tee -q -o $::env(REPORTS_DIR)/synth_stat.json stat -json {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------------------
+# write_views.tcl : partition abstract and one corner's timing view
+# ------------------------------------------------------------------------------
+
+# Runs with one corner in CORNERS and ITE_VIEW set, so the SDC leaves out the
+# port drivers and loads that the top supplies itself.
+set view_corner [lindex $::env(CORNERS) 0]
+set views [file dirname $::env(WORK_HOME)/views/x]
+file mkdir $views
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model adds the top's source latency itself
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ite_slice_$view_corner $views/ite_slice_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $views/ite_slice.lef
