@@ -113,5 +113,36 @@ check-place-fails: build/ite_slice/place.stamp
 check-floorplan: build/ite_slice/place.stamp
 	CHECK_ODB=$(SLICE_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# ==============================================================================
+# Models, proofs and unit benches
+# ==============================================================================
+# These run outside CI. Each unit bench ends on "N passed, N failed", and a
+# missing line or any failure stops the target.
+.PHONY: model proofs unit pictures
+model:
+	$(MAKE) -C model model
+
+proofs:
+	formal/run_proofs.sh
+
+UNIT_BENCHES = tests/mac_unit/run.sh tests/lock_table/run.sh tests/slice/run.sh tests/top/run_top_tb.sh
+
+unit:
+	for bench in $(UNIT_BENCHES); do \
+	  log=build/unit_$$(basename $$(dirname $$bench)).log; \
+	  echo "== $$bench"; \
+	  $$bench > $$log 2>&1 || true; \
+	  grep -E "[0-9]+ passed, [0-9]+ failed" $$log | tee $$log.summary; \
+	  test -s $$log.summary && ! grep -vE " 0 failed$$" $$log.summary \
+	    || { tail -20 $$log; exit 1; }; \
+	done
+
+# Layout pictures for runs/pictures, from the placed databases
+pictures:
+	scripts/picture.sh $(call RESULTS,ite_slice)/3_place.odb runs/pictures/ite_slice_placed.png
+	scripts/picture.sh $(call RESULTS,ite)/3_place.odb runs/pictures/ite_placed.png
+
+include flow/signoff.mk
+
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

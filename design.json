@@ -78,7 +78,8 @@
       "+test=stress +seed=9 +requests=80",
       "+test=resets +seed=7",
       "+test=resets +seed=10",
-      "+test=crossing +seed=8"
+      "+test=crossing +seed=8",
+      "+test=evictions +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,8 +92,9 @@ S1    A round-robin pointer that moves only on a grant     high      The pointer
       so a conflict-free request misses the bound
 S2    "Conflict-free" as first worded covered every        medium    Defined against the table state in every cycle from  grant-bound proof                 pass
       request, and the bound could not be met                        the reference point
-S3    L7 nodes sharing the L6 sets let a walk pin both     high      Sets of its own for each shared level                top unit test                     pass
-      ways of a set and stop an L5 write-back
+S3    L7 nodes sharing the L6 sets let a walk pin both     high      The shared walker writes a victim's uncached         bench ``evictions``, top unit     pass
+      ways of a set and stop an L5 write-back                        ancestors back from its line register and never      test
+                                                                     installs them
 S4    A failed check above L4 had no completion that the   medium    A zero counter with a nonzero count marks the fault  bench ``faults`` (L5 to L7)       pass for L0 to L4; the
       slice could tell from a genuine zero counter                                                                        when added                        shared-level case is still
                                                                                                                                                             to add to the bench

@@ -203,15 +203,19 @@ walk at a time needs far less than a line every eight cycles.
 -------------------
 
 The node cache divides its sets by level in the same way. L5 node ``n`` uses
-set ``n mod 28`` (sets 0 to 27), L6 node ``n`` uses set ``28 + n[4:0]`` (28 to
-59), and L7 node ``n`` uses set ``60 + n[1:0]`` (60 to 63). Every level has
-sets of its own, so the two ways of a set never hold nodes of two levels of
-one walk. With L7 sharing the L6 sets, a walk that pins L6 node 63 and L7
-node 7 in one set leaves no way for the write-back of a dirty L5 victim whose
-parent lies in that set, and the walker stops. All 64 L6 nodes and all eight
-L7 nodes fit in their sets, and 56 of the 512 L5 nodes. Only the nodes of the
-walk in progress are pinned. A node with a pending lock entry may be evicted, since its counts
-stay in the table.
+set ``n[4:0]`` (sets 0 to 31), L6 node ``n`` uses set ``32 + n[4:0]`` (32 to
+63), and L7 node ``n`` uses set ``56 + n[2:0]`` (56 to 63), so L7 shares the
+upper eight L6 sets. A path's L6 and L7 nodes can then meet in one set, which
+two ways hold.
+
+Only the nodes of the walk in progress are pinned, and a node with a pending
+lock entry may be evicted, since its counts stay in the table. A walker that
+installed the uncached ancestors of a dirty victim could find both ways of a
+shared set pinned and stop. The shared walker therefore never installs them:
+it fetches each uncached ancestor of a victim, checks it, raises its counter
+and writes it back from its own line register, up to the lowest cached
+ancestor or the root, and it starts every retirement again from L5. A
+write-back therefore never needs a way of a set.
 
 5. Lock table
 =============
@@ -320,13 +324,18 @@ fakeram7_64x28      4      14.63 x 6.00      351
 Total                                        5,969
 ==================  =====  ================  ============
 
-With about 4,200 um2 of cells after the tree and repair, the core needs
-(5,969 + 4,200) / 0.53 = 19,190 um2, which is 169.6 um by 113.1 um at 1.5:1.
-The outline is set from the first synthesis (section 10).
+The plan's first estimate, about 4,200 um2 of cells, gave a core of
+(5,969 + 4,200) / 0.53 = 19,190 um2, or 169.6 um by 113.1 um at 1.5:1. The
+floorplan script derives the outline from the synthesized netlist, scan flops
+included, with a core margin of 1.08 um on every side, rows whole and the
+width on the top's M5 track grid. At the 32-bit digit the cells take
+4,264 um2, and the die is 173.016 um by 115.290 um with 52.94% utilization
+(CI run of commit 151062c).
 
 The four data macros stand upright in two facing pairs, one pair at each end.
 Each pair's pins (M4, left edge, the west macro mirrored MY) face a 13 um
-channel that holds that pair's read and write registers. The centre holds the
+channel. The read data go straight into the line multiplexers, so the
+channels hold little logic and serve the pins' routing. The centre holds the
 MAC, the line buffers, the merge stage and the walker, with the four tag
 macros near the north-side request pipeline. Routing over the data macros uses
 M5 and M6.
@@ -369,7 +378,7 @@ Macro               Count  Size (um)         Area (um2)
 ==================  =====  ================  ============
 fakeram7_64x256     4      33.25 x 46.80     6,224
 fakeram7_64x28      2      14.63 x 6.00      176
-ite_slice           4      169.6 x 113.1     76,730
+ite_slice           4      173.0 x 115.3     79,788
 ==================  =====  ================  ============
 
 7.4 Band wiring

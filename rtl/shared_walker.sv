@@ -700,7 +700,11 @@ module shared_walker
         end
 
         S_EVICT_TOP_WRITE: begin
-          line[56*index+:56] <= new_counter;
+          for (int slot = 0; slot < 8; slot++) begin
+            if (index == 3'(slot)) begin
+              line[56*slot+:56] <= new_counter;
+            end
+          end
           state              <= S_EVICT_TOP_STORE;
         end
 
@@ -738,7 +742,11 @@ module shared_walker
         end
 
         S_EVICT_CHILD_WRITE: begin
-          line[56*index+:56] <= new_counter;
+          for (int slot = 0; slot < 8; slot++) begin
+            if (index == 3'(slot)) begin
+              line[56*slot+:56] <= new_counter;
+            end
+          end
           pad_counter        <= evict_new;
           state              <= S_WRITE;
         end
@@ -784,7 +792,11 @@ module shared_walker
         end
 
         S_APPLY_WRITE: begin
-          line[56*index+:56] <= new_counter;
+          for (int slot = 0; slot < 8; slot++) begin
+            if (index == 3'(slot)) begin
+              line[56*slot+:56] <= new_counter;
+            end
+          end
           index              <= index + 3'd1;
           state              <= index == 3'd7 ? S_APPLY_STORE : S_APPLY_READ;
         end

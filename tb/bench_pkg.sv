@@ -34,6 +34,7 @@ package bench_pkg;
   bit            host_sending   [HOSTS];
   int            host_gap_percent   [HOSTS];
   int            host_ready_percent [HOSTS];
+  int            beat_gap_percent   [HOSTS];
   logic [5:0]    next_tag [HOSTS];
   bit            scramble_headers = 0;
 
@@ -94,6 +95,7 @@ package bench_pkg;
     for (int h = 0; h < HOSTS; h++) begin
       host_gap_percent[h] = host_gap;
       host_ready_percent[h] = host_ready;
+      beat_gap_percent[h] = 0;
     end
     mem_ready_percent = mem_ready;
     mem_latency_min = latency_min;

@@ -295,6 +295,10 @@ module host_agent #(
           request_beat = 2;
           req_header <= current.header1;
           req_data <= current.data[511:256];
+          if ($urandom_range(99) < beat_gap_percent[HOST]) begin
+            request_beat = 3;
+            req_valid <= 1'b0;
+          end
         end
         else begin
           outstanding[HOST].push_back(current);
@@ -302,6 +306,10 @@ module host_agent #(
           req_valid <= 1'b0;
           host_sending[HOST] = 0;
         end
+      end
+      else if (request_beat == 3 && $urandom_range(99) >= beat_gap_percent[HOST]) begin
+        request_beat = 2;
+        req_valid <= 1'b1;
       end
       if (request_beat == 0 && pending[HOST].size() > 0 && $urandom_range(99) >= host_gap_percent[HOST]) begin
         current = build_request(pending[HOST].pop_front());

@@ -576,7 +576,14 @@ module ite_tb;
   // ==========================================================================
   // Workload
   // ==========================================================================
+  // L0 nodes of the warm-up, eight lines each. The fifth node of L0 set 0
+  // takes the way of node 64, which pseudo-LRU finds oldest once node 0 is
+  // used again, and the verify phase uses the other four.
+  int warm_nodes   [10] = '{0, 32, 64, 96, 0, 128, 1, 33, 65, 97};
+  int verify_nodes [8]  = '{0, 32, 96, 128, 1, 33, 65, 97};
+
   task automatic run_workload();
+    int     line_index;
     int     per_host;
     real    start_ns;
     real    end_ns;
@@ -589,8 +596,8 @@ module ite_tb;
     /* verilator unroll_disable */
     for (int h = 0; h < HOSTS; h++) begin
       /* verilator unroll_disable */
-      for (int i = 0; i < 64; i++) begin
-        send(h, make_line(40 + h, h, i), 1);
+      for (int i = 0; i < 80; i++) begin
+        send(h, make_line(40 + h, h, 8 * warm_nodes[i / 8] + i % 8), 1);
       end
     end
     wait_idle(100000, "workload warm-up");
@@ -605,7 +612,8 @@ module ite_tb;
     for (int h = 0; h < HOSTS; h++) begin
       /* verilator unroll_disable */
       for (int i = 0; i < per_host; i++) begin
-        send(h, make_line(40 + h, h, $urandom_range(63)), 0);
+        line_index = $urandom_range(63);
+        send(h, make_line(40 + h, h, 8 * verify_nodes[line_index / 8] + line_index % 8), 0);
       end
     end
     wait_idle(per_host * 40, "workload verify hits");
@@ -662,8 +670,11 @@ module ite_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CONTROL, 0, 32'h1);
     reg_expect(REG_REKEY, 0);
+    // the host may keep reg_req high for a while after reg_ack
+    u_reg.ack_hold = 3;
     write_register(REG_ID, 32'hFFFF_FFFF);
     reg_expect(REG_ID, ID_VALUE);
+    u_reg.ack_hold = 0;
     write_register(12'h008, 32'hFFFF_FFFF);
     reg_expect(12'h008, 0);
     reg_expect(12'hFFC, 0);
@@ -758,10 +769,34 @@ module ite_tb;
     mem_slow_latency = 400;
     /* verilator unroll_disable */
     for (int h = 0; h < HOSTS; h++) begin
+      beat_gap_percent[h] = 30;
+    end
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
       random_traffic(h, 24, 0, 64, 50, 10);
     end
     wait_idle(400000, "backpressure");
     verify_all("backpressure, verify");
+    end_scenario();
+
+    // Both channels stop for a while, so that every request queue on the way
+    // to the memory and crypto ports fills up, then drains.
+    begin_scenario("memory and crypto ports stalled");
+    set_channels(0, 100, 100, 10, 60, 100, 8);
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      random_traffic(h, 30, 0, 64, 50, 10);
+    end
+    /* verilator unroll_disable */
+    for (int round = 0; round < 400 && all_busy() > 0; round++) begin
+      mem_ready_percent = round % 3 == 1 ? 100 : 0;
+      crypto_ready_percent = round % 3 == 2 ? 100 : 0;
+      core_cycles($urandom_range(120, 40));
+      mem_ready_percent = 100;
+      crypto_ready_percent = 100;
+      core_cycles($urandom_range(40, 10));
+    end
+    wait_idle(400000, "stalled ports");
     end_scenario();
 
     begin_scenario("ENABLE cleared under traffic");
@@ -1434,6 +1469,118 @@ module ite_tb;
   endtask
 
   // ==========================================================================
+  // Shared-level evictions
+  // ==========================================================================
+  // Host 0 updates one line below each listed L5 node, one request at a time.
+  // Even L5 nodes with child 0 share one L4 set of slice 0, so from the fifth
+  // granule on every fill writes back a dirty L4 node and retires an
+  // INCREMENT. L6 nodes 24 and 56 meet L7 node 0 in one node-cache set, and
+  // L6 nodes 27 and 59 meet L7 node 3 in another, so the order below evicts
+  // dirty L5, L6 and L7 nodes whose ancestors have already left the cache.
+  task automatic shared_steps(int nodes [$], int offset);
+    foreach (nodes[i]) begin
+      send(0, make_line(nodes[i], 0, 8 * (offset + i)), 1);
+      wait_idle(100000, $sformatf("update below L5 node %0d", nodes[i]));
+    end
+  endtask
+
+  // Only host 0 runs, so the tampered node is fetched for the READ of the
+  // request below and never met by an INCREMENT.
+  task automatic shared_fault(int level);
+    line_address_t   line;
+    bit              found;
+    memory_address_t target;
+    begin_scenario($sformatf("TREE_FAULT for a tampered L%0d node", level));
+    found = 0;
+    foreach (written_lines[0][i]) begin
+      if (!found) begin
+        bit outside;
+        outside = 1;
+        /* verilator unroll_disable */
+        for (int k = 0; k <= level; k++) begin
+          outside = outside && known_outside(path_address(written_lines[0][i], k));
+        end
+        if (outside) begin
+          found = 1;
+          line = written_lines[0][i];
+        end
+      end
+    end
+    if (!found) begin
+      report_error($sformatf("no written line of host 0 has its path up to L%0d outside the engine", level));
+      end_scenario();
+      return;
+    end
+    target = path_address(line, level);
+    tamper_node(target, $urandom_range(511));
+    send(0, line, 0, 0, 1);
+    wait_idle(100000, "shared fault");
+    send(0, line, 0, 0, 1);
+    send(0, line, 1, 0, 1);
+    wait_idle(100000, "shared fault again");
+    restore_node(target);
+    send(0, line, 0);
+    send(0, line, 1);
+    send(0, line, 0);
+    wait_idle(100000, "after restore");
+    end_scenario();
+  endtask
+
+  task automatic run_evictions();
+    set_channels(0, 100, 60, 10, 40, 60, 6);
+    power_up();
+    configure();
+
+    // Write responses come late, so that a node fetched soon after its
+    // write-back meets the write still unanswered (interface 4.3). L0 writes
+    // are held longest, so that an L4 write behind one takes the second
+    // entry of the slice's write-back buffer.
+    mem_write_hold[0] = 3000;
+    mem_write_hold[4] = 1000;
+    /* verilator unroll_disable */
+    for (int k = 5; k < 8; k++) begin
+      mem_write_hold[k] = 4000;
+    end
+
+    begin_scenario("dirty L5 node evicted below an uncached L6 node");
+    shared_steps('{192, 66, 68, 70, 72, 448, 0}, 0);
+    end_scenario();
+
+    begin_scenario("dirty L7 node evicted into the root");
+    shared_steps('{98, 130, 216, 472}, 16);
+    end_scenario();
+    shared_fault(7);
+
+    begin_scenario("dirty L5 node evicted below uncached L6 and L7 nodes");
+    shared_steps('{196, 74, 76, 78, 80, 218, 474, 216, 472, 452, 4}, 32);
+    end_scenario();
+
+    shared_fault(5);
+
+    begin_scenario("dirty L6 node evicted below an uncached L7 node");
+    shared_steps('{448, 82, 84, 86, 88, 96, 160, 504, 248, 198, 0}, 48);
+    end_scenario();
+
+    // The fifth granule of each host writes back the first one's path, which
+    // the VERIFY behind it fetches again at once.
+    begin_scenario("path fetched again while its write-back is unanswered");
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 5; i++) begin
+        send(h, make_line(320 + 2 * i, h, 8 * i), 1);
+      end
+      send(h, make_line(320, h, 0), 0);
+    end
+    wait_idle(100000, "fetch behind a write-back");
+    end_scenario();
+
+    begin_scenario("shared evictions, verify");
+    verify_all("shared evictions, verify");
+    end_scenario();
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
   initial begin
@@ -1463,6 +1610,7 @@ module ite_tb;
       "stress":   run_stress();
       "resets":   run_resets();
       "crossing": run_crossing();
+      "evictions": run_evictions();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(200);

@@ -17,6 +17,7 @@ module reg_agent (
 
   int max_cycles;
   int cycles_taken;
+  int ack_hold;
 
   initial begin
     reg_req = 1'b0;
@@ -24,6 +25,7 @@ module reg_agent (
     reg_addr = '0;
     reg_wdata = '0;
     max_cycles = 600;
+    ack_hold = 0;
   end
 
   // Inputs change and outputs are read at the falling edge, away from the
@@ -67,6 +69,12 @@ module reg_agent (
     end while (!reg_ack);
     read_data = reg_rdata;
     cycles_taken = count;
+    repeat (ack_hold) begin
+      @(negedge clk);
+      if (!reset_n) begin
+        return;
+      end
+    end
     reg_req = 1'b0;
     count = 0;
     do begin
