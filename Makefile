@@ -91,8 +91,8 @@ ci:
 	$(MAKE) --no-print-directory -k -j2 ci-bench ci-flow ci-early
 
 ci-bench:
-	signoff run signoff/ite_slice.toml --only lock,design,bench
-	signoff run signoff/ite.toml --only lock,design,bench
+	signoff run signoff/ite_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/ite.toml --only lock,design,bench,mutants
 
 ci-flow: place-ite_slice check-place-fails check-floorplan
 

@@ -695,7 +695,7 @@ module ite_slice_tb;
     wait_idle();
     cycles_per_verify = real'(response_cycle[63] - response_cycle[15]) / 48.0;
     $display("hit VERIFY stream: %0.2f cycles per verified line", cycles_per_verify);
-    check(cycles_per_verify <= 8.01, "one hit VERIFY every 8 cycles");
+    check(cycles_per_verify <= 16.01, "one hit VERIFY every 16 cycles at the 32-bit digit");
     report_phase("hit stream");
 
     // ------------------------------------------------------------------

@@ -55,7 +55,7 @@ module ite_slice #(
 
   import top_test_pkg::*;
 
-  localparam int ADDRESSES = 16;
+  localparam int ADDRESSES = 4;
 
   int  host;
   logic reset_stage;
@@ -141,7 +141,7 @@ module ite_slice #(
       // responses
       if (mem_rsp_valid) begin
         int id;
-        id = int'(mem_rsp_header[6:2]);
+        id = mem_rsp_header[6] ? 16 + int'(mem_rsp_header[3:2]) : int'(mem_rsp_header[3:2]);
         check(mem_rsp_header[9:7] == 3'(host), $sformatf("slice %0d memory response for requester %0d", host,
                                                           mem_rsp_header[9:7]));
         if (mem_rsp_header[0]) begin
@@ -207,7 +207,7 @@ module ite_slice #(
             known[index]         = 1'b1;
             write_pending[index] = 1'b1;
             mem_req_valid  <= 1'b1;
-            mem_req_header <= {22'd0, address_of(host, index), 3'd0, 5'(16 + index), 1'b0, 1'b1};
+            mem_req_header <= {22'd0, address_of(host, index), 3'd0, 1'b1, 2'd0, 2'(index), 1'b0, 1'b1};
             mem_req_data   <= line[255:0];
             second_beat     = 1'b1;
             second_data     = line[511:256];
@@ -215,7 +215,7 @@ module ite_slice #(
           end
           else begin
             id = -1;
-            for (int slot = 15; slot >= 0; slot--) begin
+            for (int slot = 3; slot >= 0; slot--) begin
               if (!read_busy[slot]) begin
                 id = slot;
               end
@@ -226,7 +226,7 @@ module ite_slice #(
               read_expected_line[id] = shadow[index];
               read_known[id]         = known[index];
               mem_req_valid  <= 1'b1;
-              mem_req_header <= {22'd0, address_of(host, index), 3'd0, 5'(id), 1'b0, 1'b0};
+              mem_req_header <= {22'd0, address_of(host, index), 3'd0, 1'b0, 2'd0, 2'(id), 1'b0, 1'b0};
               mem_issued[host]++;
             end
           end
