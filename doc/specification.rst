@@ -480,6 +480,13 @@ larger than planned mainly in the memory request chain, whose five stages
 each hold a registered request and a skid buffer of 322 bits (17,900 cells),
 the shared walker's line registers (10,300) and the lock table (6,600).
 
+With the 32-bit digit, the CI run of commit 151062c counted 24,832 logic
+cells (5,932 flops) in the slice and 43,222 (8,220 flops) in the top, 142,550
+in all. The corrected planned size is therefore about 25,000 cells for each
+slice, as planned, and about 43,000 for the top, about 143,000 in all. The
+sign-off limits of both levels hold these counts within their 1.5 times
+margin.
+
 11. Verification
 ================
 

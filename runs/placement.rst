@@ -1,0 +1,71 @@
+==========================
+Placement of both levels
+==========================
+
+Both levels were placed at full size with the scan flops in, clock gates
+inferred onto ICGx1, 5% derates, 10% on the SRAM views and the clock
+uncertainty in. The figures in the table of runs (``runs/runs.csv``) come from
+the flow's placement check, which times the placed database with estimated
+parasitics and ideal clocks at the slow and fast corners. The target for this
+stage is a setup WNS at SS no worse than -59 ps (5% of the period) at each
+level.
+
+1. Slice
+========
+
+The CI run of commit 151062c synthesized the slice with the 32-bit MAC digit
+(24,832 logic cells, 5,932 flops), sized the outline at 52.94% and placed it.
+
+::
+
+  Placed timing of build/ite_slice/results/asap7/ite_slice/base/3_place.odb, estimated parasitics, ps
+  slow   setup WNS     -22.0  TNS       -156.5  hold WNS      -8.5
+  fast   setup WNS     139.0  TNS          0.0  hold WNS      -9.7
+  Placement check: passed
+
+The worst paths (``scripts/report_paths.tcl``) all start at input ports that
+the slice does not register at its pin.
+
+::
+
+  u_walker/state[5]$_SDFFCE_PN0P_/D (SDFHx2_ASAP7_75t_R) 1101.34 1123.30  -21.95 (VIOLATED)
+  u_walker/state[4]$_SDFFCE_PN0P_/D (SDFHx2_ASAP7_75t_R) 1101.38 1122.37  -20.99 (VIOLATED)
+  u_merge/line[335]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1117.78 1130.97  -13.19 (VIOLATED)
+
+  Startpoint: crypto_req_ready (input port clocked by clk_core)
+       741.00  741.00 ^ input external delay
+  ...  OR2x2, AOI211x1, OR5x1, OR4x1 (8 loads), BUFx2, NAND2x1, AND3x2
+              1123.30   data arrival time
+               -21.95   slack (VIOLATED)
+
+``crypto_req_ready`` and ``mem_req_ready`` enter the walker's next-state
+logic directly, and ``mem_rsp_data`` enters the node line register through
+one AND-OR level. The band budget of 741 ps leaves 365 ps inside the slice,
+which these paths exceed by up to 22 ps. The slice meets the stage's target
+(-22 ps against -59 ps). The fix is the one the specification asks for: a
+register at each of these pins, with a skid buffer on the request side so
+that the walker sees a registered ``ready``. It is left for the next RTL
+change, since it moves the walker's request handshake by one cycle.
+
+An earlier placement of the working tree at 20:37, with the 64-bit digit,
+gave -19.9 ps and -77.7 ps, on the same input paths.
+
+The layout picture is ``runs/pictures/ite_slice_placed.png``. The data SRAMs
+stand in facing pairs at both ends with their pins in the 13 um channels, the
+tag SRAMs under the north edge, the host request and response logic along the
+north edge and the memory logic along the south edge.
+
+2. Top
+======
+
+TOP
+
+3. Not run
+==========
+
+No clock tree, routing or extraction has been run on either level in the
+flow, so hold is only an estimate before the tree, and the south band's
+congestion (finding R8) is known only from a trial global route of the
+floorplan work, which overflowed by 15,885 around the node cache. The top's
+placer gathered the memory chain stages near the centre instead of under
+their slices, which crowds the band there.

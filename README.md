@@ -19,7 +19,25 @@ and the flow through global placement are in place for both levels. Nothing
 is routed yet, so nothing is signed off. The table gives each target against
 its latest measured figure.
 
-TABLE
+| Target | Limit | Measured | Run and commit | State |
+|---|---|---|---|---|
+| Core clock at SS, slice | 1.176 ns, placed WNS no worse than -59 ps | WNS -22.0 ps, TNS -156.5 ps (placed, estimated parasitics) | CI placement, 151062c | met for placement; not routed |
+| Core clock at SS, top | 1.176 ns, placed WNS no worse than -59 ps | TOPWNS | TOPRUN | TOPSTATE |
+| Hold at FF | no negative slack | -9.7 ps before the clock tree (slice) | CI placement, 151062c | open: no clock tree yet |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | not measured; the flow has no clock tree stage yet | none | open |
+| Port budgets, derates, crossings | the specification's | `signoff run --early`: sdc, constrained and exceptions pass at both levels | CI, 151062c | met before routing |
+| Slice outline | 1.5:1 at 53% | 173.016 x 115.290 um (1.501:1), 52.94% | CI placement, 151062c | met |
+| Channels between slices | at most 12 um | 10.152 um | top floorplan, TOPRUN | met |
+| SLVT share | at most 32% of cells | 0% in the placed slice | CI placement, 151062c | met so far |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run | none | open |
+| SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis, 151062c | met |
+| Cells | about 117,000 | 142,550 logic cells (4 x 24,832 + 43,222) at a 32-bit digit | CI synthesis, 151062c | planned size corrected in the specification, section 10 |
+| Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, e4d8a7b | met |
+| Lock grant bound | 4 cycles | proved for conflict-free requests | `make proofs` | met |
+| Bench | every run passes | 11 of 11 runs pass | `signoff run --only bench`, e4d8a7b | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20 | `signoff run --only mutants`, e4d8a7b | met at both levels; slice 29 of 30 and 18 of 20 |
+| Coverage | 90% of lines and branches | top 99.45% and 97.47% (on a copy before the walker fix) | runs/verification.rst | not yet in CI |
+| Sign-off | SIGNOFF PASS at every level | not run past placement | none | open |
 
 ## Test command
 
