@@ -6,8 +6,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan alone. Each finding
 below was worked through as a concrete case. The tables give the failing
 case, its severity, the fix, the test or run that covers it, and the result of
-its latest run. Bench results are from the ten runs of the top-level bench on
-the RTL of commit db2fd3d. Unit tests and proofs name their own runs in the
+its latest run. Bench results are from the eleven runs of the top-level bench
+on the RTL of this commit, run by ``signoff run --only bench``. Unit tests and proofs name their own runs in the
 records under ``runs/``.
 
 1. Findings of the first review
@@ -65,15 +65,14 @@ C1    Nothing creates the first valid tree, so every       high      A zero pare
 C2    Two walks fetch one node and the older copy          high      One walk at a time in each slice and in the top      slice unit test, bench            pass; two walks cannot
       replaces a newer one                                                                                                ``stress``                        start, so the case is not
                                                                                                                                                             reachable
-C3    A slice that cannot take a response blocks the       high      Room for every response and pad is reserved before   bench ``basic`` (backpressure on  pass; a test that holds one
-      shared memory and pad return paths                             the request, responses are always accepted           every channel)                    host's ``rsp_ready`` low
-                                                                                                                                                            for long is still to add
+C3    A slice that cannot take a response blocks the       high      Room for every response and pad is reserved before   bench ``basic`` (C3: host 0       pass
+      shared memory and pad return paths                             the request, responses are always accepted           holds ``rsp_ready`` low while
+                                                                                                                          hosts 1 to 3 finish)
 C4    A granted lock request stays visible for two more    high      The table ignores the slice for two cycles after     lock_table unit test,             pass
       cycles and is counted again                                    the grant, the slice replaces its request then       equivalence proof, contention
                                                                                                                           model (seeded fault caught)
-C5    A tree path needs five ways of a 4-way set           high      Sets divided by level in the slice cache and the     bench ``basic`` (misses and       pass; a directed test of
-                                                                     node cache                                           walks)                            line 0's path is still to
-                                                                                                                                                            add
+C5    A tree path needs five ways of a 4-way set           high      Sets divided by level in the slice cache and the     bench ``basic`` (C5: line 0 and   pass
+                                                                     node cache                                           paths with repeating digits)
 C6    Closing an entry takes a loop cycle, so the fourth   high      Close and free through separate ports in parallel    grant-bound proof, lock_table     pass
       request misses the four-cycle bound                            with the slice pick                                  unit test (four at once)
 ====  ===================================================  ========  ===================================================  ================================  ===========================
@@ -95,7 +94,6 @@ S2    "Conflict-free" as first worded covered every        medium    Defined aga
 S3    L7 nodes sharing the L6 sets let a walk pin both     high      The shared walker writes a victim's uncached         bench ``evictions``, top unit     pass
       ways of a set and stop an L5 write-back                        ancestors back from its line register and never      test
                                                                      installs them
-S4    A failed check above L4 had no completion that the   medium    A zero counter with a nonzero count marks the fault  bench ``faults`` (L5 to L7)       pass for L0 to L4; the
-      slice could tell from a genuine zero counter                                                                        when added                        shared-level case is still
-                                                                                                                                                            to add to the bench
+S4    A failed check above L4 had no completion that the   medium    A zero counter with a nonzero count marks the fault  bench ``evictions`` (tampered     pass
+      slice could tell from a genuine zero counter                                                                        L5 and L7 nodes)
 ====  ===================================================  ========  ===================================================  ================================  ===========================

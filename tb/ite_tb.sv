@@ -799,6 +799,50 @@ module ite_tb;
     wait_idle(400000, "stalled ports");
     end_scenario();
 
+    // Host 0 takes no response for a long time. The other hosts must finish,
+    // misses included, because every response and pad is reserved before its
+    // request leaves a slice (second review, case C3).
+    begin_scenario("C3 one host holds rsp_ready low while the others run");
+    set_channels(0, 100, 100, 10, 60, 100, 8);
+    host_ready_percent[0] = 0;
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      random_traffic(h, 24, 64, 64, 50, 0);
+    end
+    begin
+      int waited;
+      waited = 0;
+      /* verilator unroll_disable */
+      while (host_busy(1) + host_busy(2) + host_busy(3) > 0 && waited < 200000) begin
+        core_cycles(100);
+        waited += 100;
+      end
+      if (host_busy(1) + host_busy(2) + host_busy(3) > 0) begin
+        report_error("hosts 1 to 3 stopped while host 0 held rsp_ready low");
+      end
+    end
+    host_ready_percent[0] = 100;
+    wait_idle(200000, "C3 host 0 released");
+    end_scenario();
+
+    // Paths whose node numbers repeat their low digits, line 0 first. With
+    // sets taken from plain low bits these need five ways of one set
+    // (second review, case C5).
+    begin_scenario("C5 line 0 and paths with repeating digits");
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      send(h, make_line(0, h, 0), 1);
+      send(h, make_line(0, h, 'o11111), 1);
+      send(h, make_line(73, h + 4, 'o22222), 1);
+      send(h, make_line(511, h + 4, 'o77777), 1);
+      send(h, make_line(0, h, 0), 0);
+      send(h, make_line(0, h, 'o11111), 0);
+      send(h, make_line(73, h + 4, 'o22222), 0);
+      send(h, make_line(511, h + 4, 'o77777), 0);
+    end
+    wait_idle(200000, "C5 repeating paths");
+    end_scenario();
+
     begin_scenario("ENABLE cleared under traffic");
     set_channels(0, 100, 100, 10, 60, 100, 8);
     /* verilator unroll_disable */
