@@ -121,5 +121,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # synchronizers, so each is bounded to one core period from its pin instead of
 # being timed to a clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# Each slice takes the raw rst_core_n into a synchronizer of its own, so its
+# reset pin ends the top's part of the path, and the slice's own constraint
+# bounds the rest. The synchronizer absorbs the two periods in all.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
 # The synchronizers absorb any arrival, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -7,7 +7,7 @@ requirements and the plan, and again later from the plan alone. Each finding
 below was worked through as a concrete case. The tables give the failing
 case, its severity, the fix, the test or run that covers it, and the result of
 its latest run. Bench results are from the eleven runs of the top-level bench
-on the RTL of this commit, run by ``signoff run --only bench``. Unit tests and proofs name their own runs in the
+on the RTL and bench of commit 4c10514. Unit tests and proofs name their own runs in the
 records under ``runs/``.
 
 1. Findings of the first review

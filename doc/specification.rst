@@ -361,7 +361,9 @@ of them.
 7.3 Top
 -------
 
-The top is a wide rectangle of about 722 um by 210 um. The four slices stand
+The top is a wide rectangle of about 722 um by 210 um in the plan, and
+738.720 um by 211.410 um as derived from the slice outline of commit 151062c
+by the floorplan script. The four slices stand
 in a row along the north edge, 10 um apart, with a 5 um strip above them for
 the host port buffers. The south band, about 90 um high, holds the node cache
 macros along its south edge near the centre, with the lock table above them

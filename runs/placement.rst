@@ -58,7 +58,47 @@ north edge and the memory logic along the south edge.
 2. Top
 ======
 
-TOP
+The top was placed from the same checkout (commit 151062c) on the timing
+views written from that slice placement, one corner to a session. The top's
+own logic is 43,222 logic cells (8,220 flops) and 6,932 um2 of cells, and the
+die derived from the slice outline is 738.720 um by 211.410 um.
+
+::
+
+  Placed timing of build/ite/results/asap7/ite/base/3_place.odb, estimated parasitics, ps
+  slow   setup WNS      47.8  TNS          0.0  hold WNS      12.0
+  fast   setup WNS     353.9  TNS          0.0  hold WNS      -7.9
+  Placement check: passed
+
+The worst paths run inside the memory chain, from a stage's output valid
+through the load enable of its 322-bit output register.
+
+::
+
+  u_mem_chain/g_stage[1].u_stage/out_data[75]$_DFF_P_/D (SDFHx3_ASAP7_75t_R) 1100.79 1053.00   47.79 (MET)
+  u_mem_chain/g_stage[1].u_stage/out_data[80]$_DFF_P_/D (SDFHx3_ASAP7_75t_R) 1101.64 1053.40   48.24 (MET)
+
+The first check of this placement failed on four unconstrained endpoints, the
+``rst_core_n`` pins of the slices.
+
+::
+
+  FAIL  timing: Warning: There are 4 unconstrained endpoints. (4, first u_slice0/rst_core_n u_slice1/rst_core_n u_slice2/rst_core_n)
+
+The slice's timing view gives its reset pin no check, because the slice bounds
+the raw reset to its synchronizer with a ``set_max_delay``. The top's
+constraints now bound the path from ``rst_core_n`` to each slice pin in the
+same way, and the placement check counts a pin at the end of such a bounded
+path as constrained. After that the check passed, and ``signoff run --early``
+on the placed top passed its sdc, constrained and exceptions checks (19 of 19
+items in constrained). The floorplan checker passed on the top as well:
+channels of 10.152 um, the host strip of 5.13 um, every pin on its edge, and
+20 chains holding all 7,803 scan flops of the top and its slices' chains
+through their ports.
+
+The layout picture is ``runs/pictures/ite_placed.png``. The memory chain
+stages now spread along the band under their slices, and the lock table, walker
+and crypto arbiter gather above the node cache at the centre.
 
 3. Not run
 ==========

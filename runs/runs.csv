@@ -4,3 +4,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-25 21:10,ite,first placement,working tree before db2fd3d on the 20:37 slice views,placement,39.6,0.0,-8.2,,,757.728 x 214.650,,slice paths counted through its placed views
 2026-12-25 21:20,ite,floorplan trial global route,working tree before db2fd3d,global route (no clock tree),,,,15885,,757.728 x 214.650,,south band around the node cache; 80% horizontal
 2026-12-25 22:14,ite_slice,CI placement,151062c,placement,-22.0,-156.5,-9.7,,,173.016 x 115.290,4264,32-bit digit; floorplan utilization 52.94%
+2026-12-25 22:55,ite,placement,151062c and the slice reset bound of the next commit,placement,47.8,0.0,-7.9,,,738.720 x 211.410,6932,on the views of the CI slice placement of 151062c

@@ -53,10 +53,26 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 # and clock conflicts all count. The asynchronous inputs have a maximum delay
 # in place of an input delay.
 estimate_parasitics -placement
+# A partition's reset pin has no check of its own in the partition's view,
+# so the timer lists it although a set_max_delay bounds the path to it. Such
+# a pin counts as constrained when a bounded path ends there.
+proc bounded_endpoint {object} {
+  set pins [get_pins -quiet $object]
+  if {![llength $pins]} {
+    return 0
+  }
+  foreach path_end [find_timing_paths -to $pins -path_delay max] {
+    if {[$path_end is_path_delay]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set objects {}
   foreach object [lrange $problem 1 end] {
-    if {$object ni $::env(ASYNC_INPUTS)} {
+    if {$object ni $::env(ASYNC_INPUTS) && ![bounded_endpoint $object]} {
       lappend objects $object
     }
   }

@@ -22,12 +22,12 @@ its latest measured figure.
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 1.176 ns, placed WNS no worse than -59 ps | WNS -22.0 ps, TNS -156.5 ps (placed, estimated parasitics) | CI placement, 151062c | met for placement; not routed |
-| Core clock at SS, top | 1.176 ns, placed WNS no worse than -59 ps | TOPWNS | TOPRUN | TOPSTATE |
+| Core clock at SS, top | 1.176 ns, placed WNS no worse than -59 ps | WNS +47.8 ps, TNS 0 (placed on the slice's views) | placement of 151062c, runs/placement.rst | met for placement; not routed |
 | Hold at FF | no negative slack | -9.7 ps before the clock tree (slice) | CI placement, 151062c | open: no clock tree yet |
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | not measured; the flow has no clock tree stage yet | none | open |
 | Port budgets, derates, crossings | the specification's | `signoff run --early`: sdc, constrained and exceptions pass at both levels | CI, 151062c | met before routing |
 | Slice outline | 1.5:1 at 53% | 173.016 x 115.290 um (1.501:1), 52.94% | CI placement, 151062c | met |
-| Channels between slices | at most 12 um | 10.152 um | top floorplan, TOPRUN | met |
+| Channels between slices | at most 12 um | 10.152 um | top placement of 151062c | met |
 | SLVT share | at most 32% of cells | 0% in the placed slice | CI placement, 151062c | met so far |
 | Static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run | none | open |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis, 151062c | met |
