@@ -46,8 +46,7 @@ its latest measured figure.
 `make ci` runs `signoff run --only lock,design,bench,mutants` for both levels, the
 partition's flow through global placement with its placement and floorplan
 checks, the partition's timing views, the top's synthesis, and
-`signoff run --early` on both levels, and it runs the mutants of both
-levels beside the flow. `.ci/run` installs what it needs and calls it. A CI
+`signoff run --early` on both levels. `.ci/run` installs what it needs and calls it. A CI
 run from a fresh clone of commit 59d13bf took 14 min 21 s.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
