@@ -17,6 +17,7 @@
     "rtl/reset_sync.sv",
     "rtl/root_node.sv",
     "rtl/shared_walker.sv",
+    "rtl/skid_buffer.sv",
     "rtl/slice_cache.sv",
     "rtl/slice_merge.sv",
     "rtl/slice_request_buffer.sv",

@@ -7,6 +7,7 @@
     "rtl/ite_slice.sv",
     "rtl/mac_unit.sv",
     "rtl/reset_sync.sv",
+    "rtl/skid_buffer.sv",
     "rtl/slice_cache.sv",
     "rtl/slice_merge.sv",
     "rtl/slice_request_buffer.sv",

@@ -80,8 +80,11 @@ module ite_slice
   // ==========================================================================
   logic         mem_rsp_valid_q;
   logic         mem_rsp_write_q;
+  logic         mem_rsp_beat_q;
   logic [1:0]   mem_rsp_index_q;
+  logic [255:0] mem_rsp_data_q;
   logic         mem_rsp_clk;
+  logic         mem_rsp_data_clk;
   logic         load_low;
   logic         load_high;
   logic         crypto_rsp_valid_q;
@@ -123,13 +126,24 @@ module ite_slice
 
   always_ff @(posedge mem_rsp_clk) begin
     mem_rsp_write_q <= mem_rsp_header[MEM_WRITE_BIT];
+    mem_rsp_beat_q  <= mem_rsp_header[MEM_BEAT_BIT];
     mem_rsp_index_q <= mem_rsp_header[MEM_TAG_LSB +: 2];
   end
 
-  // Read data goes straight into the node line register, which serves as
-  // its input register. Only the header fields in use are registered here.
-  assign load_low  = mem_rsp_valid && !mem_rsp_header[MEM_WRITE_BIT] && !mem_rsp_header[MEM_BEAT_BIT];
-  assign load_high = mem_rsp_valid && !mem_rsp_header[MEM_WRITE_BIT] && mem_rsp_header[MEM_BEAT_BIT];
+  // Write responses carry no data, so they leave the data register alone.
+  clock_gate u_mem_rsp_data_gate (
+    .clk         (clk_core),
+    .enable      (mem_rsp_valid && !mem_rsp_header[MEM_WRITE_BIT]),
+    .test_enable (scan_en),
+    .gated_clk   (mem_rsp_data_clk)
+  );
+
+  always_ff @(posedge mem_rsp_data_clk) begin
+    mem_rsp_data_q <= mem_rsp_data;
+  end
+
+  assign load_low  = mem_rsp_valid_q && !mem_rsp_write_q && !mem_rsp_beat_q;
+  assign load_high = mem_rsp_valid_q && !mem_rsp_write_q && mem_rsp_beat_q;
 
   clock_gate u_crypto_rsp_gate (
     .clk         (clk_core),
@@ -383,7 +397,7 @@ module ite_slice
     .sram_line        (data_read_line),
     .load_low         (load_low),
     .load_high        (load_high),
-    .beat_data        (mem_rsp_data),
+    .beat_data        (mem_rsp_data_q),
     .insert_counter   (insert_counter),
     .insert_all       (insert_all),
     .insert_mac       (insert_mac),

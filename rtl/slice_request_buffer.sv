@@ -336,29 +336,33 @@ module slice_request_buffer
   // Ready is registered, so it counts every beat taken and frees two at a
   // response, and it waits for the beat's half of the line register. With
   // ENABLE clear, the second beat of a started request is still taken.
-  logic [3:0] beats_used;
-  logic [3:0] beats_used_next;
-  logic       expect_second_next;
-  logic       ready_q;
+  // The count and ready are worked out from flops for each outcome of the
+  // cycle, and the two port inputs only pick one, to keep them near their
+  // pins.
+  logic                 low_kept;
+  logic                 high_kept;
+  logic [1:0]           half_free_choice;
+  logic [1:0][1:0][3:0] beats_choice;
+  logic [1:0][1:0]      ready_choice;
+  logic [3:0]           beats_used;
+  logic                 ready_q;
+
+  assign low_kept  = low_busy && !low_done;
+  assign high_kept = high_busy && !high_done;
+
+  // half of the line register for the next beat, without and with a beat now
+  assign half_free_choice[0] = expect_second ? !high_kept : !low_kept;
+  assign half_free_choice[1] = expect_second ? !low_kept : !high_kept;
 
   always_comb begin
-    beats_used_next = beats_used;
-    if (accept) begin
-      beats_used_next = beats_used_next + 4'd1;
-    end
-    if (free_head) begin
-      beats_used_next = beats_used_next - 4'd2;
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int freed = 0; freed < 2; freed++) begin
+        beats_choice[taken][freed] = beats_used + 4'(taken) - 4'(2 * freed);
+        ready_choice[taken][freed] = beats_choice[taken][freed] < 4'(BEATS) && half_free_choice[taken]
+                                  && (cfg_enable || expect_second != 1'(taken));
+      end
     end
   end
-
-  logic       low_busy_next;
-  logic       high_busy_next;
-  logic       half_free_next;
-
-  assign expect_second_next = expect_second ^ accept;
-  assign low_busy_next      = (accept && !expect_second) || (low_busy && !low_done);
-  assign high_busy_next     = (accept && expect_second) || (high_busy && !high_done);
-  assign half_free_next     = expect_second_next ? !high_busy_next : !low_busy_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -366,8 +370,8 @@ module slice_request_buffer
       ready_q    <= 1'b0;
     end
     else begin
-      beats_used <= beats_used_next;
-      ready_q    <= beats_used_next < 4'(BEATS) && half_free_next && (cfg_enable || expect_second_next);
+      beats_used <= beats_choice[accept][free_head];
+      ready_q    <= ready_choice[accept][free_head];
     end
   end
 
@@ -484,6 +488,7 @@ module slice_request_buffer
   // Responses
   // ==========================================================================
   logic         head_ready;
+  logic         rsp_open;
   logic         rsp_load;
   logic         rsp_second;
   logic         head_update;
@@ -496,7 +501,8 @@ module slice_request_buffer
 
   assign head_ready = entry_valid[head] && entry_looked_up[head]
                    && !entry_pad_wait[head] && entry_mac_done[head];
-  assign rsp_load   = (!host_rsp_valid || host_rsp_ready) && head_ready;
+  assign rsp_open   = !host_rsp_valid || host_rsp_ready;
+  assign rsp_load   = rsp_open && head_ready;
 
   assign head_update = entry_update[head];
   assign head_status = entry_status[head];
@@ -529,7 +535,7 @@ module slice_request_buffer
       rsp_second     <= 1'b0;
     end
     else begin
-      if (!host_rsp_valid || host_rsp_ready) begin
+      if (rsp_open) begin
         host_rsp_valid <= head_ready;
       end
       if (rsp_load && !head_update) begin

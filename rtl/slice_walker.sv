@@ -299,8 +299,6 @@ module slice_walker
   assign victim_parent = victim_node >> 3;
   assign scan_node     = {victim_node[20:0], scan_child};
   assign fetch_address = node_address(level, level_node);
-  assign mem_free      = !mem_req_valid || mem_req_ready;
-  assign crypto_free   = !crypto_req_valid || crypto_req_ready;
   assign pad_now       = crypto_free && entry_full[entry];
   assign done_match    = lock_done_valid && lock_done_node == lock_req_node
                       && lock_done_child == lock_req_child;
@@ -427,8 +425,8 @@ module slice_walker
         end
 
         // The entry learns its counter at once. The pad request waits here
-        // for the crypto register, and for the second beat, so that the pad
-        // never reaches an entry before its stored MAC.
+        // for room in the crypto buffer, and for the second beat, so that
+        // the pad never reaches an entry before its stored MAC.
         S_REPORT: begin
           state <= pad_now ? S_IDLE : S_REPORT_PAD;
         end
@@ -965,28 +963,20 @@ module slice_walker
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      crypto_req_valid <= 1'b0;
-    end
-    else if (crypto_free) begin
-      crypto_req_valid <= pad_load;
-    end
-  end
-
-  logic crypto_clk;
-
-  clock_gate u_crypto_gate (
-    .clk         (clk),
-    .enable      (pad_load),
-    .test_enable (scan_en),
-    .gated_clk   (crypto_clk)
+  // A second request waits in the buffer while the port holds the first.
+  skid_buffer #(
+    .WIDTH (88)
+  ) u_crypto_buffer (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (pad_load),
+    .in_ready  (crypto_free),
+    .in_data   ({pad_counter, pad_address}),
+    .out_valid (crypto_req_valid),
+    .out_ready (crypto_req_ready),
+    .out_data  ({crypto_req_counter, crypto_req_address})
   );
-
-  always_ff @(posedge crypto_clk) begin
-    crypto_req_counter <= pad_counter;
-    crypto_req_address <= pad_address;
-  end
 
   // Every pad has a place reserved before its request: an entry waits for
   // at most one, and the walker asks for its next only after using the last.
@@ -1079,33 +1069,26 @@ module slice_walker
     endcase
   end
 
-  logic       mem_clk;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      mem_req_valid <= 1'b0;
-    end
-    else if (mem_free) begin
-      mem_req_valid <= mem_load;
-    end
-  end
+  // A write's second beat enters the buffer no later than the cycle in
+  // which the port takes the first, so the two leave back to back.
+  skid_buffer #(
+    .WIDTH (320)
+  ) u_mem_buffer (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (mem_load),
+    .in_ready  (mem_free),
+    .in_data   ({mem_header_next, mem_data_next}),
+    .out_valid (mem_req_valid),
+    .out_ready (mem_req_ready),
+    .out_data  ({mem_req_header, mem_req_data})
+  );
 
   always_ff @(posedge clk) begin
     if (wb_allocate) begin
       wb_index_q <= wb_index;
     end
-  end
-
-  clock_gate u_mem_gate (
-    .clk         (clk),
-    .enable      (mem_load),
-    .test_enable (scan_en),
-    .gated_clk   (mem_clk)
-  );
-
-  always_ff @(posedge mem_clk) begin
-    mem_req_header <= mem_header_next;
-    mem_req_data   <= mem_data_next;
   end
 
   assign wb_allocate = state == S_EVICT_BEAT0 && mem_free && !wb_full;

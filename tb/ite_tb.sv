@@ -18,8 +18,8 @@ module ite_tb;
   real  reg_period_ns = 10.0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -474,6 +474,9 @@ module ite_tb;
 
   // Both from time zero, each at its minimum length
   task automatic power_up();
+    // A falling edge ahead of the first clock edge resets the synchronizers
+    // from any start state.
+    #(period_ns * 0.25);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     core_reset({$urandom(), $urandom()});
@@ -1310,11 +1313,11 @@ module ite_tb;
     fork
       power_up();
       begin
-        wait (rst_core_n === 1'b1);
+        @(posedge rst_core_n);
         first_cycle_requests();
       end
       begin
-        wait (rst_reg_n === 1'b1);
+        @(posedge rst_reg_n);
         reg_access(0, REG_ID, 0, value, done, 1);
         if (!done || value != ID_VALUE) begin
           report_error($sformatf("ID read in the first cycle after reset gave 0x%08h done %0d (interface 7.2, 8.1)",

@@ -3,6 +3,6 @@
 cd "$(dirname "$0")/../.." || exit 1
 exec verilator --lint-only -Wall --top-module ite_slice \
   rtl/ite_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sram_tag_64x28.sv rtl/sram_line_256x128.sv \
-  rtl/gf_multiply.sv rtl/mac_unit.sv rtl/small_fifo.sv rtl/slice_write_back_buffer.sv rtl/slice_cache.sv \
-  rtl/slice_merge.sv rtl/slice_request_buffer.sv rtl/slice_walker.sv rtl/ite_slice.sv \
+  rtl/gf_multiply.sv rtl/mac_unit.sv rtl/small_fifo.sv rtl/skid_buffer.sv rtl/slice_write_back_buffer.sv \
+  rtl/slice_cache.sv rtl/slice_merge.sv rtl/slice_request_buffer.sv rtl/slice_walker.sv rtl/ite_slice.sv \
   tb/models/fakeram7_64x28.sv tb/models/fakeram_256x128.sv tests/slice/ICGx1_ASAP7_75t_R.sv
