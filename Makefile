@@ -25,58 +25,90 @@ ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS  = flow/common.mk flow/synth.tcl flow/sync_reset_map.v
 PLACE_SCRIPTS = flow/post_floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-                flow/post_place.tcl
+                flow/post_place.tcl flow/spares.tcl flow/pre_resize.tcl
+CTS_SCRIPTS   = flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl
 
-.PHONY: all synth place views ci clean
-all: place
+.PHONY: all synth place final views ci clean
+all: final
 
 # ==============================================================================
-# Synthesis and placement
+# Synthesis, placement, clock tree, routing and GDS
 # ==============================================================================
-# A change of sources, constraints or settings restarts that level's flow.
-# The partition is placed first, and the top on the partition's views.
+# Each stamp holds the hash of its stage's inputs, and a stage reruns only
+# when that content changes (flow/unchanged). The partition is built first,
+# and the top on the partition's views.
+STAGE = flow/unchanged $@ $^ || $(MAKE) --no-print-directory $(1); flow/unchanged --record $@ $^
+
 define LEVEL_RULES
-.PHONY: synth-$(1) place-$(1)
+.PHONY: synth-$(1) place-$(1) final-$(1) do-synth-$(1) do-place-$(1) do-final-$(1)
 synth-$(1): build/$(1)/synth.stamp
 place-$(1): build/$(1)/place.stamp
+final-$(1): build/$(1)/final.stamp
 
 build/$(1)/synth.stamp: $(call DESIGN,$(1)) $(shell flow/design_files $(call DESIGN,$(1))) \
                         constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)
+	$$(call STAGE,do-synth-$(1))
+
+build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place_check.tcl \
+                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/bumps.tcl,$(wildcard flow/$(1)/*.tcl))
+	$$(call STAGE,do-place-$(1))
+
+build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl
+	$$(call STAGE,do-final-$(1))
+
+do-synth-$(1):
 	$(call ORFS,$(1)) clean_synth clean_floorplan clean_place
 	$(call ORFS,$(1)) $(call RESULTS,$(1))/1_2_yosys.v
 	flow/count_cells $(call REPORTS,$(1))/synth_stat.json | tee build/$(1)/synth_cells.txt
 	test -e build/$(1)/first_synth_cells.txt || cp build/$(1)/synth_cells.txt build/$(1)/first_synth_cells.txt
-	touch $$@
 
-build/$(1)/place.stamp: build/$(1)/synth.stamp $(wildcard flow/$(1)/*.tcl) $(PLACE_SCRIPTS) \
-                        scripts/ci_place_check.tcl
+do-place-$(1):
 	$(call ORFS,$(1)) clean_floorplan clean_place
 	$(call ORFS,$(1)) place
 	$(call ORFS,$(1)) run RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
-	touch $$@
+
+do-final-$(1):
+	$(call ORFS,$(1)) clean_cts clean_route clean_finish
+	$(call ORFS,$(1)) finish
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
-build/ite/place.stamp: build/ite_slice/views/ite_slice.lef
-
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
 
 # ==============================================================================
 # Partition views
 # ==============================================================================
 # One session for each corner: with several loaded, every view would get the
-# slow corner's clock-to-output and hide hold misses at the top.
+# slow corner's clock-to-output and hide hold misses at the top. The top is
+# built on the routed partition's views. CI, which routes nothing, writes them
+# from the placed partition with VIEW_STAGE=place.
 VIEW_CORNERS = slow typical fast
+VIEW_STAGE  ?= final
+VIEW_STAMP   = build/ite_slice/views/$(VIEW_STAGE).stamp
 
-views: build/ite_slice/views/ite_slice.lef
+views: $(VIEW_STAMP)
 
-build/ite_slice/views/ite_slice.lef: build/ite_slice/place.stamp flow/write_views.tcl
+$(VIEW_STAMP): build/ite_slice/$(VIEW_STAGE).stamp flow/write_views.tcl
+	$(call STAGE,do-views)
+
+.PHONY: do-views
+do-views:
 	mkdir -p build/ite_slice/views
+	rm -f build/ite_slice/views/*.stamp
 	for corner in $(VIEW_CORNERS); do \
-	  $(call ORFS,ite_slice) run CORNERS=$$corner ITE_VIEW=1 \
-	    RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	  $(call ORFS,ite_slice) run CORNERS=$$corner ITE_VIEW=1 VIEW_STAGE=$(VIEW_STAGE) \
+	    RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(VIEW_STAGE)_$$corner; \
 	done
+
+build/ite/place.stamp: $(VIEW_STAMP)
+build/ite/final.stamp: build/ite_slice/final.stamp
+
+# Bump feed points of the routed top, for the static IR check
+signoff/ite_bumps.toml: build/ite/final.stamp flow/ite/bumps.tcl
+	BUMPS_ODB=$(call RESULTS,ite)/6_final.odb BUMPS_TOML=$@ \
+	  openroad -exit -no_init -no_splash flow/ite/bumps.tcl
 
 # ==============================================================================
 # Continuous integration
@@ -88,7 +120,7 @@ TOP_NETLIST  = $(call RESULTS,ite)/1_2_yosys.v
 
 .PHONY: ci ci-bench ci-flow ci-early check-place-fails check-floorplan
 ci:
-	$(MAKE) --no-print-directory -k -j2 ci-bench ci-flow ci-early
+	$(MAKE) --no-print-directory -k -j2 VIEW_STAGE=place ci-bench ci-flow ci-early
 
 ci-bench:
 	signoff run signoff/ite_slice.toml --only lock,design,bench,mutants
@@ -96,7 +128,7 @@ ci-bench:
 
 ci-flow: place-ite_slice check-place-fails check-floorplan
 
-ci-early: build/ite_slice/place.stamp build/ite_slice/views/ite_slice.lef build/ite/synth.stamp
+ci-early: build/ite_slice/place.stamp $(VIEW_STAMP) build/ite/synth.stamp
 	signoff run signoff/ite_slice.toml --early $(SLICE_PLACED)
 	signoff run signoff/ite.toml --early $(TOP_NETLIST)
 
@@ -143,6 +175,7 @@ pictures:
 	scripts/picture.sh $(call RESULTS,ite)/3_place.odb runs/pictures/ite_placed.png
 
 include flow/signoff.mk
+include flow/eco.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -3,17 +3,29 @@
 # ------------------------------------------------------------------------------
 
 # Runs with one corner in CORNERS and ITE_VIEW set, so the SDC leaves out the
-# port drivers and loads that the top supplies itself.
+# port drivers and loads that the top supplies itself. VIEW_STAGE is place
+# for the early views of a placed partition, or final for the routed one.
 set view_corner [lindex $::env(CORNERS) 0]
+set view_stage $::env(VIEW_STAGE)
 set views [file dirname $::env(WORK_HOME)/views/x]
 file mkdir $views
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+if {$view_stage eq "final"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model adds the top's source latency itself
 set_clock_latency -source 0 [all_clocks]

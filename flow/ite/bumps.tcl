@@ -2,8 +2,9 @@
 # bumps.tcl : supply bump feed points on the M9 straps
 # ------------------------------------------------------------------------------
 
-# Run as: BUMPS_ODB=<top .odb with its grid> openroad -exit -no_init flow/ite/bumps.tcl
-# Prints the [power] sources table for the sign-off configuration.
+# Run as: BUMPS_ODB=<top .odb with its grid> BUMPS_TOML=signoff/ite_bumps.toml \
+#           openroad -exit -no_init flow/ite/bumps.tcl
+# Writes the [power] sources table that signoff/ite.toml includes.
 
 # Each rail has its own bump array at a 50 um pitch, the two arrays offset by
 # half a pitch in both directions and the pair centred on the die. A bump is
@@ -74,8 +75,26 @@ for {set column -$columns} {$column < $columns} {incr column} {
   }
 }
 
-puts "# $bumps(VDD) VDD and $bumps(VSS) VSS bumps at a $bump_pitch um pitch per rail, pads of $pad_width um"
-puts "\[power\]"
+# ------------------------------------------------------------------------------
+# Sources table
+# ------------------------------------------------------------------------------
+
+# One point to a line: OpenROAD's stdout garbles lines of over 4 kB, so the
+# table goes to a file of its own.
+set rule [string repeat - 78]
+set toml [open $::env(BUMPS_TOML) w]
+puts $toml "# $rule"
+puts $toml "# [file tail $::env(BUMPS_TOML)] : supply bump feed points, written by flow/ite/bumps.tcl"
+puts $toml "# $rule"
+puts $toml ""
+puts $toml "# $bumps(VDD) VDD and $bumps(VSS) VSS bumps at a $bump_pitch um pitch per rail, pads of $pad_width um,"
+puts $toml "# from [file tail $::env(BUMPS_ODB)] with a die of [format {%.3f x %.3f} $die_width $die_height] um"
+puts $toml "\[power\]"
 foreach rail {VDD VSS} {
-  puts "sources.$rail = \[[join $points($rail) {, }]\]"
+  puts $toml "sources.$rail = \["
+  foreach point $points($rail) {
+    puts $toml "  $point,"
+  }
+  puts $toml "\]"
 }
+close $toml

@@ -6,6 +6,11 @@ export DESIGN_NAME               = ite
 export DESIGN_NICKNAME           = ite
 
 include flow/common.mk
+include flow/backend.mk
+
+# Spare cells beside the lock table go in ahead of the scan stitch, so that
+# their flops join a chain.
+export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 
 # ==============================================================================
 # Sources
@@ -23,6 +28,7 @@ export BLOCK_LEFS                = $(SLICE_VIEWS)/ite_slice.lef
 export BLOCK_SLOW_LIBS           = $(SLICE_VIEWS)/ite_slice_slow.lib
 export BLOCK_FAST_LIBS           = $(SLICE_VIEWS)/ite_slice_fast.lib
 export BLOCK_TYPICAL_LIBS        = $(SLICE_VIEWS)/ite_slice_typical.lib
+export ADDITIONAL_GDS            = build/ite_slice/results/asap7/ite_slice/base/6_final.gds
 
 # The front end checks every module it reads, so synthesis also needs the
 # partition's own SRAM as a black box.

@@ -6,6 +6,7 @@ export DESIGN_NAME               = ite_slice
 export DESIGN_NICKNAME           = ite_slice
 
 include flow/common.mk
+include flow/backend.mk
 
 # ==============================================================================
 # Sources

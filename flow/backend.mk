@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# backend.mk : clock tree, repair and routing settings of both levels
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+# Port budgets follow the built tree, so the repair after the tree runs in
+# post_cts.tcl once the constraints are read again. The flow unsets SDC_FILE
+# by then, so the path goes under a name of its own.
+export ITE_SDC                 = $(SDC_FILE)
+export PRE_CTS_TCL             = $(ITE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL            = $(ITE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                 -root_buf BUFx16f_ASAP7_75t_L
+
+# ==============================================================================
+# Repair margins
+# ==============================================================================
+# Flat timing of the hierarchy reads hold inside a slice a few ps worse than
+# the slice alone, so the partition keeps that much more hold margin.
+export SETUP_SLACK_MARGIN      = 0
+export HOLD_SLACK_MARGIN       = 15
+
+# ==============================================================================
+# Routing and GDS
+# ==============================================================================
+export GDS_ALLOW_EMPTY         = fakeram.*

@@ -1,0 +1,296 @@
+# ------------------------------------------------------------------------------
+# eco_repair.tcl : timing repair on a routed database
+# ------------------------------------------------------------------------------
+
+# Runs in the flow's environment (make run). ECO_INPUT and ECO_OUTPUT name the
+# databases and ECO_SDC the level's constraints. ECO_SPEF_<CORNER> (for
+# example ECO_SPEF_SLOW) gives each corner's parasitics, and the flow's own
+# SPEF beside the input serves every corner without them.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc eco_env {name default} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set input          $::env(ECO_INPUT)
+set output         $::env(ECO_OUTPUT)
+set sdc            [eco_env ECO_SDC $::env(SDC_FILE)]
+set setup_margin   [eco_env ECO_SETUP_MARGIN [eco_env SETUP_SLACK_MARGIN 0]]
+set hold_margin    [eco_env ECO_HOLD_MARGIN [eco_env HOLD_SLACK_MARGIN 0]]
+set route_retries  [eco_env ECO_ROUTE_RETRIES 3]
+set antenna_rounds [eco_env ECO_ANTENNA_ROUNDS [eco_env MAX_REPAIR_ANTENNAS_ITER_DRT 0]]
+if {[eco_env SKIP_ANTENNA_REPAIR_POST_DRT 0]} {
+  set antenna_rounds 0
+}
+set corners [eco_env CORNERS ""]
+set_thread_count [eco_env ECO_THREADS $::env(NUM_CORES)]
+
+# ==============================================================================
+# Timing
+# ==============================================================================
+# The port budgets follow the clock tree, so the constraints are read after
+# the parasitics.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_timing {stage} {
+  set corners [expr {[llength $::corners] ? $::corners : {{}}}]
+  foreach corner $corners {
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    puts [format "ECO %-6s %-5s setup WNS %9.2f TNS %11.2f   hold WNS %9.2f TNS %11.2f" $stage \
+      [expr {$corner eq "" ? "-" : $corner}] \
+      [sta::worst_slack -max {*}$scope] [sta::total_negative_slack -max {*}$scope] \
+      [sta::worst_slack -min {*}$scope] [sta::total_negative_slack -min {*}$scope]]
+  }
+  puts [format "ECO %-6s slew %d  capacitance %d violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Each corner reads its SPEF on its own. One read for all corners left
+# fast-corner hold a few ps off.
+proc eco_read_spef {spefs} {
+  if {[llength $::corners] == 0} {
+    log_cmd read_spef [lindex $spefs 1]
+    return
+  }
+  foreach corner $::corners {
+    if {![dict exists $spefs $corner]} {
+      error "eco_repair: no SPEF for corner $corner"
+    }
+    log_cmd read_spef -corner $corner [dict get $spefs $corner]
+  }
+}
+
+# ==============================================================================
+# Database and parasitics
+# ==============================================================================
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $input
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Fillers go before any estimate. Removed after it, they leave the estimator
+# inconsistent (EST-0104).
+log_cmd remove_fillers
+
+# The resizer builds its trees from the global routes, and those read with a
+# routed database miss pins (RSZ-0074), so the design is routed globally
+# afresh. The nets that the repair changes are estimated from those routes,
+# and every other net keeps its extracted parasitics.
+set global_args [list -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt]
+log_cmd global_route {*}$global_args
+log_cmd estimate_parasitics -global_routing
+
+# The routed wires are not extracted in this session, since the detailed
+# router then lost pins on untouched nets and crashed.
+set spefs {}
+foreach corner $corners {
+  set name ECO_SPEF_[string toupper $corner]
+  if {[env_var_exists_and_non_empty $name]} {
+    dict set spefs $corner $::env($name)
+  }
+}
+set flow_spef [file rootname $input].spef
+if {[dict size $spefs] == 0 && [file exists $flow_spef]} {
+  foreach corner [expr {[llength $corners] ? $corners : {all}}] {
+    dict set spefs $corner $flow_spef
+  }
+}
+if {[dict size $spefs] > 0} {
+  eco_read_spef $spefs
+} else {
+  puts "ECO: no SPEF, timing from the global routes"
+}
+
+eco_constraints
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+eco_timing before
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+# Cells and net pins as they stand, to find what the repair changed
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set cells_before [eco_cells]
+set pins_before  [eco_net_pins]
+
+log_cmd global_route -start_incremental
+log_cmd repair_design -verbose
+log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# ==============================================================================
+# Legalization of new and resized cells
+# ==============================================================================
+# Every other cell is LOCKED while the placer runs, so that only the repair's
+# own cells move.
+set added   0
+set resized 0
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "ECO cells: $added added, $resized resized, $removed removed"
+
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+# A net is rerouted where its pins changed or any of its cells moved or
+# changed master.
+set cells_after [eco_cells]
+set touched [dict create]
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+dict for {name pins} [eco_net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+
+proc eco_unroute {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+puts "ECO nets: [dict size $touched] touched, [eco_unroute [dict keys $touched]] wires removed"
+
+log_cmd global_route -end_incremental {*}$global_args
+
+set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend detail_args $flag $::env($variable)
+  }
+}
+
+# The router can stop on a pin without access (DRT-1231) on a net that the
+# repair never touched. That net's wires go too, and the route runs again.
+proc eco_route {} {
+  for {set round 0} {1} {incr round} {
+    if {![catch {log_cmd detailed_route {*}$::detail_args} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $round >= $::route_retries} {
+      error $message
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $message] {
+      lappend names $name
+    }
+    foreach {match inst pin} [regexp -all -inline {(\S+)/([^/\s]+)} $message] {
+      set instance [$::block findInst $inst]
+      if {$instance eq "NULL"} {
+        continue
+      }
+      set iterm [$instance findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    if {[llength $names] == 0} {
+      error "eco_repair: no net named in: $message"
+    }
+    puts "ECO route: DRT-1231, wires of [join $names] removed, round [expr {$round + 2}]"
+    eco_unroute $names
+  }
+}
+eco_route
+
+# Rerouted long nets can break the antenna rules again.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  if {[repair_antennas]} {
+    eco_route
+  }
+}
+
+if {![design_is_routed]} {
+  error "eco_repair: unrouted nets after the ECO"
+}
+
+# ==============================================================================
+# Fill, supplies and result
+# ==============================================================================
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  log_cmd filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
+
+# Timing after the ECO, from the new wires
+if {[env_var_exists_and_non_empty RCX_RULES]} {
+  set spef [file rootname $output].spef
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  set spefs {}
+  foreach corner [expr {[llength $corners] ? $corners : {all}}] {
+    dict set spefs $corner $spef
+  }
+  eco_read_spef $spefs
+} else {
+  log_cmd estimate_parasitics -global_routing
+}
+eco_constraints
+eco_timing after
+puts "ECO result: $added cells added, $resized resized, $removed removed, [dict size $touched] nets rerouted"
