@@ -2,8 +2,12 @@
 # ite.toml : top-level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/ite.limits.toml"
-design  = "design.json"
+include  = ["signoff/ite.limits.toml", "signoff/ite_bumps.toml"]
+design   = "design.json"
+
+# The top holds 51,000 cells of its own, and its simulations and its GDS hold
+# the four slices too, so every tool gets twice the usual time.
+patience = 2
 
 [files]
 synth = "build/ite/results/asap7/ite/base/1_2_yosys.v"
@@ -75,11 +79,28 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 # ==============================================================================
 # Crossings
 # ==============================================================================
+# Each slice's reset pin leads to the slice's own reset synchronizer, which
+# its own run verifies. A test mode's entries come first in that mode, so
+# shift mode needs its own entry ahead of its reset entry.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_slice*.rst_core_n"]
+modes  = ["func"]
+reason = "each slice takes the raw core reset into a reset synchronizer of its own"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each released through a reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_slice*.rst_core_n"]
+modes  = ["shift"]
+reason = "each slice takes the raw core reset into a reset synchronizer of its own"
 
 [[crossing]]
 scheme = "reset"
@@ -98,8 +119,42 @@ from   = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdat
 reason = "access and read data held through the handshake and sampled only once its synchronized level arrives"
 
 # ==============================================================================
+# Structure
+# ==============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_header[42]", "mem_req_header[43]", "mem_req_header[44]", "mem_req_header[45]", "mem_req_header[46]",
+          "mem_req_header[47]", "mem_req_header[48]", "mem_req_header[49]", "mem_req_header[50]", "mem_req_header[51]",
+          "mem_req_header[52]", "mem_req_header[53]", "mem_req_header[54]", "mem_req_header[55]", "mem_req_header[56]",
+          "mem_req_header[57]", "mem_req_header[58]", "mem_req_header[59]", "mem_req_header[60]", "mem_req_header[61]",
+          "mem_req_header[62]", "mem_req_header[63]"]
+reason = "the memory header's bits [63:42] are zero by its format"
+
+# ID has zeros here, CONTROL reads back only ENABLE, and the keys read as zero
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[1]", "reg_rdata[2]", "reg_rdata[3]", "reg_rdata[4]", "reg_rdata[5]",
+          "reg_rdata[6]", "reg_rdata[7]", "reg_rdata[9]", "reg_rdata[10]", "reg_rdata[11]",
+          "reg_rdata[12]", "reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[16]",
+          "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register reads back a one in these bits of read data"
+
+# ==============================================================================
 # Power
 # ==============================================================================
-# Bump feed points come from the routed grid (flow/ite/bumps.tcl).
+# The bumps' feed points on the M9 straps are in signoff/ite_bumps.toml,
+# which flow/ite/bumps.tcl writes from the routed top. Power is taken over the
+# workload's steady verify hits, the window that the bench prints.
 [power]
-mode = "func"
+mode    = "func"
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ==============================================================================
+# Faults
+# ==============================================================================
+# Fed from a single bump for each rail, the top's drop must break its share.
+[[fault]]
+name  = "one_bump_per_rail"
+build = '''awk '/^sources/ { kept = 0 } /^  \[/ && kept++ >= 8 { next } { print }' signoff/ite_bumps.toml > signoff/one_bump.toml && mv signoff/one_bump.toml signoff/ite_bumps.toml'''
+fails = "ir"

@@ -86,8 +86,73 @@ modes  = ["shift"]
 reason = "the reset synchronizer is no part of a chain, so shift mode keeps it as in func"
 
 # ==============================================================================
+# Structure
+# ==============================================================================
+# Requester field of the memory tag
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_header[4]", "mem_req_header[5]", "mem_req_header[7]", "mem_req_header[8]", "mem_req_header[9]"]
+reason = "the tag's requester bits [9:7] and [5:4] leave the slice as zero and the top fills them in"
+
+# A slice node's line address is {1'b0, level, number} with a number below 2^24
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_header[34]", "mem_req_header[35]", "mem_req_header[36]", "mem_req_header[37]", "mem_req_header[41]"]
+reason = "line address bits [27:24] and [31] are zero for every node that a slice fetches"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_header[42]", "mem_req_header[43]", "mem_req_header[44]", "mem_req_header[45]", "mem_req_header[46]",
+          "mem_req_header[47]", "mem_req_header[48]", "mem_req_header[49]", "mem_req_header[50]", "mem_req_header[51]",
+          "mem_req_header[52]", "mem_req_header[53]", "mem_req_header[54]", "mem_req_header[55]", "mem_req_header[56]",
+          "mem_req_header[57]", "mem_req_header[58]", "mem_req_header[59]", "mem_req_header[60]", "mem_req_header[61]",
+          "mem_req_header[62]", "mem_req_header[63]"]
+reason = "the memory header's bits [63:42] are zero by its format"
+
+[[allow]]
+what   = "constant_output"
+names  = ["crypto_req_address[27]"]
+reason = "bit 27 is zero in both address forms, a data line's {4'hF, 1'b0, A} and a slice node's {1'b0, level, number}"
+
+# Responses are steered to the slice by the requester field
+[[allow]]
+what   = "unread_input"
+names  = ["mem_rsp_header[4]", "mem_rsp_header[5]", "mem_rsp_header[6]", "mem_rsp_header[7]", "mem_rsp_header[8]",
+          "mem_rsp_header[9]", "mem_rsp_header[10]", "mem_rsp_header[11]", "mem_rsp_header[12]", "mem_rsp_header[13]",
+          "mem_rsp_header[14]", "mem_rsp_header[15]", "mem_rsp_header[16]", "mem_rsp_header[17]", "mem_rsp_header[18]",
+          "mem_rsp_header[19]", "mem_rsp_header[20]", "mem_rsp_header[21]", "mem_rsp_header[22]", "mem_rsp_header[23]",
+          "mem_rsp_header[24]", "mem_rsp_header[25]", "mem_rsp_header[26]", "mem_rsp_header[27]", "mem_rsp_header[28]",
+          "mem_rsp_header[29]", "mem_rsp_header[30]", "mem_rsp_header[31]", "mem_rsp_header[32]", "mem_rsp_header[33]",
+          "mem_rsp_header[34]", "mem_rsp_header[35]", "mem_rsp_header[36]", "mem_rsp_header[37]", "mem_rsp_header[38]",
+          "mem_rsp_header[39]", "mem_rsp_header[40]", "mem_rsp_header[41]", "mem_rsp_header[42]", "mem_rsp_header[43]",
+          "mem_rsp_header[44]", "mem_rsp_header[45]", "mem_rsp_header[46]", "mem_rsp_header[47]", "mem_rsp_header[48]",
+          "mem_rsp_header[49]", "mem_rsp_header[50]", "mem_rsp_header[51]", "mem_rsp_header[52]", "mem_rsp_header[53]",
+          "mem_rsp_header[54]", "mem_rsp_header[55]", "mem_rsp_header[56]", "mem_rsp_header[57]", "mem_rsp_header[58]",
+          "mem_rsp_header[59]", "mem_rsp_header[60]", "mem_rsp_header[61]", "mem_rsp_header[62]", "mem_rsp_header[63]"]
+reason = "the slice reads only the write bit, the beat bit and its own two tag bits of a response"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice has no test-mode logic, and its clock gates open on scan_en alone"
+
+# ==============================================================================
 # Power
 # ==============================================================================
 # The partition is fed over its M6 supply pins, so it names no sources.
+# Power is taken over the workload's steady verify hits, the window that the
+# bench prints, and not over the reset and cache warm-up ahead of it.
 [power]
-mode = "func"
+mode    = "func"
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ==============================================================================
+# Faults
+# ==============================================================================
+# The session that writes the timing views drops the port drivers, loads and
+# global derates. Should that switch reach sign-off, sdc must refuse it.
+[[fault]]
+name  = "view_constraints"
+build = "sed -i 's/^set view .*/set view 1/' constraints/ite_slice.sdc && grep -qx 'set view 1' constraints/ite_slice.sdc"
+fails = "sdc"
