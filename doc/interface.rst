@@ -490,10 +490,12 @@ two resets may be applied in any order and may overlap.
 9. Slice ports
 ==============
 
-The slice's ports are registered next to their pins, with skid buffers, so
-that ``ready`` is registered too. The top feeds each host channel straight to
-its slice. The slice's ports are listed below, apart from the lock ports of
-section 6.1.
+The slice's ports are registered next to their pins. The memory and pad
+requests each leave from a two-entry skid buffer, so that ``mem_req_ready``
+and ``crypto_req_ready`` reach only flops, and memory responses and pads pass
+one register before any logic. A write's second beat always follows its first
+in the next cycle. The top feeds each host channel straight to its slice. The
+slice's ports are listed below, apart from the lock ports of section 6.1.
 
 ========================  =====  =====  ====================================================
 Port                      Dir    Width  Description
