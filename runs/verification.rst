@@ -90,6 +90,10 @@ ite        before, note 1 applied       25 of 30         18 of 20        fail
 ite        after, note 1 applied        27 of 30         18 of 20        pass
 ite_slice  before                       28 of 30         18 of 20        pass
 ite_slice  after                        29 of 30         18 of 20        pass
+ite        skid buffers, bench before   25 of 30         17 of 20        fail
+ite        skid buffers, bench after    26 of 30         19 of 20        pass
+ite_slice  skid buffers, bench before   29 of 30         17 of 20        pass
+ite_slice  skid buffers, bench after    29 of 30         19 of 20        pass
 =========  ===========================  ===============  ==============  ===============
 
 Note 1. The mutant check simulates the RTL as Yosys reads it, written back as
@@ -104,6 +108,14 @@ writes is a loop over the eight counters with a constant index, which reads
 the same in both tools. The statement must be rewritten that way in
 ``rtl/shared_walker.sv`` before the check can pass on the repository.
 
+The "skid buffers" rows are signoff mutants on the working tree of the slice
+skid-buffer change, which places a two-entry skid buffer on each of the
+slice's memory and pad request outputs and a pin register on its memory
+responses. The change redraws the mutants, so the numbers of those rows differ
+from the earlier ones. The "bench before" runs use the eleven runs of
+section 1 as they were, and the "bench after" runs add the two scenarios of
+section 3.2.
+
 The run folders are listed below (``build/`` is the build folder).
 
 ================================  ============================================
@@ -114,6 +126,10 @@ ite_slice, before                 ``build/verif/ite_slice``
 ite, before, note 1 applied       ``build/verif/scratch/build/verif_ite``
 ite, after                        ``build/verif/scratch/build/verif_ite5``
 ite_slice, after                  ``build/verif/scratch/build/verif_slice5``
+ite, skid buffers, before         ``build/tb_fix/mut_top``
+ite, skid buffers, after          ``build/tb_fix/mut_top_after``
+ite_slice, skid buffers, before   ``build/tb_fix/mut_slice``
+ite_slice, skid buffers, after    ``build/tb_fix/mut_slice_after``
 ================================  ============================================
 
 The "before" runs of the committed bench used its seven runs without seeds,
@@ -122,13 +138,14 @@ and the later ones the eleven runs of section 1.
 3.1 Survivors
 -------------
 
-The survivors of the final runs and the reason each is left are given below.
+The survivors of the "bench after" runs of the skid-buffer change and the
+reason each is left are given below.
 
 ======  =======  ===========================================  ================================================
 Level   Number   Change                                       Reason
 ======  =======  ===========================================  ================================================
 ite     0        ``node_pad_valid`` also falls outside the    equivalent: ``hash_valid`` rises only after the
-                 MAC states (slice_walker.sv:1020)            request made on entry to S_FILL_MAC or
+                 MAC states (slice_walker.sv:1010)            request made on entry to S_FILL_MAC or
                                                               S_EVICT_MAC and falls on leaving it, so the
                                                               dropped state term is always true
 ite     10       way 0 tag macro of the node cache sees set   not reached: sets s and s+4 share way 0's tag,
@@ -139,24 +156,84 @@ ite     14       register hold fields loaded in every         not observable: th
                                                               change during a request, which the handshake
                                                               forbids, and the core side samples them within
                                                               three core cycles of the request
-ite     98 (c)   write slot 3 of the shared walker never      not reached: needs a fetch of a node whose write
+ite     29       ``host_req_ready`` of slice 2 rises one      not observable: the interface lets ``ready``
+                 cycle later after the MAC frees the high     rise at any time, and the MAC sets the pace of
+                 half of the line register                    a hit stream. The workload keeps 16.0 cycles a
+                 (slice_request_buffer.sv:351)                line with this change, and did so in a scratch
+                                                              run with every pad held until 30 cycles after
+                                                              its request left the slice, beyond the 21 of
+                                                              interface section 3.5
+ite     97 (c)   write slot 3 of the shared walker never      not reached: needs a fetch of a node whose write
                  matches a fetch (shared_walker.sv:254)       sits in slot 3, with four shared writes in
                                                               flight; the evictions run meets slots 0 to 2
-ite     103 (c)  slot 1 source bit of the slice 0 pad stage   not reached: slot 1 of that stage filled by two
-                 inverted while held (chain_stage.sv:146)     requests of slice 0 was not seen, even with the
-                                                              crypto port stalled
-slice   21       PLRU touched on a miss as well as a hit      replacement order only: the fill that follows
-                 (slice_walker.sv:817)                        touches its own way, and every response and
+slice   24       PLRU touched on a miss as well as a hit      replacement order only: the fill that follows
+                 (slice_walker.sv:815)                        touches its own way, and every response and
                                                               node write stays correct
-slice   90 (c)   walker entry index loaded while idle         equivalent in use: the request buffer shows the
-                 without a lookup (slice_walker.sv:356)       next entry's index before ``lookup_valid`` rises
-slice   101 (c)  PLRU bits lose their reset                   equivalent in use: fills take invalid ways first,
+slice   104 (c)  PLRU bits lose their reset                   equivalent in use: fills take invalid ways first,
                  (slice_cache.sv:105)                         and the four touches that fill a set write every
                                                               PLRU bit of it
 ======  =======  ===========================================  ================================================
 
 Mutants marked (c) are of the control draw. Slice survivors are numbered as
-in the partition's own run.
+in the partition's own run. Two survivors of the earlier record are caught
+now, both by the pad backpressure of section 3.2. These are the slot 1
+source bit of the slice 0 pad stage (ite 102), given before as not reached,
+and the walker entry index loaded while idle (slice 91), given before as
+equivalent in use. The second reason does not hold once the pad buffer
+fills.
+
+3.2 Tests for the skid-buffer change
+------------------------------------
+
+The change left three new survivors at the top: the pad buffer's
+``in_ready`` stuck at 1 (ite 4, slice 90), the merge count's bit 0 stuck at
+0 in one lock entry (ite 108) and the late ``host_req_ready`` of ite 29. No
+run ever filled the pad buffer, and no run merged an INCREMENT into that
+entry for that child. Two scenarios were added to existing runs, so the
+bench keeps its eleven runs. They are listed below.
+
+==========================================  ==========  =======================================================
+Scenario                                    Run         Catches
+==========================================  ==========  =======================================================
+pad and memory requests held back           stress      pad buffer overrun (ite 4, slice 90), pad stage slot 1
+                                                        source (ite 102), walker entry index (slice 91)
+INCREMENTs of four slices merged in one     evictions   lost merge count (ite 108)
+lock entry
+==========================================  ==========  =======================================================
+
+In the first, each host sends VERIFYs of 16 written lines, with one UPDATE of
+those lines in twenty and one UPDATE of a new granule in twenty, while the
+DRAM and encryption engine models take a memory beat or a pad request in 5% of
+the cycles. The pad requests of the hits then fill the slice's pad buffer and
+the crypto chain, and the misses and write-backs fill the memory path. Every
+response is checked as in the other scenarios. With the pad buffer's
+``in_ready`` stuck at 1, a pad request is overwritten and the pads after it go
+to the wrong lines:
+
+.. code-block:: text
+
+   ERROR 129705.2 ns cycle 110294: host1 VERIFY line 0x184800b tag 27: MISMATCH for the correct stored MAC under counter 1 (interface 1.3, 3.3)
+
+In the second, all four hosts update one line each under one even L5 node, a
+cycle apart and in an order that turns every round. Child h (h + 4 in odd
+passes) falls into one L4 set of slice h, so from the fifth round of a pass on
+the four slices write back sibling L4 nodes and send their INCREMENTs within a
+few cycles. The memory and pad latencies are fixed to keep the slices in step.
+The verify of an unwritten line under an odd L5 node adds one READ a round, so
+that the entry merged into moves around the table. Over 64 rounds the table
+merges 128 INCREMENTs, into 116 of its 128 pairs of entry and child (counted
+with a probe in a scratch build of the bench). A lost merge leaves a slice
+waiting for its completion:
+
+.. code-block:: text
+
+   ERROR 263752.7 ns cycle 224279: updates below L5 node 352: 1 requests unanswered after 100000 cycles
+
+With both scenarios the top's eleven runs take 36.2 s (``rtl_simulation_s``,
+the top's run alone), of which the scenarios take about 1.6 s. The unchanged
+runs take longer than section 1 gives (the review run takes 8.6 s for 313,129
+cycles). Line and branch coverage are 99.45% and 97.46% at the top, and 99.46%
+and 98.04% in the partition, with ``FIGURE cycles_per_line`` at 16.0.
 
 4. Tests added
 ==============

@@ -1270,6 +1270,41 @@ module ite_tb;
     wait_idle(1500000, "stress");
     verify_all("stress verify");
     end_scenario();
+
+    // The ports take a pad request or a memory beat in about one cycle of
+    // twenty. A stream of hits then queues pad requests inside every slice,
+    // and the misses and write-backs among them queue memory requests.
+    begin_scenario("pad and memory requests held back");
+    set_channels(0, 100, 100, 5, 60, 100, 10);
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        send(h, make_line(96 + h, h, i), 1);
+      end
+    end
+    wait_idle(100000, "hot lines");
+    mem_ready_percent = 5;
+    crypto_ready_percent = 5;
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < stress_count / 2; i++) begin
+        int roll;
+        roll = $urandom_range(19);
+        if (roll == 0) begin
+          send(h, make_line(100 + $urandom_range(11), h + 4 * $urandom_range(1), $urandom_range(32767)), 1);
+        end
+        else if (roll == 1) begin
+          send(h, make_line(96 + h, h, $urandom_range(15)), 1);
+        end
+        else begin
+          send(h, make_line(96 + h, h, $urandom_range(15)), 0);
+        end
+      end
+    end
+    wait_idle(100000, "pad and memory requests held back");
+    end_scenario();
   endtask
 
   // ==========================================================================
@@ -1573,6 +1608,49 @@ module ite_tb;
     end_scenario();
   endtask
 
+  // In each round the hosts update one line each under one even L5 node, a
+  // cycle apart, in an order that turns every round. Child h (h + 4 in odd
+  // passes) of these nodes falls into one L4 set of slice h, so from the
+  // fifth round of a pass on the four slices write back sibling L4 nodes
+  // and their INCREMENTs meet in one lock entry. Fixed latencies keep the
+  // slices in step. The verify of an unwritten line adds one READ, so that
+  // the entries merged into move around the table from round to round.
+  task automatic sibling_write_backs();
+    begin_scenario("INCREMENTs of four slices merged in one lock entry");
+    set_channels(0, 100, 100, 20, 20, 100, 4);
+    crypto_latency_min = 4;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 64; round++) begin
+      int pass;
+      int node;
+      pass = round / 16;
+      node = 32 * (round % 16);
+      /* verilator unroll_disable */
+      for (int k = 0; k < HOSTS; k++) begin
+        int h;
+        h = (round + pass + k) % HOSTS;
+        send(h, make_line(node, h + 4 * (pass % 2), 8 * round), 1);
+        core_cycles(1);
+      end
+      send(round % HOSTS, make_line(2 * round + 1, round % HOSTS, 0), 0);
+      wait_idle(100000, $sformatf("updates below L5 node %0d", node));
+    end
+
+    // A pass fetches again the L4 nodes written back two passes before, and
+    // these verifies fetch some of those written back in the last two.
+    /* verilator unroll_disable */
+    for (int round = 32; round < 64; round++) begin
+      if (round % 16 < 4) begin
+        /* verilator unroll_disable */
+        for (int h = 0; h < HOSTS; h++) begin
+          send(h, make_line(32 * (round % 16), h + 4 * ((round / 16) % 2), 8 * round), 0);
+        end
+      end
+    end
+    wait_idle(100000, "verify after merged INCREMENTs");
+    end_scenario();
+  endtask
+
   task automatic run_evictions();
     set_channels(0, 100, 60, 10, 40, 60, 6);
     power_up();
@@ -1625,6 +1703,8 @@ module ite_tb;
     begin_scenario("shared evictions, verify");
     verify_all("shared evictions, verify");
     end_scenario();
+
+    sibling_write_backs();
   endtask
 
   // ==========================================================================
