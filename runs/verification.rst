@@ -241,25 +241,25 @@ and 98.04% in the partition, with ``FIGURE cycles_per_line`` at 16.0.
 The following scenarios were added to the bench. Each prints its own PASS or
 FAIL line, and all checks are made at the ports against the reference model.
 
-==========================================  ========  =========================================================
-Scenario                                    Run       Catches or reaches
-==========================================  ========  =========================================================
-dirty L5 node evicted below an uncached     evictions descent through an uncached L6 node, fetch of a
-L6 node                                               never-written node as zeros
-dirty L7 node evicted into the root         evictions root read, add and write
-dirty L5 node evicted below uncached L6     evictions root update, fetch and check of written ancestors
-and L7 nodes                                          on the way down
-dirty L6 node evicted below an uncached     evictions L6 eviction, L7 miss during an eviction
+==========================================  =========  =========================================================
+Scenario                                    Run        Catches or reaches
+==========================================  =========  =========================================================
+dirty L5 node evicted below an uncached     evictions  descent through an uncached L6 node, fetch of a
+L6 node                                                never-written node as zeros
+dirty L7 node evicted into the root         evictions  root read, add and write
+dirty L5 node evicted below uncached L6     evictions  root update, fetch and check of written ancestors
+and L7 nodes                                           on the way down
+dirty L6 node evicted below an uncached     evictions  L6 eviction, L7 miss during an eviction
 L7 node
-TREE_FAULT for a tampered L7 node, L5 node  evictions failed checks of shared nodes met by a READ
-path fetched again while its write-back is  evictions interface 4.3 on every slice, with the write held
-unanswered                                            in the second entry of the write-back buffer
-shared evictions, verify                    evictions every line written in the run
-memory and crypto ports stalled             basic     full request queues in the memory and pad chains
-workload warm-up over all four ways         workload  pseudo-LRU choice of the fill (section 4.1)
-register access held after ``reg_ack``      basic     the port waiting for ``reg_req`` to fall
-gaps between the two request beats          basic     a host dropping ``valid`` between beats
-==========================================  ========  =========================================================
+TREE_FAULT for a tampered L7 node, L5 node  evictions  failed checks of shared nodes met by a READ
+path fetched again while its write-back is  evictions  interface 4.3 on every slice, with the write held
+unanswered                                             in the second entry of the write-back buffer
+shared evictions, verify                    evictions  every line written in the run
+memory and crypto ports stalled             basic      full request queues in the memory and pad chains
+workload warm-up over all four ways         workload   pseudo-LRU choice of the fill (section 4.1)
+register access held after ``reg_ack``      basic      the port waiting for ``reg_req`` to fall
+gaps between the two request beats          basic      a host dropping ``valid`` between beats
+==========================================  =========  =========================================================
 
 The evictions run lets host 0 update one line under each of a list of L5
 nodes, one request at a time. Even L5 nodes under child 0 share one L4 set of
