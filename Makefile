@@ -64,8 +64,8 @@ do-synth-$(1):
 
 do-place-$(1):
 	$(call ORFS,$(1)) clean_floorplan clean_place
-	$(call ORFS,$(1)) place
-	$(call ORFS,$(1)) run RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
+	$(call ORFS,$(1)) place SLICE_VIEW_STAGE=place
+	$(call ORFS,$(1)) run SLICE_VIEW_STAGE=place RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
 
 do-final-$(1):
 	$(call ORFS,$(1)) clean_cts clean_route clean_finish
@@ -82,28 +82,31 @@ final: $(addprefix final-,$(LEVELS))
 # ==============================================================================
 # One session for each corner: with several loaded, every view would get the
 # slow corner's clock-to-output and hide hold misses at the top. The top is
-# built on the routed partition's views. CI, which routes nothing, writes them
-# from the placed partition with VIEW_STAGE=place.
+# placed on the placed partition's views (views_place), whose outline and pins
+# are those of the routed one, and takes the routed partition's views (views)
+# from its clock tree on, since its trunk is balanced against the partition's
+# own insertion.
 VIEW_CORNERS = slow typical fast
-VIEW_STAGE  ?= final
-VIEW_STAMP   = build/ite_slice/views/$(VIEW_STAGE).stamp
 
-views: $(VIEW_STAMP)
+define VIEW_RULES
+.PHONY: do-views-$(1)
+build/ite_slice/$(2)/views.stamp: build/ite_slice/$(1).stamp flow/write_views.tcl
+	$$(call STAGE,do-views-$(1))
 
-$(VIEW_STAMP): build/ite_slice/$(VIEW_STAGE).stamp flow/write_views.tcl
-	$(call STAGE,do-views)
-
-.PHONY: do-views
-do-views:
-	mkdir -p build/ite_slice/views
-	rm -f build/ite_slice/views/*.stamp
+do-views-$(1):
+	mkdir -p build/ite_slice/$(2)
 	for corner in $(VIEW_CORNERS); do \
-	  $(call ORFS,ite_slice) run CORNERS=$$corner ITE_VIEW=1 VIEW_STAGE=$(VIEW_STAGE) \
-	    RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(VIEW_STAGE)_$$corner; \
+	  $(call ORFS,ite_slice) run CORNERS=$$$$corner ITE_VIEW=1 VIEW_STAGE=$(1) \
+	    RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$$$$corner; \
 	done
+endef
+$(eval $(call VIEW_RULES,place,views_place))
+$(eval $(call VIEW_RULES,final,views))
 
-build/ite/place.stamp: $(VIEW_STAMP)
-build/ite/final.stamp: build/ite_slice/final.stamp
+views: build/ite_slice/views/views.stamp
+
+build/ite/place.stamp: build/ite_slice/views_place/views.stamp
+build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp
 
 # Bump feed points of the routed top, for the static IR check
 signoff/ite_bumps.toml: build/ite/final.stamp flow/ite/bumps.tcl
@@ -120,17 +123,17 @@ TOP_NETLIST  = $(call RESULTS,ite)/1_2_yosys.v
 
 .PHONY: ci ci-bench ci-flow ci-early check-place-fails check-floorplan
 ci:
-	$(MAKE) --no-print-directory -k -j2 VIEW_STAGE=place ci-bench ci-flow ci-early
+	$(MAKE) --no-print-directory -k -j2 ci-bench ci-flow ci-early
 
 ci-bench:
-	signoff run signoff/ite_slice.toml --only lock,design,bench,mutants
-	signoff run signoff/ite.toml --only lock,design,bench,mutants
+	signoff run signoff/ite_slice.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/ite.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: place-ite_slice check-place-fails check-floorplan
 
-ci-early: build/ite_slice/place.stamp $(VIEW_STAMP) build/ite/synth.stamp
+ci-early: build/ite_slice/place.stamp build/ite_slice/views_place/views.stamp build/ite/synth.stamp
 	signoff run signoff/ite_slice.toml --early $(SLICE_PLACED)
-	signoff run signoff/ite.toml --early $(TOP_NETLIST)
+	signoff run signoff/ite.toml --early $(TOP_NETLIST) -D slice_views=build/ite_slice/views_place
 
 # The placement check must fail on an SDC that names a missing port.
 check-place-fails: build/ite_slice/place.stamp

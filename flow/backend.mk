@@ -20,9 +20,10 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
 # Repair margins
 # ==============================================================================
 # Flat timing of the hierarchy reads hold inside a slice a few ps worse than
-# the slice alone, so the partition keeps that much more hold margin.
-export SETUP_SLACK_MARGIN      = 0
-export HOLD_SLACK_MARGIN       = 15
+# the slice alone, so repair keeps 5 ps of hold margin. A wider margin put
+# nearly every scan-in and short register path of the slice under repair
+# (6,129 endpoints under 15 ps at FF after the tree, all above -10 ps).
+export HOLD_SLACK_MARGIN       = 5
 
 # ==============================================================================
 # Routing and GDS

@@ -115,3 +115,35 @@ check-targets-fail:
 	     $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $(CHECK_LOGS)/clock_slew_limit.log 2>&1; then \
 	  echo "check_clock_tree.tcl passed a 20 ps clock slew limit"; exit 1; fi
 	grep '^FAIL  clock_slew' $(CHECK_LOGS)/clock_slew_limit.log
+
+# ==============================================================================
+# Scan shift of the final netlists
+# ==============================================================================
+SCAN_SLICE_CHAINS ?= $(call RESULTS,ite_slice)/scan_chains.txt
+SCAN_TOP_CHAINS   ?= $(call RESULTS,ite)/scan_chains.txt
+
+.PHONY: check-scan
+check-scan:
+	mkdir -p $(CHECK_LOGS)
+	tests/scan/self_test.sh ite_slice $(CHECK_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) \
+	  > $(CHECK_LOGS)/scan_ite_slice.log 2>&1 || { tail -20 $(CHECK_LOGS)/scan_ite_slice.log; exit 1; }
+	tail -3 $(CHECK_LOGS)/scan_ite_slice.log
+	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_CHAINS=$(SCAN_SLICE_CHAINS) \
+	  tests/scan/self_test.sh ite $(CHECK_TOP_NETLIST) $(SCAN_TOP_CHAINS) \
+	  > $(CHECK_LOGS)/scan_ite.log 2>&1 || { tail -20 $(CHECK_LOGS)/scan_ite.log; exit 1; }
+	tail -3 $(CHECK_LOGS)/scan_ite.log
+
+# ==============================================================================
+# Sign-off of every level
+# ==============================================================================
+# The partition first: the top's run reads its verdict, GDS and views. Every
+# step runs, and the target fails at the end if one did.
+.PHONY: signoff signoff-ite_slice signoff-ite
+signoff:
+	$(MAKE) --no-print-directory -k signoff-ite_slice signoff-ite check-targets check-scan
+
+signoff-ite_slice: build/ite_slice/final.stamp
+	signoff run signoff/ite_slice.toml
+
+signoff-ite: signoff-ite_slice build/ite/final.stamp signoff/ite_bumps.toml
+	signoff run signoff/ite.toml

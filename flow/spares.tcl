@@ -80,7 +80,12 @@ set spare_gates {
   XOR2x1   2   XNOR2x1  2   AO22x1   4   BUFx2    4
 }
 set spare_flops 8
-lassign $::env(TIELO_CELL_AND_PORT) tie_name tie_port
+# The placement stage's environment no longer holds the platform's tie cell
+set tie_cell "TIELOx1_ASAP7_75t_L L"
+if {[info exists ::env(TIELO_CELL_AND_PORT)]} {
+  set tie_cell $::env(TIELO_CELL_AND_PORT)
+}
+lassign $tie_cell tie_name tie_port
 set tie_group 4
 
 set masters [list $flop_master]

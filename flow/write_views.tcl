@@ -7,7 +7,10 @@
 # for the early views of a placed partition, or final for the routed one.
 set view_corner [lindex $::env(CORNERS) 0]
 set view_stage $::env(VIEW_STAGE)
-set views [file dirname $::env(WORK_HOME)/views/x]
+set views $::env(WORK_HOME)/views
+if {$view_stage eq "place"} {
+  set views $::env(WORK_HOME)/views_place
+}
 file mkdir $views
 
 source $::env(SCRIPTS_DIR)/util.tcl

@@ -9,6 +9,11 @@ design   = "design.json"
 # the four slices too, so every tool gets twice the usual time.
 patience = 2
 
+# The routed partition's views. CI, which routes nothing, names the placed
+# partition's views instead (-D slice_views=build/ite_slice/views_place).
+[vars]
+slice_views = "build/ite_slice/views"
+
 [files]
 synth = "build/ite/results/asap7/ite/base/1_2_yosys.v"
 odb   = "build/ite/results/asap7/ite/base/6_final.odb"
@@ -63,9 +68,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # to a session.
 [[macro]]
 name = "ite_slice"
-lef  = "build/ite_slice/views/ite_slice.lef"
+lef  = "$slice_views/ite_slice.lef"
 gds  = "build/ite_slice/results/asap7/ite_slice/base/6_final.gds"
-lib  = { slow = "build/ite_slice/views/ite_slice_slow.lib", typical = "build/ite_slice/views/ite_slice_typical.lib", fast = "build/ite_slice/views/ite_slice_fast.lib" }
+lib  = { slow = "$slice_views/ite_slice_slow.lib", typical = "$slice_views/ite_slice_typical.lib", fast = "$slice_views/ite_slice_fast.lib" }
 
 # ==============================================================================
 # Scan

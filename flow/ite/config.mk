@@ -23,7 +23,9 @@ export MACROS                    = fakeram7_64x256 fakeram7_64x28
 # The partition is a hardened block, read from the views of its placed run.
 export SYNTH_BLACKBOXES          = ite_slice
 export SYNTH_BLACKBOX_PARAMETERS = MAC_DIGIT
-SLICE_VIEWS                      = build/ite_slice/views
+# Placement reads the placed partition's views (SLICE_VIEW_STAGE=place),
+# every later stage the routed partition's.
+SLICE_VIEWS                      = build/ite_slice/views$(if $(filter place,$(SLICE_VIEW_STAGE)),_place)
 export BLOCK_LEFS                = $(SLICE_VIEWS)/ite_slice.lef
 export BLOCK_SLOW_LIBS           = $(SLICE_VIEWS)/ite_slice_slow.lib
 export BLOCK_FAST_LIBS           = $(SLICE_VIEWS)/ite_slice_fast.lib
