@@ -316,13 +316,18 @@ proc tree_figures {sinks} {
     skew [expr {max($late_spread, $early_spread)}] count [llength $sinks]]
 }
 
-proc check_tree {name sinks insertion_limit skew_limit} {
+proc check_tree {name sinks insertion_limit skew_limit {skewed ""}} {
   set figures [tree_figures $sinks]
   dict with figures {
     if {$insertion_limit ne ""} {
       report [expr {$insertion <= $insertion_limit}] $name/insertion \
         [format "%.1f ps at %s, limit %d (%d sinks)" $insertion $latest $insertion_limit $count]
     }
+  }
+  if {$skewed ne ""} {
+    set figures [tree_figures $skewed]
+  }
+  dict with figures {
     report [expr {$skew <= $skew_limit}] $name/skew \
       [format "%.1f ps, %.1f to %.1f ps (earliest %s), limit %d" $skew $minimum $insertion \
         $earliest $skew_limit]
@@ -332,8 +337,41 @@ proc check_tree {name sinks insertion_limit skew_limit} {
 # ==============================================================================
 # Insertion and skew
 # ==============================================================================
+# The flow hangs each SRAM ahead of the registers that launch into it, which
+# holds its hold time without buffers, so the SRAMs are useful skew and not
+# part of the registers' skew. Each must still arrive within the skew budget
+# before the earliest register and no later than the latest one.
 set budget [dict get $budgets $design]
-check_tree $design $sinks [dict get $budget insertion] [dict get $budget skew]
+set registers {}
+set srams {}
+foreach sink $sinks {
+  set cell [get_cells -quiet [file dirname [lindex $sink 0]]]
+  if {$cell ne "" && [string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    lappend srams $sink
+  } else {
+    lappend registers $sink
+  }
+}
+check_tree $design $sinks [dict get $budget insertion] [dict get $budget skew] $registers
+if {[llength $srams] > 0} {
+  set figures [tree_figures $registers]
+  set low  [expr {[dict get $figures minimum] - [dict get $budget skew]}]
+  set high [dict get $figures insertion]
+  set outside {}
+  set earliest ""
+  foreach sram $srams {
+    set late [lindex $sram 1]
+    if {$earliest eq "" || $late < $earliest} {
+      set earliest $late
+    }
+    if {$late < $low || $late > $high} {
+      lappend outside [format "%s %.1f" [lindex $sram 0] $late]
+    }
+  }
+  report [expr {[llength $outside] == 0}] $design/sram_offset \
+    [format "%d SRAMs from %.1f ps, allowed %.1f to %.1f ps%s" [llength $srams] $earliest $low $high \
+      [expr {[llength $outside] ? ": [join [lrange $outside 0 3] {, }]" : ""}]]
+}
 
 # Each slice copy in the hierarchy. Its insertion is counted from the output
 # of the top's trunk buffer that drives its clock pin, so it includes the
@@ -342,7 +380,7 @@ if {$flat} {
   foreach block $blocks {
     set name [get_full_name $block]
     set own {}
-    foreach sink $sinks {
+    foreach sink $registers {
       if {[string first "$name/" [lindex $sink 0]] == 0} {
         lappend own $sink
       }
