@@ -37,6 +37,11 @@ all: final
 # Each stamp holds the hash of its stage's inputs, and a stage reruns only
 # when that content changes (flow/unchanged). The partition is built first,
 # and the top on the partition's views.
+# The top's tree and routes run on eight threads, everything else on four.
+# Each count is fixed, since a run repeats exactly only at the same count.
+ROUTE_THREADS_ite_slice = 4
+ROUTE_THREADS_ite       = 8
+
 STAGE = flow/unchanged $@ $^ || $(MAKE) --no-print-directory $(1); flow/unchanged --record $@ $^
 
 define LEVEL_RULES
@@ -50,10 +55,11 @@ build/$(1)/synth.stamp: $(call DESIGN,$(1)) $(shell flow/design_files $(call DES
 	$$(call STAGE,do-synth-$(1))
 
 build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place_check.tcl \
-                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/bumps.tcl,$(wildcard flow/$(1)/*.tcl))
+                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/bumps.tcl,$(wildcard flow/$(1)/*.tcl))
 	$$(call STAGE,do-place-$(1))
 
-build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl
+build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl \
+                        $(wildcard flow/$(1)/route.tcl)
 	$$(call STAGE,do-final-$(1))
 
 do-synth-$(1):
@@ -69,7 +75,7 @@ do-place-$(1):
 
 do-final-$(1):
 	$(call ORFS,$(1)) clean_cts clean_route clean_finish
-	$(call ORFS,$(1)) finish
+	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) finish
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
@@ -83,9 +89,10 @@ final: $(addprefix final-,$(LEVELS))
 # One session for each corner: with several loaded, every view would get the
 # slow corner's clock-to-output and hide hold misses at the top. The top is
 # placed on the placed partition's views (views_place), whose outline and pins
-# are those of the routed one, and takes the routed partition's views (views)
-# from its clock tree on, since its trunk is balanced against the partition's
-# own insertion.
+# are those of the routed one. It builds its tree and routes on the views of
+# the partition's tree after global route (views_tree), so that it can start
+# while the partition's detailed route runs. Sign-off, the flat timing and an
+# ECO on the routed top read the routed partition's views (views).
 VIEW_CORNERS = slow typical fast
 
 define VIEW_RULES
@@ -103,10 +110,21 @@ endef
 $(eval $(call VIEW_RULES,place,views_place))
 $(eval $(call VIEW_RULES,final,views))
 
+build/ite_slice/views_tree/views.stamp: build/ite_slice/final.stamp flow/write_views.tcl
+	$(call STAGE,do-views-tree)
+
+.PHONY: do-views-tree
+do-views-tree:
+	mkdir -p build/ite_slice/views_tree
+	for corner in $(VIEW_CORNERS); do \
+	  $(call ORFS,ite_slice) run CORNERS=$$corner ITE_VIEW=1 VIEW_STAGE=tree \
+	    RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_tree_$$corner; \
+	done
+
 views: build/ite_slice/views/views.stamp
 
 build/ite/place.stamp: build/ite_slice/views_place/views.stamp
-build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp
+build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views_tree/views.stamp
 
 # Bump feed points of the routed top, for the static IR check
 signoff/ite_bumps.toml: build/ite/final.stamp flow/ite/bumps.tcl

@@ -13,6 +13,6 @@ eco-$(1): $(call RESULTS,$(1))/6_eco.odb
 
 $(call RESULTS,$(1))/6_eco.odb: $(call RESULTS,$(1))/6_final.odb flow/eco_repair.tcl
 	$(call ORFS,$(1)) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_INPUT=$$< ECO_OUTPUT=$$@ ECO_SDC=constraints/$(1).sdc ECO_THREADS=$(ECO_THREADS)
+	  SLICE_VIEW_STAGE=final ECO_INPUT=$$< ECO_OUTPUT=$$@ ECO_SDC=constraints/$(1).sdc ECO_THREADS=$(ECO_THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ECO_RULES,$(level))))

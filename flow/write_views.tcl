@@ -8,8 +8,8 @@
 set view_corner [lindex $::env(CORNERS) 0]
 set view_stage $::env(VIEW_STAGE)
 set views $::env(WORK_HOME)/views
-if {$view_stage eq "place"} {
-  set views $::env(WORK_HOME)/views_place
+if {$view_stage ne "final"} {
+  set views $::env(WORK_HOME)/views_$view_stage
 }
 file mkdir $views
 
@@ -23,6 +23,19 @@ if {$view_stage eq "final"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$view_stage eq "tree"} {
+  # The partition after its tree and global route, so that the top can build
+  # its own tree before the partition's detailed route ends
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "views: no global routes in the database ($message), parasitics from placement"
+    estimate_parasitics -placement
+  }
 } else {
   read_db $::env(RESULTS_DIR)/3_place.odb
   read_sdc $::env(SDC_FILE)

@@ -15,7 +15,10 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-global_route -congestion_report_file $::env(TRIAL_OUT) -allow_congestion -verbose
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+global_route -congestion_report_file $::env(TRIAL_OUT) -allow_congestion -congestion_iterations $::env(TRIAL_ITERATIONS) -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
