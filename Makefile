@@ -73,9 +73,15 @@ do-place-$(1):
 	$(call ORFS,$(1)) place SLICE_VIEW_STAGE=place
 	$(call ORFS,$(1)) run SLICE_VIEW_STAGE=place RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
 
+# The flow's own rules would restart from synthesis whenever a partition
+# view is newer than the netlist, so the stages after placement run through
+# its do- targets, which check no dependencies.
 do-final-$(1):
 	$(call ORFS,$(1)) clean_cts clean_route clean_finish
-	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) finish
+	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-cts
+	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-route
+	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-finish
+	$(call ORFS,$(1)) do-gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 

@@ -304,8 +304,26 @@ Insertion from the top's clock pin to any sink is at most 595 ps. Of that,
 245 ps is given to the top's trunk from its pin to each slice's clock pin and
 350 ps to the slice's own tree. Skew is at most 80 ps inside a slice, which
 leaves 20 ps for the mismatch of the trunk's arrivals at the four slice pins
-and the band's clusters within the 100 ps across the hierarchy. The SRAM clock
-pins hang on the register tree of their level.
+and the band's clusters within the 100 ps across the hierarchy.
+
+The SRAM clock pins hang on the register tree of their level. The tree is
+built without them, and each SRAM then gets a buffer at its clock pin, fed
+from the nearest tree net that arrives at least 30 ps before the earliest
+register launching into the SRAM. An SRAM thus samples its inputs ahead of
+the next launch, which meets its 50 ps hold time at FF without hold buffers,
+and its read data gain the same time towards their capturing registers. The
+SRAMs are therefore useful skew and are held apart from the registers' skew
+budget: each must arrive no earlier than one skew budget before the earliest
+register of its level and no later than the latest one.
+
+The top's register tree is built by the tree builder from the clock pin at
+the south edge centre, with the slices' clock pins taken off. Each slice is
+then fed by a trunk of its own, a chain of buffers at most 60 um apart from
+the clock pin along the south edge and up to the slice's pin. The register
+tree's root is delayed, one buffer at a time, until the band's registers
+arrive with the slices' registers, whose insertion below their pin is read
+from the slice's slow timing view. The node cache SRAMs hang on the register
+tree as in the slice.
 
 7. Floorplan
 ============
@@ -488,6 +506,17 @@ in all. The corrected planned size is therefore about 25,000 cells for each
 slice, as planned, and about 43,000 for the top, about 143,000 in all. The
 sign-off limits of both levels hold these counts within their 1.5 times
 margin.
+
+Registering the slice's memory and pad request handshakes and its memory
+responses at the pins (interface section 9) added two skid buffers of 320
+and 88 bits and a 322-bit response register. The flow's synthesis of the
+frozen RTL counts 26,962 logic cells (6,632 flops) in the slice and 43,766
+(8,220 flops) in the top, 151,614 in all. The corrected planned size is
+about 27,000 cells for each slice and 44,000 for the top, about 152,000 in
+all.
+
+The RTL was frozen at commit bb36d06. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed here with it.
 
 11. Verification
 ================

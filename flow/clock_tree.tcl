@@ -133,7 +133,7 @@ proc clock_tree_free_nets {root} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {![clock_tree_is_buffer $inst] || [string match clock_tree_sram_* [$inst getName]]} continue
+      if {![clock_tree_is_buffer $inst] || [regexp {^clock_tree_(sram|trunk)_} [$inst getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -214,5 +214,153 @@ proc clock_tree_hang_srams {{margin 30} {buffer BUFx4_ASAP7_75t_L}} {
 
     puts [format "clock_tree: %s clk from %s (%.1f ps, launch %s ps), %.1f um away" $inst_name \
       [$best getName] $best_arrival $target [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# ==============================================================================
+# Top trunk to the partitions
+# ==============================================================================
+# The tree builder treats the partitions and the clock gates alike as macro
+# sinks and delays the whole register tree to the partitions' stated
+# insertion, which put the top's registers near 690 ps at SS. The partitions'
+# clock pins are therefore taken off as well, and fed afterwards by a trunk of
+# their own from the clock pin, while the register tree's root is delayed
+# until the top's registers arrive with the partitions' registers.
+proc clock_tree_release_blocks {masters} {
+  global clock_tree_blocks
+  set clock_tree_blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set iterm [$inst findITerm clk_core]
+    lappend clock_tree_blocks [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  puts "clock_tree: [llength $clock_tree_blocks] partition clock pins taken off the tree"
+}
+
+proc clock_tree_new_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_tree_new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A chain of buffers, at most step um apart, from the clock pin along the
+# south edge and then up to each partition's clock pin
+proc clock_tree_build_trunk {{buffer BUFx16f_ASAP7_75t_L} {step 60.0}} {
+  global clock_tree_blocks
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set index  0
+  foreach entry $clock_tree_blocks {
+    lassign $entry inst_name root_name
+    set root [$block findNet $root_name]
+    set bterm [lindex [$root getBTerms] 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {[$box yMax] + 2 * $dbu}]
+    set iterm [[$block findInst $inst_name] findITerm clk_core]
+    lassign [lrange [$iterm getAvgXY] 1 2] x1 y1
+    set y1 [expr {$y1 - 3 * $dbu}]
+
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count  [expr {max(1, int(ceil($length / $step)))}]
+    set net $root
+    for {set i 1} {$i <= $count} {incr i} {
+      # Along the south edge first, then straight up
+      set along [expr {$i * $length / $count * $dbu}]
+      set run   [expr {abs($x1 - $x0)}]
+      if {$along <= $run} {
+        set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($along - $run)}]
+      }
+      set name clock_tree_trunk_${index}_$i
+      set inst [clock_tree_new_buffer $master $name $x $y]
+      [$inst findITerm A] connect $net
+      set net [clock_tree_new_net ${name}_net]
+      [$inst findITerm Y] connect $net
+    }
+    $iterm connect $net
+    puts [format "clock_tree: %s fed through %d buffers over %.0f um" $inst_name $count $length]
+    incr index
+  }
+}
+
+# The partition's own register insertion at the slow corner, from the
+# max_clock_tree_path arc of its slow view, less its internal skew allowance
+proc clock_tree_block_insertion {lib pin allowance} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "no pin $pin in $lib"
+  }
+  set arc [string first "max_clock_tree_path" $text $start]
+  if {![regexp -start $arc {values\("([-0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path for $pin in $lib"
+  }
+  return [expr {$value - $allowance}]
+}
+
+proc clock_tree_mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match *u_macro* [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay buffers ahead of the register tree's root, one at a time, until the
+# top's registers arrive with the partitions' registers
+proc clock_tree_balance_root {block_insertion {buffer BUFx8_ASAP7_75t_L} {limit 12}} {
+  global clock_tree_blocks
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set pin_arrival 0.0
+  foreach entry $clock_tree_blocks {
+    set arrival [get_property [get_pins "[lindex $entry 0]/clk_core"] arrival_max_rise]
+    set pin_arrival [expr {$pin_arrival + $arrival / [llength $clock_tree_blocks]}]
+  }
+  set target [expr {$pin_arrival + $block_insertion}]
+  set root [$block findNet [lindex $clock_tree_blocks 0 1]]
+
+  for {set added 0} {$added <= $limit} {incr added} {
+    set mean [clock_tree_mean_register_arrival]
+    puts [format "clock_tree: registers at %.1f ps, partitions' registers at %.1f ps (pins %.1f ps)" \
+      $mean $target $pin_arrival]
+    if {$mean >= $target - 10} {
+      break
+    }
+    set loads {}
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [string match clock_tree_trunk_* [$inst getName]]} continue
+      lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    set name clock_tree_root_delay_$added
+    insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
   }
 }

@@ -2,6 +2,9 @@
 # post_cts.tcl : SRAMs onto the tree, then repair on the built tree
 # ------------------------------------------------------------------------------
 
+if {[info procs clock_tree_level_after] ne ""} {
+  clock_tree_level_after
+}
 clock_tree_hang_srams
 global_connect
 

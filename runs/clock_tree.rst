@@ -1,0 +1,90 @@
+=====================================
+Clock tree runs
+=====================================
+
+The first clock trees of both levels were built on 2026-12-26 with the flow
+of this record: the tree builder on M5 wires (``set_wire_rc -clock -layer
+M5``) with BUFx8 and BUFx12f leaves under a BUFx16f root, the SRAMs taken
+off the tree and hung on it afterwards, and the repair after the tree run on
+the built tree with the constraints read again. Times are at SS for setup
+and FF for hold unless stated, with placement parasitics.
+
+1. SRAM clock pins
+==================
+
+The first slice tree hung each SRAM on the leaf net of the register tree
+nearest to its clock pin. The line SRAMs' nearest free leaves were 37 to
+65 um away, since the registers beside them are behind clock gates, and the
+SRAMs were clocked 50 to 120 ps after the registers that write them. Hold at
+the write data pins then failed by up to 102 ps at FF:
+
+.. code-block:: text
+
+   u_merge/line[33]$_DFF_P_/CLK          145.78   (gated leaf)
+   u_cache/g_line[0].u_line/u_macro/clk  267.08   (free leaf 50 um away)
+   library hold time                      50.00
+   slack (VIOLATED)                     -102.07
+
+The flow now gives each SRAM a buffer at its clock pin, fed from the nearest
+tree net that arrives at least 30 ps before the earliest register launching
+into the SRAM (``clock_tree_hang_srams`` in ``flow/clock_tree.tcl``). On the
+same placement the write data hold became +22.0 ps and the worst hold of the
+slice -78 ps (a scan input port), from -110 ps.
+
+2. Hold margin
+==============
+
+With a hold margin of 15 ps the slice's repair after the tree found 6,129
+endpoints under margin, all between -10 and +10 ps at FF (2,966 scan inputs
+and 831 data inputs between 0 and +10 ps), and stopped on the resizer's
+buffer limit after 6,977 buffers (RSZ-0060). The registers' clock arrivals
+spread from 130 to 180 ps at FF, and every scan-in path between registers of
+different branches needed a buffer. The margin is now 5 ps.
+
+=======================  ==========  ===================  ==================
+Slice repair after tree  Margin      Hold endpoints       Hold buffers
+=======================  ==========  ===================  ==================
+first run                15 ps       6,165                6,977, stopped
+flow run of bb36d06      5 ps        3,624                4,868, met
+=======================  ==========  ===================  ==================
+
+After the global route the slice needed 539 more hold buffers and its setup
+repair closed 70 endpoints. The hold buffers are 13% of the slice's cells.
+Scan chains ordered by clock branch as well as by location would remove most
+of them, and are the next change to the stitch.
+
+3. The top's trunk
+==================
+
+The tree builder puts the partitions and the 87 clock gates of the top into
+one macro tree and pads the register tree to match them. With the slices on
+that tree it delayed the top's 914 free registers to about 690 ps at SS
+(134 delay buffers) against the slice's own insertion of 305 ps, and the
+clock gates' enables lost up to 555 ps of setup skew (worst slack -286 ps
+before repair). The slices' clock pins are now taken off the tree as well
+and fed by a trunk of buffers at most 60 um apart from the clock pin
+(``clock_tree_build_trunk``), and the root of the register tree can be
+delayed until the top's registers arrive with the slices' registers
+(``clock_tree_balance_root``).
+
+.. code-block:: text
+
+   clock_tree: u_slice0 fed through 7 buffers over 365 um
+   clock_tree: u_slice1 fed through 3 buffers over 179 um
+   clock_tree: registers at 575.6 ps, partitions' registers at 547.7 ps (pins 282.4 ps)
+
+The register tree alone reaches 575 ps at SS, mostly because the clock gates
+are hung early at depth 5 and the free branches are padded to their gated
+trees. Before repair the worst setup slack was -297 ps, on clock gate
+enables. The repair after the tree brought setup to -3.8 ps (TNS -5.2 ps)
+with 10,205 hold buffers. A trial that cloned every clock gate with more
+than 32 registers (175 clones of 51 gates) left the registers at 575 ps and
+the worst slack at -342 ps, since the clones lengthened the gates' own tree
+to a depth of 7 to 8, and was not kept.
+
+4. Not done
+===========
+
+The register tree's depth at the top, the hold buffers of both levels and
+the clock gates' early arrival are open. They are measured by the clock tree
+check on the routed layouts (runs/signoff.rst).
