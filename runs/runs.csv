@@ -5,3 +5,13 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-25 21:20,ite,floorplan trial global route,working tree before db2fd3d,global route (no clock tree),,,,15885,,757.728 x 214.650,,south band around the node cache; 80% horizontal
 2026-12-25 22:14,ite_slice,CI placement,151062c,placement,-22.0,-156.5,-9.7,,,173.016 x 115.290,4264,32-bit digit; floorplan utilization 52.94%
 2026-12-25 22:55,ite,placement,151062c and the slice reset bound of the next commit,placement,47.8,0.0,-7.9,,,738.720 x 211.410,6932,on the views of the CI slice placement of 151062c
+2026-12-26 00:55,ite_slice,flow placement,bb36d06,placement,-6.2,-66.4,-9.0,,,176.040 x 117.450,4646,skid buffers and pin registers in; slow setup and fast hold with estimated parasitics
+2026-12-26 01:00,ite_slice,clock tree and repair,bb36d06 with the flow of a62e696,clock tree,0.1,0.0,5.0,,,176.040 x 117.450,,4868 hold buffers; SRAMs hung ahead of their launching registers
+2026-12-26 01:20,ite_slice,global route,bb36d06 with the flow of a62e696,global route,,,,0,,176.040 x 117.450,,70 setup endpoints repaired; 539 more hold buffers
+2026-12-26 03:35,ite_slice,detailed route,bb36d06 with the flow of a62e696,detailed route,,,,,8,176.040 x 117.450,,15346 violations after the first pass; 8 after the sixth
+2026-12-26 01:35,ite,flow placement,bb36d06 on the placed slice's views,placement,43.5,0.0,-13.4,,,750.816 x 213.570,,slow setup and fast hold with estimated parasitics
+2026-12-26 02:05,ite,congestion trial (25% layer adjustment),bb36d06,global route (no clock tree; 2 iterations),,,,13062,,750.816 x 213.570,,M2 3008; M4 6632; M6 3280; over and around the east node cache pair
+2026-12-26 02:10,ite,congestion trial (10% on M2 M4 M6),bb36d06,global route (no clock tree; 2 iterations),,,,615,,750.816 x 213.570,,M4 429
+2026-12-26 02:45,ite,clock tree and repair,bb36d06 with the flow of a62e696,clock tree,-3.8,-5.2,5.0,,,750.816 x 213.570,,10205 hold buffers; slice trunk; registers at 575.6 ps mean at SS
+2026-12-26 03:00,ite,global route (10% on M2 M4 M6),bb36d06 with the flow of a62e696,global route,,,,272,,750.816 x 213.570,,stopped after 15 of 30 congestion iterations with the overflow flat
+2026-12-26 03:15,ite,global route (5% on M2; none on M4 M6),bb36d06 with the flow of a62e696,global route,,,,0,,750.816 x 213.570,,601 setup and 1799 hold endpoints repaired after it

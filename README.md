@@ -14,40 +14,42 @@ port.
 
 ## Status
 
-The RTL, the testbench, the reference and protocol models, the constraints
-and the flow through global placement are in place for both levels. Nothing
-is routed yet, so nothing is signed off. The table gives each target against
-its latest measured figure.
+The RTL is frozen at commit bb36d06. Both levels have been through clock
+tree synthesis, and the partition through detailed routing. The first full
+pass is recorded in runs/clock_tree.rst and runs/routing.rst; the table
+gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, placed WNS no worse than -59 ps | WNS -22.0 ps, TNS -156.5 ps (placed, estimated parasitics) | CI placement, 151062c | met for placement; not routed |
-| Core clock at SS, top | 1.176 ns, placed WNS no worse than -59 ps | WNS +47.8 ps, TNS 0 (placed on the slice's views) | placement of 151062c, runs/placement.rst | met for placement; not routed |
-| Hold at FF | no negative slack | -9.7 ps before the clock tree (slice) | CI placement, 151062c | open: no clock tree yet |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | not measured; the flow has no clock tree stage yet | none | open |
-| Port budgets, derates, crossings | the specification's | `signoff run --early`: sdc, constrained and exceptions pass at both levels | CI, 151062c | met before routing |
-| Slice outline | 1.5:1 at 53% | 173.016 x 115.290 um (1.501:1), 52.94% | CI placement, 151062c | met |
-| Channels between slices | at most 12 um | 10.152 um | top placement of 151062c | met |
-| SLVT share | at most 32% of cells | 0% in the placed slice | CI placement, 151062c | met so far |
+| Core clock at SS, slice | 1.176 ns, WNS no worse than 0 at sign-off | placed WNS -6.2 ps, TNS -66.4 ps; +0.1 ps after the tree and its repair | flow run of bb36d06, runs/clock_tree.rst | met before routing; sign-off not run |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed WNS +43.5 ps; -3.8 ps, TNS -5.2 ps after the tree and its repair | flow run of a62e696 on the slice's tree views | open |
+| Hold at FF | no negative slack | +5.0 ps after repair at both levels, with 4,868 (slice) and 10,205 (top) hold buffers | flow runs above | met before routing; buffer count open |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice 305 ps latest sink at SS (its view); top registers 575.6 ps mean at SS | runs/clock_tree.rst | open: not yet measured on routed layouts |
+| Global route | no overflow | slice 0; top 0 with M4 and M6 given every track (13,062 at the platform's 25% in a two-iteration trial) | flow runs above, runs/routing.rst | met |
+| Port budgets, derates, crossings | the specification's | `signoff run --early`: sdc, constrained and exceptions pass at both levels | CI of a62e696 | met before routing |
+| Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | CI of a62e696 | met |
+| Top outline | from the slices at 53% | 750.816 x 213.570 um | flow run of bb36d06 | recorded |
+| Channels between slices | at most 12 um | 10.152 um | flow run of bb36d06 | met |
 | Static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run | none | open |
-| SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis, 151062c | met |
-| Cells | about 117,000 | 142,550 logic cells (4 x 24,832 + 43,222) at a 32-bit digit | CI synthesis, 151062c | planned size corrected in the specification, section 10 |
-| Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, e4d8a7b | met |
+| SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
+| Cells | about 117,000 | 151,614 logic cells (4 x 26,962 + 43,766) at a 32-bit digit | synthesis of bb36d06 | planned size corrected in the specification, section 10 |
+| Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, CI of a62e696 | met |
 | Lock grant bound | 4 cycles | proved for conflict-free requests | `make proofs` | met |
-| Bench | every run passes | 11 of 11 runs pass | `signoff run --only bench`, e4d8a7b | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20 | `signoff run --only mutants`, e4d8a7b | met at both levels; slice 29 of 30 and 18 of 20 |
-| Coverage | 90% of lines and branches | top 99.45% and 97.47% (on a copy before the walker fix) | runs/verification.rst | not yet in CI |
-| Sign-off | SIGNOFF PASS at every level | not run past placement | none | open |
+| Bench | every run passes | 11 of 11 runs pass at both levels | CI of a62e696 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
+| Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
+| Sign-off | SIGNOFF PASS at every level | see runs/signoff.rst | | open |
 
 ## Test command
 
     make ci
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` for both levels, the
-partition's flow through global placement with its placement and floorplan
-checks, the partition's timing views, the top's synthesis, and
-`signoff run --early` on both levels. `.ci/run` installs what it needs and calls it. A CI
-run from a fresh clone of commit 59d13bf took 14 min 21 s.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
+both levels, the partition's flow through global placement with its
+placement and floorplan checks, the placed partition's timing views, the
+top's synthesis, and `signoff run --early` on both levels. `.ci/run`
+installs what it needs and calls it. A CI run from a fresh clone of commit
+a62e696 took 20 min 19 s on a loaded machine.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
@@ -58,6 +60,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | both levels through placement, the partition first |
+| `make final` | both levels through the clock tree, routing, fill and GDS |
+| `make signoff` | `make final`, then `signoff run` on both levels, the clock tree, flat timing, figures and scan shift scripts |
+| `make eco-ite` | timing repair on the routed top (`flow/eco_repair.tcl`) |
 | `make model` | the two Murphi models of the lock protocol and pipeline |
 | `make proofs` | the lock table's equivalence and grant-bound proofs |
 | `make unit` | the unit benches of the MAC, lock table, slice and top |
