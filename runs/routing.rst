@@ -31,11 +31,25 @@ at 35 minutes a pass for the first three:
   [INFO DRT-0199]   Number of violations = 8.
 
 The first pass's violations were end-of-line keep-outs and shorts on M2 and
-spacing on M3, at the dense pin edges of the line SRAMs and in the register
-channels beside them.
+spacing on M3.
+
+.. image:: pictures/ite_slice_tree.png
+
+The picture of the slice after its tree and global route shows the two
+channels between the facing line SRAMs nearly empty: the placer put the
+pairs' read and write registers in the centre, 40 to 70 um from the SRAM
+pins, instead of in the channels that the floorplan made for them. The
+line SRAMs' nearest free clock leaves were as far away, and every line
+SRAM pin is reached over that distance. A fence or region for the pairs'
+registers is the next change to the slice floorplan.
 
 2. Top
 ======
+
+.. image:: pictures/ite_congestion_trial.png
+
+The picture shows the placed top with the overflow of the first trial
+global route in red.
 
 The top was placed on the placed slice's views with WNS +43.5 ps at SS. A
 trial global route of the placed top with two congestion iterations
