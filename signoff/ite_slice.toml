@@ -88,32 +88,6 @@ reason = "the reset synchronizer is no part of a chain, so shift mode keeps it a
 # ==============================================================================
 # Structure
 # ==============================================================================
-# Requester field of the memory tag
-[[allow]]
-what   = "constant_output"
-names  = ["mem_req_header[4]", "mem_req_header[5]", "mem_req_header[7]", "mem_req_header[8]", "mem_req_header[9]"]
-reason = "the tag's requester bits [9:7] and [5:4] leave the slice as zero and the top fills them in"
-
-# A slice node's line address is {1'b0, level, number} with a number below 2^24
-[[allow]]
-what   = "constant_output"
-names  = ["mem_req_header[34]", "mem_req_header[35]", "mem_req_header[36]", "mem_req_header[37]", "mem_req_header[41]"]
-reason = "line address bits [27:24] and [31] are zero for every node that a slice fetches"
-
-[[allow]]
-what   = "constant_output"
-names  = ["mem_req_header[42]", "mem_req_header[43]", "mem_req_header[44]", "mem_req_header[45]", "mem_req_header[46]",
-          "mem_req_header[47]", "mem_req_header[48]", "mem_req_header[49]", "mem_req_header[50]", "mem_req_header[51]",
-          "mem_req_header[52]", "mem_req_header[53]", "mem_req_header[54]", "mem_req_header[55]", "mem_req_header[56]",
-          "mem_req_header[57]", "mem_req_header[58]", "mem_req_header[59]", "mem_req_header[60]", "mem_req_header[61]",
-          "mem_req_header[62]", "mem_req_header[63]"]
-reason = "the memory header's bits [63:42] are zero by its format"
-
-[[allow]]
-what   = "constant_output"
-names  = ["crypto_req_address[27]"]
-reason = "bit 27 is zero in both address forms, a data line's {4'hF, 1'b0, A} and a slice node's {1'b0, level, number}"
-
 # Responses are steered to the slice by the requester field
 [[allow]]
 what   = "unread_input"

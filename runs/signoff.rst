@@ -1,0 +1,75 @@
+=====================================
+Sign-off runs
+=====================================
+
+The routed slice of the first full pass (bb36d06 with the flow of a62e696)
+went through ``signoff run signoff/ite_slice.toml`` on 2026-12-26, once with
+the layout, logic and timing checks alone (``--only``, 3 minutes) and once
+with every check. The top was not routed in this pass and has had no
+sign-off run beyond CI's. Open items are listed in ``signoff/pending``.
+
+1. Slice
+========
+
+The checks below passed, or had nothing to judge, in both runs: lock,
+placement, size, grid, macros, crossings, design, equiv, bench, parasitics,
+corners, coverage and lvs. Antenna is not applicable (the kit has no antenna
+rules), and frozen and rebuilt name nothing.
+
+::
+
+  FAIL  electrical   6 of 13 items passed, 189 s
+        fail slew/func/SS: 6754 pins over; worst u_requests/host_rsp_data[162]$_DFF_P_/SE 202.1 ns (at most 0.32)
+        fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[1], scan_out[2], scan_out[3]
+  FAIL  slack        37 of 42 items passed, 191 s
+        fail setup/func/SS: -0.019159 ns (at least 0), u_walker/state[0]$_SDFFCE_PN0P_/QN to u_walker/u_crypto_buffer/out_valid$_SDFF_PN0_/D; 6 of 13962 endpoints miss
+        fail hold/func/FF: -0.001456 ns (at least 0), crypto_rsp_pad[59] to crypto_rsp_pad_q[59]$_DFF_P_/D; 5 of 13962 endpoints miss
+  FAIL  structure    6 of 7 items passed, 49 s
+        fail listed: 33 [[allow]] names that match no finding
+
+The failures by class:
+
+=============  ===============================================================
+Check          Cause and figure
+=============  ===============================================================
+electrical     ``scan_en`` reaches 6,754 scan-enable and clock-gate test pins
+               with no buffer tree (slew 202 ns at SS). Both modes hold it
+               constant, so the flow's repair leaves it alone. The three
+               chains that end inside the slice leave through ``scan_out``
+               with no port buffer.
+slack          Setup -19.2 ps at SS on 6 endpoints (the walker's state into
+               the pad skid buffer's valid), hold -1.5 ps at FF on 5 pin
+               registers with 0 ps minimum input delay.
+structure      The allowances for constant ``mem_req_header`` and
+               ``crypto_req_address`` bits matched nothing, since those bits
+               now leave from the skid buffers' flops. They were removed from
+               the configuration after this run.
+=============  ===============================================================
+
+2. Own measurements on the routed slice
+=======================================
+
+The project's scripts ran on the routed slice with the sign-off's database
+and its parasitics of each corner, in mode func.
+
+==================  ==========  ==========  ==========  ===================
+Figure              SS          TT          FF          Limit
+==================  ==========  ==========  ==========  ===================
+Insertion           340.7 ps    259.8 ps    214.0 ps    350 ps
+Register skew       89.7 ps     78.2 ps     70.5 ps     80 ps
+SRAMs from          207.3 ps    150.2 ps    118.5 ps    within the window
+Worst clock slew    86.6 ps     81.6 ps     80.6 ps     none in the SDC
+==================  ==========  ==========  ==========  ===================
+
+The skew at SS is 9.7 ps over its budget. The clock tree script also reports
+381 clock drivers without parasitics in the sign-off's SPEF (for example
+``clkbuf_0_u_mac/_462_/Y``), which fails its own parasitics item; whether the
+names differ between the database and the SPEF or the nets are missing was
+not looked into. The figures script measured 0.4% SLVT cells (167 of
+37,120, limit 32%), 52.95% utilization and a 1.499:1 outline. The scan shift
+test passed on the final netlist's four chains, and failed chain 0 alone on
+a copy with one stage bypassed. The flow's own final report gave a static
+drop of 0.67% on the slice's grid, with its own feed points.
+
+Not run on the slice: the clock tree script in mode shift, and the flat
+timing, which needs the routed top.

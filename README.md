@@ -15,22 +15,25 @@ port.
 ## Status
 
 The RTL is frozen at commit bb36d06. Both levels have been through clock
-tree synthesis, and the partition through detailed routing. The first full
-pass is recorded in runs/clock_tree.rst and runs/routing.rst; the table
-gives each target against its latest measured figure.
+tree synthesis and global routing, and the partition through detailed
+routing, GDS and `signoff run`. The top's detailed route did not finish in
+the first full pass. The pass is recorded in runs/clock_tree.rst,
+runs/routing.rst and runs/signoff.rst; the table gives each target against
+its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, WNS no worse than 0 at sign-off | placed WNS -6.2 ps, TNS -66.4 ps; +0.1 ps after the tree and its repair | flow run of bb36d06, runs/clock_tree.rst | met before routing; sign-off not run |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | routed: setup -19.2 ps on 6 endpoints; placed WNS -6.2 ps (was -22.0) | `signoff run` on the routed slice, runs/signoff.rst | open, in signoff/pending |
 | Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed WNS +43.5 ps; -3.8 ps, TNS -5.2 ps after the tree and its repair | flow run of a62e696 on the slice's tree views | open |
-| Hold at FF | no negative slack | +5.0 ps after repair at both levels, with 4,868 (slice) and 10,205 (top) hold buffers | flow runs above | met before routing; buffer count open |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice 305 ps latest sink at SS (its view); top registers 575.6 ps mean at SS | runs/clock_tree.rst | open: not yet measured on routed layouts |
+| Hold at FF | no negative slack | slice routed -1.5 ps on 5 pin registers, with 5,407 hold buffers; top +5.0 ps after the tree with 10,205 | runs/signoff.rst, runs/clock_tree.rst | open |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | routed slice: insertion 340.7 ps, register skew 89.7 ps at SS (70.5 at FF); top not routed | scripts/check_clock_tree.tcl on the routed slice, runs/signoff.rst | slice skew open; top open |
 | Global route | no overflow | slice 0; top 0 with M4 and M6 given every track (13,062 at the platform's 25% in a two-iteration trial) | flow runs above, runs/routing.rst | met |
 | Port budgets, derates, crossings | the specification's | `signoff run --early`: sdc, constrained and exceptions pass at both levels | CI of a62e696 | met before routing |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | CI of a62e696 | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow run of bb36d06 | recorded |
 | Channels between slices | at most 12 um | 10.152 um | flow run of bb36d06 | met |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run | none | open |
+| SLVT share | at most 32% of cells | 0.4% in the routed slice | scripts/check_targets.tcl | met for the slice |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.67% in the flow's own report (its own feed points); sign-off's not run to its end | flow run of bb36d06 | open |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 151,614 logic cells (4 x 26,962 + 43,766) at a 32-bit digit | synthesis of bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, CI of a62e696 | met |
@@ -38,7 +41,8 @@ gives each target against its latest measured figure.
 | Bench | every run passes | 11 of 11 runs pass at both levels | CI of a62e696 | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
-| Sign-off | SIGNOFF PASS at every level | see runs/signoff.rst | | open |
+| Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains pass; a copy with a stage bypassed fails | tests/scan/self_test.sh on the routed slice | met for the slice |
+| Sign-off | SIGNOFF PASS at every level | slice: electrical, slack and structure fail (runs/signoff.rst); top: not routed | `signoff run` of the routed slice | open |
 
 ## Test command
 
