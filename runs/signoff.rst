@@ -11,10 +11,12 @@ sign-off run beyond CI's. Open items are listed in ``signoff/pending``.
 1. Slice
 ========
 
-The checks below passed, or had nothing to judge, in both runs: lock,
-placement, size, grid, macros, crossings, design, equiv, bench, parasitics,
-corners, coverage and lvs. Antenna is not applicable (the kit has no antenna
-rules), and frozen and rebuilt name nothing.
+The full run passed lock, placement, size, grid, macros, crossings, design,
+equiv, bench, parasitics, corners, coverage, lvs, exceptions, constrained,
+sdc, rtl, power, drc, routing, gatesim and mutants. Antenna is not
+applicable (the kit has no antenna rules), frozen and rebuilt name nothing,
+levels has no hardened block below the slice, and no goal has a bound at
+this level. Structure, electrical, slack, clocks and ir failed.
 
 ::
 
@@ -26,6 +28,11 @@ rules), and frozen and rebuilt name nothing.
         fail hold/func/FF: -0.001456 ns (at least 0), crypto_rsp_pad[59] to crypto_rsp_pad_q[59]$_DFF_P_/D; 5 of 13962 endpoints miss
   FAIL  structure    6 of 7 items passed, 49 s
         fail listed: 33 [[allow]] names that match no finding
+  FAIL  clocks       8 of 10 items passed, 776 s
+        fail slew/func/TT: 133.05 ps (at most 60), u_merge/line[119]$_DFF_P_/CLK; 80 of 6630 pins over
+  FAIL  ir           0 of 2 items passed, 980 s
+        fail drop/VDD: 0.57186 % (at most 0.5), 4 mV at u_cache/g_tag[3].u_tag/u_macro (98.575, 96)
+        fail drop/VSS: 0.56457 % (at most 0.5), 3.95 mV at u_cache/g_tag[3].u_tag/u_macro (98.575, 95.616)
 
 The failures by class:
 
@@ -40,6 +47,12 @@ electrical     ``scan_en`` reaches 6,754 scan-enable and clock-gate test pins
 slack          Setup -19.2 ps at SS on 6 endpoints (the walker's state into
                the pad skid buffer's valid), hold -1.5 ps at FF on 5 pin
                registers with 0 ps minimum input delay.
+clocks         Clock slew 133.1 ps at TT on 80 of 6,630 register clock pins
+               (the merge stage's line registers), against the kit's 60 ps.
+               The tree was built with no slew target for its leaves.
+ir             Static drop 0.572% on VDD and 0.565% on VSS at the tag SRAMs
+               near the north edge, against 0.5%, fed over the 81 M6 pin
+               shapes of each rail.
 structure      The allowances for constant ``mem_req_header`` and
                ``crypto_req_address`` bits matched nothing, since those bits
                now leave from the skid buffers' flops. They were removed from
@@ -71,5 +84,7 @@ test passed on the final netlist's four chains, and failed chain 0 alone on
 a copy with one stage bypassed. The flow's own final report gave a static
 drop of 0.67% on the slice's grid, with its own feed points.
 
-Not run on the slice: the clock tree script in mode shift, and the flat
-timing, which needs the routed top.
+In mode shift the clock tree script gave the same figures at SS and FF as in
+func (skew 89.7 ps at SS, 70.5 ps at FF). Not run on the slice: the clock
+tree script at TT in mode shift, and the flat timing, which needs the routed
+top.

@@ -33,7 +33,7 @@ its latest measured figure.
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow run of bb36d06 | recorded |
 | Channels between slices | at most 12 um | 10.152 um | flow run of bb36d06 | met |
 | SLVT share | at most 32% of cells | 0.4% in the routed slice | scripts/check_targets.tcl | met for the slice |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.67% in the flow's own report (its own feed points); sign-off's not run to its end | flow run of bb36d06 | open |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.572% (VDD) and 0.565% (VSS); top not run | `signoff run` of the routed slice | open, in signoff/pending |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 151,614 logic cells (4 x 26,962 + 43,766) at a 32-bit digit | synthesis of bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, CI of a62e696 | met |
@@ -42,7 +42,7 @@ its latest measured figure.
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains pass; a copy with a stage bypassed fails | tests/scan/self_test.sh on the routed slice | met for the slice |
-| Sign-off | SIGNOFF PASS at every level | slice: electrical, slack and structure fail (runs/signoff.rst); top: not routed | `signoff run` of the routed slice | open |
+| Sign-off | SIGNOFF PASS at every level | slice: 22 checks pass, including drc, lvs, routing, gatesim, power and mutants; structure, electrical, slack, clocks and ir fail (runs/signoff.rst); top: not routed | `signoff run` of the routed slice | open |
 
 ## Test command
 
