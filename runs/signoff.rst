@@ -16,7 +16,14 @@ equiv, bench, parasitics, corners, coverage, lvs, exceptions, constrained,
 sdc, rtl, power, drc, routing, gatesim and mutants. Antenna is not
 applicable (the kit has no antenna rules), frozen and rebuilt name nothing,
 levels has no hardened block below the slice, and no goal has a bound at
-this level. Structure, electrical, slack, clocks and ir failed.
+this level. The planted fault (views written from the view constraints) was
+caught. Structure, electrical, slack, clocks and ir failed, and record could
+not run, since the run was not made with ``--record``:
+
+::
+
+  SIGNOFF FAIL ite_slice (not signed off): 23 passed; failed: structure, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals
+
 
 ::
 
