@@ -2,9 +2,9 @@
 # ite.sdc : top-level constraints, func and shift modes
 # ------------------------------------------------------------------------------
 
-# Times in ps, loads in fF. SIGNOFF_MODE picks func or shift. Without it the
-# flow runs the func clocks with scan_en and scan_mode free, so that shift
-# paths get hold repair too.
+# Times in ps, loads in fF. SIGNOFF_MODE picks func or shift, and the flow
+# runs func. The scan-in setup and hold checks stay with scan_en held low, so
+# shift paths get their hold repair in func mode too.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)

@@ -2,7 +2,8 @@
 # scan_stitch.tcl : scan chains stitched by placed location
 # ------------------------------------------------------------------------------
 
-# Sourced as POST_GLOBAL_PLACE_TCL on both levels. A chain is made for every
+# Sourced as PRE_RESIZE_TCL on both levels, ahead of the placement's repair,
+# which then buffers scan_en and the new scan nets. A chain is made for every
 # scan_out bit that synthesis left on a tie cell, and starts at the scan_in bit
 # of the same index. SDFH has QN only, so every stage of a chain inverts.
 
@@ -284,6 +285,30 @@ proc scan_fanout_registers {net depth} {
   return [lsort -unique $found]
 }
 
+# A buffer between a chain's last stage and its scan_out port, placed at the
+# port and left for the placement's legalization
+proc scan_port_buffer {bterm net index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no master BUFx4_ASAP7_75t_L for the scan_out\[$index\] buffer"
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+
+  set core [$block getCoreArea]
+  set box  [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Scan: scan_out\[$index\] buffered by [$buffer getName]"
+}
+
 # Centre of a cell or pin, with x and y swapped where the chains run from
 # the west or east edge
 proc scan_centre {object} {
@@ -554,10 +579,16 @@ foreach chain $chains {
     incr position
   }
 
-  # The last QN replaces the tie behind scan_out
+  # The last QN replaces the tie behind scan_out. Where the tie met the port
+  # itself, the port gets a buffer of its own, as the placement gave the
+  # other outputs, so that no flop drives a pin straight.
   set pin [dict get $chain_ports $index]
   lappend swept [[$pin getNet] getName]
-  scan_reconnect $pin $previous
+  if {[scan_is_iterm $pin]} {
+    scan_reconnect $pin $previous
+  } else {
+    scan_port_buffer $pin $previous $index
+  }
   puts [format "Scan chain %2d  %-12s %5d flops, scan_out %s" $index $clock [llength $order] \
     [expr {[llength $order] % 2 ? "inverted" : "true"}]]
 }
@@ -634,3 +665,82 @@ if {$faults > 0} {
 puts "Scan: [llength $chains] chains, $total flops, [llength $first_stages] first stages left out,\
  $gates clock gates ($joined joined to scan_en)"
 puts "Scan: chain file $chain_file"
+
+# ==============================================================================
+# Scan enable tree
+# ==============================================================================
+# Both modes hold scan_en constant, so the placement's repair leaves its net
+# alone, and it reached every SE and clock gate test pin unbuffered (6,754
+# pins and 202 ns of slew in the slice). Its loads are split here by
+# location, halving the longer side of their box until a group holds at most
+# scan_tree_fanout loads, and each group gets a buffer at its centre. The
+# buffers are grouped again the same way until the port drives no more than
+# that many. The repair that follows sizes the buffers on the longer wires.
+set scan_tree_fanout 16
+
+proc scan_split {items fanout} {
+  if {[llength $items] <= $fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [scan_split [lrange $sorted $half end] $fanout]]
+}
+
+proc scan_enable_tree {net fanout} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  set level 0
+  set count 0
+  while {[llength $items] > $fanout} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+    set next {}
+    set index 0
+    foreach group [scan_split $items $fanout] {
+      set name "scan_en_tree_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      set sx 0
+      set sy 0
+      foreach item $group {
+        lassign $item iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [expr {round($sx / double([llength $group])) - [$master getWidth] / 2}]
+      set y [expr {round($sy / double([llength $group])) - [$master getHeight] / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $leaf
+      [$buffer findITerm A] connect $net
+      set input [$buffer findITerm A]
+      lappend next [list $input [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+      incr index
+      incr count
+    }
+    puts "Scan: scan_en tree level $level, [llength $items] loads in $index groups"
+    set items $next
+    incr level
+  }
+  puts "Scan: scan_en tree of $count buffers in $level levels, [llength $items] loads on the port"
+}
+scan_enable_tree $scan_enable $scan_tree_fanout
+
+# Supplies for the port and tree buffers made above
+global_connect
