@@ -44,6 +44,9 @@ export ADDITIONAL_LIBS           = $(MACRO_LIBS) $(MACRO_DIR)/lib/NLDM/fakeram_2
 # A first outline only: floorplan.tcl sets the real one from the slice views.
 export DIE_AREA                  = 0 0 722 210
 export CORE_AREA                 = 2 2 720 208
+# At 0.45 the memory chain's stages spread along the band and the placed
+# setup WNS fell from +43.5 to -467.6 ps at SS, while a trial global route
+# overflowed no less, so the density stays at 0.55.
 export PLACE_DENSITY             = 0.55
 
 # Host pins line up with the slices' own pins, so they follow the macros.
