@@ -145,11 +145,14 @@ proc clock_tree_free_nets {root} {
 }
 
 # Each SRAM gets a buffer at its clock pin, fed from the tree net nearest to
-# it among those that arrive a margin ahead of the SRAM's launching
-# registers. The SRAM then samples its inputs before the next launch, which
-# holds its 50 ps hold time with few buffers, and its read data gain the same
-# margin towards their capturing registers.
-proc clock_tree_hang_srams {{margin 30} {buffer BUFx4_ASAP7_75t_L}} {
+# it among those that arrive between margin and margin + window ahead of the
+# SRAM's launching registers. The SRAM then samples its inputs before the
+# next launch, which holds its 50 ps hold time with few buffers. The window
+# keeps the read data from arriving too early at their capturing registers:
+# taken from the nearest net alone, the top's tag SRAMs were clocked 240 ps
+# ahead of their registers, and each read bit needed about ten hold buffers.
+# Where no net arrives inside the window, the latest early enough is taken.
+proc clock_tree_hang_srams {{margin 30} {buffer BUFx4_ASAP7_75t_L} {window 60}} {
   global clock_tree_srams
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -170,6 +173,9 @@ proc clock_tree_hang_srams {{margin 30} {buffer BUFx4_ASAP7_75t_L}} {
     set best ""
     set best_distance -1
     set best_arrival ""
+    set latest ""
+    set latest_distance -1
+    set latest_arrival ""
     foreach net [clock_tree_free_nets $root] {
       set driver ""
       foreach candidate [$net getITerms] {
@@ -190,11 +196,23 @@ proc clock_tree_hang_srams {{margin 30} {buffer BUFx4_ASAP7_75t_L}} {
       if {$target ne "" && $arrival > $target - $margin} continue
       lassign $location x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$latest eq "" || $arrival > $latest_arrival + 5.0 ||
+          (abs($arrival - $latest_arrival) <= 5.0 && $distance < $latest_distance)} {
+        set latest $net
+        set latest_distance $distance
+        set latest_arrival $arrival
+      }
+      if {$target ne "" && $arrival < $target - $margin - $window} continue
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $net
         set best_distance $distance
         set best_arrival $arrival
       }
+    }
+    if {$best eq ""} {
+      set best $latest
+      set best_distance $latest_distance
+      set best_arrival $latest_arrival
     }
     if {$best eq ""} {
       set best $root

@@ -143,7 +143,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-ite_slice signoff-ite check-targets check-scan
 
 signoff-ite_slice: build/ite_slice/final.stamp
-	signoff run signoff/ite_slice.toml
+	signoff run signoff/ite_slice.toml --record
 
 signoff-ite: signoff-ite_slice build/ite/final.stamp signoff/ite_bumps.toml
-	signoff run signoff/ite.toml
+	signoff run signoff/ite.toml --record

@@ -26,6 +26,14 @@ export CORE_MARGIN               = 2
 export PLACE_DENSITY             = 0.62
 
 # ==============================================================================
+# Repair
+# ==============================================================================
+# The routed extraction read setup 19 ps worse than the global route's
+# estimate on the walker's path into the pad skid buffer, so the repairs after
+# the tree and after global route keep 15 ps of setup margin here.
+export SETUP_SLACK_MARGIN        = 15
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 export MIN_ROUTING_LAYER         = M2
