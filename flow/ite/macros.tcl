@@ -85,11 +85,10 @@ foreach host {0 1 2 3} orientation {R0 R0 MY MY} {
 # channel, and a 10 um channel overflowed at global routing. The tag SRAMs
 # stand next to the centre with their pins towards it, and the gap at the
 # centre holds the crypto arbiter, the register port and the clock entry.
-# The escape between a tag SRAM and the inner data SRAM of its way is 40 um:
-# at 20 um, a trial global route of the top with 10% of the horizontal tracks
-# held back overflowed 2,446, nearly all over the east way and in its escape,
-# where the inner SRAM's 800 M4 pins fill the horizontal tracks that the
-# memory port's buses also need.
+# Two other layouts routed worse in trial global routes of the placed top
+# with no tracks held back on M4 and M6 (five iterations): 40 um escapes
+# overflowed after the tree, and every SRAM facing the centre, with 25 um
+# channels, overflowed 629 where this one overflowed none.
 set data [instances_of fakeram7_64x256]
 set tags [instances_of fakeram7_64x28]
 if {[llength $data] != 4 || [llength $tags] != 2} {
@@ -98,7 +97,7 @@ if {[llength $data] != 4 || [llength $tags] != 2} {
 set data_width [expr {[[[lindex $data 0] getMaster] getWidth] / double($dbu)}]
 set tag_width  [expr {[[[lindex $tags 0] getMaster] getWidth] / double($dbu)}]
 set centre_gap 40.0
-set escape     40.0
+set escape     20.0
 
 set centre [expr {($core_left + $core_right) / 2}]
 set sram_y [expr {ceil($core_bottom / $grid_y) * $grid_y}]
