@@ -288,6 +288,10 @@ and hold at SS and FF. Crossings between the clocks carry a ``set_max_delay``
 of one clk_core period with ``-ignore_clock_latency`` and a
 ``set_false_path -hold``.
 
+The slice's repairs after the clock tree and after global route close setup
+with 15 ps of margin, because the routed extraction can read a slice path
+about 19 ps worse than the global route's estimate.
+
 6.2 Resets
 ----------
 
@@ -306,15 +310,22 @@ Insertion from the top's clock pin to any sink is at most 595 ps. Of that,
 leaves 20 ps for the mismatch of the trunk's arrivals at the four slice pins
 and the band's clusters within the 100 ps across the hierarchy.
 
+On both levels the tree builder clusters the registers into leaves of at most
+12 sinks within a 24 um diameter. A larger leaf puts too much wire behind its
+buffer, and the clock slew at its far sinks exceeds the kit's limit.
+
 The SRAM clock pins hang on the register tree of their level. The tree is
 built without them, and each SRAM then gets a buffer at its clock pin, fed
-from the nearest tree net that arrives at least 30 ps before the earliest
-register launching into the SRAM. An SRAM thus samples its inputs ahead of
-the next launch, which meets its 50 ps hold time at FF without hold buffers,
-and its read data gain the same time towards their capturing registers. The
-SRAMs are therefore useful skew and are held apart from the registers' skew
-budget: each must arrive no earlier than one skew budget before the earliest
-register of its level and no later than the latest one.
+from the nearest tree net without a clock gate above it that arrives 30 to
+90 ps before the earliest register launching into the SRAM. Where no net
+arrives inside that window, the latest net at least 30 ps early is taken. An
+SRAM thus samples its inputs ahead of the next launch, which meets its 50 ps
+hold time at FF with few hold buffers. The upper bound keeps the read data
+from reaching their capturing registers so early that every read bit needs a
+chain of hold buffers. The SRAMs are therefore useful skew and are held apart
+from the registers' skew budget: each must arrive no earlier than one skew
+budget before the earliest register of its level and no later than the latest
+one.
 
 The top's register tree is built by the tree builder from the clock pin at
 the south edge centre, with the slices' clock pins taken off. Each slice is
@@ -324,6 +335,23 @@ tree's root is delayed, one buffer at a time, until the band's registers
 arrive with the slices' registers, whose insertion below their pin is read
 from the slice's slow timing view. The node cache SRAMs hang on the register
 tree as in the slice.
+
+6.4 Scan enable
+---------------
+
+Each level stitches its scan chains by placed location after global placement,
+ahead of the placement's repair. Both modes hold ``scan_en`` constant, so the
+repair does not buffer it, and the stitch builds its tree instead. The loads
+(every scan flop's SE pin and every clock gate's test enable) are split into
+two halves along the longer side of their bounding box, and each half again,
+until every group holds at most 16. Each group gets a buffer at its centre,
+BUFx4 next to the loads and BUFx8 above. The buffers are grouped in the same
+way until the port drives at most 16, and the repair sizes them afterwards.
+The slice's 6,686 loads take 546 buffers in three levels (512, 32 and 2), and
+the top's 7,903 loads the same, in the placements of 2026-12-26 (runs/runs.csv).
+
+A chain whose last stage would drive its ``scan_out`` port directly gets a
+BUFx4 at the port, like every other output port.
 
 7. Floorplan
 ============
@@ -380,16 +408,31 @@ of them.
 -------
 
 The top is a wide rectangle of about 722 um by 210 um in the plan, and
-738.720 um by 211.410 um as derived from the slice outline of commit 151062c
-by the floorplan script. The four slices stand
+750.816 um by 213.570 um as derived by the floorplan script from the slice
+outline of 176.040 um by 117.450 um at 53% (flow runs of bb36d06). The four
+slices stand
 in a row along the north edge, 10 um apart, with a 5 um strip above them for
 the host port buffers. The south band, about 90 um high, holds the node cache
-macros along its south edge near the centre, with the lock table above them
-between the two middle slices. The ``mem_chain`` stages sit under the slices,
+macros along its south edge, with the lock table above them between the two
+middle slices. The ``mem_chain`` stages sit under the slices,
 running west to east to the memory port on the east edge, and the response
 broadcast runs back above them. The crypto chains meet at the arbiter at the
 south edge centre, and the register port sits beside it. The band's upper
 40 um above the macros carries the west to east buses on M2, M4 and M6.
+
+The node cache is centred on the core, under the two middle slices. The two
+tag SRAMs face each other across a 40 um gap, which holds the crypto arbiter,
+the register port and the clock entry. Beyond each tag SRAM, its way's two
+data SRAMs stand back to back, 4.32 um apart (two halos), so that every pin
+edge faces open band, and the escape between a tag SRAM and the inner data
+SRAM of its way is 20 um. The node cache thus spans
+2 x (20 + 14.63 + 20 + 33.25 + 4.32 + 33.25) = 250.9 um. Trial global routes
+of wider escapes, and of every SRAM facing the centre, overflowed more
+(runs/routing.rst).
+
+The top's cells are placed at a target density of 0.55, since a lower target
+spreads the memory chain's stages along the band and costs setup slack without
+easing the band's routing.
 
 The top's macros are the following.
 
@@ -398,7 +441,7 @@ Macro               Count  Size (um)         Area (um2)
 ==================  =====  ================  ============
 fakeram7_64x256     4      33.25 x 46.80     6,224
 fakeram7_64x28      2      14.63 x 6.00      176
-ite_slice           4      173.0 x 115.3     79,788
+ite_slice           4      176.04 x 117.45   82,704
 ==================  =====  ================  ============
 
 7.4 Band wiring
@@ -474,10 +517,11 @@ most 32% of cells, only where a path needs it, and RVT where slack allows.
 10. Size
 ========
 
-The cell estimates count logic cells. Port buffers, clock buffers and the
-hold buffers at the SRAM inputs come on top and are counted apart. The plan
-estimated 25,000 cells for each slice and 17,000 for the top's own logic,
-about 117,000 in all, with ``MAC_DIGIT`` of 64 in the slices.
+The cell estimates count logic cells. Port buffers, clock buffers, the scan
+enable tree and the hold buffers at the SRAM inputs come on top and are
+counted apart. The plan estimated 25,000 cells for each slice and 17,000 for
+the top's own logic, about 117,000 in all, with ``MAC_DIGIT`` of 64 in the
+slices.
 
 The first synthesis of each level gave the counts below (logic cells, without
 buffers and ties, from the flow's Yosys run with the slice's MAC at a 64-bit

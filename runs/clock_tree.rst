@@ -82,7 +82,43 @@ than 32 registers (175 clones of 51 gates) left the registers at 575 ps and
 the worst slack at -342 ps, since the clones lengthened the gates' own tree
 to a depth of 7 to 8, and was not kept.
 
-4. Not done
+4. SRAM window and leaf size
+============================
+
+The top's tag SRAMs were hung on the nearest net at least 30 ps ahead of
+their launching registers, which was a net of the root's delay chain, 240 ps
+ahead. Their read data then reached the walker's registers so early that
+each bit needed up to eleven hold buffers at FF:
+
+::
+
+  clock_tree: u_node_cache/g_way\[0\].u_tag/u_macro clk from delaynet_52_clk_core (54.7 ps, launch 293.657379 ps), 24.0 um away
+     1    1.13    7.30  196.20  284.76 v u_node_cache/g_way[0].u_tag/u_macro/rd_out[1] (fakeram7_64x28)
+     1    0.89    5.60   13.50  298.26 v u_shared_walker/hold38736/Y (BUFx2_ASAP7_75t_R)
+
+An SRAM now takes the nearest net that arrives 30 to 90 ps ahead of its
+launching registers, and the latest one early enough where none does. The
+slice's routed clock slew at TT was 133 ps on 80 register pins behind one
+BUFx16f leaf of 16 registers over 33 um, so leaves now hold at most 12
+sinks within 24 um.
+
+=============================  ===================  ===================
+Figure                         before               after
+=============================  ===================  ===================
+Top tag SRAMs ahead (min)      239 ps               35 ps and 35 ps
+Top registers, mean at SS      575.6 ps             546.8 ps
+Top hold buffers after tree    10,205               9,096
+Slice clock slew at TT         133.1 ps, 80 pins    102.3 ps, 60 pins
+Slice register skew at SS      89.7 ps              94.8 ps
+Slice insertion at SS          340.7 ps             345.0 ps
+=============================  ===================  ===================
+
+The slice's worst clock slew still sits in the merge stage, where a gated
+leaf of 19 registers over 27 um is driven from its east end; the clock gate
+subtrees do not follow the cluster size. The registers of ``u_requests``
+at the host pins arrive first (250 ps at SS) and set the skew.
+
+5. Not done
 ===========
 
 The register tree's depth at the top, the hold buffers of both levels and

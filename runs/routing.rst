@@ -81,7 +81,76 @@ away only moves it on. The next placement of the top should spread the cells
 over the east pair, for example with a soft blockage over the pair and a
 lower placement density in the band, since the band is about 15% used in all.
 
-3. Not done
+3. Scan enable tree
+===================
+
+Both modes hold ``scan_en`` constant, so the placement's repair left its net
+alone, and in both levels it reached every SE and clock gate test pin from
+the port: 6,754 pins and 202 ns of slew in the slice, 7,905 pins at the top.
+The detailed router warned about it at the top:
+
+::
+
+  [WARNING DRT-0120] Large net scan_en has 7905 pins which may impact routing performance. Consider optimization.
+
+The stitch now builds a tree for it by location (``flow/scan_stitch.tcl``,
+546 buffers in three levels at each level), and buffers every ``scan_out``
+port. Letting the placement's repair buffer it instead, with ``scan_en``
+free in the flow's constraints, gave a chain of 15 BUFx24 in series and a
+placed setup WNS of -1,259 ps at SS on the SE pins, and was dropped.
+
+The slice's second route, on the same RTL, then ran as follows.
+
+=========================  ===================  ===================
+Slice                      first pass           second pass
+=========================  ===================  ===================
+Placed setup WNS, SS       -6.2 ps              -14.2 ps
+Global route               100 s                33 s
+First detailed pass        35 min, 15,346       24 min, 14,059
+Detailed route             2 h 42 min, 9 passes 1 h 38 min, 8 passes
+Violations at the end      0                    0
+=========================  ===================  ===================
+
+The peak memory of the detailed router stayed near 14 GB on four threads,
+so the large net was not its only cost.
+
+4. The top's node cache layout
+==============================
+
+With the scan enable tree in, three layouts of the node cache were placed
+and routed globally on the placed slice's views. Each trial ran five
+congestion iterations on the placed top, before the clock tree and its hold
+buffers.
+
+================================  ==========  ==============  ===============
+Layout                            Placed WNS  Trial, 10% M2,  Trial, M2 5%,
+                                  at SS       M4, M6 held     M4 and M6 none
+================================  ==========  ==============  ===============
+density 0.45, 20 um escapes       -467.6 ps   2,446           not run
+back to back, 40 um escapes       +18.1 ps    2,598           not run
+every SRAM facing the centre      +57.4 ps    1,091           629
+back to back, 20 um escapes       +52.7 ps    not run         0
+================================  ==========  ==============  ===============
+
+The layout with 40 um escapes also went through the tree (setup -6.8 ps,
+hold +5.0 ps, 8,514 hold buffers) and a full global route, which ended with
+800 overflow after 30 iterations and stopped the flow:
+
+::
+
+  M4             2472051        736141           29.78%             5 /  0 / 221
+  M6             1811689        561669           31.00%             1 /  0 / 576
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Of the 373 nets in the hot gcells over the east inner SRAM, 156 carried the
+shared walker's write data and 138 the outer SRAM's read data, all on M6,
+the only horizontal layer above an SRAM. Turning every SRAM towards the
+centre removed that crossing but overflowed more in the channels between
+the data SRAMs. The back-to-back layout with 20 um escapes, which the
+first pass used, stays. A lower placement density spread the memory chain's
+stages along the band and cost 490 ps of setup at placement.
+
+5. Not done
 ===========
 
 The top's detailed route, fill and GDS, and every sign-off check that needs

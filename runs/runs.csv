@@ -15,3 +15,13 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 02:45,ite,clock tree and repair,bb36d06 with the flow of a62e696,clock tree,-3.8,-5.2,5.0,,,750.816 x 213.570,,10205 hold buffers; slice trunk; registers at 575.6 ps mean at SS
 2026-12-26 03:00,ite,global route (10% on M2 M4 M6),bb36d06 with the flow of a62e696,global route,,,,272,,750.816 x 213.570,,stopped after 15 of 30 congestion iterations with the overflow flat
 2026-12-26 03:15,ite,global route (5% on M2; none on M4 M6),bb36d06 with the flow of a62e696,global route,,,,0,,750.816 x 213.570,,601 setup and 1799 hold endpoints repaired after it
+2026-12-26 06:02,ite_slice,placement with the scan enable tree,bb36d06 with the flow of c068cc0,placement,-14.2,-255.9,-9.0,,,176.040 x 117.450,,scan_en tree of 546 buffers in three levels; scan_out port buffers
+2026-12-26 06:07,ite_slice,clock tree and repair,bb36d06 with the flow of 48adcf6,clock tree,15.9,0.0,5.0,,,176.040 x 117.450,,15 ps setup margin; 5464 hold buffers; leaves of 12 sinks within 24 um
+2026-12-26 06:15,ite_slice,global route,bb36d06 with the flow of 48adcf6,global route,16.6,,,0,,176.040 x 117.450,,global route 33 s (100 s before the scan enable tree); 618 more hold buffers
+2026-12-26 07:56,ite_slice,detailed route,bb36d06 with the flow of 48adcf6,detailed route,,,,,0,176.040 x 117.450,,14059 violations after the first pass; 0 after the eighth; 1 h 38 min on 4 threads (2 h 42 min before)
+2026-12-26 06:33,ite,placement at density 0.45,bb36d06 with the flow of 48adcf6,placement,-467.6,-8447.9,-6.5,,,750.816 x 213.570,,memory chain stages spread along the band
+2026-12-26 06:38,ite,congestion trial at density 0.45 (10% on M2 M4 M6),bb36d06 with the flow of 48adcf6,global route (no clock tree; 5 iterations),,,,2446,,750.816 x 213.570,,over the east way and its 20 um escape
+2026-12-26 07:19,ite,placement with 40 um escapes,bb36d06 with the flow of e8eef96,placement,18.1,0.0,-11.9,,,750.816 x 213.570,,density 0.55
+2026-12-26 07:27,ite,congestion trial with 40 um escapes (10% on M2 M4 M6),bb36d06 with the flow of e8eef96,global route (no clock tree; 5 iterations),,,,2598,,750.816 x 213.570,,over the east way
+2026-12-26 07:29,ite,clock tree and repair,bb36d06 with the flow of 48adcf6,clock tree,-6.8,,5.0,,,750.816 x 213.570,,8514 hold buffers; registers at 540.8 ps mean at SS; tag SRAMs 41 and 80 ps ahead of their registers
+2026-12-26 07:58,ite,global route (5% on M2; none on M4 M6),bb36d06 with the flow of 48adcf6,global route,,,,800,,750.816 x 213.570,,failed with congestion (GRT-0116) after 30 iterations (M6 576; M4 221); 373 nets over the east inner SRAM
