@@ -213,6 +213,18 @@ puts "ECO nets: [dict size $touched] touched, [eco_unroute [dict keys $touched]]
 
 log_cmd global_route -end_incremental {*}$global_args
 
+# The fresh global route above gave every net a guide, and the detailed
+# router then routed the whole slice again. Only the touched nets keep theirs.
+set guided 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} {
+    incr guided
+  } else {
+    $net clearGuides
+  }
+}
+puts "ECO guides: $guided nets keep their global routes"
+
 set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
                          VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {

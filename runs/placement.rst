@@ -100,12 +100,12 @@ The layout picture is ``runs/pictures/ite_placed.png``. The memory chain
 stages now spread along the band under their slices, and the lock table, walker
 and crypto arbiter gather above the node cache at the centre.
 
-3. Not run
-==========
+3. Later placements
+===================
 
-No clock tree, routing or extraction has been run on either level in the
-flow, so hold is only an estimate before the tree, and the south band's
-congestion (finding R8) is known only from a trial global route of the
-floorplan work, which overflowed by 15,885 around the node cache. The top's
-placer gathered the memory chain stages near the centre instead of under
-their slices, which crowds the band there.
+The placements of the frozen RTL, with the scan enable tree and the node
+cache trials, are recorded with their routes in runs/routing.rst and in the
+table of runs. When this record was written no clock tree, routing or
+extraction had been run, and the south band's congestion (finding R8) was
+known only from a trial global route of the floorplan work, which overflowed
+by 15,885 around the node cache.

@@ -95,3 +95,77 @@ In mode shift the clock tree script gave the same figures at SS and FF as in
 func (skew 89.7 ps at SS, 70.5 ps at FF). Not run on the slice: the clock
 tree script at TT in mode shift, and the flat timing, which needs the routed
 top.
+
+3. Slice, second pass
+=====================
+
+The slice was built again from the same RTL with the flow of 48adcf6 (scan
+enable tree, scan_out port buffers, SRAM window, leaves of 12 sinks, 15 ps
+of setup margin) and went through ``signoff run signoff/ite_slice.toml
+--record`` with every check (22 minutes on six cores).
+
+::
+
+  SIGNOFF FAIL ite_slice (not signed off): 24 passed; failed: slack, electrical, record; open: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, goals
+
+Setup (+9.0 ps at SS) and hold (+0.3 ps at FF) now pass, and so do the port
+buffers, so the slack check failed only on its stale pending rows, and the
+record check on the row that asked for the first recorded run. Those rows
+are removed. The run wrote its figures to ``runs/signoff.csv``.
+
+=============  ==================================  ==================================
+Check          First pass                          Second pass
+=============  ==================================  ==================================
+slack          setup -19.2 ps SS, hold -1.5 ps FF  setup +9.0 ps SS, hold +0.3 ps FF
+electrical     scan_en unbuffered, 6,754 pins,     one u_merge net of 127 loads,
+               202 ns; 3 ports without buffers     0.384 ns at SS (limit 0.32)
+clocks         133.1 ps at TT on 80 pins           102.3 ps at TT on 60 pins
+ir             0.572% VDD, 0.565% VSS              0.572% VDD, 0.565% VSS
+=============  ==================================  ==================================
+
+The electrical miss is one BUFx10 in the merge stage that drives 127 loads
+within 10 by 16 um. The repair at global route read it under the limit; the
+routed extraction reads it 20% over. The ECO stage (``make eco-ite_slice``)
+was started on the routed slice with the sign-off's parasitics. It read the
+same slack as sign-off, and its repair found the two slew violations and 121
+hold endpoints under the 5 ps margin (2 buffers and 100 hold buffers), but
+its detailed route began to route every net of the slice again instead of
+the 248 touched ones, and it was stopped. The fresh global route that the
+stage runs before the repair had given every net a guide, and the detailed
+router routes every net that has one. The stage now clears the guides of
+the untouched nets, and its second run routed only the touched ones (1,121
+vertical wires in track assignment instead of 160,256). It then stopped on a
+pin without access, an SE pin of the scan enable tree beside a new hold
+buffer:
+
+::
+
+  [ERROR DRT-1231] Pin u_requests/g_entry\[0\].check_q\[32\]$_DFF_P_/SE does not have access point
+
+The stage's retry could not name the net, since the error it catches holds
+only the message code, and a third run that rerouted the nets of every cell
+within 2 um and two rows of a new cell (4,656 nets) stopped on the same pin.
+The ECO of the slice is therefore open, and the electrical miss stays in
+``signoff/pending``.
+
+The own scripts on the second pass, mode func and shift alike:
+
+==================  ==========  ==========  ==========  ===================
+Figure              SS          TT          FF          Limit
+==================  ==========  ==========  ==========  ===================
+Insertion           345.0 ps    262.2 ps    215.8 ps    350 ps
+Register skew       94.8 ps     81.0 ps     72.4 ps     80 ps
+SRAMs from          205.7 ps    149.0 ps    117.6 ps    within the window
+Worst clock slew    104.9 ps    97.3 ps     94.3 ps     none in the SDC
+==================  ==========  ==========  ==========  ===================
+
+The registers of ``u_requests`` at the host pins arrive first and set the
+skew. The clock script's parasitics item fails again: 319 clock drivers
+have no parasitics, because their nets carry a slash in a flat name
+(``clknet_0_u_mac/_464_``) that the SPEF does not escape, so those nets are
+read without their wires. The figures script measured 0.3% SLVT cells (130
+of 37,668) in the slice, 52.95% utilization, a 1.499:1 outline and 10.15 um
+channels.
+The scan shift test passed the four chains of the final netlist (1,657
+stages each, with the scan_out port buffers), and failed chain 0 alone on a
+copy with one stage bypassed.

@@ -14,35 +14,40 @@ port.
 
 ## Status
 
-The RTL is frozen at commit bb36d06. Both levels have been through clock
-tree synthesis and global routing, and the partition through detailed
-routing, GDS and `signoff run`. The top's detailed route did not finish in
-the first full pass. The pass is recorded in runs/clock_tree.rst,
-runs/routing.rst and runs/signoff.rst; the table gives each target against
-its latest measured figure.
+The RTL is frozen at commit bb36d06. The partition has been through two full
+passes to GDS and `signoff run`, the second with a buffer tree on `scan_en`,
+port buffers on `scan_out`, SRAM clocks inside a window and smaller clock
+leaves. The top has been placed, given its clock tree and routed globally
+without overflow; its detailed route had not finished when these figures
+were taken. The runs are recorded in runs/routing.rst, runs/clock_tree.rst
+and runs/signoff.rst, and the table gives each target against its latest
+measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | routed: setup -19.2 ps on 6 endpoints; placed WNS -6.2 ps (was -22.0) | `signoff run` on the routed slice, runs/signoff.rst | open, in signoff/pending |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed WNS +43.5 ps; -3.8 ps, TNS -5.2 ps after the tree and its repair | flow run of a62e696 on the slice's tree views | open |
-| Hold at FF | no negative slack | slice routed -1.5 ps on 5 pin registers, with 5,407 hold buffers; top +5.0 ps after the tree with 10,205 | runs/signoff.rst, runs/clock_tree.rst | open |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | routed slice: insertion 340.7 ps, register skew 89.7 ps at SS (70.5 at FF); top not routed | scripts/check_clock_tree.tcl on the routed slice, runs/signoff.rst | slice skew open; top open |
-| Global route | no overflow | slice 0; top 0 with M4 and M6 given every track (13,062 at the platform's 25% in a two-iteration trial) | flow runs above, runs/routing.rst | met |
-| Port budgets, derates, crossings | the specification's | `signoff run --early`: sdc, constrained and exceptions pass at both levels | CI of a62e696 | met before routing |
-| Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | CI of a62e696 | met |
-| Top outline | from the slices at 53% | 750.816 x 213.570 um | flow run of bb36d06 | recorded |
-| Channels between slices | at most 12 um | 10.152 um | flow run of bb36d06 | met |
-| SLVT share | at most 32% of cells | 0.4% in the routed slice | scripts/check_targets.tcl | met for the slice |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.572% (VDD) and 0.565% (VSS); top not run | `signoff run` of the routed slice | open, in signoff/pending |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +9.0 ps at SS, hold +0.3 ps at FF | `signoff run --record` of the second pass (flow of 48adcf6), runs/signoff.rst | met |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +52.7 ps; -12.6 ps after the tree and its repair; global route repair to -47.8 ps | flow runs of 36469cd on the slice's tree views, runs/runs.csv | open |
+| Hold at FF | no negative slack | slice +0.3 ps at sign-off with 6,082 hold buffers; top +5.0 ps after the tree with 9,096 | runs/signoff.rst, runs/clock_tree.rst | slice met, top open |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 345.0 ps, register skew 94.8 ps at SS (81.0 TT, 72.4 FF); top not routed | scripts/check_clock_tree.tcl on the routed slice, runs/signoff.rst | slice skew open (signoff/pending); top open |
+| Clock slew | the kit's 60 ps at TT | slice 102.3 ps on 60 of 6,630 register pins | `signoff run` of the slice | open (signoff/pending) |
+| Electrical | the kit's slew and capacitance limits | slice: one net of 127 loads at 0.384 ns (limit 0.32); scan_en and scan_out fixed | `signoff run` of the slice | open (signoff/pending) |
+| Global route | no overflow | slice 0; top 0 with M4 and M6 given every track | flow runs, runs/routing.rst | met |
+| Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top running at the time of writing | flow runs, runs/routing.rst | slice met, top open |
+| Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
+| Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
+| Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
+| Channels between slices | at most 12 um | 10.15 um | scripts/check_targets.tcl | met |
+| SLVT share | at most 32% of cells | 0.3% in the routed slice, 0.0% in the placed top | scripts/check_targets.tcl | met |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.572% (VDD) and 0.565% (VSS); top not run | `signoff run` of the slice | open (signoff/pending) |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 151,614 logic cells (4 x 26,962 + 43,766) at a 32-bit digit | synthesis of bb36d06 | planned size corrected in the specification, section 10 |
-| Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, CI of a62e696 | met |
+| Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
 | Lock grant bound | 4 cycles | proved for conflict-free requests | `make proofs` | met |
 | Bench | every run passes | 11 of 11 runs pass at both levels | CI of a62e696 | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
-| Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains pass; a copy with a stage bypassed fails | tests/scan/self_test.sh on the routed slice | met for the slice |
-| Sign-off | SIGNOFF PASS at every level | slice: 22 checks pass, including drc, lvs, routing, gatesim, power and mutants; structure, electrical, slack, clocks and ir fail (runs/signoff.rst); top: not routed | `signoff run` of the routed slice | open |
+| Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains pass; a copy with a stage bypassed fails | tests/scan/self_test.sh on the second pass | met for the slice |
+| Sign-off | SIGNOFF PASS at every level | slice: 24 checks pass, ir and clocks open; slack, electrical and record failed on pending rows that the run made stale, now updated, and electrical stays open on one net (runs/signoff.rst); top: not routed | `signoff run --record` of the slice | open |
 
 ## Test command
 
