@@ -4,9 +4,10 @@ Routing of both levels
 
 The first full pass took the frozen RTL (bb36d06) through the clock tree and
 global route at both levels, and the slice through detailed route, on
-2026-12-26. The slice runs on four threads and the top's tree and routes on
-eight. The table of runs (``runs/runs.csv``) holds every figure of this
-record.
+2026-12-26. The slice runs on four threads. The top's tree and routes ran
+on eight in the first pass, and in the second its tree and global route on
+six and its detailed route on twelve. The table of runs (``runs/runs.csv``)
+holds every figure of this record.
 
 1. Slice
 ========
@@ -150,8 +151,34 @@ the data SRAMs. The back-to-back layout with 20 um escapes, which the
 first pass used, stays. A lower placement density spread the memory chain's
 stages along the band and cost 490 ps of setup at placement.
 
-5. Not done
+5. The top's detailed route
+===========================
+
+The top of 36469cd (back-to-back ways, 20 um escapes) went through the tree
+(setup -12.6 ps, hold +5.0 ps, 9,096 hold buffers) and a global route that
+converged to no overflow with M2 at 5% and M4 and M6 at 0%, after which the
+repair left -26.0 ps at a clock gate enable of the lock table and added 718
+hold buffers. Its detailed route ran on twelve threads with a peak of 28 GB:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 82932.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0   9874    375   1686     82   7813     95    335     84   1786     26     33
+  eolKeepOut           0  14568      0   3788      0  11192      0    750      0    513      0     39
+  [INFO DRT-0199]   Number of violations = 39065.
+
+The first pass took 30 minutes and the second 33. The violations sit on the
+horizontal layers M2 and M4 and on M3, while M5 and M7 carry 103 mm and
+4 mm of the 1,406 mm of wire: with no tracks held back on M4 and M6 the
+global route left the detailed router no room on the horizontal layers.
+The requirements keep signals to M7, so the remedy lies in the floorplan,
+the grid (the M2 to M5 via stacks every 2.16 um block M3 and M4 tracks) or
+the spreading of the band's cells. The run had not ended when this record
+was written, and the top has no GDS.
+
+6. Not done
 ===========
 
-The top's detailed route, fill and GDS, and every sign-off check that needs
-a routed layout at the top, were not run in this pass.
+The top's fill and GDS, and every sign-off check that needs a routed layout
+at the top, were not run. The slice's ECO (runs/signoff.rst) is open.

@@ -25,3 +25,11 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 07:27,ite,congestion trial with 40 um escapes (10% on M2 M4 M6),bb36d06 with the flow of e8eef96,global route (no clock tree; 5 iterations),,,,2598,,750.816 x 213.570,,over the east way
 2026-12-26 07:29,ite,clock tree and repair,bb36d06 with the flow of 48adcf6,clock tree,-6.8,,5.0,,,750.816 x 213.570,,8514 hold buffers; registers at 540.8 ps mean at SS; tag SRAMs 41 and 80 ps ahead of their registers
 2026-12-26 07:58,ite,global route (5% on M2; none on M4 M6),bb36d06 with the flow of 48adcf6,global route,,,,800,,750.816 x 213.570,,failed with congestion (GRT-0116) after 30 iterations (M6 576; M4 221); 373 nets over the east inner SRAM
+2026-12-26 08:05,ite,placement with every SRAM facing the centre,bb36d06 with the flow of 48adcf6,placement,57.4,0.0,-12.1,,,750.816 x 213.570,,25 um channels between the data SRAMs of a way
+2026-12-26 08:30,ite,congestion trial with every SRAM facing the centre (M2 5%; M4 M6 none),bb36d06 with the flow of 48adcf6,global route (no clock tree; 5 iterations),,,,629,,750.816 x 213.570,,1091 with 10% on M2 M4 M6
+2026-12-26 08:05,ite,placement with 20 um escapes (back to back),bb36d06 with the flow of 48adcf6,placement,52.7,0.0,-12.9,,,750.816 x 213.570,,the first pass's node cache layout with the scan enable tree
+2026-12-26 08:15,ite,congestion trial with 20 um escapes (M2 5%; M4 M6 none),bb36d06 with the flow of 48adcf6,global route (no clock tree; 5 iterations),,,,0,,750.816 x 213.570,,
+2026-12-26 08:26,ite,clock tree and repair (20 um escapes),bb36d06 with the flow of 36469cd,clock tree,-12.6,,5.0,,,750.816 x 213.570,,9096 hold buffers; registers at 546.8 ps mean at SS
+2026-12-26 08:56,ite,global route (M2 5%; M4 M6 none),bb36d06 with the flow of 36469cd,global route,-26.0,,,0,,750.816 x 213.570,,converged within 30 iterations; repair left -26.0 ps at a lock table clock gate enable; 718 more hold buffers
+2026-12-26 10:03,ite,detailed route (12 threads; not finished),bb36d06 with the flow of 36469cd,detailed route,,,,,39065,750.816 x 213.570,,82932 after the first pass (30 min); 39065 after the second (33 min); M2 M3 M4
+2026-12-26 08:41,ite_slice,sign-off run (--record),bb36d06 with the flow of 48adcf6,sign-off,9.0,,0.3,,0,176.040 x 117.450,5430,setup at SS and hold at FF from sign-off; electrical slew on one net; clocks; ir

@@ -26,7 +26,7 @@ measured figure.
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +9.0 ps at SS, hold +0.3 ps at FF | `signoff run --record` of the second pass (flow of 48adcf6), runs/signoff.rst | met |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +52.7 ps; -12.6 ps after the tree and its repair; global route repair to -47.8 ps | flow runs of 36469cd on the slice's tree views, runs/runs.csv | open |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +52.7 ps; -12.6 ps after the tree and its repair; -26.0 ps after the global route and its repair | flow runs of 36469cd on the slice's tree views, runs/runs.csv | open |
 | Hold at FF | no negative slack | slice +0.3 ps at sign-off with 6,082 hold buffers; top +5.0 ps after the tree with 9,096 | runs/signoff.rst, runs/clock_tree.rst | slice met, top open |
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 345.0 ps, register skew 94.8 ps at SS (81.0 TT, 72.4 FF); top not routed | scripts/check_clock_tree.tcl on the routed slice, runs/signoff.rst | slice skew open (signoff/pending); top open |
 | Clock slew | the kit's 60 ps at TT | slice 102.3 ps on 60 of 6,630 register pins | `signoff run` of the slice | open (signoff/pending) |
