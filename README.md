@@ -58,7 +58,8 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it. A CI run from a fresh clone of commit
-a62e696 took 20 min 19 s on a loaded machine.
+5d1acda, with an empty HOME, took 18 min 16 s while the top's detailed route
+ran beside it.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
@@ -71,7 +72,7 @@ Other targets:
 | `make place` | both levels through placement, the partition first |
 | `make final` | both levels through the clock tree, routing, fill and GDS |
 | `make signoff` | `make final`, then `signoff run` on both levels, the clock tree, flat timing, figures and scan shift scripts |
-| `make eco-ite` | timing repair on the routed top (`flow/eco_repair.tcl`) |
+| `make eco-ite`, `make eco-ite_slice` | timing and electrical repair on a routed level (`flow/eco_repair.tcl`); on the routed slice it stops on DRT-1231 (runs/signoff.rst) |
 | `make model` | the two Murphi models of the lock protocol and pipeline |
 | `make proofs` | the lock table's equivalence and grant-bound proofs |
 | `make unit` | the unit benches of the MAC, lock table, slice and top |
