@@ -169,3 +169,24 @@ channels.
 The scan shift test passed the four chains of the final netlist (1,657
 stages each, with the scan_out port buffers), and failed chain 0 alone on a
 copy with one stage bypassed.
+
+4. Slice grid trial for the IR miss
+===================================
+
+The slice's static drop sits at the tag SRAMs, whose M4 supply bars reach
+the M6 pins only through the core's M5 straps at a 2.16 um pitch. A trial
+placement of the second pass's netlist added M5 straps at a 1.08 um pitch
+over every SRAM (in the SRAM grid, otherwise the same grid), and the flow's
+own static analysis at SS, on the placed database with default activity,
+compared the two:
+
+===========================  ==============  ==============
+Slice grid                   Worst VDD drop  Percentage
+===========================  ==============  ==============
+M5 at 2.16 um (as built)     2.85 mV         0.41%
+M5 at 1.08 um over SRAMs     1.82 mV         0.26%
+===========================  ==============  ==============
+
+The flow's analysis reads lower than sign-off's (0.572% on the routed
+slice). The denser straps were not routed, so their cost in M5 tracks over
+the SRAMs is not known, and the grid is unchanged in this pass.
