@@ -40,7 +40,7 @@ R8    The south band runs out of horizontal tracks         high      90 um band,
                                                                                                                           detailed route of the top         trial); 0 with M4 and M6
                                                                                                                                                             given every track; detailed
                                                                                                                                                             route 82,932 violations,
-                                                                                                                                                            39,065 after two passes
+                                                                                                                                                            19,515 after four passes
                                                                                                                                                             (runs/routing.rst); open
 R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps,     static IR of the first routed     not run yet
       share                                                          3% split as 0.5% and 2.5%                            top

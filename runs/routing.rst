@@ -167,15 +167,17 @@ hold buffers. Its detailed route ran on twelve threads with a peak of 28 GB:
   Short                0   9874    375   1686     82   7813     95    335     84   1786     26     33
   eolKeepOut           0  14568      0   3788      0  11192      0    750      0    513      0     39
   [INFO DRT-0199]   Number of violations = 39065.
+  [INFO DRT-0199]   Number of violations = 35685.
+  [INFO DRT-0199]   Number of violations = 19515.
 
-The first pass took 30 minutes and the second 33. The violations sit on the
+The first pass took 30 minutes and each later one 27 to 35. The run was
+stopped in its fifth pass, with no routed database written. The violations sit on the
 horizontal layers M2 and M4 and on M3, while M5 and M7 carry 103 mm and
 4 mm of the 1,406 mm of wire: with no tracks held back on M4 and M6 the
 global route left the detailed router no room on the horizontal layers.
 The requirements keep signals to M7, so the remedy lies in the floorplan,
 the grid (the M2 to M5 via stacks every 2.16 um block M3 and M4 tracks) or
-the spreading of the band's cells. The run had not ended when this record
-was written, and the top has no GDS.
+the spreading of the band's cells. The top has no GDS.
 
 6. Not done
 ===========

@@ -31,6 +31,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 08:15,ite,congestion trial with 20 um escapes (M2 5%; M4 M6 none),bb36d06 with the flow of 48adcf6,global route (no clock tree; 5 iterations),,,,0,,750.816 x 213.570,,
 2026-12-26 08:26,ite,clock tree and repair (20 um escapes),bb36d06 with the flow of 36469cd,clock tree,-12.6,,5.0,,,750.816 x 213.570,,9096 hold buffers; registers at 546.8 ps mean at SS
 2026-12-26 08:56,ite,global route (M2 5%; M4 M6 none),bb36d06 with the flow of 36469cd,global route,-26.0,,,0,,750.816 x 213.570,,converged within 30 iterations; repair left -26.0 ps at a lock table clock gate enable; 718 more hold buffers
-2026-12-26 10:03,ite,detailed route (12 threads; not finished),bb36d06 with the flow of 36469cd,detailed route,,,,,39065,750.816 x 213.570,,82932 after the first pass (30 min); 39065 after the second (33 min); M2 M3 M4
+2026-12-26 11:02,ite,detailed route (12 threads; stopped),bb36d06 with the flow of 36469cd,detailed route,,,,,19515,750.816 x 213.570,,82932 39065 35685 19515 after passes 1 to 4 (27 to 35 min each); M2 M3 M4; stopped in pass 5
 2026-12-26 08:41,ite_slice,sign-off run (--record),bb36d06 with the flow of 48adcf6,sign-off,9.0,,0.3,,0,176.040 x 117.450,5430,setup at SS and hold at FF from sign-off; electrical slew on one net; clocks; ir
 2026-12-26 10:31,ite_slice,grid trial (M5 at 1.08 um over the SRAMs),bb36d06 with the flow of 48adcf6 and a trial grid,placement,,,,,,176.040 x 117.450,,flow static drop at SS on the placed slice 0.26% (0.41% with the built grid); not routed

@@ -18,10 +18,10 @@ The RTL is frozen at commit bb36d06. The partition has been through two full
 passes to GDS and `signoff run`, the second with a buffer tree on `scan_en`,
 port buffers on `scan_out`, SRAM clocks inside a window and smaller clock
 leaves. The top has been placed, given its clock tree and routed globally
-without overflow; its detailed route had not finished when these figures
-were taken. The runs are recorded in runs/routing.rst, runs/clock_tree.rst
-and runs/signoff.rst, and the table gives each target against its latest
-measured figure.
+without overflow; its detailed route was stopped after four passes with
+19,515 violations on M2 to M4. The runs are recorded in runs/routing.rst,
+runs/clock_tree.rst and runs/signoff.rst, and the table gives each target
+against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ measured figure.
 | Clock slew | the kit's 60 ps at TT | slice 102.3 ps on 60 of 6,630 register pins | `signoff run` of the slice | open (signoff/pending) |
 | Electrical | the kit's slew and capacitance limits | slice: one net of 127 loads at 0.384 ns (limit 0.32); scan_en and scan_out fixed | `signoff run` of the slice | open (signoff/pending) |
 | Global route | no overflow | slice 0; top 0 with M4 and M6 given every track | flow runs, runs/routing.rst | met |
-| Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top running at the time of writing | flow runs, runs/routing.rst | slice met, top open |
+| Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top 82,932, 39,065, 35,685 and 19,515 after its first four passes on 12 threads, stopped | flow runs, runs/routing.rst | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
