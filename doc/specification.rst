@@ -463,6 +463,24 @@ adds M7 straps and an M8 and M9 mesh, fed from a bump array at a 50 um pitch
 for each rail. Each bump is given to sign-off as a pad about 16 um wide with
 feed points on the M9 straps under it.
 
+The following table gives the straps of each grid. Every pair holds one VDD
+and one VSS strap.
+
+=====  ========  ================  ================  ==================
+Layer  Width     Slice pair pitch  Band pair pitch   Connects
+=====  ========  ================  ================  ==================
+M5     0.120 um  2.16 um           6.48 um           rails, by via stacks
+M6     0.288 um  4.32 um           8.64 um           M5
+M7     0.544 um  none              10.8 um           M6, slice M6 pins
+M8     1.600 um  none              8.0 um            M7
+M9     1.600 um  none              8.0 um            M8, bumps
+=====  ========  ================  ================  ==================
+
+Each M5 strap drops a via stack onto every rail it crosses, and each stack
+blocks M3 and M4 tracks. The band's buses need those tracks, and its cells
+draw far less current per area than a slice, so the band's M5 and M6 straps
+stand three and two times further apart than the slice's.
+
 8. Port budgets
 ===============
 

@@ -179,8 +179,96 @@ The requirements keep signals to M7, so the remedy lies in the floorplan,
 the grid (the M2 to M5 via stacks every 2.16 um block M3 and M4 tracks) or
 the spreading of the band's cells. The top has no GDS.
 
-6. Not done
+6. The band's grid
+==================
+
+The band's grid was the slice's: M5 straps at a 2.16 um pair pitch and M6
+straps at 4.32 um. Each M5 strap drops a V2, V3 and V4 stack onto every rail
+that it crosses, so that an M4 track that meets a stack every 2.16 um serves
+no west to east wire, and the M3 tracks under each strap are lost. The
+global router does not count those stacks (M4 showed -0.09% reduction).
+
+A trial took the second pass's globally routed top, replaced its grid with
+M5 straps at 6.48 um and M6 straps at 8.64 um, kept the placement, tree and
+guides, and ran one detailed route pass on twelve threads.
+
+==========================  =============  ==============
+First detailed route pass   Built grid     Sparse grid
+==========================  =============  ==============
+Violations                  82,932         48,647
+M4 shorts                   7,813          2,796
+M4 end-of-line keep-outs    11,192         3,214
+M2 shorts and keep-outs     24,442         20,020
+Time                        30 min         22 min
+Peak memory                 28 GB          25 GB
+==========================  =============  ==============
+
+M2 then held 56% of the violations (27,315 of every kind). The global router
+had kept only 5% of M2, the layer of every pin access, against the
+platform's 25% with which the slice routes clean. The third pass of the top
+therefore placed the top with the sparse grid (``flow/ite/pdn.tcl``) and
+kept 25% of M2 at global route (``flow/ite/route.tcl``). Trial global routes
+of the new placement converged with 25% and with 15% of M2 held back. The
+placed setup WNS was +43.0 ps at SS, the tree and its repair left +2.2 ps
+and +5.0 ps of hold with 8,762 hold buffers, and the global route converged
+with no overflow:
+
+::
+
+  M2             1943703        500781           25.76%             0 /  0 /  0
+  M3             2472041        379803           15.36%             0 /  0 /  0
+  M4             2547140        753829           29.60%             0 /  0 /  0
+  M5             1903382        166049            8.72%             0 /  0 /  0
+  M6             1957329        582208           29.75%             0 /  0 /  0
+  M7             1262800          3370            0.27%             0 /  0 /  0
+
+Its repair left -12.9 ps at the host ready pin of slice 1 and added 1,174
+hold buffers. The detailed route on twelve threads then ran as follows.
+
+=========  =================  =================
+Pass       Second pass        Third pass
+=========  =================  =================
+1          82,932             39,840
+2          39,065             13,165
+3          35,685             11,652
+4          19,515             3,144
+5                             2,087
+6                             1,497
+7                             1,295
+8                             1,193
+9                             1,069
+10                            930
+=========  =================  =================
+
+The first four passes took 23, 28, 25 and 21 minutes, and the later ones 8
+to 14 minutes each. From the fifth pass on the count fell by only 8 to 28% a
+pass, and the fifth pass's report put every violation but three in the
+lock table's corner of the band (x from 475 to 525 um, y from 50 to 80 um),
+on M2, M3 and M4 between the lock table's own nets, its clock leaves and
+scan wires:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 1193.
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Short              291     16     59      1     70      0      3      0      0
+  eolKeepOut         234      0     78      0    130      0      6      0      6
+
+At that rate the route would have taken many more hours, and the router
+writes no database before it ends, so the run was stopped in its eleventh
+pass. The same route, repeated on twelve threads and ended after its third
+pass (``DETAILED_ROUTE_END_ITERATION=3``), leaves a routed database with
+11,652 violations, from which the violating nets can be routed again on
+their own. The lock table's corner needs more room before the top routes
+clean: there the cells fill 35 to 56% of each 10 um bin, above the east
+way's data SRAMs and under slice 2, where the band's buses pass on M2 and
+M4.
+
+
+7. Not done
 ===========
 
-The top's fill and GDS, and every sign-off check that needs a routed layout
-at the top, were not run. The slice's ECO (runs/signoff.rst) is open.
+The top's detailed route did not end with no violations, and its GDS,
+sign-off run and every check that needs its routed layout (flat timing, the
+clock tree across the hierarchy, the top's IR with its bumps, the top's scan
+shift) were not run. The slice's ECO (runs/signoff.rst) is open.

@@ -34,3 +34,9 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 11:02,ite,detailed route (12 threads; stopped),bb36d06 with the flow of 36469cd,detailed route,,,,,19515,750.816 x 213.570,,82932 39065 35685 19515 after passes 1 to 4 (27 to 35 min each); M2 M3 M4; stopped in pass 5
 2026-12-26 08:41,ite_slice,sign-off run (--record),bb36d06 with the flow of 48adcf6,sign-off,9.0,,0.3,,0,176.040 x 117.450,5430,setup at SS and hold at FF from sign-off; electrical slew on one net; clocks; ir
 2026-12-26 10:31,ite_slice,grid trial (M5 at 1.08 um over the SRAMs),bb36d06 with the flow of 48adcf6 and a trial grid,placement,,,,,,176.040 x 117.450,,flow static drop at SS on the placed slice 0.26% (0.41% with the built grid); not routed
+2026-12-26 11:46,ite,grid trial (M5 6.48 um and M6 8.64 um in the band) on the second pass's global route,bb36d06 with the flow of 5a71fb6 and a trial grid,detailed route (first pass only),,,,,48647,750.816 x 213.570,,82932 with the built grid; 22 min on 12 threads; M4 shorts 7813 to 2796
+2026-12-26 11:56,ite,placement (sparse band grid),bb36d06 with the flow of 65f6ef1,placement,43.0,0.0,-11.1,,,750.816 x 213.570,,M5 6.48 um and M6 8.64 um in the band
+2026-12-26 12:01,ite,congestion trials (M2 25% or 15%; M4 M6 none),bb36d06 with the flow of 65f6ef1,global route (no clock tree; 5 iterations),,,,0,,750.816 x 213.570,,both converged; M2 use 24.8% and 23.2%
+2026-12-26 12:07,ite,clock tree and repair (sparse band grid),bb36d06 with the flow of 65f6ef1,clock tree,2.2,0.0,5.0,,,750.816 x 213.570,,8762 hold buffers; registers at 560.8 ps mean at SS
+2026-12-26 12:34,ite,global route (M2 25%; M4 M6 none),bb36d06 with the flow of 65f6ef1,global route,-12.9,-12.9,5.0,0,,750.816 x 213.570,,repair left -12.9 ps at u_slice1/host_rsp_ready; 1174 more hold buffers; 20 min on 12 threads
+2026-12-26 15:26,ite,detailed route (12 threads; stopped in pass 11),bb36d06 with the flow of 65f6ef1,detailed route,,,,,930,750.816 x 213.570,,39840 13165 11652 3144 2087 1497 1295 1193 1069 930 after passes 1 to 10; lock table corner of the band
