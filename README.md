@@ -17,22 +17,24 @@ port.
 The RTL is frozen at commit bb36d06. The partition has been through two full
 passes to GDS and `signoff run`, the second with a buffer tree on `scan_en`,
 port buffers on `scan_out`, SRAM clocks inside a window and smaller clock
-leaves. The top has been placed, given its clock tree and routed globally
-without overflow; its detailed route was stopped after four passes with
-19,515 violations on M2 to M4. The runs are recorded in runs/routing.rst,
-runs/clock_tree.rst and runs/signoff.rst, and the table gives each target
-against its latest measured figure.
+leaves. The top's third pass, with a sparser grid in the band and a quarter
+of M2 kept for pin access, was placed, given its clock tree and routed
+globally without overflow. Its detailed route came down from 39,840 to 930
+violations in ten passes, all in the lock table's corner of the band, and was
+stopped, so the top has no GDS or sign-off run yet. The runs are recorded in
+runs/routing.rst, runs/clock_tree.rst and runs/signoff.rst, and the table
+gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +9.0 ps at SS, hold +0.3 ps at FF | `signoff run --record` of the second pass (flow of 48adcf6), runs/signoff.rst | met |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +52.7 ps; -12.6 ps after the tree and its repair; -26.0 ps after the global route and its repair | flow runs of 36469cd on the slice's tree views, runs/runs.csv | open |
-| Hold at FF | no negative slack | slice +0.3 ps at sign-off with 6,082 hold buffers; top +5.0 ps after the tree with 9,096 | runs/signoff.rst, runs/clock_tree.rst | slice met, top open |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +43.0 ps; +2.2 ps after the tree and its repair; -12.9 ps after the global route and its repair | flow runs of 65f6ef1 on the slice's tree views, runs/runs.csv | open |
+| Hold at FF | no negative slack | slice +0.3 ps at sign-off with 6,082 hold buffers; top +5.0 ps after the global route with 9,936 | runs/signoff.rst, runs/routing.rst | slice met, top open |
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 345.0 ps, register skew 94.8 ps at SS (81.0 TT, 72.4 FF); top not routed | scripts/check_clock_tree.tcl on the routed slice, runs/signoff.rst | slice skew open (signoff/pending); top open |
 | Clock slew | the kit's 60 ps at TT | slice 102.3 ps on 60 of 6,630 register pins | `signoff run` of the slice | open (signoff/pending) |
 | Electrical | the kit's slew and capacitance limits | slice: one net of 127 loads at 0.384 ns (limit 0.32); scan_en and scan_out fixed | `signoff run` of the slice | open (signoff/pending) |
-| Global route | no overflow | slice 0; top 0 with M4 and M6 given every track | flow runs, runs/routing.rst | met |
-| Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top 82,932, 39,065, 35,685 and 19,515 after its first four passes on 12 threads, stopped | flow runs, runs/routing.rst | slice met, top open |
+| Global route | no overflow | slice 0; top 0 with 25% of M2 held back and M4 and M6 given every track | flow runs of 65f6ef1, runs/routing.rst | met |
+| Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top 39,840 after the first pass and 930 after the tenth on 12 threads, stopped (82,932 and 19,515 after passes 1 and 4 with the slice's grid) | flow runs of 65f6ef1, runs/routing.rst | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
