@@ -38,3 +38,4 @@ export SETUP_SLACK_MARGIN        = 15
 # ==============================================================================
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M6
+export PRE_GLOBAL_ROUTE_TCL      = $(DESIGN_DIR)/route.tcl
