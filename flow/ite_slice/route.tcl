@@ -2,10 +2,19 @@
 # route.tcl : ite_slice fanout bound ahead of global route
 # ------------------------------------------------------------------------------
 
-# The repair at global route reads its own SDC copy, so this bound stays out
-# of the sign-off constraints. A BUFx10 of the merge stage with 127 loads in
-# 10 by 16 um read 125 ps of slew in the flow's routed extraction and 384 ps
-# in sign-off's, against 320 ps, while one with 104 loads passed both. No
-# slew margin covers a factor of three, so the repair splits every net above
-# 64 loads instead.
+# The repairs read their own SDC copy, so this bound stays out of the
+# sign-off constraints. A merge-stage BUFx10 with 127 loads broke the 320 ps
+# slew limit at SS once routed, while one with 104 loads passed.
+set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 64 [current_design]
+estimate_parasitics -placement
+repair_design -verbose
+
+# The fanout repair drives each split with a BUFx2 and does not size it
+# again: 64 loads read 265 ps at placement and 388 ps once routed. A second
+# pass with 40% of slew margin sizes or splits them before the routes exist.
+estimate_parasitics -placement
+repair_design -slew_margin 40 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
