@@ -290,7 +290,9 @@ of one clk_core period with ``-ignore_clock_latency`` and a
 
 The slice's repairs after the clock tree and after global route close setup
 with 15 ps of margin, because the routed extraction can read a slice path
-about 19 ps worse than the global route's estimate.
+about 19 ps worse than the global route's estimate. The slice's repair at
+global route also splits every net of more than 64 loads, because sign-off's
+extraction read the slew of a larger net three times the flow's.
 
 6.2 Resets
 ----------
@@ -313,6 +315,14 @@ and the band's clusters within the 100 ps across the hierarchy.
 On both levels the tree builder clusters the registers into leaves of at most
 12 sinks within a 24 um diameter. A larger leaf puts too much wire behind its
 buffer, and the clock slew at its far sinks exceeds the kit's limit.
+
+A clock gate's own tree is built as a small H-tree whose branch buffers drive
+up to 19 registers with no leaf buffer. In the slice, each buffer that drives
+registers alone and lies more than 20 um from their mean location is moved
+there once the tree is built, and registers more than 30 um from a branch
+buffer of the register tree get a leaf buffer of their own. The tree's nets
+and buffers are then renamed without a slash in their flat names, so that
+sign-off's parasitics name them exactly.
 
 The SRAM clock pins hang on the register tree of their level. The tree is
 built without them, and each SRAM then gets a buffer at its clock pin, fed
@@ -458,7 +468,9 @@ about 43% of them and the rest is left to local routing.
 -------------------
 
 Signals route M1 to M6 in the slices and M1 to M7 in the top. The slice grid
-has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
+has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The M5
+straps are at a 2.16 um pitch, and at 1.08 um over the SRAMs, whose supply
+bars on M4 are reached only through M5. The top
 adds M7 straps and an M8 and M9 mesh, fed from a bump array at a 50 um pitch
 for each rail. Each bump is given to sign-off as a pad about 16 um wide with
 feed points on the M9 straps under it.

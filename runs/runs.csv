@@ -34,3 +34,8 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 11:02,ite,detailed route (12 threads; stopped),bb36d06 with the flow of 36469cd,detailed route,,,,,19515,750.816 x 213.570,,82932 39065 35685 19515 after passes 1 to 4 (27 to 35 min each); M2 M3 M4; stopped in pass 5
 2026-12-26 08:41,ite_slice,sign-off run (--record),bb36d06 with the flow of 48adcf6,sign-off,9.0,,0.3,,0,176.040 x 117.450,5430,setup at SS and hold at FF from sign-off; electrical slew on one net; clocks; ir
 2026-12-26 10:31,ite_slice,grid trial (M5 at 1.08 um over the SRAMs),bb36d06 with the flow of 48adcf6 and a trial grid,placement,,,,,,176.040 x 117.450,,flow static drop at SS on the placed slice 0.26% (0.41% with the built grid); not routed
+2026-12-26 11:46,ite_slice,placement (M5 at 1.08 um over the SRAMs),bb36d06 with the flow of 86a2193,placement,9.6,0.0,-9.0,,,176.040 x 117.450,,synthesis netlist unchanged (29275 cells)
+2026-12-26 11:50,ite_slice,clock tree and repair (leaf buffers centred; flat names),bb36d06 with the flow of 86a2193,clock tree,15.8,0.0,5.0,,,176.040 x 117.450,,9 leaf buffers moved 23.7 to 43.9 um; 1 stray register buffered; 630 nets and 630 buffers renamed; 5666 hold buffers
+2026-12-26 11:59,ite_slice,global route (fanout bound 64),bb36d06 with the flow of 86a2193,global route,16.7,,5.0,,,176.040 x 117.450,,21 nets over 64 loads split with 22 BUFx2; 694 more hold buffers
+2026-12-26 13:28,ite_slice,detailed route,bb36d06 with the flow of 86a2193,detailed route,,,,,0,176.040 x 117.450,,14097 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; flow static drop 0.32% VDD 0.35% VSS
+2026-12-26 14:03,ite_slice,sign-off run (--record),bb36d06 with the flow of 86a2193,sign-off,3.9,,1.0,,0,176.040 x 117.450,5451,clocks and ir closed (51.1 ps at TT; 0.366% and 0.397%); slew 0.388 ns at SS on 504 pins behind the fanout repair's BUFx2; register skew 62.7 ps at SS

@@ -190,3 +190,73 @@ M5 at 1.08 um over SRAMs     1.82 mV         0.26%
 The flow's analysis reads lower than sign-off's (0.572% on the routed
 slice). The denser straps were not routed, so their cost in M5 tracks over
 the SRAMs is not known, and the grid is unchanged in this pass.
+
+5. Slice, third pass
+====================
+
+The slice was placed and routed again from the same RTL and netlist (29,275
+cells after synthesis) with four changes in its own flow files, and went
+through ``signoff run signoff/ite_slice.toml --record`` with every check
+(about 17 minutes).
+
+- Grid: the SRAM macro grid carries its own M5 straps at 1.08 um, half the
+  core pitch, so the tag SRAMs' M4 supply bars get twice the vias to M5.
+- Tree: after the tree, each buffer that drives registers alone and lies
+  more than 20 um from their mean location is moved there with its dummy
+  loads (nine buffers of the merge stage's and the walker's gated trees,
+  23.7 to 43.9 um), and one register 66 um from a branch buffer of the
+  register tree gets a BUFx8 of its own. The gated leaf of 19 registers
+  over 27 um had been driven 30 um from its registers.
+- Names: the tree builder names the nets and buffers of a gate's tree after
+  the gated net, with an escaped slash (``clknet_0_u_mac\/_464_``). The
+  sign-off SPEF writes the slash bare, so the reader looked for a module
+  ``clknet_0_u_mac`` and those nets lost their wires, which made the gated
+  registers of ``u_requests`` look early. The 630 nets and 630 buffers are
+  renamed with an underscore after the tree.
+- Fanout: the repair at global route bounds fanout at 64 loads.
+
+::
+
+  SIGNOFF FAIL ite_slice (not signed off): 25 passed; failed: ir, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+Clocks and ir failed only on their pending rows, which nothing fails under
+any more. The routed slice had 0 violations after the seventh pass of the
+detailed router (1 h 30 min on four threads).
+
+::
+
+  PASS  ite_slice/skew         62.7 ps, 273.0 to 335.7 ps (earliest u_walker/wb_index_q[0]$_DFFE_PP_/CLK), limit 80
+  PASS  parasitics             8831 clock network pins, 0 drivers among them without parasitics
+  ir    drop/VDD: 0.36614 % (at most 0.5), 2.56 mV at u_cache/g_tag[1].u_tag/u_macro (98.575, 104.64)
+  fail  slew/func/SS: 504 pins over; worst u_merge/_3960_/A1 0.3882 ns (at most 0.32)
+
+The sign-off and the clock tree script (mode func; shift gave the same
+figures) compare with the second pass as follows:
+
+==============================  ======================  ======================
+Figure                          Second pass             Third pass
+==============================  ======================  ======================
+Setup slack, SS                 +9.0 ps                 +3.9 ps
+Hold slack, FF                  +0.3 ps                 +1.0 ps
+Clock slew, TT                  102.3 ps, 60 pins over  51.1 ps, none over
+Static drop VDD / VSS           0.572% / 0.565%         0.366% / 0.397%
+Slew at SS                      0.384 ns, 125 pins      0.388 ns, 504 pins
+Register skew SS / TT / FF      94.8 / 81.0 / 72.4 ps   62.7 / 54.0 / 51.0 ps
+Insertion SS                    345.0 ps                335.7 ps
+Clock drivers without wires     319                     0
+Cell area                       5,430 um2               5,451 um2
+==============================  ======================  ======================
+
+The fanout bound made the electrical miss worse. The resizer's fanout
+repair splits each net with BUFx2 drivers and does not size them again: a
+BUFx2 with 64 loads read 265 ps at placement and 388 ps once routed, in the
+flow's own extraction as in sign-off's. The slice's route script now runs
+the fanout repair itself before global route and then a slew repair with
+40% of margin, which sized or split 32 nets at placement (23 cells resized,
+47 buffers).
+
+The latest registers (``u_walker/u_mem_buffer`` out and skid valid) hang on
+a BUFx8 leaf 90 um from its branch buffer, and the leaf's input reads 88 ps
+of slew at SS. A repeater on that wire made them 14 ps later in a trial on
+placement parasitics, so it was left as built. Register skew has 17 ps of
+margin at SS.
