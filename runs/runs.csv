@@ -39,3 +39,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 11:59,ite_slice,global route (fanout bound 64),bb36d06 with the flow of 86a2193,global route,16.7,,5.0,,,176.040 x 117.450,,21 nets over 64 loads split with 22 BUFx2; 694 more hold buffers
 2026-12-26 13:28,ite_slice,detailed route,bb36d06 with the flow of 86a2193,detailed route,,,,,0,176.040 x 117.450,,14097 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; flow static drop 0.32% VDD 0.35% VSS
 2026-12-26 14:03,ite_slice,sign-off run (--record),bb36d06 with the flow of 86a2193,sign-off,3.9,,1.0,,0,176.040 x 117.450,5451,clocks and ir closed (51.1 ps at TT; 0.366% and 0.397%); slew 0.388 ns at SS on 504 pins behind the fanout repair's BUFx2; register skew 62.7 ps at SS
+2026-12-26 14:15,ite_slice,global route (fanout splits sized before routing),bb36d06 with the flow of a8fac18,global route,15.8,,5.0,,,176.040 x 117.450,,21 nets split and 32 nets sized or split at 40% slew margin before global route; 553 more hold buffers
+2026-12-26 15:44,ite_slice,detailed route,bb36d06 with the flow of a8fac18,detailed route,,,,,0,176.040 x 117.450,,13938 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; make session ended from outside, fill and GDS run by their own targets
+2026-12-26 16:11,ite_slice,sign-off run (--record),bb36d06 with the flow of a8fac18,sign-off,-17.3,-191.8,1.5,,0,176.040 x 117.450,5451,electrical clocks and ir pass (0.286 ns; 48.2 ps at TT; 0.366% and 0.397%); setup misses on 23 walker pad owner endpoints; register skew 66.9 ps at SS

@@ -260,3 +260,49 @@ a BUFx8 leaf 90 um from its branch buffer, and the leaf's input reads 88 ps
 of slew at SS. A repeater on that wire made them 14 ps later in a trial on
 placement parasitics, so it was left as built. Register skew has 17 ps of
 margin at SS.
+
+6. Slice, third pass, second route
+==================================
+
+The slice was routed again from the same placement and tree with the route
+script that sizes the fanout splits. The detailed router reached 0
+violations after its seventh pass (1 h 30 min on four threads). Its make
+session was ended from outside during the third pass, and the router went on
+and wrote its database, so fill, the final report and the GDS were run with
+the flow's own ``do-5_3_fillcell``, ``do-5_route``, ``do-finish`` and
+``do-gds`` targets, and the stage's stamp was recorded afterwards with
+``flow/unchanged``. The sign-off run with ``--record`` took 23 minutes:
+
+::
+
+  SIGNOFF FAIL ite_slice (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, goals, record
+  PASS  electrical   13 of 13 items passed, 125 s
+  FAIL  slack        41 of 42 items passed, 127 s
+        fail setup/func/SS: -0.017252 ns (at least 0), u_requests/feed_active$_SDFFCE_PN0P_/QN to u_walker/u_pad_owner/storage[6][1]$_DFFE_PP_/D; 23 of 13962 endpoints miss, by 0.1918 ns in all
+
+Slew now passes at every corner, but setup at SS misses by 17.3 ps on 23
+endpoints of the walker's pad owner (storage and write pointer) and its
+crypto buffer's valid flag. The same endpoint had +3.9 ps in the first
+route and +15.8 ps at global route in both, so the routed extraction reads
+this path up to 33 ps worse than the global route's estimate, more than the
+15 ps setup margin.
+
+The two routes of this pass compare as follows (clock tree script in mode
+func):
+
+==============================  ======================  ======================
+Figure                          First route             Second route
+==============================  ======================  ======================
+Setup slack, SS                 +3.9 ps                 -17.3 ps, 23 endpoints
+Hold slack, FF                  +1.0 ps                 +1.5 ps
+Slew at SS                      0.388 ns, 504 pins      0.286 ns, none over
+Clock slew, TT                  51.1 ps                 48.2 ps
+Static drop VDD / VSS           0.366% / 0.397%         0.366% / 0.397%
+Register skew SS / TT / FF      62.7 / 54.0 / 51.0 ps   66.9 / 58.6 / 55.6 ps
+Insertion SS                    335.7 ps                340.8 ps
+==============================  ======================  ======================
+
+The setup miss stays in ``signoff/pending``. The slice's views were written
+from the second route, and their pins and outline are those of the second
+pass (1,609 pins, 176.04 by 117.45 um). The flat hierarchy checks were not
+run, since the top is not routed.
