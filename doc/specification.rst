@@ -290,9 +290,10 @@ of one clk_core period with ``-ignore_clock_latency`` and a
 
 The slice's repairs after the clock tree and after global route close setup
 with 15 ps of margin, because the routed extraction can read a slice path
-about 19 ps worse than the global route's estimate. The slice's repair at
-global route also splits every net of more than 64 loads, because sign-off's
-extraction read the slew of a larger net three times the flow's.
+about 19 ps worse than the global route's estimate. Ahead of global route the
+slice splits every net of more than 64 loads and repairs slew with 40% of
+margin, because the placement estimate reads the slew of such a net about
+30% below the routed extraction.
 
 6.2 Resets
 ----------
