@@ -197,7 +197,7 @@ the SRAMs is not known, and the grid is unchanged in this pass.
 The slice was placed and routed again from the same RTL and netlist (29,275
 cells after synthesis) with four changes in its own flow files, and went
 through ``signoff run signoff/ite_slice.toml --record`` with every check
-(about 17 minutes).
+(25 minutes).
 
 - Grid: the SRAM macro grid carries its own M5 straps at 1.08 um, half the
   core pitch, so the tag SRAMs' M4 supply bars get twice the vias to M5.
