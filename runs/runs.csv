@@ -40,3 +40,11 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 12:07,ite,clock tree and repair (sparse band grid),bb36d06 with the flow of 65f6ef1,clock tree,2.2,0.0,5.0,,,750.816 x 213.570,,8762 hold buffers; registers at 560.8 ps mean at SS
 2026-12-26 12:34,ite,global route (M2 25%; M4 M6 none),bb36d06 with the flow of 65f6ef1,global route,-12.9,-12.9,5.0,0,,750.816 x 213.570,,repair left -12.9 ps at u_slice1/host_rsp_ready; 1174 more hold buffers; 20 min on 12 threads
 2026-12-26 15:26,ite,detailed route (12 threads; stopped in pass 11),bb36d06 with the flow of 65f6ef1,detailed route,,,,,930,750.816 x 213.570,,39840 13165 11652 3144 2087 1497 1295 1193 1069 930 after passes 1 to 10; lock table corner of the band
+2026-12-26 11:46,ite_slice,placement (M5 at 1.08 um over the SRAMs),bb36d06 with the flow of 86a2193,placement,9.6,0.0,-9.0,,,176.040 x 117.450,,synthesis netlist unchanged (29275 cells)
+2026-12-26 11:50,ite_slice,clock tree and repair (leaf buffers centred; flat names),bb36d06 with the flow of 86a2193,clock tree,15.8,0.0,5.0,,,176.040 x 117.450,,9 leaf buffers moved 23.7 to 43.9 um; 1 stray register buffered; 630 nets and 630 buffers renamed; 5666 hold buffers
+2026-12-26 11:59,ite_slice,global route (fanout bound 64),bb36d06 with the flow of 86a2193,global route,16.7,,5.0,,,176.040 x 117.450,,21 nets over 64 loads split with 22 BUFx2; 694 more hold buffers
+2026-12-26 13:28,ite_slice,detailed route,bb36d06 with the flow of 86a2193,detailed route,,,,,0,176.040 x 117.450,,14097 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; flow static drop 0.32% VDD 0.35% VSS
+2026-12-26 14:03,ite_slice,sign-off run (--record),bb36d06 with the flow of 86a2193,sign-off,3.9,,1.0,,0,176.040 x 117.450,5451,clocks and ir closed (51.1 ps at TT; 0.366% and 0.397%); slew 0.388 ns at SS on 504 pins behind the fanout repair's BUFx2; register skew 62.7 ps at SS
+2026-12-26 14:15,ite_slice,global route (fanout splits sized before routing),bb36d06 with the flow of a8fac18,global route,15.8,,5.0,,,176.040 x 117.450,,21 nets split and 32 nets sized or split at 40% slew margin before global route; 553 more hold buffers
+2026-12-26 15:44,ite_slice,detailed route,bb36d06 with the flow of a8fac18,detailed route,,,,,0,176.040 x 117.450,,13938 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; make session ended from outside, fill and GDS run by their own targets
+2026-12-26 16:11,ite_slice,sign-off run (--record),bb36d06 with the flow of a8fac18,sign-off,-17.3,-191.8,1.5,,0,176.040 x 117.450,5451,electrical clocks and ir pass (0.286 ns; 48.2 ps at TT; 0.366% and 0.397%); setup misses on 23 walker pad owner endpoints; register skew 66.9 ps at SS
