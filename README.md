@@ -14,33 +14,37 @@ port.
 
 ## Status
 
-The RTL is frozen at commit bb36d06. The partition has been through two full
+The RTL is frozen at commit bb36d06. The partition has been through three full
 passes to GDS and `signoff run`, the second with a buffer tree on `scan_en`,
 port buffers on `scan_out`, SRAM clocks inside a window and smaller clock
 leaves. The top's third pass, with a sparser grid in the band and a quarter
 of M2 kept for pin access, was placed, given its clock tree and routed
 globally without overflow. Its detailed route came down from 39,840 to 930
 violations in ten passes, all in the lock table's corner of the band, and was
-stopped, so the top has no GDS or sign-off run yet. The runs are recorded in
+stopped, so the top has no GDS or sign-off run yet. The partition's third
+pass (M5 straps over its SRAMs, a fanout bound, leaf buffers moved to their
+registers and clock nets named without a slash) closed its IR, slew, clock
+slew and skew misses, and now misses setup at SS by 17.3 ps on 23
+endpoints. The runs are recorded in
 runs/routing.rst, runs/clock_tree.rst and runs/signoff.rst, and the table
 gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +9.0 ps at SS, hold +0.3 ps at FF | `signoff run --record` of the second pass (flow of 48adcf6), runs/signoff.rst | met |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup -17.3 ps at SS on 23 endpoints of the walker's pad owner (+9.0 ps in the second pass, +3.9 ps in the third pass's first route) | `signoff run --record` of the third pass's second route (flow of a8fac18), runs/signoff.rst | open (signoff/pending) |
 | Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +43.0 ps; +2.2 ps after the tree and its repair; -12.9 ps after the global route and its repair | flow runs of 65f6ef1 on the slice's tree views, runs/runs.csv | open |
-| Hold at FF | no negative slack | slice +0.3 ps at sign-off with 6,082 hold buffers; top +5.0 ps after the global route with 9,936 | runs/signoff.rst, runs/routing.rst | slice met, top open |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 345.0 ps, register skew 94.8 ps at SS (81.0 TT, 72.4 FF); top not routed | scripts/check_clock_tree.tcl on the routed slice, runs/signoff.rst | slice skew open (signoff/pending); top open |
-| Clock slew | the kit's 60 ps at TT | slice 102.3 ps on 60 of 6,630 register pins | `signoff run` of the slice | open (signoff/pending) |
-| Electrical | the kit's slew and capacitance limits | slice: one net of 127 loads at 0.384 ns (limit 0.32); scan_en and scan_out fixed | `signoff run` of the slice | open (signoff/pending) |
+| Hold at FF | no negative slack | slice +1.5 ps at sign-off (third pass); top +5.0 ps after the global route with 9,936 hold buffers | runs/signoff.rst, runs/routing.rst | slice met, top open |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF), every clock net read with its wires; top not routed | scripts/check_clock_tree.tcl on the third pass's second route (mode func), runs/signoff.rst | slice met; top open |
+| Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over (102.3 ps on 60 pins in the second pass) | `signoff run` of the third pass | slice met; top open |
+| Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32), every item passes | `signoff run` of the third pass's second route | slice met; top open |
 | Global route | no overflow | slice 0; top 0 with 25% of M2 held back and M4 and M6 given every track | flow runs of 65f6ef1, runs/routing.rst | met |
 | Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top 39,840 after the first pass and 930 after the tenth on 12 threads, stopped (82,932 and 19,515 after passes 1 and 4 with the slice's grid) | flow runs of 65f6ef1, runs/routing.rst | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
 | Channels between slices | at most 12 um | 10.15 um | scripts/check_targets.tcl | met |
-| SLVT share | at most 32% of cells | 0.3% in the routed slice, 0.0% in the placed top | scripts/check_targets.tcl | met |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.572% (VDD) and 0.565% (VSS); top not run | `signoff run` of the slice | open (signoff/pending) |
+| SLVT share | at most 32% of cells | 0.3% in the routed slice (second pass), 0.0% in the placed top | scripts/check_targets.tcl | met |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS) with M5 at 1.08 um over the SRAMs; top not run | `signoff run` of the third pass | slice met; top open |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 151,614 logic cells (4 x 26,962 + 43,766) at a 32-bit digit | synthesis of bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
@@ -49,7 +53,7 @@ gives each target against its latest measured figure.
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains pass; a copy with a stage bypassed fails | tests/scan/self_test.sh on the second pass | met for the slice |
-| Sign-off | SIGNOFF PASS at every level | slice: 24 checks pass, ir and clocks open; slack, electrical and record failed on pending rows that the run made stale, now updated, and electrical stays open on one net (runs/signoff.rst); top: not routed | `signoff run --record` of the slice | open |
+| Sign-off | SIGNOFF PASS at every level | slice: 27 checks pass, slack fails on setup at SS (-17.3 ps, pending); top: not routed | `signoff run --record` of the third pass's second route | open |
 
 ## Test command
 
