@@ -64,8 +64,8 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it. A CI run from a fresh clone of commit
-5d1acda, with an empty HOME, took 18 min 16 s while the top's detailed route
-ran beside it.
+f5b7500, with an empty HOME, took 20 min 46 s while the top's detailed route
+ran beside it on twelve threads.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
