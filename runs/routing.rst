@@ -256,13 +256,14 @@ scan wires:
 
 At that rate the route would have taken many more hours, and the router
 writes no database before it ends, so the run was stopped in its eleventh
-pass. The same route, repeated on twelve threads and ended after its third
-pass (``DETAILED_ROUTE_END_ITERATION=3``), leaves a routed database with
-11,652 violations, from which the violating nets can be routed again on
-their own. The lock table's corner needs more room before the top routes
-clean: there the cells fill 35 to 56% of each 10 um bin, above the east
-way's data SRAMs and under slice 2, where the band's buses pass on M2 and
-M4.
+pass. The same route was then repeated on twelve threads with
+``DETAILED_ROUTE_END_ITERATION=3``, which ends it after its fourth pass (the
+router counts passes from zero). It repeated the first run pass for pass
+(39,840, 13,165 and 11,652) and wrote a routed database with 3,144
+violations, from which the violating nets can be routed again on their own.
+The lock table's corner needs more room before the top routes clean: there
+the cells fill 35 to 56% of each 10 um bin, above the east way's data SRAMs
+and under slice 2, where the band's buses pass on M2 and M4.
 
 
 7. Not done

@@ -48,3 +48,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 14:15,ite_slice,global route (fanout splits sized before routing),bb36d06 with the flow of a8fac18,global route,15.8,,5.0,,,176.040 x 117.450,,21 nets split and 32 nets sized or split at 40% slew margin before global route; 553 more hold buffers
 2026-12-26 15:44,ite_slice,detailed route,bb36d06 with the flow of a8fac18,detailed route,,,,,0,176.040 x 117.450,,13938 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; make session ended from outside, fill and GDS run by their own targets
 2026-12-26 16:11,ite_slice,sign-off run (--record),bb36d06 with the flow of a8fac18,sign-off,-17.3,-191.8,1.5,,0,176.040 x 117.450,5451,electrical clocks and ir pass (0.286 ns; 48.2 ps at TT; 0.366% and 0.397%); setup misses on 23 walker pad owner endpoints; register skew 66.9 ps at SS
+2026-12-26 17:10,ite,detailed route ended after four passes (DETAILED_ROUTE_END_ITERATION=3),bb36d06 with the flow of 65f6ef1,detailed route,,,,,3144,750.816 x 213.570,,39840 13165 11652 3144 as in the stopped run; routed database and fill kept for a reroute of the violating nets
