@@ -445,6 +445,15 @@ The top's cells are placed at a target density of 0.55, since a lower target
 spreads the memory chain's stages along the band and costs setup slack without
 easing the band's routing.
 
+The lock table has the band's densest pins: 20 to 30 a square micron in
+5 um bins over its 6,600 cells, against 6 to 16 in the band above it. The
+global placer spreads every cluster to the same density, and in the third
+pass the detailed router's last violations all stood between the lock
+table's cells (runs/routing.rst). From the fourth pass, every legalization
+of the top (placement, the clock tree's and the global route's repairs)
+gives each lock table cell one free site on either side
+(``flow/ite/padding.tcl``), about a fifth more width for the table.
+
 The top's macros are the following.
 
 ==================  =====  ================  ============

@@ -12,6 +12,9 @@ include flow/backend.mk
 # their flops join a chain.
 export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 
+# The lock table's cells keep a site of room on either side (padding.tcl).
+export PRE_DETAIL_PLACE_TCL      = $(DESIGN_DIR)/padding.tcl
+
 # ==============================================================================
 # Sources
 # ==============================================================================

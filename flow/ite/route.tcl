@@ -10,3 +10,6 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
+
+# The repair's legalization keeps the lock table's padding.
+source $::env(DESIGN_DIR)/padding.tcl
