@@ -293,7 +293,11 @@ with 15 ps of margin, because the routed extraction can read a slice path
 about 19 ps worse than the global route's estimate. Ahead of global route the
 slice splits every net of more than 64 loads and repairs slew with 40% of
 margin, because the placement estimate reads the slew of such a net about
-30% below the routed extraction.
+30% below the routed extraction. The routed extraction still read one path
+33 ps worse than the global route, so the slice's final stage ends with a
+timing ECO against the sign-off's own parasitics. It mends setup by sizing
+alone, swapping cells for their twins of another threshold voltage in the
+routed database, which keeps every wire, and repairs hold only below 0 ps.
 
 6.2 Resets
 ----------

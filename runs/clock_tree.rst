@@ -118,7 +118,50 @@ leaf of 19 registers over 27 um is driven from its east end; the clock gate
 subtrees do not follow the cluster size. The registers of ``u_requests``
 at the host pins arrive first (250 ps at SS) and set the skew.
 
-5. Not done
+5. Each slice's own balance
+===========================
+
+The root's balance compares the top's registers with the mean of the four
+slices, but the trunks differ: the outer slices are fed through seven
+buffers over 365 um and the inner ones through three over 179 um. The top's
+fourth pass (lock table padding, flow of 0f5bd3b) first built
+its tree with the root's balance alone. The tree builder's own latency
+balance across the band's clock gates then inserted 101 delay buffers on
+``clk_core`` (55 in the third pass), 14 of them ahead of the register tree,
+and the top's registers came out 83 ps after the slices' mean:
+
+.. code-block:: text
+
+   [INFO CTS-0033] Balancing latency for clock clk_core
+   [INFO CTS-0036]  inserted 101 delay buffers
+   clock_tree: registers at 629.1 ps, partitions' registers at 545.9 ps (pins 285.2 ps)
+
+Measured slice by slice (pin arrival plus the slice's own insertion of
+260.7 ps from its slow view), the slices' registers stood at 602.8, 473.4,
+491.3 and 616.2 ps, so the inner slices ran 138 and 120 ps ahead of the top's
+registers. The repair after the tree left -41.6 ps at
+``u_slice1/host_rsp_ready`` and needed 12,256 hold buffers (8,762 in the
+third pass), and that run was stopped in its global route.
+
+``clock_tree_balance_blocks`` (``flow/ite/clock.tcl``) now adds BUFx8 delay
+buffers at the clock pin of each slice whose registers come more than 10 ps
+before the top's registers, one at a time:
+
+.. code-block:: text
+
+   clock_tree: u_slice0 registers at 631.1 ps, top's registers at 629.1 ps, 1 delay buffers
+   clock_tree: u_slice1 registers at 621.4 ps, top's registers at 629.1 ps, 6 delay buffers
+   clock_tree: u_slice2 registers at 639.3 ps, top's registers at 629.1 ps, 6 delay buffers
+   clock_tree: u_slice3 registers at 644.5 ps, top's registers at 629.1 ps, 1 delay buffers
+
+With the slices within 16 ps of the top's registers, the repair after the
+tree met setup (+0.3 ps at SS) with 8,232 hold buffers on 4,209 endpoints.
+The top's registers' mean insertion at SS (629 ps, 561 ps in the third
+pass; the latest at about 800 ps) stands over the specification's 595 ps
+from the top's clock pin to every sink. The clock tree check on the routed
+layout measures it.
+
+6. Not done
 ===========
 
 The register tree's depth at the top, the hold buffers of both levels and

@@ -49,3 +49,7 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 15:44,ite_slice,detailed route,bb36d06 with the flow of a8fac18,detailed route,,,,,0,176.040 x 117.450,,13938 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; make session ended from outside, fill and GDS run by their own targets
 2026-12-26 16:11,ite_slice,sign-off run (--record),bb36d06 with the flow of a8fac18,sign-off,-17.3,-191.8,1.5,,0,176.040 x 117.450,5451,electrical clocks and ir pass (0.286 ns; 48.2 ps at TT; 0.366% and 0.397%); setup misses on 23 walker pad owner endpoints; register skew 66.9 ps at SS
 2026-12-26 17:10,ite,detailed route ended after four passes (DETAILED_ROUTE_END_ITERATION=3),bb36d06 with the flow of 65f6ef1,detailed route,,,,,3144,750.816 x 213.570,,39840 13165 11652 3144 as in the stopped run; routed database and fill kept for a reroute of the violating nets
+2026-12-26 18:25,ite,placement (lock table padding; third-pass slice views),bb36d06 with the flow of 0f5bd3b,placement,52.3,0.0,-13.0,,,750.816 x 213.570,,one site of padding either side of 6571 lock table cells at every legalization; max displacement 25.6 um
+2026-12-26 18:38,ite,clock tree and repair (root balance only; stopped),bb36d06 with the flow of 0f5bd3b,clock tree,-41.6,-67.6,5.0,,,750.816 x 213.570,,101 delay buffers from the tree builder; registers 629.1 ps against the slices' mean 545.9 ps (inner slices 473.4 and 491.3 ps); 12256 hold buffers; stopped in global route
+2026-12-26 19:05,ite,clock tree and repair (each slice balanced),bb36d06 with the flow of 0f5bd3b,clock tree,0.3,0.0,5.0,,,750.816 x 213.570,,BUFx8 delay buffers at the slice clock pins (1 6 6 1); slices' registers 621.4 to 644.5 ps against the top's 629.1 ps; 8232 hold buffers on 4209 endpoints
+2026-12-26 19:26,ite,global route (each slice balanced),bb36d06 with the flow of 0f5bd3b,global route,-21.3,-42.1,-0.3,0,,750.816 x 213.570,,4 setup misses at u_reg_port/hold_addr[0]/SI; repair 20 min on 12 threads

@@ -306,3 +306,54 @@ The setup miss stays in ``signoff/pending``. The slice's views were written
 from the second route, and their pins and outline are those of the second
 pass (1,609 pins, 176.04 by 117.45 um). The flat hierarchy checks were not
 run, since the top is not routed.
+
+7. Slice, timing ECO
+====================
+
+The final stage of the slice now ends with a timing ECO (``flow/eco.mk``,
+``flow/eco_repair.tcl``, ``flow/eco_swap.tcl``). A run of the sign-off's
+parasitics check on the routed slice, in an output folder of its own, gives
+the ECO the sign-off's SS and FF parasitics, and the ECO read the same
+setup slack as sign-off (-17.25 ps, TNS -191.75 ps).
+
+Its first four runs rerouted the nets that they touched, and each stopped
+in the detailed router's second pass on input pins of one data SRAM without
+an access point:
+
+::
+
+  [ERROR DRT-1231] Pin u_cache/g_line\[1\].u_line/u_macro/wd_in[35] does not have access point
+
+The first run had added 155 hold buffers for the 5 ps hold margin. The
+router's retry now reads the pins from the run's own log (the error that
+Tcl catches holds only its code) and routes their nets again, and it then
+stopped on other pins of the same SRAM (wd_in[78] and wd_in[110]). Runs
+without new cells stopped on the same pins: the repair had swapped eight
+cells for their SLVT twins, and the incremental global route that the
+repair runs in had taken the wires off their 23 nets, so the router had
+work to do beside that SRAM again. A swap in the database itself keeps the
+wires (checked on one scan flop of the walker).
+
+The slice passes hold at sign-off (+1.5 ps at FF), so the ECO now repairs
+hold only below 0 ps, and mends setup by sizing alone (ECO_SIZE_ONLY): no
+buffers, clones or pin swaps, and no incremental global route. It writes
+its swaps out when every one is a twin of the same size and pin shapes,
+and ``flow/eco_swap.tcl`` applies them to the routed database in a session
+of its own and checks that every net is still routed:
+
+::
+
+  ECO repaired slow  setup WNS     21.20 TNS        0.00   hold WNS      9.86 TNS        0.00
+  ECO repaired fast  setup WNS    126.39 TNS        0.00   hold WNS      1.46 TNS        0.00
+  ECO result: 8 cells swapped for a twin, written to build/ite_slice/eco_swaps.txt
+  eco_swap: 8 cells swapped, every net still routed
+
+The eight swaps are five gates and a BUFx10 of the merge stage, the
+request buffer and the walker, and two of the walker's state flops, each
+to SLVT. The final
+report, GDS and views were written again from the result, and
+``signoff run signoff/ite_slice.toml --record`` passed slack on every
+corner and mode (setup +14.9 ps at SS, hold +1.5 ps at FF), against the
+ECO's own estimate of +21.2 ps. The run's only failure was the pending row
+of the setup miss, which had nothing left under it, and the row was taken
+out of ``signoff/pending``.
