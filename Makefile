@@ -10,6 +10,9 @@ SHELL       := /usr/bin/env bash
 .DELETE_ON_ERROR:
 
 LEVELS  = ite_slice ite
+# Levels whose final stage ends with a timing ECO against the sign-off's own
+# parasitics (flow/eco.mk)
+ECO_LEVELS = ite_slice
 DESIGN  = $(if $(filter ite,$(1)),design.json,designs/$(1).json)
 RESULTS = build/$(1)/results/asap7/$(1)/base
 REPORTS = build/$(1)/reports/asap7/$(1)/base
@@ -59,7 +62,8 @@ build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place
 	$$(call STAGE,do-place-$(1))
 
 build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl \
-                        $(wildcard flow/$(1)/route.tcl)
+                        $(wildcard flow/$(1)/route.tcl) \
+                        $(if $(filter $(1),$(ECO_LEVELS)),flow/eco_repair.tcl flow/eco_swap.tcl flow/eco.mk)
 	$$(call STAGE,do-final-$(1))
 
 do-synth-$(1):
@@ -81,6 +85,7 @@ do-final-$(1):
 	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-cts
 	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-route
 	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-finish
+	$(if $(filter $(1),$(ECO_LEVELS)),$(MAKE) --no-print-directory do-eco-$(1))
 	$(call ORFS,$(1)) do-gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))

@@ -25,6 +25,8 @@ set antenna_rounds [eco_env ECO_ANTENNA_ROUNDS [eco_env MAX_REPAIR_ANTENNAS_ITER
 if {[eco_env SKIP_ANTENNA_REPAIR_POST_DRT 0]} {
   set antenna_rounds 0
 }
+set setup_args     [eco_env ECO_SETUP_ARGS ""]
+set size_only      [eco_env ECO_SIZE_ONLY 0]
 set corners [eco_env CORNERS ""]
 set_thread_count [eco_env ECO_THREADS $::env(NUM_CORES)]
 
@@ -139,13 +141,54 @@ proc eco_net_pins {} {
   return $pins
 }
 
+# A master of the same size whose every pin has the same shapes: a twin of
+# another threshold voltage
+proc eco_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc eco_same_footprint {old new} {
+  set db [ord::get_db]
+  set a [$db findMaster $old]
+  set b [$db findMaster $new]
+  if {$a eq "NULL" || $b eq "NULL"} {
+    return 0
+  }
+  return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight] &&
+                [eco_pin_shapes $a] eq [eco_pin_shapes $b]}]
+}
+
 set cells_before [eco_cells]
 set pins_before  [eco_net_pins]
 
-log_cmd global_route -start_incremental
-log_cmd repair_design -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
-log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+# The incremental global route takes the wires off every net of a cell that
+# the repair changes, a cell swapped for its twin of another threshold
+# voltage included, and the detailed router must then route those nets again.
+# With ECO_SIZE_ONLY set, setup is mended by sizing alone without it, and it
+# starts only if hold needs buffers.
+set incremental 0
+if {!$size_only} {
+  log_cmd global_route -start_incremental
+  set incremental 1
+  log_cmd repair_design -verbose
+}
+log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
+if {!$size_only || [sta::worst_slack -min] < $hold_margin} {
+  if {!$incremental} {
+    log_cmd global_route -start_incremental
+    set incremental 1
+  }
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
 
 # ==============================================================================
 # Legalization of new and resized cells
@@ -169,6 +212,50 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 puts "ECO cells: $added added, $resized resized, $removed removed"
 
+# Sizing alone: if every change is a swap for a twin, the swaps are written
+# out and applied to the routed input in a session of their own
+# (flow/eco_swap.tcl), which keeps every wire. Anything else stops the ECO.
+if {$size_only} {
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set old [lindex [dict get $cells_before $name] 0]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} continue
+    if {![eco_same_footprint $old $new]} {
+      error "eco_repair: size-only ECO resized $name from $old to $new, which is no twin"
+    }
+    lappend swaps [list $name $old $new]
+  }
+  if {$added > 0 || $removed > 0} {
+    error "eco_repair: size-only ECO added $added and removed $removed cells"
+  }
+  set channel [open $::env(ECO_SWAPS) w]
+  foreach swap $swaps {
+    puts $channel $swap
+  }
+  close $channel
+  eco_timing repaired
+  puts "ECO result: [llength $swaps] cells swapped for a twin, written to $::env(ECO_SWAPS)"
+  exit
+}
+
+# A new cell that abuts an untouched one can cover that cell's only pin
+# access (the router then stops with DRT-1231 on an SE pin of the scan
+# enable tree beside a new hold buffer), so new cells keep a free site on
+# either side. Resized cells keep their place where it is legal.
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend moved [$inst getName]
+  }
+}
+# Each instance is found by its own name: get_cells reads a list of names
+# with escaped brackets as patterns and misses them.
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [lmap name $moved {sta::find_instance $name}] -left 1 -right 1
+}
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -179,10 +266,20 @@ check_placement -verbose
 # Routing
 # ==============================================================================
 # A net is rerouted where its pins changed or any of its cells moved or
-# changed master.
+# changed master, except for a master of the same size whose every pin has
+# the same shapes (a twin of another threshold voltage).
 set cells_after [eco_cells]
 set touched [dict create]
+set twins 0
 dict for {name cell} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    set before [dict get $cells_before $name]
+    if {[lrange $before 1 end] eq [lrange $cell 1 end] && [lindex $before 0] ne [lindex $cell 0] &&
+        [eco_same_footprint [lindex $before 0] [lindex $cell 0]]} {
+      incr twins
+      continue
+    }
+  }
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -198,6 +295,17 @@ dict for {name pins} [eco_net_pins] {
   }
 }
 
+# A net of two or more pins that the incremental global route left without
+# a wire is routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set touched [$net getName] 1
+  }
+}
+
 proc eco_unroute {names} {
   set count 0
   foreach name $names {
@@ -209,68 +317,95 @@ proc eco_unroute {names} {
   }
   return $count
 }
-puts "ECO nets: [dict size $touched] touched, [eco_unroute [dict keys $touched]] wires removed"
+puts "ECO nets: [dict size $touched] touched, [eco_unroute [dict keys $touched]] wires removed; $twins cells swapped for a twin in place"
 
-log_cmd global_route -end_incremental {*}$global_args
-
-# The fresh global route above gave every net a guide, and the detailed
-# router then routed the whole slice again. Only the touched nets keep theirs.
-set guided 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} {
-    incr guided
-  } else {
-    $net clearGuides
+if {[dict size $touched] > 0} {
+  if {$incremental} {
+    log_cmd global_route -end_incremental {*}$global_args
   }
-}
-puts "ECO guides: $guided nets keep their global routes"
 
-set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[env_var_exists_and_non_empty $variable]} {
-    lappend detail_args $flag $::env($variable)
+  # The fresh global route above gave every net a guide, and the detailed
+  # router then routed the whole slice again. Only the touched nets keep theirs.
+  set guided 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+      incr guided
+    } else {
+      $net clearGuides
+    }
   }
-}
+  puts "ECO guides: $guided nets keep their global routes"
 
-# The router can stop on a pin without access (DRT-1231) on a net that the
-# repair never touched. That net's wires go too, and the route runs again.
-proc eco_route {} {
-  for {set round 0} {1} {incr round} {
-    if {![catch {log_cmd detailed_route {*}$::detail_args} message]} {
-      return
+  set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[env_var_exists_and_non_empty $variable]} {
+      lappend detail_args $flag $::env($variable)
     }
-    if {![string match *DRT-1231* $message] || $round >= $::route_retries} {
-      error $message
+  }
+
+  # The router can stop on a pin without access (DRT-1231) on a net that the
+  # repair never touched. That net's wires go too, and the route runs again.
+  # The error that Tcl catches holds only the message's code, so the pins are
+  # read from the run's own log (ECO_LOG, the flow's log of this session).
+  proc eco_route_log_tail {} {
+    if {![env_var_exists_and_non_empty ECO_LOG] || ![file exists $::env(ECO_LOG)]} {
+      return ""
     }
-    set names {}
-    foreach {match name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $message] {
-      lappend names $name
-    }
-    foreach {match inst pin} [regexp -all -inline {(\S+)/([^/\s]+)} $message] {
-      set instance [$::block findInst $inst]
-      if {$instance eq "NULL"} {
-        continue
+    flush stdout
+    after 2000
+    set channel [open $::env(ECO_LOG)]
+    set text [read $channel]
+    close $channel
+    # Only what this route printed: from its last start on
+    set start [string last "detailed_route" $text]
+    return [string range $text [expr {max($start, 0)}] end]
+  }
+
+  proc eco_route {} {
+    for {set round 0} {1} {incr round} {
+      if {![catch {log_cmd detailed_route {*}$::detail_args} message]} {
+        return
       }
-      set iterm [$instance findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend names [[$iterm getNet] getName]
+      if {![string match *DRT-1231* $message] || $round >= $::route_retries} {
+        error $message
       }
+      set names {}
+      foreach {match name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $message] {
+        lappend names $name
+      }
+      append message "\n" [eco_route_log_tail]
+      foreach {match inst pin} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $message] {
+        set instance [$::block findInst $inst]
+        if {$instance eq "NULL"} {
+          set instance [$::block findInst [string map {\\ {}} $inst]]
+        }
+        if {$instance eq "NULL"} {
+          continue
+        }
+        set iterm [$instance findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+      if {[llength $names] == 0} {
+        error "eco_repair: no net named in: $message"
+      }
+      puts "ECO route: DRT-1231, wires of [join $names] removed, round [expr {$round + 2}]"
+      eco_unroute $names
     }
-    if {[llength $names] == 0} {
-      error "eco_repair: no net named in: $message"
-    }
-    puts "ECO route: DRT-1231, wires of [join $names] removed, round [expr {$round + 2}]"
-    eco_unroute $names
   }
-}
-eco_route
+  eco_route
 
-# Rerouted long nets can break the antenna rules again.
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  if {[repair_antennas]} {
-    eco_route
+  # Rerouted long nets can break the antenna rules again.
+  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    if {[repair_antennas]} {
+      eco_route
+    }
   }
+
+} else {
+  puts "ECO route: no net touched, the routing stands"
 }
 
 if {![design_is_routed]} {
