@@ -266,10 +266,70 @@ the cells fill 35 to 56% of each 10 um bin, above the east way's data SRAMs
 and under slice 2, where the band's buses pass on M2 and M4.
 
 
-7. Not done
+7. The lock table's padding
+===========================
+
+The third pass left every violation of its last passes between the lock
+table's cells. The fourth pass (flow of 0f5bd3b, on the third pass's slice
+views for placement) gave each lock table cell one free site on either side
+at every legalization (``flow/ite/padding.tcl``; 6,571 cells, largest move
+25.6 um). Placement and the tree came out as well as before (placed +52.3
+ps at SS; +0.3 ps after the tree with each slice balanced, see
+runs/clock_tree.rst), and the global route converged with no overflow:
+
+::
+
+  M2             1944006        492404           25.33%             0 /  0 /  0
+  M3             2472041        377369           15.27%             0 /  0 /  0
+  M4             2547140        759898           29.83%             0 /  0 /  0
+  M6             1957329        586430           29.96%             0 /  0 /  0
+
+Its repair left -21.3 ps on four scan inputs of the register port
+(``u_reg_port/hold_addr[0]/SI``, TNS -42.1 ps) and hold at -0.3 ps. The
+detailed route, on twelve threads and capped at twelve passes, ran as
+follows:
+
+=========  =================  =================
+Pass       Third pass         Fourth pass
+=========  =================  =================
+1          39,840             39,581
+2          13,165             13,320
+3          11,652             11,354
+4          3,144              3,333
+5          2,087              2,327
+6          1,497              2,003
+=========  =================  =================
+
+The padding did not help. The report written after the sixth pass (1,778
+markers) put every one of them in the same place as before, within x 480
+to 520 um and y 50 to 80 um, and 92% of them touch the lock table's own
+nets. A count of the cells in a 30 um
+square there against the comparator region just west of it (x 420 to
+450 um), which routes clean, reads:
+
+======================  ====================  ====================
+30 um square            x 485-515, y 50-80    x 420-450, y 50-80
+======================  ====================  ====================
+Cells, area             3,289, 50%            3,309, 46%
+Pins per square micron  21.6                  17.8
+Most used cells         SDFHx1 319, OA33x2    XNOR2x2 1,157,
+                        265, XOR2x2 225,      AND2x2 969,
+                        AND4x1 184, AND3x1    BUFx2 244,
+                        164, OR4x1 118        NAND2x1 233
+======================  ====================  ====================
+
+Both squares have the same power grid. The corner is the lock table's
+entry logic, whose gates of four to seven pins (OA33x2, AND4x1, OR4x1,
+OA211x2) the router cannot reach at this density, while the comparators'
+two-input gates at a similar density route clean. The next fix acts on those
+gates: keeping them apart or out of the mapping of the lock table, or giving
+the entry logic more room than one site.
+
+
+8. Not done
 ===========
 
 The top's detailed route did not end with no violations, and its GDS,
 sign-off run and every check that needs its routed layout (flat timing, the
 clock tree across the hierarchy, the top's IR with its bumps, the top's scan
-shift) were not run. The slice's ECO (runs/signoff.rst) is open.
+shift) were not run.
