@@ -38,13 +38,16 @@ R7    Four conflict-free lock requests take five cycles    high      Slices hold
 R8    The south band runs out of horizontal tracks         high      90 um band, buses above the macros, crypto chained   global route of the first         fail at the platform's
                                                                      from both sides, one response broadcast, a sparser   placed top (runs/routing.rst),    margins (13,062 in a
                                                                      grid in the band than in a slice                     detailed route of the top's       trial); 0 with M4 and M6
-                                                                                                                          second and third passes           given every track; detailed
+                                                                                                                          second to fourth passes           given every track; detailed
                                                                                                                                                             route 19,515 violations
                                                                                                                                                             after four passes, and 930
                                                                                                                                                             after ten with the sparse
                                                                                                                                                             grid, in the lock table's
-                                                                                                                                                            corner (runs/routing.rst);
-                                                                                                                                                            open
+                                                                                                                                                            corner; with the lock table
+                                                                                                                                                            padded, the fourth pass's
+                                                                                                                                                            route stands in the same
+                                                                                                                                                            corner (runs/routing.rst,
+                                                                                                                                                            section 7); open
 R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps,     static IR of the first routed     not run yet
       share                                                          3% split as 0.5% and 2.5%                            top
 R10   The top's units exceed its 17,000-cell estimate      medium    32-bit digit in the top's MAC, one response          synthesis cell count of the       open: 43,766 logic cells;

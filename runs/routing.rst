@@ -102,15 +102,15 @@ placed setup WNS of -1,259 ps at SS on the SE pins, and was dropped.
 
 The slice's second route, on the same RTL, then ran as follows.
 
-=========================  ===================  ===================
-Slice                      first pass           second pass
-=========================  ===================  ===================
-Placed setup WNS, SS       -6.2 ps              -14.2 ps
-Global route               100 s                33 s
-First detailed pass        35 min, 15,346       24 min, 14,059
-Detailed route             2 h 42 min, 9 passes 1 h 38 min, 8 passes
-Violations at the end      0                    0
-=========================  ===================  ===================
+=========================  ======================  ======================
+Slice                      first pass              second pass
+=========================  ======================  ======================
+Placed setup WNS, SS       -6.2 ps                 -14.2 ps
+Global route               100 s                   33 s
+First detailed pass        35 min, 15,346          24 min, 14,059
+Detailed route             2 h 42 min, 9 passes    1 h 38 min, 8 passes
+Violations at the end      0                       0
+=========================  ======================  ======================
 
 The peak memory of the detailed router stayed near 14 GB on four threads,
 so the large net was not its only cost.
@@ -285,7 +285,8 @@ runs/clock_tree.rst), and the global route converged with no overflow:
   M6             1957329        586430           29.96%             0 /  0 /  0
 
 Its repair left -21.3 ps on four scan inputs of the register port
-(``u_reg_port/hold_addr[0]/SI``, TNS -42.1 ps) and hold at -0.3 ps. The
+(``u_reg_port/hold_addr[0]/SI``, TNS -42.1 ps) and hold at -0.3 ps, with
+9,820 hold buffers in all (1,588 of them added at global route). The
 detailed route, on twelve threads and capped at twelve passes, ran as
 follows:
 

@@ -14,31 +14,30 @@ port.
 
 ## Status
 
-The RTL is frozen at commit bb36d06. The partition has been through three full
-passes to GDS and `signoff run`, the second with a buffer tree on `scan_en`,
-port buffers on `scan_out`, SRAM clocks inside a window and smaller clock
-leaves. The top's third pass, with a sparser grid in the band and a quarter
-of M2 kept for pin access, was placed, given its clock tree and routed
-globally without overflow. Its detailed route came down from 39,840 to 930
-violations in ten passes, all in the lock table's corner of the band, and was
-stopped, so the top has no GDS or sign-off run yet. The partition's third
-pass (M5 straps over its SRAMs, a fanout bound, leaf buffers moved to their
-registers and clock nets named without a slash) closed its IR, slew, clock
-slew and skew misses, and now misses setup at SS by 17.3 ps on 23
-endpoints. The runs are recorded in
+The RTL is frozen at commit bb36d06. The partition `ite_slice` is signed
+off: its third pass, with a timing ECO at the end of its final stage that
+swapped eight cells for their SLVT twins in the routed database, passed
+`signoff run --record` with every check (SIGNOFF PASS, 28 checks passed,
+setup +14.9 ps at SS, hold +1.5 ps at FF). The top's fourth pass gave the
+lock table's cells a site of padding and balanced each slice's clock pin to
+the top's registers (the inner slices' registers had run up to 138 ps
+ahead). It was placed, given its tree and routed globally without overflow,
+but its detailed route still leaves its violations in the lock table's
+corner of the band, where gates of four to seven pins stand densest, so the
+top has no clean route, GDS or sign-off run yet. The runs are recorded in
 runs/routing.rst, runs/clock_tree.rst and runs/signoff.rst, and the table
 gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup -17.3 ps at SS on 23 endpoints of the walker's pad owner (+9.0 ps in the second pass, +3.9 ps in the third pass's first route) | `signoff run --record` of the third pass's second route (flow of a8fac18), runs/signoff.rst | open (signoff/pending) |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | placed +43.0 ps; +2.2 ps after the tree and its repair; -12.9 ps after the global route and its repair | flow runs of 65f6ef1 on the slice's tree views, runs/runs.csv | open |
-| Hold at FF | no negative slack | slice +1.5 ps at sign-off (third pass); top +5.0 ps after the global route with 9,936 hold buffers | runs/signoff.rst, runs/routing.rst | slice met, top open |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF), every clock net read with its wires; top not routed | scripts/check_clock_tree.tcl on the third pass's second route (mode func), runs/signoff.rst | slice met; top open |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it) | `signoff run --record` of the third pass with the ECO (flow of b63cd62), runs/signoff.rst | met |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass: placed +52.3 ps; +0.3 ps after the tree and its repair; -21.3 ps after the global route and its repair (four scan inputs of the register port) | flow runs of 0f5bd3b, runs/runs.csv | open |
+| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top -0.3 ps after the global route, with 9,820 hold buffers (9,936 in the third pass) | runs/signoff.rst, runs/clock_tree.rst | slice met, top open |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top (flow estimate after the tree): the top's registers at 629 ps mean at SS, over 595 ps, and the four slices' registers within 16 ps of them | scripts/check_clock_tree.tcl on the slice's third pass (mode func), runs/signoff.rst; runs/clock_tree.rst section 5 | slice met; top open |
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over (102.3 ps on 60 pins in the second pass) | `signoff run` of the third pass | slice met; top open |
 | Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32), every item passes | `signoff run` of the third pass's second route | slice met; top open |
 | Global route | no overflow | slice 0; top 0 with 25% of M2 held back and M4 and M6 given every track | flow runs of 65f6ef1, runs/routing.rst | met |
-| Detailed route | no violations | slice 0 (1 h 38 min on 4 threads); top 39,840 after the first pass and 930 after the tenth on 12 threads, stopped (82,932 and 19,515 after passes 1 and 4 with the slice's grid) | flow runs of 65f6ef1, runs/routing.rst | slice met, top open |
+| Detailed route | no violations | slice 0; top fourth pass 39,581 after the first pass and 2,003 after the sixth on 12 threads, all in the lock table's corner (third pass 930 after ten passes) | flow runs of 0f5bd3b, runs/routing.rst section 7 | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
@@ -53,7 +52,7 @@ gives each target against its latest measured figure.
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains pass; a copy with a stage bypassed fails | tests/scan/self_test.sh on the second pass | met for the slice |
-| Sign-off | SIGNOFF PASS at every level | slice: 27 checks pass, slack fails on setup at SS (-17.3 ps, pending); top: not routed | `signoff run --record` of the third pass's second route | open |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed; top: not routed clean, not run | `signoff run --record` of the slice's third pass with its ECO (flow of b63cd62) | slice met, top open |
 
 ## Test command
 
@@ -78,7 +77,7 @@ Other targets:
 | `make place` | both levels through placement, the partition first |
 | `make final` | both levels through the clock tree, routing, fill and GDS |
 | `make signoff` | `make final`, then `signoff run` on both levels, the clock tree, flat timing, figures and scan shift scripts |
-| `make eco-ite`, `make eco-ite_slice` | timing and electrical repair on a routed level (`flow/eco_repair.tcl`); on the routed slice it stops on DRT-1231 (runs/signoff.rst) |
+| `make do-eco-ite_slice` | the slice's timing ECO alone, on its routed database (part of `make final`): sign-off parasitics, sizing to twins (`flow/eco_repair.tcl`), swaps applied in place (`flow/eco_swap.tcl`), final report |
 | `make model` | the two Murphi models of the lock protocol and pipeline |
 | `make proofs` | the lock table's equivalence and grant-bound proofs |
 | `make unit` | the unit benches of the MAC, lock table, slice and top |
