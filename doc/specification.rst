@@ -456,7 +456,10 @@ pass the detailed router's last violations all stood between the lock
 table's cells (runs/routing.rst). From the fourth pass, every legalization
 of the top (placement, the clock tree's and the global route's repairs)
 gives each lock table cell one free site on either side
-(``flow/ite/padding.tcl``), about a fifth more width for the table.
+(``flow/ite/padding.tcl``), about a fifth more width for the table. The
+fourth pass's detailed route still left its violations there, between the
+entry logic's gates of four to seven pins (runs/routing.rst, section 7), so
+the corner needs more than that padding.
 
 The top's macros are the following.
 
