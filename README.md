@@ -63,7 +63,7 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it. A CI run from a fresh clone of commit
-f5b7500, with an empty HOME, took 20 min 46 s while the top's detailed route
+1c73028, with an empty HOME, took 18 min 57 s while the top's detailed route
 ran beside it on twelve threads.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
