@@ -299,8 +299,17 @@ Pass       Third pass         Fourth pass
 4          3,144              3,333
 5          2,087              2,327
 6          1,497              2,003
+7          1,295              1,769
+8          1,193              1,545
+9          1,069              1,333
+10         930                1,132
+11                            896
+12                            566
 =========  =================  =================
 
+The route took 3 h 42 min (a CI run and the slice's ECO and sign-off ran
+beside it for part of the time) and ended after its twelfth pass with 566
+violations, 483 of the 484 markers of its report in the corner below.
 The padding did not help. The report written after the sixth pass (1,778
 markers) put every one of them in the same place as before, within x 480
 to 520 um and y 50 to 80 um, and 92% of them touch the lock table's own
@@ -330,7 +339,9 @@ the entry logic more room than one site.
 8. Not done
 ===========
 
-The top's detailed route did not end with no violations, and its GDS,
+The top's detailed route did not end with no violations (566 after the
+fourth pass's twelfth, the routed database kept in build/ for the next
+run), and its GDS,
 sign-off run and every check that needs its routed layout (flat timing, the
 clock tree across the hierarchy, the top's IR with its bumps, the top's scan
 shift) were not run.

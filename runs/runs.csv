@@ -53,3 +53,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 18:38,ite,clock tree and repair (root balance only; stopped),bb36d06 with the flow of 0f5bd3b,clock tree,-41.6,-67.6,5.0,,,750.816 x 213.570,,101 delay buffers from the tree builder; registers 629.1 ps against the slices' mean 545.9 ps (inner slices 473.4 and 491.3 ps); 12256 hold buffers; stopped in global route
 2026-12-26 19:05,ite,clock tree and repair (each slice balanced),bb36d06 with the flow of 0f5bd3b,clock tree,0.3,0.0,5.0,,,750.816 x 213.570,,BUFx8 delay buffers at the slice clock pins (1 6 6 1); slices' registers 621.4 to 644.5 ps against the top's 629.1 ps; 8232 hold buffers on 4209 endpoints
 2026-12-26 19:26,ite,global route (each slice balanced),bb36d06 with the flow of 0f5bd3b,global route,-21.3,-42.1,-0.3,0,,750.816 x 213.570,,4 setup misses at u_reg_port/hold_addr[0]/SI; repair 20 min on 12 threads; 9820 hold buffers in all (1588 at global route)
+2026-12-26 23:03,ite,detailed route (lock table padding; 12 threads; capped at 12 passes),bb36d06 with the flow of 0f5bd3b,detailed route,,,,,566,750.816 x 213.570,,39581 13320 11354 3333 2327 2003 1769 1545 1333 1132 896 566 after passes 1 to 12; 483 of 484 markers in the lock table corner; 3 h 42 min

@@ -37,7 +37,7 @@ gives each target against its latest measured figure.
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over (102.3 ps on 60 pins in the second pass) | `signoff run` of the third pass | slice met; top open |
 | Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32), every item passes | `signoff run` of the third pass's second route | slice met; top open |
 | Global route | no overflow | slice 0; top 0 with 25% of M2 held back and M4 and M6 given every track | flow runs of 65f6ef1, runs/routing.rst | met |
-| Detailed route | no violations | slice 0; top fourth pass 39,581 after the first pass and 2,003 after the sixth on 12 threads, all in the lock table's corner (third pass 930 after ten passes) | flow runs of 0f5bd3b, runs/routing.rst section 7 | slice met, top open |
+| Detailed route | no violations | slice 0; top fourth pass 39,581 after the first pass and 566 after the twelfth, where the route was capped (12 threads, 3 h 42 min), 483 of 484 markers in the lock table's corner (third pass 930 after ten passes) | flow runs of 0f5bd3b, runs/routing.rst section 7 | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
