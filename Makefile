@@ -58,11 +58,11 @@ build/$(1)/synth.stamp: $(call DESIGN,$(1)) $(shell flow/design_files $(call DES
 	$$(call STAGE,do-synth-$(1))
 
 build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place_check.tcl \
-                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/bumps.tcl,$(wildcard flow/$(1)/*.tcl))
+                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/bumps.tcl flow/$(1)/final_report.tcl,$(wildcard flow/$(1)/*.tcl))
 	$$(call STAGE,do-place-$(1))
 
 build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl \
-                        $(wildcard flow/$(1)/route.tcl) \
+                        $(wildcard flow/$(1)/route.tcl flow/$(1)/final_report.tcl) \
                         $(if $(filter $(1),$(ECO_LEVELS)),flow/eco_repair.tcl flow/eco_swap.tcl flow/eco.mk)
 	$$(call STAGE,do-final-$(1))
 
@@ -100,10 +100,12 @@ final: $(addprefix final-,$(LEVELS))
 # One session for each corner: with several loaded, every view would get the
 # slow corner's clock-to-output and hide hold misses at the top. The top is
 # placed on the placed partition's views (views_place), whose outline and pins
-# are those of the routed one. It builds its tree and routes on the views of
-# the partition's tree after global route (views_tree), so that it can start
-# while the partition's detailed route runs. Sign-off, the flat timing and an
-# ECO on the routed top read the routed partition's views (views).
+# are those of the routed one. It builds its tree and routes on the routed
+# partition's views (views), as sign-off, the flat timing and an ECO on the
+# routed top read them. The views of the partition's tree after global route
+# (views_tree) let a trial of the top's tree start while the partition's
+# detailed route runs (SLICE_VIEW_STAGE=tree): a top balanced on them is off
+# by the difference of the partition's estimated and extracted clock.
 VIEW_CORNERS = slow typical fast
 
 define VIEW_RULES
@@ -135,7 +137,7 @@ do-views-tree:
 views: build/ite_slice/views/views.stamp
 
 build/ite/place.stamp: build/ite_slice/views_place/views.stamp
-build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views_tree/views.stamp
+build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp
 
 # Bump feed points of the routed top, for the static IR check
 signoff/ite_bumps.toml: build/ite/final.stamp flow/ite/bumps.tcl

@@ -26,10 +26,11 @@ export MACROS                    = fakeram7_64x256 fakeram7_64x28
 # The partition is a hardened block, read from the views of its placed run.
 export SYNTH_BLACKBOXES          = ite_slice
 export SYNTH_BLACKBOX_PARAMETERS = MAC_DIGIT
-# Placement reads the placed partition's views (SLICE_VIEW_STAGE=place), the
-# clock tree and routing the views of the partition's own tree after global
-# route (tree), and an ECO on the routed top the routed partition's (final).
-SLICE_VIEW_STAGE                ?= tree
+# Placement reads the placed partition's views (SLICE_VIEW_STAGE=place), and
+# the clock tree, routing, the final report and an ECO on the routed top the
+# routed partition's (final). The views of the partition's tree after global
+# route (tree) serve a trial of the top's tree only.
+SLICE_VIEW_STAGE                ?= final
 SLICE_VIEWS                      = build/ite_slice/views$(if $(filter-out final,$(SLICE_VIEW_STAGE)),_$(SLICE_VIEW_STAGE))
 export BLOCK_LEFS                = $(SLICE_VIEWS)/ite_slice.lef
 export BLOCK_SLOW_LIBS           = $(SLICE_VIEWS)/ite_slice_slow.lib
@@ -62,3 +63,8 @@ export POST_MACRO_PLACE_TCL      = $(DESIGN_DIR)/pins.tcl
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
 export PRE_GLOBAL_ROUTE_TCL      = $(DESIGN_DIR)/route.tcl
+
+# ==============================================================================
+# Final report
+# ==============================================================================
+export PRE_FINAL_REPORT_TCL      = $(DESIGN_DIR)/final_report.tcl
