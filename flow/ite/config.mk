@@ -12,8 +12,11 @@ include flow/backend.mk
 # their flops join a chain.
 export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 
-# The lock table's cells keep a site of room on either side (padding.tcl).
+# The lock table's cells keep a site of room on either side (padding.tcl),
+# and a lower density over its area in the global placement (lock_room.tcl).
 export PRE_DETAIL_PLACE_TCL      = $(DESIGN_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL      = $(DESIGN_DIR)/lock_room.tcl
+export POST_GLOBAL_PLACE_TCL     = $(DESIGN_DIR)/lock_room_end.tcl
 
 # ==============================================================================
 # Sources
