@@ -92,12 +92,29 @@ set_output_delay {*}$reg -max 4000 $reg_out
 set_output_delay {*}$reg -min 0    $reg_out
 
 # scan, west edge
-set scan_in  [get_ports {scan_en scan_mode scan_in*}]
-set scan_out [get_ports scan_out*]
+# The stitch gives each clock chains of its own, the largest domain first, so
+# the register port's clk_reg flops take the top's last chain, whose ports
+# are timed on clk_reg with the same budget. Chains 0 to 18 run on clk_core.
+set scan_reg_in  [get_ports {scan_in[19]}]
+set scan_reg_out [get_ports {scan_out[19]}]
+set scan_in  [get_ports {scan_en scan_mode}]
+set scan_out {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  switch -glob -- [get_full_name $port] {
+    {scan_in\[19\]} -
+    {scan_out\[19\]} {}
+    scan_in* {lappend scan_in $port}
+    default  {lappend scan_out $port}
+  }
+}
 set_input_delay  {*}$core -max 200 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 200 $scan_out
 set_output_delay {*}$core -min 0   $scan_out
+set_input_delay  {*}$reg -max 200 $scan_reg_in
+set_input_delay  {*}$reg -min 0   $scan_reg_in
+set_output_delay {*}$reg -max 200 $scan_reg_out
+set_output_delay {*}$reg -min 0   $scan_reg_out
 
 # ==============================================================================
 # Clock crossings

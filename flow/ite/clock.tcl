@@ -20,6 +20,22 @@ proc clock_tree_level_after {} {
   set insertion [clock_tree_block_insertion $library clk_core 40]
   clock_tree_balance_root $insertion
   clock_tree_balance_blocks $insertion
+  clock_mend_far_registers clk_core
+  scan_enable_repair
+}
+
+# scan_en and scan_mode are constant in both modes, so the repair of the
+# placement and of the tree skips their nets, as it skips any constant net.
+# The top's scan enable tree (flow/scan_stitch.tcl) spans the whole band: in
+# the fourth pass the port's net and the tree's upper levels ran up to 1.65 ns
+# of slew at sign-off against 0.32 ns (347 pins over at SS). Its nets are
+# repaired here with the constants lifted for the repair alone; the flow runs
+# func, so both are held at 0 again after it.
+proc scan_enable_repair {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # The root's balance compares the top's registers with the partitions' mean,
@@ -50,4 +66,70 @@ proc clock_tree_balance_blocks {block_insertion {buffer BUFx8_ASAP7_75t_L} {limi
       estimate_parasitics -placement
     }
   }
+}
+
+# The tree builder clusters sinks at most 24 um apart (CTS_ARGS), but a few
+# registers of the top's
+# fourth pass still hung on a leaf buffer 40 to 86 um away: a lock table
+# register at x 518 um on a leaf of the crypto arbiter's registers at x 412 to
+# 447 um read 801 ps of insertion and 239 ps of clock slew in the flat clock
+# tree check, the latest sink of the whole engine. Each register farther than
+# the limit from its leaf buffer moves to the nearest other leaf of the same
+# tree within the limit, whose buffer the builder balanced to the same level.
+# Clock gates stay, since their nets carry the builder's latency balance.
+proc clock_mend_far_registers {root_name {limit 40.0}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set root  [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "clock_mend_far_registers: no net $root_name"
+  }
+  # The builder names each leaf clknet_leaf_<n>_<its tree's root net>, and a
+  # register moves only between leaves of one tree: the register tree's
+  # root (clk_core_regs) runs behind delay buffers that the gates' tree
+  # (clk_core) has not.
+  set leaves {}
+  foreach net [clock_tree_leaves $root] {
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+      lappend leaves [list $net $tree {*}[clock_tree_driver_location $net]]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "clock_mend_far_registers: no leaf nets below $root_name"
+  }
+  set moved 0
+  set left  0
+  foreach entry $leaves {
+    lassign $entry net tree dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![clock_tree_is_sink $iterm]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] sx sy
+      set distance [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]
+      if {$distance <= $limit} continue
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        lassign $other other_net other_tree ox oy
+        set d [expr {(abs($sx - $ox) + abs($sy - $oy)) / double($dbu)}]
+        if {$other_tree eq $tree && $other_net ne $net && $d < $best_distance} {
+          set best $other_net
+          set best_distance $d
+        }
+      }
+      if {$best ne "" && $best_distance <= $limit} {
+        puts [format "clock_mend: %s from %s (%.1f um) to %s (%.1f um)" \
+          [$inst getName] [$net getName] $distance [$best getName] $best_distance]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      } else {
+        puts [format "clock_mend: %s stays on %s (%.1f um), no leaf within %.0f um" \
+          [$inst getName] [$net getName] $distance $limit]
+        incr left
+      }
+    }
+  }
+  puts "clock_mend: $moved registers moved to a nearer leaf, $left left"
 }
