@@ -336,8 +336,73 @@ gates: keeping them apart or out of the mapping of the lock table, or giving
 the entry logic more room than one site.
 
 
-8. Not done
-===========
+8. More passes on the routed database
+=====================================
+
+The fourth pass's routed database (566 violations) was given four more
+passes of the detailed router on eight threads, from the database itself
+(a script of the session's, not kept in the flow). The router took every
+net with a global route guide as its work again: it assigned tracks to all
+of the top's wires, and six minutes into its first pass it stopped on two
+pins without an access point, one of them in the lock table's corner:
+
+::
+
+  [ERROR DRT-1231] Pin u_shared_walker/new_counter\[19\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_lock_table/entry_node\[39\]$_DFF_P_/D does not have access point
+
+Carrying the route on would have cost a full route again, and the corner's
+cause was left in place, so the fourth pass was taken to GDS as it stood
+for its sign-off figures (runs/signoff.rst section 8), and the fifth pass
+moves the lock table's cells apart at placement instead.
+
+
+9. The lock table's room
+========================
+
+The placer packs every cluster to its target density (0.56 here), and the
+lock table's entry logic routes worse than other logic at that density.
+``flow/ite/lock_room.tcl`` puts a partial placement blockage over the lock
+table's area for the global placement only, which holds 35% of the box as
+taken (``setMaxDensity 65``); ``flow/ite/lock_room_end.tcl`` takes it off
+before legalization. A trial on a small block showed that the global placer
+honours the maximum density of such a blockage (its utilization grew from
+84% to 112% with half the core at 50%, and to 155% at 10%).
+
+Two boxes were placed (flow of 30947a2, placement views of the slice's third
+pass, four threads), one reaching 46 um west of the way-1 data SRAM's pin
+edge (variant ``room``) and one reaching 86 um west (``room2``), both 44 um
+east of it and from 11 um below the SRAM's top to the slices' edge. Counts
+in 10 um bins of cells' area and signal pins, and the lock table's own
+cells:
+
+================================================  ===============  ===============  ===============
+Placement                                         Fourth pass      46 um box        86 um box
+================================================  ===============  ===============  ===============
+Lock table x, 5/50/95% of cells (um)              469, 504, 537    433, 468, 515    411, 455, 499
+Lock table cells, densest 20x10 um bin            755              696              500
+Densest lock table 10 um bins, area and pins/um2  44 to 57%,       30 to 34% in     29 to 37% in
+                                                  13 to 17 pins    the box; 48 to   the box, 8 to
+                                                                   54%, 15 to 17    11 pins
+                                                                   pins just west
+Placed setup and hold (ps), SS and FF             +52.3, -13.0     +40.8, -10.7     +40.8, -10.7
+================================================  ===============  ===============  ===============
+
+The 46 um box moved the lock table 30 um west, and its western part stood
+as dense as before just outside the box. The 86 um box spread it (no bin
+over 37%), but it moved west again, and the band's west-to-east buses
+(walker_mem_req_data and others) now cross it: the global route of the
+86 um box (flow of 0111224, tree on the slice's final views) ended its 30
+congestion iterations with an overflow of 33, 30 of it on M4, between x 440
+and 470 um, and stopped (GRT-0116). The 46 um box's global route (same
+flow) converged after 10 iterations with no overflow, and its repair left
+setup at +1.0 ps and hold at -3.0 ps on one scan input of the lock table
+(against -21.3 and -0.3 ps in the fourth pass), with 9,388 hold buffers
+after the tree and 72 more after the global route. That pass (the fifth)
+went on to the detailed route.
+
+10. Not done
+============
 
 The top's detailed route did not end with no violations (566 after the
 fourth pass's twelfth, the routed database kept in build/ for the next

@@ -357,3 +357,96 @@ corner and mode (setup +14.9 ps at SS, hold +1.5 ps at FF), against the
 ECO's own estimate of +21.2 ps. The run's only failure was the pending row
 of the setup miss, which had nothing left under it, and the row was taken
 out of ``signoff/pending``.
+
+
+8. Top, fourth pass as routed
+=============================
+
+The top's fourth pass (flow of 0f5bd3b) was taken to GDS as its detailed
+route left it, with 566 violations in the lock table's corner (runs/routing.rst
+section 7), so that every check of the top has a figure to close against. Its
+final report first stopped on the drop analysis, since the platform gives the
+top's M8 and M9 no resistance (PSM-0021); ``flow/ite/final_report.tcl`` sets
+them (c5fec26). The layout was made on the slice's tree views of the second
+pass, and the run reads the signed-off slice's final views.
+``signoff/ite_bumps.toml`` was written again from this layout by
+``flow/ite/bumps.tcl``; the committed file had come from an early placement
+with a smaller die.
+
+``signoff run signoff/ite.toml --record -j 3`` ran every check but drc
+(2026-12-26 23:50 to 2026-12-27 01:3x), and drc ran on its own
+(``--only drc --out build/signoff_drc``):
+
+==========================  ========  ================================================================
+Check                       Verdict   Figure or first failure
+==========================  ========  ================================================================
+lock design size structure  pass      size: cells inside ite_slice are not counted
+placement equiv grid        pass
+parasitics corners          pass
+bench coverage mutants      pass      15 of 15 bench items; coverage 3 of 3; mutants 2 of 2
+gatesim                     pass      22 of 22 on the synthesised and final netlists
+power                       pass      4 of 4 (activity of the workload; each slice with the
+                                      50.38 mW of its own run)
+exceptions constrained sdc  pass      3 of 3, 19 of 19, 21 of 21
+levels goals                pass
+crossings                   fail      u_reg_port.port_state[1] (clk_reg) to scan_out[19] (clk_core):
+                                      the SDC timed the clk_reg chain's ports on clk_core. Fixed in
+                                      0111224; crossings then passed on this layout (--only crossings)
+electrical                  fail      347 pins over the slew limit at SS, worst scan_en_tree_2_1/A
+                                      1.648 ns (at most 0.32): the scan enable tree's upper levels,
+                                      which every repair skipped since scan_en is constant in both
+                                      modes. Fixed in 0111224 (repaired after the tree)
+slack                       fail      setup -99.3 ps at SS (u_mem_chain/rsp_data[6] to
+                                      u_slice0/mem_rsp_data[6], 428 endpoints); hold -67.6 ps SS,
+                                      -78.4 ps TT, -87.7 ps FF (u_slice0/mem_req_* into
+                                      u_mem_chain/u_stage0, 1,306 to 2,487 endpoints); output hold
+                                      -13.2 ps at FF on host1_rsp_data[109] (1,094 of 1,710). The top
+                                      was balanced and repaired on the slice's second-pass tree views
+lvs                         fail      70 shorts; the five that it names join nets of the route's
+                                      violations in the lock table's corner, two of them to VSS and VDD
+macros                      fail      lef/ite_slice: the layout was made with the tree views' LEF,
+                                      whose SLVT obstructions differ
+routing                     fail      4 of 27 items: the route's violations (end-of-line keep-out 126
+                                      on M2 and 72 on M4, and the rest); the router's own report put
+                                      483 of its 484 markers in the corner
+ir                          fail      VSS 3.66%, VDD 3.32% (at most 2.5%), worst at the way-0 tag
+                                      SRAM (348.1, 4.9 um), fed from the bumps
+rtl                         fail      2 of 8,348 registers: u_shared_walker.state[0] differs and
+                                      u_shared_walker.crypto_req_address[30] is unmatched (see below)
+clocks                      fail      port skew 82.8 ps at SS (at most 58.8) at
+                                      u_core_reset/reset_out_n, and clock slew 228 ps at TT (at most
+                                      60) at u_lock_table/grant_qq[3], 28 pins: the register that the
+                                      tree builder hung on a leaf 86 um away (fixed in 0111224)
+==========================  ========  ================================================================
+
+The rtl failure: in the shared walker's netlist the flop of the line's
+level bit 2 drives the module's output crypto_req_address[30] directly
+(the address is {0, level, 19 zeros, number}), and synthesis named the flop
+after that port. The check then pairs no RTL register with it, and the
+state register whose next state reads it differs. The bench and gate-level
+simulation pass on the same netlist. The miss is left open: an RTL or
+synthesis change would need another synthesis of the top.
+
+Own measurements on the same layout (``make check-figures check-clock-tree
+check-flat-timing check-scan CHECK_LOGS=build/scripts/checks_pass4``):
+
+======================  ==========================================================
+Measurement             Result
+======================  ==========================================================
+SLVT share              pass: top 0.8%, engine 0.5% (1,061 of 217,189 cells)
+Utilization, aspect,    pass: 52.95%, 1.499:1, 10.15 um
+channels
+Clock tree, flat, SS    fail: insertion 801.3 ps at u_lock_table/grant_qq[3]
+func                    (limit 595), skew 226.4 ps (574.9 to 801.3, limit 100);
+                        each slice's own skew 66.9 ps (pass); clock slew 239.4 ps
+                        at the same register (no clock slew limit in the SDC)
+Clock tree, flat, TT    fail: insertion 622.0 ps, skew 196.2 ps (425.8 to 622.0)
+func
+Clock tree, flat, FF    not measured: the sessions read the SDC while its scan
+                        port lines were being changed, and stopped on it
+Flat timing, SS         setup -162.0 ps (TNS -33.7 ns) and hold -24.4 ps in func;
+                        hold -52.7 ps in shift
+Flat timing, FF         hold -46.6 ps func (TNS -20.1 ns), -61.2 ps shift
+Scan shift              pass: 20 of 20 chains (16 through the slices, 4 of the
+                        top); a copy with a stage of chain 16 bypassed fails
+======================  ==========================================================
