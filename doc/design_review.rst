@@ -47,7 +47,11 @@ R8    The south band runs out of horizontal tracks         high      90 um band,
                                                                                                                                                             padded, the fourth pass's
                                                                                                                                                             route stands in the same
                                                                                                                                                             corner (runs/routing.rst,
-                                                                                                                                                            section 7); open
+                                                                                                                                                            section 7); the fifth
+                                                                                                                                                            pass's lock table, spread
+                                                                                                                                                            at placement, left 1,353
+                                                                                                                                                            after six passes where it
+                                                                                                                                                            moved (section 9); open
 R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps,     static IR of the first routed     not run yet
       share                                                          3% split as 0.5% and 2.5%                            top
 R10   The top's units exceed its 17,000-cell estimate      medium    32-bit digit in the top's MAC, one response          synthesis cell count of the       open: 43,766 logic cells;

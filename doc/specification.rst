@@ -459,7 +459,14 @@ gives each lock table cell one free site on either side
 (``flow/ite/padding.tcl``), about a fifth more width for the table. The
 fourth pass's detailed route still left its violations there, between the
 entry logic's gates of four to seven pins (runs/routing.rst, section 7), so
-the corner needs more than that padding.
+the corner needs more than that padding. From the fifth pass, the global
+placement also sees a partial placement blockage over the lock table's area
+(``flow/ite/lock_room.tcl``), which holds 35% of a box from 46 um west to
+44 um east of the way-1 data SRAM's pin edge as taken. Inside the box the
+lock table's cells fill 30 to 34% of each 10 um bin (44 to 57% before); a
+box reaching 86 um west spread the table further, but the band's buses then
+overflowed the global route where they cross it (runs/routing.rst, section
+9).
 
 The top's macros are the following.
 

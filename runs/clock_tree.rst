@@ -161,7 +161,45 @@ pass; the latest at about 800 ps) stands over the specification's 595 ps
 from the top's clock pin to every sink. The clock tree check on the routed
 layout measures it.
 
-6. Not done
+6. The fifth pass's tree
+========================
+
+The flat clock tree check on the routed fourth pass (runs/signoff.rst,
+section 8) put the engine's latest sink at u_lock_table/grant_qq[3], 801.3
+ps at SS with 239 ps of clock slew: the tree builder had clustered that
+register, at x 518 um, with the crypto arbiter's registers at x 412 to 447
+um on one leaf buffer. On the fourth pass's tree, 20 sinks stood more than
+40 um from their leaf buffer, against a cluster diameter of 24 um.
+``clock_mend_far_registers`` (``flow/ite/clock.tcl``, 0111224) moves each
+register over 40 um from its leaf buffer to the nearest leaf of the same
+tree within 40 um; clock gates stay, since their nets carry the builder's
+latency balance. The same step repairs the scan enable tree, which every
+repair had skipped as a constant net (``scan_enable_repair``).
+
+The fifth pass (lock table room, flow of 0111224) built its tree on the
+slice's final views for the first time:
+
+.. code-block:: text
+
+   clock_tree: registers at 622.2 ps, partitions' registers at 464.7 ps (pins 275.2 ps)
+   clock_tree: u_slice0 registers at 619.5 ps, top's registers at 622.2 ps, 4 delay buffers
+   clock_tree: u_slice1 registers at 633.6 ps, top's registers at 622.2 ps, 10 delay buffers
+   clock_tree: u_slice2 registers at 624.6 ps, top's registers at 622.2 ps, 9 delay buffers
+   clock_tree: u_slice3 registers at 630.2 ps, top's registers at 622.2 ps, 4 delay buffers
+   clock_mend: 5 registers moved to a nearer leaf, 2 left
+   [INFO RSZ-0038] Inserted 23 buffers in 9 nets.
+
+The two registers left (two memory chain flops 61 um from their leaf) have
+no leaf of their tree within 40 um. The repair after the tree met setup
+(+1.2 ps at SS) and hold (+5.0 ps) with 9,388 hold buffers; the global
+route's repair left +1.0 ps and -3.0 ps (runs/routing.rst, section 9).
+The top's registers still stand at 622 ps by the flow's estimate, over the
+specification's 595 ps; the slices' registers are balanced to them through
+the trunk's delay buffers, so the insertion can fall only with a faster
+trunk to the outer slices (seven buffers over 365 um) and a shallower
+register tree in the band.
+
+7. Not done
 ===========
 
 The register tree's depth at the top, the hold buffers of both levels and

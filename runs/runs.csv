@@ -46,7 +46,7 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 13:28,ite_slice,detailed route,bb36d06 with the flow of 86a2193,detailed route,,,,,0,176.040 x 117.450,,14097 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; flow static drop 0.32% VDD 0.35% VSS
 2026-12-26 14:03,ite_slice,sign-off run (--record),bb36d06 with the flow of 86a2193,sign-off,3.9,,1.0,,0,176.040 x 117.450,5451,clocks and ir closed (51.1 ps at TT; 0.366% and 0.397%); slew 0.388 ns at SS on 504 pins behind the fanout repair's BUFx2; register skew 62.7 ps at SS
 2026-12-26 14:15,ite_slice,global route (fanout splits sized before routing),bb36d06 with the flow of a8fac18,global route,15.8,,5.0,,,176.040 x 117.450,,21 nets split and 32 nets sized or split at 40% slew margin before global route; 553 more hold buffers
-2026-12-26 15:44,ite_slice,detailed route,bb36d06 with the flow of a8fac18,detailed route,,,,,0,176.040 x 117.450,,13938 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; make session ended from outside, fill and GDS run by their own targets
+2026-12-26 15:44,ite_slice,detailed route,bb36d06 with the flow of a8fac18,detailed route,,,,,0,176.040 x 117.450,,13938 violations after the first pass; 0 after the seventh; 1 h 30 min on 4 threads; make session ended from outside; fill and GDS run by their own targets
 2026-12-26 16:11,ite_slice,sign-off run (--record),bb36d06 with the flow of a8fac18,sign-off,-17.3,-191.8,1.5,,0,176.040 x 117.450,5451,electrical clocks and ir pass (0.286 ns; 48.2 ps at TT; 0.366% and 0.397%); setup misses on 23 walker pad owner endpoints; register skew 66.9 ps at SS
 2026-12-26 17:10,ite,detailed route ended after four passes (DETAILED_ROUTE_END_ITERATION=3),bb36d06 with the flow of 65f6ef1,detailed route,,,,,3144,750.816 x 213.570,,39840 13165 11652 3144 as in the stopped run; routed database and fill kept for a reroute of the violating nets
 2026-12-26 18:25,ite,placement (lock table padding; third-pass slice views),bb36d06 with the flow of 0f5bd3b,placement,52.3,0.0,-13.0,,,750.816 x 213.570,,one site of padding either side of 6571 lock table cells at every legalization; max displacement 25.6 um
@@ -54,3 +54,10 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-26 19:05,ite,clock tree and repair (each slice balanced),bb36d06 with the flow of 0f5bd3b,clock tree,0.3,0.0,5.0,,,750.816 x 213.570,,BUFx8 delay buffers at the slice clock pins (1 6 6 1); slices' registers 621.4 to 644.5 ps against the top's 629.1 ps; 8232 hold buffers on 4209 endpoints
 2026-12-26 19:26,ite,global route (each slice balanced),bb36d06 with the flow of 0f5bd3b,global route,-21.3,-42.1,-0.3,0,,750.816 x 213.570,,4 setup misses at u_reg_port/hold_addr[0]/SI; repair 20 min on 12 threads; 9820 hold buffers in all (1588 at global route)
 2026-12-26 23:03,ite,detailed route (lock table padding; 12 threads; capped at 12 passes),bb36d06 with the flow of 0f5bd3b,detailed route,,,,,566,750.816 x 213.570,,39581 13320 11354 3333 2327 2003 1769 1545 1333 1132 896 566 after passes 1 to 12; 483 of 484 markers in the lock table corner; 3 h 42 min
+2026-12-26 23:50,ite,fourth pass finished as routed (fill final report GDS),bb36d06 with the flow of 0f5bd3b and c5fec26,GDS,,,,,566,750.816 x 213.570,,routed database with 566 violations taken to GDS for sign-off figures; more passes from the routed database stopped on DRT-1231 after retaking every net
+2026-12-27 01:37,ite,sign-off run of the fourth pass (--record; drc in its own folder),bb36d06 with the flow of 0f5bd3b,sign-off,-99.3,-7909,-87.7,,,750.816 x 213.570,8358,19 checks passed; failed rtl crossings macros routing ir lvs slack clocks electrical faults; power 239.8 mW; IR 3.66% VSS at the tag SRAMs; flat SS setup -162.0 ps; scan 20 of 20 chains
+2026-12-27 00:15,ite,placement (lock room box 46 um west of the way-1 SRAM edge),bb36d06 with the flow of 30947a2,placement,40.8,0.0,-10.7,,,750.816 x 213.570,,lock table x 433 to 515 um (5 to 95%); 30 to 34% of each bin in the box; 48 to 54% just west of it
+2026-12-27 00:55,ite,placement (lock room box 86 um west; room2),bb36d06 with the flow of 0111224,placement,40.8,0.0,-10.7,,,750.816 x 213.570,,lock table x 411 to 499 um; no 10 um bin of it over 37%
+2026-12-27 00:36,ite,clock tree and repair (fifth pass; final slice views; far registers mended; scan enable repaired),bb36d06 with the flow of 0111224,clock tree,1.2,0.0,5.0,,,750.816 x 213.570,,slices 4 10 9 4 delay buffers; registers 622.2 ps; 5 registers moved to a near leaf; 23 scan enable buffers; 9388 hold buffers
+2026-12-27 01:33,ite,global route (fifth pass; 46 um box),bb36d06 with the flow of 0111224,global route,1.0,0.0,-3.0,0,,750.816 x 213.570,,converged after 10 congestion iterations; hold -3.0 ps on u_lock_table/pointer[3]/SI; 72 hold buffers
+2026-12-27 01:56,ite,global route (86 um box; room2),bb36d06 with the flow of 0111224,global route,,,,33,,750.816 x 213.570,,GRT-0116 after 30 congestion iterations: 30 of the overflow on M4 between x 440 and 470 um where the band's buses cross the spread lock table

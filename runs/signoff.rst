@@ -374,8 +374,9 @@ pass, and the run reads the signed-off slice's final views.
 with a smaller die.
 
 ``signoff run signoff/ite.toml --record -j 3`` ran every check but drc
-(2026-12-26 23:50 to 2026-12-27 01:3x), and drc ran on its own
-(``--only drc --out build/signoff_drc``):
+(2026-12-26 23:50 to 2026-12-27 01:37; SIGNOFF FAIL, 19 passed), and drc
+ran on its own (``--only drc --out build/signoff_drc -j 4``, 02:44 to
+04:07; a first run on one job was stopped at 144 windows to give it four):
 
 ==========================  ========  ================================================================
 Check                       Verdict   Figure or first failure
@@ -413,6 +414,11 @@ ir                          fail      VSS 3.66%, VDD 3.32% (at most 2.5%), worst
                                       SRAM (348.1, 4.9 um), fed from the bumps
 rtl                         fail      2 of 8,348 registers: u_shared_walker.state[0] differs and
                                       u_shared_walker.crypto_req_address[30] is unmatched (see below)
+drc                         fail      7 of 10 items (its own run, 4,984 s on four jobs): M4.S.2 30,
+                                      M4.S.1 22, M4.AUX.3 18, V4.S.1-2-3 7, M5.S.2 4, V3.S.2 2,
+                                      V3.S.1 1, every marker within x 494 to 508 um and y 54 to
+                                      73 um, the lock table's corner. The deck ran on 335 of the
+                                      die's 1,672 windows
 clocks                      fail      port skew 82.8 ps at SS (at most 58.8) at
                                       u_core_reset/reset_out_n, and clock slew 228 ps at TT (at most
                                       60) at u_lock_table/grant_qq[3], 28 pins: the register that the
@@ -442,8 +448,9 @@ func                    (limit 595), skew 226.4 ps (574.9 to 801.3, limit 100);
                         at the same register (no clock slew limit in the SDC)
 Clock tree, flat, TT    fail: insertion 622.0 ps, skew 196.2 ps (425.8 to 622.0)
 func
-Clock tree, flat, FF    not measured: the sessions read the SDC while its scan
-                        port lines were being changed, and stopped on it
+Clock tree, flat, FF    insertion 522.8 ps (pass), skew 179.5 ps (343.3 to 522.8,
+                        fail); measured again after the first sessions had read
+                        the SDC while its scan port lines were being changed
 Flat timing, SS         setup -162.0 ps (TNS -33.7 ns) and hold -24.4 ps in func;
                         hold -52.7 ps in shift
 Flat timing, FF         hold -46.6 ps func (TNS -20.1 ns), -61.2 ps shift
