@@ -401,12 +401,58 @@ setup at +1.0 ps and hold at -3.0 ps on one scan input of the lock table
 after the tree and 72 more after the global route. That pass (the fifth)
 went on to the detailed route.
 
+The fifth pass's detailed route (twelve threads, capped at 16 passes, from
+01:33) followed the fourth pass's counts for its first passes and fell
+faster from the fifth on. It was stopped in its twelfth pass at 04:48, so
+that the session's work could land, and wrote no database:
+
+=========  =================  =================
+Pass       Fourth pass        Fifth pass
+=========  =================  =================
+1          39,581             41,865
+2          13,320             13,546
+3          11,354             12,552
+4          3,333              3,228
+5          2,327              2,024
+6          2,003              1,353
+7          1,769              962
+8          1,545              802
+9          1,333              687
+10         1,132              626
+11         896                381
+12         566
+=========  =================  =================
+
+.. image:: pictures/ite_fifth_pass.png
+
+The picture shows the fifth pass after its global route, with the markers
+of the detailed router's sixth pass in red. The band's logic stands in its
+middle third, around the node cache and under the two inner slices, while
+its west and east thirds hold little beside the memory chain's stages along
+the top of the band.
+
+The report written after the sixth pass puts every one of its 1,353
+markers within x 440 to 500 um and y 50 to 90 um, where the lock table now
+stands: 705 of them at x 440 to 460 um, just west of the box, where its
+cells still fill 48 to 54% of a bin, and 582 at x 460 to 480 um, inside the
+box, at 29 to 31% and 10.5 pins a square micron. 1,853 of the markers'
+net names are the lock table's, 730 markers lie on M2, 253 on M3 and 262 on
+M4. Spreading the lock table's cells moved the violations with them and
+lowered their count, but did not clear them even at a third of the bin's
+area. The global route sees no overflow there, with a quarter of M2 held
+back across the whole band. The candidates for the next pass are a larger
+reserve of M2 and M3 over the lock table alone (a region adjustment of the
+global route), so that its longer nets leave those layers to pin access,
+and mapping the entry logic without the gates of five to seven pins; neither
+was tried. The band's west and east thirds also leave room to spread the
+band's whole middle, not only the lock table.
+
 10. Not done
 ============
 
-The top's detailed route did not end with no violations (566 after the
-fourth pass's twelfth, the routed database kept in build/ for the next
-run), and its GDS,
-sign-off run and every check that needs its routed layout (flat timing, the
-clock tree across the hierarchy, the top's IR with its bumps, the top's scan
-shift) were not run.
+Neither pass of the top routed clean. The fourth pass's route (566
+violations) was taken to GDS and through sign-off as it stood
+(runs/signoff.rst, section 8). The fifth pass's route was stopped in its
+twelfth pass at 381 violations and wrote no database, so it has no GDS or
+sign-off run; its placement, tree and global route are kept in build/
+(flow variant ``room``) for the next run.

@@ -61,3 +61,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 00:36,ite,clock tree and repair (fifth pass; final slice views; far registers mended; scan enable repaired),bb36d06 with the flow of 0111224,clock tree,1.2,0.0,5.0,,,750.816 x 213.570,,slices 4 10 9 4 delay buffers; registers 622.2 ps; 5 registers moved to a near leaf; 23 scan enable buffers; 9388 hold buffers
 2026-12-27 01:33,ite,global route (fifth pass; 46 um box),bb36d06 with the flow of 0111224,global route,1.0,0.0,-3.0,0,,750.816 x 213.570,,converged after 10 congestion iterations; hold -3.0 ps on u_lock_table/pointer[3]/SI; 72 hold buffers
 2026-12-27 01:56,ite,global route (86 um box; room2),bb36d06 with the flow of 0111224,global route,,,,33,,750.816 x 213.570,,GRT-0116 after 30 congestion iterations: 30 of the overflow on M4 between x 440 and 470 um where the band's buses cross the spread lock table
+2026-12-27 04:48,ite,detailed route (fifth pass; lock room 46 um box; 12 threads; stopped in pass 12),bb36d06 with the flow of 0111224,detailed route,,,,,381,750.816 x 213.570,,41865 13546 12552 3228 2024 1353 962 802 687 626 381 after passes 1 to 11; the sixth pass's 1353 markers all within x 440 to 500 and y 50 to 90 um where the lock table moved; stopped to land; no database written
