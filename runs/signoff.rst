@@ -411,7 +411,10 @@ routing                     fail      4 of 27 items: the route's violations (end
                                       on M2 and 72 on M4, and the rest); the router's own report put
                                       483 of its 484 markers in the corner
 ir                          fail      VSS 3.66%, VDD 3.32% (at most 2.5%), worst at the way-0 tag
-                                      SRAM (348.1, 4.9 um), fed from the bumps
+                                      SRAM (348.1, 4.9 um), fed from the bumps. On VSS the rest
+                                      is within 12.1 mV (1.7%); on VDD 128 cells of the band's top
+                                      row under slices 1 and 2 (y 88.8 um) exceed 2.5%, up to
+                                      21.2 mV at slice 2's clock pin delay buffers
 rtl                         fail      2 of 8,348 registers: u_shared_walker.state[0] differs and
                                       u_shared_walker.crypto_req_address[30] is unmatched (see below)
 drc                         fail      7 of 10 items (its own run, 4,984 s on four jobs): M4.S.2 30,

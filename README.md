@@ -51,7 +51,7 @@ gives each target against its latest measured figure.
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
 | Channels between slices | at most 12 um | 10.15 um | scripts/check_targets.tcl | met |
 | SLVT share | at most 32% of cells | slice 0.4%, top 0.8%, engine 0.5% (1,061 of 217,189 cells) in the routed layouts | scripts/check_targets.tcl on the slice's third pass and the top's fourth | met |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fourth pass with its bumps 3.66% (VSS) and 3.32% (VDD), both at the two tag SRAMs, the rest within 1.9% | `signoff run` of both levels | slice met; top open |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fourth pass with its bumps 3.66% (VSS) and 3.32% (VDD), both worst at the two tag SRAMs; on VDD also the band's top row under slices 1 and 2 (up to 3.0%) | `signoff run` of both levels | slice met; top open |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 151,614 logic cells (4 x 26,962 + 43,766) at a 32-bit digit | synthesis of bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
