@@ -433,9 +433,10 @@ the top of the band.
 
 The report written after the sixth pass puts every one of its 1,353
 markers within x 440 to 500 um and y 50 to 90 um, where the lock table now
-stands: 705 of them at x 440 to 460 um, just west of the box, where its
-cells still fill 48 to 54% of a bin, and 582 at x 460 to 480 um, inside the
-box, at 29 to 31% and 10.5 pins a square micron. 1,853 of the markers'
+stands: 705 of them at x 440 to 460 um, across the box's west edge (454.8
+um), where its cells fill 48 to 54% of a bin just outside the box, and 582
+at x 460 to 480 um, inside the box, at 29 to 31% and 10.5 pins a square
+micron. 1,853 of the markers'
 net names are the lock table's, 730 markers lie on M2, 253 on M3 and 262 on
 M4. Spreading the lock table's cells moved the violations with them and
 lowered their count, but did not clear them even at a third of the bin's
