@@ -189,6 +189,13 @@ slice's final views for the first time:
    clock_mend: 5 registers moved to a nearer leaf, 2 left
    [INFO RSZ-0038] Inserted 23 buffers in 9 nets.
 
+The balance reads the slice's insertion from the max_clock_tree_path of
+its slow view less a 40 ps allowance: the signed-off slice's view gives
+229.5 ps, where the second pass's tree view gave about 300.7 ps and the
+slice's own clock tree check measures 340.8 ps at SS, so the slices' pins
+were balanced on the lowest of the three; no flat measurement of the fifth
+pass was made.
+
 The two registers left (two memory chain flops 61 um from their leaf) have
 no leaf of their tree within 40 um. The repair after the tree met setup
 (+1.2 ps at SS) and hold (+5.0 ps) with 9,388 hold buffers; the global
