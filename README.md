@@ -71,9 +71,9 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it. A CI run from a fresh clone of commit
-0111224, with an empty HOME, took 25 min 8 s at the lowest priority while the
-top's detailed route ran beside it on twelve threads (18 min 57 s for
-1c73028).
+d0c8520, with an empty HOME, took 18 min 35 s on an otherwise idle machine
+(25 min 8 s for 0111224 at the lowest priority beside the top's detailed
+route on twelve threads).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
