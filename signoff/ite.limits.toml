@@ -76,3 +76,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_line"
 max    = 16
+
+# outline at RTL freeze: 750.816 x 213.570 um, four slices and the south band
+[[goal]]
+figure = "die_area_um2"
+max    = 160400

@@ -27,3 +27,8 @@ macro_mw.fakeram7_64x28  = 1.0
 
 [routing]
 top_layer = "M6"
+
+# outline at RTL freeze: 176.040 x 117.450 um, 1.5:1 at 53%
+[[goal]]
+figure = "die_area_um2"
+max    = 20700
