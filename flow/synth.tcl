@@ -6,6 +6,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Nets that a later ECO finds by name stay whole through mapping
+if {[info exists ::env(SYNTH_KEEP_NETS)]} {
+  foreach net $::env(SYNTH_KEEP_NETS) {
+    select -assert-min 1 $net
+    setattr -set keep 1 $net
+  }
+}
+
 # ==============================================================================
 # Coarse synthesis, every module kept
 # ==============================================================================
@@ -20,6 +28,14 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
+
+# The purge hands a register's net to the output port that it drives, and
+# the register would then be named after the port. With SYNTH_NAME_EARLY
+# registers take their own signal's name first.
+if {[info exists ::env(SYNTH_NAME_EARLY)] && $::env(SYNTH_NAME_EARLY)} {
+  splitnets
+  yosys rename -wire t:*DFF*
+}
 opt -purge
 
 # ==============================================================================
@@ -52,6 +68,19 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args {*}$lvt_only
 opt
 setundef -zero
+
+# The modules of SYNTH_SPARSE_MODULES map to gates of few pins, which the
+# router can reach where their nets crowd together.
+if {[info exists ::env(SYNTH_SPARSE_MODULES)]} {
+  set sparse {}
+  foreach pattern $::env(SYNTH_SPARSE_DONT_USE) {
+    lappend sparse -dont_use $pattern
+  }
+  foreach module $::env(SYNTH_SPARSE_MODULES) {
+    select -assert-min 1 $module
+    log_cmd abc {*}$abc_args {*}$lvt_only {*}$sparse $module
+  }
+}
 log_cmd abc {*}$abc_args {*}$lvt_only
 splitnets
 opt_clean -purge

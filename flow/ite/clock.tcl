@@ -15,13 +15,52 @@ source $::env(DESIGN_DIR)/padding.tcl
 # slices' own insertion at SS, read from their slow view, less 40 ps for
 # the spread of their registers below their latest one
 proc clock_tree_level_after {} {
-  clock_tree_build_trunk
+  clock_tree_build_trunk BUFx16f_ASAP7_75t_SL
+  clock_input_buffer clk_core
   set library [get_property [get_libs ite_slice_slow] filename]
   set insertion [clock_tree_block_insertion $library clk_core 40]
   clock_tree_balance_root $insertion
   clock_tree_balance_blocks $insertion
   clock_mend_far_registers clk_core
   scan_enable_repair
+}
+
+# The clock port's net ran 44 fF, 30 of them wire, to the trunk's first
+# buffers and the tree's roots up to 75 um from the pin, and sign-off drives
+# every input with a BUFx4: the fifth pass read 70 to 103 ps of delay and
+# 185 to 206 ps of slew at SS before the first buffer. A buffer at the pin
+# takes that load, so the port drives one input. The trunk and the root's
+# balance then start from its output.
+proc clock_input_buffer {port {buffer BUFx16f_ASAP7_75t_SL}} {
+  global clock_tree_blocks
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "clock_input_buffer: no port $port"
+  }
+  set net    [$bterm getNet]
+  set master [[ord::get_db] findMaster $buffer]
+  set box    [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {[$box yMax] + $dbu}]
+  set inst [clock_tree_new_buffer $master clock_tree_input $x $y]
+  set output [clock_tree_new_net clock_tree_input_net]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    $iterm disconnect
+    $iterm connect $output
+    incr moved
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set entries {}
+  foreach entry $clock_tree_blocks {
+    lappend entries [list [lindex $entry 0] [$output getName]]
+  }
+  set clock_tree_blocks $entries
+  puts "clock_tree: $buffer at the $port pin drives its $moved loads"
 }
 
 # scan_en and scan_mode are constant in both modes, so the repair of the

@@ -8,6 +8,28 @@ export DESIGN_NICKNAME           = ite
 include flow/common.mk
 include flow/backend.mk
 
+# Registers are named before the purge, since the shared walker's line level
+# drives crypto_req_address directly. The lock table maps to gates of at most
+# three inputs and the 2x2 AND-OR gates: in the fourth and fifth passes the
+# detailed route's last violations followed its OA33, AND4, OR4 and OA211
+# gates (378, 352, 353 and 260 of its 8,700 cells), while its two-input gates
+# routed clean at a higher density. The merge term's nets and the register
+# port's access and read value stay whole for the re-key change.
+export SYNTH_NAME_EARLY          = 1
+export SYNTH_SPARSE_MODULES      = lock_table*
+export SYNTH_SPARSE_DONT_USE     = AND4x* AND5x* OR4x* OR5x* *211x* *221x* *222x* AO3* OA3*
+export SYNTH_KEEP_NETS           = lock_table*/pick lock_table*/merge_ok lock_table*/entry_merge \
+                                   reg_port*/access reg_port*/read_value
+
+# The band's register tree took 590 to 690 ps at SS in the fifth pass, and
+# the slices were delayed to it. Its buffers are SLVT, which are about a
+# fifth faster, within the SLVT share.
+export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
+                                   -sink_clustering_size 12 \
+                                   -sink_clustering_max_diameter 24 \
+                                   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                                   -root_buf BUFx16f_ASAP7_75t_SL
+
 # Spare cells beside the lock table go in ahead of the scan stitch, so that
 # their flops join a chain.
 export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl

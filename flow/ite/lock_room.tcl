@@ -12,12 +12,15 @@
 # cells but of two-input gates routed clean. A partial placement blockage
 # holds a share of its area as taken in the global placer's density, so the
 # lock table and its neighbours there spread over a larger area. The box is
-# taken from the way-1 data SRAM that the lock table sits on: 86 um west to
+# taken from the way-1 data SRAM that the lock table sits on: 46 um west to
 # 44 um east of its pin edge, from 11 um below its top to the slices' edge.
 # A box reaching only 46 um west of that edge moved the lock table 30 um west
 # (x 433 to 515 um), and its western part stood as dense as before just
 # outside the box (48 to 54% of each 10 um bin, 15 to 17 pins a square
-# micron), while inside the box it fell to 30 to 34% and 9 to 11 pins.
+# micron), while inside the box it fell to 30 to 34% and 9 to 11 pins. A box
+# reaching 86 um west spread it evenly, but the band's buses then overflowed
+# M4 where they cross it (33 at global route), so the box reaches 46 um west,
+# and the lock table maps to gates of few pins (flow/ite/config.mk).
 set lock_room_share 65
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -45,7 +48,7 @@ if {$slice_bottom eq ""} {
 }
 set sram_box [$sram getBBox]
 set room [odb::dbBlockage_create $block \
-  [expr {[$sram_box xMax] - round(86.0 * $dbu)}] \
+  [expr {[$sram_box xMax] - round(46.0 * $dbu)}] \
   [expr {[$sram_box yMax] - round(11.0 * $dbu)}] \
   [expr {[$sram_box xMax] + round(44.0 * $dbu)}] \
   $slice_bottom]

@@ -26,7 +26,41 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 6.48 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+# Two M6 pairs are placed by the floorplan: one just below the slices' keep-out,
+# since the band's top row under the slices reached its M6 strap 7.5 um away
+# through thin M5 alone (3.0% of VDD at the fourth pass), and one across the
+# middle of the 6 um tall tag SRAMs, which no pair crossed. The pitch is the
+# largest on the M6 track grid, up to 8.64 um, that puts both in place.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+set keep_out_bottom ""
+set tag_middle      ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "ite_slice"} {
+    set bottom [expr {[[$inst getBBox] yMin] - [[$inst getHalo] yMin]}]
+    if {$keep_out_bottom eq "" || $bottom < $keep_out_bottom} {
+      set keep_out_bottom $bottom
+    }
+  } elseif {[$master isBlock] && [$master getHeight] < round(10.0 * $dbu)} {
+    set tag_middle [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+  }
+}
+if {$keep_out_bottom eq "" || $tag_middle eq ""} {
+  error "pdn.tcl: no slice keep-out ($keep_out_bottom) or tag SRAM ($tag_middle) found"
+}
+set m6_track  [expr {round(0.064 * $dbu)}]
+set m6_top    [expr {$keep_out_bottom - round((0.2 + 0.528) * $dbu)}]
+set m6_tag    [expr {$tag_middle - round(0.192 * $dbu)}]
+set m6_steps  [expr {int(ceil(($m6_top - $m6_tag) / (8.64 * $dbu)))}]
+set m6_pitch  [expr {($m6_top - $m6_tag) / $m6_steps / $m6_track * $m6_track}]
+set m6_offset [expr {($m6_tag - $core_bottom) % $m6_pitch}]
+puts [format "pdn.tcl: M6 pitch %.3f um, offset %.3f um, pairs at %.3f and %.3f um" \
+  [expr {$m6_pitch / double($dbu)}] [expr {$m6_offset / double($dbu)}] \
+  [expr {$m6_tag / double($dbu)}] [expr {($m6_tag + $m6_steps * $m6_pitch) / double($dbu)}]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch [expr {$m6_pitch / double($dbu)}] -offset [expr {$m6_offset / double($dbu)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
@@ -52,15 +86,33 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Node cache SRAMs
 # ------------------------------------------------------------------------------
 
-# As in the slice, the core's M5 straps cross the fakerams' M4 supply bars
+# As in the slice, the core's M5 straps cross the fakerams' M4 supply bars.
+# A tag SRAM is 14.6 um wide, and the band's 6.48 um M5 pitch left two straps
+# across it (3.66% of VSS at the fourth pass), so the narrow SRAMs get M5
+# straps of their own at the slice's 2.16 um pitch.
 set sram_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
+set narrow_masters {}
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne "ite_slice" && [$master getName] ni $sram_masters} {
-    lappend sram_masters [$master getName]
+  set name   [$master getName]
+  if {![$master isBlock] || $name eq "ite_slice" || $name in [concat $sram_masters $narrow_masters]} {
+    continue
   }
+  if {[$master getWidth] < round(20.0 * $dbu)} {
+    lappend narrow_masters $name
+  } else {
+    lappend sram_masters $name
+  }
+}
+if {[llength $narrow_masters] == 0 || [llength $sram_masters] == 0} {
+  error "pdn.tcl: SRAM masters wide {$sram_masters}, narrow {$narrow_masters}"
 }
 
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+define_pdn_grid -name narrow_sram -macro -cells $narrow_masters -voltage_domains CORE
+add_pdn_stripe -grid narrow_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid narrow_sram -layers {M4 M5}
+add_pdn_connect -grid narrow_sram -layers {M5 M6}

@@ -13,3 +13,31 @@ set_global_routing_layer_adjustment M6 0.0
 
 # The repair's legalization keeps the lock table's padding.
 source $::env(DESIGN_DIR)/padding.tcl
+
+# The lock table's own nets need M2 and M3 for pin access among its cells,
+# where every detailed route of the fourth and fifth passes left its last
+# violations. Over the lock table's area (2 to 98% of its cells) the global
+# router holds back more of both, so that passing nets take other layers.
+set lock_xs {}
+set lock_ys {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_lock_table/* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend lock_xs $x
+    lappend lock_ys $y
+  }
+}
+set lock_count [llength $lock_xs]
+if {$lock_count < 100} {
+  error "route.tcl: $lock_count lock table cells"
+}
+set lock_xs [lsort -integer $lock_xs]
+set lock_ys [lsort -integer $lock_ys]
+set low     [expr {int(0.02 * $lock_count)}]
+set high    [expr {int(0.98 * $lock_count)}]
+set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+set lock_box [list [expr {[lindex $lock_xs $low] / double($dbu)}] [expr {[lindex $lock_ys $low] / double($dbu)}] \
+                   [expr {[lindex $lock_xs $high] / double($dbu)}] [expr {[lindex $lock_ys $high] / double($dbu)}]]
+set_global_routing_region_adjustment $lock_box -layer M2 -adjustment 0.45
+set_global_routing_region_adjustment $lock_box -layer M3 -adjustment 0.25
+puts "route.tcl: M2 45% and M3 25% held back over the lock table at $lock_box um"
