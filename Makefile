@@ -210,6 +210,7 @@ pictures:
 
 include flow/signoff.mk
 include flow/eco.mk
+include eco/rekey.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

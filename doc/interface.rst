@@ -396,6 +396,92 @@ children. The shared walker is the only writer of L5 to L7, so its own
 write-backs of those levels update the parent counter directly and do not use
 the table.
 
+6.5 Re-key revision
+-------------------
+
+The re-key revision changes the top level alone. A host whose protected
+lines are being rewritten under a new key sets its bit in the REKEY register,
+and the lock table then keeps that host's L4 write-backs out of the entries
+of the other slices. The slices, the lock ports of section 6.1 and every
+other register are those of the base revision. While every REKEY bit is
+clear, the revision behaves exactly as the base revision at every port.
+
+REKEY sits at offset 0x040 of the register port and holds one bit for each
+host, as listed below.
+
+=====  ========  ======  =====  ==================================================
+Bits   Name      Access  Reset  Description
+=====  ========  ======  =====  ==================================================
+0      REKEY[0]  RW      0      host 0 (slice 0) re-keys
+1      REKEY[1]  RW      0      host 1 (slice 1) re-keys
+2      REKEY[2]  RW      0      host 2 (slice 2) re-keys
+3      REKEY[3]  RW      0      host 3 (slice 3) re-keys
+31:4   \-        RO      0      read as zero, writes ignored
+=====  ========  ======  =====  ==================================================
+
+REKEY is a ``clk_core`` register like CONTROL and the keys. ``rst_core_n``
+clears it, and ``rst_reg_n`` does not. A write loads all four bits at the end
+of the core-side access cycle of the handshake, which is the ``clk_core``
+cycle in which the synchronized request is first seen. The lock table acts
+on the new bits from the next ``clk_core`` cycle on. The access cycle begins
+at the second or third rising edge of ``clk_core`` after the rising edge of
+``clk_reg`` at which the engine samples ``reg_req`` high, the third where the
+request synchronizer takes an extra cycle. ``reg_ack`` rises at the third or
+fourth rising edge of ``clk_reg`` after the end of the access cycle, so the
+table has acted on the new bits for at least two ``clk_reg`` periods when
+``reg_ack`` is seen high. A read returns the bits as they stand in the access
+cycle. As for any register (section 8.1), a write held across a core reset
+completes after the reset and sets the bits again, and a write cut by a
+register reset lands once or not at all.
+
+The merge case of section 6.2 gains one condition: neither the requesting
+slice nor any slice in the holder mask of the open entry may be re-keying.
+In terms of the table's own signals, for slice ``s`` and entry ``e``::
+
+  merge_hit[s][e] = open_hit[s][e] & ~|(entry_saturated[e] & child_select[s])
+                  & ~rekey[s] & ~|(entry_holders[e] & rekey)
+
+Nothing else in the table changes. The outcome for an INCREMENT in each case
+is given below, with the bits as the table sees them in the cycle of the
+decision.
+
+================================================  ====================================================
+Case                                              Outcome
+================================================  ====================================================
+An open entry of the node exists, neither the     merge, as in section 6.2
+slice nor any holder re-keys, child count below
+15
+The slice re-keys and an open entry of its node   not taken: the merge is refused, and the open entry
+exists, its own included                          blocks an allocation. The request waits and is not
+                                                  conflict-free
+The slice does not re-key and a holder of the     not taken, as above
+open entry of its node does
+No entry of the node is open and the table is     allocate an open entry with the slice as its only
+not full                                          holder, whatever the bits
+================================================  ====================================================
+
+A refused INCREMENT waits until the shared walker closes the open entry and
+then allocates a new entry of its own, so the update is serialized behind the
+held one. Its completion comes from the later retirement. READ requests are
+not affected. An entry allocated by a re-keying slice takes no merge while
+that slice's bit is set, not even from the slice itself, so each of its
+INCREMENTs is retired in an entry of its own.
+
+A bit set or cleared while entries are open acts from the cycle in which the
+table first sees it. Counts already merged stay in their entry and are
+retired with it. Later merges follow the new bits, so setting a bit stops
+merges into every open entry that the host holds, and clearing it lets a
+waiting INCREMENT merge into an entry that is still open.
+
+The grant bound of section 6.3 holds with the refusal added to its
+definition: an INCREMENT would be taken if an open entry of its node has a
+count below 15 for its child and neither its slice nor any holder of that
+entry re-keys, or if no entry of its node is open and the table is not full.
+A READ would be taken under the same condition as in the base revision. A
+conflict-free request is granted no later than four cycles after its
+reference point. A change of the bits can end a request's conflict-free run,
+as another slice's request can.
+
 7. Register port
 ================
 
@@ -430,10 +516,11 @@ Offset   Name              Access  Reset        Description
 0x02C    KEY_SLICE2_HI     WO      0            slice 2 key [63:32], commits
 0x030    KEY_SLICE3_LO     WO      0            slice 3 key [31:0]
 0x034    KEY_SLICE3_HI     WO      0            slice 3 key [63:32], commits
-0x040    REKEY             RO      0            kept free for the per-host re-key bits
+0x040    REKEY             RW      0            re-key revision: bits [3:0], one for each host (6.5)
 =======  ================  ======  ===========  ==========================================
 
-Key registers read as zero, and CONTROL bits above ENABLE read as zero. Each
+In the base revision REKEY reads as zero and ignores writes. Key registers
+read as zero, and CONTROL bits above ENABLE read as zero. Each
 key has a shadow register of its own. A write of a ``_LO`` register loads that
 key's shadow register, and a write of the ``_HI`` register commits
 ``{wdata, shadow}`` as the active key in one ``clk_core`` cycle, before its

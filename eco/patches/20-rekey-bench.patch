@@ -1,0 +1,566 @@
+--- a/design.json
++++ b/design.json
+@@ -80,7 +80,8 @@
+       "+test=resets +seed=7",
+       "+test=resets +seed=10",
+       "+test=crossing +seed=8",
+-      "+test=evictions +seed=12"
++      "+test=evictions +seed=12",
++      "+test=rekey +seed=13"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/tb/ite_tb.sv
++++ b/tb/ite_tb.sv
+@@ -399,6 +399,9 @@
+     if (is_write && address == REG_CONTROL) begin
+       control_state = 2;
+     end
++    if (is_write && address == REG_REKEY) begin
++      rekey_write_start(data);
++    end
+     start = core_cycle;
+     u_reg.access(is_write, address, data, read_data, done, at_once);
+     if (done && index >= 0) begin
+@@ -410,6 +413,9 @@
+     if (done && is_write && address == REG_CONTROL) begin
+       control_state = int'(data[0]);
+     end
++    if (done && is_write && address == REG_REKEY) begin
++      rekey_write_done();
++    end
+   endtask
+ 
+   task automatic write_register(logic [11:0] address, logic [31:0] data);
+@@ -1708,6 +1714,270 @@
+   endtask
+ 
+   // ==========================================================================
++  // Re-key
++  // ==========================================================================
++  // The completions of one lock entry reach the memory port as L4 writes at
++  // most 2 cycles apart in these runs, and those of two entries of one node
++  // at least 35 apart, so 16 cycles tell a merge from a serialized update.
++  localparam int SAME_ENTRY_CYCLES = 16;
++
++  int rekey_round = 0;
++  int merged_writes   [HOSTS];
++  int separate_writes [HOSTS];
++  int separate_first  [HOSTS];
++
++  task automatic rekey_expect();
++    logic [31:0] value;
++    bit          done;
++    reg_access(0, REG_REKEY, 0, value, done);
++    if (!done) begin
++      report_error("REKEY read did not complete (interface 7.1)");
++    end
++    else if (!rekey_read_matches(value)) begin
++      report_error($sformatf("REKEY reads 0x%08h, expected 0x%08h (interface 6.5)", value, 32'(rekey_bits)));
++    end
++  endtask
++
++  task automatic write_rekey(logic [31:0] value);
++    write_register(REG_REKEY, value);
++    rekey_expect();
++  endtask
++
++  // One round of sibling_write_backs: from the fifth round on, the four
++  // slices write back sibling L4 nodes of the node four rounds back.
++  task automatic sibling_round();
++    int pass;
++    int node;
++    pass = rekey_round / 16;
++    node = 32 * (rekey_round % 16);
++    /* verilator unroll_disable */
++    for (int k = 0; k < HOSTS; k++) begin
++      int h;
++      h = (rekey_round + pass + k) % HOSTS;
++      send(h, make_line(node, h + 4 * (pass % 2), 8 * (rekey_round % 4096)), 1);
++      core_cycles(1);
++    end
++    send(rekey_round % HOSTS, make_line(2 * (rekey_round % 256) + 1, rekey_round % HOSTS, 0), 0);
++    wait_idle(100000, $sformatf("updates below L5 node %0d", node));
++    rekey_round++;
++  endtask
++
++  // Each L4 write-back from index first on against the closest one of
++  // another slice below the same L5 node
++  task automatic sibling_gaps(int first);
++    /* verilator unroll_disable */
++    for (int h = 0; h < HOSTS; h++) begin
++      merged_writes[h] = 0;
++      separate_writes[h] = 0;
++      separate_first[h] = 0;
++    end
++    /* verilator unroll_disable */
++    for (int i = first; i < l4_write_address.size(); i++) begin
++      int     slice;
++      int     node;
++      longint gap;
++      longint signed_gap;
++      slice = node_host(4, l4_write_address[i][27:0]);
++      node = int'(l4_write_address[i][27:3]);
++      gap = -1;
++      signed_gap = 0;
++      /* verilator unroll_disable */
++      for (int j = first; j < l4_write_address.size(); j++) begin
++        if (int'(l4_write_address[j][27:3]) == node && node_host(4, l4_write_address[j][27:0]) != slice) begin
++          longint distance;
++          distance = l4_write_cycle[j] - l4_write_cycle[i];
++          if (gap < 0 || (distance < 0 ? -distance : distance) < gap) begin
++            gap = distance < 0 ? -distance : distance;
++            signed_gap = distance;
++          end
++        end
++      end
++      if (gap >= 0 && gap <= SAME_ENTRY_CYCLES) begin
++        merged_writes[slice]++;
++      end
++      else if (gap >= 0) begin
++        separate_writes[slice]++;
++        if (signed_gap > 0) begin
++          separate_first[slice]++;
++        end
++      end
++    end
++    /* verilator unroll_disable */
++    for (int h = 0; h < HOSTS; h++) begin
++      $display("  slice %0d: L4 write-backs within %0d cycles of a sibling's %0d, apart %0d (%0d of them first)", h,
++               SAME_ENTRY_CYCLES, merged_writes[h], separate_writes[h], separate_first[h]);
++    end
++  endtask
++
++  task automatic sibling_pass(int rounds);
++    int first;
++    first = l4_write_address.size();
++    /* verilator unroll_disable */
++    for (int r = 0; r < rounds; r++) begin
++      sibling_round();
++    end
++    wait_memory_quiet(400, 100000);
++    sibling_gaps(first);
++  endtask
++
++  // A re-keying slice shares no entry, and so no burst of completions, with
++  // any other slice. The others still merge among themselves.
++  task automatic check_serialized(logic [HOSTS-1:0] rekeying);
++    int others_merged;
++    others_merged = 0;
++    /* verilator unroll_disable */
++    for (int h = 0; h < HOSTS; h++) begin
++      if (rekeying[h]) begin
++        if (merged_writes[h] > 0) begin
++          report_error($sformatf("slice %0d re-keys, yet %0d of its L4 write-backs came within %0d cycles of a sibling's: an INCREMENT was merged (interface 6.5)",
++                                 h, merged_writes[h], SAME_ENTRY_CYCLES));
++        end
++        if (separate_first[h] == 0 || separate_first[h] == separate_writes[h]) begin
++          report_error($sformatf("slice %0d re-keys: its entry was not seen both ahead of and behind a sibling's (%0d of %0d ahead)",
++                                 h, separate_first[h], separate_writes[h]));
++        end
++      end
++      else begin
++        others_merged += merged_writes[h];
++      end
++    end
++    if (rekeying != '1 && others_merged == 0) begin
++      report_error("slices that do not re-key merged no INCREMENT (interface 6.5)");
++    end
++  endtask
++
++  // With every bit clear each slice joins an entry of another at least once
++  task automatic check_merged();
++    /* verilator unroll_disable */
++    for (int h = 0; h < HOSTS; h++) begin
++      if (merged_writes[h] == 0) begin
++        report_error($sformatf("every REKEY bit clear, yet no L4 write-back of slice %0d came within %0d cycles of a sibling's (interface 6.2)",
++                               h, SAME_ENTRY_CYCLES));
++      end
++    end
++  endtask
++
++  task automatic run_rekey();
++    logic [31:0] value;
++    bit          done;
++    int          written_before [HOSTS];
++    set_channels(0, 100, 100, 20, 20, 100, 4);
++    crypto_latency_min = 4;
++    power_up();
++
++    begin_scenario("REKEY reset value and read-back");
++    rekey_expect();
++    write_rekey(32'hFFFF_FFFF);
++    write_rekey(32'h0000_0005);
++    write_rekey(32'hFFFF_FFFA);
++    write_register(12'h03C, 32'hFFFF_FFFF);
++    write_register(12'h044, 32'hFFFF_FFFF);
++    reg_expect(12'h03C, 0);
++    reg_expect(12'h044, 0);
++    rekey_expect();
++    u_reg.ack_hold = 3;
++    write_rekey(32'h0000_0003);
++    u_reg.ack_hold = 0;
++    write_rekey(32'h0);
++    end_scenario();
++
++    configure();
++    begin_scenario("sibling write-backs merged with every bit clear");
++    /* verilator unroll_disable */
++    for (int r = 0; r < 4; r++) begin
++      sibling_round();
++    end
++    sibling_pass(12);
++    check_merged();
++    end_scenario();
++
++    begin_scenario("merges refused and serialized while slice 1 re-keys");
++    write_rekey(32'h2);
++    sibling_pass(12);
++    check_serialized(4'b0010);
++    end_scenario();
++
++    begin_scenario("slices 0 and 3 re-key together");
++    write_rekey(32'h9);
++    sibling_pass(12);
++    check_serialized(4'b1001);
++    end_scenario();
++
++    begin_scenario("merges again once the bits clear");
++    write_rekey(32'h0);
++    sibling_pass(12);
++    check_merged();
++    end_scenario();
++
++    // Entries are open whenever a write lands, so a bit acts on entries that
++    // already hold merged counts. The model checks every counter and MAC.
++    begin_scenario("REKEY written in mid-traffic");
++    /* verilator unroll_disable */
++    for (int h = 0; h < HOSTS; h++) begin
++      written_before[h] = written_lines[h].size();
++    end
++    fork
++      begin
++        /* verilator unroll_disable */
++        for (int h = 0; h < HOSTS; h++) begin
++          random_traffic(h, 12, 256, 32, 60, 5);
++        end
++        sibling_pass(12);
++      end
++      begin
++        /* verilator unroll_disable */
++        for (int k = 0; k < 12; k++) begin
++          core_cycles($urandom_range(300, 20));
++          write_rekey($urandom());
++        end
++      end
++    join
++    write_rekey(32'h0);
++    /* verilator unroll_disable */
++    for (int h = 0; h < HOSTS; h++) begin
++      /* verilator unroll_disable */
++      for (int i = written_before[h]; i < written_lines[h].size(); i++) begin
++        send(h, written_lines[h][i], 0);
++      end
++    end
++    wait_idle(200000, "REKEY written in mid-traffic, verify");
++    end_scenario();
++
++    begin_scenario("register reset alone with bits set");
++    write_rekey(32'h4);
++    reg_reset_pulse($urandom_range(8, 4));
++    reg_access(0, REG_REKEY, 0, value, done, 1);
++    if (!done || value != 32'h4) begin
++      report_error($sformatf("REKEY read in the first cycle after rst_reg_n gave 0x%08h done %0d, expected 0x00000004 (interface 6.5)",
++                             value, done));
++    end
++    sibling_pass(12);
++    check_serialized(4'b0100);
++
++    // a write cut by a register reset lands once or not at all
++    fork
++      reg_access(1, REG_REKEY, 32'h9, value, done);
++      begin
++        repeat ($urandom_range(6, 1)) @(posedge clk_reg);
++        reg_reset_pulse(4);
++      end
++    join
++    rekey_expect();
++    write_rekey(32'h0);
++    end_scenario();
++
++    begin_scenario("core reset alone with bits set");
++    write_rekey(32'hF);
++    core_reset_pulse($urandom_range(8, 4));
++    rekey_expect();
++    reg_expect(REG_CONTROL, 0, 32'h1);
++    configure();
++    sibling_pass(16);
++    check_merged();
++    end_scenario();
++  endtask
++
++  // ==========================================================================
+   // Test selection
+   // ==========================================================================
+   initial begin
+@@ -1738,6 +2008,7 @@
+       "resets":   run_resets();
+       "crossing": run_crossing();
+       "evictions": run_evictions();
++      "rekey":     run_rekey();
+       default: report_error($sformatf("unknown test %s", test_name));
+     endcase
+     core_cycles(200);
+--- a/tests/lock_table/lock_table_tb.sv
++++ b/tests/lock_table/lock_table_tb.sv
+@@ -17,6 +17,7 @@
+   logic [HOSTS-1:0]                      req_increment;
+   logic [HOSTS-1:0][L5_NODE_BITS-1:0]    req_node;
+   logic [HOSTS-1:0][2:0]                 req_child;
++  logic [HOSTS-1:0]                      rekey;
+   logic [HOSTS-1:0]                      grant;
+   logic                                  head_valid;
+   logic                                  head_increment;
+@@ -36,6 +37,7 @@
+     .req_increment  (req_increment),
+     .req_node       (req_node),
+     .req_child      (req_child),
++    .rekey          (rekey),
+     .grant          (grant),
+     .head_valid     (head_valid),
+     .head_increment (head_increment),
+@@ -48,6 +50,36 @@
+   );
+ 
+   // ==========================================================================
++  // Reference on the same inputs
++  // ==========================================================================
++  logic [HOSTS-1:0]                      reference_grant;
++  logic                                  reference_head_valid;
++  logic                                  reference_head_increment;
++  logic                                  reference_head_open;
++  logic [L5_NODE_BITS-1:0]               reference_head_node;
++  logic [7:0][LOCK_COUNT_BITS-1:0]       reference_head_count;
++  logic [HOSTS-1:0]                      reference_head_holders;
++
++  lock_table_reference reference (
++    .clk            (clk),
++    .reset_n        (reset_n),
++    .req_valid      (req_valid),
++    .req_increment  (req_increment),
++    .req_node       (req_node),
++    .req_child      (req_child),
++    .rekey          (rekey),
++    .grant          (reference_grant),
++    .head_valid     (reference_head_valid),
++    .head_increment (reference_head_increment),
++    .head_open      (reference_head_open),
++    .head_node      (reference_head_node),
++    .head_count     (reference_head_count),
++    .head_holders   (reference_head_holders),
++    .close          (close),
++    .free           (free)
++  );
++
++  // ==========================================================================
+   // Checks
+   // ==========================================================================
+   int passed = 0;
+@@ -64,6 +96,27 @@
+     end
+   endtask
+ 
++  // Outputs after the edge, against the reference's
++  int mismatches = 0;
++
++  task automatic compare_reference();
++    if (!reset_n) begin
++      return;
++    end
++    if (grant != reference_grant || head_valid != reference_head_valid ||
++        (head_valid && (head_increment != reference_head_increment || head_open != reference_head_open ||
++                        head_node != reference_head_node || head_count != reference_head_count ||
++                        head_holders != reference_head_holders))) begin
++      mismatches++;
++      if (mismatches <= 10) begin
++        $display("FAIL cycle %0d: grant %b head %0d/%0d/%0d node %0d holders %b against reference grant %b head %0d/%0d/%0d node %0d holders %b",
++                 cycle, grant, head_valid, head_increment, head_open, head_node, head_holders, reference_grant,
++                 reference_head_valid, reference_head_increment, reference_head_open, reference_head_node,
++                 reference_head_holders);
++      end
++    end
++  endtask
++
+   // ==========================================================================
+   // Slice models
+   // ==========================================================================
+@@ -123,6 +176,7 @@
+       @(posedge clk);
+       #(PERIOD / 10);
+       cycle++;
++      compare_reference();
+       close = 1'b0;
+       free  = 1'b0;
+       slice_models();
+@@ -143,6 +197,7 @@
+     req_increment = '0;
+     req_node      = '0;
+     req_child     = '0;
++    rekey         = '0;
+     repeat (3) @(posedge clk);
+     #(PERIOD / 10);
+     reset_n = 1'b1;
+@@ -457,6 +512,127 @@
+   endtask
+ 
+   // ==========================================================================
++  // Re-key
++  // ==========================================================================
++  // A re-keying slice's INCREMENT is refused a merge, and so is any INCREMENT
++  // that meets an entry held by a re-keying slice. Both wait for the close.
++  task automatic test_rekey_requester();
++    int latency;
++    reset_table();
++    rekey = 4'b0010;
++    request_and_wait(0, increment(5, 0), 8, latency);
++    check(latency == 1, $sformatf("re-key requester: allocate, latency %0d", latency));
++    queue[1].push_back(increment(5, 1));
++    step(8);
++    check(grant_cycle[1].size() == 0, "re-key requester: merge refused, request waits");
++    check_head("re-key requester: entry unchanged", 1'b1, 1'b1, 5, counts(0, 1), 4'b0001);
++
++    // another slice still merges past the waiting one
++    request_and_wait(2, increment(5, 2), 8, latency);
++    check(latency == 1, $sformatf("re-key requester: other slice merges, latency %0d", latency));
++    check(grant_cycle[1].size() == 0, "re-key requester: still waits");
++
++    // the close lets the waiting INCREMENT allocate an entry of its own
++    close = 1'b1;
++    step();
++    wait_idle();
++    check(grant_cycle[1].size() == 1, "re-key requester: allocates after the close");
++    check_head("re-key requester: closed entry", 1'b1, 1'b0, 5, counts(0, 1, 2, 1), 4'b0101);
++    free = 1'b1;
++    step();
++    check_head("re-key requester: own entry", 1'b1, 1'b1, 5, counts(1, 1), 4'b0010);
++
++    // its own second child is refused too
++    queue[1].push_back(increment(5, 5));
++    step(8);
++    check(grant_cycle[1].size() == 1, "re-key requester: second child of its own entry waits");
++    rekey = 4'b0000;
++    step(4);
++    check(grant_cycle[1].size() == 2, "re-key requester: merges once the bit clears");
++    check_head("re-key requester: merged after clear", 1'b1, 1'b1, 5, counts(1, 1, 5, 1), 4'b0010);
++  endtask
++
++  task automatic test_rekey_holder();
++    int latency;
++    reset_table();
++    request_and_wait(0, increment(6, 0), 8, latency);
++    request_and_wait(3, increment(6, 3), 8, latency);
++    check(latency == 1, $sformatf("re-key holder: merge before the bit, latency %0d", latency));
++
++    // counts merged before the bit stay, later merges are refused
++    rekey = 4'b1000;
++    queue[2].push_back(increment(6, 2));
++    step(8);
++    check(grant_cycle[2].size() == 0, "re-key holder: merge into an entry held by a re-keying slice refused");
++    check_head("re-key holder: merged counts stay", 1'b1, 1'b1, 6, counts(0, 1, 3, 1), 4'b1001);
++
++    // a READ and an INCREMENT of other nodes are not held up
++    request_and_wait(1, read(7, 1), 8, latency);
++    check(latency == 1, $sformatf("re-key holder: READ of another node, latency %0d", latency));
++    request_and_wait(0, increment(8, 0), 8, latency);
++    check(latency == 1, $sformatf("re-key holder: INCREMENT of another node, latency %0d", latency));
++
++    // clearing the bit lets the waiting INCREMENT merge
++    rekey = 4'b0000;
++    step(4);
++    check(grant_cycle[2].size() == 1, "re-key holder: merges once the bit clears");
++    check_head("re-key holder: merged after clear", 1'b1, 1'b1, 6, counts(0, 1, 3, 1) | counts(2, 1), 4'b1101);
++  endtask
++
++  // Every bit set: no merge at all, each INCREMENT takes an entry of its own
++  task automatic test_rekey_all();
++    int latency;
++    reset_table();
++    rekey = 4'b1111;
++    for (int slice = 0; slice < HOSTS; slice++) begin
++      queue[slice].push_back(increment(9, slice));
++    end
++    step(10);
++    check(grant_cycle[0].size() + grant_cycle[1].size() + grant_cycle[2].size() + grant_cycle[3].size() == 1,
++          "re-key all: one INCREMENT of the node taken");
++    for (int round = 1; round < HOSTS; round++) begin
++      close = 1'b1;
++      step();
++      free = 1'b1;
++      step();
++      step(4);
++      check(grant_cycle[0].size() + grant_cycle[1].size() + grant_cycle[2].size() + grant_cycle[3].size() == round + 1,
++            $sformatf("re-key all: one more taken after retire %0d", round));
++      check(head_valid && head_holders != '0 && (head_holders & (head_holders - 1'b1)) == '0,
++            $sformatf("re-key all: one holder after retire %0d", round));
++    end
++  endtask
++
++  // Random requests, bits and retires, checked against the reference
++  task automatic test_rekey_random();
++    int closed_at;
++    reset_table();
++    closed_at = -1;
++    for (int count = 0; count < 3000; count++) begin
++      for (int slice = 0; slice < HOSTS; slice++) begin
++        if (queue[slice].size() == 0 && $urandom_range(3) == 0) begin
++          queue[slice].push_back($urandom_range(5) == 0 ? read($urandom_range(3), $urandom_range(7))
++                                                        : increment($urandom_range(3), $urandom_range(7)));
++        end
++      end
++      if ($urandom_range(15) == 0) begin
++        rekey = 4'($urandom());
++      end
++      if (closed_at < 0 && head_valid && $urandom_range(3) == 0) begin
++        close = 1'b1;
++        closed_at = cycle;
++      end
++      else if (closed_at >= 0 && cycle > closed_at && $urandom_range(1) == 0) begin
++        free = 1'b1;
++        closed_at = -1;
++      end
++      step();
++    end
++    rekey = '0;
++    check(mismatches == 0, $sformatf("re-key random: %0d cycles differ from the reference", mismatches));
++  endtask
++
++  // ==========================================================================
+   // Main
+   // ==========================================================================
+   initial begin
+@@ -484,6 +660,15 @@
+     $display("test_four_at_once done at %0d passed, %0d failed", passed, failed);
+     test_mask();
+     $display("test_mask done at %0d passed, %0d failed", passed, failed);
++    test_rekey_requester();
++    $display("test_rekey_requester done at %0d passed, %0d failed", passed, failed);
++    test_rekey_holder();
++    $display("test_rekey_holder done at %0d passed, %0d failed", passed, failed);
++    test_rekey_all();
++    $display("test_rekey_all done at %0d passed, %0d failed", passed, failed);
++    test_rekey_random();
++    $display("test_rekey_random done at %0d passed, %0d failed", passed, failed);
++    check(mismatches == 0, $sformatf("%0d cycles differ from the reference", mismatches));
+ 
+     $display("%0d passed, %0d failed", passed, failed);
+     $finish(0);
+--- a/tests/lock_table/run.sh
++++ b/tests/lock_table/run.sh
+@@ -6,6 +6,6 @@
+ mkdir -p build/lock
+ verilator --binary --timing --assert -j 4 --timescale 1ns/1ps --top-module lock_table_tb \
+   -Mdir build/lock/obj -o lock_table_tb \
+-  rtl/ite_pkg.sv rtl/lock_table.sv tests/lock_table/lock_table_tb.sv > build/lock/build.log 2>&1 \
++  rtl/ite_pkg.sv rtl/lock_table.sv model/lock_table_reference.sv tests/lock_table/lock_table_tb.sv > build/lock/build.log 2>&1 \
+   || { tail -30 build/lock/build.log; exit 1; }
+ exec build/lock/obj/lock_table_tb "$@"
