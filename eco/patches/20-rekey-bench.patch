@@ -32,7 +32,7 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] data);
-@@ -1708,6 +1714,270 @@
+@@ -1708,6 +1714,282 @@
    endtask
  
    // ==========================================================================
@@ -142,14 +142,25 @@
 +    sibling_gaps(first);
 +  endtask
 +
-+  // A re-keying slice shares no entry, and so no burst of completions, with
-+  // any other slice. The others still merge among themselves.
-+  task automatic check_serialized(logic [HOSTS-1:0] rekeying);
-+    int others_merged;
-+    others_merged = 0;
++  // A slice that the model lets share no entry with another, because it or
++  // every other slice re-keys, shows no burst of completions with a sibling.
++  // The slices that can share an entry still merge.
++  task automatic check_serialized();
++    int shared_merged;
++    bit any_shares;
++    shared_merged = 0;
++    any_shares = 0;
 +    /* verilator unroll_disable */
 +    for (int h = 0; h < HOSTS; h++) begin
-+      if (rekeying[h]) begin
++      bit shares;
++      shares = 0;
++      /* verilator unroll_disable */
++      for (int g = 0; g < HOSTS; g++) begin
++        if (g != h && merge_allowed(h, 4'b1 << g) && merge_allowed(g, 4'b1 << h)) begin
++          shares = 1;
++        end
++      end
++      if (!shares) begin
 +        if (merged_writes[h] > 0) begin
 +          report_error($sformatf("slice %0d re-keys, yet %0d of its L4 write-backs came within %0d cycles of a sibling's: an INCREMENT was merged (interface 6.5)",
 +                                 h, merged_writes[h], SAME_ENTRY_CYCLES));
@@ -160,10 +171,11 @@
 +        end
 +      end
 +      else begin
-+        others_merged += merged_writes[h];
++        any_shares = 1;
++        shared_merged += merged_writes[h];
 +      end
 +    end
-+    if (rekeying != '1 && others_merged == 0) begin
++    if (any_shares && shared_merged == 0) begin
 +      report_error("slices that do not re-key merged no INCREMENT (interface 6.5)");
 +    end
 +  endtask
@@ -216,13 +228,13 @@
 +    begin_scenario("merges refused and serialized while slice 1 re-keys");
 +    write_rekey(32'h2);
 +    sibling_pass(12);
-+    check_serialized(4'b0010);
++    check_serialized();
 +    end_scenario();
 +
 +    begin_scenario("slices 0 and 3 re-key together");
 +    write_rekey(32'h9);
 +    sibling_pass(12);
-+    check_serialized(4'b1001);
++    check_serialized();
 +    end_scenario();
 +
 +    begin_scenario("merges again once the bits clear");
@@ -274,7 +286,7 @@
 +                             value, done));
 +    end
 +    sibling_pass(12);
-+    check_serialized(4'b0100);
++    check_serialized();
 +
 +    // a write cut by a register reset lands once or not at all
 +    fork
@@ -303,7 +315,7 @@
    // Test selection
    // ==========================================================================
    initial begin
-@@ -1738,6 +2008,7 @@
+@@ -1738,6 +2020,7 @@
        "resets":   run_resets();
        "crossing": run_crossing();
        "evictions": run_evictions();
