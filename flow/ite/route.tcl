@@ -36,8 +36,28 @@ set lock_ys [lsort -integer $lock_ys]
 set low     [expr {int(0.02 * $lock_count)}]
 set high    [expr {int(0.98 * $lock_count)}]
 set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
-set lock_box [list [expr {[lindex $lock_xs $low] / double($dbu)}] [expr {[lindex $lock_ys $low] / double($dbu)}] \
-                   [expr {[lindex $lock_xs $high] / double($dbu)}] [expr {[lindex $lock_ys $high] / double($dbu)}]]
+set lock_x0 [lindex $lock_xs $low]
+set lock_y0 [lindex $lock_ys $low]
+set lock_x1 [lindex $lock_xs $high]
+set lock_y1 [lindex $lock_ys $high]
+
+# The box stops below the slices' keep-out. An edge without capacity inside
+# the region, as under a slice, underflows the router's reduction to 65,533
+# tracks (GRT-0114), which made M2 and M3 there look free.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set bottom [expr {[$box yMin] - ($halo eq "NULL" ? 0 : [$halo yMin])}]
+  if {[$box xMax] <= $lock_x0 || [$box xMin] >= $lock_x1 || [$box yMax] <= $lock_y0} continue
+  if {$bottom > $lock_y0} {
+    set lock_y1 [expr {min($lock_y1, $bottom)}]
+  } else {
+    error "route.tcl: [$inst getName] lies inside the lock table's box"
+  }
+}
+set lock_box [list [expr {$lock_x0 / double($dbu)}] [expr {$lock_y0 / double($dbu)}] \
+                   [expr {$lock_x1 / double($dbu)}] [expr {$lock_y1 / double($dbu)}]]
 set_global_routing_region_adjustment $lock_box -layer M2 -adjustment 0.45
 set_global_routing_region_adjustment $lock_box -layer M3 -adjustment 0.25
 puts "route.tcl: M2 45% and M3 25% held back over the lock table at $lock_box um"
