@@ -74,8 +74,8 @@ do-synth-$(1):
 
 do-place-$(1):
 	$(call ORFS,$(1)) clean_floorplan clean_place
-	$(call ORFS,$(1)) place SLICE_VIEW_STAGE=place
-	$(call ORFS,$(1)) run SLICE_VIEW_STAGE=place RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
+	$(call ORFS,$(1)) place
+	$(call ORFS,$(1)) run RUN_SCRIPT=scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
 
 # The flow's own rules would restart from synthesis whenever a partition
 # view is newer than the netlist, so the stages after placement run through
@@ -98,11 +98,11 @@ final: $(addprefix final-,$(LEVELS))
 # Partition views
 # ==============================================================================
 # One session for each corner: with several loaded, every view would get the
-# slow corner's clock-to-output and hide hold misses at the top. The top is
-# placed on the placed partition's views (views_place), whose outline and pins
-# are those of the routed one. It builds its tree and routes on the routed
-# partition's views (views), as sign-off, the flat timing and an ECO on the
-# routed top read them. The views of the partition's tree after global route
+# slow corner's clock-to-output and hide hold misses at the top. Every stage
+# of the top reads the routed partition's views (views), as sign-off, the
+# flat timing and an ECO on the routed top read them. The placed partition's
+# views (views_place), whose outline and pins are those of the routed one,
+# serve CI's early check of the top's netlist. The views of the partition's tree after global route
 # (views_tree) let a trial of the top's tree start while the partition's
 # detailed route runs (SLICE_VIEW_STAGE=tree): a top balanced on them is off
 # by the difference of the partition's estimated and extracted clock.
@@ -136,7 +136,7 @@ do-views-tree:
 
 views: build/ite_slice/views/views.stamp
 
-build/ite/place.stamp: build/ite_slice/views_place/views.stamp
+build/ite/place.stamp: build/ite_slice/views/views.stamp
 build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp
 
 # Bump feed points of the routed top, for the static IR check

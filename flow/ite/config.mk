@@ -51,10 +51,9 @@ export MACROS                    = fakeram7_64x256 fakeram7_64x28
 # The partition is a hardened block, read from the views of its placed run.
 export SYNTH_BLACKBOXES          = ite_slice
 export SYNTH_BLACKBOX_PARAMETERS = MAC_DIGIT
-# Placement reads the placed partition's views (SLICE_VIEW_STAGE=place), and
-# the clock tree, routing, the final report and an ECO on the routed top the
-# routed partition's (final). The views of the partition's tree after global
-# route (tree) serve a trial of the top's tree only.
+# Every stage reads the routed partition's views (final). The placed
+# partition's views (place) serve CI's early check, and the views of its tree
+# after global route (tree) a trial of the top's tree only.
 SLICE_VIEW_STAGE                ?= final
 SLICE_VIEWS                      = build/ite_slice/views$(if $(filter-out final,$(SLICE_VIEW_STAGE)),_$(SLICE_VIEW_STAGE))
 export BLOCK_LEFS                = $(SLICE_VIEWS)/ite_slice.lef
