@@ -311,11 +311,12 @@ lengths are given in section 8 of the Interface Specification.
 6.3 Clock tree budgets
 ----------------------
 
-Insertion from the top's clock pin to any sink is at most 595 ps. Of that,
-245 ps is given to the top's trunk from its pin to each slice's clock pin and
-350 ps to the slice's own tree. Skew is at most 80 ps inside a slice, which
-leaves 20 ps for the mismatch of the trunk's arrivals at the four slice pins
-and the band's clusters within the 100 ps across the hierarchy.
+Insertion from the top's clock pin to any sink is at most 595 ps, and at most
+350 ps inside a slice. The top's trunk from its pin to each slice's clock pin
+takes what the slice's own tree leaves of the 595 ps, as derived below. Skew
+is at most 80 ps inside a slice, which leaves 20 ps for the mismatch of the
+trunk's arrivals at the four slice pins and the band's clusters within the
+100 ps across the hierarchy.
 
 On both levels the tree builder clusters the registers into leaves of at most
 12 sinks within a 24 um diameter. A larger leaf puts too much wire behind its
@@ -343,13 +344,41 @@ budget before the earliest register of its level and no later than the latest
 one.
 
 The top's register tree is built by the tree builder from the clock pin at
-the south edge centre, with the slices' clock pins taken off. Each slice is
-then fed by a trunk of its own, a chain of buffers at most 60 um apart from
-the clock pin along the south edge and up to the slice's pin. The register
-tree's root is delayed, one buffer at a time, until the band's registers
-arrive with the slices' registers, whose insertion below their pin is read
-from the slice's slow timing view. The node cache SRAMs hang on the register
-tree as in the slice.
+the south edge centre, with the slices' clock pins taken off, from SLVT
+buffers (BUFx8, BUFx12f, and BUFx16f at its root). Each slice is then fed by
+a trunk of its own, a chain of SLVT BUFx16f buffers at most 60 um apart from
+the clock pin along the south edge and up to the slice's pin. One SLVT BUFx16f
+at the clock pin drives the trunks and the tree's roots, so the port drives a
+single input. Each slice whose registers would come more than 10 ps before
+the band's mean register gets LVT BUFx8 delay buffers at its pin, and the
+register tree's root is delayed in the same way if the band's registers come
+early. The slice's insertion below its pin is read from its routed slow
+timing view (max_clock_tree_path, 229.5 ps), which is written without a
+driving cell, less 40 ps for the spread of its registers. The node cache SRAMs
+hang on the register tree as in the slice.
+
+The trunk is derived below at SS from the flow's estimate after the tree of
+the top's sixth pass, with clock wires at the resistance of M5, which the tree
+routes on. A stage is one BUFx16f and up to 60 um of wire, and takes 25 to
+30 ps.
+
+=========================================  ==========================  ==========
+Item                                       Basis                       SS (ps)
+=========================================  ==========================  ==========
+Clock pin to the pin buffer's output       port driven by a BUFx4      32
+Outer slices (0 and 3)                     7 stages over 365 um        245 to 257
+Inner slices (1 and 2)                     3 stages over 179 um        136 to 150
+Slice pins, with their delay buffers       1 to 6 BUFx8 each           284 to 297
+Slice's own tree                           routed slow view            229.5
+Band's registers                           median, latest              474, 563
+Margin of the latest register to 595 ps                                32
+=========================================  ==========================  ==========
+
+Sign-off's clock tree check reads the slice's insertion as 340.8 ps, since a
+BUFx4 drives the slice's pin there. Inside the engine the trunk's last buffer
+drives it. The flat clock tree check (scripts/check_clock_tree.tcl) measures
+the whole tree from the top's clock pin at each corner, and only that figure
+is held against the 595 ps limit.
 
 6.4 Scan enable
 ---------------
@@ -468,6 +497,14 @@ box reaching 86 um west spread the table further, but the band's buses then
 overflowed the global route where they cross it (runs/routing.rst, section
 9).
 
+Both passes' last violations followed the lock table's gates of four to seven
+pins (OA33, AND4, OR4, OA211 and larger), while its two-input gates routed
+clean at a higher density. From the sixth pass the lock table is mapped to
+gates of at most three inputs and the 2x2 AND-OR gates (``flow/ite/config.mk``),
+which adds about 2,200 cells to the top, and the global router holds back 45%
+of M2 and 25% of M3 over the lock table's area, up to the slices' keep-out
+(``flow/ite/route.tcl``), so that nets passing over it take other layers.
+
 The top's macros are the following.
 
 ==================  =====  ================  ============
@@ -506,7 +543,7 @@ and one VSS strap.
 Layer  Width     Slice pair pitch  Band pair pitch   Connects
 =====  ========  ================  ================  ==================
 M5     0.120 um  2.16 um           6.48 um           rails, by via stacks
-M6     0.288 um  4.32 um           8.64 um           M5
+M6     0.288 um  4.32 um           8.26 um           M5
 M7     0.544 um  none              10.8 um           M6, slice M6 pins
 M8     1.600 um  none              8.0 um            M7
 M9     1.600 um  none              8.0 um            M8, bumps
@@ -516,6 +553,15 @@ Each M5 strap drops a via stack onto every rail it crosses, and each stack
 blocks M3 and M4 tracks. The band's buses need those tracks, and its cells
 draw far less current per area than a slice, so the band's M5 and M6 straps
 stand three and two times further apart than the slice's.
+
+The band's M6 pairs are placed from the floorplan. One pair lies just below
+the slices' keep-out, since the band's top row under the slices otherwise
+reached its nearest pair 7.5 um away through M5 alone (VDD 3.0% in the fourth
+pass), and one pair crosses the middle of the 6 um tall tag SRAMs, which no
+pair crossed. The pitch is the largest on the M6 track grid, up to 8.64 um,
+that puts both in place (8.256 um for this floorplan). The tag SRAMs get M5
+straps of their own at the slice's 2.16 um pitch over their M4 supply bars,
+where the band's 6.48 um pitch left two (VSS 3.66% at the fourth pass).
 
 8. Port budgets
 ===============
