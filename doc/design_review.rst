@@ -112,3 +112,54 @@ S3    L7 nodes sharing the L6 sets let a walk pin both     high      The shared 
 S4    A failed check above L4 had no completion that the   medium    A zero counter with a nonzero count marks the fault  bench ``evictions`` (tampered     pass
       slice could tell from a genuine zero counter                                                                        L5 and L7 nodes)
 ====  ===================================================  ========  ===================================================  ================================  ===========================
+
+4. Findings of the clock and floorplan review
+=============================================
+
+The sixth pass changed the top's clock structure (SLVT tree, a buffer at the
+clock pin), its power grid (M6 pairs placed from the floorplan, M5 straps
+over the tag SRAMs) and the lock table's mapping. A reader with only the
+requirements and sections 6, 7 and 9 of the design specification worked the
+changed plan through. The flow figures below are the flow's own estimates at
+SS after the sixth pass's tree (flow of d8abcc5), with clock wires at the
+resistance of M5.
+
+====  ===================================================  ========  ===================================================  ================================  ===========================
+ID    Failing case                                         Severity  Fix                                                  Test or run                       Result
+====  ===================================================  ========  ===================================================  ================================  ===========================
+K1    The band's registers spread from 474 ps (median)     high      After the tree, each register more than 35 ps from   flat clock tree check at SS, TT   open: the sixth pass was
+      to 563 ps, so skew across the hierarchy reaches                the median moves to a nearby leaf of the same gate's  and FF (scripts/check_clock_     built before the fix; its
+      129.5 ps against 100 ps                                        tree whose registers arrive nearer it                tree.tcl), which holds skew       band spans 382 to 563 ps
+                                                                     (flow/ite/clock.tcl); the flat check holds skew      against 100 ps                    (1% to 99%: 430 to 515 ps)
+                                                                     across the hierarchy against 100 ps
+K2    The slice's insertion is read from a view without    medium    The view's figure is checked by the flat clock tree  flat clock tree check             open: not yet run on the
+      a driving cell, while a BUFx8 drives its pin                   check on the routed top, which reads the slice's                                       sixth pass
+                                                                     own parasitics behind the real driver
+K3    The slices' LVT delay buffers and the SLVT trunk     medium    The delay buffers at the slice pins and the root are flat clock tree check at FF,     open: the sixth pass still
+      balanced at SS drift apart at TT and FF                        SLVT, as the trunk (flow/ite/clock.tcl)              flat timing at FF                 has LVT delay buffers
+K4    5% OCV on 440 to 530 ps of unshared clock path       medium    None in the plan: sign-off and the flat timing       ``signoff run`` slack,            open
+      costs 44 to 49 ps between a slice and the band                 script apply the derate, and the flow repairs        flat timing script
+                                                                     against it at each corner
+K5    A clock gate's branch buffer drives up to 19         medium    The slew is measured at every clock pin at each      ``signoff run`` clocks, flat      open: not yet run on the
+      registers with no leaf buffer, against the plan's              corner by sign-off and by the clock tree script      clock tree check                  sixth pass
+      own slew reason for 12-sink leaves
+K6    The top's IR figures of the fourth pass (3.0%,       medium    M6 pairs below the keep-out and across the tag       ``signoff run`` ir                open: not yet run on the
+      3.66%) fail the 2.5% share, and no figure for the              SRAMs, M5 at 2.16 um over the tag SRAMs                                                sixth pass
+      changed grid is given
+K7    The band's track budget counts gross tracks and      medium    The global route of each pass gives the overflow     global route of the sixth pass    see runs/routing.rst
+      misses the M2 and M3 held back over the lock                   over the lock table's area                           (runs/routing.rst)
+      table, where the buses also cross
+K8    The SRAMs' tap window (30 to 90 ps early) exceeds    low       None yet                                             flat clock tree check             open
+      the plan's own bound of one skew budget early
+K9    The stated 25 to 30 ps a stage does not give the     low       Stage delays stated from the table: 30 to 32 ps on   none (text)                       fixed in the text
+      table's trunk arrivals                                         the outer trunks, 35 to 39 ps on the inner ones
+K10   A trunk along the south edge cannot keep 60 um       low       The trunk's route stated                             none (text)                       fixed in the text
+      steps past a pair of data SRAMs
+K11   The slice outline in section 7.1 is stale            low       Updated to the frozen outline                        none (text)                       fixed in the text
+====  ===================================================  ========  ===================================================  ================================  ===========================
+
+The reader also asked which sinks the skew limits cover (the check holds the
+registers, and the SRAMs are useful skew as section 6.3 states), how the
+SLVT share is counted (all cells of a level, clock and hold buffers
+included), and whether the flat insertion check applies the late derate (it
+reads arrivals without derate, as the specification's limit is stated).

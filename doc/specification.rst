@@ -350,17 +350,22 @@ a trunk of its own, a chain of SLVT BUFx16f buffers at most 60 um apart from
 the clock pin along the south edge and up to the slice's pin. One SLVT BUFx16f
 at the clock pin drives the trunks and the tree's roots, so the port drives a
 single input. Each slice whose registers would come more than 10 ps before
-the band's mean register gets LVT BUFx8 delay buffers at its pin, and the
+the band's mean register gets SLVT BUFx8 delay buffers at its pin, and the
 register tree's root is delayed in the same way if the band's registers come
-early. The slice's insertion below its pin is read from its routed slow
+early. The sixth pass still used LVT delay buffers there. Each band register
+more than 35 ps from the band's median then moves to a nearby leaf of the
+same clock gate's tree whose registers arrive nearer the median. The slice's insertion below its pin is read from its routed slow
 timing view (max_clock_tree_path, 229.5 ps), which is written without a
 driving cell, less 40 ps for the spread of its registers. The node cache SRAMs
 hang on the register tree as in the slice.
 
 The trunk is derived below at SS from the flow's estimate after the tree of
 the top's sixth pass, with clock wires at the resistance of M5, which the tree
-routes on. A stage is one BUFx16f and up to 60 um of wire, and takes 25 to
-30 ps.
+routes on. A stage is one BUFx16f and up to 60 um of wire, and takes 30 to
+32 ps on the outer trunks and 35 to 39 ps on the inner ones, whose last
+stages climb the band to the slices' pins. Each trunk runs west or east from
+the clock pin above the tag SRAMs and the data SRAMs' pin edges, and up
+through the band to its slice's pin.
 
 =========================================  ==========================  ==========
 Item                                       Basis                       SS (ps)
@@ -419,8 +424,8 @@ The plan's first estimate, about 4,200 um2 of cells, gave a core of
 floorplan script derives the outline from the synthesized netlist, scan flops
 included, with a core margin of 1.08 um on every side, rows whole and the
 width on the top's M5 track grid. At the 32-bit digit the cells take
-4,264 um2, and the die is 173.016 um by 115.290 um with 52.94% utilization
-(CI run of commit 151062c).
+4,264 um2 in the CI run of commit 151062c. The frozen netlist gives the
+outline of 176.040 um by 117.450 um (1.499:1) with 52.95% utilization.
 
 The four data macros stand upright in two facing pairs, one pair at each end.
 Each pair's pins (M4, left edge, the west macro mirrored MY) face a 13 um
@@ -543,7 +548,7 @@ and one VSS strap.
 Layer  Width     Slice pair pitch  Band pair pitch   Connects
 =====  ========  ================  ================  ==================
 M5     0.120 um  2.16 um           6.48 um           rails, by via stacks
-M6     0.288 um  4.32 um           8.26 um           M5
+M6     0.288 um  4.32 um           8.256 um          M5
 M7     0.544 um  none              10.8 um           M6, slice M6 pins
 M8     1.600 um  none              8.0 um            M7
 M9     1.600 um  none              8.0 um            M8, bumps
