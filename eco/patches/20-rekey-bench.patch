@@ -32,7 +32,7 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] data);
-@@ -1708,6 +1714,282 @@
+@@ -1708,6 +1714,291 @@
    endtask
  
    // ==========================================================================
@@ -209,6 +209,15 @@
 +    reg_expect(12'h03C, 0);
 +    reg_expect(12'h044, 0);
 +    rekey_expect();
++
++    // the whole byte address is decoded, so 0x041 to 0x043 are no alias
++    write_rekey(32'h0);
++    /* verilator unroll_disable */
++    for (int address = 12'h041; address <= 12'h043; address++) begin
++      write_register(12'(address), 32'hFFFF_FFFF);
++      reg_expect(12'(address), 0);
++    end
++    rekey_expect();
 +    u_reg.ack_hold = 3;
 +    write_rekey(32'h0000_0003);
 +    u_reg.ack_hold = 0;
@@ -315,7 +324,7 @@
    // Test selection
    // ==========================================================================
    initial begin
-@@ -1738,6 +2020,7 @@
+@@ -1738,6 +2029,7 @@
        "resets":   run_resets();
        "crossing": run_crossing();
        "evictions": run_evictions();
@@ -422,7 +431,7 @@
      repeat (3) @(posedge clk);
      #(PERIOD / 10);
      reset_n = 1'b1;
-@@ -457,6 +512,127 @@
+@@ -457,6 +512,237 @@
    endtask
  
    // ==========================================================================
@@ -517,6 +526,116 @@
 +    end
 +  endtask
 +
++  // Another slice allocates the node's next entry in the cycle after each
++  // close, ahead of the waiting request of re-keying slice 3, which is then
++  // refused again. Slice 3 takes an entry of its own only after the third
++  // close.
++  task automatic test_rekey_overtaken();
++    int latency;
++    reset_table();
++    rekey = 4'b1000;
++    request_and_wait(3, increment(5, 3), 8, latency);
++    check(latency == 1, $sformatf("overtaken: allocate, latency %0d", latency));
++    queue[3].push_back(increment(5, 7));
++    step(6);
++    check(grant_cycle[3].size() == 1, "overtaken: re-keying request waits on its own entry");
++
++    // first close, slice 1 visible in the next cycle and picked first
++    queue[1].push_back(increment(5, 1));
++    close = 1'b1;
++    step();
++    step(6);
++    check(grant_cycle[1].size() == 1, "overtaken: slice 1 allocates after the first close");
++    check(grant_cycle[3].size() == 1, "overtaken: slice 3 refused against the entry of slice 1");
++    free = 1'b1;
++    step();
++    check_head("overtaken: entry of slice 1", 1'b1, 1'b1, 5, counts(1, 1), 4'b0010);
++
++    // second close, slice 0 overtakes in the same way
++    queue[0].push_back(increment(5, 0));
++    close = 1'b1;
++    step();
++    step(6);
++    check(grant_cycle[0].size() == 1, "overtaken: slice 0 allocates after the second close");
++    check(grant_cycle[3].size() == 1, "overtaken: slice 3 refused against the entry of slice 0");
++    free = 1'b1;
++    step();
++    check_head("overtaken: entry of slice 0", 1'b1, 1'b1, 5, counts(0, 1), 4'b0001);
++
++    // third close with no other request
++    close = 1'b1;
++    step();
++    wait_idle();
++    check(grant_cycle[3].size() == 2, "overtaken: slice 3 allocates after the third close");
++    free = 1'b1;
++    step();
++    check_head("overtaken: entry of slice 3", 1'b1, 1'b1, 5, counts(7, 1), 4'b1000);
++  endtask
++
++  // Slice 2 does not re-key and waits on an entry held by re-keying slice 3.
++  // Slice 1 allocates after the close, and slice 2 merges into its entry.
++  task automatic test_rekey_overtaken_merge();
++    int latency;
++    reset_table();
++    rekey = 4'b1000;
++    request_and_wait(3, increment(6, 3), 8, latency);
++    queue[2].push_back(increment(6, 2));
++    step(6);
++    check(grant_cycle[2].size() == 0, "overtaken, merge: slice 2 refused against the entry of slice 3");
++    queue[1].push_back(increment(6, 1));
++    close = 1'b1;
++    step();
++    wait_idle();
++    check(grant_cycle[1].size() == 1 && grant_cycle[2].size() == 1, "overtaken, merge: both taken after the close");
++    check(grant_cycle[1].size() == 1 && grant_cycle[2].size() == 1 && grant_cycle[2][0] == grant_cycle[1][0] + 1,
++          "overtaken, merge: slice 2 taken in the cycle after slice 1");
++    free = 1'b1;
++    step();
++    check_head("overtaken, merge: slice 2 joined the entry of slice 1", 1'b1, 1'b1, 6, counts(1, 1, 2, 1), 4'b0110);
++  endtask
++
++  // An entry allocated while its holder re-keys takes a merge of another
++  // slice once the bit is clear, and retires with both counts.
++  task automatic test_rekey_clear_shared();
++    int latency;
++    reset_table();
++    rekey = 4'b1000;
++    request_and_wait(3, increment(7, 3), 8, latency);
++    queue[0].push_back(increment(7, 0));
++    step(5);
++    check(grant_cycle[0].size() == 0, "clear, shared: merge refused while slice 3 re-keys");
++    rekey = 4'b0000;
++    step(4);
++    check(grant_cycle[0].size() == 1, "clear, shared: merge taken once the bit is clear");
++    retire("clear, shared: entry of a re-keying slice retires with a merge", 1'b1, 7, counts(3, 1, 0, 1), 4'b1001);
++    check(!head_valid, "clear, shared: table empty");
++  endtask
++
++  // Count at 15 and a re-key bit on one entry: each refusal holds alone
++  task automatic test_rekey_count_limit();
++    int latency;
++    reset_table();
++    for (int count = 1; count <= 15; count++) begin
++      request_and_wait(2, increment(8, 6), 8, latency);
++    end
++    check_head("count limit: child 6 at 15", 1'b1, 1'b1, 8, counts(6, 15), 4'b0100);
++    rekey = 4'b0100;
++    queue[1].push_back(increment(8, 5));
++    queue[2].push_back(increment(8, 6));
++    step(8);
++    check(grant_cycle[1].size() == 0, "count limit: slice 1 refused, the holder re-keys");
++    check(grant_cycle[2].size() == 15, "count limit: slice 2 refused, count and bit");
++    rekey = 4'b0000;
++    step(4);
++    check(grant_cycle[1].size() == 1, "count limit: slice 1 merges once the bit is clear");
++    check(grant_cycle[2].size() == 15, "count limit: slice 2 still refused on the count");
++    close = 1'b1;
++    step();
++    wait_idle();
++    check(grant_cycle[2].size() == 16, "count limit: slice 2 allocates after the close");
++    check_head("count limit: closed entry", 1'b1, 1'b0, 8, counts(6, 15, 5, 1), 4'b0110);
++  endtask
++
 +  // Random requests, bits and retires, checked against the reference
 +  task automatic test_rekey_random();
 +    int closed_at;
@@ -550,7 +669,7 @@
    // Main
    // ==========================================================================
    initial begin
-@@ -484,6 +660,15 @@
+@@ -484,6 +770,23 @@
      $display("test_four_at_once done at %0d passed, %0d failed", passed, failed);
      test_mask();
      $display("test_mask done at %0d passed, %0d failed", passed, failed);
@@ -560,6 +679,14 @@
 +    $display("test_rekey_holder done at %0d passed, %0d failed", passed, failed);
 +    test_rekey_all();
 +    $display("test_rekey_all done at %0d passed, %0d failed", passed, failed);
++    test_rekey_overtaken();
++    $display("test_rekey_overtaken done at %0d passed, %0d failed", passed, failed);
++    test_rekey_overtaken_merge();
++    $display("test_rekey_overtaken_merge done at %0d passed, %0d failed", passed, failed);
++    test_rekey_clear_shared();
++    $display("test_rekey_clear_shared done at %0d passed, %0d failed", passed, failed);
++    test_rekey_count_limit();
++    $display("test_rekey_count_limit done at %0d passed, %0d failed", passed, failed);
 +    test_rekey_random();
 +    $display("test_rekey_random done at %0d passed, %0d failed", passed, failed);
 +    check(mismatches == 0, $sformatf("%0d cycles differ from the reference", mismatches));
@@ -576,3 +703,76 @@
 +  rtl/ite_pkg.sv rtl/lock_table.sv model/lock_table_reference.sv tests/lock_table/lock_table_tb.sv > build/lock/build.log 2>&1 \
    || { tail -30 build/lock/build.log; exit 1; }
  exec build/lock/obj/lock_table_tb "$@"
+--- a/tests/top/ite_top_tb.sv
++++ b/tests/top/ite_top_tb.sv
+@@ -641,7 +641,14 @@
+     for (int address = 12'h010; address <= 12'h034; address += 4) begin
+       reg_read_check(12'(address), 32'd0);
+     end
++    // REKEY keeps bits [3:0], and 0x041 to 0x043 are not decoded
+     reg_write_check(12'h040, 32'hFFFF_FFFF);
++    reg_read_check(12'h040, 32'h0000_000F);
++    reg_write_check(12'h040, 32'd0);
++    for (int address = 12'h041; address <= 12'h043; address++) begin
++      reg_write_check(12'(address), 32'hFFFF_FFFF);
++      reg_read_check(12'(address), 32'd0);
++    end
+     reg_read_check(12'h040, 32'd0);
+     reg_read_check(12'h100, 32'd0);
+     reg_read_check(12'h006, 32'd0);
+@@ -1061,6 +1068,46 @@
+   endtask
+ 
+   // ==========================================================================
++  // Close to free
++  // ==========================================================================
++  // The walker frees an entry no earlier than the fourth cycle after its
++  // close. A refused INCREMENT is picked again within four cycles of the
++  // close, so an entry of its node is held throughout its wait, which bounds
++  // how often it can be overtaken.
++  localparam int CLOSE_TO_FREE_MIN = 4;
++
++  int closed_at = -1;
++  int close_kind;
++  int retirements [2];
++  int least_distance [2] = '{-1, -1};
++
++  always @(posedge clk_core) begin
++    if (!dut.core_reset_n) begin
++      closed_at = -1;
++    end
++    else begin
++      if (dut.lock_free) begin
++        int distance;
++        distance = cycle - closed_at;
++        check(closed_at >= 0 && distance >= CLOSE_TO_FREE_MIN,
++              $sformatf("close to free: entry freed %0d cycles after its close, expected %0d or more", distance,
++                        CLOSE_TO_FREE_MIN));
++        if (closed_at >= 0) begin
++          retirements[close_kind]++;
++          if (least_distance[close_kind] < 0 || distance < least_distance[close_kind]) begin
++            least_distance[close_kind] = distance;
++          end
++        end
++        closed_at = -1;
++      end
++      if (dut.lock_close) begin
++        closed_at  = cycle;
++        close_kind = int'(dut.head_increment);
++      end
++    end
++  end
++
++  // ==========================================================================
+   // Sequence
+   // ==========================================================================
+   initial begin
+@@ -1119,6 +1166,8 @@
+ 
+   // the result is the last line printed
+   final begin
++    $display("close to free: %0d READ entries, least %0d cycles; %0d INCREMENT entries, least %0d cycles",
++             retirements[0], least_distance[0], retirements[1], least_distance[1]);
+     $display("%0d passed, %0d failed", passed, failed);
+   end
+ 
