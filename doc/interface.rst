@@ -342,13 +342,24 @@ Only one entry of a node is ever open, so a merge never has a choice. The
 table is full when all 16 entries were valid at the end of the previous
 cycle, so an entry freed in a cycle can be allocated again from the next
 cycle on. A full table blocks allocation only, and merges still go in. An
-INCREMENT whose child count is at 15 waits, and allocates a new entry once
-the walker has closed the full one. A slice whose
+INCREMENT whose child count is at 15 waits. It is taken at its first pick
+after the walker has closed the full entry, by a merge where another slice
+has allocated the node's next entry by then, and by an allocation otherwise.
+A slice whose
 request was taken is not considered for the two cycles after the cycle that
 took it, because its input register shows the grant one cycle after the
 table's output register does. The slice must replace or drop its request at
 the end of the second of those cycles, and the table looks at it again in the
 third.
+
+A slice sends its next lock request only after the completion of the
+previous one, and the walker sends the completions of an entry after it has
+freed the entry (section 6.4). The INCREMENTs of one child all come from one
+slice, so two of them never meet in one entry, and a child's count is at most
+one wherever the table is driven from the slices. The count of 15 is reached
+only where the table's own ports are driven. The lock table's unit testbench
+covers it, and so do the proofs of the lock table (equivalence with the
+reference table and the grant bound), which hold for every input.
 
 6.3 Grant bound
 ---------------
@@ -373,9 +384,14 @@ The shared walker retires the oldest entry. It closes the entry in the same
 cycle as the slice pick, through a port of its own. A merge taken in that
 cycle still counts, and the walker reads the entry's final counts in the next
 cycle. The table's head outputs show the state at the end of the previous
-cycle. The walker frees the entry no earlier than the cycle after the close,
-since a merge decided in the cycle of a free would be lost. A READ entry
-marks its child with a count of one, and the walker adds nothing for it. After the close, a later INCREMENT for the node allocates a new entry.
+cycle. The walker frees the entry no earlier than the fourth cycle after the
+close, because it reads the final counts in the first cycle after the close
+and looks the L5 node up in the node cache in the next two. That distance is
+reached by a READ entry whose L5 node is cached. A merge decided in the cycle
+of a free would be lost, and none can be, since the entry is closed by then.
+A READ entry marks its child with a count of one, and the walker adds nothing
+for it. After the close, the next INCREMENT that the table takes for the node
+allocates a new entry.
 The walker then brings the L5 node into the node cache, verifying upward as
 needed, adds the pending counts, marks the node dirty and frees the entry.
 For an INCREMENT entry it then sends one completion for each child with a
@@ -399,12 +415,31 @@ the table.
 6.5 Re-key revision
 -------------------
 
-The re-key revision changes the top level alone. A host whose protected
-lines are being rewritten under a new key sets its bit in the REKEY register,
-and the lock table then keeps that host's L4 write-backs out of the entries
-of the other slices. The slices, the lock ports of section 6.1 and every
-other register are those of the base revision. While every REKEY bit is
-clear, the revision behaves exactly as the base revision at every port.
+The re-key revision changes the top level alone. It adds the REKEY register,
+which holds one bit for each host, and the lock table refuses a merge while
+the requesting slice or any holder of the open entry of its node re-keys. A
+refused update waits for a later entry, so the updates made while a bit is
+set are serialized instead of sharing an entry with those of other slices.
+The requirement refuses merges into entries held by a re-keying slice.
+Refusing also the merges of a re-keying slice into entries that only other
+slices hold is this specification's own reading of it.
+
+The slices, the lock ports of section 6.1 and every other register are those
+of the base revision. ID reads 0x1E7E0100 in both revisions. Firmware tells
+them apart by writing a nonzero value to REKEY and reading it back, since the
+base reads zero, and then writing the bits that it wants. While the probe
+value is set, the updates of the hosts that it names are serialized, and
+nothing else changes.
+
+In functional mode (``scan_mode`` low), from a core reset and for as long as
+every REKEY bit has stayed clear, the revision behaves exactly as the base
+revision at every port other than the scan ports. A bit that has been set and
+cleared again can leave entries that the base would have shaped differently,
+so the outputs after such an episode can differ from the base's on the same
+inputs. The REKEY flops sit in one of the top's own scan chains (16 to 19), so
+the scan ports are left out of the claim. In shift mode that chain shifts the
+REKEY bits, and it is longer by every flop that the change adds to it. A
+shift also loads the REKEY bits, which are then no longer clear.
 
 REKEY sits at offset 0x040 of the register port and holds one bit for each
 host, as listed below.
@@ -420,19 +455,36 @@ Bits   Name      Access  Reset  Description
 =====  ========  ======  =====  ==================================================
 
 REKEY is a ``clk_core`` register like CONTROL and the keys. ``rst_core_n``
-clears it, and ``rst_reg_n`` does not. A write loads all four bits at the end
-of the core-side access cycle of the handshake, which is the ``clk_core``
-cycle in which the synchronized request is first seen. The lock table acts
-on the new bits from the next ``clk_core`` cycle on. The access cycle begins
-at the second or third rising edge of ``clk_core`` after the rising edge of
-``clk_reg`` at which the engine samples ``reg_req`` high, the third where the
-request synchronizer takes an extra cycle. ``reg_ack`` rises at the third or
-fourth rising edge of ``clk_reg`` after the end of the access cycle, so the
-table has acted on the new bits for at least two ``clk_reg`` periods when
-``reg_ack`` is seen high. A read returns the bits as they stand in the access
-cycle. As for any register (section 8.1), a write held across a core reset
-completes after the reset and sets the bits again, and a write cut by a
-register reset lands once or not at all.
+clears it, and ``rst_reg_n`` does not (section 8.1). The register port has one
+master, and a write loads all four bits, so the master sets or clears one
+host's bit by reading REKEY, changing that bit and writing the result back.
+The whole byte address is decoded, so 0x041 to 0x043 read as zero and ignore
+writes, like every other address that section 7.2 does not list.
+
+The engine captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` at the
+rising edge R of ``clk_reg`` at which it samples ``reg_req`` high, and holds
+them until the access ends. A write loads all four bits at the end of the
+core-side access cycle of the handshake, which is the ``clk_core`` cycle in
+which the synchronized request is first seen. The access cycle begins at the
+second or third rising edge of ``clk_core`` after R, the third where the
+request synchronizer takes an extra cycle. The lock table acts on the new bits
+from the next ``clk_core`` cycle on. ``reg_ack`` rises at the third or fourth
+rising edge of ``clk_reg`` after the end of the access cycle, so the table has
+acted on the new bits for at least two ``clk_reg`` periods when ``reg_ack`` is
+seen high. A read returns the bits as they stand in the access cycle. As for
+any register (section 8.1), a write held across a core reset completes after
+the reset and sets the bits again, and a write cut by a register reset lands
+once or not at all.
+
+The cycle from which a write acts cannot be told at the ports. The
+testbench's reference model therefore takes the bits as either the old or the
+new value from the start of a write until its ``reg_ack``. It checks which
+updates share an entry only for traffic sent after that ``reg_ack``, and it
+checks every counter and MAC throughout, because they do not depend on which
+updates share an entry.
+
+6.6 Re-key merge rule
+---------------------
 
 The merge case of section 6.2 gains one condition: neither the requesting
 slice nor any slice in the holder mask of the open entry may be re-keying.
@@ -441,9 +493,30 @@ In terms of the table's own signals, for slice ``s`` and entry ``e``::
   merge_hit[s][e] = open_hit[s][e] & ~|(entry_saturated[e] & child_select[s])
                   & ~rekey[s] & ~|(entry_holders[e] & rekey)
 
-Nothing else in the table changes. The outcome for an INCREMENT in each case
-is given below, with the bits as the table sees them in the cycle of the
-decision.
+Nothing else in the table changes. The table forms ``merge_hit`` for all four
+slices and every entry in each cycle, and only the row of the picked slice
+takes effect, for an INCREMENT. The signals are defined from the entry fields
+of section 6.2 as listed below.
+
+========================  =====  ============================================================
+Signal                    Width  Definition
+========================  =====  ============================================================
+``open_hit[s][e]``        1      entry ``e`` is open and holds the L5 node of the request of
+                                 slice ``s`` (an open entry is always a valid INCREMENT entry)
+``entry_saturated[e]``    8      bit ``c`` is 1 where the count of child ``c`` in entry ``e``
+                                 is 15
+``child_select[s]``       8      one-hot, bit ``c`` is 1 for the child of the request of
+                                 slice ``s``
+``entry_holders[e]``      4      holder mask of entry ``e``, bit ``h`` is 1 where slice ``h``
+                                 allocated the entry or merged into it
+``rekey``                 4      REKEY as the table sees it in the cycle, which is the value
+                                 loaded by the end of the previous cycle
+``merge_hit[s][e]``       1      an INCREMENT of slice ``s``, if picked, merges into entry
+                                 ``e``
+========================  =====  ============================================================
+
+The outcome for an INCREMENT in each case is given below, with the bits as
+the table sees them in the cycle of the decision.
 
 ================================================  ====================================================
 Case                                              Outcome
@@ -451,36 +524,85 @@ Case                                              Outcome
 An open entry of the node exists, neither the     merge, as in section 6.2
 slice nor any holder re-keys, child count below
 15
-The slice re-keys and an open entry of its node   not taken: the merge is refused, and the open entry
-exists, its own included                          blocks an allocation. The request waits and is not
+An open entry of the node exists, and the slice   not taken: the merge is refused, and the open entry
+or a holder re-keys                               blocks an allocation. The request waits and is not
                                                   conflict-free
-The slice does not re-key and a holder of the     not taken, as above
-open entry of its node does
-No entry of the node is open and the table is     allocate an open entry with the slice as its only
+An open entry of the node exists, neither the     not taken, as in section 6.2
+slice nor any holder re-keys, child count at 15
+No entry of the node is open, and the table is    allocate an open entry with the slice as its only
 not full                                          holder, whatever the bits
+No entry of the node is open, and the table is    not taken, as in section 6.2
+full
 ================================================  ====================================================
 
-A refused INCREMENT waits until the shared walker closes the open entry and
-then allocates a new entry of its own, so the update is serialized behind the
-held one. Its completion comes from the later retirement. READ requests are
-not affected. An entry allocated by a re-keying slice takes no merge while
-that slice's bit is set, not even from the slice itself, so each of its
-INCREMENTs is retired in an entry of its own.
+READ requests are not affected by the bits. A full table blocks allocation
+only, and merges still go in, but that never helps a refused INCREMENT, which
+can neither merge nor allocate while the open entry exists.
+
+A refused INCREMENT is taken at the first pick at which the table, with the
+bits that it then sees, would take it. Where the bits do not change and no
+other slice requests the node, that is the first pick after the walker has
+closed the open entry, and the request allocates a new entry. Another slice
+can allocate the node's next entry first, in the cycles between the close and
+the refused slice's next pick. The refused request then merges into that entry
+where neither it nor the new holder re-keys, and otherwise waits for the close
+of that entry as well. Its completion comes from the retirement of the entry
+that takes it.
+
+This overtaking is bounded. The refused slice is picked again within four
+cycles of the close by the round-robin of section 6.2, and the walker frees an
+entry no earlier than the fourth cycle after its close (section 6.4), so an
+entry that overtakes is allocated before the closed one is freed. Unless the
+table is full at one of the refused slice's picks, an entry of the node is
+therefore held throughout the wait. No READ of the node is taken while it is
+held, so no slice fetches an L4 node under it again, and each of the six L4
+nodes under it that the other three slices own is written back at most once
+during the wait (section 3.3). A refused INCREMENT is overtaken at most six
+times. A full table can open a gap in which the node has no entry, and the
+count then has no bound, as for any request that is not conflict-free. The
+wait has no bound in cycles, since each retirement waits on memory.
+
+An entry allocated by a re-keying slice takes no merge while the bit of any
+of its holders is set, not even from that slice. Each INCREMENT that a slice
+makes while its bit is set is therefore taken by an allocation, into an entry
+of its own, and that entry takes no merge for as long as the bit stays set.
 
 A bit set or cleared while entries are open acts from the cycle in which the
 table first sees it. Counts already merged stay in their entry and are
 retired with it. Later merges follow the new bits, so setting a bit stops
-merges into every open entry that the host holds, and clearing it lets a
-waiting INCREMENT merge into an entry that is still open.
+merges into every open entry that the host holds. Clearing it lets other
+slices merge into an open entry that the host allocated while re-keying, and
+the entry then retires with their counts as well. Software cannot see when
+the entries made under a bit have been retired. A host's L4 node collects
+updates while it is cached in the slice and is written back only when the
+slice evicts it, which can be long after the host's last request. The
+serialization therefore follows the bit and not the lines. Every INCREMENT
+that the host makes while its bit is set is serialized, and one made after
+the bit is cleared can merge again, even where it carries lines written
+while the bit was set.
+
+The engine ties no order between REKEY, the commit of ``KEY_SLICEh_HI`` and
+the rewriting of the host's lines. REKEY changes only which updates share an
+entry, and a key change applies only to MACs computed after its commit
+(section 7.2). The order belongs to the host's re-key procedure, which this
+specification does not set.
 
 The grant bound of section 6.3 holds with the refusal added to its
-definition: an INCREMENT would be taken if an open entry of its node has a
-count below 15 for its child and neither its slice nor any holder of that
-entry re-keys, or if no entry of its node is open and the table is not full.
-A READ would be taken under the same condition as in the base revision. A
-conflict-free request is granted no later than four cycles after its
-reference point. A change of the bits can end a request's conflict-free run,
-as another slice's request can.
+definition, applied with the bits that the table sees in each cycle, which
+are those loaded by the end of the previous cycle. An INCREMENT would be
+taken if an open entry of its node has a count below 15 for its child and
+neither its slice nor any holder of that entry re-keys, or if no entry of its
+node is open and the table is not full. A READ would be taken under the same
+condition as in the base revision. A conflict-free request is granted no
+later than four cycles after its reference point. A change of the bits can
+end a request's conflict-free run, as another slice's request can.
+
+The table cannot deadlock. The walker retires the oldest entry without
+waiting on any slice, since a slice always accepts its completions, so every
+entry reaches the head and is freed. While the table is not full at its
+picks, a refused INCREMENT is taken at its next pick after at most seven
+closes of entries of its node, the one that first refused it and at most six
+that overtake it.
 
 7. Register port
 ================
@@ -555,15 +677,19 @@ The effect of each reset alone is given below.
 =================  =================================================================================
 Reset              Effect
 =================  =================================================================================
-``rst_core_n``     Clears every request in flight, the caches, the lock table, the root, the keys and
-                   CONTROL. The DRAM controller, the encryption engine and the CXL transaction layer
-                   are reset with it and drop their own requests in flight. The core side of the
-                   register handshake returns to idle. A register access that is waiting is held and
-                   completes after the reset ends, so a write just before the reset can take effect
-                   twice. The register side is not reset.
-``rst_reg_n``      Returns the register side of the handshake to idle and drops ``reg_ack``. The core
-                   side completes any access that it has started and then returns to idle. The
-                   register side takes no new request until it has seen the core side idle.
+``rst_core_n``     Clears every request in flight, the caches, the lock table, the root, the keys,
+                   CONTROL and, in the re-key revision, REKEY. The DRAM controller, the encryption
+                   engine and the CXL transaction layer are reset with it and drop their own requests
+                   in flight. The core side of the register handshake returns to idle. A register
+                   access that is waiting is held and completes after the reset ends, so a write just
+                   before the reset can take effect twice. A write held through the whole reset loads
+                   its register at the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises.
+                   The register side is not reset.
+``rst_reg_n``      Returns the register side of the handshake to idle and drops ``reg_ack``. REKEY and
+                   every other register keep their values. The core side completes any access that it
+                   has started and then returns to idle. The register side takes no new request until
+                   it has seen the core side idle, and samples ``reg_req`` first at the third rising
+                   edge of ``clk_reg`` after ``rst_reg_n`` rises.
 =================  =================================================================================
 
 8.2 Minimum lengths

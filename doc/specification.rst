@@ -225,7 +225,11 @@ write-back therefore never needs a way of a set.
 
 A slice sends an INCREMENT when it writes back a dirty L4 node and a READ
 when it must verify a fetched L4 node. Each child of an L5 node belongs to one
-host, so increments to one counter come from one slice. A slice holds its
+host, so increments to one counter come from one slice. A slice sends its
+next request only after the completion of the previous one, which comes after
+the entry is freed, so a child's pending count never exceeds one when the
+slices drive the table. The limit of 15 is reached only by the unit
+testbench, which drives the table's ports, and by the proofs. A slice holds its
 request in its output register until it is granted, and the table reads those
 registers directly, with no register of its own in between. In one cycle the
 table picks one request by round-robin, compares it with all 16 entries as
@@ -258,13 +262,57 @@ for each child with a nonzero count, with the child index, its new counter and
 the number of increments merged. A READ entry gives one completion with the
 child's counter.
 
+The walker's states put at least four cycles between a close and the free of
+the same entry: the counts are latched in the first cycle after the close, and
+the node cache is looked up in the next two. A READ entry whose L5 node hits
+is freed in the fourth cycle. An INCREMENT entry then adds its eight counters
+in three cycles each, so one whose node hits is freed in the 29th. The re-key
+revision's bound on overtaking rests on the lower bound, and the top unit
+testbench of that revision checks it at every free.
+
 5.4 Provision for the re-key change
 -----------------------------------
 
-Every entry keeps its holder mask, the register address 0x040 is kept free,
-the loop leaves slack for one more term in the merge condition, and spare
-cells are placed beside the table. The change refuses a merge into an entry
-held by a re-keying host and serializes that update instead.
+The base keeps the register address 0x040 free, leaves slack in the loop for
+one more term in the merge condition, and places spare cells beside the table
+(eight scan flops and 44 gates). The change refuses a merge while the
+requesting host or a holder of the open entry re-keys, and serializes that
+update instead, as section 6.6 of the Interface Specification gives it.
+
+The change adds two factors to the merge AND, ``~rekey[s]`` and
+``~|(entry_holders[e] & rekey)``. Both come from flops alone, the REKEY
+register and the holder masks, so together they are formed ahead of the
+compare and reach the loop as one precomputed input for each entry. With the
+pick folded in, that input blocks ``entry_merge[e]`` in one gate, and the
+picked slice's ``merge_ok`` is taken from the blocked merges. The slack kept
+for one term covers this single late input.
+
+The cells that the change needs are estimated below by function, counted as
+library cells with AND-OR cells of up to six inputs.
+
+===============================================================  =========
+Function                                                         Cells
+===============================================================  =========
+REKEY flops (spare scan flops)                                   4
+Next state of the four flops: core reset, write, hold            8
+Decode of 0x040 with the access and write strobes                5
+Read-back into the read mux                                      4
+Picked slice's bit and the four per-host terms                   7 to 11
+Blocking gate of each of the 16 entries, with its holder term    32
+``merge_ok`` from the blocked merges                             5
+Total                                                            65 to 69
+===============================================================  =========
+
+The spare cells cover the flops and part of the gates, and only the cells
+that they do not cover count as added against the limit of 80.
+
+The estimate assumes that the holder masks are in the layout. The RTL keeps
+them, and synthesis maps all 64 holder flops, but the base reads them only
+at ``head_holders``, which drives no load at the top, so the flow removes
+every one of them as dead logic at the floorplan. None is in the final
+netlist of the top's fourth pass or in the floorplan of its sixth. Built
+again with their next-state gates, they would add about 128 cells, which is
+more than the limit of 80 allows for the whole change.
 
 6. Clocks, resets and modes
 ===========================
@@ -306,7 +354,9 @@ routed database, which keeps every wire, and repairs hold only below 0 ps.
 level asserts them at once and releases them through a two-stage synchronizer
 in its own domain, and all other flops take the result as a synchronous reset,
 since the ASAP7 scan flops have none. The effect of each reset and the minimum
-lengths are given in section 8 of the Interface Specification.
+lengths are given in section 8 of the Interface Specification. In the re-key
+revision REKEY takes the core reset, as CONTROL does, and keeps its value
+through a register reset.
 
 6.3 Clock tree budgets
 ----------------------
