@@ -163,3 +163,89 @@ registers, and the SRAMs are useful skew as section 6.3 states), how the
 SLVT share is counted (all cells of a level, clock and hold buffers
 included), and whether the flat insertion check applies the late derate (it
 reads arrivals without derate, as the specification's limit is stated).
+
+5. Findings of the re-key review
+================================
+
+The specification of the re-key revision (the whole interface specification
+and sections 5 and 6.2 of the design specification) was read by a reader
+with only the requirements and the specification. The reader found
+five faults and thirteen smaller gaps, worked each fault as a concrete case,
+and read no RTL or testbench. Each fault is fixed in the text as below. The
+unit test and bench results are from runs on the revision built from commit
+acd6c49, and the proofs name their own runs.
+
+====  ===================================================  ========  ===================================================  ================================  ===========================
+ID    Failing case                                         Severity  Fix                                                  Test or run                       Result
+====  ===================================================  ========  ===================================================  ================================  ===========================
+F1    A refused INCREMENT was said to allocate an entry    medium    The exact rule: the request is taken at the first    lock_table unit test (overtaken   pass; least close to free 4
+      of its own after the close. Another slice can                  pick at which the table would take it. The walker    twice, overtaken and merged),     cycles (READ) and 29
+      allocate the node's next entry first, a re-keying              frees an entry no earlier than the fourth cycle      against the reference table in    (INCREMENT) over seeds 1
+      request is then refused again and a waiter that                after its close, so while the table is not full a    every cycle; top unit test of     and 2; the bound of six is
+      does not re-key merges, and no bound was given                 refused INCREMENT is overtaken at most six times     the revision (close to free at    argued, not tested
+                                                                     (Interface Specification, 6.4 and 6.6)               every free)
+F2    "Exactly as the base at every port" while every bit  medium    Claimed in functional mode, from a core reset and    revision-to-base proof of the     bench: pass; proof: not run
+      is clear fails at the scan ports, whose chain holds            while every bit has stayed clear, at every port but  lock table with rekey tied to 0   yet, it is not in the
+      the REKEY flops, and after a bit has been set and              the scan ports, which are left out because the       (make rekey-proofs); the eleven   repository at this commit
+      cleared again                                                  REKEY flops sit in one of the top's chains           base runs of the bench on the
+                                                                     (Interface Specification, 6.5)                       revision
+F3    "Each of its INCREMENTs is retired in an entry of    low       The entry stays alone only while the bits of all     lock_table unit test (bit         pass
+      its own" fails when the bit is cleared while such              its holders stay set. The serialization follows the  cleared under an entry of a
+      an entry is open and another slice merges into it              bit and not the lines, and software cannot see when  re-keying slice)
+                                                                     the entries have retired
+F4    The reset table leaves REKEY out, so reset checks    low       REKEY in the row of rst_core_n, every register kept  bench rekey: "core reset alone    pass
+      built from it miss the register                                in the row of rst_reg_n, and the first edges after   with bits set", "register reset
+                                                                     each reset stated (Interface Specification, 8.1)     alone with bits set"
+F5    A count of 15 cannot be reached from the top's       low       Stated: a slice waits for its completion before its  lock_table unit test (count       pass (unit test and the
+      ports, so the saturation term and its rows in the              next request, so from the slices a child's count is  limit, count limit with a re-key  base's proofs); re-key
+      outcome tables are not covered there                           at most one. Saturation is covered where the         bit); lock table proofs (make     proofs not run yet
+                                                                     table's own ports are driven                         proofs) and their re-key form
+                                                                                                                          (make rekey-proofs)
+====  ===================================================  ========  ===================================================  ================================  ===========================
+
+The reader also found the following gaps, each settled in the interface
+specification (sections 6.5, 6.6 and 8.1) unless stated otherwise.
+
+1. The signals of the merge formula had no definition. They are now defined
+   from the entry fields in a table, which also says that ``merge_hit`` is
+   formed for every slice and only the picked slice's row takes effect.
+2. The conflict-free test did not say which cycle's bits it uses. It uses
+   the bits loaded by the end of the previous cycle.
+3. The cycle from which a write acts is uncertain by one. The reference
+   model takes either value from the start of the write until its
+   ``reg_ack``, checks which updates share an entry only after it, and checks
+   counters and MACs throughout.
+4. The capture of ``reg_write``, ``reg_addr`` and ``reg_wdata`` at the
+   sampling edge was not stated. It is now, as the register port does it.
+5. The decode of 0x041 to 0x043 was open. The whole byte address is decoded,
+   so they read as zero and ignore writes. The bench's read-back scenario and
+   the top unit test of the revision check it, and both fail on a copy whose
+   decode ignores ``reg_addr[1:0]``.
+6. The revisions could not be told apart. ID is the same in both, and
+   firmware probes REKEY, which reads zero in the base.
+7. The first edges after each reset were not given. The register side
+   samples ``reg_req`` first at the third rising edge of ``clk_reg`` after
+   ``rst_reg_n`` rises, and a write held through a core reset loads at the
+   fifth rising edge of ``clk_core`` after ``rst_core_n`` rises. Both were
+   read from the RTL and seen in a simulation of the register port alone,
+   which the repository does not keep.
+8. The outcome table left out the count of 15 and the full table. Both rows
+   are added, and a full table is stated never to help a refused request.
+9. The opening understated the rule. It now gives both refusals, and states
+   that refusing a re-keying slice's merges into entries that only other
+   slices hold is the specification's own reading of the requirement's
+   wording ("refuses merges into entries held by a re-keying slice").
+10. "A host sets its bit" ignored the single master. Setting one bit is a
+    read, a change and a write of REKEY.
+11. The order of REKEY, the key commit and the rewriting of lines was not
+    given. The engine ties none, and the order belongs to the host's re-key
+    procedure, which the specification does not set.
+12. Liveness was not stated. The table cannot deadlock, and a refused
+    INCREMENT is taken after at most seven closes of entries of its node
+    while the table is not full. No bound in cycles is given.
+13. The fit within 80 cells was not shown. Section 5.4 of the design
+    specification now gives an estimate of 65 to 69 cells, with the re-key
+    term reaching the loop as one precomputed input for each entry. The
+    estimate assumes the holder masks are in the layout, and they are not: the
+    flow removes all 64 holder flops as dead logic, and building them again
+    would take about 128 cells more. This is open.
