@@ -162,7 +162,7 @@
 +      end
 +      if (!shares) begin
 +        if (merged_writes[h] > 0) begin
-+          report_error($sformatf("slice %0d re-keys, yet %0d of its L4 write-backs came within %0d cycles of a sibling's: an INCREMENT was merged (interface 6.5)",
++          report_error($sformatf("slice %0d re-keys, yet %0d of its L4 write-backs came within %0d cycles of a sibling's: an INCREMENT was merged (interface 6.6)",
 +                                 h, merged_writes[h], SAME_ENTRY_CYCLES));
 +        end
 +        if (separate_first[h] == 0 || separate_first[h] == separate_writes[h]) begin
@@ -176,7 +176,7 @@
 +      end
 +    end
 +    if (any_shares && shared_merged == 0) begin
-+      report_error("slices that do not re-key merged no INCREMENT (interface 6.5)");
++      report_error("slices that do not re-key merged no INCREMENT (interface 6.6)");
 +    end
 +  endtask
 +
