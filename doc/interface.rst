@@ -357,7 +357,7 @@ previous one, and the walker sends the completions of an entry after it has
 freed the entry (section 6.4). The INCREMENTs of one child all come from one
 slice, so two of them never meet in one entry, and a child's count is at most
 one wherever the table is driven from the slices. The count of 15 is reached
-only where the table's own ports are driven. The lock table's unit testbench
+only where something else drives the table. The lock table's unit testbench
 covers it, and so do the proofs of the lock table (equivalence with the
 reference table and the grant bound), which hold for every input.
 

@@ -228,8 +228,9 @@ when it must verify a fetched L4 node. Each child of an L5 node belongs to one
 host, so increments to one counter come from one slice. A slice sends its
 next request only after the completion of the previous one, which comes after
 the entry is freed, so a child's pending count never exceeds one when the
-slices drive the table. The limit of 15 is reached only by the unit
-testbench, which drives the table's ports, and by the proofs. A slice holds its
+slices drive the table. The limit of 15 is reached only where something else
+drives the table, as the lock table's unit testbench and the proofs do. A
+slice holds its
 request in its output register until it is granted, and the table reads those
 registers directly, with no register of its own in between. In one cycle the
 table picks one request by round-robin, compares it with all 16 entries as
