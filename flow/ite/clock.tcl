@@ -19,9 +19,10 @@ proc clock_tree_level_after {} {
   clock_input_buffer clk_core
   set library [get_property [get_libs ite_slice_slow] filename]
   set insertion [clock_tree_block_insertion $library clk_core 40]
-  clock_tree_balance_root $insertion
-  clock_tree_balance_blocks $insertion
+  clock_tree_balance_root $insertion BUFx8_ASAP7_75t_SL
+  clock_tree_balance_blocks $insertion BUFx8_ASAP7_75t_SL
   clock_mend_far_registers clk_core
+  clock_balance_registers
   scan_enable_repair
 }
 
@@ -171,4 +172,114 @@ proc clock_mend_far_registers {root_name {limit 40.0}} {
     }
   }
   puts "clock_mend: $moved registers moved to a nearer leaf, $left left"
+}
+
+# The band's registers spread from 382 to 563 ps at SS after the sixth pass's
+# tree (1% to 99%: 430 to 515 ps), against 100 ps of skew across the
+# hierarchy. Each register more than the window from the median moves to a
+# leaf of the same clock gate's tree (or of the ungated trees) within reach,
+# whose registers arrive nearest the median, if that gains 10 ps. A leaf
+# takes at most four such registers, which keeps its slew.
+proc clock_tree_gate_of {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ungated
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {![clock_tree_is_buffer $inst]} {
+      return ungated
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+
+proc clock_tree_register_pin {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} {
+    return ""
+  }
+  if {[string match ICG* $master] || [[$inst getMaster] isBlock] || [string match u_reg_* [$inst getName]]} {
+    return ""
+  }
+  return [get_pins "[$inst getName]/CLK"]
+}
+
+proc clock_balance_registers {{window 35.0} {reach 60.0} {gain 10.0} {per_leaf 4}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set leaves {}
+  set arrivals {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_tree_is_buffer [$driver getInst]]} continue
+    set sum 0.0
+    set count 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set pin [clock_tree_register_pin $iterm]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+      lappend sinks [list $iterm $arrival]
+      lappend arrivals $arrival
+    }
+    if {$count == 0} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net [clock_tree_gate_of $net] $x $y [expr {$sum / $count}] $sinks]
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock_balance_registers: no register clock arrivals"
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  set added [dict create]
+  set moved 0
+  set left  0
+  foreach leaf $leaves {
+    lassign $leaf net gate lx ly mean sinks
+    foreach sink $sinks {
+      lassign $sink iterm arrival
+      if {abs($arrival - $median) <= $window} continue
+      lassign [[$iterm getInst] getLocation] sx sy
+      set best ""
+      set best_error [expr {abs($arrival - $median) - $gain}]
+      foreach other $leaves {
+        lassign $other other_net other_gate ox oy other_mean
+        if {$other_gate ne $gate || $other_net eq $net} continue
+        if {[dict exists $added [$other_net getName]] && [dict get $added [$other_net getName]] >= $per_leaf} continue
+        set distance [expr {(abs($sx - $ox) + abs($sy - $oy)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set error [expr {abs($other_mean - $median)}]
+        if {$error < $best_error} {
+          set best $other_net
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        incr left
+        continue
+      }
+      puts [format "clock_balance: %s from %s (%.1f ps) to %s (its registers %.1f ps off the median)" \
+        [[$iterm getInst] getName] [$net getName] $arrival [$best getName] [expr {$best_error}]]
+      $iterm disconnect
+      $iterm connect $best
+      dict incr added [$best getName]
+      incr moved
+    }
+  }
+  puts [format "clock_balance: median %.1f ps, %d registers moved, %d outside %.0f ps left" \
+    $median $moved $left $window]
 }
