@@ -309,11 +309,12 @@ that they do not cover count as added against the limit of 80.
 
 The estimate assumes that the holder masks are in the layout. The RTL keeps
 them, and synthesis maps all 64 holder flops, but the base reads them only
-at ``head_holders``, which drives no load at the top, so the flow removes
-every one of them as dead logic at the floorplan. None is in the final
-netlist of the top's fourth pass or in the floorplan of its sixth. Built
-again with their next-state gates, they would add about 128 cells, which is
-more than the limit of 80 allows for the whole change.
+at ``head_holders``, which drives no load at the top, so the flow removed
+every one of them as dead logic at the floorplan up to the sixth pass. Built
+again with their next-state gates, they would add about 128 cells, more than
+the limit of 80 allows for the whole change. From the seventh pass the top's
+floorplan keeps them (``flow/ite/keep.tcl``), with their next-state logic,
+and the scan stitch puts them in a chain.
 
 6. Clocks, resets and modes
 ===========================

@@ -30,8 +30,10 @@ export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
                                    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
                                    -root_buf BUFx16f_ASAP7_75t_SL
 
-# Spare cells beside the lock table go in ahead of the scan stitch, so that
-# their flops join a chain.
+# The holder masks that only the re-key change reads are kept through the
+# floorplan's dead logic removal. Spare cells beside the lock table go in
+# ahead of the scan stitch, so that their flops join a chain.
+export PRE_FLOORPLAN_TCL         = $(DESIGN_DIR)/keep.tcl
 export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 
 # The lock table's cells keep a site of room on either side (padding.tcl),
