@@ -34,6 +34,7 @@ export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
 # floorplan's dead logic removal. Spare cells beside the lock table go in
 # ahead of the scan stitch, so that their flops join a chain.
 export PRE_FLOORPLAN_TCL         = $(DESIGN_DIR)/keep.tcl
+export POST_FLOORPLAN_TCL        = $(DESIGN_DIR)/post_floorplan.tcl
 export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 
 # The lock table's cells keep a site of room on either side (padding.tcl),
