@@ -558,9 +558,11 @@ Both passes' last violations followed the lock table's gates of four to seven
 pins (OA33, AND4, OR4, OA211 and larger), while its two-input gates routed
 clean at a higher density. From the sixth pass the lock table is mapped to
 gates of at most three inputs and the 2x2 AND-OR gates (``flow/ite/config.mk``),
-which adds about 2,200 cells to the top, and the global router holds back 45%
-of M2 and 25% of M3 over the lock table's area, up to the slices' keep-out
-(``flow/ite/route.tcl``), so that nets passing over it take other layers.
+which adds about 2,200 cells to the top. The lock table then settled at the
+band's top (x 353 to 456 um, y 64 to 96 um), under the west-to-east buses. A
+global route that held back 45% of M2 and 25% of M3 over its area did not
+converge, since it took the buses' tracks there (runs/routing.rst, section
+10), so the global router holds back M2 evenly as before.
 
 The top's macros are the following.
 
