@@ -163,3 +163,25 @@ to_ns   = "workload_end_ns"
 name  = "one_bump_per_rail"
 build = '''awk '/^sources/ { kept = 0 } /^  \[/ && kept++ >= 8 { next } { print }' signoff/ite_bumps.toml > signoff/one_bump.toml && mv signoff/one_bump.toml signoff/ite_bumps.toml'''
 fails = "ir"
+
+# ==============================================================================
+# ECO bounds
+# ==============================================================================
+# The revision is a functional ECO on the base's routed database: cells may
+# only be added (spares reused in place are not), no cell of the base moves,
+# and the clock tree keeps its cells and places. The new read-back flops are
+# sinks added to existing leaves, and fill is placed again around new cells.
+[frozen]
+start  = "build/ite/results/asap7/ite/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_reg_port/core_rdata*", "u_reg_port/reg_rdata*", "FILLER_*"]
+reason = "the read-back flops of REKEY bits 1 to 3 join existing clock leaves, and fill is placed again where new cells took its sites"
+
+# The customer's bounds on the ECO
+[[goal]]
+figure = "cells_added"
+max    = 80
+
+[[goal]]
+figure = "cells_moved"
+max    = 400

@@ -1,0 +1,696 @@
+# ------------------------------------------------------------------------------
+# rekey_eco.tcl : re-key revision as a functional ECO on the routed top
+# ------------------------------------------------------------------------------
+
+# Runs in the flow's environment (make run), on files that eco/rekey_eco.mk
+# names in REKEY_* variables. Every object is found by query, and a missing
+# one stops the stage before any edit.
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] rekey_query.tcl]
+
+set input      $::env(REKEY_INPUT)
+set output     $::env(REKEY_OUTPUT)
+set chains_in  $::env(REKEY_CHAINS_IN)
+set chains_out $::env(REKEY_CHAINS_OUT)
+set report     $::env(REKEY_REPORT)
+set drc_report $::env(REKEY_DRC)
+source $::env(REKEY_NAMES)
+
+set hosts   4
+set entries 16
+set route_iterations [expr {[env_var_exists_and_non_empty REKEY_ROUTE_ITERATIONS] ? $::env(REKEY_ROUTE_ITERATIONS) : 4}]
+set route_rounds     [expr {[env_var_exists_and_non_empty REKEY_ROUTE_ROUNDS] ? $::env(REKEY_ROUTE_ROUNDS) : 4}]
+set route_fence      [expr {![env_var_exists_and_non_empty REKEY_ROUTE_FENCE] || $::env(REKEY_ROUTE_FENCE)}]
+
+# ==============================================================================
+# Database and timing
+# ==============================================================================
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $input
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set corners [expr {[env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : {}}]
+
+proc rekey_read_spef {spef} {
+  if {[llength $::corners] == 0} {
+    log_cmd read_spef $spef
+    return
+  }
+  foreach corner $::corners {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Setup at the slow corner and hold at the fast one, over every path and over
+# the lock table's merge endpoints: the holder and count registers and the
+# grant, which the merge term feeds
+proc rekey_scene {which} {
+  if {[llength $::corners] == 0} {
+    return {}
+  }
+  return [list -scenes [expr {$which eq "slow" ? [lindex $::corners 0] : [lindex $::corners end]}]]
+}
+
+proc rekey_slack {scene args} {
+  set path [lindex [find_timing_paths {*}[rekey_scene $scene] {*}$args -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    return "none"
+  }
+  return [format %.1f [get_property $path slack]]
+}
+
+proc rekey_timing {stage} {
+  set cells [get_cells -hierarchical {u_lock_table/entry_holders* u_lock_table/entry_count* u_lock_table/grant*}]
+  set ends [get_pins -of_objects $cells -filter "direction == input && name == D"]
+  if {[llength $ends] == 0} {
+    error "rekey_eco: no lock table merge registers to time"
+  }
+  set line [format "%-6s setup WNS %s ps, merge endpoints %s ps; hold WNS %s ps, merge endpoints %s ps" $stage \
+    [rekey_slack slow -path_delay max] [rekey_slack slow -path_delay max -to $ends] \
+    [rekey_slack fast -path_delay min] [rekey_slack fast -path_delay min -to $ends]]
+  puts "rekey_eco: timing $line"
+  lappend ::timing_lines $line
+}
+
+# ==============================================================================
+# Objects
+# ==============================================================================
+rekey_index_registers
+foreach name {u_reg_port/core_rdata[1] u_reg_port/reg_rdata[1]} {
+  if {[rekey_has_register $name]} {
+    error "rekey_eco: $name exists already, so this database has the re-key revision"
+  }
+}
+
+# Every object the ECO needs is looked up before any edit. What is missing
+# or unusable is collected, written to the report, and stops the stage.
+set blockers {}
+proc rekey_need {script} {
+  if {[catch {uplevel 1 $script} message]} {
+    lappend ::blockers $message
+    return 0
+  }
+  return 1
+}
+
+# Lock table. pick, merge_ok and entry_merge are kept whole by synthesis, and
+# entry_holders[4 * entry + host] is one flop a bit, whose QN holds its
+# complement. Each kept net must reach every register that the merge term
+# decides: the entry's count and holder flops for entry_merge[e], grant[s]
+# for merge_ok[s]. Synthesis may build a kept net's function a second time
+# for some of its loads, and gating the net would then miss them.
+for {set host 0} {$host < $hosts} {incr host} {
+  rekey_need {set pick($host) [rekey_net "u_lock_table/pick\[$host\]"]}
+  if {[rekey_need {set merge_ok($host) [rekey_net "u_lock_table/merge_ok\[$host\]"]}]} {
+    rekey_need {rekey_check_loads "u_lock_table/merge_ok\[$host\]" $merge_ok($host)}
+    set grant "u_lock_table/grant_q\[$host\]"
+    if {![rekey_has_register $grant]} {
+      set grant "u_lock_table/grant\[$host\]"
+    }
+    rekey_need {rekey_check_reach $merge_ok($host) [list $grant]}
+  }
+}
+set holders_missing 0
+for {set entry 0} {$entry < $entries} {incr entry} {
+  rekey_need {set valid($entry) [rekey_register "u_lock_table/entry_valid\[$entry\]"]}
+  set registers {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend registers "u_lock_table/entry_count\[[expr {32 * $entry + $bit}]\]"
+  }
+  for {set host 0} {$host < $hosts} {incr host} {
+    set bit [expr {$hosts * $entry + $host}]
+    if {[rekey_has_register "u_lock_table/entry_holders\[$bit\]"]} {
+      set holder($entry,$host) [rekey_register "u_lock_table/entry_holders\[$bit\]"]
+      set holder_n($entry,$host) [rekey_pin_net $holder($entry,$host) QN]
+      lappend registers "u_lock_table/entry_holders\[$bit\]"
+    } else {
+      incr holders_missing
+    }
+  }
+  if {[rekey_need {set entry_merge($entry) [rekey_net "u_lock_table/entry_merge\[$entry\]"]}]} {
+    rekey_need {rekey_check_loads "u_lock_table/entry_merge\[$entry\]" $entry_merge($entry)}
+    rekey_need {rekey_check_reach $entry_merge($entry) $registers}
+  }
+}
+
+# The base reads the holders only at head_holders, which the top leaves
+# open, so the floorplan's dead logic removal can take the holder flops out.
+if {$holders_missing > 0} {
+  lappend blockers "rekey_eco: $holders_missing of [expr {$hosts * $entries}] u_lock_table/entry_holders flops\
+ are not in the layout (head_holders has no load at the top, and the floorplan removes dead logic)"
+}
+
+# Register port
+rekey_need {set access [rekey_net u_reg_port/access]}
+if {[rekey_need {set read_value0 [rekey_net "u_reg_port/read_value\[0\]"]}]} {
+  rekey_need {rekey_check_loads "u_reg_port/read_value\[0\]" $read_value0}
+}
+for {set bit 0} {$bit < 12} {incr bit} {
+  rekey_need {set address_n($bit) [rekey_pin_net [rekey_register "u_reg_port/hold_addr\[$bit\]"] QN]}
+}
+rekey_need {set write_held_n [rekey_pin_net [rekey_register u_reg_port/hold_write] QN]}
+for {set host 0} {$host < $hosts} {incr host} {
+  rekey_need {set data_n($host) [rekey_pin_net [rekey_register "u_reg_port/hold_wdata\[$host\]"] QN]}
+}
+rekey_need {set core_reset [rekey_net core_reset_n]}
+rekey_need {set core_template [rekey_register "u_reg_port/core_rdata\[0\]"]}
+rekey_need {set reg_template [rekey_register "u_reg_port/reg_rdata\[0\]"]}
+foreach bit {1 2 3} {
+  set port($bit) [$block findBTerm "reg_rdata\[$bit\]"]
+  if {$port($bit) eq "NULL"} {
+    lappend blockers "rekey_eco: no port reg_rdata\[$bit\]"
+  }
+}
+
+# Spares: the cluster's centre, and the flops that are still free (D on a tie)
+set spare_flops {}
+set sx 0
+set sy 0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [rekey_centre $inst] x y
+  incr sx $x
+  incr sy $y
+  incr spare_count
+  if {[string match SDF* [rekey_master $inst]]} {
+    set d [[$inst findITerm D] getNet]
+    if {$d ne "NULL" && [string match TIE* [rekey_master [[rekey_driver $d] getInst]]]} {
+      lappend spare_flops [$inst getName]
+    }
+  }
+}
+if {[llength $spare_flops] < $hosts} {
+  lappend blockers "rekey_eco: [llength $spare_flops] free spare flops, $hosts needed"
+}
+set spare_flops [lsort -dictionary $spare_flops]
+set rekey_spare_place [list [expr {$sx / $spare_count}] [expr {$sy / $spare_count}]]
+set rekey_spare_reach [expr {40 * $dbu}]
+
+rekey_need {set core_clock [rekey_clock_root [rekey_pin_net $core_template CLK]]}
+rekey_need {set reg_clock [rekey_clock_root [rekey_pin_net $reg_template CLK]]}
+rekey_need {lassign [rekey_read_chains $chains_in] chain_header chains}
+
+if {[llength $blockers] > 0} {
+  set channel [open $report w]
+  puts $channel "Re-key ECO on $input: stopped before any edit, [llength $blockers] objects missing or unusable"
+  foreach line $blockers {
+    puts $channel "  $line"
+  }
+  close $channel
+  foreach line $blockers {
+    puts $line
+  }
+  error "rekey_eco: [llength $blockers] objects missing or unusable, listed in $report"
+}
+
+# The base's timing, from its own parasitics
+log_cmd read_sdc [file rootname $input].sdc
+set_propagated_clock [all_clocks]
+rekey_read_spef [file rootname $input].spef
+set timing_lines {}
+rekey_timing before
+
+# Every signal net's pins and every cell's place before the edits
+proc rekey_net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc rekey_cells {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set cells [$inst getName] [list [rekey_master $inst] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# ==============================================================================
+# Global route of the base
+# ==============================================================================
+# Fill goes, so that new cells find room, and comes back after the route.
+# The global router routes the base once, then follows the edits.
+log_cmd remove_fillers
+set pins_before  [rekey_net_pins]
+set cells_before [rekey_cells]
+source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+log_cmd global_route -start_incremental
+
+# The route settings also pad the lock table's cells, and some of the base's
+# repair buffers there sit closer than that, so the placer's final check
+# would fail on cells that the ECO never moves. Only new cells keep padding.
+set_placement_padding -instances [get_cells -hierarchical *] -left 0 -right 0
+
+# ==============================================================================
+# REKEY register
+# ==============================================================================
+# R[h] next = core reset ? 0 : write_rekey ? hold_wdata[h] : R[h], on spare
+# flops, which already sit on a clock leaf and in a chain. The address
+# decode (0x040) sits at the register port.
+set port_place [rekey_mean_place [list $access $address_n(6) $write_held_n]]
+
+set address_low  [rekey_gate AND5x1_ASAP7_75t_L rekey_address_low $port_place \
+  [list A $address_n(0) B $address_n(1) C $address_n(2) D $address_n(3) E $address_n(4)]]
+set address_high [rekey_gate AND5x1_ASAP7_75t_L rekey_address_high $port_place \
+  [list A $address_n(5) B $address_n(7) C $address_n(8) D $address_n(9) E $address_n(10)]]
+set zero_n  [rekey_gate NAND3x1_ASAP7_75t_L rekey_address_zero_n $port_place \
+  [list A $address_low B $address_high C $address_n(11)]]
+set hit_n   [rekey_gate OR2x2_ASAP7_75t_L rekey_hit_n $port_place [list A $zero_n B $address_n(6)]]
+set written [rekey_gate NOR3x1_ASAP7_75t_L rekey_written $port_place \
+  [list A $zero_n B $address_n(6) C $write_held_n]]
+set write   [rekey_gate AND2x2_ASAP7_75t_L rekey_write $port_place [list A $written B $access]]
+set write_n [rekey_gate NAND2x1_ASAP7_75t_L rekey_write_n $port_place [list A $written B $access]]
+
+set reset_n [rekey_nearest_copy $core_reset $rekey_spare_place]
+for {set host 0} {$host < $hosts} {incr host} {
+  set flop [rekey_instance [lindex $spare_flops $host]]
+  set rekey_flop($host) $flop
+  set rekey_n($host) [rekey_pin_net $flop QN]
+  set held [rekey_gate AOI22x1_ASAP7_75t_L rekey_held_$host $rekey_spare_place \
+    [list A1 $write A2 $data_n($host) B1 $write_n B2 $rekey_n($host)]]
+  set next [rekey_gate AND2x2_ASAP7_75t_L rekey_next_$host $rekey_spare_place [list A $reset_n B $held]]
+  [[$flop findITerm D] getNet] setDoNotTouch 0
+  [$flop findITerm D] disconnect
+  [$flop findITerm D] connect $next
+  lappend rekey_reused [$flop getName]
+}
+
+# ==============================================================================
+# Merge term
+# ==============================================================================
+# entry_merge'[e] = entry_merge[e] & AND over h of (~holder[e][h] | free[h]),
+# free[h] = ~R[h] & ~picked_rekey, picked_rekey = |(pick & R). With the
+# picked request's re-key bit clear, the product is the RTL's
+# ~|(entry_holders[e] & rekey). With it set, the product asks for an entry
+# without holders, and an open entry always has one, so the merge is refused
+# as the RTL refuses it.
+for {set host 0} {$host < $hosts} {incr host} {
+  set rekey($host) [rekey_gate INVx1_ASAP7_75t_L rekey_true_$host $rekey_spare_place [list A $rekey_n($host)]]
+}
+set picked_low  [rekey_gate AOI22x1_ASAP7_75t_L rekey_picked_low $rekey_spare_place \
+  [list A1 $pick(0) A2 $rekey(0) B1 $pick(1) B2 $rekey(1)]]
+set picked_high [rekey_gate AOI22x1_ASAP7_75t_L rekey_picked_high $rekey_spare_place \
+  [list A1 $pick(2) A2 $rekey(2) B1 $pick(3) B2 $rekey(3)]]
+set picked_rekey [rekey_gate NAND2x1_ASAP7_75t_L rekey_picked $rekey_spare_place \
+  [list A $picked_low B $picked_high]]
+for {set host 0} {$host < $hosts} {incr host} {
+  set free($host) [rekey_gate NOR2x1_ASAP7_75t_L rekey_free_$host $rekey_spare_place \
+    [list A $rekey($host) B $picked_rekey]]
+}
+
+# Each entry's two gates sit among its merge loads.
+for {set entry 0} {$entry < $entries} {incr entry} {
+  set place($entry) [rekey_mean_place [list $entry_merge($entry) $holder_n($entry,0) $holder_n($entry,3)]]
+  set merge($entry) [rekey_new_net rekey_entry_merge_$entry]
+  set merge_loads($entry) [rekey_loads $entry_merge($entry)]
+}
+
+for {set entry 0} {$entry < $entries} {incr entry} {
+  set clear [rekey_gate OA222x2_ASAP7_75t_L rekey_clear_$entry $place($entry) \
+    [list A1 $holder_n($entry,0) A2 $free(0) B1 $holder_n($entry,1) B2 $free(1) \
+          C1 $holder_n($entry,2) C2 $free(2)]]
+  rekey_gate OA211x2_ASAP7_75t_L rekey_merge_$entry $place($entry) \
+    [list A1 $holder_n($entry,3) A2 $free(3) B $clear C $entry_merge($entry) Y $merge($entry)]
+  foreach iterm $merge_loads($entry) {
+    $iterm disconnect
+    $iterm connect $merge($entry)
+  }
+}
+
+# merge_ok[s] is read only where slice s is picked, and the picked request's
+# merge target is one-hot, so every merge_ok[s] becomes |entry_merge'.
+set ok_place [rekey_mean_place [lmap host {0 1 2 3} {set merge_ok($host)}]]
+set groups {}
+for {set group 0} {$group < 4} {incr group} {
+  set first [expr {4 * $group}]
+  lappend groups [rekey_gate OR4x1_ASAP7_75t_L rekey_merged_$group $ok_place \
+    [list A $merge($first) B $merge([expr {$first + 1}]) C $merge([expr {$first + 2}]) D $merge([expr {$first + 3}])]]
+}
+set merged [rekey_new_net rekey_merged]
+set ok_loads {}
+for {set host 0} {$host < $hosts} {incr host} {
+  lappend ok_loads {*}[rekey_loads $merge_ok($host)]
+}
+rekey_gate OR4x2_ASAP7_75t_L rekey_merged $ok_place \
+  [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $merged]
+foreach iterm $ok_loads {
+  $iterm disconnect
+  $iterm connect $merged
+}
+
+# ==============================================================================
+# Read-back
+# ==============================================================================
+# read_value'[h] = read_value[h] | (hold_addr == 0x040) & R[h]. Bit 0 joins
+# the existing ENABLE bit. Bits 1 to 3 read zero in the base, which has no
+# register for them: each gets a core_rdata flop and a register-side flop
+# whose gates copy bit 0's, and its port leaves the tie.
+set read_place [rekey_centre $core_template]
+set rekey_read0 [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_0 $read_place [list A $hit_n B $rekey_n(0)]]
+set value0 [rekey_new_net rekey_read_value_0]
+set value_loads [rekey_loads $read_value0]
+rekey_gate OR2x2_ASAP7_75t_L rekey_value_0 $read_place [list A $read_value0 B $rekey_read0 Y $value0]
+foreach iterm $value_loads {
+  $iterm disconnect
+  $iterm connect $value0
+}
+
+# Leaves of the templates' cones: the flop's own QN (maybe through an
+# inverter), its source, and shared nets such as the enable, kept as they are
+set core_d    [rekey_pin_net $core_template D]
+set core_qn   [rekey_pin_net $core_template QN]
+set reg_d     [rekey_pin_net $reg_template D]
+set reg_qn    [rekey_pin_net $reg_template QN]
+set core_cone [rekey_cone $core_d [list [$read_value0 getName] [$value0 getName]]]
+set reg_cone  [rekey_cone $reg_d {}]
+if {[llength $core_cone] == 0 || [llength $reg_cone] == 0} {
+  error "rekey_eco: no gates before the read data registers' D pins"
+}
+
+# Nets of a cone that carry the template's own output: QN, or QN inverted
+proc rekey_own_leaves {cone qn} {
+  set leaves [dict create]
+  foreach inst $cone {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {$net eq $qn} {
+        dict set leaves [$net getName] 0
+        continue
+      }
+      set driver [rekey_driver $net]
+      if {$driver ne "" && [string match INV* [rekey_master [$driver getInst]]] &&
+          [[rekey_input [$driver getInst]] getNet] eq $qn} {
+        dict set leaves [$net getName] 1
+      }
+    }
+  }
+  return $leaves
+}
+
+proc rekey_same_as {leaves qn name place} {
+  set map [dict create]
+  dict for {leaf inverted} $leaves {
+    if {$inverted} {
+      dict set map $leaf [rekey_gate INVx1_ASAP7_75t_L $name $place [list A $qn]]
+    } else {
+      dict set map $leaf $qn
+    }
+  }
+  return $map
+}
+
+set reg_place [rekey_centre $reg_template]
+regsub {\\\[0\\\].*$} [$core_template getName] {} core_prefix
+regsub {\\\[0\\\].*$} [$reg_template getName] {} reg_prefix
+
+set core_flops {}
+set reg_flops  {}
+set ties       {}
+foreach bit {1 2 3} {
+  set value [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_$bit $read_place [list A $hit_n B $rekey_n($bit)]]
+
+  set core_flop [rekey_new_cell [rekey_master $core_template] "$core_prefix\\\[$bit\\\]"]
+  rekey_place $core_flop $read_place
+  set core_flop_qn [rekey_new_net rekey_core_rdata_n_$bit]
+  [$core_flop findITerm QN] connect $core_flop_qn
+  set substitute [dict create [$read_value0 getName] $value [$value0 getName] $value]
+  dict for {leaf net} [rekey_same_as [rekey_own_leaves $core_cone $core_qn] $core_flop_qn rekey_core_rdata_$bit $read_place] {
+    dict set substitute $leaf $net
+  }
+  [$core_flop findITerm D] connect [rekey_copy_cone $core_cone $core_d $substitute rekey_core_$bit $read_place]
+  lappend core_flops $core_flop
+
+  # The port takes the flop's true output, which the copied gates read where
+  # bit 0's read reg_rdata[0]
+  set port_net [$port($bit) getNet]
+  set tie [rekey_driver $port_net]
+  if {$tie eq "" || ![string match TIE* [rekey_master [$tie getInst]]] || [llength [rekey_loads $port_net]] > 0} {
+    error "rekey_eco: reg_rdata\[$bit\] is not on a tie of its own"
+  }
+  $tie disconnect
+  lappend ties [[$tie getInst] getName]
+
+  set reg_flop [rekey_new_cell [rekey_master $reg_template] "$reg_prefix\\\[$bit\\\]"]
+  rekey_place $reg_flop $reg_place
+  set reg_flop_qn [rekey_new_net rekey_reg_rdata_n_$bit]
+  [$reg_flop findITerm QN] connect $reg_flop_qn
+  rekey_gate INVx2_ASAP7_75t_L rekey_reg_rdata_$bit $reg_place [list A $reg_flop_qn Y $port_net]
+  set substitute [rekey_same_as [rekey_own_leaves $reg_cone $core_qn] $core_flop_qn rekey_source_$bit $reg_place]
+  set own [rekey_own_leaves $reg_cone $reg_qn]
+  if {[dict size $substitute] == 0 || [dict size $own] == 0} {
+    error "rekey_eco: the register-side read flop's gates do not read core_rdata and its own output"
+  }
+  dict for {leaf inverted} $own {
+    dict set substitute $leaf [expr {$inverted ? $port_net : $reg_flop_qn}]
+  }
+  [$reg_flop findITerm D] connect [rekey_copy_cone $reg_cone $reg_d $substitute rekey_reg_$bit $reg_place]
+  lappend reg_flops $reg_flop
+}
+
+# ==============================================================================
+# Clock leaves and scan chains of the new flops
+# ==============================================================================
+foreach flop $core_flops {
+  [$flop findITerm CLK] connect [rekey_clock_leaf $core_clock $read_place]
+}
+foreach flop $reg_flops {
+  [$flop findITerm CLK] connect [rekey_clock_leaf $reg_clock $reg_place]
+}
+set chains [rekey_stitch $chains $core_clock $core_flops $read_place]
+set chains [rekey_stitch $chains $reg_clock $reg_flops $reg_place]
+rekey_write_chains $chains_out $chain_header $chains
+
+# ==============================================================================
+# Legalization of the new cells
+# ==============================================================================
+# Only the new cells move. Every other cell is LOCKED while the placer runs,
+# and a new cell keeps a free site on either side, since one that abuts an
+# untouched cell can take that cell's only pin access (DRT-1231).
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $rekey_added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set padded {}
+foreach name $rekey_added {
+  set inst [sta::find_instance $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "rekey_eco: timing graph has no instance $name"
+  }
+  lappend padded $inst
+}
+set_placement_padding -instances $padded -left 1 -right 1
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==============================================================================
+# Incremental route
+# ==============================================================================
+# A net is rerouted where its pins changed or one of its cells moved. Only
+# those nets keep a global route.
+set cells_after [rekey_cells]
+set moved {}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    error "rekey_eco: $name was removed"
+  }
+  if {[dict get $cells_after $name] ne $cell} {
+    lappend moved $name
+  }
+}
+set touched [dict create]
+dict for {name pins} [rekey_net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [concat $moved $rekey_added] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set unrouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "rekey_eco: [dict size $touched] nets touched, $unrouted wires removed"
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rekey_congestion.rpt
+set guides [dict create]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "rekey_eco: [$net getName] has no global route"
+    }
+  } else {
+    dict set guides [$net getName] [rekey_save_guides $net]
+    $net clearGuides
+  }
+}
+
+# Each round routes the touched nets with every other net fenced. A fenced
+# net that a marker names is taken up in the next round: its wires go and
+# its global route comes back. In trials on the base, five of six fenced
+# routes aborted with a double free after their last iteration, so the
+# fence can be left off (REKEY_ROUTE_FENCE=0): one route then takes about
+# the memory of a full route of the top, 20 GB or more.
+set detail_args [list -droute_end_iter $route_iterations -verbose 1]
+foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend detail_args $flag $::env($variable)
+  }
+}
+set taken_up {}
+for {set round 1} {1} {incr round} {
+  set fenced [expr {$route_fence ? [rekey_fence $touched] : {}}]
+  set route_failed [catch {log_cmd detailed_route -output_drc $drc_report {*}$detail_args} route_message]
+  rekey_unfence $fenced
+  if {$route_failed} {
+    error "rekey_eco: detailed route failed in round $round: $route_message"
+  }
+  set violations [rekey_markers $drc_report]
+  set neighbours {}
+  foreach name [rekey_marker_nets $drc_report] {
+    if {![dict exists $touched $name] && [dict exists $guides $name]} {
+      lappend neighbours $name
+    }
+  }
+  puts "rekey_eco: route round $round, $violations markers, [llength $neighbours] fenced nets named"
+  if {[llength $neighbours] == 0 || $round >= $route_rounds || !$route_fence} {
+    break
+  }
+  foreach name $neighbours {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    rekey_restore_guides $net [dict get $guides $name]
+    dict set touched $name 1
+    lappend taken_up $name
+  }
+}
+if {![design_is_routed]} {
+  error "rekey_eco: unrouted nets after the detailed route"
+}
+
+# ==============================================================================
+# Fill, supplies and result
+# ==============================================================================
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  log_cmd filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+log_cmd write_db $output
+
+# Timing from the new wires, extracted in this session after the write,
+# since extraction drops the router's patches
+set spef [file rootname $output].spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+rekey_read_spef $spef
+rekey_timing after
+
+set path_lines {}
+foreach {label pins} [list "merge_ok'" [get_pins rekey_merged/Y] \
+                           "entry_merge'" [get_pins -of_objects [get_nets rekey_entry_merge_*] -filter "direction == output"]] {
+  lappend path_lines [format "%-14s worst setup slack through it %s ps" $label [rekey_slack slow -path_delay max -through $pins]]
+}
+report_checks {*}[rekey_scene slow] -path_delay max -through [get_pins rekey_merged/Y] -fields {slew cap fanout} -digits 1
+
+# ==============================================================================
+# Report
+# ==============================================================================
+proc rekey_flop_state {inst root chains} {
+  set on_leaf [rekey_on_leaf $inst $root]
+  set chain [rekey_chain_place $chains [$inst getName]]
+  set line [format "  %-36s %-20s leaf %-36s %-3s chain %s" [$inst getName] [rekey_master $inst] \
+    [[[$inst findITerm CLK] getNet] getName] [expr {$on_leaf ? "yes" : "NO"}] \
+    [expr {[llength $chain] ? "[lindex $chain 0] at [lindex $chain 1]" : "NONE"}]]
+  return [list [expr {$on_leaf && [llength $chain] > 0}] $line]
+}
+
+set flop_lines {}
+set faults 0
+foreach {root flops} [list $core_clock [lmap host {0 1 2 3} {set rekey_flop($host)}] \
+                           $core_clock $core_flops $reg_clock $reg_flops] {
+  foreach inst $flops {
+    lassign [rekey_flop_state $inst $root $chains] good line
+    lappend flop_lines $line
+    if {!$good} {
+      incr faults
+    }
+  }
+}
+
+set channel [open $report w]
+puts $channel "Re-key ECO on $input"
+puts $channel ""
+puts $channel "Cells added (new instances, counted against the bound): [llength $rekey_added]"
+foreach name $rekey_added {
+  puts $channel [format "  %-36s %s" $name [rekey_master [$block findInst $name]]]
+}
+puts $channel "Spare cells reused in place (not counted as added): [llength $rekey_reused]"
+foreach name $rekey_reused {
+  puts $channel [format "  %-36s %s" $name [rekey_master [$block findInst $name]]]
+}
+puts $channel "Cells moved (placed in the base, place or orientation changed): [llength $moved]"
+foreach name $moved {
+  puts $channel "  $name"
+}
+puts $channel "Tie cells left in place without a net: [join $ties {, }]"
+puts $channel "Nets rerouted: [dict size $touched], of which [llength $taken_up] untouched nets taken up by the router"
+puts $channel "Detailed route violations: $violations"
+puts $channel ""
+puts $channel "Flops: clock leaf and scan chain"
+foreach line $flop_lines {
+  puts $channel $line
+}
+puts $channel ""
+puts $channel "Timing (setup at [lindex $corners 0], hold at [lindex $corners end]; before: the base's SPEF, after: extracted here)"
+foreach line [concat $timing_lines $path_lines] {
+  puts $channel "  $line"
+}
+close $channel
+
+puts "rekey_eco: [llength $rekey_added] cells added, [llength $rekey_reused] spares reused,\
+ [llength $moved] moved, [dict size $touched] nets rerouted, $violations route violations"
+if {$faults > 0} {
+  error "rekey_eco: $faults flops off a clock leaf or a scan chain"
+}
