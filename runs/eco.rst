@@ -16,22 +16,22 @@ so no ECO layout exists and no figure of a finished ECO is given.
 1. Stage
 ========
 
-The stage is run by ``make rekey-eco`` (``eco/rekey_eco.mk``), which also
-synthesizes the revised RTL for the comparison (``make rekey-synth``). Its
+The stage is run by ``make rekey-eco`` (``eco/rekey_eco.mk``), and ``make
+rekey-synth`` synthesizes the revised RTL for the comparison. The stage's
 inputs and outputs are listed in the table below.
 
-========================================  ==========================================================
-File                                      Use
-========================================  ==========================================================
-base ``6_final.odb``, ``.sdc``, ``.spef``  routed database, constraints and parasitics before the ECO
-base ``2_1_floorplan.odb``                drivers and loads of the kept nets (``eco/rekey_names.tcl``)
-base ``scan_chains.txt``                  chain order before the ECO
-``build/rekey/.../6_1_fill.odb``          edited and routed database, input of the final report
-``build/rekey/.../scan_chains.txt``       chain order with the new flops
-``build/rekey/reports/.../rekey_eco.rpt`` cells added, reused and moved, route markers, flops' leaves
-                                          and chains, timing before and after, or the list of
-                                          missing objects
-========================================  ==========================================================
+============================================  ==============================================================
+File                                          Use
+============================================  ==============================================================
+base ``6_final.odb``, ``.sdc``, ``.spef``     routed database, constraints and parasitics before the ECO
+base ``2_1_floorplan.odb``                    drivers and loads of the kept nets (``eco/rekey_names.tcl``)
+base ``scan_chains.txt``                      chain order before the ECO
+``build/rekey/.../6_1_fill.odb``              edited and routed database, input of the final report
+``build/rekey/.../scan_chains.txt``           chain order with the new flops
+``build/rekey/reports/.../rekey_eco.rpt``     cells added, reused and moved, route markers, flops' leaves
+                                              and chains, timing before and after, or the list of
+                                              missing objects
+============================================  ==============================================================
 
 Cells are counted as follows. A new instance is added. A spare cell
 (``spare_*``) that is reconnected in place is reused and not added. A cell
@@ -73,7 +73,7 @@ The object check on s6 listed these lines among others:
 
 The register port half put the three ``core_rdata`` flops into chain 16
 after ``u_reg_port/ack_level`` and the three register-side flops into chain
-19 after ``u_reg_port/reg_rdata[27]``, each on its template's leaf.
+19 after ``u_reg_port/reg_rdata[27]``.
 
 3. Why the stage stops
 ======================
@@ -143,7 +143,7 @@ only the changed nets keep a global route              15.9 GB at 10% of   stopp
                                                        the first pass      on every routed net
 same, ``MALLOC_ARENA_MAX=2``                           12.6 GB at < 10%    stopped
 same, two threads, stored pin access                   11.8 GB at < 10%    stopped
-every other net fenced as special wiring               6.5 GB              2 to 3 markers: shorts with fenced
+every other net fenced as special wiring               6.2 to 6.5 GB       2 to 3 markers: shorts with fenced
                                                                            nets, spacing to an SRAM; router
                                                                            aborts (double free) after its
                                                                            last iteration in 5 of 6 runs,
@@ -154,7 +154,7 @@ nets within 5 um of the changes left to the router     16 GB at 30%        1,268
 same, with their global routes                         12.3 GB at 10%      stopped
 fence, stored pin access, one new cell                 --                  abort in ``coverPins``: the new
                                                                            cell has no access points
-pin access in a session of its own, then the fence     under 7 GB          no abort, but 102 down to 68
+pin access in a session of its own, then the fence     4.7 GB              no abort, but 102 down to 68
 and stored pin access                                                      markers against 40 fenced nets
 =====================================================  ==================  ==================================
 
