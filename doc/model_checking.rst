@@ -196,7 +196,7 @@ The models leave out the following.
 - L6, L7 and the root. A miss on an L5 node needs only its own fetch.
 - In the protocol model, a full table for an INCREMENT. With one node only the
   oldest entry can be closed, so an INCREMENT always finds the open entry.
-- Re-keying (the holder mask's use in the ECO).
+- Re-keying, which the re-key revision's variant adds (section 7).
 - A second write and fetch of the second child of each slice. With the full
   budget for all four children the protocol model has 19.2 million states and
   took 138 to 220 s without error, too close to the five-minute limit.
@@ -257,3 +257,186 @@ No.  Directed test
 6    Hold a READ behind an entry of its node at the round-robin pointer while another slice sends a
      conflict-free INCREMENT for the same node. The INCREMENT must be granted within four cycles.
 ===  =================================================================================================
+
+7. Re-key revision
+==================
+
+The re-key revision refuses a merge while the requesting slice or any holder
+of the open entry re-keys (interface specification, section 6.6). Its model
+patch adds a REKEY bit for each slice and that refusal to both models. The
+patch applies to the revision's own copy of the sources, and
+``make rekey-model`` runs the patched models there on three threads, with the
+limits of section 3.
+
+7.1 Model
+---------
+
+In the protocol model the environment sets and clears each bit between any
+two messages, any number of times, until one rule holds every bit for good. A
+deadlock that needs a bit to stay set is then a state with no enabled rule,
+which the verifier reports. In the pipeline model a bit changes between two
+cycles, as the register's flops do at the clock edge, so the table sees it
+from the next cycle on. A ghost flag in each entry marks an entry allocated
+by a re-keying slice whose bit has stayed set since.
+
+Every property of section 2 is checked with the bits changing, and the grant
+bound uses the definition of conflict-free that includes the refusal. The
+properties added are listed below.
+
+=========================================================  ==========  ==========
+Property                                                   Protocol    Pipeline
+=========================================================  ==========  ==========
+A re-keying slice's INCREMENT never joins an entry         yes         yes
+No INCREMENT merges into an entry with a re-keying holder  yes         yes
+An entry allocated by a re-keying slice holds that one     yes         yes
+increment only, while the slice's bit stays set
+=========================================================  ==========  ==========
+
+Cover properties make sure that an INCREMENT is refused for its own slice's
+bit and for a holder's bit, that a bit is set over an entry held by both
+slices, that the walker closes an entry allocated by a re-keying slice, and,
+with four slices, that a conflict-free INCREMENT of a re-keying slice reaches
+the last cycle of its bound.
+
+7.2 Results
+-----------
+
+The configurations are listed below with the results of one run of
+``make rekey-model``.
+
+============================  ======  =====  =======  =========  =========  ===========  ========  ======
+Model                         Slices  Nodes  Entries  Re-keying  States     Rules fired  Time (s)  Result
+============================  ======  =====  =======  =========  =========  ===========  ========  ======
+``lock_protocol``             2       1      2        0, 1       8,152,552  44,066,050   99        pass
+``lock_pipeline``             2       3      3        none       3,560,987  11,959,635   81        pass
+``lock_pipeline_rekey``       2       3      2        0, 1       1,830,290  9,198,262    41        pass
+``lock_pipeline_contention``  4       1      2        0, 1       769,276    4,904,244    46        pass
+============================  ======  =====  =======  =========  =========  ===========  ========  ======
+
+``lock_pipeline`` holds every bit clear at the size of section 3 and reaches
+the same states as the base model. To stay within five minutes the protocol
+model gives two writes and two fetches to child 0 only, and one of each to
+the other children. The re-keying pipeline has two entries, and in the
+contention configuration only slices 0 and 1 re-key.
+
+7.3 Findings and decisions
+--------------------------
+
+No property fails with the refusal as the interface specification states it.
+One point of the model was settled on the way. A first version let each bit
+be set once and cleared once, so that the verifier could still report stuck
+states. It did not report the deadlock of seeded error 4 below (that run
+failed on a cover only), since a clear was always enabled in the state where
+the walker waited for one. The bits are therefore free until the hold rule,
+which finds that deadlock in 1,097 states.
+
+Each model was run once with a seeded error in a copy, and each was caught.
+The counterexamples are listed below.
+
+===  =======================================  ===================  ===========================================================
+No.  Change                                   Model, states        Counterexample
+===  =======================================  ===================  ===========================================================
+1    No holder term in the refusal            protocol, 97,993     Slice 0 sets its bit and allocates an entry for child 0, and
+                                                                   slice 1's INCREMENT for child 1 merges into it.
+2    No requester term in the refusal         protocol, 98,006     Slice 0 sets its bit while slice 1 allocates an entry for
+                                                                   child 1, and slice 0's INCREMENT for child 0 joins it.
+3    A refused INCREMENT allocates            protocol, 97,993     Slice 1's INCREMENT is refused by slice 0's re-keyed entry
+                                                                   and allocates a second open entry of the node.
+4    The walker leaves the head open while a  protocol, 1,097      Slice 0's READ entry is at the head when slice 0's bit is
+     holder re-keys                                                set and held, and nothing moves again (deadlock).
+5    The table sees the bits a cycle late     pipeline with        Slice 0 allocates an entry, its bit is set, and in the next
+                                              re-keying, 700       cycle slice 1's INCREMENT merges into that entry on the old
+                                                                   bits.
+6    Conflict-free without the refusal        contention, 96,744   Slice 0 allocates an entry and sets its bit. Slice 1's
+                                                                   INCREMENT is refused in the next cycle, which the base
+                                                                   definition counts as conflict-free, the round-robin then
+                                                                   serves slices 2 and 0, and slice 1 misses the bound.
+===  =======================================  ===================  ===========================================================
+
+Trace 6 also shows the overtaking of interface specification, section 6.6.
+After the close, slice 2 was picked first and allocated the next entry of the
+node, and slice 0's INCREMENT, refused for its own bit, waited for that entry
+as well.
+
+A bench of its own in the re-key copy
+(``tests/lock_table/lock_table_rekey_tb.sv``, run by
+``make rekey-model-tests``) holds one directed case for each counterexample,
+listed below. It compares the table with its reference in every cycle, as the
+lock table unit bench does. Seeded error 4 lies in the walker, so case 4
+checks the table's side of it, with the bench retiring every entry as the
+walker would.
+
+===  ==============================  ===========================================================================
+No.  Case                            Check
+===  ==============================  ===========================================================================
+1    ``test_rekey_entry_alone``      Slice 0 re-keys and allocates an entry, and slice 1 offers an INCREMENT of
+                                     the node in every cycle until the close. Slice 1 must not merge, the closed
+                                     entry holds slice 0's count only, and slice 1 allocates after the close.
+2    ``test_rekey_no_join``          Slice 1 holds an open entry, and slice 0 sets its bit and offers an
+                                     INCREMENT of the node. It must wait for the close and then allocate an
+                                     entry of its own.
+3    ``test_rekey_no_second_entry``  While a refused INCREMENT waits, the table holds exactly one entry. After
+                                     the close it holds the closed entry and one new open entry.
+4    ``test_rekey_bit_held``         With slice 0's bit held set, three INCREMENTs of one node from slices 0 and
+                                     1 are all granted, and every retired entry has one holder and one count.
+5    ``test_rekey_first_cycle``      The bit is set in the first cycle of another slice's INCREMENT of the held
+                                     node, which must be refused in that cycle. When the bit clears, the
+                                     INCREMENT merges in the first cycle that the table sees the clear.
+6    ``test_rekey_bound``            Slices 0 and 1 re-key and wait on slice 3's open entry. Slice 2's
+                                     INCREMENT of another node is granted within four cycles, the refused ones
+                                     wait longer without tripping the table's grant-bound assertion, and after
+                                     the close only one of them allocates.
+===  ==============================  ===========================================================================
+
+Each case was seen to fail on a copy of the lock table with the matching
+error, which for case 4 is a table that lets no re-keying slice allocate. On
+errors 3 and 6 the table's own assertions (one open entry per node, and the
+grant bound) stop the bench in case 1, before the later cases run.
+
+7.4 Lock table proofs
+---------------------
+
+``make rekey-proofs`` runs three proofs with SBY on the re-key copy, each by
+k-induction with z3. The results below are from one run on a shared machine.
+
+====================  ============================================================  =====  ========  ======
+Proof                 Statement                                                     Depth  Time (s)  Result
+====================  ============================================================  =====  ========  ======
+``bound``             The table's own assertions, the grant bound among them        7      186       pass
+``equivalence``       Table and reference agree at every port and in every state    2      1122      pass
+                      after reset, with the REKEY bits free
+``base_equivalence``  Table with the bits tied to zero and the base table agree at  1      1176      pass
+                      every port and in every state after reset
+====================  ============================================================  =====  ========  ======
+
+``bound`` is the base table's bound proof with the bits free, so the
+four-cycle grant bound holds with the refusal in the definition of
+conflict-free. The two equivalence proofs ran side by side, and the target
+took 22 min 43 s in all.
+
+The two equivalence proofs assert the state match itself, with every entry
+field compared for valid entries only, since entry fields are not reset. The
+table's own assertions are removed there, and an invariant on the open
+entries is proved with the match instead. Against the reference an open entry
+is a valid INCREMENT entry and the only open one of its node, and against the
+base table an open entry is valid.
+
+``make rekey-proofs-wrong`` runs the equivalence proofs on a table with the
+re-key term inverted, and the bound proof on a table whose refused INCREMENT
+allocates. Each failed with a trace from reset, in step 3 for both
+equivalence proofs and in step 4 for the bound.
+
+7.5 Left out
+------------
+
+The re-key variant leaves out the following.
+
+- A second write and fetch of every child but child 0 in the protocol model.
+- Re-keying with three entries in the pipeline model. That size had more than
+  18.7 million states after 500 s with both bits free.
+- Slices 2 and 3 re-keying in the contention configuration.
+- Progress of a refused INCREMENT. The models find deadlocks, not
+  starvation, and do not check the limit of six overtakes in the interface
+  specification, section 6.6.
+- The register port's handshake. A write is a change of the bits between two
+  cycles.
