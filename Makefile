@@ -211,6 +211,8 @@ pictures:
 include flow/signoff.mk
 include flow/eco.mk
 include eco/rekey.mk
+include eco/rekey_formal.mk
+include eco/rekey_eco.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
