@@ -206,9 +206,73 @@ the trunk's delay buffers, so the insertion can fall only with a faster
 trunk to the outer slices (seven buffers over 365 um) and a shallower
 register tree in the band.
 
-7. Not done
+7. The sixth and seventh passes' trees
+======================================
+
+The fifth pass's tree was traced from the clock port to its latest, median
+and 10th-percentile registers on its database after the tree (SS, clock
+wires at the resistance of M5). Its clock port drove 44 fF, 30 fF of it
+wire, to the trunks' first buffers and the tree's roots up to 75 um from the
+pin, and sign-off drives every input with a BUFx4, so the first buffers saw
+the clock 70 to 103 ps late with 185 to 206 ps of slew. Behind them the tree
+builder had put chains of 7 to 13 delay buffers to balance the clock gates'
+trees, whose deepest branch (the memory chain's first stage, 302 registers
+over 120 um) set the band's insertion. The band's registers stood at 591,
+622 and 658 ps (10th, 50th and 90th percentile) and up to 687 ps.
+
+From the sixth pass (flow of d8abcc5) one SLVT BUFx16f at the clock pin
+drives the trunks and the roots, and the tree and the trunks are built of
+SLVT buffers. The seventh pass (ea4a9c1) also puts SLVT delay buffers at
+the slice pins and moves band registers more than 35 ps from the median to
+a nearby leaf of the same clock gate's tree. Figures are the flow's own
+estimates at SS after the tree:
+
+==================================  ===============  ===============  ===============
+Figure                              Fifth pass       Sixth pass       Seventh pass
+==================================  ===============  ===============  ===============
+Clock pin to the first buffers      70 to 103 ps     32 ps            32 ps
+Slice pins (after delay buffers)    not read         284 to 297 ps    not read
+Band registers, mean                622.2 ps         473.2 ps         452.8 ps
+Band registers, 1% to 99%           not read         430 to 515 ps    403 to 480 ps
+Band registers, all                 up to 687 ps     382 to 563 ps    388 to 544 ps
+Registers moved to a nearer leaf    5                7                4 and 91
+Hold buffers after the tree         9,388            6,224            5,815
+==================================  ===============  ===============  ===============
+
+The band's outliers come from registers far from any leaf of their own
+clock gate's tree (the latest, 87 um from its leaf in the sixth pass, has no
+other leaf of the ungated trees within 60 um) and from the clock gates'
+trees themselves. With the slices' own spread of about 67 ps, the whole
+engine would span about 150 ps at SS, against the 100 ps limit.
+
+The hold buffers after the sixth pass's tree were traced from each chain's
+driver to its load and counted by the units at both ends (5,814 in the
+database after the tree, against 8,713 in the fifth pass's):
+
+===================================  ============  ============
+Driver unit to load unit             Fifth pass    Sixth pass
+===================================  ============  ============
+memory chain to memory chain         1,863         1,245
+top-level nets into the memory chain 947           317
+crypto arbiter internal              507           515
+shared walker internal               387           313
+root node internal                   348           235
+MAC unit internal                    262           204
+top-level nets into slices 0 to 3    664           285
+lock table internal                  196           103
+===================================  ============  ============
+
+Most of them sit on paths between registers of one unit under different
+clock gates, whose trees arrive up to 60 ps apart, and on the memory
+chain's stages, which span the band under the slices. The faster and better
+balanced tree of the sixth pass removed a third of them. The rest pays for
+the spread of the clock gates' trees, which the tree builder balances only
+on average.
+
+8. Not done
 ===========
 
-The register tree's depth at the top, the hold buffers of both levels and
-the clock gates' early arrival are open. They are measured by the clock tree
-check on the routed layouts (runs/signoff.rst).
+The flat clock tree check and sign-off have not been run on the sixth or
+seventh pass, whose routes are not finished (runs/routing.rst, section 10).
+The band's outliers and the clock gates' tree spread are open, and so is
+the register tree's skew against 100 ps across the hierarchy.

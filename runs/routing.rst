@@ -448,7 +448,70 @@ and mapping the entry logic without the gates of five to seven pins; neither
 was tried. The band's west and east thirds also leave room to spread the
 band's whole middle, not only the lock table.
 
-10. Not done
+10. Sixth pass: the lock table in gates of few pins
+===================================================
+
+The sixth pass (flow of d8abcc5 and later, variant ``s6``) maps the lock
+table without gates of four or more inputs other than the 2x2 AND-OR gates
+(``SYNTH_SPARSE_MODULES`` in ``flow/ite/config.mk``). Synthesis gave 45,985
+logic cells for the top (43,766 before); the lock table's OA33 (378), OR4
+(353), AND4 (352), OA211 (260), OR5 (197) and AND5 (94) gave way to AND3
+(653), AO21 (622), NAND2 (471), OR3 (450), OAI21 (430), OA22 (390) and AO22
+(360). The same synthesis names registers before the purge, so the shared
+walker's line level flops now carry their own names, and keeps the re-key
+change's nets whole.
+
+The router's pin access step alone is no judge of a mapping: on the fifth
+pass's placement it reported no pin without an access point (185,792 pins,
+``pin_access`` on three threads, 5 min 49 s), although the detailed route
+left 381 violations there.
+
+Placement (four threads, 06:19): the lock table's 7,147 cells settled at x
+353 to 456 um and y 64 to 96 um (2 to 98%), west of the 46 um box and under
+the two inner slices, at 44 to 59% of each 10 um bin. With ideal clocks the
+lock loop kept 130 ps of setup slack at SS (entry_node to entry_open through
+the comparators), and the worst setup path of the band was -30.2 ps on the
+memory chain. The tree and its repair (twelve threads, 11 min) left +1.7 ps
+of setup and +5.0 ps of hold with 6,224 hold buffers (9,388 in the fifth
+pass).
+
+The first global route held back 45% of M2 and 25% of M3 over the lock
+table's box by a region adjustment. Its box reached into the slices, and
+every edge there without capacity underflowed the router's reduction
+(``GRT-0114 Underflow in reduce: cap, reducedCap: 0, 65533``), so M2 and M3
+showed 409% and 334% more resources than they had. With the box stopped at
+the slices' keep-out the resources were right (M2 29.4% and M3 26.4% held
+back in all), but the route had not converged after its 30 extra iterations
+and started another 30 after dropping a clock net's rule (``GRT-0273``); it
+was stopped after 55 minutes. The lock table now lies at the top of the band,
+where the west-to-east buses run, and holding back M2 there takes their
+tracks. The region adjustment was taken out (e666b32), and the global route
+was run again with a quarter of M2 held back across the band, as in the
+fifth pass. That route did not converge either: after its 30 extra
+iterations and 30 more without the clock nets' rules it stopped with an
+overflow of 70 (65 on M4), and 11 of the last report's congested edges name
+the lock table's nets, at x 430 to 440 um and y 60 to 75 um.
+
+=========  ========  ========  ========  ======================
+Layer      Resource  Demand    Usage     Overflow
+=========  ========  ========  ========  ======================
+M2         1943943   529954    27.26%    1
+M3         2472041   420448    17.01%    0
+M4         2547140   791413    31.07%    65
+M5         1903210   195576    10.28%    1
+M6         1943064   591785    30.46%    3
+M7         1263844   7509      0.59%     0
+=========  ========  ========  ========  ======================
+
+The fifth pass's lock table stood east of this one, above the way-1 data
+SRAMs, and its global route converged after 10 iterations with the same
+settings. The box that moved the table west (``flow/ite/lock_room.tcl``)
+was made for the gates of many pins; with the table in gates of few pins, a
+placement without the box was started (variant ``s8``), and the sixth pass's
+global route was run once more with ``-allow_congestion``, so that its
+detailed route can show how the lock table's small gates route.
+
+11. Not done
 ============
 
 Neither pass of the top routed clean. The fourth pass's route (566

@@ -62,3 +62,8 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 01:33,ite,global route (fifth pass; 46 um box),bb36d06 with the flow of 0111224,global route,1.0,0.0,-3.0,0,,750.816 x 213.570,,converged after 10 congestion iterations; hold -3.0 ps on u_lock_table/pointer[3]/SI; 72 hold buffers
 2026-12-27 01:56,ite,global route (86 um box; room2),bb36d06 with the flow of 0111224,global route,,,,33,,750.816 x 213.570,,GRT-0116 after 30 congestion iterations: 30 of the overflow on M4 between x 440 and 470 um where the band's buses cross the spread lock table
 2026-12-27 04:48,ite,detailed route (fifth pass; lock room 46 um box; 12 threads; stopped in pass 12),bb36d06 with the flow of 0111224,detailed route,,,,,381,750.816 x 213.570,,41865 13546 12552 3228 2024 1353 962 802 687 626 381 after passes 1 to 11; the sixth pass's 1353 markers all within x 440 to 500 and y 50 to 90 um where the lock table moved; stopped to land; no database written
+2026-12-27 06:19,ite,sixth pass placement (lock table in gates of at most three inputs; variant s6),bb36d06 with the flow of d8abcc5,placement,-30.2,,-14.4,,,750.816 x 213.570,,ideal clocks at SS and FF with placement parasitics; lock table x 353 to 456 um y 64 to 96 um at 44 to 59% of each 10 um bin; lock loop +130 ps; 45985 logic cells after synthesis
+2026-12-27 06:30,ite,sixth pass clock tree and repair (SLVT tree; buffer at the clock pin),bb36d06 with the flow of d8abcc5,clock tree,1.7,0.0,5.0,,,750.816 x 213.570,,band registers at 473.2 ps mean (622.2 in the fifth pass); slices 2 6 6 1 delay buffers; 6224 hold buffers (9388)
+2026-12-27 07:04,ite,sixth pass global route with M2 45% and M3 25% held back over the lock table,bb36d06 with the flow of d8abcc5,global route,,,,,,750.816 x 213.570,,first try underflowed (GRT-0114) where the box reached into the slices; clipped box not converged after 30 extra iterations; stopped after 55 min
+2026-12-27 08:28,ite,sixth pass global route without the region adjustment,bb36d06 with the flow of e666b32,global route,,,,70,,750.816 x 213.570,,GRT-0116 after 30 extra iterations and 30 more without the clock rules; 65 of the overflow on M4; congested edges at the lock table (x 430 to 440 um y 60 to 75 um)
+2026-12-27 08:29,ite,seventh pass clock tree (holder masks kept; SLVT delay buffers; registers balanced to the median; variant s7),bb36d06 with the flow of ea4a9c1,clock tree,2.5,0.0,5.0,,,750.816 x 213.570,,band registers 452.8 ps mean; 1% to 99% 403 to 480 ps, all 388 to 544 ps at SS by the flow's estimate; 91 registers moved; 5815 hold buffers
