@@ -136,14 +136,25 @@ check-scan:
 # ==============================================================================
 # Sign-off of every level
 # ==============================================================================
-# The partition first: the top's run reads its verdict, GDS and views. Every
-# step runs, and the target fails at the end if one did.
-.PHONY: signoff signoff-ite_slice signoff-ite
+# The partition's sign-off runs beside the top's flow, which needs only the
+# partition's routed views. The top's sign-off, the re-key revision's ECO and
+# sign-off and the scripts follow. Every step runs, and the target fails at
+# the end if one did. Thread counts are pinned: the top's tree and routes take
+# twelve, and each sign-off run takes SIGNOFF_JOBS tools at a time.
+SIGNOFF_JOBS ?= 3
+
+.PHONY: signoff signoff-ite_slice signoff-ite signoff-ite_eco
 signoff:
-	$(MAKE) --no-print-directory -k signoff-ite_slice signoff-ite check-targets check-scan
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-ite_slice build/ite/final.stamp || status=1; \
+	$(MAKE) --no-print-directory -k signoff-ite signoff-ite_eco check-targets check-scan || status=1; \
+	exit $$status
 
 signoff-ite_slice: build/ite_slice/final.stamp
-	signoff run signoff/ite_slice.toml --record
+	signoff run signoff/ite_slice.toml --record -j $(SIGNOFF_JOBS)
 
-signoff-ite: signoff-ite_slice build/ite/final.stamp signoff/ite_bumps.toml
-	signoff run signoff/ite.toml --record
+signoff-ite: build/ite/final.stamp signoff/ite_bumps.toml
+	signoff run signoff/ite.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-ite_eco: build/rekey/eco.stamp
+	signoff run signoff/ite_eco.toml --record -j $(SIGNOFF_JOBS)
