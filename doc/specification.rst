@@ -545,24 +545,23 @@ gives each lock table cell one free site on either side
 (``flow/ite/padding.tcl``), about a fifth more width for the table. The
 fourth pass's detailed route still left its violations there, between the
 entry logic's gates of four to seven pins (runs/routing.rst, section 7), so
-the corner needs more than that padding. From the fifth pass, the global
-placement also sees a partial placement blockage over the lock table's area
-(``flow/ite/lock_room.tcl``), which holds 35% of a box from 46 um west to
-44 um east of the way-1 data SRAM's pin edge as taken. Inside the box the
-lock table's cells fill 30 to 34% of each 10 um bin (44 to 57% before); a
-box reaching 86 um west spread the table further, but the band's buses then
-overflowed the global route where they cross it (runs/routing.rst, section
-9).
+the corner needs more than that padding. The fifth and sixth passes also
+held a share of a box over the lock table's area as taken in the global
+placement (a partial placement blockage), which spread the table but moved
+it west, and the violations moved with it (runs/routing.rst, section 9).
 
 Both passes' last violations followed the lock table's gates of four to seven
 pins (OA33, AND4, OR4, OA211 and larger), while its two-input gates routed
 clean at a higher density. From the sixth pass the lock table is mapped to
 gates of at most three inputs and the 2x2 AND-OR gates (``flow/ite/config.mk``),
-which adds about 2,200 cells to the top. The lock table then settled at the
-band's top (x 353 to 456 um, y 64 to 96 um), under the west-to-east buses. A
-global route that held back 45% of M2 and 25% of M3 over its area did not
-converge, since it took the buses' tracks there (runs/routing.rst, section
-10), so the global router holds back M2 evenly as before.
+which adds about 2,200 cells to the top. With the box, the table then settled
+at the band's top (x 353 to 456 um, y 64 to 96 um) under the west-to-east
+buses, and the global route did not converge, with or without 45% of M2 and
+25% of M3 held back over it (runs/routing.rst, section 10). From the eighth
+pass the box is gone: the table stands above the way-1 data SRAMs (x 427 to
+543 um, y 51 to 82 um) at no more than 48% of any 10 um bin, and the global
+route converged with no overflow, with a quarter of M2 held back across the
+band.
 
 The top's macros are the following.
 

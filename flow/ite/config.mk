@@ -13,13 +13,14 @@ include flow/backend.mk
 # three inputs and the 2x2 AND-OR gates: in the fourth and fifth passes the
 # detailed route's last violations followed its OA33, AND4, OR4 and OA211
 # gates (378, 352, 353 and 260 of its 8,700 cells), while its two-input gates
-# routed clean at a higher density. The merge term's nets and the register
-# port's access and read value stay whole for the re-key change.
+# routed clean at a higher density. The re-key change gates the lock table's
+# merge term, whose cone is therefore synthesized as a module of its own
+# (lock_table_handles), and reads the register port's access.
 export SYNTH_NAME_EARLY          = 1
 export SYNTH_SPARSE_MODULES      = lock_table*
 export SYNTH_SPARSE_DONT_USE     = AND4x* AND5x* OR4x* OR5x* *211x* *221x* *222x* AO3* OA3*
-export SYNTH_KEEP_NETS           = lock_table*/pick lock_table*/merge_ok lock_table*/entry_merge \
-                                   reg_port*/access reg_port*/read_value
+export SYNTH_HANDLE_NETS         = lock_table*/pick,merge_ok,entry_merge
+export SYNTH_KEEP_NETS           = reg_port*/access
 
 # The band's register tree took 590 to 690 ps at SS in the fifth pass, and
 # the slices were delayed to it. Its buffers are SLVT, which are about a
@@ -37,11 +38,12 @@ export PRE_FLOORPLAN_TCL         = $(DESIGN_DIR)/keep.tcl
 export POST_FLOORPLAN_TCL        = $(DESIGN_DIR)/post_floorplan.tcl
 export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 
-# The lock table's cells keep a site of room on either side (padding.tcl),
-# and a lower density over its area in the global placement (lock_room.tcl).
+# The lock table's cells keep a site of room on either side (padding.tcl).
+# A lower density over its area (a partial blockage in the fifth and sixth
+# passes) moved the table under the band's buses once it was mapped to gates
+# of few pins, and the sixth pass's global route did not converge; placed
+# without it, the eighth pass's converged with no overflow.
 export PRE_DETAIL_PLACE_TCL      = $(DESIGN_DIR)/padding.tcl
-export PRE_GLOBAL_PLACE_TCL      = $(DESIGN_DIR)/lock_room.tcl
-export POST_GLOBAL_PLACE_TCL     = $(DESIGN_DIR)/lock_room_end.tcl
 
 # ==============================================================================
 # Sources
