@@ -6,11 +6,36 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Nets that a later ECO finds by name stay whole through mapping
+# Nets that a later ECO reads stay whole through mapping
 if {[info exists ::env(SYNTH_KEEP_NETS)]} {
   foreach net $::env(SYNTH_KEEP_NETS) {
     select -assert-min 1 $net
     setattr -set keep 1 $net
+  }
+}
+
+# ==============================================================================
+# Handles
+# ==============================================================================
+# A net that a later ECO gates (SYNTH_HANDLE_NETS, module/net,net) must reach
+# every load that the RTL gives it. Kept alone, it does not: the mapper may
+# build its function again beside it, and the register passes may fold it
+# into an enable or a reset. Its input cone, back to registers and ports,
+# therefore moves to a module of its own before any optimization, and every
+# load takes it from that module's output port. The wires are split to bits
+# first, since a wire driven on both sides of the cut would become a port of
+# one direction.
+if {[info exists ::env(SYNTH_HANDLE_NETS)]} {
+  foreach group $::env(SYNTH_HANDLE_NETS) {
+    lassign [split $group /] module nets
+    set wires [lmap net [split $nets ,] {string cat $module/w:$net}]
+    select -assert-mod-count 1 {*}$wires
+    setattr -set keep 1 {*}$wires
+    select -set cone {*}$wires {*}[lrepeat [expr {[llength $wires] - 1}] %u] {%ci*:-[Q]}
+    splitnets $module
+    set handle_module [string trim $module *]_handles
+    submod -name $handle_module @cone
+    select -assert-count 1 $module/c:$handle_module
   }
 }
 
@@ -88,6 +113,29 @@ hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# The driver of each kept net and handle takes its name (access_driver,
+# entry_merge[3]_driver), so that the ECO finds the net after the placement
+# has renamed it.
+set anchors {}
+if {[info exists ::env(SYNTH_KEEP_NETS)]} {
+  foreach net $::env(SYNTH_KEEP_NETS) {
+    lappend anchors [lindex [split $net /] 0] [lindex [split $net /] 1]
+  }
+}
+if {[info exists ::env(SYNTH_HANDLE_NETS)]} {
+  foreach group $::env(SYNTH_HANDLE_NETS) {
+    lassign [split $group /] module nets
+    foreach net [split $nets ,] {
+      lappend anchors [string trim $module *]_handles $net
+    }
+  }
+}
+foreach {module net} $anchors {
+  select -set drivers $module/w:$net "$module/w:$net\\\[*" %u %ci2 $module/c:* %i
+  select -assert-min 1 @drivers
+  yosys rename -wire -suffix _driver @drivers
+}
 
 # ==============================================================================
 # Reports and netlist
