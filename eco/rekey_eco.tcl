@@ -4,7 +4,9 @@
 
 # Runs in the flow's environment (make run), on files that eco/rekey_eco.mk
 # names in REKEY_* variables. Every object is found by query, and a missing
-# one stops the stage before any edit.
+# one stops the stage before any edit. An input without detailed routes (a
+# placed or tree database, for a trial) is edited and legalized but not
+# routed, and its timing is estimated from the placement.
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] rekey_query.tcl]
 
@@ -14,13 +16,11 @@ set chains_in  $::env(REKEY_CHAINS_IN)
 set chains_out $::env(REKEY_CHAINS_OUT)
 set report     $::env(REKEY_REPORT)
 set drc_report $::env(REKEY_DRC)
-source $::env(REKEY_NAMES)
 
 set hosts   4
 set entries 16
+set scope   u_lock_table/lock_table_handles
 set route_iterations [expr {[env_var_exists_and_non_empty REKEY_ROUTE_ITERATIONS] ? $::env(REKEY_ROUTE_ITERATIONS) : 4}]
-set route_rounds     [expr {[env_var_exists_and_non_empty REKEY_ROUTE_ROUNDS] ? $::env(REKEY_ROUTE_ROUNDS) : 4}]
-set route_fence      [expr {![env_var_exists_and_non_empty REKEY_ROUTE_FENCE] || $::env(REKEY_ROUTE_FENCE)}]
 
 # ==============================================================================
 # Database and timing
@@ -31,6 +31,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set corners [expr {[env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : {}}]
+set routed [expr {[file exists [file rootname $input].spef] && [design_is_routed]}]
 
 proc rekey_read_spef {spef} {
   if {[llength $::corners] == 0} {
@@ -39,6 +40,14 @@ proc rekey_read_spef {spef} {
   }
   foreach corner $::corners {
     log_cmd read_spef -corner $corner $spef
+  }
+}
+
+proc rekey_parasitics {spef} {
+  if {$::routed} {
+    rekey_read_spef $spef
+  } else {
+    log_cmd estimate_parasitics -placement
   }
 }
 
@@ -83,6 +92,12 @@ foreach name {u_reg_port/core_rdata[1] u_reg_port/reg_rdata[1]} {
   }
 }
 
+# With REKEY_BREAK set, entry_merge[0]'s function is built a second time for
+# one of its loads, and the stage must stop here.
+if {[env_var_exists_and_non_empty REKEY_BREAK] && $::env(REKEY_BREAK)} {
+  rekey_break_handle [rekey_handle $scope "u_lock_table/entry_merge\[0\]"]
+}
+
 # Every object the ECO needs is looked up before any edit. What is missing
 # or unusable is collected, written to the report, and stops the stage.
 set blockers {}
@@ -94,58 +109,34 @@ proc rekey_need {script} {
   return 1
 }
 
-# Lock table. pick, merge_ok and entry_merge are kept whole by synthesis, and
+# Lock table. The merge term's nets are the outputs of the table's handle
+# module, each found by its driver (eco/rekey_query.tcl). A gated net must
+# still reach exactly the registers that it decides: the entry's 32 count
+# and 4 holder flops for entry_merge[e], the grant flop for merge_ok[s]. A
+# repair that cloned its driver would leave some of them off the net.
 # entry_holders[4 * entry + host] is one flop a bit, whose QN holds its
-# complement. Each kept net must reach every register that the merge term
-# decides: the entry's count and holder flops for entry_merge[e], grant[s]
-# for merge_ok[s]. Synthesis may build a kept net's function a second time
-# for some of its loads, and gating the net would then miss them.
+# complement.
 for {set host 0} {$host < $hosts} {incr host} {
-  rekey_need {set pick($host) [rekey_net "u_lock_table/pick\[$host\]"]}
-  if {[rekey_need {set merge_ok($host) [rekey_net "u_lock_table/merge_ok\[$host\]"]}]} {
-    rekey_need {rekey_check_loads "u_lock_table/merge_ok\[$host\]" $merge_ok($host)}
-    set grant "u_lock_table/grant_q\[$host\]"
-    if {![rekey_has_register $grant]} {
-      set grant "u_lock_table/grant\[$host\]"
-    }
-    rekey_need {rekey_check_reach $merge_ok($host) [list $grant]}
+  rekey_need {set pick($host) [rekey_handle $scope "u_lock_table/pick\[$host\]"]}
+  if {[rekey_need {set merge_ok($host) [rekey_handle $scope "u_lock_table/merge_ok\[$host\]"]}]} {
+    rekey_need {rekey_check_reach "u_lock_table/merge_ok\[$host\]" $merge_ok($host) [list [rekey_grant_register $host]]}
   }
 }
-set holders_missing 0
 for {set entry 0} {$entry < $entries} {incr entry} {
-  rekey_need {set valid($entry) [rekey_register "u_lock_table/entry_valid\[$entry\]"]}
-  set registers {}
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend registers "u_lock_table/entry_count\[[expr {32 * $entry + $bit}]\]"
-  }
   for {set host 0} {$host < $hosts} {incr host} {
-    set bit [expr {$hosts * $entry + $host}]
-    if {[rekey_has_register "u_lock_table/entry_holders\[$bit\]"]} {
-      set holder($entry,$host) [rekey_register "u_lock_table/entry_holders\[$bit\]"]
-      set holder_n($entry,$host) [rekey_pin_net $holder($entry,$host) QN]
-      lappend registers "u_lock_table/entry_holders\[$bit\]"
-    } else {
-      incr holders_missing
-    }
+    rekey_need {set holder_n($entry,$host) \
+      [rekey_pin_net [rekey_register "u_lock_table/entry_holders\[[expr {$hosts * $entry + $host}]\]"] QN]}
   }
-  if {[rekey_need {set entry_merge($entry) [rekey_net "u_lock_table/entry_merge\[$entry\]"]}]} {
-    rekey_need {rekey_check_loads "u_lock_table/entry_merge\[$entry\]" $entry_merge($entry)}
-    rekey_need {rekey_check_reach $entry_merge($entry) $registers}
+  set name "u_lock_table/entry_merge\[$entry\]"
+  if {[rekey_need {set entry_merge($entry) [rekey_handle $scope $name]}]} {
+    rekey_need {rekey_check_reach $name $entry_merge($entry) [rekey_entry_registers $entry $hosts]}
   }
 }
 
-# The base reads the holders only at head_holders, which the top leaves
-# open, so the floorplan's dead logic removal can take the holder flops out.
-if {$holders_missing > 0} {
-  lappend blockers "rekey_eco: $holders_missing of [expr {$hosts * $entries}] u_lock_table/entry_holders flops\
- are not in the layout (head_holders has no load at the top, and the floorplan removes dead logic)"
-}
-
-# Register port
-rekey_need {set access [rekey_net u_reg_port/access]}
-if {[rekey_need {set read_value0 [rekey_net "u_reg_port/read_value\[0\]"]}]} {
-  rekey_need {rekey_check_loads "u_reg_port/read_value\[0\]" $read_value0}
-}
+# Register port. access is read as it stands. The read-back of bit 0 goes in
+# at core_rdata[0]'s D pin, so the register's existing read mux is left as
+# synthesis built it.
+rekey_need {set access [rekey_handle u_reg_port u_reg_port/access]}
 for {set bit 0} {$bit < 12} {incr bit} {
   rekey_need {set address_n($bit) [rekey_pin_net [rekey_register "u_reg_port/hold_addr\[$bit\]"] QN]}
 }
@@ -153,7 +144,7 @@ rekey_need {set write_held_n [rekey_pin_net [rekey_register u_reg_port/hold_writ
 for {set host 0} {$host < $hosts} {incr host} {
   rekey_need {set data_n($host) [rekey_pin_net [rekey_register "u_reg_port/hold_wdata\[$host\]"] QN]}
 }
-rekey_need {set core_reset [rekey_net core_reset_n]}
+rekey_need {set core_reset [rekey_inverse [rekey_pin_net [rekey_register u_core_reset/reset_out_n] QN]]}
 rekey_need {set core_template [rekey_register "u_reg_port/core_rdata\[0\]"]}
 rekey_need {set reg_template [rekey_register "u_reg_port/reg_rdata\[0\]"]}
 foreach bit {1 2 3} {
@@ -186,9 +177,11 @@ foreach inst [$block getInsts] {
 if {[llength $spare_flops] < $hosts} {
   lappend blockers "rekey_eco: [llength $spare_flops] free spare flops, $hosts needed"
 }
-set spare_flops [lsort -dictionary $spare_flops]
-set rekey_spare_place [list [expr {$sx / $spare_count}] [expr {$sy / $spare_count}]]
-set rekey_spare_reach [expr {40 * $dbu}]
+if {$spare_count > 0} {
+  set spare_flops [lsort -dictionary $spare_flops]
+  set rekey_spare_place [list [expr {$sx / $spare_count}] [expr {$sy / $spare_count}]]
+  set rekey_spare_reach [expr {40 * $dbu}]
+}
 
 rekey_need {set core_clock [rekey_clock_root [rekey_pin_net $core_template CLK]]}
 rekey_need {set reg_clock [rekey_clock_root [rekey_pin_net $reg_template CLK]]}
@@ -207,10 +200,10 @@ if {[llength $blockers] > 0} {
   error "rekey_eco: [llength $blockers] objects missing or unusable, listed in $report"
 }
 
-# The base's timing, from its own parasitics
+# The base's timing, from its own parasitics or the placement's estimate
 log_cmd read_sdc [file rootname $input].sdc
 set_propagated_clock [all_clocks]
-rekey_read_spef [file rootname $input].spef
+rekey_parasitics [file rootname $input].spef
 set timing_lines {}
 rekey_timing before
 
@@ -247,11 +240,13 @@ proc rekey_cells {} {
 log_cmd remove_fillers
 set pins_before  [rekey_net_pins]
 set cells_before [rekey_cells]
-source $::env(FASTROUTE_TCL)
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {$routed} {
+  source $::env(FASTROUTE_TCL)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  log_cmd global_route -start_incremental
 }
-log_cmd global_route -start_incremental
 
 # The route settings also pad the lock table's cells, and some of the base's
 # repair buffers there sit closer than that, so the placer's final check
@@ -270,13 +265,13 @@ set address_low  [rekey_gate AND5x1_ASAP7_75t_L rekey_address_low $port_place \
   [list A $address_n(0) B $address_n(1) C $address_n(2) D $address_n(3) E $address_n(4)]]
 set address_high [rekey_gate AND5x1_ASAP7_75t_L rekey_address_high $port_place \
   [list A $address_n(5) B $address_n(7) C $address_n(8) D $address_n(9) E $address_n(10)]]
-set zero_n  [rekey_gate NAND3x1_ASAP7_75t_L rekey_address_zero_n $port_place \
+set zero_n     [rekey_gate NAND3x1_ASAP7_75t_L rekey_address_zero_n $port_place \
   [list A $address_low B $address_high C $address_n(11)]]
-set hit_n   [rekey_gate OR2x2_ASAP7_75t_L rekey_hit_n $port_place [list A $zero_n B $address_n(6)]]
-set written [rekey_gate NOR3x1_ASAP7_75t_L rekey_written $port_place \
-  [list A $zero_n B $address_n(6) C $write_held_n]]
-set write   [rekey_gate AND2x2_ASAP7_75t_L rekey_write $port_place [list A $written B $access]]
-set write_n [rekey_gate NAND2x1_ASAP7_75t_L rekey_write_n $port_place [list A $written B $access]]
+set hit        [rekey_gate NOR2x1_ASAP7_75t_L rekey_hit $port_place [list A $zero_n B $address_n(6)]]
+set read_hit_n [rekey_gate NAND2x1_ASAP7_75t_L rekey_read_hit_n $port_place [list A $hit B $access]]
+set read_hit   [rekey_gate INVx1_ASAP7_75t_L rekey_read_hit $port_place [list A $read_hit_n]]
+set write      [rekey_gate NOR2x1_ASAP7_75t_L rekey_write $port_place [list A $read_hit_n B $write_held_n]]
+set write_n    [rekey_gate INVx1_ASAP7_75t_L rekey_write_n $port_place [list A $write]]
 
 set reset_n [rekey_nearest_copy $core_reset $rekey_spare_place]
 for {set host 0} {$host < $hosts} {incr host} {
@@ -295,12 +290,10 @@ for {set host 0} {$host < $hosts} {incr host} {
 # ==============================================================================
 # Merge term
 # ==============================================================================
-# entry_merge'[e] = entry_merge[e] & AND over h of (~holder[e][h] | free[h]),
-# free[h] = ~R[h] & ~picked_rekey, picked_rekey = |(pick & R). With the
-# picked request's re-key bit clear, the product is the RTL's
-# ~|(entry_holders[e] & rekey). With it set, the product asks for an entry
-# without holders, and an open entry always has one, so the merge is refused
-# as the RTL refuses it.
+# The revision's lock table in gates: entry_join[e] = entry_merge[e] & AND
+# over h of (~entry_holders[e][h] | rekey_free[h]), with rekey_free[h] =
+# ~R[h] & ~picked_rekey and picked_rekey = |(pick & R), and merge_any, the
+# OR of entry_join, in place of every merge_ok[s].
 for {set host 0} {$host < $hosts} {incr host} {
   set rekey($host) [rekey_gate INVx1_ASAP7_75t_L rekey_true_$host $rekey_spare_place [list A $rekey_n($host)]]
 }
@@ -334,8 +327,7 @@ for {set entry 0} {$entry < $entries} {incr entry} {
   }
 }
 
-# merge_ok[s] is read only where slice s is picked, and the picked request's
-# merge target is one-hot, so every merge_ok[s] becomes |entry_merge'.
+# Every load of merge_ok[s] moves to merge_any
 set ok_place [rekey_mean_place [lmap host {0 1 2 3} {set merge_ok($host)}]]
 set groups {}
 for {set group 0} {$group < 4} {incr group} {
@@ -358,30 +350,28 @@ foreach iterm $ok_loads {
 # ==============================================================================
 # Read-back
 # ==============================================================================
-# read_value'[h] = read_value[h] | (hold_addr == 0x040) & R[h]. Bit 0 joins
-# the existing ENABLE bit. Bits 1 to 3 read zero in the base, which has no
-# register for them: each gets a core_rdata flop and a register-side flop
+# core_rdata[h] next = access ? read_value[h] | hit & R[h] : core_rdata[h].
+# Bit 0 is gated at its flop's D pin: D | read_hit & R[0] equals it, since
+# the old D holds the flop where access is low. Bits 1 to 3 read zero in the
+# base, which has no register for them: each gets a core_rdata flop with
+# D = read_hit & R[h] | ~access & core_rdata[h], and a register-side flop
 # whose gates copy bit 0's, and its port leaves the tie.
 set read_place [rekey_centre $core_template]
-set rekey_read0 [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_0 $read_place [list A $hit_n B $rekey_n(0)]]
-set value0 [rekey_new_net rekey_read_value_0]
-set value_loads [rekey_loads $read_value0]
-rekey_gate OR2x2_ASAP7_75t_L rekey_value_0 $read_place [list A $read_value0 B $rekey_read0 Y $value0]
-foreach iterm $value_loads {
-  $iterm disconnect
-  $iterm connect $value0
-}
+set core_d     [rekey_pin_net $core_template D]
+set value0     [rekey_new_net rekey_read_value_0]
+rekey_gate AO21x1_ASAP7_75t_L rekey_read_0 $read_place [list A1 $read_hit A2 $rekey(0) B $core_d Y $value0]
+[$core_template findITerm D] disconnect
+[$core_template findITerm D] connect $value0
 
-# Leaves of the templates' cones: the flop's own QN (maybe through an
-# inverter), its source, and shared nets such as the enable, kept as they are
-set core_d    [rekey_pin_net $core_template D]
-set core_qn   [rekey_pin_net $core_template QN]
-set reg_d     [rekey_pin_net $reg_template D]
-set reg_qn    [rekey_pin_net $reg_template QN]
-set core_cone [rekey_cone $core_d [list [$read_value0 getName] [$value0 getName]]]
-set reg_cone  [rekey_cone $reg_d {}]
-if {[llength $core_cone] == 0 || [llength $reg_cone] == 0} {
-  error "rekey_eco: no gates before the read data registers' D pins"
+# The register-side cone of bit 0, back to its leaves: the flop's own QN
+# (maybe through an inverter), core_rdata[0], and shared nets such as the
+# enable, kept as they are
+set core_qn  [rekey_pin_net $core_template QN]
+set reg_d    [rekey_pin_net $reg_template D]
+set reg_qn   [rekey_pin_net $reg_template QN]
+set reg_cone [rekey_cone $reg_d {}]
+if {[llength $reg_cone] == 0} {
+  error "rekey_eco: no gates before u_reg_port/reg_rdata\[0\]'s D pin"
 }
 
 # Nets of a cone that carry the template's own output: QN, or QN inverted
@@ -427,17 +417,13 @@ set core_flops {}
 set reg_flops  {}
 set ties       {}
 foreach bit {1 2 3} {
-  set value [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_$bit $read_place [list A $hit_n B $rekey_n($bit)]]
-
   set core_flop [rekey_new_cell [rekey_master $core_template] "$core_prefix\\\[$bit\\\]"]
   rekey_place $core_flop $read_place
   set core_flop_qn [rekey_new_net rekey_core_rdata_n_$bit]
   [$core_flop findITerm QN] connect $core_flop_qn
-  set substitute [dict create [$read_value0 getName] $value [$value0 getName] $value]
-  dict for {leaf net} [rekey_same_as [rekey_own_leaves $core_cone $core_qn] $core_flop_qn rekey_core_rdata_$bit $read_place] {
-    dict set substitute $leaf $net
-  }
-  [$core_flop findITerm D] connect [rekey_copy_cone $core_cone $core_d $substitute rekey_core_$bit $read_place]
+  set held [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_held_$bit $read_place [list A $access B $core_flop_qn]]
+  [$core_flop findITerm D] connect \
+    [rekey_gate AO21x1_ASAP7_75t_L rekey_read_$bit $read_place [list A1 $read_hit A2 $rekey($bit) B $held]]
   lappend core_flops $core_flop
 
   # The port takes the flop's true output, which the copied gates read where
@@ -538,79 +524,53 @@ foreach name [concat $moved $rekey_added] {
     }
   }
 }
-set unrouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "rekey_eco: [dict size $touched] nets touched, $unrouted wires removed"
-
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rekey_congestion.rpt
-set guides [dict create]
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} {
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "rekey_eco: [$net getName] has no global route"
-    }
-  } else {
-    dict set guides [$net getName] [rekey_save_guides $net]
-    $net clearGuides
-  }
-}
-
-# Each round routes the touched nets with every other net fenced. A fenced
-# net that a marker names is taken up in the next round: its wires go and
-# its global route comes back. In trials on the base, five of six fenced
-# routes aborted with a double free after their last iteration, so the
-# fence can be left off (REKEY_ROUTE_FENCE=0): one route then takes about
-# the memory of a full route of the top, 20 GB or more.
-set detail_args [list -droute_end_iter $route_iterations -verbose 1]
-foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[env_var_exists_and_non_empty $variable]} {
-    lappend detail_args $flag $::env($variable)
-  }
-}
-set taken_up {}
-for {set round 1} {1} {incr round} {
-  set fenced [expr {$route_fence ? [rekey_fence $touched] : {}}]
-  set route_failed [catch {log_cmd detailed_route -output_drc $drc_report {*}$detail_args} route_message]
-  rekey_unfence $fenced
-  if {$route_failed} {
-    error "rekey_eco: detailed route failed in round $round: $route_message"
-  }
-  set violations [rekey_markers $drc_report]
-  set neighbours {}
-  foreach name [rekey_marker_nets $drc_report] {
-    if {![dict exists $touched $name] && [dict exists $guides $name]} {
-      lappend neighbours $name
-    }
-  }
-  puts "rekey_eco: route round $round, $violations markers, [llength $neighbours] fenced nets named"
-  if {[llength $neighbours] == 0 || $round >= $route_rounds || !$route_fence} {
-    break
-  }
-  foreach name $neighbours {
+if {$routed} {
+  set unrouted 0
+  foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
-    rekey_restore_guides $net [dict get $guides $name]
-    dict set touched $name 1
-    lappend taken_up $name
   }
-}
-if {![design_is_routed]} {
-  error "rekey_eco: unrouted nets after the detailed route"
+  puts "rekey_eco: [dict size $touched] nets touched, $unrouted wires removed"
+
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rekey_congestion.rpt
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "rekey_eco: [$net getName] has no global route"
+      }
+    } else {
+      $net clearGuides
+    }
+  }
+
+  # One plain route, in which the router takes up every routed net as it does
+  # in a full route of the top (over 20 GB at twelve threads). Trials that
+  # fenced the untouched nets as special wiring stayed near 7 GB, but the
+  # router aborted after its last iteration in five runs of six.
+  set detail_args [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
+  foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[env_var_exists_and_non_empty $variable]} {
+      lappend detail_args $flag $::env($variable)
+    }
+  }
+  log_cmd detailed_route {*}$detail_args
+  set violations [rekey_markers $drc_report]
+  if {![design_is_routed]} {
+    error "rekey_eco: unrouted nets after the detailed route"
+  }
+} else {
+  set violations "not routed"
+  puts "rekey_eco: [dict size $touched] nets touched; $input has no detailed routes, so none is made"
 }
 
 # ==============================================================================
 # Fill, supplies and result
 # ==============================================================================
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
+if {$routed && [env_var_exists_and_non_empty FILL_CELLS]} {
   log_cmd filler_placement $::env(FILL_CELLS)
 }
 global_connect
@@ -620,16 +580,18 @@ log_cmd write_db $output
 # Timing from the new wires, extracted in this session after the write,
 # since extraction drops the router's patches
 set spef [file rootname $output].spef
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-rekey_read_spef $spef
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+}
+rekey_parasitics $spef
 rekey_timing after
 
 set path_lines {}
-foreach {label pins} [list "merge_ok'" [get_pins rekey_merged/Y] \
-                           "entry_merge'" [get_pins -of_objects [get_nets rekey_entry_merge_*] -filter "direction == output"]] {
+foreach {label pins} [list "merge_any" [get_pins rekey_merged/Y] \
+                           "entry_join" [get_pins -of_objects [get_nets rekey_entry_merge_*] -filter "direction == output"]] {
   lappend path_lines [format "%-14s worst setup slack through it %s ps" $label [rekey_slack slow -path_delay max -through $pins]]
 }
 report_checks {*}[rekey_scene slow] -path_delay max -through [get_pins rekey_merged/Y] -fields {slew cap fanout} -digits 1
@@ -675,7 +637,7 @@ foreach name $moved {
   puts $channel "  $name"
 }
 puts $channel "Tie cells left in place without a net: [join $ties {, }]"
-puts $channel "Nets rerouted: [dict size $touched], of which [llength $taken_up] untouched nets taken up by the router"
+puts $channel "Nets rerouted: [dict size $touched]"
 puts $channel "Detailed route violations: $violations"
 puts $channel ""
 puts $channel "Flops: clock leaf and scan chain"
@@ -683,7 +645,11 @@ foreach line $flop_lines {
   puts $channel $line
 }
 puts $channel ""
-puts $channel "Timing (setup at [lindex $corners 0], hold at [lindex $corners end]; before: the base's SPEF, after: extracted here)"
+if {$routed} {
+  puts $channel "Timing (setup at [lindex $corners 0], hold at [lindex $corners end]; before: the base's SPEF, after: extracted here)"
+} else {
+  puts $channel "Timing (setup at [lindex $corners 0], hold at [lindex $corners end]; estimated from the placement)"
+}
 foreach line [concat $timing_lines $path_lines] {
   puts $channel "  $line"
 }

@@ -16,99 +16,170 @@ proc rekey_escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# A net by its plain name, or for a kept net that lost its name in the
-# placement, the output of the cell that drove it in the floorplan
-# (eco/rekey_names.tcl fills ::rekey_kept)
-proc rekey_net {name} {
+# ==============================================================================
+# Handles
+# ==============================================================================
+# Synthesis names the driver of every net that the ECO reads or gates after
+# the net (u_lock_table/lock_table_handles/entry_merge[3]_driver), because
+# the placement's repair renames the nets themselves. A handle is found as
+# its driver's output, or by the net's own name in a netlist without them.
+proc rekey_handle {scope name} {
   set block [ord::get_db_block]
+  set net [lindex [split $name /] end]
+  set driver [$block findInst [rekey_escaped "$scope/${net}_driver"]]
+  if {$driver ne "NULL"} {
+    set output [rekey_output_net $driver]
+    if {$output eq "NULL"} {
+      error "rekey_eco: [$driver getName] drives no net"
+    }
+    return $output
+  }
   foreach candidate [list $name [rekey_escaped $name]] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL"} {
-      return $net
+    set found [$block findNet $candidate]
+    if {$found ne "NULL"} {
+      return $found
     }
   }
-  if {[info exists ::rekey_kept($name)]} {
-    lassign $::rekey_kept($name) inst_name pin
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
-      return [[$inst findITerm $pin] getNet]
-    }
-    error "rekey_eco: $name lost its name, and its driver $inst_name/$pin is gone"
-  }
-  error "rekey_eco: no net $name"
+  error "rekey_eco: no driver $scope/${net}_driver and no net $name"
 }
 
-# Every cell that a kept net fed in the floorplan still takes it from the
-# net's driver, through buffers alone. A clone of the driver or a repair
-# that split the loads would leave some of them off the edited net.
-proc rekey_check_loads {name net} {
-  if {![info exists ::rekey_kept_loads($name)]} {
-    return
-  }
-  set reached {}
+# Registers, ports and blocks that a net reaches through logic. A clock gate
+# is followed to the registers that it clocks.
+proc rekey_reached {net} {
+  set reached [dict create]
+  set seen [dict create]
   set queue [list $net]
   while {[llength $queue] > 0} {
     set queue [lassign $queue current]
-    foreach iterm [rekey_loads $current] {
-      set inst [$iterm getInst]
-      lappend reached [$inst getName]
-      if {[rekey_is_buffer $inst] && [rekey_output_net $inst] ne "NULL"} {
-        lappend queue [rekey_output_net $inst]
-      }
-    }
-  }
-  set block [ord::get_db_block]
-  foreach load $::rekey_kept_loads($name) {
-    if {[$block findInst $load] ne "NULL" && $load ni $reached} {
-      error "rekey_eco: $load took $name in the floorplan, but not from [$net getName] now"
-    }
-  }
-}
-
-# Whether a net lies in the logic before a register's D pin, back to the
-# registers and ports
-proc rekey_feeds {net inst} {
-  set start [rekey_pin_net $inst D]
-  set seen [dict create]
-  set queue [list $start]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
-    if {$current eq $net} {
-      return 1
-    }
     if {[dict exists $seen $current]} {
       continue
     }
     dict set seen $current 1
-    set driver [rekey_driver $current]
-    if {$driver eq ""} {
-      continue
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        dict set reached "port [$bterm getName]" 1
+      }
     }
-    set gate [$driver getInst]
-    if {[regexp {^(SDF|DFF|ICG|TIE)} [rekey_master $gate]] || [[$gate getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
+    foreach iterm [rekey_loads $current] {
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [rekey_master $inst]]} {
+        regsub {\$.*$} [rekey_plain [$inst getName]] {} plain
+        dict set reached $plain 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        dict set reached [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
       }
     }
   }
-  return 0
+  return [dict keys $reached]
 }
 
-# A kept net that the ECO gates must feed every register it decides
-proc rekey_check_reach {net registers} {
-  set missing {}
-  foreach name $registers {
-    if {![rekey_feeds $net [rekey_register $name]]} {
-      lappend missing $name
+# A cell's function without its drive strength and threshold voltage, and
+# its input nets in no order
+proc rekey_function {inst} {
+  regsub {x[0-9p]+(f)?_ASAP7_75t_\w+$} [rekey_master $inst] {} function
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getNet] getName]
     }
   }
-  if {[llength $missing] > 0} {
-    error "rekey_eco: [rekey_plain [$net getName]] feeds [expr {[llength $registers] - [llength $missing]}] of\
- [llength $registers] registers it decides; not [lindex $missing 0] and [expr {[llength $missing] - 1}] more"
+  return [list $function [lsort $inputs]]
+}
+
+# A net that the ECO gates must reach exactly the registers that it decides
+# in the RTL. One that misses some was built again beside the handle, and
+# gating it would leave those registers ungated. One that reaches others
+# would gate them too. A copy of its driver on the same inputs, as a repair
+# clones a gate, can share the registers with it and is looked for apart.
+proc rekey_check_reach {name net registers} {
+  set driver [[rekey_driver $net] getInst]
+  set function [rekey_function $driver]
+  foreach input [lindex $function 1] {
+    foreach iterm [rekey_loads [[ord::get_db_block] findNet $input]] {
+      set inst [$iterm getInst]
+      if {$inst ne $driver && [rekey_function $inst] eq $function} {
+        error "rekey_eco: $name has a copy of its driver [$driver getName]: [$inst getName]"
+      }
+    }
   }
+  set reached [rekey_reached $net]
+  set missing {}
+  foreach register $registers {
+    if {$register ni $reached} {
+      lappend missing $register
+    }
+  }
+  set extra {}
+  foreach register $reached {
+    if {$register ni $registers} {
+      lappend extra $register
+    }
+  }
+  if {[llength $missing] == 0 && [llength $extra] == 0} {
+    return
+  }
+  set line "rekey_eco: $name reaches [expr {[llength $registers] - [llength $missing]}] of the\
+ [llength $registers] registers it decides"
+  if {[llength $missing] > 0} {
+    append line ", not [lindex $missing 0] and [expr {[llength $missing] - 1}] more"
+  }
+  if {[llength $extra] > 0} {
+    append line ", and [llength $extra] others ([lindex $extra 0] first)"
+  }
+  error $line
+}
+
+# A bad input for the checks: the handle's function built a second time for
+# one of its loads, as the mapper did without a handle module
+proc rekey_break_handle {net} {
+  set block  [ord::get_db_block]
+  set driver [[rekey_driver $net] getInst]
+  set copy   [odb::dbInst_create $block [$driver getMaster] rekey_break_copy]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block rekey_break_copy]
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  set load [lindex [rekey_loads $net] 0]
+  $load disconnect
+  $load connect $copy_net
+  puts "rekey_eco: bad input, [[$load getInst] getName] takes a copy of [$driver getName]"
+}
+
+# The registers that the merge term decides: the count and holder flops of
+# entry e for entry_merge[e], and slice s's grant flop for merge_ok[s]
+proc rekey_entry_registers {entry hosts} {
+  set registers {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend registers "u_lock_table/entry_count\[[expr {32 * $entry + $bit}]\]"
+  }
+  for {set host 0} {$host < $hosts} {incr host} {
+    lappend registers "u_lock_table/entry_holders\[[expr {$hosts * $entry + $host}]\]"
+  }
+  return $registers
+}
+
+proc rekey_grant_register {host} {
+  foreach name [list "u_lock_table/grant_q\[$host\]" "u_lock_table/grant\[$host\]"] {
+    if {[rekey_has_register $name]} {
+      return $name
+    }
+  }
+  error "rekey_eco: no grant register of slice $host"
 }
 
 proc rekey_index_registers {} {
@@ -186,6 +257,17 @@ proc rekey_input {inst} {
     }
   }
   return ""
+}
+
+# The net that an inverter makes of a net
+proc rekey_inverse {net} {
+  foreach iterm [rekey_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(INV|CKINV)} [rekey_master $inst]] && [rekey_output_net $inst] ne "NULL"} {
+      return [rekey_output_net $inst]
+    }
+  }
+  error "rekey_eco: no inverter on [rekey_plain [$net getName]]"
 }
 
 proc rekey_output_net {inst} {
@@ -346,27 +428,6 @@ proc rekey_gate {master_name name place pins {output Y}} {
   set net [rekey_new_net ${name}_net]
   $out connect $net
   return $net
-}
-
-# Every load of a net, ports included, moves to another net
-proc rekey_move_loads {from to} {
-  set moved 0
-  foreach iterm [rekey_loads $from] {
-    $iterm disconnect
-    $iterm connect $to
-    incr moved
-  }
-  foreach bterm [$from getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      $bterm disconnect
-      $bterm connect $to
-      incr moved
-    }
-  }
-  if {$moved == 0} {
-    error "rekey_eco: [$from getName] has no load to move"
-  }
-  return $moved
 }
 
 # A first place for a new cell, on a row near the point. The legalization
@@ -698,177 +759,8 @@ proc rekey_chain_place {chains name} {
 }
 
 # ==============================================================================
-# Router fence
+# Route markers
 # ==============================================================================
-# The detailed router takes up every routed net that is not special, and on
-# the routed top its memory then grows past 20 GB at any thread count, as in
-# a full route; with a few thousand such nets it still passed 12 GB. Every
-# net that the ECO leaves alone is therefore shown to the router as special
-# wiring, a copy of its own wires, and kept out of its search. Where the
-# router then cannot avoid a fenced net, that net is taken up in the next
-# round, with its own global route.
-#
-# The copy follows the database's wire code: paths of points on a layer,
-# segments of the layer's width (or the rule's) extended by half of it unless
-# the point gives its own extension, vias at points, and patches relative to
-# the last point.
-proc rekey_wire_ops {} {
-  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
-    set ::rekey_wire_op([set ::odb::dbWireDecoder_$name]) $name
-  }
-}
-
-proc rekey_fence_segment {swire layer width from to} {
-  lassign $from x1 y1 e1
-  lassign $to x2 y2 e2
-  set half [expr {$width / 2}]
-  if {$e1 eq ""} {
-    set e1 $half
-  }
-  if {$e2 eq ""} {
-    set e2 $half
-  }
-  if {$x1 == $x2 && $y1 == $y2} {
-    return 0
-  }
-  if {$y1 == $y2} {
-    if {$x1 > $x2} {
-      lassign [list $x1 $x2 $e1 $e2] x2 x1 e2 e1
-    }
-    odb::dbSBox_create $swire $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}] NONE
-  } elseif {$x1 == $x2} {
-    if {$y1 > $y2} {
-      lassign [list $y1 $y2 $e1 $e2] y2 y1 e2 e1
-    }
-    odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}] NONE
-  } else {
-    error "rekey_eco: [[$swire getNet] getName] has a diagonal segment"
-  }
-  return 1
-}
-
-proc rekey_fence_net {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set width 0
-  set point {}
-  set virtual 0
-  array unset points
-  set boxes 0
-  while 1 {
-    set op $::rekey_wire_op([$decoder next])
-    switch $op {
-      END_DECODE {
-        break
-      }
-      PATH - SHORT - VWIRE {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set point {}
-        set virtual [expr {$op eq "VWIRE"}]
-      }
-      JUNCTION {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set point [lrange $points([$decoder getJunctionValue]) 0 1]
-        set virtual 0
-      }
-      RULE {
-        set width [[$decoder getRule] getWidth]
-      }
-      POINT - POINT_EXT {
-        set next [expr {$op eq "POINT" ? [$decoder getPoint] : [$decoder getPoint_ext]}]
-        if {$point ne "" && !$virtual} {
-          incr boxes [rekey_fence_segment $swire $layer $width $point $next]
-        }
-        set point $next
-        set points([$decoder getJunctionId]) $next
-      }
-      TECH_VIA - VIA {
-        set via [expr {$op eq "TECH_VIA" ? [$decoder getTechVia] : [$decoder getVia]}]
-        lassign $point x y
-        odb::dbSBox_create $swire $via $x $y NONE
-        incr boxes
-        set points([$decoder getJunctionId]) [list $x $y]
-        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-        set width [$layer getWidth]
-        set point [list $x $y]
-      }
-      RECT {
-        # The decoder returns a patch only through reference arguments, so
-        # its four offsets are read from the wire's data after the opcode.
-        set id [$decoder getJunctionId]
-        lassign [lmap k {0 1 2 3} {$wire getData [expr {$id + $k}]}] dx1 dy1 dx2 dy2
-        lassign $point x y
-        odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
-        incr boxes
-      }
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  $net setSpecial
-  return $boxes
-}
-
-# Fences every routed net outside touched (a dict of names), and returns them
-proc rekey_fence {touched} {
-  rekey_wire_ops
-  set fenced {}
-  set boxes 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    incr boxes [rekey_fence_net $net]
-    lappend fenced $net
-  }
-  puts "rekey_eco: [llength $fenced] nets fenced in $boxes special boxes"
-  return $fenced
-}
-
-proc rekey_unfence {fenced} {
-  foreach net $fenced {
-    $net destroySWires
-    $net clearSpecial
-  }
-}
-
-# Global routes are kept by net, so that a fenced net taken up later routes
-# within its own
-proc rekey_save_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  return $guides
-}
-
-proc rekey_restore_guides {net guides} {
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
-}
-
-# Nets named in the router's markers
-proc rekey_marker_nets {file} {
-  if {![file exists $file]} {
-    return {}
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend names $name
-  }
-  return [lsort -unique $names]
-}
-
 proc rekey_markers {file} {
   if {![file exists $file]} {
     return 0
