@@ -715,7 +715,9 @@ and 88 bits and a 322-bit response register. The flow's synthesis of the
 frozen RTL counts 26,962 logic cells (6,632 flops) in the slice and 43,766
 (8,220 flops) in the top, 151,614 in all. The corrected planned size is
 about 27,000 cells for each slice and 44,000 for the top, about 152,000 in
-all.
+all. Mapping the lock table to gates of at most three inputs and the 2x2
+AND-OR gates, from the top's sixth pass (section 7.3), raised the top to
+45,985 logic cells and the engine to 153,833, within the same margins.
 
 The RTL was frozen at commit bb36d06. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed here with it.
