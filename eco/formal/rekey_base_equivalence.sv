@@ -92,7 +92,11 @@ module rekey_base_equivalence
                   && head_count_rekey == head_count_base
                   && head_holders_rekey == head_holders_base;
 
+    // The revision grants a merge from the OR of every entry's merge, which
+    // is the picked slice's own only while the pointer is one-hot.
     ring_match = u_rekey.pointer == u_base.pointer
+                 && u_base.pointer != '0
+                 && (u_base.pointer & (u_base.pointer - 1'b1)) == '0
                  && u_rekey.grant_q == u_base.grant_q
                  && u_rekey.grant_qq == u_base.grant_qq
                  && u_rekey.head == u_base.head

@@ -114,8 +114,12 @@ module rekey_equivalence
                                    && u_design.entry_count[entry] == u_reference.entry_count[entry]));
     end
 
-    // open entries are valid INCREMENT entries, one at most for each node
+    // open entries are valid INCREMENT entries with a holder, one at most
+    // for each node
     open_entries_ok = (u_reference.entry_open & ~(u_reference.entry_valid & u_reference.entry_increment)) == '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      open_entries_ok = open_entries_ok && (!u_reference.entry_open[entry] || u_reference.entry_holders[entry] != '0);
+    end
     for (int first = 0; first < ENTRIES; first++) begin
       for (int second = first + 1; second < ENTRIES; second++) begin
         open_entries_ok = open_entries_ok

@@ -86,7 +86,7 @@ wrong_sby() {
     echo "wrong copy: rekey_$proof.sby does not read it"
     return 1
   fi
-  run_sby "wrong_${proof}" "$copy/rekey_$proof.sby" FAIL
+  run_sby "${2}_${proof}" "$copy/rekey_$proof.sby" FAIL
 }
 
 # ============================================================================
@@ -117,15 +117,26 @@ fi
 # ============================================================================
 # Wrong copies
 # ============================================================================
-# With the re-key term inverted, the table differs from its reference and,
+# With the re-key mask inverted, the table differs from its reference and,
 # with the bits clear, from the base table.
-wrong_copy inverted '& ~rekey[slice] & ~|(entry_holders[entry] & rekey);' \
-                    '& ~(~rekey[slice] & ~|(entry_holders[entry] & rekey));' || exit 1
+wrong_copy inverted '= entry_merge[entry] & &(~entry_holders[entry] | rekey_free);' \
+                    '= entry_merge[entry] & ~&(~entry_holders[entry] | rekey_free);' || exit 1
 wrong_sby equivalence      inverted || status=1
 wrong_sby base_equivalence inverted || status=1
 
+# Without the picked slice's own bit, a re-keying slice merges into an entry
+# that only other slices hold.
+wrong_copy unpicked 'assign rekey_free   = ~rekey & ~{HOSTS{picked_rekey}};' \
+                    'assign rekey_free   = ~rekey;' || exit 1
+wrong_sby equivalence unpicked || status=1
+
+# With merge_ok left in the grant, a refused merge is still granted.
+wrong_copy granted 'assign take      = pick & ({HOSTS{merge_any}} | allocate_ok);' \
+                   'assign take      = pick & (merge_ok | allocate_ok);' || exit 1
+wrong_sby equivalence granted || status=1
+
 # A refused INCREMENT that allocates opens a second entry of its node.
 wrong_copy allocating 'req_increment[slice] ? ~|open_hit[slice]' \
-                      'req_increment[slice] ? ~|merge_hit[slice]' || exit 1
+                      'req_increment[slice] ? ~|open_hit[slice] | rekey[slice]' || exit 1
 wrong_sby bound allocating || status=1
 exit "$status"

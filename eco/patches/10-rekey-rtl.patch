@@ -116,15 +116,100 @@
    output logic [HOSTS-1:0]                      grant,
  
    output logic                                  head_valid,
-@@ -107,7 +108,7 @@
+@@ -105,8 +106,6 @@
+       for (int entry = 0; entry < ENTRIES; entry++) begin
+         node_hit[slice][entry]  = entry_valid[entry] & (entry_node[entry] == req_node[slice]);
          open_hit[slice][entry]  = entry_open[entry] & (entry_node[entry] == req_node[slice]);
-         // The re-key change adds one more input to this AND, taken from the
-         // holder mask and a flop, so it stays off the critical path.
--        merge_hit[slice][entry] = open_hit[slice][entry] & ~|(entry_saturated[entry] & child_select[slice]);
-+        merge_hit[slice][entry] = open_hit[slice][entry] & ~|(entry_saturated[entry] & child_select[slice]) & ~rekey[slice] & ~|(entry_holders[entry] & rekey);
+-        // The re-key change adds one more input to this AND, taken from the
+-        // holder mask and a flop, so it stays off the critical path.
+         merge_hit[slice][entry] = open_hit[slice][entry] & ~|(entry_saturated[entry] & child_select[slice]);
        end
        merge_ok[slice]    = req_increment[slice] & |merge_hit[slice];
-       allocate_ok[slice] = ~table_full & (req_increment[slice] ? ~|open_hit[slice] : ~|node_hit[slice]);
+@@ -125,7 +124,6 @@
+   logic [L5_NODE_BITS-1:0]                      picked_node;
+   logic [7:0]                                   picked_child;
+ 
+-  assign take     = pick & (merge_ok | allocate_ok);
+   assign allocate = |(pick & allocate_ok);
+ 
+   always_comb begin
+@@ -144,6 +142,31 @@
+   assign entry_allocate = {ENTRIES{allocate}} & tail;
+ 
+   // ==========================================================================
++  // Re-key refusal
++  // ==========================================================================
++  // The refusal gates the compare's result, as the ECO on the base layout
++  // does: each entry_merge bit is masked, and merge_any replaces merge_ok.
++  // The picked slice's own bit clears every rekey_free bit and so refuses
++  // any entry with a holder. Every open entry has one and pick is one-hot,
++  // so in every reachable state this is the merge rule.
++  logic                                         picked_rekey;
++  logic [HOSTS-1:0]                             rekey_free;
++  logic [ENTRIES-1:0]                           entry_join;
++  logic                                         merge_any;
++
++  assign picked_rekey = |(pick & rekey);
++  assign rekey_free   = ~rekey & ~{HOSTS{picked_rekey}};
++
++  always_comb begin
++    for (int entry = 0; entry < ENTRIES; entry++) begin
++      entry_join[entry] = entry_merge[entry] & &(~entry_holders[entry] | rekey_free);
++    end
++  end
++
++  assign merge_any = |entry_join;
++  assign take      = pick & ({HOSTS{merge_any}} | allocate_ok);
++
++  // ==========================================================================
+   // Entry update
+   // ==========================================================================
+   logic [ENTRIES-1:0]                           entry_close;
+@@ -169,7 +192,7 @@
+         end
+       end
+       else begin
+-        if (entry_merge[entry]) begin
++        if (entry_join[entry]) begin
+           entry_holders[entry] <= entry_holders[entry] | pick;
+           for (int child = 0; child < 8; child++) begin
+             if (picked_child[child]) begin
+@@ -244,6 +267,9 @@
+   // A request is conflict-free in a cycle when the table, as it stood at the
+   // end of the previous cycle, would take it if it were picked. One that stays
+   // conflict-free from its first eligible cycle must be granted within four.
++  // Its merge follows the re-key rule for every slice, picked or not.
++  logic [ENTRIES-1:0]                           bound_held;
++  logic [HOSTS-1:0]                             bound_merge;
+   logic [HOSTS-1:0]                             bound_eligible_q;
+   logic [HOSTS-1:0][1:0]                        bound_age_q;
+   logic [HOSTS-1:0]                             bound_clear_q;
+@@ -253,10 +279,14 @@
+   logic [HOSTS-1:0]                             bound_clear;
+ 
+   always_comb begin
++    for (int entry = 0; entry < ENTRIES; entry++) begin
++      bound_held[entry] = |(entry_holders[entry] & rekey);
++    end
+     for (int slice = 0; slice < HOSTS; slice++) begin
++      bound_merge[slice] = merge_ok[slice] & ~rekey[slice] & |(merge_hit[slice] & ~bound_held);
+       bound_first[slice] = eligible[slice] & ~bound_eligible_q[slice];
+       bound_age[slice]   = bound_first[slice] ? 2'd0 : bound_age_q[slice];
+-      bound_clear[slice] = (merge_ok[slice] | allocate_ok[slice]) & (bound_first[slice] | bound_clear_q[slice]);
++      bound_clear[slice] = (bound_merge[slice] | allocate_ok[slice]) & (bound_first[slice] | bound_clear_q[slice]);
+     end
+   end
+ 
+@@ -287,6 +317,9 @@
+       assert (head != '0 && (head & (head - 1'b1)) == '0);
+       assert (tail != '0 && (tail & (tail - 1'b1)) == '0);
+       assert ((entry_open & ~(entry_valid & entry_increment)) == '0);
++      for (int entry = 0; entry < ENTRIES; entry++) begin
++        assert (!entry_open[entry] || entry_holders[entry] != '0);
++      end
+       for (int first = 0; first < ENTRIES; first++) begin
+         for (int second = first + 1; second < ENTRIES; second++) begin
+           assert (!(entry_open[first] && entry_open[second] && entry_node[first] == entry_node[second]));
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
 @@ -20,7 +20,8 @@
