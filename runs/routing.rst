@@ -511,12 +511,38 @@ placement without the box was started (variant ``s8``), and the sixth pass's
 global route was run once more with ``-allow_congestion``, so that its
 detailed route can show how the lock table's small gates route.
 
+The eighth pass (flow of af9a8e2, variant ``s8``) was placed without the
+box. The lock table settled above the way-1 data SRAMs, at x 427 to 543 um
+and y 51 to 82 um (2 to 98% of its 7,529 cells, the holder masks now
+included), with no 10 um bin over 48%. Its tree (three threads) left +1.0 ps
+of setup and +5.0 ps of hold with 6,864 hold buffers, and its global route
+(three threads, 82 min with the repairs) converged after 10 extra iterations
+with no overflow:
+
+=========  ========  ========  ========  ======================
+Layer      Resource  Demand    Usage     Overflow
+=========  ========  ========  ========  ======================
+Total      12072621  2473400   20.49%    0
+=========  ========  ========  ========  ======================
+
+The repair after it met setup (+0.9 ps at SS) and left one hold miss it
+could not mend, -75.3 ps at FF on the scan input of a holder mask register
+(``RSZ-0064``; TNS -656 ps over the few endpoints left), a register that
+the earlier passes did not have.
+
+The sixth pass's failed global route (overflow 70) was given to the detailed
+router as it stood (twelve threads, from 09:20, variant ``s6r``), to see how
+the lock table's small gates route. Its first pass ended with 45,736
+violations (the fifth pass's first: 41,865); the run was still going when
+the session's work landed, so its later counts are not recorded here.
+
 11. Not done
 ============
 
-Neither pass of the top routed clean. The fourth pass's route (566
+No pass of the top has routed clean yet. The fourth pass's route (566
 violations) was taken to GDS and through sign-off as it stood
-(runs/signoff.rst, section 8). The fifth pass's route was stopped in its
-twelfth pass at 381 violations and wrote no database, so it has no GDS or
-sign-off run; its placement, tree and global route are kept in build/
-(flow variant ``room``) for the next run.
+(runs/signoff.rst, section 8). The fifth and sixth passes' detailed routes
+were stopped and wrote no database. The eighth pass's global route is kept
+in build/ (variant ``s8``) for its detailed route; the next pass also takes
+the re-key change's handles in the top's synthesis (runs/eco.rst), so it
+starts again from synthesis.
