@@ -530,6 +530,12 @@ could not mend, -75.3 ps at FF on the scan input of a holder mask register
 (``RSZ-0064``; TNS -656 ps over the few endpoints left), a register that
 the earlier passes did not have.
 
+.. image:: pictures/ite_eighth_pass.png
+
+The picture shows the eighth pass after its global route, with the lock
+table's cells in grey among the band's other cells (green), east of the
+clock pin and above the way-1 data SRAMs.
+
 The sixth pass's failed global route (overflow 70) was given to the detailed
 router as it stood (twelve threads, from 09:20, variant ``s6r``), to see how
 the lock table's small gates route. Its first pass ended with 45,736
