@@ -532,9 +532,9 @@ the earlier passes did not have.
 
 .. image:: pictures/ite_eighth_pass.png
 
-The picture shows the eighth pass after its global route, with the lock
-table's cells in grey among the band's other cells (green), east of the
-clock pin and above the way-1 data SRAMs.
+The picture shows the eighth pass after its global route, with flops in
+green and other cells in grey. The lock table's logic is the grey cluster
+east of the clock pin, above the way-1 data SRAMs.
 
 The sixth pass's failed global route (overflow 70) was given to the detailed
 router as it stood (twelve threads, from 09:20, variant ``s6r``), to see how
