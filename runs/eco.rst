@@ -2,29 +2,232 @@
 Re-key ECO on the routed top
 =====================================
 
-The re-key revision is meant to go into the top as a functional ECO on the
-base's routed database. ``eco/rekey_eco.tcl`` is that stage: it finds its
-objects by query, adds the REKEY register on spare flops, gates the lock
-table's merge term, extends the register port's read-back to bits 3:0, puts
-new flops on existing clock leaves and scan chains, routes the changed nets
-and writes the result to ``build/rekey``. The runs below were made on
-2026-12-27 on the fourth pass's routed top (``base``) and on the sixth
-pass's tree database (``s6``, ``4_cts.odb``), the newest top database at the
-time. The stage stops on both before any edit, for the reasons in section 3,
-so no ECO layout exists and no figure of a finished ECO is given.
+The re-key revision goes into the top as a functional ECO on the base's
+routed database. ``eco/rekey_eco.tcl`` is that stage. It adds the REKEY
+register on spare flops, gates the lock table's merge term, extends the
+register port's read-back to bits 3:0, puts the new flops on existing clock
+leaves and scan chains, routes the changed nets and writes the result to
+``build/rekey``. A first version stopped on every top database before any
+edit (section 6). This record covers the second, run on 2026-12-27, which
+gives the stage real handles in the base's synthesis and writes the revised
+lock table in the form that the stage builds.
 
-1. Stage
-========
+1. Lock table in the ECO's form
+===============================
 
-The stage is run by ``make rekey-eco`` (``eco/rekey_eco.mk``), and ``make
-rekey-synth`` synthesizes the revised RTL for the comparison. The stage's
-inputs and outputs are listed in the table below.
+The revised lock table (``eco/patches/10-rekey-rtl.patch``) no longer adds
+the re-key terms inside ``merge_hit``. It gates the compare's result, as the
+stage does on the base's nets, with the signals listed below. ``entry_join``
+takes the place of ``entry_merge`` in the entry update.
+
+====================  =====  ====================================================
+Signal                Width  Definition
+====================  =====  ====================================================
+``picked_rekey``      1      ``|(pick & rekey)``
+``rekey_free``        4      ``~rekey & ~{4{picked_rekey}}``
+``entry_join``        16     ``entry_merge[e] & &(~entry_holders[e] | rekey_free)``
+``merge_any``         1      ``|entry_join``
+``take``              4      ``pick & ({4{merge_any}} | allocate_ok)``
+====================  =====  ====================================================
+
+This equals the merge rule of the Interface Specification (section 6.6)
+where ``pick`` is one-hot or zero and every open entry has a holder. Both
+hold in every reachable state, and the table now asserts the second as well.
+Because the stage builds exactly these gates, the ECO netlist and the
+revision's synthesized netlist compute the same next state from every
+register state, which a comparison with matched registers needs. The first
+form was equal only in reachable states: an exact gate-level copy of it needs
+each slice's merge term for each entry, which no net of the base carries.
+The bounded-grant assertion takes its conflict-free merge from the rule
+itself (``bound_merge``), since ``merge_any`` is the picked slice's merge
+only. The Interface Specification still states the rule inside
+``merge_hit``, which is right as a rule. The base's comment on
+``merge_hit`` in ``rtl/lock_table.sv``, which announces the extra input
+there, describes the first form, and the patch removes it from the revision.
+
+The proofs and benches that ran on the patched copy are listed below.
+
+=====================  ====================================================  =========
+Run                    Result                                                Time
+=====================  ====================================================  =========
+bound                  PASS, proof by k-induction (depth 7)                  153 s
+equivalence            PASS against the reference, k-induction (depth 2)     1396 s
+base equivalence       PASS with the bits at 0, k-induction (depth 1)        1048 s
+wrong tables           5 of 5 FAIL from reset, as they must                  305 s
+``rekey-unit``         1383 passed, 0 failed                                 --
+``rekey-model-tests``  103 passed, 0 failed                                  --
+``rekey-bench``        lock, design and bench PASS (bench 16 of 16 items)    78 s
+=====================  ====================================================  =========
+
+The first four rows are ``make rekey-proofs`` and ``make rekey-proofs-wrong``
+(z3 through SymbiYosys), the others the make targets named.
+
+The two miters gained one invariant each, both asserted and proved with the
+rest. The reference miter asserts that every open entry has a holder, without
+which the induction finds a state where a re-keying slice merges into an
+open entry with an empty mask. The base miter asserts that the pointer is
+one-hot. Its first run without it failed induction within 5 s: with two
+slices picked at once, ``merge_any`` grants one of them on the other's merge.
+``rekey-proofs-wrong`` has two new wrong tables, one without the picked
+slice's bit in ``rekey_free`` (fails the reference) and one that grants from
+``merge_ok`` (fails the reference). The inverted mask fails both
+equivalences. The allocating table now lets a re-keying slice allocate
+beside an open entry and fails the bound proof in 2 s; its old form, which
+allocated on ``~|merge_hit``, differed only at a count of 15 and passed the
+base case of depth 5 once the re-key terms had left ``merge_hit``.
+
+2. Handles in the base's synthesis
+==================================
+
+2.1 Method
+----------
+
+A kept wire stays whole, but ABC rebuilt its function beside it for some of
+its loads, and the register passes can fold it into an enable or a reset.
+``flow/synth.tcl`` therefore moves the input cone of the nets in
+``SYNTH_HANDLE_NETS`` (``lock_table*/pick,merge_ok,entry_merge``), back to
+registers and ports, into a module of its own, ``lock_table_handles``,
+right after elaboration and before any optimization. Each net then leaves
+that module by an output port, and the table's registers can take it only
+from there. The module's wires are split to bits first, since ``submod``
+gives a wire driven on both sides of the cut one direction only. The
+register port's ``access``, which the stage only reads, stays a kept wire
+(``SYNTH_KEEP_NETS``). After mapping, the driver of every handle and kept net
+is named after it (``u_lock_table/lock_table_handles/entry_merge[3]_driver``,
+``u_reg_port/access_driver``), and the stage finds each net as its driver's
+output, since placement renames the nets. The slice's synthesis sets neither
+variable.
+
+``read_value`` is no handle any more. A module of its own would hide from
+the register port that 31 of its 32 bits are constant, and a trial that cut
+it out after the coarse passes left ``read_value[17]`` without a driver,
+since ``opt_dff`` had folded the read mux into the ``core_rdata`` flops'
+reset. The stage gates bit 0 at ``core_rdata[0]``'s D pin instead (section
+3).
+
+The slice's netlist from ``flow/synth.tcl`` with this change is identical
+to the one from the previous ``flow/synth.tcl`` (variants ``eco2_slice_new``
+and ``eco2_slice_old``, ``cmp``). The slice's synthesis stamp hashes the
+script, though, so ``make`` will take the slice's flow as changed.
+
+2.2 Check
+---------
+
+``eco/rekey_handles.tcl`` (``make rekey-handles``, by default on the base's
+``1_synth.odb``) checks every handle of a database. Each ``entry_merge[e]``
+must reach exactly the 32 count and 4 holder flops of entry ``e``, and each
+``merge_ok[s]`` exactly slice ``s``'s grant flop, through logic and clock
+gates. No other cell may have a gated handle's driver's function on its
+inputs, as a repair's clone would. Each ``pick[s]`` and ``access`` must
+drive a load. The stage runs the same checks on its input. The runs of the
+check are listed below.
+
+===================  =========================================  ================================================
+Database             Netlist                                    Result
+===================  =========================================  ================================================
+s7 ``1_synth``       kept nets (seventh pass)                   8 of 25 usable: ``entry_merge[3]``, ``[4]``,
+                                                                ``[7]``, ``[9]``, ``[13]`` and ``[14]`` reach
+                                                                none of their 36 registers, the other ten 8 to
+                                                                24, and ``merge_ok[3]`` misses ``grant[3]``
+eco2_a ``1_synth``   handles, drivers not yet named             25 of 25 usable
+eco2_b ``1_synth``   handles and driver names                   25 of 25 usable
+eco2_b ``1_synth``   the same, ``entry_merge[0]``'s driver      24 of 25: ``entry_merge[0] has a copy of its
+                     copied for one load                        driver``
+eco2_b ``4_cts``     after placement and the tree               25 of 25 usable
+===================  =========================================  ================================================
+
+The bad input is ``make rekey-handles-fails``. Its copy escaped the reach
+check alone, since the other loads of ``entry_merge[0]`` still reach all 36
+registers, and the check for copies of a driver was added for it.
+
+2.3 Cost
+--------
+
+The variant ``eco2_b`` is the seventh pass's flow with the handles, set
+from a scratch configuration. The committed ``flow/ite/config.mk`` gives the
+same netlist byte for byte (variant ``eco2_c``, synthesis only). The
+synthesis figures below come from ``synth_stat.txt``, with buffers, ties,
+flops and clock gates left out of the logic.
+
+=================================  ===========  ===========
+Figure                             s7           eco2_b
+=================================  ===========  ===========
+lock table logic cells             6,255        7,156
+lock table cell area               941.2 um2    1,058.7 um2
+top logic cells (count_cells)      45,985       46,443
+cells removed at the floorplan     252          215
+=================================  ===========  ===========
+
+The lock table grew by 901 cells (14%). The coarse passes and ABC no
+longer share or restructure logic across the cut, which is the likely
+cause; it was not traced. The top grew by 458 only, because ABC also mapped
+the shared walker (8,193 to 7,807) and the node cache (1,709 to 1,651)
+differently, although neither module's input changed in function. The
+added module shifts the names that later modules' cells get, and with them
+the order in which ABC reads their nets; this too is reasoned, not traced.
+
+Setup slack at placement was measured on each variant's ``3_place.odb``
+with ideal clocks, placement parasitics and the slow corner, by the same
+scratch script, which reproduced the sixth pass's +130 ps. The lock loop
+runs between the table's own registers, and the input paths from the slices'
+lock ports into them.
+
+=================================  ==========  ==========  ==========
+Worst setup slack                  s6          s7          eco2_b
+=================================  ==========  ==========  ==========
+lock loop                          +129.9 ps   +30.2 ps    +216.3 ps
+slice lock ports into the table    -111.0 ps   -90.3 ps    +56.1 ps
+shared walker                      --          -37.9 ps    -228.6 ps
+=================================  ==========  ==========  ==========
+
+No loss of loop slack was seen with the handles. The seventh pass had lost
+100 ps of it against the sixth, with the 64 holder flops and their logic kept, and in
+eco2_b both the loop and the lock port paths had more slack than in s7.
+With one placement of each, that gain is not claimed as the handles' own.
+The shared walker's worst path (a tag SRAM to ``crypto_req_counter[13]``)
+runs through 24 cells in eco2_b against 17 in s7, from ABC's different
+mapping of the walker, and is 191 ps worse.
+
+3. ECO stage
+============
+
+3.1 Changes
+-----------
+
+- The merge term's nets and ``access`` are found by their drivers' names
+  (``rekey_handle``). The names file from the floorplan
+  (``eco/rekey_names.tcl``) is gone.
+- Each gated net must reach exactly its registers, and no copy of its driver
+  may exist (section 2.2), where the stage checked before only that a kept
+  net fed each register.
+- The merge term's gates are those of section 1 (as before: two gates an
+  entry, the picked slice's bit in ``rekey_free``, and an OR of the gated
+  merges in place of every ``merge_ok[s]``).
+- Read-back bit 0 is gated at ``core_rdata[0]``'s D pin,
+  ``D | read_hit & R[0]`` with ``read_hit = access & (hold_addr == 0x040)``,
+  which equals the revision's read mux since the old D holds the flop where
+  ``access`` is low. Bits 1 to 3 get ``core_rdata`` flops with ``D = read_hit
+  & R[h] | ~access & core_rdata[h]`` (two gates each), and register-side
+  flops whose gates copy bit 0's, as before.
+- The core reset is taken from the reset synchronizer's output flop.
+- The detailed route is one plain incremental route. The router fence of the
+  first version (section 6) is gone.
+- An input without detailed routes is edited and legalized but not routed,
+  with timing from the placement (``make rekey-eco-trial REKEY_TRIAL=...``).
+- ``make rekey-eco-fails`` breaks ``entry_merge[0]`` as above and expects
+  the stage to stop before any edit.
+- ``make rekey-synth`` leaves ``merge_ok`` out of the revision's handles,
+  since the revision reads it nowhere.
+
+3.2 Inputs and outputs
+----------------------
+
+The stage's files are listed in the table below.
 
 ============================================  ==============================================================
 File                                          Use
 ============================================  ==============================================================
 base ``6_final.odb``, ``.sdc``, ``.spef``     routed database, constraints and parasitics before the ECO
-base ``2_1_floorplan.odb``                    drivers and loads of the kept nets (``eco/rekey_names.tcl``)
 base ``scan_chains.txt``                      chain order before the ECO
 ``build/rekey/.../6_1_fill.odb``              edited and routed database, input of the final report
 ``build/rekey/.../scan_chains.txt``           chain order with the new flops
@@ -39,102 +242,87 @@ of the base whose place or orientation changed is moved; the legalization
 locks every cell of the base, so this count is expected to stay at zero.
 Fill is removed and placed again and is not counted.
 
-The realization follows the brief's, with two changes that need fewer
-cells. The picked request's re-key bit enters each entry's product through
-``free[h] = ~R[h] & ~picked_rekey``, so that an entry takes two gates
-(OA222 and OA211), and every ``merge_ok[s]`` is replaced by the OR of the
-gated ``entry_merge``. Both are exact only in reachable states (3.3).
-
-2. Runs
-=======
+4. Runs of the stage
+====================
 
 Each run of the stage is listed in the table below.
 
-================================  ==================  ========================================================
-Run                               Database            Result
-================================  ==================  ========================================================
-``make rekey-eco-fails``          base ``6_final``    stopped before any edit: 27 objects missing; target passes
-object check (scratch copy)       s6 ``4_cts``        stopped before any edit: 22 objects missing or unusable
-register port half (scratch)      s6 ``4_cts``        decode, REKEY on spares, read-back copies, leaves and
-                                                      chains built; 34 new cells legalized with
-                                                      every base cell locked; stopped before the
-                                                      detailed route (no wires)
-route trials (scratch)            base ``6_final``    section 4
-================================  ==================  ========================================================
+================================  ==========================  ========================================================
+Run                               Database                    Result
+================================  ==========================  ========================================================
+``make rekey-eco-trial``          s7 ``4_cts`` (seventh       stopped before any edit, 21 objects missing or
+                                  pass, kept nets)            unusable: every ``pick``, ``merge_ok[3]`` and every
+                                                              ``entry_merge``; holders, registers, spares, clocks
+                                                              and chains were found
+``make rekey-eco-trial``          eco2_b ``4_cts`` (handles)  edited and legalized: 73 cells added, 20 spares
+                                                              reused, none moved, 216 nets touched; every new flop
+                                                              on a leaf of its clock and in a chain; not routed
+================================  ==========================  ========================================================
 
-The object check on s6 listed these lines among others:
+The s7 run listed these lines among others:
 
 ::
 
-  rekey_eco: u_lock_table/pick[0] lost its name, and its driver u_lock_table/_07584_/Y is gone
-  rekey_eco: no net u_lock_table/entry_merge[3]
-  rekey_eco: u_lock_table/entry_merge[6] feeds 8 of 32 registers it decides; not u_lock_table/entry_count[193] and 23 more
-  rekey_eco: 64 of 64 u_lock_table/entry_holders flops are not in the layout (head_holders has no load at the top, and the floorplan removes dead logic)
+  rekey_eco: no driver u_lock_table/lock_table_handles/pick[0]_driver and no net u_lock_table/pick[0]
+  rekey_eco: u_lock_table/entry_merge[5] reaches 24 of the 36 registers it decides, not u_lock_table/entry_count[160] and 11 more
+  rekey_eco: u_lock_table/entry_merge[6] reaches 8 of the 36 registers it decides, not u_lock_table/entry_count[193] and 27 more
 
-The register port half put the three ``core_rdata`` flops into chain 16
-after ``u_reg_port/ack_level`` and the three register-side flops into chain
-19 after ``u_reg_port/reg_rdata[27]``.
+On eco2_b the REKEY flops took ``spare_flop_0`` to ``3`` (chain 18, leaf
+``clknet_leaf_21_clk_core_regs``), the three ``core_rdata`` flops joined
+chain 16 and the three ``reg_rdata`` flops chain 19. Its timing, estimated
+from the placement with propagated clocks, is shown below.
 
-3. Why the stage stops
+::
+
+  before setup WNS -33.6 ps, merge endpoints -23.9 ps; hold WNS -138.4 ps, merge endpoints 15.1 ps
+  after  setup WNS -236.1 ps, merge endpoints -236.1 ps; hold WNS -138.4 ps, merge endpoints 15.1 ps
+  merge_any      worst setup slack through it -199.6 ps
+  entry_join     worst setup slack through it -236.1 ps
+
+The ECO costs about 210 ps on the merge endpoints. The worst path through
+``merge_any`` runs from slice 0's ``lock_req_valid`` (741.5 ps) through
+``pick[1]_driver`` (1,158.8 ps), the picked slice's bit (two gates), a spare
+``NOR2x1`` for ``rekey_free`` that drives 16 entry gates (119.0 ps, 260 ps
+slew), the entry's OA222 and OA211 (180.8 ps, the OA211 driving 19 loads),
+the two OR4 of ``merge_any`` (123.3 ps) and the grant's own gates to
+``grant[0]``. The stage repairs no timing. Larger drivers for ``rekey_free``
+and for the gated merges were not tried; each that replaces a spare adds a
+cell against the bound.
+
+5. Cells the ECO needs
 ======================
 
-3.1 Holder flops
-----------------
+The cells of the eco2_b trial are counted by part in the table below. The
+spares cover the REKEY flops and most of their next state, the four inverters
+of ``R`` and most of ``rekey_free``.
 
-The merge condition reads ``entry_holders``, but the base reads the holders
-only at ``head_holders``, which ``rtl/ite.sv`` leaves without a load. The
-floorplan's ``eliminate_dead_logic`` therefore removes all 64 holder flops
-and their logic (``Removed 406 unused instances`` in the fourth pass, 407 in
-the sixth). Synthesis still has them: ``1_2_yosys.v`` of s6 holds 64
-``entry_holders`` flops, ``2_1_floorplan.odb`` none. Building them again in
-the ECO takes 64 flops, one OAI22 each for the next state, and an AND2 and an
-AOI21 for each entry, about 160 cells, twice the bound of 80 on their own.
+=======================================  ========  ==============
+Part                                     Added     Spares reused
+=======================================  ========  ==============
+address decode, read hit, write enable   8         0
+REKEY flops and next state               1         11
+picked slice's bit and ``rekey_free``    2         9
+entry gates (OA222 and OA211 an entry)   32        0
+``merge_any`` (OR4 tree)                 5         0
+read-back bit 0 (AO21 at the D pin)      1         0
+read-back bits 1 to 3 (8 cells a bit)    24        0
+**Total**                                **73**    **20**
+=======================================  ========  ==============
 
-3.2 Kept nets
--------------
+6. First version
+================
 
-``SYNTH_KEEP_NETS`` keeps the named nets as wires, but the mapper is free to
-build their function again for some loads. In s6's ``1_2_yosys.v``,
-``entry_merge[3]``, ``[4]``, ``[7]``, ``[9]``, ``[13]``, ``[14]`` and
-``merge_ok[3]`` have no load at all, so the floorplan removes them too. The
-registers of each entry that read its ``entry_merge`` net, out of the 32
-count and 4 holder flops that the merge term decides, were counted in that
-netlist by a scratch script, as the table below shows.
+The first version of the stage ran on the fourth pass's routed top and the
+sixth pass's tree, and stopped on both before any edit. The floorplan removed
+the 64 holder flops as dead logic (kept from the seventh pass on by
+``flow/ite/keep.tcl``), and the kept merge nets reached only part of their
+registers: in the sixth pass six ``entry_merge`` bits had no load at all,
+the others fed 8 to 24 of their 36 registers, and ``grant[3]`` did not read
+``merge_ok[3]``.
 
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-Entry  0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-Read   12    8     8     0     0     24    8     0     24    0     11    8     8     0     0     8
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-
-``grant[3]`` does not read ``merge_ok[3]``, and ``grant[1]`` does not read
-``pick[1]``. Gating the kept nets would leave most merges ungated. The names
-also do not last: by ``3_3_place_gp`` none of ``pick[3:0]`` keeps its name,
-and by ``4_cts`` the floorplan's drivers of ``pick`` and of most
-``entry_merge`` bits are gone. The stage therefore checks that each kept net
-still feeds every register it decides, and stops where one does not.
-
-3.3 Equivalence of the realization
-----------------------------------
-
-The brief's realization and the stage's equal the RTL only where ``pick``
-is one-hot or zero, no two open entries share a node, and an open entry has
-a holder. These hold in every reachable state (the first two are the lock
-table's own assertions), but not for every register state. The sign-off's
-``equiv`` reads as a combinational comparison with matched registers (the
-last top run's ``equiv`` folder holds an ABC ``&fraig``/``&sat`` script), so
-it can be expected to find counterexamples with ``pointer`` at zero or with
-two open entries of one node, in ``entry_count``, ``entry_holders`` and
-``grant``. An exact realization needs each slice's merge term of each entry,
-which no kept net carries.
-
-4. Routing on the routed top
-============================
-
-A trivial change (two spare gates, one new OA211 and the spare tie nets
-they left, five to seven nets) was routed on the base's ``6_final.odb`` to
-find a detailed route that fits in four threads and 12 GB. The trials are
-listed in the table below.
+Its route trials on the fourth pass's ``6_final.odb`` looked for a detailed
+route of a few changed nets within four threads and 12 GB. They are listed
+below.
 
 =====================================================  ==================  ==================================
 Detailed route of the changed nets                     Memory              Result
@@ -158,45 +346,22 @@ pin access in a session of its own, then the fence     4.7 GB              no ab
 and stored pin access                                                      markers against 40 fenced nets
 =====================================================  ==================  ==================================
 
-The stage uses the fence, routes in rounds of five iterations, and takes up
-a fenced net named by a marker in the next round with its own global
-route. That has not been run to a clean result, and with the abort after
-the router's last iteration it cannot yet finish. ``REKEY_ROUTE_FENCE=0``
-routes without the fence in one round, as the slice's timing ECO did, which
-takes the memory of a full route of the top (over 20 GB at twelve threads in
-the fourth pass).
+The ECO stage runs alone on the machine within ``make signoff``, so the
+stage now takes the plain route (the first row) on twelve threads
+(``REKEY_THREADS``), with the memory of a full route of the top.
 
-5. Cells the ECO needs
-======================
-
-The table below counts the cells of the stage's own netlist edits on a base
-that keeps the holder flops and whose kept nets reach their registers; it
-is counted from the script, not from a run. A column for the base as it is
-adds the holder flops built again.
-
-=======================================  ==============  ==============
-Part                                     Holders kept    Holders built
-=======================================  ==============  ==============
-address decode and write enable          7               7
-REKEY next state (spares reused)         1               1
-picked re-key bit and ``free[3:0]``      2               2
-entry gates (two an entry)               32              32
-``merge_ok`` OR                          5               5
-read-back bit 0                          2               2
-read-back bits 1 to 3 (flops and gates)  24              24
-holder flops and next state              0               164
-**Added**                                **73**          **237**
-Spares reused                            20              20
-=======================================  ==============  ==============
-
-6. What was not run
+7. What was not run
 ===================
 
-- No ECO layout was made, so there is no final report, GDS, merge path
-  timing or route marker count of the ECO, and no sign-off run of
-  ``signoff/ite_eco.toml``.
-- ``make rekey-synth`` was not run.
-- The lock table half of the stage has run only as far as its object
-  check, on s6's tree database. The sixth pass's routed database was not
-  available.
-- The equivalence of the realization with the RTL was reasoned, not run.
+- No routed top has the handles, so ``make rekey-eco`` and ``make
+  rekey-eco-fails`` were not run, and there is no detailed route of the ECO,
+  final report, GDS, route marker count or sign-off run of
+  ``signoff/ite_eco.toml``. The plain route's memory in the new stage was
+  not measured (no full-memory route was allowed beside the running route).
+- The ECO's timing is a placement estimate on eco2_b's tree (section 4), and
+  the stage repairs none of it. The merge endpoints end at -236.1 ps.
+- The equivalence of an ECO netlist with the revision's synthesized netlist
+  was reasoned from the gates (section 1), not run.
+- ``make rekey-model`` was not run, since neither model changed.
+- eco2_b was placed once, on three threads, so the slack figures of section
+  2.3 carry no variance. Its tree ran on four threads.
