@@ -511,8 +511,11 @@ placement without the box was started (variant ``s8``), and the sixth pass's
 global route was run once more with ``-allow_congestion``, so that its
 detailed route can show how the lock table's small gates route.
 
-The eighth pass (flow of af9a8e2, variant ``s8``) was placed without the
-box. The lock table settled above the way-1 data SRAMs, at x 427 to 543 um
+The eighth pass (variant ``s8``: the sixth pass's synthesis, from the flow
+of d8abcc5, and the later stages of the flow of af9a8e2) was placed without
+the box. The committed synthesis has since also cut the lock table's merge
+term out as a module of its own for the re-key change (91305de,
+runs/eco.rst), so the next pass starts again from synthesis. The lock table settled above the way-1 data SRAMs, at x 427 to 543 um
 and y 51 to 82 um (2 to 98% of its 7,529 cells, the holder masks now
 included), with no 10 um bin over 48%. Its tree (three threads) left +1.0 ps
 of setup and +5.0 ps of hold with 6,864 hold buffers, and its global route
