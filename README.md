@@ -44,8 +44,11 @@ change the flow at each cause, and none has yet been routed to the end:
 The re-key revision (the functional ECO) is specified (interface
 specification, sections 6.5 and 6.6), reviewed, modelled, proved against
 its reference and tested on RTL (eco/, `make rekey-bench rekey-unit
-rekey-model rekey-proofs`); its physical ECO stage is written but has not
-yet run to a layout (runs/eco.rst). The table gives each target against its
+rekey-model rekey-proofs`). Its physical ECO stage finds the merge term
+through a module that the top's synthesis now cuts out for it; on a trial
+top's tree it added 73 cells (80 allowed) and reused 20 spares, but made the
+merge endpoints about 210 ps worse by the placement's estimate, and it has
+not yet run to a routed layout (runs/eco.rst). The table gives each target against its
 latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
