@@ -541,9 +541,12 @@ east of the clock pin, above the way-1 data SRAMs.
 
 The sixth pass's failed global route (overflow 70) was given to the detailed
 router as it stood (twelve threads, from 09:20, variant ``s6r``), to see how
-the lock table's small gates route. Its first pass ended with 45,736
-violations (the fifth pass's first: 41,865); the run was still going when
-the session's work landed, so its later counts are not recorded here.
+the lock table's small gates route. Its first two passes ended with 45,736
+and 15,323 violations (the fifth pass's: 41,865 and 13,546), on a global
+route that still had 70 overflows near the lock table; the run was still
+going when the session's work landed, so its later counts are not recorded
+here, and the mapping is judged by the eighth pass's route, whose global
+route is clean.
 
 11. Not done
 ============
