@@ -127,16 +127,16 @@ resistance of M5.
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 ID    Failing case                                         Severity  Fix                                                  Test or run                       Result
 ====  ===================================================  ========  ===================================================  ================================  ===========================
-K1    The band's registers spread from 474 ps (median)     high      After the tree, each register more than 35 ps from   flat clock tree check at SS, TT   open: the sixth pass was
-      to 563 ps, so skew across the hierarchy reaches                the median moves to a nearby leaf of the same gate's  and FF (scripts/check_clock_     built before the fix; its
-      129.5 ps against 100 ps                                        tree whose registers arrive nearer it                tree.tcl), which holds skew       band spans 382 to 563 ps
-                                                                     (flow/ite/clock.tcl); the flat check holds skew      against 100 ps                    (1% to 99%: 430 to 515 ps)
+K1    The band's registers spread from 474 ps (median) to  high      After the tree, each register more than 35 ps from   flat clock tree check at SS, TT   open: the eighth pass's
+      563 ps, so skew across the hierarchy reaches 129.5             the median moves to a nearby leaf of the same        and FF                            band spans 381 to 470 ps by
+      ps against 100 ps                                              gate's tree whose registers arrive nearer it         (scripts/check_clock_tree.tcl)    the flow's estimate, not
+                                                                     (flow/ite/clock.tcl); the flat check holds skew                                        yet measured flat
                                                                      across the hierarchy against 100 ps
 K2    The slice's insertion is read from a view without    medium    The view's figure is checked by the flat clock tree  flat clock tree check             open: not yet run on the
       a driving cell, while a BUFx8 drives its pin                   check on the routed top, which reads the slice's                                       sixth pass
                                                                      own parasitics behind the real driver
-K3    The slices' LVT delay buffers and the SLVT trunk     medium    The delay buffers at the slice pins and the root are flat clock tree check at FF,     open: the sixth pass still
-      balanced at SS drift apart at TT and FF                        SLVT, as the trunk (flow/ite/clock.tcl)              flat timing at FF                 has LVT delay buffers
+K3    The slices' LVT delay buffers and the SLVT trunk     medium    The delay buffers at the slice pins and the root     flat clock tree check at FF,      open: the sixth pass still
+      balanced at SS drift apart at TT and FF                        are SLVT, as the trunk (flow/ite/clock.tcl)          flat timing at FF                 has LVT delay buffers
 K4    5% OCV on 440 to 530 ps of unshared clock path       medium    None in the plan: sign-off and the flat timing       ``signoff run`` slack,            open
       costs 44 to 49 ps between a slice and the band                 script apply the derate, and the flow repairs        flat timing script
                                                                      against it at each corner

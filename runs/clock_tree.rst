@@ -253,7 +253,7 @@ database after the tree, against 8,713 in the fifth pass's):
 Driver unit to load unit             Fifth pass    Sixth pass
 ===================================  ============  ============
 memory chain to memory chain         1,863         1,245
-top-level nets into the memory chain 947           317
+top-level nets into memory chain     947           317
 crypto arbiter internal              507           515
 shared walker internal               387           313
 root node internal                   348           235
