@@ -85,10 +85,11 @@ latest measured figure.
 both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
-installs what it needs and calls it. A CI run from a fresh clone of commit
-d0c8520, with an empty HOME, took 18 min 35 s on an otherwise idle machine
-(25 min 8 s for 0111224 at the lowest priority beside the top's detailed
-route on twelve threads).
+installs what it needs and calls it, and CI also runs the re-key revision's
+bench on its patched copy. A CI run from a fresh clone of commit aa7ac14,
+with an empty HOME, took 22 min 39 s at a lowered priority beside the top's
+detailed route on twelve threads (18 min 35 s for d0c8520 on an otherwise
+idle machine).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
