@@ -115,4 +115,5 @@ Other targets:
 | `doc/interface.rst` | ports, formats, registers, lock protocol and resets, for verification |
 | `doc/model_checking.rst` | the Murphi models, what they check and leave out, what they found |
 | `doc/design_review.rst` | the review findings with their tests and results |
+| `doc/integration.rst` | integration notes for the chip team: outline, pins, clocks and port budgets, supplies, programming, scan, revisions, open items |
 | `runs/` | the table of runs and a record of each run that decided something |
