@@ -627,18 +627,29 @@ where the band's 6.48 um pitch left two (VSS 3.66% at the fourth pass).
 8.1 Top
 -------
 
-The top's port budgets are the specification's and are applied against the
-mean clock arrival.
+The top's port budgets are applied against the mean clock arrival at the
+top's own registers, in both modes. They are given below.
 
-=========  ===========  =============================
-Interface  Clock        Input and output delay
-=========  ===========  =============================
-host       clk_core     530 ps
-memory     clk_core     470 ps
-crypto     clk_core     590 ps
-register   clk_reg      4 ns
-scan       clk_core     500 ps (shift mode only)
-=========  ===========  =============================
+=====================  ===========  =============================
+Interface              Clock        Input and output delay
+=====================  ===========  =============================
+host                   clk_core     530 ps
+memory                 clk_core     470 ps
+crypto                 clk_core     590 ps
+register               clk_reg      4 ns
+scan, chains 0 to 18   clk_core     200 ps
+scan, chain 19         clk_reg      200 ps
+=====================  ===========  =============================
+
+The host, memory, crypto and register budgets are the specification's. The
+scan budget is the project's own. It assumes the tester's launch and capture
+registers at the pads, 200 ps from the pins. The constraints apply it in func
+mode as well as in shift mode, because the scan-in setup and hold checks stay
+in place with ``scan_en`` held low. The flow runs in func mode and therefore
+repairs the hold of the shift paths too. ``scan_en`` and ``scan_mode`` take
+the budget of chains 0 to 18. The stitch gives each clock its own chains, the
+largest domain first. The register port's clk_reg flops therefore take chain
+19, whose ports ``scan_in[19]`` and ``scan_out[19]`` are timed on clk_reg.
 
 8.2 Slice
 ---------
