@@ -286,7 +286,7 @@ register and the holder masks, so together they are formed ahead of the
 compare and reach the loop as one precomputed input for each entry. With the
 pick folded in, that input blocks ``entry_merge[e]`` in one gate, and the
 picked slice's ``merge_ok`` is taken from the blocked merges. The slack kept
-for one term covers this single late input.
+for one term is meant to cover this single late input.
 
 The cells that the change needs are estimated below by function, counted as
 library cells with AND-OR cells of up to six inputs.
@@ -306,6 +306,17 @@ Total                                                            65 to 69
 
 The spare cells cover the flops and part of the gates, and only the cells
 that they do not cover count as added against the limit of 80.
+
+The ECO stage's trial (``make rekey-eco-trial``, stage of e92b9aa) edited the
+unrouted tree of variant eco2_b, a top synthesized with the merge term cut
+out for the change. It needed 93 cells against the estimate of 65 to 69, of
+which 73 were added and 20 were spares reused. Most of the difference is in
+the read-back, where bits 1 to 3 need new flops on both sides of the register
+port with their gates (25 cells against 4). The trial's merge endpoints came
+out at -236.1 ps by the placement's estimate, against -23.9 ps before the
+edit, so in that trial the slack kept for one term did not cover the late
+input. The stage repairs no timing, and the trial was not routed (Re-key ECO
+on the routed top, sections 4 and 5).
 
 The estimate assumes that the holder masks are in the layout. The RTL keeps
 them, and synthesis maps all 64 holder flops, but the base reads them only
