@@ -733,13 +733,29 @@ margin.
 
 Registering the slice's memory and pad request handshakes and its memory
 responses at the pins (interface section 9) added two skid buffers of 320
-and 88 bits and a 322-bit response register. The flow's synthesis of the
-frozen RTL counts 26,962 logic cells (6,632 flops) in the slice and 43,766
-(8,220 flops) in the top, 151,614 in all. The corrected planned size is
-about 27,000 cells for each slice and 44,000 for the top, about 152,000 in
-all. Mapping the lock table to gates of at most three inputs and the 2x2
-AND-OR gates, from the top's sixth pass (section 7.3), raised the top to
-45,985 logic cells and the engine to 153,833, within the same margins.
+and 88 bits and a 322-bit response register. The following table gives the
+logic cells of the frozen RTL's synthesis, as laid out in the slice's
+signed-off pass and the top's fourth pass (flow of 0f5bd3b), by two counts of
+the same netlists. The flow's count (``flow/count_cells`` after synthesis)
+also takes the ten module instances of each level's hierarchy as cells. The
+sign-off's size check counts library cells alone.
+
+==========================  ==============  ======================  ==========
+Level                       Flow's count    Sign-off's size check   Flip-flops
+==========================  ==============  ======================  ==========
+``ite_slice``               26,962          26,952                  6,632
+``ite`` (own logic)         43,766          43,756                  8,220
+Total (four slices, top)    151,614         151,564
+==========================  ==============  ======================  ==========
+
+The sign-off figures are from the recorded sign-off runs of the slice's third
+pass with its timing ECO and of the top's fourth pass. The corrected planned
+size is about 27,000 cells for each slice and 44,000 for the top, about
+152,000 in all. Mapping the lock table to gates of at most three inputs and
+the 2x2 AND-OR gates, from the top's sixth pass (section 7.3), raised the top
+to 45,985 logic cells by the flow's count (45,975 library cells) and the
+engine to 153,833 (153,783), within the same margins. No sign-off run has
+counted that netlist yet.
 
 The RTL was frozen at commit bb36d06. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed here with it.
