@@ -460,7 +460,8 @@ until every group holds at most 16. Each group gets a buffer at its centre,
 BUFx4 next to the loads and BUFx8 above. The buffers are grouped in the same
 way until the port drives at most 16, and the repair sizes them afterwards.
 The slice's 6,686 loads take 546 buffers in three levels (512, 32 and 2), and
-the top's 7,903 loads the same, in the placements of 2026-12-26 (runs/runs.csv).
+the top's 7,903 loads the same, in the placements of 2026-12-26 (table of
+runs).
 
 A chain whose last stage would drive its ``scan_out`` port directly gets a
 BUFx4 at the port, like every other output port.
@@ -540,39 +541,39 @@ edge faces open band, and the escape between a tag SRAM and the inner data
 SRAM of its way is 20 um. The node cache thus spans
 2 x (20 + 14.63 + 20 + 33.25 + 4.32 + 33.25) = 250.9 um. Trial global routes
 of wider escapes, and of every SRAM facing the centre, overflowed more
-(runs/routing.rst).
+(Routing of both levels, section 4).
 
 The top's cells are placed at a target density of 0.55, since a lower target
 spreads the memory chain's stages along the band and costs setup slack without
 easing the band's routing.
 
-The lock table has the band's densest pins: 20 to 30 a square micron in
-5 um bins over its 6,600 cells, against 6 to 16 in the band above it. The
-global placer spreads every cluster to the same density, and in the third
-pass the detailed router's last violations all stood between the lock
-table's cells (runs/routing.rst). From the fourth pass, every legalization
-of the top (placement, the clock tree's and the global route's repairs)
-gives each lock table cell one free site on either side
-(``flow/ite/padding.tcl``), about a fifth more width for the table. The
-fourth pass's detailed route still left its violations there, between the
-entry logic's gates of four to seven pins (runs/routing.rst, section 7), so
-the corner needs more than that padding. The fifth and sixth passes also
-held a share of a box over the lock table's area as taken in the global
-placement (a partial placement blockage), which spread the table but moved
-it west, and the violations moved with it (runs/routing.rst, section 9).
+The lock table has the band's densest pins: 20 to 30 a square micron in 5 um
+bins over its 6,600 cells, against 6 to 16 in the band above it. The global
+placer spreads every cluster to the same density, and in the third pass the
+detailed router's last violations all stood between the lock table's cells
+(Routing of both levels, section 6). From the fourth pass, every legalization
+of the top (placement, the clock tree's and the global route's repairs) gives
+each lock table cell one free site on either side (``flow/ite/padding.tcl``),
+about a fifth more width for the table. The fourth pass's detailed route still
+left its violations there, between the entry logic's gates of four to seven
+pins (Routing of both levels, section 7), so the corner needs more than that
+padding. The fifth and sixth passes also held a share of a box over the lock
+table's area as taken in the global placement (a partial placement blockage),
+which spread the table but moved it west, and the violations moved with it
+(Routing of both levels, section 9).
 
 Both passes' last violations followed the lock table's gates of four to seven
 pins (OA33, AND4, OR4, OA211 and larger), while its two-input gates routed
 clean at a higher density. From the sixth pass the lock table is mapped to
-gates of at most three inputs and the 2x2 AND-OR gates (``flow/ite/config.mk``),
-which adds about 2,200 cells to the top. With the box, the table then settled
-at the band's top (x 353 to 456 um, y 64 to 96 um) under the west-to-east
-buses, and the global route did not converge, with or without 45% of M2 and
-25% of M3 held back over it (runs/routing.rst, section 10). From the eighth
-pass the box is gone: the table stands above the way-1 data SRAMs (x 427 to
-543 um, y 51 to 82 um) at no more than 48% of any 10 um bin, and the global
-route converged with no overflow, with a quarter of M2 held back across the
-band.
+gates of at most three inputs and the 2x2 AND-OR gates
+(``flow/ite/config.mk``), which adds about 2,200 cells to the top. With the
+box, the table then settled at the band's top (x 353 to 456 um, y 64 to 96 um)
+under the west-to-east buses, and the global route did not converge, with or
+without 45% of M2 and 25% of M3 held back over it (Routing of both levels,
+section 10). From the eighth pass the box is gone: the table stands above the
+way-1 data SRAMs (x 427 to 543 um, y 51 to 82 um) at no more than 48% of any
+10 um bin, and the global route converged with no overflow, with a quarter of
+M2 held back across the band.
 
 The top's macros are the following.
 
