@@ -269,10 +269,59 @@ balanced tree of the sixth pass removed a third of them. The rest pays for
 the spread of the clock gates' trees, which the tree builder balances only
 on average.
 
-8. Not done
+8. The eighth pass's tree
+=========================
+
+The eighth pass (variant ``s8``: the sixth pass's synthesis and the flow of
+af9a8e2, with the holder masks kept and no placement blockage over the lock
+table) built its tree on 2026-12-27 with the clock steps of the seventh
+pass. The tree step's log gives the band's mean ahead of the moves, the
+last line of each slice's balance and the moves:
+
+::
+
+  clock_tree: BUFx16f_ASAP7_75t_SL at the clk_core pin drives its 6 loads
+  clock_tree: registers at 426.9 ps, partitions' registers at 384.2 ps (pins 194.8 ps)
+  clock_tree: u_slice0 registers at 440.9 ps, top's registers at 426.9 ps, 0 delay buffers
+  clock_tree: u_slice1 registers at 432.3 ps, top's registers at 426.9 ps, 5 delay buffers
+  clock_tree: u_slice2 registers at 431.8 ps, top's registers at 426.9 ps, 5 delay buffers
+  clock_tree: u_slice3 registers at 438.5 ps, top's registers at 426.9 ps, 0 delay buffers
+  clock_mend: 19 registers moved to a nearer leaf, 0 left
+  clock_balance: median 427.7 ps, 94 registers moved, 491 outside 35 ps left
+
+The slices' registers were balanced to 432 to 441 ps mean, 5 to 14 ps after
+the band's mean. The band's spread was read afterwards from the database
+after the tree, at SS with the same parasitics, by a query that the
+repository does not keep: its 7,659 registers arrive from 380.8 to 470.2 ps,
+with 384.2 ps at the 1st percentile, 427.3 ps at the median and 467.2 ps at
+the 99th. The repair after the tree met setup (+1.0 ps at SS) and hold
+(+5.0 ps) with 6,864 hold buffers.
+
+The following table sets the eighth pass beside the seventh. Figures are the
+flow's own estimates at SS after the tree.
+
+==================================  ===============  ===============
+Figure                              Seventh pass     Eighth pass
+==================================  ===============  ===============
+Slices' registers, mean             not read         431.8 to 440.9 ps
+Delay buffers at the slice pins     not read         0, 5, 5 and 0
+Band registers, mean                452.8 ps         426.9 ps
+Band registers, 1% to 99%           403 to 480 ps    384 to 467 ps
+Band registers, all                 388 to 544 ps    381 to 470 ps
+Registers moved to a nearer leaf    4 and 91         19 and 94
+Hold buffers after the tree         5,815            6,864
+==================================  ===============  ===============
+
+The band's latest register stands 125 ps inside the specification's 595 ps
+by this estimate, and the band spans 89 ps. Both figures leave out the
+slices' own registers and the clock wires' routed parasitics, so they do
+not measure the skew across the hierarchy.
+
+9. Not done
 ===========
 
-The flat clock tree check and sign-off have not been run on the sixth or
-seventh pass, whose routes are not finished (runs/routing.rst, section 10).
-The band's outliers and the clock gates' tree spread are open, and so is
-the register tree's skew against 100 ps across the hierarchy.
+The flat clock tree check and sign-off have not been run on the sixth,
+seventh or eighth pass, whose routes are not finished (Routing of both
+levels, sections 10 and 11). The band's outliers and the clock gates' tree
+spread are open, and so is the register tree's skew against 100 ps across
+the hierarchy.
