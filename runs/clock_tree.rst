@@ -164,7 +164,7 @@ layout measures it.
 6. The fifth pass's tree
 ========================
 
-The flat clock tree check on the routed fourth pass (runs/signoff.rst,
+The flat clock tree check on the routed fourth pass (Sign-off runs,
 section 8) put the engine's latest sink at u_lock_table/grant_qq[3], 801.3
 ps at SS with 239 ps of clock slew: the tree builder had clustered that
 register, at x 518 um, with the crypto arbiter's registers at x 412 to 447
@@ -196,15 +196,15 @@ slice's own clock tree check measures 340.8 ps at SS, so the slices' pins
 were balanced on the lowest of the three; no flat measurement of the fifth
 pass was made.
 
-The two registers left (two memory chain flops 61 um from their leaf) have
-no leaf of their tree within 40 um. The repair after the tree met setup
-(+1.2 ps at SS) and hold (+5.0 ps) with 9,388 hold buffers; the global
-route's repair left +1.0 ps and -3.0 ps (runs/routing.rst, section 9).
-The top's registers still stand at 622 ps by the flow's estimate, over the
-specification's 595 ps; the slices' registers are balanced to them through
-the trunk's delay buffers, so the insertion can fall only with a faster
-trunk to the outer slices (seven buffers over 365 um) and a shallower
-register tree in the band.
+The two registers left (two memory chain flops 61 um from their leaf) have no
+leaf of their tree within 40 um. The repair after the tree met setup (+1.2 ps
+at SS) and hold (+5.0 ps) with 9,388 hold buffers; the global route's repair
+left +1.0 ps and -3.0 ps (Routing of both levels, section 9). The top's
+registers still stand at 622 ps by the flow's estimate, over the
+specification's 595 ps; the slices' registers are balanced to them through the
+trunk's delay buffers, so the insertion can fall only with a faster trunk to
+the outer slices (seven buffers over 365 um) and a shallower register tree in
+the band.
 
 7. The sixth and seventh passes' trees
 ======================================
