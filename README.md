@@ -68,7 +68,7 @@ latest measured figure.
 | SLVT share | at most 32% of cells | slice 0.4%, top 0.8%, engine 0.5% (1,061 of 217,189 cells) in the routed layouts | scripts/check_targets.tcl on the slice's third pass and the top's fourth | met |
 | Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fourth pass with its bumps 3.66% (VSS) and 3.32% (VDD), both worst at the two tag SRAMs; on VDD also the band's top row under slices 1 and 2 (up to 3.0%) | `signoff run` of both levels | slice met; top open |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
-| Cells | about 117,000 | 153,833 logic cells (4 x 26,962 + 45,985) at a 32-bit digit, the top's lock table in gates of at most three inputs | synthesis of the flow of d8abcc5 on bb36d06 | planned size corrected in the specification, section 10 |
+| Cells | about 117,000 | 153,833 logic cells by the flow's count (4 x 26,962 + 45,985), which takes each netlist's ten module instances as cells (153,783 without them), at a 32-bit digit, the top's lock table in gates of at most three inputs | synthesis of the flow of d8abcc5 on bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
 | Lock grant bound | 4 cycles | proved for conflict-free requests | `make proofs` | met |
 | Bench | every run passes | 11 of 11 runs pass at both levels; the re-key revision 12 of 12 | CI of a62e69; `make rekey-bench` on the revision's patches (eco/) | met |
