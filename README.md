@@ -22,18 +22,19 @@ setup +14.9 ps at SS, hold +1.5 ps at FF).
 
 The top is not signed off. Its fourth pass, taken to GDS with 566 route
 violations in the lock table's corner, failed 11 checks at sign-off
-(runs/signoff.rst, section 8; signoff/pending). The passes since then
-change the flow at each cause, and none has yet been routed to the end:
+(Sign-off runs, section 8, and the sign-off's pending list). The passes
+since then change the flow at each cause, and none has yet been routed to
+the end:
 
 - Lock table: mapped to gates of at most three inputs and the 2x2 AND-OR
   gates, whose pins the router reaches where the OA33, AND4, OR4 and OA211
   gates of the earlier passes left every last violation. Placed without the
   earlier placement blockage, the eighth pass's global route converged with
-  no overflow (runs/routing.rst, section 10).
+  no overflow (Routing of both levels, section 10).
 - Clock: an SLVT tree and trunks with one buffer at the clock pin brought
   the band's registers from 622 ps (mean, fifth pass) to 427 ps at SS by
   the flow's estimate, all of them within 381 to 470 ps in the eighth pass
-  (runs/clock_tree.rst, section 7).
+  (Clock tree runs, section 8).
 - Power grid: M6 pairs across the tag SRAMs and below the slices' keep-out,
   and M5 straps at 2.16 um over the tag SRAMs, where the fourth pass's drop
   stood (not yet measured).
@@ -48,19 +49,19 @@ rekey-model rekey-proofs`). Its physical ECO stage finds the merge term
 through a module that the top's synthesis now cuts out for it; on a trial
 top's tree it added 73 cells (80 allowed) and reused 20 spares, but made the
 merge endpoints about 210 ps worse by the placement's estimate, and it has
-not yet run to a routed layout (runs/eco.rst). The table gives each target against its
-latest measured figure.
+not yet run to a routed layout (Re-key ECO on the routed top, sections 4 and
+7). The table gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it) | `signoff run --record` of the third pass with the ECO (flow of b63cd62), runs/signoff.rst | met |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass at sign-off: setup -99.3 ps (428 endpoints, memory chain to slice 0); flat timing -162.0 ps. Fifth pass: placed +40.8 ps, +1.2 ps after the tree, +1.0 ps after the global route | `signoff run --record` of the fourth pass (flow of 0f5bd3b), runs/signoff.rst section 8; flow runs of 0111224, runs/runs.csv | open |
-| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fourth pass -87.7 ps at sign-off (balanced on the slice's second-pass tree views), flat -46.6 ps; fifth pass -3.0 ps after the global route on the final views | runs/signoff.rst, runs/routing.rst section 9 | slice met, top open |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean (not yet measured flat) | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (runs/clock_tree.rst, section 7) | slice met; top open |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it) | `signoff run --record` of the third pass with the ECO (flow of b63cd62), Sign-off runs, section 7 | met |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass at sign-off: setup -99.3 ps (428 endpoints, memory chain to slice 0); flat timing -162.0 ps. Fifth pass: placed +40.8 ps, +1.2 ps after the tree, +1.0 ps after the global route | `signoff run --record` of the fourth pass (flow of 0f5bd3b), Sign-off runs, section 8; flow runs of 0111224 in the table of runs | open |
+| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fourth pass -87.7 ps at sign-off (balanced on the slice's second-pass tree views), flat -46.6 ps; fifth pass -3.0 ps after the global route on the final views | Sign-off runs, sections 7 and 8; Routing of both levels, section 9 | slice met, top open |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean (not yet measured flat) | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8) | slice met; top open |
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fourth pass 228 ps on 28 pins, from one register 86 um from its leaf (mended in the flow) | `signoff run` of the slice's third pass and the top's fourth | slice met; top open |
 | Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass: 347 pins over, worst 1.648 ns on the scan enable tree (repaired in the flow from 0111224, not yet measured) | `signoff run` of both levels | slice met; top open |
-| Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70) | flow runs of af9a8e2 and e666b32, runs/routing.rst section 10 | met |
-| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; fifth pass, lock table spread at placement: 381 after eleven passes, in the lock table's new place, stopped | flow runs of 0f5bd3b and 0111224, runs/routing.rst sections 7 and 9 | slice met, top open |
+| Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70) | flow runs of af9a8e2 and e666b32, Routing of both levels, section 10 | met |
+| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; fifth pass, lock table spread at placement: 381 after eleven passes, in the lock table's new place, stopped | flow runs of 0f5bd3b and 0111224, Routing of both levels, sections 7 and 9 | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
@@ -75,7 +76,7 @@ latest measured figure.
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains; 20 of 20 through the top's final netlist and four slices; a copy with a stage bypassed fails | tests/scan/self_test.sh on the slice's second pass and the top's fourth | met |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed; top fourth pass: SIGNOFF FAIL, 19 checks passed, 11 failed (signoff/pending) | `signoff run --record` of the slice's third pass with its ECO (flow of b63cd62) and of the top's fourth pass (flow of 0f5bd3b) | slice met, top open |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed; top fourth pass: SIGNOFF FAIL, 19 checks passed, 11 failed (on the pending list) | `signoff run --record` of the slice's third pass with its ECO (flow of b63cd62) and of the top's fourth pass (flow of 0f5bd3b) | slice met, top open |
 
 ## Test command
 
