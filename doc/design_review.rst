@@ -52,8 +52,13 @@ R8    The south band runs out of horizontal tracks         high      90 um band,
                                                                                                                                                             at placement, left 1,353
                                                                                                                                                             after six passes where it
                                                                                                                                                             moved (section 9); open
-R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps,     static IR of the first routed     not run yet
-      share                                                          3% split as 0.5% and 2.5%                            top
+R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps, 3%  static IR of the first routed     fail: the fourth pass at
+      share                                                          split as 0.5% and 2.5%                               top                               sign-off, VSS 3.66% and VDD
+                                                                                                                                                            3.32% against 2.5%, both
+                                                                                                                                                            worst at the two tag SRAMs
+                                                                                                                                                            (Sign-off runs, section 8);
+                                                                                                                                                            the changed grid is not yet
+                                                                                                                                                            measured (K6)
 R10   The top's units exceed its 17,000-cell estimate      medium    32-bit digit in the top's MAC, one response          synthesis cell count of the       open: 43,766 logic cells;
                                                                      register, port and hold buffers counted apart        frozen RTL (bb36d06)              corrected size in the
                                                                                                                                                             specification, section 10
