@@ -189,11 +189,12 @@ F1    A refused INCREMENT was said to allocate an entry    medium    The exact r
       request is then refused again and a waiter that                after its close, so while the table is not full a    every cycle; top unit test of     and 2; the bound of six is
       does not re-key merges, and no bound was given                 refused INCREMENT is overtaken at most six times     the revision (close to free at    argued, not tested
                                                                      (Interface Specification, 6.4 and 6.6)               every free)
-F2    "Exactly as the base at every port" while every bit  medium    Claimed in functional mode, from a core reset and    revision-to-base proof of the     bench: pass; proof: not run
-      is clear fails at the scan ports, whose chain holds            while every bit has stayed clear, at every port but  lock table with rekey tied to 0   yet, it is not in the
-      the REKEY flops, and after a bit has been set and              the scan ports, which are left out because the       (make rekey-proofs); the eleven   repository at this commit
-      cleared again                                                  REKEY flops sit in one of the top's chains           base runs of the bench on the
-                                                                     (Interface Specification, 6.5)                       revision
+F2    "Exactly as the base at every port" while every bit  medium    Claimed in functional mode, from a core reset and    revision-to-base proof of the     bench: pass; proof: pass
+      is clear fails at the scan ports, whose chain holds            while every bit has stayed clear, at every port but  lock table with rekey tied to 0   with the bits at 0 (base
+      the REKEY flops, and after a bit has been set and              the scan ports, which are left out because the       (make rekey-proofs); the eleven   equivalence, k-induction,
+      cleared again                                                  REKEY flops sit in one of the top's chains           base runs of the bench on the     1,048 s) on the revision of
+                                                                     (Interface Specification, 6.5)                       revision                          394739a (Re-key ECO on the
+                                                                                                                                                            routed top, section 1)
 F3    "Each of its INCREMENTs is retired in an entry of    low       The entry stays alone only while the bits of all     lock_table unit test (bit         pass
       its own" fails when the bit is cleared while such              its holders stay set. The serialization follows the  cleared under an entry of a
       an entry is open and another slice merges into it              bit and not the lines, and software cannot see when  re-keying slice)
@@ -202,10 +203,12 @@ F4    The reset table leaves REKEY out, so reset checks    low       REKEY in th
       built from it miss the register                                in the row of rst_reg_n, and the first edges after   with bits set", "register reset
                                                                      each reset stated (Interface Specification, 8.1)     alone with bits set"
 F5    A count of 15 cannot be reached from the top's       low       Stated: a slice waits for its completion before its  lock_table unit test (count       pass (unit test and the
-      ports, so the saturation term and its rows in the              next request, so from the slices a child's count is  limit, count limit with a re-key  base's proofs); re-key
-      outcome tables are not covered there                           at most one. Saturation is covered where the         bit); lock table proofs (make     proofs not run yet
-                                                                     table's own ports are driven                         proofs) and their re-key form
-                                                                                                                          (make rekey-proofs)
+      ports, so the saturation term and its rows in the              next request, so from the slices a child's count is  limit, count limit with a re-key  base's proofs); the re-key
+      outcome tables are not covered there                           at most one. Saturation is covered where the         bit); lock table proofs (make     form's bound and
+                                                                     table's own ports are driven                         proofs) and their re-key form     equivalence proofs pass by
+                                                                                                                          (make rekey-proofs)               k-induction on the revision
+                                                                                                                                                            of 394739a (Re-key ECO on
+                                                                                                                                                            the routed top, section 1)
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 
 The reader also found the following gaps, each settled in the interface
