@@ -254,6 +254,11 @@ specification (sections 6.5, 6.6 and 8.1) unless stated otherwise.
 13. The fit within 80 cells was not shown. Section 5.4 of the design
     specification now gives an estimate of 65 to 69 cells, with the re-key
     term reaching the loop as one precomputed input for each entry. The
-    estimate assumes the holder masks are in the layout, and they are not: the
-    flow removes all 64 holder flops as dead logic, and building them again
-    would take about 128 cells more. This is open.
+    estimate assumes the holder masks are in the layout. Up to the sixth
+    pass the flow removed all 64 holder flops as dead logic, and building
+    them again would have taken about 128 cells more. From the seventh pass
+    the top's floorplan keeps them with their next-state logic (design
+    specification, section 5.4, and Re-key ECO on the routed top, section
+    6), so the holder masks are settled. The ECO stage's trial on such a tree
+    added 73 cells against the limit of 80 and reused 20 spares (Re-key ECO
+    on the routed top, section 5).
