@@ -59,8 +59,11 @@ R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 
                                                                                                                                                             (Sign-off runs, section 8);
                                                                                                                                                             the changed grid is not yet
                                                                                                                                                             measured (K6)
-R10   The top's units exceed its 17,000-cell estimate      medium    32-bit digit in the top's MAC, one response          synthesis cell count of the       open: 43,766 logic cells;
-                                                                     register, port and hold buffers counted apart        frozen RTL (bb36d06)              corrected size in the
+R10   The top's units exceed its 17,000-cell estimate      medium    32-bit digit in the top's MAC, one response          synthesis cell count of the       open: 43,766 logic cells by
+                                                                     register, port and hold buffers counted apart        frozen RTL (bb36d06)              the flow's count, 43,756 by
+                                                                                                                                                            the fourth pass's sign-off
+                                                                                                                                                            (library cells alone);
+                                                                                                                                                            corrected size in the
                                                                                                                                                             specification, section 10
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 
