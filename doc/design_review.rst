@@ -7,8 +7,8 @@ requirements and the plan, and again later from the plan alone. Each finding
 below was worked through as a concrete case. The tables give the failing
 case, its severity, the fix, the test or run that covers it, and the result of
 its latest run. Bench results are from the eleven runs of the top-level bench
-on the RTL and bench of commit 4c10514. Unit tests and proofs name their own runs in the
-records under ``runs/``.
+on the RTL and bench of commit 4c10514. Unit tests and proofs name their own
+runs in the run records.
 
 1. Findings of the first review
 ===============================
@@ -35,23 +35,24 @@ R6    A write-heavy stream needs a walk for a write-back   medium    Inclusive s
 R7    Four conflict-free lock requests take five cycles    high      Slices hold requests in their output registers, the  grant-bound proof, lock_table     pass; the bound is asserted
                                                                      table reads them directly, only the grant is         unit test, assertion during       in the RTL, the bench makes
                                                                      registered                                           bench ``review`` (R7)             the traffic
-R8    The south band runs out of horizontal tracks         high      90 um band, buses above the macros, crypto chained   global route of the first         fail at the platform's
-                                                                     from both sides, one response broadcast, a sparser   placed top (runs/routing.rst),    margins (13,062 in a
-                                                                     grid in the band than in a slice                     detailed route of the top's       trial); 0 with M4 and M6
-                                                                                                                          second to fourth passes           given every track; detailed
-                                                                                                                                                            route 19,515 violations
+R8    The south band runs out of horizontal tracks         high      90 um band, buses above the macros, crypto chained   global route of the first placed  fail at the platform's
+                                                                     from both sides, one response broadcast, a sparser   top (Routing of both levels,      margins (13,062 in a
+                                                                     grid in the band than in a slice                     section 2), detailed route of     trial); 0 with M4 and M6
+                                                                                                                          the top's second to fourth        given every track; detailed
+                                                                                                                          passes                            route 19,515 violations
                                                                                                                                                             after four passes, and 930
                                                                                                                                                             after ten with the sparse
                                                                                                                                                             grid, in the lock table's
                                                                                                                                                             corner; with the lock table
                                                                                                                                                             padded, the fourth pass's
                                                                                                                                                             route stands in the same
-                                                                                                                                                            corner (runs/routing.rst,
-                                                                                                                                                            section 7); the fifth
-                                                                                                                                                            pass's lock table, spread
-                                                                                                                                                            at placement, left 1,353
-                                                                                                                                                            after six passes where it
-                                                                                                                                                            moved (section 9); open
+                                                                                                                                                            corner (Routing of both
+                                                                                                                                                            levels, section 7); the
+                                                                                                                                                            fifth pass's lock table,
+                                                                                                                                                            spread at placement, left
+                                                                                                                                                            1,353 after six passes
+                                                                                                                                                            where it moved (section 9);
+                                                                                                                                                            open
 R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps, 3%  static IR of the first routed     fail: the fourth pass at
       share                                                          split as 0.5% and 2.5%                               top                               sign-off, VSS 3.66% and VDD
                                                                                                                                                             3.32% against 2.5%, both
@@ -137,9 +138,9 @@ ID    Failing case                                         Severity  Fix        
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 K1    The band's registers spread from 474 ps (median) to  high      After the tree, each register more than 35 ps from   flat clock tree check at SS, TT   open: the eighth pass's
       563 ps, so skew across the hierarchy reaches 129.5             the median moves to a nearby leaf of the same        and FF                            band spans 381 to 470 ps by
-      ps against 100 ps                                              gate's tree whose registers arrive nearer it         (scripts/check_clock_tree.tcl)    the flow's estimate, not
-                                                                     (flow/ite/clock.tcl); the flat check holds skew                                        yet measured flat
-                                                                     across the hierarchy against 100 ps
+      ps against 100 ps                                              gate's tree whose registers arrive nearer it         (scripts/check_clock_tree.tcl)    the flow's estimate (Clock
+                                                                     (flow/ite/clock.tcl); the flat check holds skew                                        tree runs, section 8), not
+                                                                     across the hierarchy against 100 ps                                                    yet measured flat
 K2    The slice's insertion is read from a view without    medium    The view's figure is checked by the flat clock tree  flat clock tree check             open: not yet run on the
       a driving cell, while a BUFx8 drives its pin                   check on the routed top, which reads the slice's                                       sixth pass
                                                                      own parasitics behind the real driver
@@ -154,9 +155,11 @@ K5    A clock gate's branch buffer drives up to 19         medium    The slew is
 K6    The top's IR figures of the fourth pass (3.0%,       medium    M6 pairs below the keep-out and across the tag       ``signoff run`` ir                open: not yet run on the
       3.66%) fail the 2.5% share, and no figure for the              SRAMs, M5 at 2.16 um over the tag SRAMs                                                sixth pass
       changed grid is given
-K7    The band's track budget counts gross tracks and      medium    The global route of each pass gives the overflow     global route of the sixth pass    see runs/routing.rst
-      misses the M2 and M3 held back over the lock                   over the lock table's area                           (runs/routing.rst)
-      table, where the buses also cross
+K7    The band's track budget counts gross tracks and      medium    The global route of each pass gives the overflow     global route of the sixth and     sixth pass: overflow 70,
+      misses the M2 and M3 held back over the lock table,            over the lock table's area                           eighth passes (Routing of both    with the lock table under
+      where the buses also cross                                                                                          levels, section 10)               the band's buses; eighth
+                                                                                                                                                            pass, without the placement
+                                                                                                                                                            blockage: 0
 K8    The SRAMs' tap window (30 to 90 ps early) exceeds    low       None yet                                             flat clock tree check             open
       the plan's own bound of one skew budget early
 K9    The stated 25 to 30 ps a stage does not give the     low       Stage delays stated from the table: 30 to 32 ps on   none (text)                       fixed in the text
