@@ -4,11 +4,10 @@ Placement of both levels
 
 Both levels were placed at full size with the scan flops in, clock gates
 inferred onto ICGx1, 5% derates, 10% on the SRAM views and the clock
-uncertainty in. The figures in the table of runs (``runs/runs.csv``) come from
-the flow's placement check, which times the placed database with estimated
-parasitics and ideal clocks at the slow and fast corners. The target for this
-stage is a setup WNS at SS no worse than -59 ps (5% of the period) at each
-level.
+uncertainty in. The figures in the table of runs come from the flow's
+placement check, which times the placed database with estimated parasitics and
+ideal clocks at the slow and fast corners. The target for this stage is a
+setup WNS at SS no worse than -59 ps (5% of the period) at each level.
 
 1. Slice
 ========
@@ -103,9 +102,9 @@ and crypto arbiter gather above the node cache at the centre.
 3. Later placements
 ===================
 
-The placements of the frozen RTL, with the scan enable tree and the node
-cache trials, are recorded with their routes in runs/routing.rst and in the
-table of runs. When this record was written no clock tree, routing or
-extraction had been run, and the south band's congestion (finding R8) was
-known only from a trial global route of the floorplan work, which overflowed
-by 15,885 around the node cache.
+The placements of the frozen RTL, with the scan enable tree and the node cache
+trials, are recorded with their routes in the routing record (Routing of both
+levels) and in the table of runs. When this record was written no clock tree,
+routing or extraction had been run, and the south band's congestion (finding
+R8) was known only from a trial global route of the floorplan work, which
+overflowed by 15,885 around the node cache.

@@ -6,8 +6,8 @@ The first full pass took the frozen RTL (bb36d06) through the clock tree and
 global route at both levels, and the slice through detailed route, on
 2026-12-26. The slice runs on four threads. The top's tree and routes ran
 on eight in the first pass, and in the second its tree and global route on
-six and its detailed route on twelve. The table of runs (``runs/runs.csv``)
-holds every figure of this record.
+six and its detailed route on twelve. The table of runs holds every figure
+of this record.
 
 1. Slice
 ========
@@ -15,9 +15,9 @@ holds every figure of this record.
 The flow's placement of bb36d06 met the placed target with the pins
 registered: setup WNS -6.2 ps and TNS -66.4 ps at SS, from -22.0 and -156.5
 before the change. The clock tree and its repair then met setup (+0.1 ps) and
-hold (+5.0 ps) with 4,868 hold buffers (runs/clock_tree.rst). The global
-route left no overflow with the platform's settings, layer usage 32%, and its
-repair fixed 70 setup endpoints and added 539 hold buffers.
+hold (+5.0 ps) with 4,868 hold buffers (Clock tree runs, section 2). The
+global route left no overflow with the platform's settings, layer usage 32%,
+and its repair fixed 70 setup endpoints and added 539 hold buffers.
 
 The detailed router needed six passes to come from 15,346 violations to 8,
 at 35 minutes a pass for the first three:
@@ -274,8 +274,8 @@ table's cells. The fourth pass (flow of 0f5bd3b, on the third pass's slice
 views for placement) gave each lock table cell one free site on either side
 at every legalization (``flow/ite/padding.tcl``; 6,571 cells, largest move
 25.6 um). Placement and the tree came out as well as before (placed +52.3
-ps at SS; +0.3 ps after the tree with each slice balanced, see
-runs/clock_tree.rst), and the global route converged with no overflow:
+ps at SS; +0.3 ps after the tree with each slice balanced, see Clock
+tree runs, section 5), and the global route converged with no overflow:
 
 ::
 
@@ -353,7 +353,7 @@ pins without an access point, one of them in the lock table's corner:
 
 Carrying the route on would have cost a full route again, and the corner's
 cause was left in place, so the fourth pass was taken to GDS as it stood
-for its sign-off figures (runs/signoff.rst section 8), and the fifth pass
+for its sign-off figures (Sign-off runs, section 8), and the fifth pass
 moves the lock table's cells apart at placement instead.
 
 
@@ -511,16 +511,16 @@ placement without the box was started (variant ``s8``), and the sixth pass's
 global route was run once more with ``-allow_congestion``, so that its
 detailed route can show how the lock table's small gates route.
 
-The eighth pass (variant ``s8``: the sixth pass's synthesis, from the flow
-of d8abcc5, and the later stages of the flow of af9a8e2) was placed without
-the box. The committed synthesis has since also cut the lock table's merge
-term out as a module of its own for the re-key change (91305de,
-runs/eco.rst), so the next pass starts again from synthesis. The lock table settled above the way-1 data SRAMs, at x 427 to 543 um
-and y 51 to 82 um (2 to 98% of its 7,529 cells, the holder masks now
-included), with no 10 um bin over 48%. Its tree (three threads) left +1.0 ps
-of setup and +5.0 ps of hold with 6,864 hold buffers, and its global route
-(three threads, 82 min with the repairs) converged after 10 extra iterations
-with no overflow:
+The eighth pass (variant ``s8``: the sixth pass's synthesis, from the flow of
+d8abcc5, and the later stages of the flow of af9a8e2) was placed without the
+box. The committed synthesis has since also cut the lock table's merge term
+out as a module of its own for the re-key change (91305de, Re-key ECO on the
+routed top, section 2), so the next pass starts again from synthesis. The lock
+table settled above the way-1 data SRAMs, at x 427 to 543 um and y 51 to 82 um
+(2 to 98% of its 7,529 cells, the holder masks now included), with no 10 um
+bin over 48%. Its tree (three threads) left +1.0 ps of setup and +5.0 ps of
+hold with 6,864 hold buffers, and its global route (three threads, 82 min with
+the repairs) converged after 10 extra iterations with no overflow:
 
 =========  ========  ========  ========  ======================
 Layer      Resource  Demand    Usage     Overflow
@@ -552,9 +552,9 @@ route is clean.
 ============
 
 No pass of the top has routed clean yet. The fourth pass's route (566
-violations) was taken to GDS and through sign-off as it stood
-(runs/signoff.rst, section 8). The fifth and sixth passes' detailed routes
-were stopped and wrote no database. The eighth pass's global route is kept
-in build/ (variant ``s8``) for its detailed route; the next pass also takes
-the re-key change's handles in the top's synthesis (runs/eco.rst), so it
-starts again from synthesis.
+violations) was taken to GDS and through sign-off as it stood (Sign-off runs,
+section 8). The fifth and sixth passes' detailed routes were stopped and wrote
+no database. The eighth pass's global route is kept in build/ (variant ``s8``)
+for its detailed route; the next pass also takes the re-key change's handles
+in the top's synthesis (Re-key ECO on the routed top, section 2), so it starts
+again from synthesis.

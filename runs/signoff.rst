@@ -362,16 +362,16 @@ out of ``signoff/pending``.
 8. Top, fourth pass as routed
 =============================
 
-The top's fourth pass (flow of 0f5bd3b) was taken to GDS as its detailed
-route left it, with 566 violations in the lock table's corner (runs/routing.rst
-section 7), so that every check of the top has a figure to close against. Its
-final report first stopped on the drop analysis, since the platform gives the
-top's M8 and M9 no resistance (PSM-0021); ``flow/ite/final_report.tcl`` sets
-them (c5fec26). The layout was made on the slice's tree views of the second
-pass, and the run reads the signed-off slice's final views.
-``signoff/ite_bumps.toml`` was written again from this layout by
-``flow/ite/bumps.tcl``; the committed file had come from an early placement
-with a smaller die.
+The top's fourth pass (flow of 0f5bd3b) was taken to GDS as its detailed route
+left it, with 566 violations in the lock table's corner (Routing of both
+levels, section 7), so that every check of the top has a figure to close
+against. Its final report first stopped on the drop analysis, since the
+platform gives the top's M8 and M9 no resistance (PSM-0021);
+``flow/ite/final_report.tcl`` sets them (c5fec26). The layout was made on the
+slice's tree views of the second pass, and the run reads the signed-off
+slice's final views. ``signoff/ite_bumps.toml`` was written again from this
+layout by ``flow/ite/bumps.tcl``; the committed file had come from an early
+placement with a smaller die.
 
 ``signoff run signoff/ite.toml --record -j 3`` ran every check but drc
 (2026-12-26 23:50 to 2026-12-27 01:37; SIGNOFF FAIL, 19 passed), and drc
