@@ -407,7 +407,7 @@ lvs                         fail      70 shorts; the five that it names join net
                                       violations in the lock table's corner, two of them to VSS and VDD
 macros                      fail      lef/ite_slice: the layout was made with the tree views' LEF,
                                       whose SLVT obstructions differ
-routing                     fail      4 of 27 items: the route's violations (end-of-line keep-out 126
+routing                     fail      23 of 27 items: the route's violations (end-of-line keep-out 126
                                       on M2 and 72 on M4, and the rest); the router's own report put
                                       483 of its 484 markers in the corner
 ir                          fail      VSS 3.66%, VDD 3.32% (at most 2.5%), worst at the way-0 tag
