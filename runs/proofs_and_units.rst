@@ -47,22 +47,22 @@ Model                         States      Rules fired  Time (s)    Result
 ``make unit`` builds each bench with Verilator and holds its last lines to
 ``N passed, 0 failed``.
 
-=============================  ==============================  =========================
-Bench                          Covers                          Result
-=============================  ==============================  =========================
-``tests/mac_unit/run.sh``      random and fixed lines, stalls,  958 passed at each digit
-                               key held per line, both digits
-``tests/lock_table/run.sh``    merge, allocate, full table,     437 passed
-                               count cap, READ, retire
-                               overlap, four at once, mask
-``tests/slice/run.sh``         hits, walks, evictions with      19,361 passed
-                               re-fetch, write-heavy stream,
-                               faults, backpressure, reset
-``tests/top/run_top_tb.sh``    memory chain, crypto arbiter,    806,252 passed, and
-                               register port and resets,        100,000 for the counter
-                               shared walker with stand-in      adder
-                               slices
-=============================  ==============================  =========================
+==============================  =================================  =========================
+Bench                           Covers                             Result
+==============================  =================================  =========================
+``tests/mac_unit/run.sh``       random and fixed lines, stalls,    958 passed at each digit
+                                key held per line, both digits
+``tests/lock_table/run.sh``     merge, allocate, full table,       437 passed
+                                count cap, READ, retire
+                                overlap, four at once, mask
+``tests/slice/run.sh``          hits, walks, evictions with        19,361 passed
+                                re-fetch, write-heavy stream,
+                                faults, backpressure, reset
+``tests/top/run_top_tb.sh``     memory chain, crypto arbiter,      806,252 passed, and
+                                register port and resets,          100,000 for the counter
+                                shared walker with stand-in        adder
+                                slices
+==============================  =================================  =========================
 
 The slice bench measures 16.00 cycles per hit VERIFY at the 32-bit digit.
 Its check was first written for the 64-bit digit and failed once the digit
@@ -71,7 +71,7 @@ that a slice must leave at zero (676,270 passed, 402 failed). Both benches
 were brought to the specification before these runs.
 
 4. Reset check and scan shift
-============================
+=============================
 
 The four-state reset check (``tests/xcheck/run.sh``, Icarus) passed on commit
 a45eaf1 with every valid, ready and acknowledge output of ``ite`` known for
