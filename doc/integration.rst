@@ -160,9 +160,8 @@ Ports                                    Clock         Input and output delay
 =======================================  ============  ==========================
 
 The scan budget assumes the tester's launch and capture registers at the
-pads, 200 ps away. The Design Specification's budget table (section 8.1)
-still gives 500 ps for scan in shift mode alone, and the constraints hold
-200 ps in both modes. The resets reach only reset synchronizers, so they need
+pads, 200 ps away, and holds in both modes, since the scan-in checks stay in
+place with ``scan_en`` low (Design Specification, section 8.1). The resets reach only reset synchronizers, so they need
 no timing relation to either clock.
 
 2.4 Neighbours
