@@ -213,6 +213,7 @@ include flow/eco.mk
 include eco/rekey.mk
 include eco/rekey_formal.mk
 include eco/rekey_eco.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

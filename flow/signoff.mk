@@ -138,8 +138,9 @@ check-scan:
 # ==============================================================================
 # The partition's sign-off runs beside the top's flow, which needs only the
 # partition's routed views. The top's sign-off, the re-key revision's ECO and
-# sign-off and the scripts follow. Every step runs, and the target fails at
-# the end if one did. Thread counts are pinned: the top's tree and routes take
+# sign-off and the scripts follow, and the hand-off views of both revisions
+# come last (flow/handoff.mk). Every step runs, and the target fails at the
+# end if one did. Thread counts are pinned: the top's tree and routes take
 # twelve, and each sign-off run takes SIGNOFF_JOBS tools at a time.
 SIGNOFF_JOBS ?= 3
 
@@ -148,6 +149,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-ite_slice build/ite/final.stamp || status=1; \
 	$(MAKE) --no-print-directory -k signoff-ite signoff-ite_eco check-targets check-scan || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-ite_slice: build/ite_slice/final.stamp

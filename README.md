@@ -102,11 +102,28 @@ Other targets:
 |---|---|
 | `make place` | both levels through placement, the partition first |
 | `make final` | both levels through the clock tree, routing, fill and GDS |
-| `make signoff` | `make final`, then `signoff run` on both levels, the clock tree, flat timing, figures and scan shift scripts |
+| `make signoff` | `make final`, then `signoff run` on both levels, the clock tree, flat timing, figures and scan shift scripts, then `make handoff` |
+| `make handoff` | the hand-off views of the base and the re-key revision, written from their routed databases into build/handoff |
 | `make do-eco-ite_slice` | the slice's timing ECO alone, on its routed database (part of `make final`): sign-off parasitics, sizing to twins (`flow/eco_repair.tcl`), swaps applied in place (`flow/eco_swap.tcl`), final report |
 | `make model` | the two Murphi models of the lock protocol and pipeline |
 | `make proofs` | the lock table's equivalence and grant-bound proofs |
 | `make unit` | the unit benches of the MAC, lock table, slice and top |
+
+`make handoff` writes each revision's views into build/handoff/REVISION,
+in an `ite` and an `ite_slice` folder: the GDS (the top's with the slices
+merged), the LEF abstract, the netlist, the SDC of each mode, and the Liberty
+model and SPEF of each corner (slow, typical and fast, the flow's names for
+SS, TT and FF). The top is read from its final database in build/ite for the
+base and in build/rekey for the re-key revision, and the slice, the same in
+both, from its own. Each session runs alone on HANDOFF_THREADS (4) threads.
+The models are made from the func SDC less its port drivers, port loads and
+global derates, as the slice's flow views are. The kit's extraction rules
+hold one process corner, so a level's three SPEF files carry the same
+parasitics. Each revision's manifest.txt gives every file's size, SHA-256,
+commit, database and date. The target stops on a missing input and on a
+missing or empty view (`make handoff-fails`). At two threads, on the top's
+fourth pass and the slice's third pass, the slice took 4 min and each
+revision's top 8 min.
 
 ## Documents
 
