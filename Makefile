@@ -58,11 +58,11 @@ build/$(1)/synth.stamp: $(call DESIGN,$(1)) $(shell flow/design_files $(call DES
 	$$(call STAGE,do-synth-$(1))
 
 build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place_check.tcl \
-                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/bumps.tcl flow/$(1)/final_report.tcl,$(wildcard flow/$(1)/*.tcl))
+                        $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/bumps.tcl flow/$(1)/final_report.tcl,$(wildcard flow/$(1)/*.tcl))
 	$$(call STAGE,do-place-$(1))
 
 build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl \
-                        $(wildcard flow/$(1)/route.tcl flow/$(1)/final_report.tcl) \
+                        $(wildcard flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/final_report.tcl) \
                         $(if $(filter $(1),$(ECO_LEVELS)),flow/eco_repair.tcl flow/eco_swap.tcl flow/eco.mk)
 	$$(call STAGE,do-final-$(1))
 

@@ -10,6 +10,7 @@ clock_tree_release_blocks {ite_slice}
 
 # The tree's legalization keeps the lock table's padding.
 source $::env(DESIGN_DIR)/padding.tcl
+source $::env(DESIGN_DIR)/repair.tcl
 
 # After the tree: the trunk, then the register tree's root delayed to the
 # slices' own insertion at SS, read from their slow view, less 40 ps for

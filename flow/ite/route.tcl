@@ -13,3 +13,4 @@ set_global_routing_layer_adjustment M6 0.0
 
 # The repair's legalization keeps the lock table's padding.
 source $::env(DESIGN_DIR)/padding.tcl
+source $::env(DESIGN_DIR)/repair.tcl
