@@ -21,7 +21,7 @@ REKEY_SCRIPTS  = eco/rekey_eco.tcl eco/rekey_query.tcl eco/rekey_eco.mk
 REKEY_ROUTE_ITERATIONS ?= 4
 REKEY_THREADS          ?= 12
 
-.PHONY: rekey-synth rekey-eco rekey-eco-fails rekey-eco-trial rekey-handles rekey-handles-fails \
+.PHONY: rekey-synth rekey-eco rekey-eco-fails rekey-eco-trial rekey-eco-logic-fails rekey-handles rekey-handles-fails \
         do-rekey-synth do-rekey-eco
 
 rekey-synth: build/rekey/synth.stamp
@@ -86,17 +86,34 @@ do-rekey-eco:
 # ==============================================================================
 # Trial on a placed or tree database
 # ==============================================================================
-# The stage edits and legalizes REKEY_TRIAL (for example a pass's 4_cts.odb)
-# without routing it, into REKEY_TRIAL_DIR, on four threads.
-REKEY_TRIAL_DIR ?= build/rekey/trial
+# The stage edits, sizes, repairs and legalizes REKEY_TRIAL (for example a
+# pass's 4_cts.odb) without routing it, into REKEY_TRIAL_DIR.
+REKEY_TRIAL_DIR     ?= build/rekey/trial
+REKEY_TRIAL_THREADS ?= 2
+REKEY_TRIAL_RUN      = $(REKEY_ORFS) NUM_CORES=$(REKEY_TRIAL_THREADS) run RUN_SCRIPT=eco/rekey_eco.tcl \
+                       RUN_LOG_NAME_STEM=6_rekey_trial REKEY_INPUT=$(REKEY_TRIAL) \
+                       REKEY_CHAINS_IN=$(dir $(REKEY_TRIAL))scan_chains.txt
 
 rekey-eco-trial:
 	test -f "$(REKEY_TRIAL)" || { echo "REKEY_TRIAL names no database"; exit 1; }
 	mkdir -p $(REKEY_TRIAL_DIR)
-	$(REKEY_ORFS) WORK_HOME=$(REKEY_TRIAL_DIR) run RUN_SCRIPT=eco/rekey_eco.tcl RUN_LOG_NAME_STEM=6_rekey_trial \
-	  REKEY_INPUT=$(REKEY_TRIAL) REKEY_OUTPUT=$(REKEY_TRIAL_DIR)/6_rekey.odb \
-	  REKEY_CHAINS_IN=$(dir $(REKEY_TRIAL))scan_chains.txt REKEY_CHAINS_OUT=$(REKEY_TRIAL_DIR)/scan_chains.txt \
+	$(REKEY_TRIAL_RUN) WORK_HOME=$(REKEY_TRIAL_DIR) REKEY_OUTPUT=$(REKEY_TRIAL_DIR)/6_rekey.odb \
+	  REKEY_CHAINS_OUT=$(REKEY_TRIAL_DIR)/scan_chains.txt \
 	  REKEY_REPORT=$(REKEY_TRIAL_DIR)/rekey_eco.rpt REKEY_DRC=$(REKEY_TRIAL_DIR)/rekey_route_drc.rpt
+
+# With rekey_free[0] built on slice 1's bit, the stage's logic check must
+# stop it before the database is written.
+rekey-eco-logic-fails:
+	test -f "$(REKEY_TRIAL)" || { echo "REKEY_TRIAL names no database"; exit 1; }
+	mkdir -p $(REKEY_TRIAL_DIR)/logic_fails
+	if $(REKEY_TRIAL_RUN) WORK_HOME=$(REKEY_TRIAL_DIR)/logic_fails REKEY_LOGIC_BREAK=1 \
+	     REKEY_OUTPUT=$(REKEY_TRIAL_DIR)/logic_fails/6_rekey.odb REKEY_CHAINS_OUT=$(REKEY_TRIAL_DIR)/logic_fails/scan_chains.txt \
+	     REKEY_REPORT=$(REKEY_TRIAL_DIR)/logic_fails/rekey_eco.rpt REKEY_DRC=$(REKEY_TRIAL_DIR)/logic_fails/rekey_route_drc.rpt \
+	     > $(REKEY_TRIAL_DIR)/logic_fails/rekey_eco.log 2>&1; then \
+	  echo "rekey_eco.tcl passed a wrong rekey_free"; exit 1; fi
+	grep "logic check: the ECO's gates differ from the revision" $(REKEY_TRIAL_DIR)/logic_fails/rekey_eco.log
+	grep -q "Called with -verify and proof did fail" $(REKEY_TRIAL_DIR)/logic_fails/rekey_eco_logic.log
+	test ! -e $(REKEY_TRIAL_DIR)/logic_fails/6_rekey.odb
 
 # ==============================================================================
 # The stage must stop on a bad input

@@ -5,8 +5,8 @@
 # Runs in the flow's environment (make run), on files that eco/rekey_eco.mk
 # names in REKEY_* variables. Every object is found by query, and a missing
 # one stops the stage before any edit. An input without detailed routes (a
-# placed or tree database, for a trial) is edited and legalized but not
-# routed, and its timing is estimated from the placement.
+# placed or tree database, for a trial) is edited, sized, repaired and
+# legalized but not routed, and its timing is estimated from the placement.
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] rekey_query.tcl]
 
@@ -28,6 +28,7 @@ set route_iterations [expr {[env_var_exists_and_non_empty REKEY_ROUTE_ITERATIONS
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $input
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set corners [expr {[env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : {}}]
@@ -51,9 +52,10 @@ proc rekey_parasitics {spef} {
   }
 }
 
-# Setup at the slow corner and hold at the fast one, over every path and over
-# the lock table's merge endpoints: the holder and count registers and the
-# grant, which the merge term feeds
+# Setup at the slow corner and hold at the fast one, for each group of the
+# ECO's endpoints: the lock table's merge registers (holders, counts and
+# grants, which the merge term feeds), the REKEY flops, core_rdata[0], and
+# after the edit the new read-back flops and the paths through new gates
 proc rekey_scene {which} {
   if {[llength $::corners] == 0} {
     return {}
@@ -69,17 +71,44 @@ proc rekey_slack {scene args} {
   return [format %.1f [get_property $path slack]]
 }
 
+proc rekey_d_pins {names} {
+  set cells [lmap name $names {sta::find_instance $name}]
+  return [get_pins -of_objects $cells -filter "direction == input && name == D"]
+}
+
 proc rekey_timing {stage} {
-  set cells [get_cells -hierarchical {u_lock_table/entry_holders* u_lock_table/entry_count* u_lock_table/grant*}]
-  set ends [get_pins -of_objects $cells -filter "direction == input && name == D"]
-  if {[llength $ends] == 0} {
-    error "rekey_eco: no lock table merge registers to time"
+  set groups [list "lock table merge registers" \
+    [get_pins -of_objects [get_cells -hierarchical {u_lock_table/entry_holders* u_lock_table/entry_count* u_lock_table/grant*}] \
+       -filter "direction == input && name == D"] \
+    "REKEY flops" [rekey_d_pins $::rekey_flop_names] \
+    "core_rdata\[0\]" [rekey_d_pins [list [$::core_template getName]]]]
+  if {$stage eq "after"} {
+    lappend groups "read-back flops, bits 1 to 3" [rekey_d_pins $::readback_names]
   }
-  set line [format "%-6s setup WNS %s ps, merge endpoints %s ps; hold WNS %s ps, merge endpoints %s ps" $stage \
-    [rekey_slack slow -path_delay max] [rekey_slack slow -path_delay max -to $ends] \
-    [rekey_slack fast -path_delay min] [rekey_slack fast -path_delay min -to $ends]]
-  puts "rekey_eco: timing $line"
-  lappend ::timing_lines $line
+  foreach {label pins} $groups {
+    if {[llength $pins] == 0} {
+      error "rekey_eco: no endpoints for $label"
+    }
+    lappend ::timing_rows [list $stage $label [rekey_slack slow -path_delay max -to $pins] \
+      [rekey_slack fast -path_delay min -to $pins]]
+  }
+  if {$stage eq "after"} {
+    set names [rekey_new_gates]
+    foreach name $::rekey_reused {
+      if {![rekey_is_flop [rekey_instance $name]]} {
+        lappend names $name
+      }
+    }
+    set pins [get_pins -of_objects [lmap name $names {sta::find_instance $name}] -filter "direction == output"]
+    lappend ::timing_rows [list $stage "paths through the ECO's gates" \
+      [rekey_slack slow -path_delay max -through $pins] [rekey_slack fast -path_delay min -through $pins]]
+  }
+  lappend ::timing_rows [list $stage "every endpoint" [rekey_slack slow -path_delay max] [rekey_slack fast -path_delay min]]
+  foreach row $::timing_rows {
+    if {[lindex $row 0] eq $stage} {
+      puts [format "rekey_eco: timing %-6s %-34s setup %8s ps  hold %8s ps" {*}$row]
+    }
+  }
 }
 
 # ==============================================================================
@@ -144,7 +173,7 @@ rekey_need {set write_held_n [rekey_pin_net [rekey_register u_reg_port/hold_writ
 for {set host 0} {$host < $hosts} {incr host} {
   rekey_need {set data_n($host) [rekey_pin_net [rekey_register "u_reg_port/hold_wdata\[$host\]"] QN]}
 }
-rekey_need {set core_reset [rekey_inverse [rekey_pin_net [rekey_register u_core_reset/reset_out_n] QN]]}
+rekey_need {set core_reset_n [rekey_inverse [rekey_pin_net [rekey_register u_core_reset/reset_out_n] QN]]}
 rekey_need {set core_template [rekey_register "u_reg_port/core_rdata\[0\]"]}
 rekey_need {set reg_template [rekey_register "u_reg_port/reg_rdata\[0\]"]}
 foreach bit {1 2 3} {
@@ -154,34 +183,21 @@ foreach bit {1 2 3} {
   }
 }
 
-# Spares: the cluster's centre, and the flops that are still free (D on a tie)
+# Spares: the flops that are still free (D on a tie)
 set spare_flops {}
-set sx 0
-set sy 0
-set spare_count 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
-    continue
-  }
-  lassign [rekey_centre $inst] x y
-  incr sx $x
-  incr sy $y
-  incr spare_count
-  if {[string match SDF* [rekey_master $inst]]} {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [rekey_master $inst]]} {
     set d [[$inst findITerm D] getNet]
     if {$d ne "NULL" && [string match TIE* [rekey_master [[rekey_driver $d] getInst]]]} {
       lappend spare_flops [$inst getName]
     }
   }
 }
+set spare_flops [lrange [lsort -dictionary $spare_flops] 0 [expr {$hosts - 1}]]
 if {[llength $spare_flops] < $hosts} {
   lappend blockers "rekey_eco: [llength $spare_flops] free spare flops, $hosts needed"
 }
-if {$spare_count > 0} {
-  set spare_flops [lsort -dictionary $spare_flops]
-  set rekey_spare_place [list [expr {$sx / $spare_count}] [expr {$sy / $spare_count}]]
-  set rekey_spare_reach [expr {40 * $dbu}]
-}
+set rekey_flop_names $spare_flops
 
 rekey_need {set core_clock [rekey_clock_root [rekey_pin_net $core_template CLK]]}
 rekey_need {set reg_clock [rekey_clock_root [rekey_pin_net $reg_template CLK]]}
@@ -204,7 +220,7 @@ if {[llength $blockers] > 0} {
 log_cmd read_sdc [file rootname $input].sdc
 set_propagated_clock [all_clocks]
 rekey_parasitics [file rootname $input].spef
-set timing_lines {}
+set timing_rows {}
 rekey_timing before
 
 # Every signal net's pins and every cell's place before the edits
@@ -256,93 +272,120 @@ set_placement_padding -instances [get_cells -hierarchical *] -left 0 -right 0
 # ==============================================================================
 # REKEY register
 # ==============================================================================
-# R[h] next = core reset ? 0 : write_rekey ? hold_wdata[h] : R[h], on spare
-# flops, which already sit on a clock leaf and in a chain. The address
-# decode (0x040) sits at the register port.
-set port_place [rekey_mean_place [list $access $address_n(6) $write_held_n]]
+# R[h] next = core reset ? 0 : write ? hold_wdata[h] : R[h], on spare flops,
+# which already sit on a clock leaf and in a chain. Every net that the logic
+# check reads gets its role (its port in the check) where it is found.
+set roles   [dict create]
+set outputs [dict create]
+proc rekey_role {net port} {
+  dict set ::roles [$net getName] $port
+}
+proc rekey_output {port inst pin} {
+  dict set ::outputs $port [list [$inst getName] $pin]
+}
 
-set address_low  [rekey_gate AND5x1_ASAP7_75t_L rekey_address_low $port_place \
+rekey_role $access access
+rekey_role $write_held_n write_held_n
+for {set bit 0} {$bit < 12} {incr bit} {
+  rekey_role $address_n($bit) address_n_$bit
+}
+
+# Address 0x040
+set address_low  [rekey_gate AND5x1_ASAP7_75t_L rekey_address_low \
   [list A $address_n(0) B $address_n(1) C $address_n(2) D $address_n(3) E $address_n(4)]]
-set address_high [rekey_gate AND5x1_ASAP7_75t_L rekey_address_high $port_place \
+set address_high [rekey_gate AND5x1_ASAP7_75t_L rekey_address_high \
   [list A $address_n(5) B $address_n(7) C $address_n(8) D $address_n(9) E $address_n(10)]]
-set zero_n     [rekey_gate NAND3x1_ASAP7_75t_L rekey_address_zero_n $port_place \
-  [list A $address_low B $address_high C $address_n(11)]]
-set hit        [rekey_gate NOR2x1_ASAP7_75t_L rekey_hit $port_place [list A $zero_n B $address_n(6)]]
-set read_hit_n [rekey_gate NAND2x1_ASAP7_75t_L rekey_read_hit_n $port_place [list A $hit B $access]]
-set read_hit   [rekey_gate INVx1_ASAP7_75t_L rekey_read_hit $port_place [list A $read_hit_n]]
-set write      [rekey_gate NOR2x1_ASAP7_75t_L rekey_write $port_place [list A $read_hit_n B $write_held_n]]
-set write_n    [rekey_gate INVx1_ASAP7_75t_L rekey_write_n $port_place [list A $write]]
+set zero_n     [rekey_gate NAND3x1_ASAP7_75t_L rekey_address_zero_n [list A $address_low B $address_high C $address_n(11)]]
+set hit        [rekey_gate NOR2x1_ASAP7_75t_L rekey_hit [list A $zero_n B $address_n(6)]]
+set read_hit_n [rekey_gate NAND2x1_ASAP7_75t_L rekey_read_hit_n [list A $hit B $access]]
+set write      [rekey_gate NOR2x1_ASAP7_75t_L rekey_write [list A $read_hit_n B $write_held_n]]
+set write_n    [rekey_gate INVx1_ASAP7_75t_L rekey_write_n [list A $write]]
 
-set reset_n [rekey_nearest_copy $core_reset $rekey_spare_place]
+# Next state
+set flop_place [rekey_centre [rekey_instance [lindex $rekey_flop_names 0]]]
+set reset_n [rekey_nearest_copy $core_reset_n $flop_place]
+rekey_role $reset_n reset_n
 for {set host 0} {$host < $hosts} {incr host} {
-  set flop [rekey_instance [lindex $spare_flops $host]]
+  set flop [rekey_instance [lindex $rekey_flop_names $host]]
   set rekey_flop($host) $flop
   set rekey_n($host) [rekey_pin_net $flop QN]
-  set held [rekey_gate AOI22x1_ASAP7_75t_L rekey_held_$host $rekey_spare_place \
-    [list A1 $write A2 $data_n($host) B1 $write_n B2 $rekey_n($host)]]
-  set next [rekey_gate AND2x2_ASAP7_75t_L rekey_next_$host $rekey_spare_place [list A $reset_n B $held]]
+  rekey_role $rekey_n($host) rekey_n_$host
+  rekey_role $data_n($host) data_n_$host
+  set held [rekey_gate OAI22x1_ASAP7_75t_L rekey_held_$host \
+    [list A1 $write_n A2 $data_n($host) B1 $write B2 $rekey_n($host)]]
+  set next [rekey_gate AND2x2_ASAP7_75t_L rekey_next_$host [list A $reset_n B $held]]
   [[$flop findITerm D] getNet] setDoNotTouch 0
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $next
   lappend rekey_reused [$flop getName]
+  rekey_output rekey_d_$host $flop D
 }
 
 # ==============================================================================
 # Merge term
 # ==============================================================================
 # The revision's lock table in gates: entry_join[e] = entry_merge[e] & AND
-# over h of (~entry_holders[e][h] | rekey_free[h]), with rekey_free[h] =
-# ~R[h] & ~picked_rekey and picked_rekey = |(pick & R), and merge_any, the
-# OR of entry_join, in place of every merge_ok[s].
+# over h of (~entry_holders[e][h] | rekey_free[h]), and merge_any, the OR of
+# entry_join, in place of every merge_ok[s]. pick arrives late, so
+# rekey_free[h] = ~R[h] & ~picked_rekey is built in two levels after it, as
+# ~R[h] & ~|(pick[1:0] & R[1:0]) & ~|(pick[3:2] & R[3:2]).
 for {set host 0} {$host < $hosts} {incr host} {
-  set rekey($host) [rekey_gate INVx1_ASAP7_75t_L rekey_true_$host $rekey_spare_place [list A $rekey_n($host)]]
+  rekey_role $pick($host) pick_$host
+  set rekey($host) [rekey_gate INVx1_ASAP7_75t_L rekey_true_$host [list A $rekey_n($host)]]
 }
-set picked_low  [rekey_gate AOI22x1_ASAP7_75t_L rekey_picked_low $rekey_spare_place \
+set picked_low_n  [rekey_gate AOI22x1_ASAP7_75t_L rekey_picked_low_n \
   [list A1 $pick(0) A2 $rekey(0) B1 $pick(1) B2 $rekey(1)]]
-set picked_high [rekey_gate AOI22x1_ASAP7_75t_L rekey_picked_high $rekey_spare_place \
+set picked_high_n [rekey_gate AOI22x1_ASAP7_75t_L rekey_picked_high_n \
   [list A1 $pick(2) A2 $rekey(2) B1 $pick(3) B2 $rekey(3)]]
-set picked_rekey [rekey_gate NAND2x1_ASAP7_75t_L rekey_picked $rekey_spare_place \
-  [list A $picked_low B $picked_high]]
 for {set host 0} {$host < $hosts} {incr host} {
-  set free($host) [rekey_gate NOR2x1_ASAP7_75t_L rekey_free_$host $rekey_spare_place \
-    [list A $rekey($host) B $picked_rekey]]
+  set free($host) [rekey_gate AND3x1_ASAP7_75t_L rekey_free_$host \
+    [list A $rekey_n($host) B $picked_low_n C $picked_high_n]]
 }
 
-# Each entry's two gates sit among its merge loads.
+# The late entry_merge goes in last, at the C pin of the entry's OA211,
+# which takes every load that entry_merge had.
 for {set entry 0} {$entry < $entries} {incr entry} {
-  set place($entry) [rekey_mean_place [list $entry_merge($entry) $holder_n($entry,0) $holder_n($entry,3)]]
-  set merge($entry) [rekey_new_net rekey_entry_merge_$entry]
+  rekey_role $entry_merge($entry) merge_$entry
+  for {set host 0} {$host < $hosts} {incr host} {
+    rekey_role $holder_n($entry,$host) holder_n_${entry}_$host
+  }
   set merge_loads($entry) [rekey_loads $entry_merge($entry)]
-}
-
-for {set entry 0} {$entry < $entries} {incr entry} {
-  set clear [rekey_gate OA222x2_ASAP7_75t_L rekey_clear_$entry $place($entry) \
-    [list A1 $holder_n($entry,0) A2 $free(0) B1 $holder_n($entry,1) B2 $free(1) \
-          C1 $holder_n($entry,2) C2 $free(2)]]
-  rekey_gate OA211x2_ASAP7_75t_L rekey_merge_$entry $place($entry) \
-    [list A1 $holder_n($entry,3) A2 $free(3) B $clear C $entry_merge($entry) Y $merge($entry)]
+  set clear [rekey_gate OA222x2_ASAP7_75t_L rekey_clear_$entry \
+    [list A1 $holder_n($entry,0) A2 $free(0) B1 $holder_n($entry,1) B2 $free(1) C1 $holder_n($entry,2) C2 $free(2)]]
+  set join($entry) [rekey_gate OA211x2_ASAP7_75t_L rekey_join_$entry \
+    [list A1 $holder_n($entry,3) A2 $free(3) B $clear C $entry_merge($entry)]]
+  set load 0
   foreach iterm $merge_loads($entry) {
+    rekey_output join_${entry}_[incr load] [$iterm getInst] [[$iterm getMTerm] getName]
     $iterm disconnect
-    $iterm connect $merge($entry)
+    $iterm connect $join($entry)
   }
 }
 
-# Every load of merge_ok[s] moves to merge_any
-set ok_place [rekey_mean_place [lmap host {0 1 2 3} {set merge_ok($host)}]]
-set groups {}
-for {set group 0} {$group < 4} {incr group} {
-  set first [expr {4 * $group}]
-  lappend groups [rekey_gate OR4x1_ASAP7_75t_L rekey_merged_$group $ok_place \
-    [list A $merge($first) B $merge([expr {$first + 1}]) C $merge([expr {$first + 2}]) D $merge([expr {$first + 3}])]]
-}
-set merged [rekey_new_net rekey_merged]
+# merge_any as a tree of NOR3, NAND3 and OR2, three levels for 16 entries
 set ok_loads {}
 for {set host 0} {$host < $hosts} {incr host} {
   lappend ok_loads {*}[rekey_loads $merge_ok($host)]
 }
-rekey_gate OR4x2_ASAP7_75t_L rekey_merged $ok_place \
-  [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $merged]
+set level {}
+set group 0
+foreach members {{0 1 2} {3 4 5} {6 7 8} {9 10 11} {12 13} {14 15}} {
+  set pins {}
+  foreach entry $members pin {A B C} {
+    if {$entry ne ""} {
+      lappend pins $pin $join($entry)
+    }
+  }
+  lappend level [rekey_gate NOR[llength $members]x1_ASAP7_75t_L rekey_merged_n_$group $pins]
+  incr group
+}
+set merged_low  [rekey_gate NAND3x1_ASAP7_75t_L rekey_merged_low [list A [lindex $level 0] B [lindex $level 1] C [lindex $level 2]]]
+set merged_high [rekey_gate NAND3x1_ASAP7_75t_L rekey_merged_high [list A [lindex $level 3] B [lindex $level 4] C [lindex $level 5]]]
+set merged      [rekey_new_net rekey_merged]
+rekey_gate OR2x2_ASAP7_75t_L rekey_merged [list A $merged_low B $merged_high Y $merged]
+set load 0
 foreach iterm $ok_loads {
+  rekey_output merged_[incr load] [$iterm getInst] [[$iterm getMTerm] getName]
   $iterm disconnect
   $iterm connect $merged
 }
@@ -350,18 +393,21 @@ foreach iterm $ok_loads {
 # ==============================================================================
 # Read-back
 # ==============================================================================
-# core_rdata[h] next = access ? read_value[h] | hit & R[h] : core_rdata[h].
-# Bit 0 is gated at its flop's D pin: D | read_hit & R[0] equals it, since
-# the old D holds the flop where access is low. Bits 1 to 3 read zero in the
-# base, which has no register for them: each gets a core_rdata flop with
-# D = read_hit & R[h] | ~access & core_rdata[h], and a register-side flop
-# whose gates copy bit 0's, and its port leaves the tie.
+# core_rdata[h] next = access ? read_value[h] | hit & R[h] : core_rdata[h],
+# with R[h] taken from its flop's QN. Bit 0 is gated at its flop's D pin:
+# D | ~(~read_hit | ~R[0]) equals it, since the old D holds the flop where
+# access is low. Bits 1 to 3 read zero in the base, which has no register
+# for them: each gets a core_rdata flop with D = ~((~read_hit | ~R[h]) &
+# (access | ~core_rdata[h])), one OAI22, and a register-side flop whose
+# gates copy bit 0's, and its port leaves the tie.
 set read_place [rekey_centre $core_template]
 set core_d     [rekey_pin_net $core_template D]
-set value0     [rekey_new_net rekey_read_value_0]
-rekey_gate AO21x1_ASAP7_75t_L rekey_read_0 $read_place [list A1 $read_hit A2 $rekey(0) B $core_d Y $value0]
+rekey_role $core_d core_d_old
+set value0 [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_value_0 [list A $read_hit_n B $rekey_n(0)]]
+set read0  [rekey_gate OR2x2_ASAP7_75t_L rekey_read_0 [list A $core_d B $value0]]
 [$core_template findITerm D] disconnect
-[$core_template findITerm D] connect $value0
+[$core_template findITerm D] connect $read0
+rekey_output core_d_0 $core_template D
 
 # The register-side cone of bit 0, back to its leaves: the flop's own QN
 # (maybe through an inverter), core_rdata[0], and shared nets such as the
@@ -397,11 +443,11 @@ proc rekey_own_leaves {cone qn} {
   return $leaves
 }
 
-proc rekey_same_as {leaves qn name place} {
+proc rekey_same_as {leaves qn name} {
   set map [dict create]
   dict for {leaf inverted} $leaves {
     if {$inverted} {
-      dict set map $leaf [rekey_gate INVx1_ASAP7_75t_L $name $place [list A $qn]]
+      dict set map $leaf [rekey_gate INVx1_ASAP7_75t_L $name [list A $qn]]
     } else {
       dict set map $leaf $qn
     }
@@ -421,9 +467,10 @@ foreach bit {1 2 3} {
   rekey_place $core_flop $read_place
   set core_flop_qn [rekey_new_net rekey_core_rdata_n_$bit]
   [$core_flop findITerm QN] connect $core_flop_qn
-  set held [rekey_gate NOR2x1_ASAP7_75t_L rekey_read_held_$bit $read_place [list A $access B $core_flop_qn]]
-  [$core_flop findITerm D] connect \
-    [rekey_gate AO21x1_ASAP7_75t_L rekey_read_$bit $read_place [list A1 $read_hit A2 $rekey($bit) B $held]]
+  rekey_role $core_flop_qn core_qn_$bit
+  [$core_flop findITerm D] connect [rekey_gate OAI22x1_ASAP7_75t_L rekey_read_$bit \
+    [list A1 $read_hit_n A2 $rekey_n($bit) B1 $access B2 $core_flop_qn]]
+  rekey_output core_d_$bit $core_flop D
   lappend core_flops $core_flop
 
   # The port takes the flop's true output, which the copied gates read where
@@ -440,8 +487,8 @@ foreach bit {1 2 3} {
   rekey_place $reg_flop $reg_place
   set reg_flop_qn [rekey_new_net rekey_reg_rdata_n_$bit]
   [$reg_flop findITerm QN] connect $reg_flop_qn
-  rekey_gate INVx2_ASAP7_75t_L rekey_reg_rdata_$bit $reg_place [list A $reg_flop_qn Y $port_net]
-  set substitute [rekey_same_as [rekey_own_leaves $reg_cone $core_qn] $core_flop_qn rekey_source_$bit $reg_place]
+  rekey_gate INVx2_ASAP7_75t_L rekey_reg_rdata_$bit [list A $reg_flop_qn Y $port_net]
+  set substitute [rekey_same_as [rekey_own_leaves $reg_cone $core_qn] $core_flop_qn rekey_source_$bit]
   set own [rekey_own_leaves $reg_cone $reg_qn]
   if {[dict size $substitute] == 0 || [dict size $own] == 0} {
     error "rekey_eco: the register-side read flop's gates do not read core_rdata and its own output"
@@ -451,6 +498,16 @@ foreach bit {1 2 3} {
   }
   [$reg_flop findITerm D] connect [rekey_copy_cone $reg_cone $reg_d $substitute rekey_reg_$bit $reg_place]
   lappend reg_flops $reg_flop
+}
+set readback_names [lmap flop [concat $core_flops $reg_flops] {$flop getName}]
+
+# With REKEY_LOGIC_BREAK set, rekey_free[0] takes R[1] in place of R[0], and
+# the logic check below must stop the stage.
+if {[env_var_exists_and_non_empty REKEY_LOGIC_BREAK] && $::env(REKEY_LOGIC_BREAK)} {
+  set iterm [[rekey_instance rekey_free_0] findITerm A]
+  $iterm disconnect
+  $iterm connect $rekey_n(1)
+  puts "rekey_eco: bad input, rekey_free_0 takes R\[1\]"
 }
 
 # ==============================================================================
@@ -467,33 +524,191 @@ set chains [rekey_stitch $chains $reg_clock $reg_flops $reg_place]
 rekey_write_chains $chains_out $chain_header $chains
 
 # ==============================================================================
+# Logic check
+# ==============================================================================
+# The gates between the nets that the ECO reads and the pins that it drives
+# must be exactly the revision: the REKEY register's next state, entry_join
+# at every load that entry_merge had, merge_any at every load of merge_ok,
+# and core_rdata's D pins. The register-side read-back gates are copies of
+# bit 0's and are not part of it. The check runs on the gates as built, and
+# again once they are split, sized, moved onto spares and repaired.
+set logic_netlist  [file rootname $report]_logic.v
+set logic_model    [file rootname $report]_reference.v
+set logic_log      [file rootname $report]_logic.log
+
+set ports {}
+foreach name [lsort [dict values $roles]] {
+  lappend ports "input wire $name"
+}
+foreach name [lsort [dict keys $outputs]] {
+  lappend ports "output wire $name"
+}
+set channel [open $logic_model w]
+puts $channel "module reference ("
+puts $channel "  [join $ports ",\n  "]"
+puts $channel ");"
+puts $channel "  wire \[3:0\]  rekey        = ~{rekey_n_3, rekey_n_2, rekey_n_1, rekey_n_0};"
+puts $channel "  wire \[3:0\]  pick         = {pick_3, pick_2, pick_1, pick_0};"
+puts $channel "  wire        picked_rekey = |(pick & rekey);"
+puts $channel "  wire \[3:0\]  rekey_free   = ~rekey & ~{4{picked_rekey}};"
+puts $channel "  wire \[11:0\] address      = ~{[join [lmap bit {11 10 9 8 7 6 5 4 3 2 1 0} {set _ address_n_$bit}] {, }]};"
+puts $channel "  wire        hit          = address == 12'h040;"
+puts $channel "  wire        write        = access & ~write_held_n & hit;"
+puts $channel "  wire \[15:0\] entry_join;"
+for {set entry 0} {$entry < $entries} {incr entry} {
+  puts $channel "  assign entry_join\[$entry\] = merge_$entry &\
+ &({holder_n_${entry}_3, holder_n_${entry}_2, holder_n_${entry}_1, holder_n_${entry}_0} | rekey_free);"
+}
+puts $channel "  wire        merge_any    = |entry_join;"
+foreach name [lsort [dict keys $outputs]] {
+  if {[regexp {^join_(\d+)_\d+$} $name -> entry]} {
+    puts $channel "  assign $name = entry_join\[$entry\];"
+  } elseif {[regexp {^merged_\d+$} $name]} {
+    puts $channel "  assign $name = merge_any;"
+  } elseif {[regexp {^rekey_d_(\d)$} $name -> host]} {
+    puts $channel "  assign $name = reset_n & (write ? ~data_n_$host : rekey\[$host\]);"
+  } elseif {$name eq "core_d_0"} {
+    puts $channel "  assign $name = core_d_old | access & hit & rekey\[0\];"
+  } elseif {[regexp {^core_d_(\d)$} $name -> bit]} {
+    puts $channel "  assign $name = access ? hit & rekey\[$bit\] : ~core_qn_$bit;"
+  } else {
+    error "rekey_eco: logic check: no reference for $name"
+  }
+}
+puts $channel "endmodule"
+close $channel
+
+proc rekey_logic_check {} {
+  set cells [rekey_logic_netlist $::roles $::outputs $::logic_netlist]
+  rekey_prove $::logic_netlist $::logic_model $::logic_log
+  set line "equal to the revision: $cells gates, [dict size $::roles] nets read,\
+ [dict size $::outputs] pins driven (Yosys SAT, $::logic_log)"
+  puts "rekey_eco: logic check $line"
+  return $line
+}
+rekey_logic_check
+
+# ==============================================================================
+# Placement, drive strength and spares
+# ==============================================================================
+# A new net with more than fanout_limit loads is split by a copy of its
+# gate. Every gate is then sized for its load (tau in ps, drive resistance
+# in kohm times load in fF). A gate with less than margin of setup slack
+# then moves to the centroid of its loads and its drivers, since its input
+# nets are as tight as its output, and is sized again. Any other gate moves
+# onto a spare where one of its function and at least its drive lies within
+# spare_reach.
+set fanout_limit 18
+set tau          40
+set margin       100
+set spare_reach  [expr {25 * $dbu}]
+
+rekey_place_gates [rekey_new_gates]
+set copies {}
+foreach name [rekey_new_gates] {
+  lappend copies {*}[rekey_split $name $fanout_limit]
+}
+rekey_place_gates [rekey_new_gates]
+log_cmd estimate_parasitics -placement
+rekey_size_gates [rekey_new_gates] $tau
+set tight [rekey_tight_gates [rekey_new_gates] $margin]
+rekey_place_gates $tight all
+log_cmd estimate_parasitics -placement
+rekey_size_gates [rekey_new_gates] $tau
+set spared [rekey_use_spares [rekey_new_gates] $spare_reach $margin]
+puts "rekey_eco: [llength $copies] gates copied for fanout, [llength $tight] tight gates placed among their drivers, [llength $spared] gates on spares"
+
+# ==============================================================================
 # Legalization of the new cells
 # ==============================================================================
 # Only the new cells move. Every other cell is LOCKED while the placer runs,
 # and a new cell keeps a free site on either side, since one that abuts an
 # untouched cell can take that cell's only pin access (DRT-1231).
-global_connect
-set locked {}
+proc rekey_legalize {} {
+  global_connect
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getName] ni $::rekey_added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded {}
+  foreach name $::rekey_added {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "rekey_eco: timing graph has no instance $name"
+    }
+    lappend padded $inst
+  }
+  set_placement_padding -instances $padded -left 1 -right 1
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+rekey_legalize
+
+# ==============================================================================
+# Repair of the ECO's own gates
+# ==============================================================================
+# The resizer may change only the size and threshold voltage of the ECO's
+# own gates. Every other cell and net is dont_touch while it runs, the
+# slices, the clock tree, the reused spares and the new flops included.
+# Buffers, pin swaps and gate copies are left out: each would reconnect a
+# pin of a dont_touch cell or net, and the resizer stops on that.
+set own_cells [dict create]
+foreach name [rekey_new_gates] {
+  dict set own_cells $name 1
+}
+set own_nets [dict create]
+foreach name $rekey_nets {
+  dict set own_nets $name 1
+}
+set fenced {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] ni $rekey_added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $own_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend fenced $inst
   }
 }
-set padded {}
-foreach name $rekey_added {
-  set inst [sta::find_instance $name]
-  if {$inst eq "NULL" || $inst eq ""} {
-    error "rekey_eco: timing graph has no instance $name"
+foreach net [$block getNets] {
+  if {![dict exists $own_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend fenced $net
   }
-  lappend padded $inst
 }
-set_placement_padding -instances $padded -left 1 -right 1
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set cells_before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_repair [$inst getName] [rekey_master $inst]
 }
-check_placement -verbose
+
+log_cmd estimate_parasitics -placement
+log_cmd repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
+
+foreach object $fenced {
+  $object setDoNotTouch 0
+}
+set repair_added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before_repair [$inst getName]]} {
+    lappend rekey_added [$inst getName]
+    lappend repair_added [$inst getName]
+  }
+}
+if {[llength $repair_added] > 0} {
+  error "rekey_eco: the resizer added [llength $repair_added] cells ([lindex $repair_added 0] first)"
+}
+set resized 0
+foreach name [rekey_new_gates] {
+  if {[dict get $cells_before_repair $name] ne [rekey_master [rekey_instance $name]]} {
+    incr resized
+  }
+}
+puts "rekey_eco: the resizer changed $resized gates"
+rekey_legalize
+set logic_line [rekey_logic_check]
 
 # ==============================================================================
 # Incremental route
@@ -590,11 +805,15 @@ rekey_parasitics $spef
 rekey_timing after
 
 set path_lines {}
-foreach {label pins} [list "merge_any" [get_pins rekey_merged/Y] \
-                           "entry_join" [get_pins -of_objects [get_nets rekey_entry_merge_*] -filter "direction == output"]] {
+foreach {label pins} [list "merge_any" [get_pins -of_objects [get_nets rekey_merged] -filter "direction == output"] \
+                           "entry_join" [get_pins -of_objects [get_nets rekey_join_*] -filter "direction == output"] \
+                           "rekey_free" [get_pins -of_objects [get_nets rekey_free_*] -filter "direction == output"]] {
   lappend path_lines [format "%-14s worst setup slack through it %s ps" $label [rekey_slack slow -path_delay max -through $pins]]
 }
-report_checks {*}[rekey_scene slow] -path_delay max -through [get_pins rekey_merged/Y] -fields {slew cap fanout} -digits 1
+report_checks {*}[rekey_scene slow] -path_delay max -through [get_pins -of_objects [get_nets rekey_join_*] -filter "direction == output"] \
+  -fields {slew cap fanout} -digits 1
+report_checks {*}[rekey_scene slow] -path_delay max -through [get_pins -of_objects [get_nets rekey_merged] -filter "direction == output"] \
+  -fields {slew cap fanout} -digits 1
 
 # ==============================================================================
 # Report
@@ -630,9 +849,11 @@ foreach name $rekey_added {
 }
 puts $channel "Spare cells reused in place (not counted as added): [llength $rekey_reused]"
 foreach name $rekey_reused {
-  puts $channel [format "  %-36s %s" $name [rekey_master [$block findInst $name]]]
+  set role [expr {[dict exists $rekey_roles $name] ? [dict get $rekey_roles $name] : "REKEY flop"}]
+  puts $channel [format "  %-36s %-22s %s" $name [rekey_master [$block findInst $name]] $role]
 }
-puts $channel "Cells moved (placed in the base, place or orientation changed): [llength $moved]"
+puts $channel "Of the added cells, [llength $copies] are gates copied for fanout; the resizer changed the size or threshold voltage of $resized"
+puts $channel "Cells moved (placed in the base, place, orientation or master changed): [llength $moved]"
 foreach name $moved {
   puts $channel "  $name"
 }
@@ -650,9 +871,15 @@ if {$routed} {
 } else {
   puts $channel "Timing (setup at [lindex $corners 0], hold at [lindex $corners end]; estimated from the placement)"
 }
-foreach line [concat $timing_lines $path_lines] {
+puts $channel [format "  %-6s %-34s %12s %12s" "" "Endpoints" "Setup (ps)" "Hold (ps)"]
+foreach row $timing_rows {
+  puts $channel [format "  %-6s %-34s %12s %12s" {*}$row]
+}
+foreach line $path_lines {
   puts $channel "  $line"
 }
+puts $channel ""
+puts $channel "Logic check: $logic_line"
 close $channel
 
 puts "rekey_eco: [llength $rekey_added] cells added, [llength $rekey_reused] spares reused,\

@@ -288,27 +288,6 @@ proc rekey_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Mean place of the cells on a set of nets, drivers and loads alike
-proc rekey_mean_place {nets} {
-  set sx 0
-  set sy 0
-  set count 0
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm isInputSignal]} {
-        lassign [rekey_centre [$iterm getInst]] x y
-        incr sx $x
-        incr sy $y
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    error "rekey_eco: no placed pin on [lmap net $nets {$net getName}]"
-  }
-  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-
 # The same signal as net, taken from whichever buffer of its tree (or the
 # net itself) is driven nearest to a place
 proc rekey_nearest_copy {net place} {
@@ -341,10 +320,12 @@ proc rekey_nearest_copy {net place} {
 # Cells and nets
 # ==============================================================================
 # Every cell that the ECO makes or takes is kept by name, for the report and
-# the legalization. ::rekey_added holds new cells, ::rekey_reused spares.
+# the legalization. ::rekey_added holds new cells, ::rekey_reused spares, and
+# ::rekey_roles the new gate that each spare stands in for.
 set ::rekey_added  {}
 set ::rekey_reused {}
 set ::rekey_nets   {}
+set ::rekey_roles  [dict create]
 
 proc rekey_new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -355,15 +336,22 @@ proc rekey_new_net {name} {
   return $net
 }
 
+proc rekey_dont_use {master_name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc rekey_new_cell {master_name name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "rekey_eco: no master $master_name"
   }
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $master_name]} {
-      error "rekey_eco: $master_name is in DONT_USE_CELLS"
-    }
+  if {[rekey_dont_use $master_name]} {
+    error "rekey_eco: $master_name is in DONT_USE_CELLS"
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   if {$inst eq "NULL"} {
@@ -373,52 +361,16 @@ proc rekey_new_cell {master_name name} {
   return $inst
 }
 
-# A spare of the master, its inputs taken off their tie. Spare gates and
-# their tie nets are dont_touch, and the database refuses to reconnect them
-# until that is cleared.
-proc rekey_take_spare {master_name} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match spare_* $name] || [rekey_master $inst] ne $master_name ||
-        $name in $::rekey_reused} {
-      continue
-    }
-    if {[rekey_output_net $inst] ne "NULL"} {
-      continue
-    }
-    $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch 0
-        $iterm disconnect
-      }
-    }
-    lappend ::rekey_reused $name
-    return $inst
-  }
-  return ""
-}
-
-# A gate from the spares where one of its master is left and the spares lie
-# within reach of its place, else a new cell. pins is a list of pin and net;
-# the output pin gets a new net of the gate's name unless given.
-proc rekey_gate {master_name name place pins {output Y}} {
-  set inst ""
-  if {[info exists ::rekey_spare_place] &&
-      [rekey_distance $place $::rekey_spare_place] <= $::rekey_spare_reach} {
-    set inst [rekey_take_spare $master_name]
-  }
-  if {$inst eq ""} {
-    set inst [rekey_new_cell $master_name $name]
-    rekey_place $inst $place
-  }
+# A new gate. pins is a list of pin and net; the output pin gets a new net of
+# the gate's name unless given. Its place, size and perhaps a spare in its
+# stead are chosen once the whole ECO is connected.
+proc rekey_gate {master_name name pins {output Y}} {
+  set inst [rekey_new_cell $master_name $name]
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
       error "rekey_eco: $master_name has no pin $pin"
     }
-    $iterm disconnect
     $iterm connect $net
   }
   set out [$inst findITerm $output]
@@ -428,6 +380,21 @@ proc rekey_gate {master_name name place pins {output Y}} {
   set net [rekey_new_net ${name}_net]
   $out connect $net
   return $net
+}
+
+proc rekey_is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [rekey_master $inst]]
+}
+
+# New gates, flops left out
+proc rekey_new_gates {} {
+  set gates {}
+  foreach name $::rekey_added {
+    if {![rekey_is_flop [rekey_instance $name]]} {
+      lappend gates $name
+    }
+  }
+  return $gates
 }
 
 # A first place for a new cell, on a row near the point. The legalization
@@ -452,6 +419,283 @@ proc rekey_place {inst place} {
   $inst setOrient [$best getOrient]
   $inst setLocation $x [lindex [$best getOrigin] 1]
   $inst setPlacementStatus PLACED
+}
+
+# ==============================================================================
+# Placement of new gates
+# ==============================================================================
+# A gate goes to the centroid of its loads, or of its inputs' drivers where
+# none of its loads is placed (a port). With mode all it goes to the
+# centroid of both. New gates drive each other, so the centroids are taken
+# a few times over, and a gate with no placed neighbour yet waits for the
+# next round.
+proc rekey_placed_centres {iterms} {
+  set places {}
+  foreach iterm $iterms {
+    if {$iterm ne "" && [[$iterm getInst] getPlacementStatus] ne "NONE"} {
+      lappend places [rekey_centre [$iterm getInst]]
+    }
+  }
+  return $places
+}
+
+proc rekey_neighbours {inst mode} {
+  set loads {}
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend loads {*}[rekey_loads $net]
+    } elseif {[$iterm isInputSignal]} {
+      lappend drivers [rekey_driver $net]
+    }
+  }
+  set places [rekey_placed_centres $loads]
+  if {$mode eq "all" || [llength $places] == 0} {
+    lappend places {*}[rekey_placed_centres $drivers]
+  }
+  return $places
+}
+
+proc rekey_place_gates {names {mode loads}} {
+  for {set round 0} {$round < 6} {incr round} {
+    foreach name [lreverse $names] {
+      set inst [rekey_instance $name]
+      set places [rekey_neighbours $inst $mode]
+      if {[llength $places] == 0} {
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach place $places {
+        incr sx [lindex $place 0]
+        incr sy [lindex $place 1]
+      }
+      rekey_place $inst [list [expr {$sx / [llength $places]}] [expr {$sy / [llength $places]}]]
+    }
+  }
+  foreach name $names {
+    if {[[rekey_instance $name] getPlacementStatus] eq "NONE"} {
+      error "rekey_eco: $name has no placed neighbour"
+    }
+  }
+}
+
+# A gate whose net has more loads than the limit is built again for each
+# further group of loads, the loads taken in order of place.
+proc rekey_split {name limit} {
+  set inst  [rekey_instance $name]
+  set net   [rekey_output_net $inst]
+  set loads [rekey_loads $net]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  if {$groups < 2} {
+    return {}
+  }
+  set ordered {}
+  foreach iterm $loads {
+    lassign [rekey_centre [$iterm getInst]] x y
+    lappend ordered [list $x $y $iterm]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+  set copies {}
+  for {set group 1} {$group < $groups} {incr group} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set copy_name "${name}_$group"
+    set copy_net [rekey_gate [rekey_master $inst] $copy_name $pins]
+    foreach item [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend copies $copy_name
+  }
+  return $copies
+}
+
+# ==============================================================================
+# Drive strength
+# ==============================================================================
+# A gate takes the weakest master of its function and threshold voltage
+# whose drive resistance times its load stays within tau, or the strongest
+# where none does. Sizes go from the last gates to the first, since a gate's
+# size is its driver's load.
+proc rekey_drive {master_name} {
+  set drive 0
+  foreach pin [get_lib_pins -quiet */$master_name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set drive [expr {max($drive, [get_property $pin drive_resistance])}]
+    }
+  }
+  if {$drive == 0} {
+    error "rekey_eco: no drive resistance for $master_name"
+  }
+  return $drive
+}
+
+proc rekey_function_name {master_name} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_\w+$} $master_name -> function]} {
+    error "rekey_eco: no function in the name $master_name"
+  }
+  return $function
+}
+
+proc rekey_family {master_name} {
+  regexp {(_ASAP7_75t_\w+)$} $master_name -> suffix
+  set function [rekey_function_name $master_name]
+  set masters [dict create]
+  foreach cell [get_lib_cells -quiet */${function}x*$suffix] {
+    set name [get_name $cell]
+    if {[rekey_function_name $name] eq $function && ![rekey_dont_use $name]} {
+      dict set masters $name [rekey_drive $name]
+    }
+  }
+  set family {}
+  dict for {name drive} $masters {
+    lappend family [list $name $drive]
+  }
+  return [lmap item [lsort -real -decreasing -index 1 $family] {lindex $item 0}]
+}
+
+# Load of a net at the slow corner, in fF
+proc rekey_load {net} {
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "rekey_eco: timing graph has no net [$net getName]"
+  }
+  return [expr {[$sta_net capacitance [sta::find_scene [rekey_slow_scene]] max] * 1e15}]
+}
+
+proc rekey_slow_scene {} {
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 0} {
+    return [lindex $::env(CORNERS) 0]
+  }
+  return [sta::cmd_scene]
+}
+
+# Gates whose worst setup slack is below margin (ps)
+proc rekey_tight_gates {names margin} {
+  set tight {}
+  foreach name $names {
+    set pin [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $margin} {
+      lappend tight $name
+    }
+  }
+  return $tight
+}
+
+proc rekey_sized_master {inst tau} {
+  set load [rekey_load [rekey_output_net $inst]]
+  set family [rekey_family [rekey_master $inst]]
+  foreach master $family {
+    if {[rekey_drive $master] * $load <= $tau} {
+      return $master
+    }
+  }
+  return [lindex $family end]
+}
+
+proc rekey_size_gates {names tau} {
+  foreach round {1 2} {
+    foreach name [lreverse $names] {
+      set inst [rekey_instance $name]
+      set master [rekey_sized_master $inst $tau]
+      if {$master ne [rekey_master $inst]} {
+        replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+}
+
+# ==============================================================================
+# Spares
+# ==============================================================================
+# A new gate moves onto a free spare of its function where the spare's drive
+# is at least the size chosen for the gate's load, the spare lies within
+# reach of the gate's place, and the gate's worst setup slack is at least
+# margin (ps). A spare keeps its threshold voltage and size, so a gate on a
+# tight path stays a new cell that the repair can still change. A free
+# spare drives nothing and has its inputs on ties. Spare gates and their tie
+# nets are dont_touch, and the database refuses to reconnect them until that
+# is cleared.
+proc rekey_free_spares {} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![rekey_is_flop $inst] &&
+        [$inst getName] ni $::rekey_reused && [rekey_output_net $inst] eq "NULL" &&
+        ![string match TIE* [rekey_master $inst]]} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+proc rekey_claim_spare {spare} {
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+    }
+  }
+  lappend ::rekey_reused [$spare getName]
+}
+
+proc rekey_use_spares {names reach margin} {
+  set taken {}
+  foreach name $names {
+    set inst [rekey_instance $name]
+    set master [rekey_master $inst]
+    set pin [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < $margin} {
+      continue
+    }
+    set place [rekey_centre $inst]
+    set best ""
+    set best_distance 0
+    foreach spare [rekey_free_spares] {
+      set spare_master [rekey_master $spare]
+      if {[rekey_function_name $spare_master] ne [rekey_function_name $master] ||
+          [rekey_drive $spare_master] > [rekey_drive $master]} {
+        continue
+      }
+      set distance [rekey_distance [rekey_centre $spare] $place]
+      if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    rekey_claim_spare $best
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$best findITerm $pin] connect $net
+    }
+    odb::dbInst_destroy $inst
+    set index [lsearch -exact $::rekey_added $name]
+    set ::rekey_added [lreplace $::rekey_added $index $index]
+    dict set ::rekey_roles [$best getName] $name
+    lappend taken $name
+  }
+  return $taken
 }
 
 # ==============================================================================
@@ -756,6 +1000,126 @@ proc rekey_chain_place {chains name} {
     }
   }
   return {}
+}
+
+# ==============================================================================
+# Logic check
+# ==============================================================================
+# The ECO's gates, from the pins that it drives back to the nets that it
+# reads, are written as a netlist (module eco) whose ports are the roles of
+# those nets and pins. roles maps each net that the ECO reads to its port,
+# outputs each port to the instance and pin whose net it checks. A net that
+# the gates read and that has no role stops the check.
+proc rekey_logic_netlist {roles outputs file} {
+  set block [ord::get_db_block]
+  set own [dict create]
+  foreach name [concat $::rekey_added $::rekey_reused] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![rekey_is_flop $inst]} {
+      dict set own $name 1
+    }
+  }
+
+  set ids [dict create]
+  dict for {net_name port} $roles {
+    dict set ids $net_name $port
+  }
+  set queue {}
+  set assigns {}
+  dict for {port pin} $outputs {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      error "rekey_eco: logic check: no net on $inst_name/$pin_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    lappend queue $net
+    lappend assigns $port [$net getName]
+  }
+
+  set cells {}
+  set wires {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $ids [$net getName]]} {
+      continue
+    }
+    set driver [rekey_driver $net]
+    if {$driver eq "" || ![dict exists $own [[$driver getInst] getName]]} {
+      error "rekey_eco: logic check: the ECO's gates read [rekey_plain [$net getName]], which has no role"
+    }
+    set id "n[dict size $ids]"
+    dict set ids [$net getName] $id
+    lappend wires $id
+    set inst [$driver getInst]
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+
+  set ports {}
+  foreach port [lsort [dict values $roles]] {
+    lappend ports "input wire $port"
+  }
+  foreach port [lsort [dict keys $outputs]] {
+    lappend ports "output wire $port"
+  }
+  set channel [open $file w]
+  puts $channel "module eco ("
+  puts $channel "  [join $ports ",\n  "]"
+  puts $channel ");"
+  foreach id $wires {
+    puts $channel "  wire $id;"
+  }
+  set count 0
+  foreach inst $cells {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend connections ".[[$iterm getMTerm] getName]([dict get $ids [$net getName]])"
+    }
+    puts $channel "  [rekey_master $inst] cell_[incr count] ([join $connections {, }]);"
+  }
+  foreach {port net_name} $assigns {
+    puts $channel "  assign $port = [dict get $ids $net_name];"
+  }
+  puts $channel "endmodule"
+  close $channel
+  return [llength $cells]
+}
+
+# Yosys proves the netlist equal to the reference (module reference, the same
+# ports) with the cells' functions from the slow corner's Liberty files. A
+# proof that fails or does not run stops the stage.
+proc rekey_prove {netlist reference log} {
+  set libs {}
+  foreach key {SLOW_LIB_FILES LIB_FILES} {
+    if {[info exists ::env($key)]} {
+      set libs [lsearch -all -inline -regexp $::env($key) {asap7sc7p5t_(AO|OA|INVBUF|SIMPLE)_}]
+      break
+    }
+  }
+  if {[llength $libs] == 0} {
+    error "rekey_eco: logic check: no standard cell Liberty files"
+  }
+  set script "read_liberty -ignore_miss_func [join $libs]; read_verilog $netlist $reference;\
+ miter -equiv -flatten -make_assert reference eco miter; hierarchy -top miter; flatten; opt_clean;\
+ sat -verify -prove-asserts -show-ports miter"
+  if {[catch {exec $::env(YOSYS_EXE) -q -l $log -p $script} message]} {
+    error "rekey_eco: logic check: the ECO's gates differ from the revision, or the proof did not run ($log)"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![string match "*SAT proof finished - no model found: SUCCESS!*" $text]} {
+    error "rekey_eco: logic check: no proof in $log"
+  }
 }
 
 # ==============================================================================
