@@ -365,3 +365,205 @@ stage now takes the plain route (the first row) on twelve threads
 - ``make rekey-model`` was not run, since neither model changed.
 - eco2_b was placed once, on three threads, so the slack figures of section
   2.3 carry no variance. Its tree ran on four threads.
+
+8. ECO timing
+=============
+
+The stage of section 3 put the revision in with the fewest cells and
+repaired no timing. On eco2_b's tree it moved the worst setup slack of the
+merge registers from -23.9 to -236.1 ps (section 4). The stage now places,
+sizes and checks its own gates. This section records that change and its
+trial of 2026-12-27 on the same database, and replaces the timing of
+section 4, the cell counts of section 5 and the second item of section 7.
+
+8.1 Cause
+---------
+
+The first version's worst path ran from ``pick[1]`` through the picked
+slice's bit (two gates), a spare NOR2x1 for ``rekey_free`` that drove all
+16 entries (119.0 ps, 260 ps slew), the entry's OA222 and an OA211 with 19
+loads (100.4 ps), and two OR4 levels of ``merge_any``. A spare was taken
+wherever one of the gate's function was left within 40 um of the spare
+cluster, whatever the gate's load, and most gates had the smallest size.
+
+8.2 Changes
+-----------
+
+The gates are built as follows.
+
+- ``rekey_free[h]`` is ``~R[h] & ~|(pick[1:0] & R[1:0]) &
+  ~|(pick[3:2] & R[3:2])``, two AOI22 on the picks and one AND3 for each
+  slice. It is two levels after ``pick`` where it was four.
+- Each entry keeps two gates, an OA222 for slices 0 to 2 and an OA211 for
+  slice 3, with ``entry_merge`` at the OA211's C pin.
+- ``merge_any`` is a tree of four NOR3, two NOR2, two NAND3 and an OR2,
+  three levels in place of two OR4 levels.
+- The read-back of bits 1 to 3 is one OAI22 a bit (it was a NOR2 and an
+  AO21), and the read gates take R from its flop's QN, so that no spare
+  inverter drives a wire to the register port.
+- The REKEY register's next state is an OAI22 and an AND2 a slice.
+
+They are placed, sized and repaired in the steps below.
+
+- Every gate goes to the centroid of its loads. A gate whose net has more
+  than 18 loads is copied for each further 18. Only entry 4's OA211 is, since
+  it takes the 18 loads of ``entry_merge[4]`` and the ``merge_any`` tree.
+- Each gate takes the weakest master of its function whose drive resistance
+  times its load is at most 40 ps. A gate with less than 100 ps of setup
+  slack then moves to the centroid of its loads and drivers, since its
+  inputs are as tight as its output, and is sized again.
+- A spare stands in for a new gate only where it has the gate's function and
+  at least its size, lies within 25 um of the gate's place, and the gate has
+  100 ps of setup slack. The merge term's gates therefore stay new cells,
+  which the repair can still change.
+- The resizer's ``repair_timing -setup`` then runs with every other cell and
+  net dont_touch, the slices, the clock tree, the reused spares and the new
+  flops included. It may only resize and change threshold voltage. In the
+  first trials a gate copy stopped it on a pin of ``entry_merge[15]``
+  (ODB-0373) and a buffer on a load pin of entry 4's gate (RSZ-3006), so pin
+  swaps, copies and buffers are off.
+- A logic check writes the gates between the nets that the ECO reads and the
+  pins that it drives as a netlist, and Yosys proves it equal to a model of
+  the formulas of section 1, the REKEY register and the read-back by SAT.
+  It runs on the gates as built and again after the repair, and a
+  difference stops the stage before the database is written. ``make
+  rekey-eco-logic-fails`` builds ``rekey_free[0]`` on slice 1's bit and
+  expects that stop.
+- ``make rekey-eco-trial`` runs on ``REKEY_TRIAL_THREADS`` threads (2).
+
+8.3 Trial
+---------
+
+``make rekey-eco-trial`` ran on eco2_b's ``4_cts.odb`` in 10 min 30 s on two
+threads, 447 s of it in the repair, which changed 48 gates to SLVT and
+spent most of its passes on the base's own 456 failing endpoints. Setup is
+taken at the slow corner and hold at the fast one, with propagated clocks and
+the placement's parasitics. The worst slack of each group of the ECO's
+endpoints is listed below.
+
+====================================  =========  =========  ==========  ==========
+Endpoints                             Setup      Setup      Hold        Hold
+                                      before     after      before      after
+====================================  =========  =========  ==========  ==========
+lock table merge registers            -23.9 ps   -61.9 ps   15.1 ps     15.1 ps
+REKEY flops                           none       627.6 ps   none        71.2 ps
+``core_rdata[0]``                     901.5 ps   813.4 ps   38.4 ps     48.8 ps
+read-back flops of bits 1 to 3        --         845.7 ps   --          28.9 ps
+paths through the ECO's gates         --         -61.9 ps   --          28.9 ps
+every endpoint                        -33.6 ps   -61.9 ps   -138.4 ps   -138.4 ps
+====================================  =========  =========  ==========  ==========
+
+The merge registers are the holder, count and grant flops. Before the edit
+the REKEY flops are spares with D on a tie, so no path ends there. The
+first version ended the merge registers at -236.1 ps. The worst hold of
+every endpoint is the base's own and lies outside the ECO. The report gave
+these lines for the paths through the merge term.
+
+::
+
+  merge_any      worst setup slack through it -49.3 ps
+  entry_join     worst setup slack through it -61.9 ps
+  rekey_free     worst setup slack through it -61.9 ps
+
+The worst path runs from ``pick[1]`` to ``entry_count[487]``.
+
+::
+
+  18   20.2  100.2   62.1 1166.5 v u_lock_table/lock_table_handles/pick[1]_driver/Y (AND2x2_ASAP7_75t_L)
+   4    5.7   95.2   53.4 1219.9 ^ rekey_picked_low_n/Y (AOI22x1_ASAP7_75t_SL)
+  16   17.3   62.5   50.3 1270.3 ^ rekey_free_0/Y (AND3x4_ASAP7_75t_SL)
+   1    1.6   21.4   47.9 1318.2 ^ rekey_clear_15/Y (OA222x2_ASAP7_75t_SL)
+   6    7.3   46.7   42.6 1360.8 ^ rekey_join_15/Y (OA211x2_ASAP7_75t_SL)
+  12   19.2  128.3   75.2 1436.0 ^ u_lock_table/_09754_/Y (AND2x2_ASAP7_75t_L)
+
+The ECO's cells are compared with the first version's in the table below.
+
+==============================  =============  ========
+Figure                          First version  Now
+==============================  =============  ========
+cells added                     73             79
+spares reused                   20             15
+cells moved                     0              0
+nets touched                    216            216
+gates in the logic check        --             72
+==============================  =============  ========
+
+The added cells and reused spares are counted by part in the table below.
+
+=========================================  ========  ==============
+Part                                       Added     Spares reused
+=========================================  ========  ==============
+address decode, read hit, write enable     6         1
+REKEY flops and next state                 1         11
+R inverters, pick terms, ``rekey_free``    7         3
+entry gates (OA222 and OA211 an entry)     33        0
+``merge_any`` tree                         9         0
+read-back bit 0 (NOR2 and OR2)             2         0
+read-back bits 1 to 3 (7 cells a bit)      21        0
+**Total**                                  **79**    **15**
+=========================================  ========  ==============
+
+``make rekey-eco-logic-fails`` ran on the same database and stopped at the
+first logic check in 52 s, with the SAT proof failed and no database
+written, as it must.
+
+8.4 The bound and the trade
+---------------------------
+
+Within 80 cells the merge registers end at -61.9 ps, 38 ps below the base's
+own -23.9 ps, so the stage does not close its timing. Each of an entry's
+four holder clauses holds ``rekey_free``, and with two gates an entry both
+stand on pick's path. ``rekey_free`` is ready at 1,270 ps, about when
+``entry_merge`` arrives (1,259 to 1,323 ps), and the OA222 and OA211 then
+add some 90 ps before the count logic.
+
+A form with pick's term at the last gate alone was tried in a scratch copy
+of the stage on the same database, with the same steps. It uses
+``&(~H | ~R & ~P) = &(~H | ~R) & (~P | &~H)``, where H is the entry's
+holders and P is ``picked_rekey``, and builds each entry as an AND4 (no
+holder), an OA222 and an OA21 (no holder re-keying) and an OA211 that takes
+``~P``, the other two and ``entry_merge``. Its figures are listed below.
+
+==================================  =============  ===============
+Figure                              Committed      Pick at the
+                                    form           last gate
+==================================  =============  ===============
+cells added                         79             107
+spares reused                       15             16
+merge registers, setup              -61.9 ps       -37.8 ps
+through ``merge_any``, setup        -49.3 ps       +1.8 ps
+logic check                         equal          equal
+==================================  =============  ===============
+
+That form's worst path is ``entry_merge[8]`` through its OA211 (46.3 ps)
+into the base's count logic. ``entry_merge[8]`` had +6.2 ps in the base and
+``entry_merge[15]`` +14.2 ps, less than any gate's delay, so no gate at
+``entry_merge`` keeps those entries' count registers at zero slack on this
+placement. 28 more cells, 27 over the bound, buy 24 ps and still end 14 ps
+below the base. The committed stage keeps the 79-cell form.
+
+8.5 What was not run
+--------------------
+
+- The routed base (s9) was not there, so the stage's routed branch with the
+  new steps, its detailed route, the extraction and the timing on routed
+  parasitics did not run. The repair uses the placement's parasitics there
+  too.
+- Hold was not repaired. The ECO's endpoints keep at least 15.1 ps.
+- The proofs of section 1 read the RTL, not a netlist of the stage, and
+  were not rerun. The logic check compares the ECO's gates with the
+  formulas, not with the revision's synthesized netlist, and leaves out the
+  register-side read-back gates, which copy bit 0's.
+- ``make rekey-eco`` and ``make rekey-eco-fails`` need the routed base.
+  The handle break ran as a trial (``REKEY_BREAK=1``) and stopped before any
+  edit with ``entry_merge[0] has a copy of its driver``. ``make
+  rekey-eco-fails`` looks in the report for ``entry_merge[0] reaches``,
+  which that line does not hold, so the target would fail on a correct stop.
+- ``make rekey-handles`` and ``rekey-handles-fails`` write to
+  ``build/rekey``, so their commands ran with reports in a scratch folder:
+  25 of 25 handles usable on eco2_b's ``1_synth`` and ``4_cts``, and one
+  FAIL on ``entry_merge[0]`` for the break.
+- Each form was placed and repaired once, so the figures carry no variance.
+- On the routed base the stage's cell count can differ, since the spares
+  and copies follow the placement and the slack, and the bound leaves one
+  cell of room.
