@@ -129,5 +129,5 @@ rekey-eco-fails:
 	     > build/rekey/fails/rekey_eco.log 2>&1; then \
 	  echo "rekey_eco.tcl ran on a broken handle"; exit 1; fi
 	grep "objects missing or unusable" build/rekey/fails/rekey_eco.log
-	cat build/rekey/fails/rekey_eco.log $(wildcard build/rekey/fails/rekey_eco.rpt) | grep -E 'entry_merge\[0\] (reaches|has a copy of its driver)'
+	cat build/rekey/fails/rekey_eco.log $$(ls build/rekey/fails/rekey_eco.rpt 2>/dev/null) | grep -E 'entry_merge\[0\] (reaches|has a copy of its driver)'
 	test ! -e build/rekey/fails/6_1_fill.odb
