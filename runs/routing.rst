@@ -548,13 +548,92 @@ going when the session's work landed, so its later counts are not recorded
 here, and the mapping is judged by the eighth pass's route, whose global
 route is clean.
 
-11. Not done
+11. Ninth pass: the committed synthesis
+=======================================
+
+The ninth pass (variant ``s9``) is the first from the committed synthesis,
+with the lock table's merge term in a module of its own for the re-key
+change (91305de). Its netlist is identical to the handle variant's of the
+re-key ECO trials. Placement took 31 minutes on four threads (global
+placement 28 min; it reverted to its snapshot at an overflow of 0.194 after
+a divergence, as the eighth pass did at 0.195). The lock table (8,544 cells
+with the handle module, 7,529 in the eighth pass) settled further west,
+and the MAC unit moved to the other side of the east data SRAMs. The table
+below gives each unit's 10%, 50% and 90% cell positions in um.
+
+==================  =====================  =====================
+Unit                Eighth pass, x / y     Ninth pass, x / y
+==================  =====================  =====================
+u_lock_table        449-488-533 / 53-76    394-437-479 / 62-83
+u_mac_unit          389-413-442 / 56-71    412-478-517 / 52-60
+u_shared_walker     349-383-422 / 18-57    353-383-424 / 18-58
+u_crypto_arbiter    317-358-557 / 64-86    316-358-577 / 66-85
+==================  =====================  =====================
+
+The tree's first repair stopped with hold unmet, although the same netlist
+had closed on the handle variant's tree:
+
+::
+
+   final |  0 |  798 |  0 | +0.5% | -90.037 | -2594.627 | u_mem_chain/u_stage0/locked$_SDFFCE_PN0P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Its three passes inserted 6,924 hold buffers, but the resizer fixes one
+violation per endpoint and pass and stops once a pass leaves the worst
+slack where it was. The worst endpoint is a scan input whose register sits
+on the band's register tree behind its twelve root delay buffers (413.6 ps
+at FF), launched from a gated leaf at 269.2 ps. Its setup slack is 1,023 ps,
+so hold buffers fit. A second hold repair with twenty fixes per endpoint and
+pass (``flow/ite/repair.tcl``, 741100e) closed it in 15 s with 462 more
+buffers: setup +2.7 ps at SS and hold +5.0 ps at FF after the tree, 7,386
+hold buffers in all. The setup repair aborts on an assertion in
+``repairEndpoint`` when given the same option, so only the second, hold-only
+repair takes it. The register tree's spread across corners is taken up in
+the clock tree record.
+
+The global route (six threads) did not converge. The congestion report at
+its fifth extra iteration had 2,759 overflowing gcells (overflow 3,519) where
+the eighth pass's had 30, all horizontal and all at x 420 to 480 um over the
+band's full height, over and above the west SRAM of the east pair, where
+only M6 runs horizontally over the macro. The nets there are the MAC unit's
+and the lock table's to the shared walker and the node cache. By the
+twentieth iteration the overflow had grown to 11,091, 7,566 of it on one
+clock net with the tree's non-default rule
+(``clknet_0_u_crypto_arbiter/u_east2/_0898_``, pins at y 74 to 77 um), which
+the router had detoured along y 90.6 um through gcells of capacity 6 at a
+usage of 200 each. The route was stopped at its 23rd iteration after 47
+minutes.
+
+.. image:: pictures/ite_ninth_pass.png
+
+The picture shows the ninth pass's tree with the overflow of the twentieth
+iteration as red boxes.
+
+A placement of the committed synthesis that keeps the MAC unit beside the
+shared walker and the lock table over the east SRAMs, as in the eighth pass,
+is the next step, together with the tree's non-default rules near the
+slices' keep-out.
+
+The eighth pass's clean global route was meanwhile given to the detailed
+router on eight threads (from 11:47), for five passes, to judge the lock
+table's small gates. Its violation counts after each pass are given below,
+beside the sixth pass's (on a global route with 70 overflows) and the
+fourth pass's.
+
+=========  ============  ============  ============
+Pass       Fourth pass   Sixth pass    Eighth pass
+=========  ============  ============  ============
+0                        45,736        45,058
+1                        15,323        13,806
+2                                      12,600
+=========  ============  ============  ============
+
+13. Not done
 ============
 
 No pass of the top has routed clean yet. The fourth pass's route (566
 violations) was taken to GDS and through sign-off as it stood (Sign-off runs,
 section 8). The fifth and sixth passes' detailed routes were stopped and wrote
-no database. The eighth pass's global route is kept in build/ (variant ``s8``)
-for its detailed route; the next pass also takes the re-key change's handles
-in the top's synthesis (Re-key ECO on the routed top, section 2), so it starts
-again from synthesis.
+no database. The ninth pass, from the committed synthesis, stopped in its
+global route (section 11), so no database of the committed flow has been
+detail-routed.
