@@ -70,3 +70,7 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 09:01,ite,eighth pass placement (no placement blockage over the lock table; variant s8),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,placement,,,-14.4,,,750.816 x 213.570,,lock table 7529 cells x 427 to 543 um y 51 to 82 um; at most 48% of any 10 um bin
 2026-12-27 09:13,ite,eighth pass clock tree,bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,clock tree,1.0,0.0,5.0,,,750.816 x 213.570,,band registers 426.9 ps mean; all 381 to 470 ps at SS by the flow's estimate; slices 0 5 5 0 delay buffers; 94 registers moved; 6864 hold buffers
 2026-12-27 10:35,ite,eighth pass global route and repair,bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,global route,0.9,0.0,-75.3,0,,750.816 x 213.570,,converged after 10 extra iterations; hold -75.3 ps on one holder mask's scan input not repaired (RSZ-0064; TNS -656 ps); 57 hold buffers; 69859 cells
+2026-12-27 12:12,ite,ninth pass placement (committed synthesis with the merge term's handle module; variant s9),flow of 195ee36,placement,,,,,,750.816 x 213.570,,lock table 8544 cells x 394 to 479 um (10 to 90%); MAC unit x 412 to 517 um east of the east SRAM column; global placement reverted at overflow 0.194
+2026-12-27 13:03,ite,ninth pass clock tree (one fix per endpoint and pass),flow of 195ee36,clock tree,2.7,0.0,-90.0,,,750.816 x 213.570,,hold repair stalled (RSZ-0064) at a memory chain scan input; TNS -2594.6 ps; 6924 hold buffers
+2026-12-27 13:21,ite,ninth pass clock tree (second hold repair with twenty fixes per pass),flow of 741100e,clock tree,2.7,0.0,5.0,,,750.816 x 213.570,,7386 hold buffers (462 in the second repair)
+2026-12-27 14:14,ite,ninth pass global route (stopped),flow of 741100e,global route,,,,11091,,750.816 x 213.570,,not converged; stopped at extra iteration 23 after 47 min; overflow 3519 at iteration 5 (eighth pass 30) over the east SRAM column; 7566 of the overflow at iteration 20 on one clock net with a non-default rule
