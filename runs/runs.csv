@@ -66,7 +66,7 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 06:30,ite,sixth pass clock tree and repair (SLVT tree; buffer at the clock pin),bb36d06 with the flow of d8abcc5,clock tree,1.7,0.0,5.0,,,750.816 x 213.570,,band registers at 473.2 ps mean (622.2 in the fifth pass); slices 2 6 6 1 delay buffers; 6224 hold buffers (9388)
 2026-12-27 07:04,ite,sixth pass global route with M2 45% and M3 25% held back over the lock table,bb36d06 with the flow of d8abcc5,global route,,,,,,750.816 x 213.570,,first try underflowed (GRT-0114) where the box reached into the slices; clipped box not converged after 30 extra iterations; stopped after 55 min
 2026-12-27 08:28,ite,sixth pass global route without the region adjustment,bb36d06 with the flow of e666b32,global route,,,,70,,750.816 x 213.570,,GRT-0116 after 30 extra iterations and 30 more without the clock rules; 65 of the overflow on M4; congested edges at the lock table (x 430 to 440 um y 60 to 75 um)
-2026-12-27 08:29,ite,seventh pass clock tree (holder masks kept; SLVT delay buffers; registers balanced to the median; variant s7),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of ea4a9c1,clock tree,2.5,0.0,5.0,,,750.816 x 213.570,,band registers 452.8 ps mean; 1% to 99% 403 to 480 ps, all 388 to 544 ps at SS by the flow's estimate; 91 registers moved; 5815 hold buffers
+2026-12-27 08:29,ite,seventh pass clock tree (holder masks kept; SLVT delay buffers; registers balanced to the median; variant s7),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of ea4a9c1,clock tree,2.5,0.0,5.0,,,750.816 x 213.570,,band registers 452.8 ps mean; 1% to 99% 403 to 480 ps; all 388 to 544 ps at SS by the flow's estimate; 91 registers moved; 5815 hold buffers
 2026-12-27 09:01,ite,eighth pass placement (no placement blockage over the lock table; variant s8),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,placement,,,-14.4,,,750.816 x 213.570,,lock table 7529 cells x 427 to 543 um y 51 to 82 um; at most 48% of any 10 um bin
 2026-12-27 09:13,ite,eighth pass clock tree,bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,clock tree,1.0,0.0,5.0,,,750.816 x 213.570,,band registers 426.9 ps mean; all 381 to 470 ps at SS by the flow's estimate; slices 0 5 5 0 delay buffers; 94 registers moved; 6864 hold buffers
 2026-12-27 10:35,ite,eighth pass global route and repair,bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,global route,0.9,0.0,-75.3,0,,750.816 x 213.570,,converged after 10 extra iterations; hold -75.3 ps on one holder mask's scan input not repaired (RSZ-0064; TNS -656 ps); 57 hold buffers; 69859 cells
