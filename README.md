@@ -41,16 +41,21 @@ the end:
 - Logic and views: registers keep their own names through synthesis (rtl),
   every stage reads the routed slice's views (macros), and the lock table's
   holder masks stay in the layout for the re-key change.
+- Ninth pass, the first from the committed synthesis (flow of 741100e): the
+  tree's hold repair now closes (+5.0 ps at FF, setup +2.7 ps at SS), but the
+  global route did not converge, since the MAC unit and the lock table were
+  placed on either side of the east SRAM column (Routing of both levels,
+  section 11).
 
 The re-key revision (the functional ECO) is specified (interface
 specification, sections 6.5 and 6.6), reviewed, modelled, proved against
 its reference and tested on RTL (eco/, `make rekey-bench rekey-unit
 rekey-model rekey-proofs`). Its physical ECO stage finds the merge term
-through a module that the top's synthesis now cuts out for it; on a trial
-top's tree it added 73 cells (80 allowed) and reused 20 spares, but made the
-merge endpoints about 210 ps worse by the placement's estimate, and it has
-not yet run to a routed layout (Re-key ECO on the routed top, sections 4 and
-7). The table gives each target against its latest measured figure.
+through a module that the top's synthesis now cuts out for it. On a trial
+top's tree it now adds 79 cells (80 allowed), reuses 15 spares and moves
+none, and its merge registers stand at -61.9 ps by the placement's estimate
+against the base's -23.9 ps (the first version's -236.1 ps). It has not yet
+run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The table gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -60,7 +65,7 @@ not yet run to a routed layout (Re-key ECO on the routed top, sections 4 and
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean (not yet measured flat) | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8) | slice met; top open |
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fourth pass 228 ps on 28 pins, from one register 86 um from its leaf (mended in the flow) | `signoff run` of the slice's third pass and the top's fourth | slice met; top open |
 | Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass: 347 pins over, worst 1.648 ns on the scan enable tree (repaired in the flow from 0111224, not yet measured) | `signoff run` of both levels | slice met; top open |
-| Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70) | flow runs of af9a8e2 and e666b32, Routing of both levels, section 10 | met |
+| Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd) | flow runs of af9a8e2, e666b32 and 741100e, Routing of both levels, sections 10 and 11 | slice met, top open |
 | Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; fifth pass, lock table spread at placement: 381 after eleven passes, in the lock table's new place, stopped | flow runs of 0f5bd3b and 0111224, Routing of both levels, sections 7 and 9 | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
@@ -87,10 +92,10 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it, and CI also runs the re-key revision's
-bench on its patched copy. A CI run from a fresh clone of commit aa7ac14,
-with an empty HOME, took 22 min 39 s at a lowered priority beside the top's
-detailed route on twelve threads (18 min 35 s for d0c8520 on an otherwise
-idle machine).
+bench on its patched copy. A CI run from a fresh clone of commit 741100e,
+with an empty HOME, took 22 min 5 s at a lowered priority beside a detailed
+route on eight threads and the top's global route (18 min 35 s for d0c8520
+on an otherwise idle machine).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
