@@ -11,13 +11,15 @@ patience = 2
 
 # The routed partition's views. CI, which routes nothing, names the placed
 # partition's views instead (-D slice_views=build/ite_slice/views_place).
+# The flow's variant names the top's database; make builds base.
 [vars]
 slice_views = "build/ite_slice/views"
+variant     = "base"
 
 [files]
-synth = "build/ite/results/asap7/ite/base/1_2_yosys.v"
-odb   = "build/ite/results/asap7/ite/base/6_final.odb"
-gds   = "build/ite/results/asap7/ite/base/6_final.gds"
+synth = "build/ite/results/asap7/ite/$variant/1_2_yosys.v"
+odb   = "build/ite/results/asap7/ite/$variant/6_final.odb"
+gds   = "build/ite/results/asap7/ite/$variant/6_final.gds"
 
 # ==============================================================================
 # Modes
