@@ -615,10 +615,11 @@ is the next step, together with the tree's non-default rules near the
 slices' keep-out.
 
 The eighth pass's clean global route was meanwhile given to the detailed
-router on eight threads (from 11:47), for five passes, to judge the lock
-table's small gates. Its violation counts after each pass are given below,
-beside the sixth pass's (on a global route with 70 overflows) and the
-fourth pass's.
+router on eight threads (``DETAILED_ROUTE_END_ITERATION=5``, 2 h 56 min,
+25.9 GB), to judge the lock table's small gates. Its violation counts after
+each pass are given below, beside the sixth pass's (on a global route with
+70 overflows) and the fourth pass's, whose count after five passes was the
+mark for a full route.
 
 =========  ============  ============  ============
 Pass       Fourth pass   Sixth pass    Eighth pass
@@ -626,7 +627,16 @@ Pass       Fourth pass   Sixth pass    Eighth pass
 0                        45,736        45,058
 1                        15,323        13,806
 2                                      12,600
+3                                      2,251
+4          2,327                       1,036
+5                                      835
 =========  ============  ============  ============
+
+After its sixth pass the eighth pass's markers (Lef58EolKeepOut 297, Short
+250, Metal Spacing 135, end-of-line spacing 72, cut spacing 40; M2 375, M3
+209, M4 192) sit in the lock table again, 535 of the 835 within x 480 to
+500 um and y 50 to 70 um, the densest part of its entry logic, and 141 of
+them involve VDD or VSS.
 
 13. Not done
 ============
