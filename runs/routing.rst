@@ -636,7 +636,23 @@ After its sixth pass the eighth pass's markers (Lef58EolKeepOut 297, Short
 250, Metal Spacing 135, end-of-line spacing 72, cut spacing 40; M2 375, M3
 209, M4 192) sit in the lock table again, 535 of the 835 within x 480 to
 500 um and y 50 to 70 um, the densest part of its entry logic, and 141 of
-them involve VDD or VSS.
+them involve VDD or VSS. Those 141 lie along the M5 supply straps, at x
+494.8 um for instance, where the M2-to-M5 via stacks of every row take the
+M3 and M4 tracks beside the strap (Short on M4 44, Metal Spacing on M3 45
+and on M4 26).
+
+The route was then continued on its own database, with the router's
+detailed route started again on the routed eighth pass (variant ``s8r``,
+eight threads). Its first pass took up the dirty regions again and ended
+with more violations (1,374, among them 164 M1 and 440 M2 spacing), its
+second changed nothing, and its third stopped on a pin without an access
+point:
+
+::
+
+   [ERROR DRT-1231] Pin u_mem_chain/u_port_stage/entry_data\[431\]$_DFFE_PP_/D does not have access point
+
+A route is therefore carried to its end in one run of the router.
 
 13. Not done
 ============
