@@ -74,3 +74,5 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 13:03,ite,ninth pass clock tree (one fix per endpoint and pass),flow of 195ee36,clock tree,2.7,0.0,-90.0,,,750.816 x 213.570,,hold repair stalled (RSZ-0064) at a memory chain scan input; TNS -2594.6 ps; 6924 hold buffers
 2026-12-27 13:21,ite,ninth pass clock tree (second hold repair with twenty fixes per pass),flow of 741100e,clock tree,2.7,0.0,5.0,,,750.816 x 213.570,,7386 hold buffers (462 in the second repair)
 2026-12-27 14:14,ite,ninth pass global route (stopped),flow of 741100e,global route,,,,11091,,750.816 x 213.570,,not converged; stopped at extra iteration 23 after 47 min; overflow 3519 at iteration 5 (eighth pass 30) over the east SRAM column; 7566 of the overflow at iteration 20 on one clock net with a non-default rule
+2026-12-27 14:29,ite,eighth pass detailed route (six passes; variant s8),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,detailed route,,,,0,835,750.816 x 213.570,,2 h 56 min on eight threads; 45058 13806 12600 2251 1036 835 after passes 0 to 5; 535 markers within x 480 to 500 um and y 50 to 70 um in the lock table
+2026-12-27 15:25,ite,eighth pass detailed route continued on its routed database (variant s8r),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,detailed route,,,,0,1374,750.816 x 213.570,,first pass 835 to 1374; second unchanged; third stopped on DRT-1231 (a pin without an access point)
