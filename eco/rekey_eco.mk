@@ -69,7 +69,7 @@ do-rekey-synth:
 # ECO stage, final report and GDS
 # ==============================================================================
 build/rekey/eco.stamp: $(REKEY_BASE)/6_final.odb $(REKEY_BASE)/scan_chains.txt \
-                       $(REKEY_SCRIPTS) flow/ite/route.tcl flow/ite/final_report.tcl
+                       $(REKEY_SCRIPTS) flow/ite/route.tcl flow/ite/repair.tcl flow/ite/final_report.tcl
 	$(call STAGE,do-rekey-eco)
 
 do-rekey-eco:
