@@ -12,19 +12,19 @@ clock_tree_release_blocks {ite_slice}
 source $::env(DESIGN_DIR)/padding.tcl
 source $::env(DESIGN_DIR)/repair.tcl
 
-# After the tree: the trunk, then the register tree's root delayed to the
-# slices' own insertion at SS, read from their slow view, less 40 ps for
-# the spread of their registers below their latest one
+# After the tree: the trunk, the slices matched to each other, then the
+# band's registers brought to the slices' registers at SS and FF
 proc clock_tree_level_after {} {
   clock_tree_build_trunk BUFx16f_ASAP7_75t_SL
   clock_input_buffer clk_core
-  set library [get_property [get_libs ite_slice_slow] filename]
-  set insertion [clock_tree_block_insertion $library clk_core 40]
-  clock_tree_balance_root $insertion BUFx8_ASAP7_75t_SL
-  clock_tree_balance_blocks $insertion BUFx8_ASAP7_75t_SL
-  clock_mend_far_registers clk_core
-  clock_balance_registers
   scan_enable_repair
+  clock_tree_match_blocks BUFx8_ASAP7_75t_SL
+  set target [clock_tree_block_target]
+  set step [clock_tree_delay_root {*}$target BUFx8_ASAP7_75t_SL]
+  clock_mend_far_registers clk_core
+  clock_tree_align {*}$target {*}$step BUFx8_ASAP7_75t_SL
+  clock_balance_registers
+  clock_tree_report_band {*}$target
 }
 
 # The clock port's net ran 44 fF, 30 of them wire, to the trunk's first
@@ -79,34 +79,385 @@ proc scan_enable_repair {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
-# The root's balance compares the top's registers with the partitions' mean,
-# but the trunks differ: the outer slices are fed through seven buffers over
-# 365 um and the inner ones through three over 179 um, so that the inner
-# slices' clock pins saw their clock up to 190 ps before the outer ones', and
-# the tree builder's own latency balance across the band's clock gates left
-# the top's registers 100 to 140 ps after the inner slices' registers in the
-# fourth pass. Each
-# slice whose registers (its pin's arrival plus its own insertion) come more
-# than 10 ps before the top's registers gets delay buffers at its clock pin,
-# one at a time. A slice later than the top's registers is left as it is.
-proc clock_tree_balance_blocks {block_insertion {buffer BUFx8_ASAP7_75t_L} {limit 12}} {
+# The outer slices are fed through seven trunk buffers over 365 um and the
+# inner ones through three over 179 um. The inner slices get delay buffers
+# at their clock pins, one at a time, while each brings the pin nearer the
+# latest slice pin at SS and FF together (the FF error scaled to SS). The
+# band's registers are then brought to the slices, not the slices to the
+# band, which keeps the outer slices' insertion at the trunk's own.
+proc clock_tree_match_blocks {{buffer BUFx8_ASAP7_75t_SL} {limit 12}} {
   global clock_tree_blocks
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set target [clock_tree_mean_register_arrival]
+  set latest_ss 0.0
+  set latest_ff 0.0
+  foreach entry $clock_tree_blocks {
+    lassign [clock_tree_arrivals [get_pins [lindex $entry 0]/clk_core]] late early
+    if {$late > $latest_ss} {
+      set latest_ss $late
+      set latest_ff $early
+    }
+  }
+  set scale [expr {$latest_ss / $latest_ff}]
   foreach entry $clock_tree_blocks {
     set inst [lindex $entry 0]
+    set pin [get_pins $inst/clk_core]
+    set step_ss 20.5
+    set step_ff 12.0
     for {set added 0} {1} {incr added} {
-      set arrival [expr {[get_property [get_pins $inst/clk_core] arrival_max_rise] + $block_insertion}]
-      puts [format "clock_tree: %s registers at %.1f ps, top's registers at %.1f ps, %d delay buffers" \
-        $inst $arrival $target $added]
-      if {$arrival >= $target - 10 || $added >= $limit} {
+      lassign [clock_tree_arrivals $pin] late early
+      if {$added > 0} {
+        set step_ss [expr {$late - $last_ss}]
+        set step_ff [expr {$early - $last_ff}]
+      }
+      set last_ss $late
+      set last_ff $early
+      puts [format "clock_tree: %s pin at %.1f ps SS and %.1f ps FF, latest pin %.1f and %.1f ps, %d delay buffers" \
+        $inst $late $early $latest_ss $latest_ff $added]
+      set error [expr {max(abs($late - $latest_ss), abs($early - $latest_ff) * $scale)}]
+      set next  [expr {max(abs($late + $step_ss - $latest_ss), abs($early + $step_ff - $latest_ff) * $scale)}]
+      if {$next >= $error || $added >= $limit} {
         break
       }
       set name clock_tree_block_delay_${inst}_$added
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $inst/clk_core] -buffer_name $name -net_name ${name}_net
+      insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
       estimate_parasitics -placement
     }
   }
+}
+
+# ==============================================================================
+# Band registers against the slices
+# ==============================================================================
+# The slice's registers after its clock pin, from the flat clock tree check
+# of the ninth pass on the slice's routed parasitics: late arrivals at SS and
+# early arrivals at FF, since the flow's two corners give the latest arrival
+# at SS and the earliest at FF. The slice's slow and fast views give 229.4
+# and 133.1 ps (max_clock_tree_path), 87 and 74 ps short of its latest
+# registers, and the ninth pass's band was balanced against them.
+set ::clock_tree_slice_window {SS {250 317} FF {129 181}}
+
+# Band target at each corner. The skew limit allows the band's registers
+# from the slices' latest register less 100 ps up to their earliest plus
+# 100 ps (and at SS the insertion limit). The band's median goes half its
+# spread (90 ps at SS in the first trial on the ninth pass's placement, 53 ps
+# in the last) above the earliest time allowed, since the slices' outputs
+# into the band (the memory requests into the memory chain) are short: a
+# band centred in the window left 3,859 paths from the slices short of hold
+# at FF. FF takes the same place in its window, with the limit scaled by the
+# slices' own ratio of FF to SS.
+proc clock_tree_block_target {{skew 100.0} {spread 90.0} {insertion 595.0}} {
+  global clock_tree_blocks clock_tree_slice_window
+  set late  0.0
+  set early 0.0
+  foreach entry $clock_tree_blocks {
+    set pin [get_pins [lindex $entry 0]/clk_core]
+    set late  [expr {$late + [get_property $pin arrival_max_rise] / [llength $clock_tree_blocks]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise] / [llength $clock_tree_blocks]}]
+  }
+  lassign [dict get $clock_tree_slice_window SS] ss_first ss_last
+  lassign [dict get $clock_tree_slice_window FF] ff_first ff_last
+  set lower_ss  [expr {$late + $ss_last - $skew}]
+  set upper_ss  [expr {min($late + $ss_first + $skew, $insertion)}]
+  set target_ss [expr {min($lower_ss + $spread / 2.0, ($lower_ss + $upper_ss) / 2.0)}]
+  set skew_ff   [expr {$skew * ($ff_first + $ff_last) / ($ss_first + $ss_last)}]
+  set lower_ff  [expr {$early + $ff_last - $skew_ff}]
+  set upper_ff  [expr {$early + $ff_first + $skew_ff}]
+  set target_ff [expr {$lower_ff + ($target_ss - $lower_ss) / ($upper_ss - $lower_ss) * ($upper_ff - $lower_ff)}]
+  puts [format "clock_tree: slice pins at %.1f ps SS and %.1f ps FF, band target %.1f ps SS (%.1f to %.1f) and %.1f ps FF (%.1f to %.1f)" \
+    $late $early $target_ss $lower_ss $upper_ss $target_ff $lower_ff $upper_ff]
+  return [list $target_ss $target_ff]
+}
+
+# Every net of the clock port's tree with its clock gate domain and its
+# register clock pins. The trunks, the slices' delay buffers and the SRAM
+# buffers are left out.
+proc clock_tree_walk {root} {
+  set records {}
+  set queue [list [list $root ungated]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net domain
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^clock_tree_(trunk|block_delay|sram)_} [$inst getName]]} continue
+      if {[string match ICG* [$master getName]]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {[[$iterm getMTerm] getName] eq "CLK" && $output ne "NULL"} {
+          lappend queue [list $output [$inst getName]]
+          incr buffers
+        }
+      } elseif {[clock_tree_is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $domain]
+            incr buffers
+          }
+        }
+      } elseif {[clock_tree_is_sink $iterm] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+    lappend records [list $net $domain $sinks $buffers]
+  }
+  return $records
+}
+
+proc clock_tree_arrivals {pin} {
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+proc clock_tree_output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+# Late arrivals at SS and early ones at FF of a list of register clock pins
+proc clock_tree_sink_arrivals {iterms} {
+  set result {}
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+    lassign [clock_tree_arrivals $pin] late early
+    if {![string is double -strict $late] || abs($late) > 1e6} continue
+    lappend result [list $late $early]
+  }
+  return $result
+}
+
+proc clock_tree_percentile {values fraction} {
+  set values [lsort -real $values]
+  set index [expr {min([llength $values] - 1, int($fraction * [llength $values]))}]
+  return [lindex $values $index]
+}
+
+proc clock_tree_band_arrivals {} {
+  set root [[ord::get_db_block] findNet clock_tree_input_net]
+  set arrivals {}
+  foreach record [clock_tree_walk $root] {
+    lappend arrivals {*}[clock_tree_sink_arrivals [lindex $record 2]]
+  }
+  return $arrivals
+}
+
+proc clock_tree_report_band {target_ss target_ff} {
+  set arrivals [clock_tree_band_arrivals]
+  foreach corner {SS FF} index {0 1} target [list $target_ss $target_ff] {
+    set values {}
+    foreach arrival $arrivals {
+      lappend values [lindex $arrival $index]
+    }
+    puts [format "clock_tree: band %s %d registers, %.1f / %.1f / %.1f / %.1f / %.1f ps (min, 1%%, median, 99%%, max), target %.1f" \
+      $corner [llength $values] [clock_tree_percentile $values 0] [clock_tree_percentile $values 0.01] \
+      [clock_tree_percentile $values 0.5] [clock_tree_percentile $values 0.99] [clock_tree_percentile $values 1] $target]
+  }
+}
+
+# Delay buffers ahead of every load of the pin buffer but the trunks, one at
+# a time, while each brings the band's median register nearer the target at
+# SS and FF together. The step each buffer gives at SS and FF is returned for
+# the alignment below.
+proc clock_tree_delay_root {target_ss target_ff {buffer BUFx8_ASAP7_75t_SL} {limit 12}} {
+  set block [ord::get_db_block]
+  set root  [$block findNet clock_tree_input_net]
+  set scale [expr {$target_ss / $target_ff}]
+  # A root delay buffer on the ninth pass's tree
+  set step_ss 22.9
+  set step_ff 12.5
+  set steps {}
+  for {set added 0} {1} {incr added} {
+    set late {}
+    set early {}
+    foreach arrival [clock_tree_band_arrivals] {
+      lappend late  [lindex $arrival 0]
+      lappend early [lindex $arrival 1]
+    }
+    set median_ss [clock_tree_percentile $late 0.5]
+    set median_ff [clock_tree_percentile $early 0.5]
+    puts [format "clock_tree: band median %.1f ps SS, %.1f ps FF, %d root delay buffers" $median_ss $median_ff $added]
+    if {$added > 0} {
+      set step_ss [expr {$median_ss - $last_ss}]
+      set step_ff [expr {$median_ff - $last_ff}]
+      lappend steps [list $step_ss $step_ff]
+    }
+    set last_ss $median_ss
+    set last_ff $median_ff
+    set error [expr {max(abs($median_ss - $target_ss), abs($median_ff - $target_ff) * $scale)}]
+    set next  [expr {max(abs($median_ss + $step_ss - $target_ss), abs($median_ff + $step_ff - $target_ff) * $scale)}]
+    if {$next >= $error || $added >= $limit} {
+      break
+    }
+    set loads {}
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [string match clock_tree_trunk_* [$inst getName]]} continue
+      lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    set name clock_tree_root_delay_$added
+    insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+  }
+  if {[llength $steps] > 0} {
+    set step_ss [expr {[tcl::mathop::+ {*}[lmap step $steps {lindex $step 0}]] / [llength $steps]}]
+    set step_ff [expr {[tcl::mathop::+ {*}[lmap step $steps {lindex $step 1}]] / [llength $steps]}]
+  }
+  puts [format "clock_tree: a delay buffer adds %.1f ps at SS and %.1f ps at FF" $step_ss $step_ff]
+  return [list $step_ss $step_ff]
+}
+
+# Each clock gate with every register below it, and then each leaf buffer
+# with its registers, is brought to the target at both corners. A late one
+# moves its input to an earlier net of the same gate's tree (or of the
+# ungated tree) within reach. Only buffer nets that drive no register serve
+# as taps, so that no unit is hung below itself and no clock gate (ICGx1)
+# drives more than the builder gave it, and each tap takes at most three
+# units a round. The lock table's 18 clock gates sit behind the builder's
+# delay buffers within 60 um of each other, so the gates take two rounds.
+# An early one gets delay buffers at its input, as many as leave the least
+# error at SS and FF together, with the FF error scaled to SS. They are made
+# in the database, as the trunk's are, since after insert_buffer at the clock
+# gates' pins the next parasitics estimate stopped (EST-0104).
+proc clock_tree_align {target_ss target_ff step_ss step_ff {buffer BUFx8_ASAP7_75t_SL}
+                       {tolerance 10.0} {reach 60.0} {gain 5.0} {limit 8} {per_tap 3}} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set scale  [expr {$target_ss / $target_ff}]
+  set index  0
+  foreach level {gates gates leaves leaves} {
+    estimate_parasitics -placement
+    set records [clock_tree_walk [$block findNet clock_tree_input_net]]
+
+    # Taps by domain, and each unit's registers
+    set domains [dict create]
+    set taps    [dict create]
+    set units   {}
+    set below   [dict create]
+    foreach record $records {
+      lassign $record net domain sinks buffers
+      dict set domains [$net getName] $domain
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set output [clock_tree_output_pin $inst]
+      lassign [$inst getLocation] x y
+      if {[llength $sinks] == 0} {
+        if {[clock_tree_is_buffer $inst]} {
+          dict lappend taps $domain [list $net {*}[clock_tree_arrivals $output] $x $y]
+        }
+        continue
+      }
+      set arrivals [clock_tree_sink_arrivals $sinks]
+      if {$domain ne "ungated"} {
+        dict lappend below $domain {*}$arrivals
+      }
+      if {$level eq "leaves" && [clock_tree_is_buffer $inst] && [llength $arrivals] > 0} {
+        lappend units [list [$inst findITerm A] $domain $arrivals [expr {$buffers == 0 ? $net : ""}]]
+      }
+    }
+    if {$level eq "gates"} {
+      dict for {gate arrivals} $below {
+        set input [[$block findInst $gate] findITerm CLK]
+        lappend units [list $input [dict get $domains [[$input getNet] getName]] $arrivals ""]
+      }
+    }
+
+    set off 0
+    set left {}
+    set taken [dict create]
+    set moved 0
+    set delayed 0
+    set added 0
+    foreach unit $units {
+      lassign $unit input domain arrivals own
+      set late  [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / [llength $arrivals]}]
+      set early [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 1}]] / [llength $arrivals]}]
+      set error_ss [expr {$late - $target_ss}]
+      set error_ff [expr {($early - $target_ff) * $scale}]
+      set error [expr {max(abs($error_ss), abs($error_ff))}]
+      if {$error <= $tolerance} continue
+      incr off
+      set inst [$input getInst]
+      set pin [get_pins "[$inst getName]/[[$input getMTerm] getName]"]
+      lassign [clock_tree_arrivals $pin] input_ss input_ff
+
+      if {$error_ss + $error_ff > 0} {
+        # Late: an earlier tap of the same tree within reach
+        if {($own eq "" && $level eq "leaves") || ![dict exists $taps $domain]} continue
+        lassign [$inst getLocation] ix iy
+        set best ""
+        set best_cost [expr {$error - $gain}]
+        foreach tap [dict get $taps $domain] {
+          lassign $tap net tap_ss tap_ff tx ty
+          if {$net eq [$input getNet] || ($own ne "" && $net eq $own)} continue
+          if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $per_tap} continue
+          set distance [expr {(abs($tx - $ix) + abs($ty - $iy)) / double($dbu)}]
+          if {$distance > $reach} continue
+          set new_ss [expr {$error_ss + $tap_ss - $input_ss}]
+          set new_ff [expr {$error_ff + ($tap_ff - $input_ff) * $scale}]
+          set cost [expr {max(abs($new_ss), abs($new_ff)) + 0.1 * $distance}]
+          if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+          }
+        }
+        if {$best eq ""} continue
+        dict incr taken [$best getName]
+        lappend left [[$input getNet] getName]
+        $input disconnect
+        $input connect $best
+        incr moved
+      } else {
+        # Early: delay buffers at the input
+        set count 0
+        set least $error
+        for {set k 1} {$k <= $limit} {incr k} {
+          set rest [expr {max(abs($error_ss + $k * $step_ss), abs($error_ff + $k * $step_ff * $scale))}]
+          if {$rest < $least} {
+            set least $rest
+            set count $k
+          }
+        }
+        lassign [$inst getLocation] x y
+        for {set k 0} {$k < $count} {incr k} {
+          set delay [clock_tree_new_buffer $master clock_tree_align_$index $x $y]
+          set output [clock_tree_new_net clock_tree_align_${index}_net]
+          set net [$input getNet]
+          $input disconnect
+          [$delay findITerm A] connect $net
+          [$delay findITerm Y] connect $output
+          $input connect $output
+          incr index
+        }
+        if {$count > 0} {
+          incr delayed
+          incr added $count
+        }
+      }
+    }
+    # A buffer left driving nothing stays as a dummy load, as the builder's
+    # own dummy loads do.
+    set idle 0
+    foreach name [lsort -unique $left] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]] == 0} {
+        incr idle
+      }
+    }
+    puts [format "clock_tree: %s, %d units off target, %d moved to an earlier net (%d buffers left as dummy loads), %d delayed by %d buffers" \
+      $level $off $moved $idle $delayed $added]
+  }
+  estimate_parasitics -placement
 }
 
 # The tree builder clusters sinks at most 24 um apart (CTS_ARGS), but a few
