@@ -412,15 +412,21 @@ buffers (BUFx8, BUFx12f, and BUFx16f at its root). Each slice is then fed by
 a trunk of its own, a chain of SLVT BUFx16f buffers at most 60 um apart from
 the clock pin along the south edge and up to the slice's pin. One SLVT BUFx16f
 at the clock pin drives the trunks and the tree's roots, so the port drives a
-single input. Each slice whose registers would come more than 10 ps before
-the band's mean register gets SLVT BUFx8 delay buffers at its pin, and the
-register tree's root is delayed in the same way if the band's registers come
-early. The sixth pass still used LVT delay buffers there. Each band register
-more than 35 ps from the band's median then moves to a nearby leaf of the
-same clock gate's tree whose registers arrive nearer the median. The slice's insertion below its pin is read from its routed slow
-timing view (max_clock_tree_path, 229.5 ps), which is written without a
-driving cell, less 40 ps for the spread of its registers. The node cache SRAMs
-hang on the register tree as in the slice.
+single input. The inner slices get SLVT BUFx8 delay buffers at their pins
+until they match the outer slices' pins at SS and FF. The band is then
+balanced against the slices' registers, which arrive 250 to 317 ps after the
+slice's pin at SS (late) and 129 to 181 ps at FF (early) by the flat clock
+tree check of the ninth pass on the slice's routed parasitics. The slice's
+timing views give
+229.4 and 133.1 ps (max_clock_tree_path) and are not used for this. SLVT
+BUFx8 delay buffers ahead of the band's roots bring its median register 45 ps
+above the earliest time that the 100 ps skew limit allows, and each clock
+gate and then each leaf buffer of the band is brought to that target at SS
+and FF together. A late one takes its clock from an earlier net of its tree
+within 60 um, and an early one gets delay buffers at its input. Each band
+register more than 35 ps from the band's median then moves to a nearby leaf
+of the same clock gate's tree whose registers arrive nearer the median. The
+node cache SRAMs hang on the register tree as in the slice.
 
 The trunk is derived below at SS from the flow's estimate after the tree of
 the top's sixth pass, with clock wires at the resistance of M5, which the tree

@@ -317,11 +317,136 @@ by this estimate, and the band spans 89 ps. Both figures leave out the
 slices' own registers and the clock wires' routed parasitics, so they do
 not measure the skew across the hierarchy.
 
-9. Not done
-===========
+9. Band and slices balanced at SS and FF
+========================================
 
-The flat clock tree check and sign-off have not been run on the sixth,
-seventh or eighth pass, whose routes are not finished (Routing of both
-levels, sections 10 and 11). The band's outliers and the clock gates' tree
-spread are open, and so is the register tree's skew against 100 ps across
-the hierarchy.
+The ninth pass's tree (variant ``s9``, flow of 741100e) was measured with
+the clock tree check at SS and FF in func mode, the level alone from its
+placement and the hierarchy with the slice's routed parasitics and netlist.
+Each check was run twice: on the check's own placement estimate, whose
+clock wires take the platform's 51 ohm/um, and on a placement estimate with
+clock wires at M5 (19 ohm/um), as the flow's tree steps estimate them, given
+to the check as its parasitics. On the fourth pass's routed layout (variant
+``base``) the same three readings of the level alone put the band's median
+register at 645.1 ps routed, 635.8 ps with M5 wires and 703.8 ps with the
+platform's wires at SS. Register by register the routed arrival stood
+9.0 ps (standard deviation 16.3 ps) after the M5 estimate and 59.1 ps
+(25.7 ps) before the platform's, so the M5 figures are taken as the
+prediction and the check's own as a bound.
+
+The ninth pass's tree had three causes of excess:
+
+- The band was balanced against the slice's slow view (max_clock_tree_path
+  229.4 ps, less 40 ps), while the slice's registers arrive 250 to 317 ps
+  after its pin at SS and 151 to 207 ps at FF in the hierarchy. The inner
+  slices were then delayed by seven buffers each to the band's mean, so the
+  slices' registers stood at 522 to 607 ps at SS and the band's median at
+  473 ps.
+- Leaf buffers that the tree builder hung far from their parent. The latest
+  register (u_mem_chain/u_stage0/locked) sat on clkbuf_leaf_85, 279 um from
+  clkbuf_3_0_1 behind wire29955 and wire29954. The stage from wire29955 to
+  wire29954 alone took 111.6 ps at SS and 99.4 ps at FF by the check's
+  estimate (67.3 ps at SS with M5 wires), since its wire barely scales.
+- The clock gates' trees came out of the builder's latency balance with
+  means from 410 to 515 ps at SS.
+
+The root's chain of twelve SLVT BUFx16f delay buffers scaled from SS to FF
+by 0.68, within the 0.65 to 0.68 of the band's gated and ungated trees, which
+is at most 6 ps over its 192 ps, so chains of that kind were not replaced.
+
+The top's steps after the tree (``flow/ite/clock.tcl``) now match the inner
+slices' pins to the outer ones at SS and FF, place the band's median 45 ps
+above the earliest time that the skew limit allows against the slices'
+measured registers, and bring each clock gate (two rounds) and then each
+leaf buffer (two rounds) to that target at both corners. A late unit takes
+its clock from an earlier buffer net of its own tree within 60 um, which
+also takes the far leaves off their long wires, and an early one gets BUFx8
+SLVT delay buffers at its input, as many as leave the least error at SS and
+FF together. The tree step's log of ``clk4``:
+
+::
+
+  clock_tree: slice pins at 255.6 ps SS and 155.5 ps FF, band target 517.6 ps SS (472.6 to 595.0) and 302.9 ps FF (281.8 to 339.2)
+  clock_tree: band median 521.9 ps SS, 300.5 ps FF, 2 root delay buffers
+  clock_tree: gates, 73 units off target, 23 moved to an earlier net (8 buffers left as dummy loads), 26 delayed by 36 buffers
+  clock_tree: gates, 53 units off target, 15 moved to an earlier net (5 buffers left as dummy loads), 3 delayed by 3 buffers
+  clock_tree: leaves, 442 units off target, 71 moved to an earlier net (1 buffers left as dummy loads), 48 delayed by 48 buffers
+  clock_tree: leaves, 414 units off target, 47 moved to an earlier net (3 buffers left as dummy loads), 17 delayed by 18 buffers
+  clock_tree: band SS 8145 registers, 498.2 / 506.6 / 524.1 / 548.4 / 551.4 ps (min, 1%, median, 99%, max), target 517.6
+  clock_tree: band FF 8145 registers, 288.5 / 290.9 / 301.6 / 322.0 / 326.1 ps (min, 1%, median, 99%, max), target 302.9
+
+The trials ran on the ninth pass's placement (``3_place.odb`` of ``s9``)
+as variants ``clk1`` to ``clk4``:
+
+- ``clk1`` put the band's median in the middle of the window (533.8 ps),
+  with one round for the gates. Its band spread from 511 to 601 ps at SS
+  (the lock table's gates at 600 ps had too few taps), and its repair after
+  the tree stopped on the buffer limit (RSZ-0060) with 13,966 hold
+  buffers and hold at -19.3 ps.
+- ``clk2`` and ``clk3`` stopped after the first round for the gates: the
+  parasitics estimate that followed insert_buffer at clock gate pins stopped
+  with EST-0104. ``clk4`` makes those delay buffers in the database.
+
+The following table gives the clock tree check's verdicts; the SS and FF
+columns hold the insertion and the skew. The ``clk1`` row was measured on
+the same steps run on the tree builder's database in a session of their own
+(before repair), the others on the databases after repair.
+
+=========  ========  ===============  ===============  ===============  ===============
+Variant    Wires     Level SS         Level FF         Hierarchy SS     Hierarchy FF
+=========  ========  ===============  ===============  ===============  ===============
+s9         platform  687.3 / 232.8 F  514.6 / 198.0 F  687.3 / 232.8 F  514.6 / 198.0 F
+s9         M5        593.9 / 179.3 F  413.6 / 139.9 F  607.0 / 192.4 F  413.6 / 139.9 F
+clk1       platform  658.8 / 113.2 F  482.6 / 108.1 F  658.8 / 119.9 F  482.6 / 124.1 F
+clk1       M5        601.2 / 89.9 F   392.2 / 54.0 P   601.2 / 111.1 F  392.2 / 69.4 P
+clk4       platform  637.3 / 114.3 F  468.6 / 105.2 F  637.3 / 114.3 F  468.6 / 105.2 F
+clk4       M5        550.8 / 53.8 P   371.4 / 45.1 P   577.6 / 88.0 P   383.2 / 60.7 P
+=========  ========  ===============  ===============  ===============  ===============
+
+At TT the hierarchy of ``clk4`` read 451.8 / 69.3 ps (pass) with M5 wires
+and 525.6 / 108.4 ps (fail) with the platform's. Every slice copy kept its
+own skew (66.9 ps at SS, 55.5 to 55.8 ps at FF, 58.2 ps at TT) and every
+SRAM its offset. The platform's estimate puts the outer trunks at 303 to
+307 ps (242 to 245 ps with M5 wires), so the outer slices' registers reach
+619 to 623 ps at SS there whatever the band does.
+
+The repair after the tree (hold endpoints under the 5 ps margin at FF as it
+started, and the worst slack after its second hold pass) gave:
+
+=========  =================  ===================  ==============  ==============
+Variant    Hold endpoints     Hold buffers         Setup WNS       Hold WNS
+=========  =================  ===================  ==============  ==============
+s9         3,981              7,405                +2.7 ps         +5.0 ps
+clk1       6,869              13,966, stopped      not reached     -19.3 ps
+clk4       6,568              10,864               +1.1 ps         +5.0 ps
+=========  =================  ===================  ==============  ==============
+
+Hold buffers rose by a half. On ``clk4``'s tree before repair, 6,568
+endpoints were under the 5 ps hold margin at FF, against 4,179 on the ninth
+pass's steps run the same way. Of them, 2,461 start in the slices (1,963
+into the memory chain, 371 into the crypto arbiter and 126 at output
+ports), against 182, while the band's own paths fell from 2,671 to 2,513
+and the input ports into the slices from 879 to none. The flow times the
+slices through their views and counts the port budgets from the mean
+arrival at the band's registers alone, while sign-off counts it over every
+register of the engine, three quarters of which are the slices'. In the
+ninth pass the band's median sat about 50 ps before the slices' earliest
+registers, which gave those paths their hold margin and broke the skew
+limit.
+
+10. Not done
+============
+
+The trials ended with the tree step. No global route, routed extraction
+or sign-off was run on them, and only a routed extraction decides between
+the two estimates above. The check's own estimate still fails at SS and FF.
+The hold buffers rose from 7,405 to 10,864, nearly all on the slices'
+outputs into the band. Giving the memory chain's first stage and the crypto
+arbiter's slice-facing registers the earliest clock that the skew limit
+allows, and counting the flow's port budgets over the slices' registers as
+sign-off does, are the next changes to try. Shift mode was not checked, and
+nor was the kit's 60 ps clock slew at the register pins at TT: the check
+reports the worst clock-network slew as 123.3 ps at TT at the input of a
+leaf buffer of the memory chain's first stage (clkbuf_leaf_25), the same
+branch as in the ninth pass. The flat checks of the sixth to eighth passes
+remain open as before.
