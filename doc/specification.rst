@@ -417,16 +417,15 @@ until they match the outer slices' pins at SS and FF. The band is then
 balanced against the slices' registers, which arrive 250 to 317 ps after the
 slice's pin at SS (late) and 129 to 181 ps at FF (early) by the flat clock
 tree check of the ninth pass on the slice's routed parasitics. The slice's
-timing views give
-229.4 and 133.1 ps (max_clock_tree_path) and are not used for this. SLVT
-BUFx8 delay buffers ahead of the band's roots bring its median register 45 ps
-above the earliest time that the 100 ps skew limit allows, and each clock
-gate and then each leaf buffer of the band is brought to that target at SS
-and FF together. A late one takes its clock from an earlier net of its tree
-within 60 um, and an early one gets delay buffers at its input. Each band
-register more than 35 ps from the band's median then moves to a nearby leaf
-of the same clock gate's tree whose registers arrive nearer the median. The
-node cache SRAMs hang on the register tree as in the slice.
+timing views give 229.4 and 133.1 ps (max_clock_tree_path) and are not used
+for this. SLVT BUFx8 delay buffers ahead of the band's roots bring its median
+register 45 ps above the earliest time that the 100 ps skew limit allows, and
+each clock gate and then each leaf buffer of the band is brought to that
+target at SS and FF together. A late one takes its clock from an earlier net
+of its tree within 60 um, and an early one gets delay buffers at its input.
+Each band register more than 35 ps from the band's median then moves to a
+nearby leaf of the same clock gate's tree whose registers arrive nearer the
+median. The node cache SRAMs hang on the register tree as in the slice.
 
 The trunk is derived below at SS from the flow's estimate after the tree of
 the top's sixth pass, with clock wires at the resistance of M5, which the tree
