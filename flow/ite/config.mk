@@ -45,6 +45,14 @@ export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
 # without it, the eighth pass's converged with no overflow.
 export PRE_DETAIL_PLACE_TCL      = $(DESIGN_DIR)/padding.tcl
 
+# The global placer holds the MAC unit and the lock table where the eighth
+# pass placed them (unit_guides.tcl). Without that the ninth pass put the
+# MAC unit over the way-1 data SRAMs and the lock table west of them, and
+# its global route did not converge. With it the same synthesis converged
+# after four extra iterations.
+export PRE_GLOBAL_PLACE_TCL      = $(DESIGN_DIR)/unit_guides.tcl
+export POST_GLOBAL_PLACE_TCL     = $(DESIGN_DIR)/unit_guides_end.tcl
+
 # ==============================================================================
 # Sources
 # ==============================================================================
