@@ -45,7 +45,19 @@ the end:
   tree's hold repair now closes (+5.0 ps at FF, setup +2.7 ps at SS), but the
   global route did not converge, since the MAC unit and the lock table were
   placed on either side of the east SRAM column (Routing of both levels,
-  section 11).
+  section 11). With the two units held in regions during global placement
+  (70b1ea2), a trial on the same synthesis converged after four extra
+  iterations with no overflow (section 12).
+- Clock across the hierarchy: the band is now balanced against the slices'
+  measured registers at SS and FF, clock gate by clock gate and leaf by leaf
+  (9503f43). On the ninth pass's placement the hierarchy check with M5
+  clock wires passes at SS, FF and TT (skew 88.0, 60.7 and 69.3 ps), while
+  on the check's own wire estimate it still fails (114.3 ps at SS), so a
+  routed extraction must settle it; hold buffers rose from 7,405 to 10,864
+  (Clock tree runs, section 9).
+- Detailed route of the lock table in small gates: the eighth pass had 835
+  violations after six passes (the fourth pass 2,327 after five), in the
+  lock table's densest 20 um and along the M5 straps' via stacks.
 
 The re-key revision (the functional ECO) is specified (interface
 specification, sections 6.5 and 6.6), reviewed, modelled, proved against
