@@ -654,6 +654,117 @@ point:
 
 A route is therefore carried to its end in one run of the router.
 
+12. Routability of the committed synthesis
+==========================================
+
+The ninth pass's global route failed on where two units were placed, not on
+the route's settings. The MAC unit has 222 nets to the shared walker, 110 to
+the register port, 34 to the lock table and 3 to other units, and the
+walker stands at the band's centre. The eighth pass placed it beside the
+walker. The ninth pass placed 400 of its 718 um2 of cells in the strip over
+the top edge of the way-1 data SRAMs (x 420 to 505 um, y 50 to 62 um), and the lock table took
+the room that it left. The MAC unit's nets then crossed the SRAM column,
+where only M6 runs west to east, which is where the overflow stood. The
+gcells that the clock net with the non-default rule crosses held 25 of the
+overflow at the fifth iteration and 7,771 at the twentieth, so the net
+followed the congestion rather than caused it, and the tree's rules were left
+as they are.
+
+The global placer now holds each of the two units in a placement region
+where the eighth pass placed it (``flow/ite/unit_guides.tcl``), and the
+regions are removed before legalization (``flow/ite/unit_guides_end.tcl``),
+so that the tree's and the repairs' buffers may stand anywhere. The regions
+are measured from the keep-out edge of the way-1 data SRAM at x 427.8 um and
+from the SRAMs' top keep-out at y 51.1 um, and each holds its unit at about
+45% of its area, as follows.
+
+==========  ====================  ================  ================
+Region      Cells                 x (um)            y (um)
+==========  ====================  ================  ================
+mac_guide   u_mac_unit, 5,566     384.8 to 444.8    51.1 to 77.1
+lock_guide  u_lock_table, 8,654   446.8 to 539.8    51.1 to 77.1
+==========  ====================  ================  ================
+
+The global placer keeps every other cell out of a region. A first trial
+(variant ``s9g``) held the MAC unit alone, in x 375.0 to 427.8 um and y 51.1
+to 88.8 um. It placed the MAC unit as intended, but the shared walker spread
+east into the pin channel of the way-1 data SRAM and the lock table went west
+above the way-0 SRAMs. Its overflow fell to a quarter of the ninth pass's and
+then stalled in that channel (x 420 to 440 um, y 10 to 50 um, on the walker's
+and the node cache's nets). The second trial (variant ``s9h``) held both
+units and gave back the eighth pass's layout.
+
+.. image:: pictures/ite_mac_region_trial.png
+
+The picture shows the first trial after its tree, with flops in green, other
+cells in grey and the overflow of its tenth congestion iteration as red boxes
+in the channel west of the way-1 data SRAM. The lock table is the grey
+cluster above the way-0 SRAMs.
+
+The table below gives the 10%, 50% and 90% positions of each unit's cells in
+um.
+
+================  ===============  ===============  ===============  ===============
+Unit, x / y       Eighth pass      Ninth pass       s9g              s9h
+================  ===============  ===============  ===============  ===============
+u_mac_unit        389-413-442 /    412-478-517 /    386-405-423 /    395-414-434 /
+                  56-63-71         52-55-60         55-66-77         53-63-74
+u_lock_table      449-488-533 /    394-437-479 /    270-307-338 /    454-489-525 /
+                  53-62-76         62-71-83         54-65-78         53-63-75
+u_shared_walker   349-383-422 /    353-383-424 /    371-407-492 /    345-380-416 /
+                  18-38-57         18-37-58         19-38-59         19-34-54
+================  ===============  ===============  ===============  ===============
+
+Both trials took the ninth pass's synthesis and ran the flow of 7cf1574 (the
+flow files of 741100e) with the change, placement and global route on four threads and the tree on
+three. The placed setup slack was measured on each run's placed database with
+placement parasitics and ideal clocks, worst of SS and FF. The results are
+compared below.
+
+===========================  ============  ============  ============  ============
+Run                          Eighth pass   Ninth pass    s9g           s9h
+===========================  ============  ============  ============  ============
+Placed setup WNS             +30.3 ps      +14.6 ps      +24.1 ps      -44.2 ps
+Setup and hold after tree    +1.0, +5.0    +2.7, +5.0    +0.1, +5.0    +0.6, +5.0
+Overflow, iteration 5        30            3,519         846           converged
+Overflow, iteration 10       2             2,632         569           converged
+Global route                 converged,    stopped at    stopped at    converged,
+                             10 extra      23            15 (585)      4 extra
+                             iterations                                iterations
+Placement, tree (min)        34, 8         32, 10        18, 9         18, 13
+===========================  ============  ============  ============  ============
+
+The second trial's global route (1 min 43 s after 3 min of pin access)
+ended with no overflow:
+
+::
+
+  M2             1943022        519173           26.72%             0 /  0 /  0
+  M3             2472041        375322           15.18%             0 /  0 /  0
+  M4             2547140        723144           28.39%             0 /  0 /  0
+  M5             1903210        172841            9.08%             0 /  0 /  0
+  M6             1943064        602838           31.03%             0 /  0 /  0
+  M7             1263844          2874            0.23%             0 /  0 /  0
+  Total         12072321       2396192           19.85%             0 /  0 /  0
+
+The regions cost setup slack at placement. With ideal clocks the lock
+table's ``entry_count`` registers were 44.2 ps short (TNS -456 ps), where the
+same synthesis had +14.6 ps in the ninth pass. The tree's repair closed it
+(+0.6 ps of setup and +5.0 ps of hold, 6,222 hold buffers), and the repair
+after the global route found 661 setup endpoints and met setup at +0.6 ps.
+It then found 1,835 hold endpoints, most of them scan inputs of the memory
+chain, and closed hold at +5.0 ps with 1,641 more hold buffers (7,655 in
+all), where the eighth pass's repair added 57. The stage took 31 minutes,
+24 of them in that repair. Timed again on the written database with the
+global route's parasitics, setup was +0.9 ps and hold +2.9 ps.
+
+The detailed route of the second trial was not run, so the lock table's
+corner is not yet judged on this layout, and why the memory chain's scan
+inputs needed so many more hold buffers after the global route than in the
+eighth pass was not looked into. The regions' sizes were not varied,
+and neither the tree's non-default rules nor the timing-driven net weights
+were tried, since the placement alone brought the route to convergence.
+
 13. Not done
 ============
 

@@ -11,7 +11,7 @@
 # gets a region where the eighth pass placed it, whose route converged. The
 # global placer keeps every other cell out of a region, so a region for the
 # MAC unit alone pushed the shared walker east into the SRAM's pin channel
-# and the lock table west over the way-0 SRAMs. unit_guides_end.tcl removes
+# and the lock table west above the way-0 SRAMs. unit_guides_end.tcl removes
 # both regions before legalization.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
