@@ -659,16 +659,15 @@ A route is therefore carried to its end in one run of the router.
 
 The ninth pass's global route failed on where two units were placed, not on
 the route's settings. The MAC unit has 222 nets to the shared walker, 110 to
-the register port, 34 to the lock table and 3 to other units, and the
-walker stands at the band's centre. The eighth pass placed it beside the
-walker. The ninth pass placed 400 of its 718 um2 of cells in the strip over
-the top edge of the way-1 data SRAMs (x 420 to 505 um, y 50 to 62 um), and the lock table took
-the room that it left. The MAC unit's nets then crossed the SRAM column,
-where only M6 runs west to east, which is where the overflow stood. The
-gcells that the clock net with the non-default rule crosses held 25 of the
-overflow at the fifth iteration and 7,771 at the twentieth, so the net
-followed the congestion rather than caused it, and the tree's rules were left
-as they are.
+the register port, 34 to the lock table and 3 to other units, and the walker
+stands at the band's centre. The eighth pass placed it beside the walker. The
+ninth pass placed 400 of its 718 um2 of cells in the strip over the top edge
+of the way-1 data SRAMs (x 420 to 505 um, y 50 to 62 um), and the lock table
+took the room that it left. The MAC unit's nets then crossed the SRAM column,
+where only M6 runs west to east, which is where the overflow stood. The gcells
+that the clock net with the non-default rule crosses held 25 of the overflow
+at the fifth iteration and 7,771 at the twentieth, so the net followed the
+congestion rather than caused it, and the tree's rules were left as they are.
 
 The global placer now holds each of the two units in a placement region
 where the eighth pass placed it (``flow/ite/unit_guides.tcl``), and the
@@ -716,10 +715,10 @@ u_shared_walker   349-383-422 /    353-383-424 /    371-407-492 /    345-380-416
 ================  ===============  ===============  ===============  ===============
 
 Both trials took the ninth pass's synthesis and ran the flow of 7cf1574 (the
-flow files of 741100e) with the change, placement and global route on four threads and the tree on
-three. The placed setup slack was measured on each run's placed database with
-placement parasitics and ideal clocks, worst of SS and FF. The results are
-compared below.
+flow files of 741100e) with the change, placement and global route on four
+threads and the tree on three. The placed setup slack was measured on each
+run's placed database with placement parasitics and ideal clocks, worst of SS
+and FF. The results are compared below.
 
 ===========================  ============  ============  ============  ============
 Run                          Eighth pass   Ninth pass    s9g           s9h
