@@ -76,6 +76,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 14:14,ite,ninth pass global route (stopped),flow of 741100e,global route,,,,11091,,750.816 x 213.570,,not converged; stopped at extra iteration 23 after 47 min; overflow 3519 at iteration 5 (eighth pass 30) over the east SRAM column; 7566 of the overflow at iteration 20 on one clock net with a non-default rule
 2026-12-27 14:29,ite,eighth pass detailed route (six passes; variant s8),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,detailed route,,,,0,835,750.816 x 213.570,,2 h 56 min on eight threads; 45058 13806 12600 2251 1036 835 after passes 0 to 5; 535 markers within x 480 to 500 um and y 50 to 70 um in the lock table
 2026-12-27 15:25,ite,eighth pass detailed route continued on its routed database (variant s8r),bb36d06 with the sixth pass's synthesis (d8abcc5) and the flow of af9a8e2,detailed route,,,,0,1374,750.816 x 213.570,,first pass 835 to 1374; second unchanged; third stopped on DRT-1231 (a pin without an access point)
-2026-12-27 15:05,ite,routability trial with a region for the MAC unit alone (variant s9g),the ninth pass's synthesis with the flow of 741100e and a MAC unit region,global route (stopped),24.1,,,585,,750.816 x 213.570,,overflow 846 at iteration 5 and 585 at 15; the walker spread east into the SRAM column's pin channel and the lock table went west
-2026-12-27 16:10,ite,routability trial with regions for the MAC unit and the lock table (variant s9h),the ninth pass's synthesis with the flow of 741100e and the regions of 70b1ea2,global route and repair,0.9,0.0,2.9,0,,750.816 x 213.570,,converged after 4 extra iterations; placed setup -44.2 ps with ideal clocks; 7655 hold buffers (1641 added after the global route)
-2026-12-27 15:55,ite,clock balance trial clk4 on the ninth pass's placement,the ninth pass's placement with the flow of 9503f43,clock tree,1.1,0.0,5.0,,,750.816 x 213.570,,hierarchy check from placement with M5 clock wires 577.6/88.0 ps SS 383.2/60.7 FF 451.8/69.3 TT (insertion/skew); with the check's own wires 637.3/114.3 SS; 10864 hold buffers
+2026-12-27 15:11,ite,routability trial with a region for the MAC unit alone (variant s9g),the ninth pass's synthesis with the flow of 741100e and a MAC unit region,global route (stopped),24.1,,,585,,750.816 x 213.570,,overflow 846 at iteration 5 and 585 at 15; the walker spread east into the SRAM column's pin channel and the lock table went west
+2026-12-27 16:22,ite,routability trial with regions for the MAC unit and the lock table (variant s9h),the ninth pass's synthesis with the flow of 741100e and the regions of 70b1ea2,global route and repair,0.9,0.0,2.9,0,,750.816 x 213.570,,converged after 4 extra iterations; placed setup -44.2 ps with ideal clocks; 7655 hold buffers (1641 added after the global route)
+2026-12-27 15:53,ite,clock balance trial clk4 on the ninth pass's placement,the ninth pass's placement with the flow of 9503f43,clock tree,1.1,0.0,5.0,,,750.816 x 213.570,,hierarchy check from placement with M5 clock wires 577.6/88.0 ps SS 383.2/60.7 FF 451.8/69.3 TT (insertion/skew); with the check's own wires 637.3/114.3 SS; 10864 hold buffers
