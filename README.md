@@ -104,10 +104,10 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it, and CI also runs the re-key revision's
-bench on its patched copy. A CI run from a fresh clone of commit 741100e,
-with an empty HOME, took 22 min 5 s at a lowered priority beside a detailed
-route on eight threads and the top's global route (18 min 35 s for d0c8520
-on an otherwise idle machine).
+bench on its patched copy. A CI run from a fresh clone of commit 70b1ea2,
+with an empty HOME, took 12 min 32 s at a lowered priority beside the top's
+placement on four threads and a global route (22 min 5 s for 741100e beside
+a detailed route on eight threads).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
