@@ -268,3 +268,136 @@ specification (sections 6.5, 6.6 and 8.1) unless stated otherwise.
     6), so the holder masks are settled. The ECO stage's trial on such a tree
     added 73 cells against the limit of 80 and reused 20 spares (Re-key ECO
     on the routed top, section 5).
+
+6. Findings of the clock balance and placement region review
+============================================================
+
+The top's clock steps now balance the band against the slices' measured
+registers at SS and FF, and the global placement holds the MAC unit and the
+lock table in regions that come off before legalization. A reader with only
+the requirements read the changed plan (design specification, section 6.3),
+the top's clock script, the region scripts and their hooks in the top's
+flow settings, and the records of the trials (Clock tree runs, section 9, and
+Routing of both levels, section 12). No flow or check was run. Every figure
+below is taken from those records, from trials ``clk4`` and ``s9h`` unless
+stated.
+
+Two points held. Neither change touches the slice's RTL, flow settings or
+database, and the procedures removed from the shared clock script have no
+other callers. The installed flow sources the region removal after global
+placement and before it writes the placed database, so the legalizer and
+the repairs do not see the regions. The findings are listed below.
+
+====  ===================================================  ========  ===================================================  ================================  ===========================
+ID    Failing case                                         Severity  Fix                                                  Test or run                       Result
+====  ===================================================  ========  ===================================================  ================================  ===========================
+B1    The slices' register window (250 to 317 ps at SS,    high      Derive the window in the flow from the slice's       clock step run against a slice    open
+      129 to 181 ps at FF after the pin) is typed into               routed database by the flat clock tree check, or     netlist other than the recorded
+      the clock script from one check of the ninth pass,             keep it in a generated file that records the slice   one must stop
+      as are the first delay steps (20.5/12.0 and                    netlist it came from and stop the clock step when
+      22.9/12.5 ps) and the 90 ps band spread. A re-                 the netlist differs
+      hardened slice moves its registers and the band is
+      still placed against the old window, with no error,
+      where the replaced steps read the slice's view on
+      every run
+B2    The FF window disagrees between the records of one   medium    Name the check, corner and pin driver of each pair,  flat clock tree check of the      open
+      run. The specification and the script give 129 to              and use the hierarchy's figures at both corners      slice in the hierarchy at FF,
+      181 ps, the clock tree record 151 to 207 ps in the                                                                  its window in the record
+      hierarchy. The FF target (302.9 ps) and the FF skew
+      limit that the script scales to 54.7 ps follow from
+      the first pair
+B3    The pass at SS (577.6 ps, 88.0 ps skew) rests on     high      None in the flow until a routed extraction. The      flat clock tree check at SS and   open
+      the M5 wire estimate, while the check's own                    record should claim the M5 figures as a prediction   FF on the routed parasitics of
+      estimate fails (637.3 ps, 114.3 ps). The M5                    of the median only                                   the committed flow
+      estimate was set against a different tree (the
+      fourth pass's), at +9.0 ps mean and 16.3 ps
+      standard deviation per register. That leaves 8.4 ps
+      of insertion margin, and a per-register error of
+      that size can take the 12 ps of skew margin at the
+      extremes. The outer trunks, which set the latest
+      register, read 242 to 245 ps with M5 wires and 303
+      to 307 ps with the platform's, and were not set
+      against a routed trunk
+B4    The inner slices' pins are matched in BUFx8 steps    medium    A finer last step at the inner slices' pins (a       clock step log of the committed   open
+      of about 20.5 ps at SS. From the record, the                   smaller SLVT buffer), and each slice pin's SS and    flow, flat clock tree check
+      earliest register across the hierarchy (577.6 -                FF arrival from the clock step's log in the record
+      88.0 = 489.6 ps) is earlier than the band's
+      earliest (497.0 ps), so it is a slice register
+      whose pin stands about 21 ps before the latest
+      slice pin (489.6 - 250 against 577.6 - 317). That
+      mismatch takes all 20 ps that the specification
+      leaves for slice pins and band clusters
+B5    Hold buffers rose from 7,405 to 10,864 on the ninth  medium    Earliest clock allowed for the memory chain's first  tree, repair and global route of  open
+      pass's placement, and 2,461 of the 6,568 endpoints             stage and the crypto arbiter's slice-facing          the committed flow; hold buffer
+      under margin start in the slices. The cause is                 registers, and the flow's port budgets counted over  count and overflow
+      named (the flow counts port budgets from the band's            the slices' registers
+      mean, sign-off over every register) but the two
+      changes that the record proposes were not tried.
+      The 3,459 extra cells stand in the band, whose cell
+      count already exceeds its estimate (R10) and whose
+      routing is the known limit (R8, K7), and no global
+      route was run with them. With the band centred
+      (clk1) the repair stopped on its buffer limit at
+      -19.3 ps
+B6    No corner of shift mode was checked, and the clock   medium    Report the worst slew of every net that the          flat clock tree check in func     open
+      slew after the alignment is given only at TT (123.3            alignment loaded, and hold the tree to the kit's     and shift at SS and FF on clk4
+      ps at a leaf buffer's input in the memory chain's              limit at SS                                          or the committed flow
+      first stage). The alignment hangs up to three units
+      on a tap in each round, two rounds at each level,
+      from up to 60 um away, and adds delay buffers, with
+      no slew check after it. SS, where the slew is
+      worst, has no figure
+B7    The trunk table of section 6.3 still gives the       low       Table rebuilt from clk4, with the slice window in    none (text)                       open
+      slice's own tree from the slow view (229.5 ps), the            place of the view
+      band at 474 and 563 ps and 32 ps of margin, which
+      the changed text says are no longer used. The text
+      gives 229.4 ps for the same view
+B8    No run has the committed flow. The regions' trial    high      State in each record which clock steps and           placement, tree, repair and       open
+      (s9h) ran the flow of 7cf1574 with the former clock            placement the figures come from                      global route of the committed
+      steps, and the clock trial (clk4) ran on the ninth                                                                  flow
+      pass's placement without regions. The +0.6 ps after
+      the tree in the regions' commit and the README, and
+      the 7,655 and 10,864 hold buffers, come from
+      different flows
+G1    With the regions the placed setup fell to -44.2 ps   high      Find the path's cause from the placed reports of     placed timing of the lock         open
+      (TNS -456 ps) at the lock table's entry_count                  s9h and the ninth pass before the regions stay,      table's worst paths in both
+      registers, against +14.6 ps for the same synthesis             then run the re-key ECO stage on the result          runs; re-key ECO stage on the
+      without them and +30.3 ps in the eighth pass, whose                                                                 committed flow's routed top
+      layout the regions copy. No cause is given. The
+      repair closed it to +0.6 ps, so the lock table,
+      where the re-key ECO's merge term lands and must
+      meet the same targets, keeps no setup margin by the
+      flow's estimate
+G2    The regions' offsets and sizes are typed in um from  medium    Size each region from its unit's cell area at a      the region script run on a        open
+      the eighth pass (-43 to 17 um and 19 to 112 um from            stated fill, stop above a stated fill, and require   netlist whose unit overfills its
+      the SRAM column, 26 um high). Only the way-1 data              one SRAM match                                       region must stop
+      SRAM is found by query. Each region was sized for
+      its unit at about 45%, but the script counts the
+      cells and never their area, so a larger MAC unit or
+      lock table (a new digit width or mapping) overfills
+      its region without an error, and a moved walker is
+      not followed. The SRAM query keeps its last match
+      without checking that exactly one matched
+G3    The regions give back the eighth pass's lock table   medium    Report the lock table's densest 10 um bins (area     detailed route of the committed   open
+      (x 454 to 525 um, y 53 to 75 um at 10% and 90%),               and pins) as section 9 of the routing record does,   flow; re-key ECO stage on it
+      whose detailed route left 535 of its 835 markers in            then detail-route the committed flow
+      the lock table's densest part (x 480 to 500 um, y
+      50 to 70 um). The ECO adds up to 80 cells and moves
+      up to 400 there, and neither the lock table's bin
+      density after repair nor a detailed route was
+      reported for s9h
+G4    The repair after s9h's global route added 1,641      low       Compare the scan inputs' hold paths of s9h with the  repair after the global route of  open
+      hold buffers, mostly on the memory chain's scan                eighth pass                                          the committed flow
+      inputs, against 57 in the eighth pass, and took 24
+      of the stage's 31 minutes. The record says that the
+      cause was not looked into
+G5    The regions decide where two units stand, but the    low       A paragraph in section 7.3 with the regions, their   none (text)                       open
+      design specification's floorplan (section 7.3) does            anchor and their fill
+      not mention them or their basis
+====  ===================================================  ========  ===================================================  ================================  ===========================
+
+The flat clock tree figures of ``clk4`` also bear on K1 to K3 of section 4,
+whose results are left as that table gives them. The reader did not read the
+flat clock tree check beyond its clock slew handling, the top's repair
+script, the slice's clock steps or any run log, and did not verify the
+record's figures against a database.
