@@ -295,11 +295,11 @@ B1    The slices' register window (250 to 317 ps at SS,    high      Derive the 
       129 to 181 ps at FF after the pin) is typed into               routed database by the flat clock tree check, or     netlist other than the recorded
       the clock script from one check of the ninth pass,             keep it in a generated file that records the slice   one must stop
       as are the first delay steps (20.5/12.0 and                    netlist it came from and stop the clock step when
-      22.9/12.5 ps) and the 90 ps band spread. A re-                 the netlist differs
-      hardened slice moves its registers and the band is
-      still placed against the old window, with no error,
-      where the replaced steps read the slice's view on
-      every run
+      22.9/12.5 ps) and the 90 ps band spread. A                     the netlist differs
+      re-hardened slice moves its registers and the band
+      is still placed against the old window, with no
+      error, where the replaced steps read the slice's
+      view on every run
 B2    The FF window disagrees between the records of one   medium    Name the check, corner and pin driver of each pair,  flat clock tree check of the      open
       run. The specification and the script give 129 to              and use the hierarchy's figures at both corners      slice in the hierarchy at FF,
       181 ps, the clock tree record 151 to 207 ps in the                                                                  its window in the record
