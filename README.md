@@ -54,7 +54,9 @@ the end:
   clock wires passes at SS, FF and TT (skew 88.0, 60.7 and 69.3 ps), while
   on the check's own wire estimate it still fails (114.3 ps at SS), so a
   routed extraction must settle it; hold buffers rose from 7,405 to 10,864
-  (Clock tree runs, section 9).
+  (Clock tree runs, section 9). A fresh reader's review of this change and
+  of the placement regions left thirteen findings open (Design review,
+  section 6), the first being that no pass has yet run both together.
 - Detailed route of the lock table in small gates: the eighth pass had 835
   violations after six passes (the fourth pass 2,327 after five), in the
   lock table's densest 20 um and along the M5 straps' via stacks.
