@@ -770,6 +770,12 @@ were tried, since the placement alone brought the route to convergence.
 No pass of the top has routed clean yet. The fourth pass's route (566
 violations) was taken to GDS and through sign-off as it stood (Sign-off runs,
 section 8). The fifth and sixth passes' detailed routes were stopped and wrote
-no database. The ninth pass, from the committed synthesis, stopped in its
-global route (section 11), so no database of the committed flow has been
-detail-routed.
+no database, and the eighth pass's, carried over six passes, ended at 835
+violations (section 11). The ninth pass stopped in its global route. The
+tenth pass (variant ``s10``, flow of 6491f36) is the first with both the
+placement regions and the clock balance of the Clock tree runs, section 9: it
+was placed in 22 minutes (MAC unit at x 395 to 434 um, lock table at x 454 to
+525 um, 10% to 90%) and its tree left +0.4 ps of setup and +5.0 ps of hold
+with 10,688 hold buffers, the band at 490.9 to 581.9 ps at SS and 281.8 to
+344.2 ps at FF by the flow's estimate. Its global and detailed routes have
+not been run.
