@@ -56,7 +56,9 @@ the end:
   routed extraction must settle it; hold buffers rose from 7,405 to 10,864
   (Clock tree runs, section 9). A fresh reader's review of this change and
   of the placement regions left thirteen findings open (Design review,
-  section 6), the first being that no pass has yet run both together.
+  section 6), the first being that no pass has yet run both together. The
+  tenth pass (flow of 6491f36) now has both through its tree: setup +0.4 ps,
+  hold +5.0 ps, 10,688 hold buffers; its routes have not been run.
 - Detailed route of the lock table in small gates: the eighth pass had 835
   violations after six passes (the fourth pass 2,327 after five), in the
   lock table's densest 20 um and along the M5 straps' via stacks.
