@@ -777,5 +777,10 @@ placement regions and the clock balance of the Clock tree runs, section 9: it
 was placed in 22 minutes (MAC unit at x 395 to 434 um, lock table at x 454 to
 525 um, 10% to 90%) and its tree left +0.4 ps of setup and +5.0 ps of hold
 with 10,688 hold buffers, the band at 490.9 to 581.9 ps at SS and 281.8 to
-344.2 ps at FF by the flow's estimate. Its global and detailed routes have
-not been run.
+344.2 ps at FF by the flow's estimate. Its global route (eight threads,
+from 16:49) converged after three extra iterations with no overflow (usage
+20.05%: M2 27.15%, M4 28.49%, M6 31.20%; 1,520,671 um). The repair after it
+found 429 setup and 2,911 hold endpoints (worst hold -34.9 ps at a memory
+chain stage's data input) and was still inserting hold buffers when the
+session's work landed, so the pass has no global route database yet and its
+detailed route has not been run.

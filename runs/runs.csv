@@ -81,3 +81,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 15:53,ite,clock balance trial clk4 on the ninth pass's placement,the ninth pass's placement with the flow of 9503f43,clock tree,1.1,0.0,5.0,,,750.816 x 213.570,,hierarchy check from placement with M5 clock wires 577.6/88.0 ps SS 383.2/60.7 FF 451.8/69.3 TT (insertion/skew); with the check's own wires 637.3/114.3 SS; 10864 hold buffers
 2026-12-27 16:35,ite,tenth pass placement (committed flow with the placement regions and the clock balance; variant s10),flow of 6491f36,placement,,,,,,750.816 x 213.570,,22 min on four threads; MAC unit x 395 to 434 um and lock table x 454 to 525 um (10 to 90%)
 2026-12-27 16:43,ite,tenth pass clock tree,flow of 6491f36,clock tree,0.4,0.0,5.0,,,750.816 x 213.570,,band SS 490.9 to 581.9 ps (1 to 99%: 512.2 to 549.1) and FF 281.8 to 344.2 ps by the flow's estimate; 10688 hold buffers in the first repair and none left for the second; 8 min 16 s on eight threads
+2026-12-27 16:51,ite,tenth pass global route (repair not finished),flow of 6491f36,global route,,,-34.9,0,,750.816 x 213.570,,converged after 3 extra iterations; usage 20.05%; repair found 429 setup and 2911 hold endpoints and was stopped with the session while inserting hold buffers
