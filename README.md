@@ -58,7 +58,9 @@ the end:
   of the placement regions left thirteen findings open (Design review,
   section 6), the first being that no pass has yet run both together. The
   tenth pass (flow of 6491f36) now has both through its tree: setup +0.4 ps,
-  hold +5.0 ps, 10,688 hold buffers; its routes have not been run.
+  hold +5.0 ps, 10,688 hold buffers; its global route converged after three
+  extra iterations with no overflow, and its repair and detailed route have
+  not been completed.
 - Detailed route of the lock table in small gates: the eighth pass had 835
   violations after six passes (the fourth pass 2,327 after five), in the
   lock table's densest 20 um and along the M5 straps' via stacks.
