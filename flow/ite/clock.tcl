@@ -102,6 +102,9 @@ proc clock_tree_match_blocks {{buffer BUFx8_ASAP7_75t_SL} {limit 12}} {
   foreach entry $clock_tree_blocks {
     set inst [lindex $entry 0]
     set pin [get_pins $inst/clk_core]
+    # A BUFx8 at a slice pin. The guess decides only the first buffer and
+    # each later step is measured: 20.5 to 21.3 ps at SS and 12.0 to 12.3 ps
+    # at FF in the tenth pass.
     set step_ss 20.5
     set step_ff 12.0
     for {set added 0} {1} {incr added} {
@@ -129,13 +132,54 @@ proc clock_tree_match_blocks {{buffer BUFx8_ASAP7_75t_SL} {limit 12}} {
 # ==============================================================================
 # Band registers against the slices
 # ==============================================================================
-# The slice's registers after its clock pin, from the flat clock tree check
-# of the ninth pass on the slice's routed parasitics: late arrivals at SS and
-# early arrivals at FF, since the flow's two corners give the latest arrival
+# The slice's registers after its clock pin come from slice_window.tcl,
+# which make slice-window writes from the routed slice: late arrivals at SS
+# and early ones at FF, since the flow's two corners give the latest arrival
 # at SS and the earliest at FF. The slice's slow and fast views give 229.4
 # and 133.1 ps (max_clock_tree_path), 87 and 74 ps short of its latest
 # registers, and the ninth pass's band was balanced against them.
-set ::clock_tree_slice_window {SS {250 317} FF {129 181}}
+source $::env(DESIGN_DIR)/slice_window.tcl
+
+# The step stops before the tree is built when a slice file that this run
+# reads is not the one the window was measured with, since the band would
+# be placed against another slice's registers.
+proc clock_tree_check_slice_files {} {
+  global clock_tree_slice_files
+  set readers {lef BLOCK_LEFS slow BLOCK_SLOW_LIBS fast BLOCK_FAST_LIBS}
+  set roles [lmap {role recorded checksum} $clock_tree_slice_files {set role}]
+  if {[lsort $roles] ne {database fast lef parasitics slow}} {
+    error "slice window: slice_window.tcl records '$roles', not the database, parasitics and views"
+  }
+  set differ {}
+  set checked 0
+  foreach {role recorded checksum} $clock_tree_slice_files {
+    set path $recorded
+    if {[dict exists $readers $role]} {
+      set variable [dict get $readers $role]
+      if {![info exists ::env($variable)] || [llength $::env($variable)] != 1} {
+        error "slice window: $variable must name one file"
+      }
+      set path $::env($variable)
+    }
+    if {![file isfile $path]} {
+      lappend differ "$role $path is missing"
+      continue
+    }
+    set actual [lindex [exec sha256sum $path] 0]
+    if {$actual ne $checksum} {
+      lappend differ "$role $path has SHA-256 [string range $actual 0 15]..., the window was measured with [string range $checksum 0 15]... ($recorded)"
+    }
+    incr checked
+  }
+  if {[llength $differ] > 0} {
+    foreach line $differ {
+      puts "clock_tree: slice window: $line"
+    }
+    error "slice window: the slice differs from the one its window was measured on; run make slice-window"
+  }
+  puts "clock_tree: slice window $::clock_tree_slice_window ps, $checked slice files match"
+}
+clock_tree_check_slice_files
 
 # Band target at each corner. The skew limit allows the band's registers
 # from the slices' latest register less 100 ps up to their earliest plus
@@ -145,7 +189,9 @@ set ::clock_tree_slice_window {SS {250 317} FF {129 181}}
 # into the band (the memory requests into the memory chain) are short: a
 # band centred in the window left 3,859 paths from the slices short of hold
 # at FF. FF takes the same place in its window, with the limit scaled by the
-# slices' own ratio of FF to SS.
+# slices' own ratio of FF to SS. The spread stays a setting, since the
+# band's spread is known only after the alignment that this target steers
+# (91.0 ps at SS in the tenth pass).
 proc clock_tree_block_target {{skew 100.0} {spread 90.0} {insertion 595.0}} {
   global clock_tree_blocks clock_tree_slice_window
   set late  0.0
@@ -271,7 +317,10 @@ proc clock_tree_delay_root {target_ss target_ff {buffer BUFx8_ASAP7_75t_SL} {lim
   set block [ord::get_db_block]
   set root  [$block findNet clock_tree_input_net]
   set scale [expr {$target_ss / $target_ff}]
-  # A root delay buffer on the ninth pass's tree
+  # A root delay buffer on the ninth pass's tree. The guess decides only the
+  # first buffer, and the mean measured step is returned once one is in
+  # (22.0 and 12.1 ps in the tenth pass). With none added, the alignment's
+  # delay buffers are counted with the guess.
   set step_ss 22.9
   set step_ff 12.5
   set steps {}
