@@ -14,6 +14,22 @@ if {[info exists ::env(SYNTH_KEEP_NETS)]} {
   }
 }
 
+# The registers of SYNTH_KEEP_REGISTERS (module/register) have no reset and
+# are only ever loaded with one value in some bit. opt_dff replaces such a
+# flop by that constant whatever its keep attribute, and the equivalence
+# check then finds no partner for the RTL register. Each bit is therefore
+# given an initial value of zero until mapping. Its wire is kept as well, so
+# that a flop lost all the same is caught there.
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
+  foreach register $::env(SYNTH_KEEP_REGISTERS) {
+    lassign [split $register /] module wire
+    select -assert-count 1 $module/w:$wire
+    splitnets $module/w:$wire
+    select -assert-min 1 "$module/w:$wire\\\[*"
+    setattr -set keep 1 -set init 1'b0 "$module/w:$wire\\\[*"
+  }
+}
+
 # ==============================================================================
 # Handles
 # ==============================================================================
@@ -86,6 +102,16 @@ yosys rename -wire t:*DFF*
 # ==============================================================================
 # Mapping
 # ==============================================================================
+# Kept registers lose their initial value, which the kit's flops lack
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
+  foreach register $::env(SYNTH_KEEP_REGISTERS) {
+    lassign [split $register /] module wire
+    select -assert-none "$module/w:$wire\\\[*" $module/t:*DFF* %co1:+\[Q\] %d
+    setattr -unset keep -unset init "$module/w:$wire\\\[*"
+  }
+  select -assert-none a:init
+}
+
 # Logic is mapped to LVT alone. SLVT is capped at a share of the cells, so
 # only timing repair swaps it in, on the paths that need it.
 set lvt_only [list -dont_use *_ASAP7_75t_R -dont_use *_ASAP7_75t_SL]

@@ -21,6 +21,7 @@ export SYNTH_SPARSE_MODULES      = lock_table*
 export SYNTH_SPARSE_DONT_USE     = AND4x* AND5x* OR4x* OR5x* *211x* *221x* *222x* AO3* OA3*
 export SYNTH_HANDLE_NETS         = lock_table*/pick,merge_ok,entry_merge
 export SYNTH_KEEP_NETS           = reg_port*/access
+export SYNTH_KEEP_REGISTERS      = shared_walker*/target_level
 
 # The band's register tree took 590 to 690 ps at SS in the fifth pass, and
 # the slices were delayed to it. Its buffers are SLVT, which are about a
