@@ -450,3 +450,132 @@ reports the worst clock-network slew as 123.3 ps at TT at the input of a
 leaf buffer of the memory chain's first stage (clkbuf_leaf_25), the same
 branch as in the ninth pass. The flat checks of the sixth to eighth passes
 remain open as before.
+
+11. Slice register window from the routed slice
+================================================
+
+The top's clock step places the band against the slice's register window,
+the time from a slice's clock pin to its registers. The window is no longer
+typed into the clock script. ``make slice-window`` measures it on the routed
+slice (its final database and parasitics) at SS, FF and TT and writes a
+generated Tcl file with the SHA-256 of the slice's database, parasitics,
+abstract and slow and fast timing views. Before the tree is built, the top's
+clock step compares the abstract and views that it reads, and the database
+and parasitics of the measurement, with those checksums and stops on any
+difference. The slice is measured alone with the sign-off constraints in
+func mode, derates included, and with the trunk's SLVT BUFx16f driving its
+clock pin. The eight SRAMs are left out, and 6,630 register clock pins were
+counted at each corner. The flow of 52efa6e was used throughout.
+
+The following table gives the window by each reading of the slice database
+of 2026-12-26 (SHA-256 44d6ec9d...). Late arrivals are given at SS and TT
+and early ones at FF, as the flow reads them. The slice-alone rows count
+from the pin, the hierarchy rows from the output of the buffer that drives
+it, and each hierarchy row spans its slices' earliest and latest registers.
+The hierarchy readings were made by queries that the repository does not
+keep, on the inputs of the flat clock tree check: the ninth pass's tree
+(``s9``) with the check's own placement estimate of the top (the platform's
+clock wires), and the tenth pass's tree after repair (``s10``) with clock
+wires at M5 as well.
+
+==========================================  ============  ===============  ===============  ===============
+Reading                                     Pin driver    SS late          FF early         TT late
+==========================================  ============  ===============  ===============  ===============
+Slice alone (``make slice-window``)         BUFx16f SLVT  247.1 to 314.0   127.5 to 178.7   185.9 to 243.8
+Slice alone                                 BUFx8 SLVT    252.9 to 319.8   129.2 to 180.6   not run
+Slice alone, sign-off's driver              BUFx4 RVT     273.9 to 340.8   135.0 to 186.7   not run
+``s9`` hierarchy, platform wires, all four  BUFx8 SLVT    249.8 to 317.6   129.0 to 181.3   not run
+``s10`` hierarchy, M5 wires, slices 0, 3    BUFx16f SLVT  247.2 to 314.1   128.1 to 179.6   186.4 to 244.7
+``s10`` hierarchy, M5 wires, slices 1, 2    BUFx8 SLVT    249.4 to 316.3   128.7 to 180.3   187.6 to 246.1
+``s10`` hierarchy, platform, slices 0, 3    BUFx16f SLVT  248.7 to 315.7   129.0 to 180.8   not run
+``s10`` hierarchy, platform, slices 1, 2    BUFx8 SLVT    250.6 to 317.6   129.5 to 181.3   not run
+Window in use                                             250 to 317       129 to 181
+==========================================  ============  ===============  ===============  ===============
+
+The slice alone with the trunk's buffer at its pin reads the outer slices of
+the tenth pass's hierarchy within 0.1 ps at SS and 0.9 ps at FF and TT. The
+pin driver moves the window. Behind a BUFx8 delay buffer the inner slices
+read 2.2 ps later at SS and 0.6 to 0.7 ps later at FF than the outer ones.
+With the sign-off's BUFx4 at the pin (54.4 ps of clock slew at SS against
+14.6 ps) the slice's latest register stands at 340.8 ps, the slice insertion
+that sign-off's clock tree check reports. The flow adds the window to the
+arrival at the slice pin, which its estimate put 0.7 to 0.8 ps after the
+driver's output on the tenth pass's tree at SS, so the hierarchy rows
+overstate the window by that much.
+
+The two FF windows of the records come from one run, the ``s9`` hierarchy
+reading of the table, which was read again with the same figures. Its early
+arrivals at FF give 129 to 181 ps and its late arrivals at FF 150.9 to 207.4
+ps, the 151 to 207 ps of section 9. The flow's FF corner gives the earliest
+arrival, so the clock step sets early arrivals at FF against early arrivals
+at the slice pins, and 129 to 181 ps is the pair that belongs with 250 to
+317 ps (late arrivals at SS). The late side at FF is not used.
+
+The measurement lies 2.9 and 3.0 ps before the window in use at SS, and 1.5
+and 2.3 ps before it at FF. The difference is the pin driver: the window in
+use was read with a BUFx8 at every pin, and the slice alone is measured with
+the trunk's BUFx16f. In the tenth pass two slices stand behind each kind of
+buffer, and the clock step adds one window to the mean of the four pins, so
+neither window fits all four. The window in use is therefore kept for this
+slice database. The Makefile's ``SLICE_WINDOW_KEEP`` names the database's
+SHA-256 and the values, the generated file gives both windows, and the
+generator refuses the kept values for any other database, so a re-hardened
+slice gets its measured window.
+
+The first delay steps (20.5 and 12.0 ps at the slice pins, 22.9 and 12.5 ps
+at the band's root) and the 90 ps band spread stay typed. A first step
+decides only whether the first delay buffer goes in, and each later step is
+measured. In the tenth pass the inner slice pins started 111 to 112 ps early
+at SS and the band's median 96 ps, so any guess below 190 ps at SS and 110
+ps at FF gives the same decisions, and the steps measured 20.5 to 21.3 and
+12.0 to 12.3 ps at the pins and 22.0 and 12.1 ps on average at the root. The
+root's guess reaches the alignment only when no root buffer goes in. The
+spread places the band's median above the earliest time allowed, and the
+band's own spread is known only after the alignment that the target steers
+(91.0 ps at SS in the tenth pass), so it stays a setting.
+
+The stop was tried once on a modified copy of the slow view, with the
+maximum clock tree path of ``clk_core`` raised from 229.44125 to 239.44125
+ps, given to the CTS stage of variant ``s10w`` as ``BLOCK_SLOW_LIBS``. The
+stage stopped 17 s after it started, ahead of the tree builder:
+
+::
+
+  clock_tree: slice window: slow .../ite_slice_slow_changed.lib has SHA-256 e77974128a0714f1..., the window was measured with 77b5d373062a1468... (build/ite_slice/views/ite_slice_slow.lib)
+  Error: cts.tcl, 6 slice window: the slice differs from the one its window was measured on; run make slice-window
+
+The generator also stopped, and wrote no file, on a copy of the slice
+database with one byte changed (the kept window names another database), on
+parasitics without the net of the slice's clock root buffer
+(``clkbuf_0_clk_core/Y`` without parasitics) and on a missing parasitics
+file.
+
+The CTS stage then ran once on a copy of the tenth pass's placement
+(``3_place.odb`` and ``3_place.sdc`` of ``s10`` in variant ``s10w``) at two
+threads, where ``s10`` ran at eight. Its log equals ``s10``'s line for line
+apart from the thread count, the run times and the new line ``clock_tree:
+slice window SS {250 317} FF {129 181} ps, 5 slice files match``, and its
+database after the tree is the same file. The following table sets the two
+runs side by side.
+
+==================================  =====================  =====================
+Figure                              ``s10``                ``s10w``
+==================================  =====================  =====================
+Slice pins, mean, SS and FF         256.4 and 156.0 ps     256.4 and 156.0 ps
+Band target, SS and FF              518.4 and 303.6 ps     518.4 and 303.6 ps
+Root delay buffers                  5                      5
+Band at SS, min, median, max        490.9, 528.7, 581.9    490.9, 528.7, 581.9
+Hold buffers                        10,688                 10,688
+Setup and hold worst slack          +0.4 and +5.0 ps       +0.4 and +5.0 ps
+Stage time                          8 min 16 s             13 min 20 s
+SHA-1 of ``4_1_cts.odb``            0efb8737...            0efb8737...
+==================================  =====================  =====================
+
+No route, routed extraction or sign-off ran on ``s10w``, and the window was
+not read on a routed top. A trial of the top on the placed slice's views or
+on the views of its tree (``SLICE_VIEW_STAGE`` of place or tree) now stops
+at the clock step, since its views are not the ones recorded. The target
+builds nothing, so after a re-hardened slice the top's final stage stops at
+its clock step until ``make slice-window`` has been run and its file
+committed. The TT window is written but not used by the flow, and the 0.7 to
+0.8 ps from the driver's output to the pin is not corrected.
