@@ -460,3 +460,63 @@ Flat timing, FF         hold -46.6 ps func (TNS -20.1 ns), -61.2 ps shift
 Scan shift              pass: 20 of 20 chains (16 through the slices, 4 of the
                         top); a copy with a stage of chain 16 bypassed fails
 ======================  ==========================================================
+
+9. Top, rtl check of the tenth pass's synthesis
+===============================================
+
+On the tenth pass's tree (variant ``s10``, ``4_cts.odb``) the rtl check
+failed two registers of the shared walker and found no partner for a third.
+``target_level`` has no reset and is only ever loaded with 5, 6 or 7, so its
+bit 2 is always written 1, and Yosys's opt_dff replaced that flop by a
+constant. A keep attribute on the flop does not stop it. Left without a
+partner, the RTL's flop is free in the check, and ``line_level[2]``, which is
+loaded from it, differed. From cf92287 the flow gives every bit of the
+registers in ``SYNTH_KEEP_REGISTERS`` (``shared_walker*/target_level`` at the
+top) an initial value of zero until mapping, and the flop stays. The top was
+synthesized again with it as variant ``k11`` and checked on its
+``1_synth.odb`` (``signoff run`` with ``--only rtl,equiv,size,structure
+--out build/signoff_k11``, 2026-12-27 17:59). The ``s10`` lines are from
+its run of 17:47 (``--out build/signoff_s10rtl``):
+
+::
+
+  s10  fail registers: 2 of 8350 registers' next states differ from the RTL: u_shared_walker.state[0], u_shared_walker.line_level[2]
+       note: 1 registers of the RTL have no partner: u_shared_walker.target_level[2]
+  k11  fail registers: 1 of 8347 registers' next states differ from the RTL: u_shared_walker.state[0]
+
+The two register counts come from different stages (``s10`` after its tree,
+``k11`` from synthesis), and their difference was not traced. The two
+synthesis runs compare as follows (``flow/count_cells`` on each
+``synth_stat.json``).
+
+============================  ================  ================
+Figure                        s10               k11
+============================  ================  ================
+Registers that differ         2                 1
+RTL registers, no partner     1                 0
+Cells of the top              54,339            55,037
+Flops                         8,220             8,221
+Shared walker cells           10,184            10,882
+Shared walker area            1,233.1 um2       1,362.6 um2
+============================  ================  ================
+
+Every added cell is in the shared walker. A scratch synthesis that split the
+wire without the initial value gave ``s10``'s netlist byte for byte, and one
+with the initial value on the unsplit wire gave ``k11``'s, so the 698 cells
+follow from the kept flop itself. Which logic grew was not traced. The slice
+sets no ``SYNTH_KEEP_REGISTERS``, and its synthesis in scratch variants
+before and after the change gave the same netlist as the signed-off slice,
+byte for byte. Without the initial value, synthesis stops at the assertion
+that every bit of a kept register still has its flop.
+
+``state[0]`` still differs, and it does not come from the flop. Yosys
+extracts the walker's ``state`` register as a state machine (47 of the 64
+codes of its six bits). A scratch synthesis with the kept flop and that
+register marked ``fsm_encoding`` none passed the rtl check, 7 of 7
+items, with 144 of 30,970 compare points resting on random runs (399 s).
+That change is not in the flow, and the codes or transitions where the two
+machines part were not traced. In the same ``k11`` run equiv (6 of 6) and
+size passed, and structure failed the same three items as on ``s10``'s
+``1_synth.odb`` (scan ports 16 to 19 and the slices' supply pins, which are
+connected only after synthesis). The routed top has not been checked with
+the kept flop.
