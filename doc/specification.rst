@@ -415,8 +415,14 @@ at the clock pin drives the trunks and the tree's roots, so the port drives a
 single input. The inner slices get SLVT BUFx8 delay buffers at their pins
 until they match the outer slices' pins at SS and FF. The band is then
 balanced against the slices' registers, which arrive 250 to 317 ps after the
-slice's pin at SS (late) and 129 to 181 ps at FF (early) by the flat clock
-tree check of the ninth pass on the slice's routed parasitics. The slice's
+slice's pin at SS and 129 to 181 ps at FF. These are the late arrivals at SS
+and the early ones at FF, as the flow's two corners give them, read in the
+hierarchy of the ninth pass with the slice's routed parasitics and an SLVT
+BUFx8 driving each slice pin. The window is kept in a generated file with the
+checksums of the slice's database and views, and the top's clock step stops
+when the slice that it reads differs from them. On the slice alone, with the
+trunk's SLVT BUFx16f at its pin, the window measures 247.1 to 314.0 ps at SS
+and 127.5 to 178.7 ps at FF (Clock tree runs, section 11). The slice's
 timing views give 229.4 and 133.1 ps (max_clock_tree_path) and are not used
 for this. SLVT BUFx8 delay buffers ahead of the band's roots bring its median
 register 45 ps above the earliest time that the 100 ps skew limit allows, and
@@ -427,31 +433,37 @@ Each band register more than 35 ps from the band's median then moves to a
 nearby leaf of the same clock gate's tree whose registers arrive nearer the
 median. The node cache SRAMs hang on the register tree as in the slice.
 
-The trunk is derived below at SS from the flow's estimate after the tree of
-the top's sixth pass, with clock wires at the resistance of M5, which the tree
-routes on. A stage is one BUFx16f and up to 60 um of wire, and takes 30 to
-32 ps on the outer trunks and 35 to 39 ps on the inner ones, whose last
-stages climb the band to the slices' pins. Each trunk runs west or east from
-the clock pin above the tag SRAMs and the data SRAMs' pin edges, and up
-through the band to its slice's pin.
+The budget below is taken at SS from the trial ``clk4`` on the ninth pass's
+placement (Clock tree runs, section 9). The slice pins and the band are the
+flow's estimate after the tree, with clock wires at the resistance of M5,
+which the tree routes on. The trunks and the latest register come from the
+hierarchy check on the same estimate with the slice's routed parasitics.
+Each trunk runs west or east from the clock pin above the tag SRAMs and the
+data SRAMs' pin edges, and up through the band to its slice's pin. In the
+sixth pass a stage, one BUFx16f and up to 60 um of wire, took 30 to 32 ps on
+the outer trunks and 35 to 39 ps on the inner ones, whose last stages climb
+the band to the slices' pins.
 
-=========================================  ==========================  ==========
-Item                                       Basis                       SS (ps)
-=========================================  ==========================  ==========
-Clock pin to the pin buffer's output       port driven by a BUFx4      32
-Outer slices (0 and 3)                     7 stages over 365 um        245 to 257
-Inner slices (1 and 2)                     3 stages over 179 um        136 to 150
-Slice pins, with their delay buffers       1 to 6 BUFx8 each           284 to 297
-Slice's own tree                           routed slow view            229.5
-Band's registers                           median, latest              474, 563
-Margin of the latest register to 595 ps                                32
-=========================================  ==========================  ==========
+=========================================  ==========================================  ===================
+Item                                       Basis                                       SS (ps)
+=========================================  ==========================================  ===================
+Outer slices' trunks (0 and 3)             7 stages over 365 um, hierarchy check       242 to 245
+Slice pins, mean of four                   flow's estimate, inner slices delayed       255.6
+Slice's registers after its pin            slice window, ninth pass's hierarchy        250 to 317
+Band's registers                           flow's estimate, minimum, median, maximum   498.2, 524.1, 551.4
+Latest register of the engine              hierarchy check                             577.6
+Margin of the latest register to 595 ps                                                17.4
+=========================================  ==========================================  ===================
+
+With the platform's clock wires, the check's own estimate, the outer trunks
+read 303 to 307 ps and the latest register 637.3 ps, 42.3 ps over the limit,
+and only a routed extraction decides between the two estimates.
 
 Sign-off's clock tree check reads the slice's insertion as 340.8 ps, since a
 BUFx4 drives the slice's pin there. Inside the engine the trunk's last buffer
-drives it. The flat clock tree check (scripts/check_clock_tree.tcl) measures
-the whole tree from the top's clock pin at each corner, and only that figure
-is held against the 595 ps limit.
+or a delay buffer drives it. The flat clock tree check
+(scripts/check_clock_tree.tcl) measures the whole tree from the top's clock
+pin at each corner, and only that figure is held against the 595 ps limit.
 
 6.4 Scan enable
 ---------------
