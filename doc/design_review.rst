@@ -291,21 +291,39 @@ the repairs do not see the regions. The findings are listed below.
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 ID    Failing case                                         Severity  Fix                                                  Test or run                       Result
 ====  ===================================================  ========  ===================================================  ================================  ===========================
-B1    The slices' register window (250 to 317 ps at SS,    high      Derive the window in the flow from the slice's       clock step run against a slice    open
-      129 to 181 ps at FF after the pin) is typed into               routed database by the flat clock tree check, or     netlist other than the recorded
-      the clock script from one check of the ninth pass,             keep it in a generated file that records the slice   one must stop
-      as are the first delay steps (20.5/12.0 and                    netlist it came from and stop the clock step when
-      22.9/12.5 ps) and the 90 ps band spread. A                     the netlist differs
-      re-hardened slice moves its registers and the band
-      is still placed against the old window, with no
-      error, where the replaced steps read the slice's
-      view on every run
-B2    The FF window disagrees between the records of one   medium    Name the check, corner and pin driver of each pair,  flat clock tree check of the      open
-      run. The specification and the script give 129 to              and use the hierarchy's figures at both corners      slice in the hierarchy at FF,
-      181 ps, the clock tree record 151 to 207 ps in the                                                                  its window in the record
-      hierarchy. The FF target (302.9 ps) and the FF skew
-      limit that the script scales to 54.7 ps follow from
-      the first pair
+B1    The slices' register window (250 to 317 ps at SS,    high      Derive the window in the flow from the slice's       clock step run against a slice    fixed: make slice-window
+      129 to 181 ps at FF after the pin) is typed into               routed database by the flat clock tree check, or     netlist other than the recorded   measures the window on the
+      the clock script from one check of the ninth pass,             keep it in a generated file that records the slice   one must stop                     routed slice and writes it
+      as are the first delay steps (20.5/12.0 and                    netlist it came from and stop the clock step when                                      with the SHA-256 of the
+      22.9/12.5 ps) and the 90 ps band spread. A                     the netlist differs                                                                    slice's database,
+      re-hardened slice moves its registers and the band                                                                                                    parasitics and views; the
+      is still placed against the old window, with no                                                                                                       clock step stopped on a
+      error, where the replaced steps read the slice's                                                                                                      changed slow view, and on
+      view on every run                                                                                                                                     a copy of the tenth pass's
+                                                                                                                                                            placement it built the same
+                                                                                                                                                            tree (Clock tree runs,
+                                                                                                                                                            section 11). The window in
+                                                                                                                                                            use (250 to 317 ps SS, 129
+                                                                                                                                                            to 181 ps FF) is kept for
+                                                                                                                                                            this slice database alone,
+                                                                                                                                                            measured 247.1 to 314.0 and
+                                                                                                                                                            127.5 to 178.7 ps. First
+                                                                                                                                                            steps and spread stay
+                                                                                                                                                            typed, with reasons
+B2    The FF window disagrees between the records of one   medium    Name the check, corner and pin driver of each pair,  flat clock tree check of the      fixed in the text: both
+      run. The specification and the script give 129 to              and use the hierarchy's figures at both corners      slice in the hierarchy at FF,     pairs come from one
+      181 ps, the clock tree record 151 to 207 ps in the                                                                  its window in the record          hierarchy run of the ninth
+      hierarchy. The FF target (302.9 ps) and the FF skew                                                                                                   pass (BUFx8 at each pin),
+      limit that the script scales to 54.7 ps follow from                                                                                                   129 to 181 ps early and
+      the first pair                                                                                                                                        150.9 to 207.4 ps late at
+                                                                                                                                                            FF, and the flow reads
+                                                                                                                                                            early arrivals at FF. The
+                                                                                                                                                            slice alone with a trunk
+                                                                                                                                                            buffer at its pin reads
+                                                                                                                                                            the tenth pass's trunk-fed
+                                                                                                                                                            slices within 0.9 ps
+                                                                                                                                                            (Clock tree runs, section
+                                                                                                                                                            11)
 B3    The pass at SS (577.6 ps, 88.0 ps skew) rests on     high      None in the flow until a routed extraction. The      flat clock tree check at SS and   open
       the M5 wire estimate, while the check's own                    record should claim the M5 figures as a prediction   FF on the routed parasitics of
       estimate fails (637.3 ps, 114.3 ps). The M5                    of the median only                                   the committed flow
@@ -347,9 +365,9 @@ B6    No corner of shift mode was checked, and the clock   medium    Report the 
       from up to 60 um away, and adds delay buffers, with
       no slew check after it. SS, where the slew is
       worst, has no figure
-B7    The trunk table of section 6.3 still gives the       low       Table rebuilt from clk4, with the slice window in    none (text)                       open
-      slice's own tree from the slow view (229.5 ps), the            place of the view
-      band at 474 and 563 ps and 32 ps of margin, which
+B7    The trunk table of section 6.3 still gives the       low       Table rebuilt from clk4, with the slice window in    none (text)                       fixed in the text: table
+      slice's own tree from the slow view (229.5 ps), the            place of the view                                                                      rebuilt from clk4 with the
+      band at 474 and 563 ps and 32 ps of margin, which                                                                                                     slice window
       the changed text says are no longer used. The text
       gives 229.4 ps for the same view
 B8    No run has the committed flow. The regions' trial    high      State in each record which clock steps and           placement, tree, repair and       open
