@@ -30,6 +30,18 @@ if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
   }
 }
 
+# The state registers of SYNTH_KEEP_STATE_CODES (module/register) are not
+# extracted as state machines. The fsm pass rebuilds the next state from the
+# codes that it finds, so an unused code loses the RTL's default branch, and
+# the rtl check compares that next state too.
+if {[info exists ::env(SYNTH_KEEP_STATE_CODES)]} {
+  foreach register $::env(SYNTH_KEEP_STATE_CODES) {
+    lassign [split $register /] module wire
+    select -assert-min 1 $module/w:$wire
+    setattr -set fsm_encoding {"none"} $module/w:$wire
+  }
+}
+
 # ==============================================================================
 # Handles
 # ==============================================================================

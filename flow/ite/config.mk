@@ -23,6 +23,10 @@ export SYNTH_HANDLE_NETS         = lock_table*/pick,merge_ok,entry_merge
 export SYNTH_KEEP_NETS           = reg_port*/access
 export SYNTH_KEEP_REGISTERS      = shared_walker*/target_level
 
+# Extracted as a state machine, the walker's state would go from an unused
+# code to S_CLEAR, where the RTL's default branch takes it to S_IDLE.
+export SYNTH_KEEP_STATE_CODES    = shared_walker*/state
+
 # The band's register tree took 590 to 690 ps at SS in the fifth pass, and
 # the slices were delayed to it. Its buffers are SLVT, which are about a
 # fifth faster, within the SLVT share.
