@@ -466,57 +466,91 @@ Scan shift              pass: 20 of 20 chains (16 through the slices, 4 of the
 
 On the tenth pass's tree (variant ``s10``, ``4_cts.odb``) the rtl check
 failed two registers of the shared walker and found no partner for a third.
+The two registers differ for separate reasons, and each is fixed in the
+top's synthesis. The check was run again on the ``1_synth.odb`` of variant
+``k11`` (first fix) and ``k11b`` (both fixes). The lines below are from the
+``s10`` run of 17:47 (``--out build/signoff_s10rtl``), the ``k11`` run of
+17:59 (``--only rtl,equiv,size,structure --out build/signoff_k11``) and the
+``k11b`` run of 18:38 (``--only rtl,equiv,size --out build/signoff_k11b``),
+all on 2026-12-27. The ``k11b`` registers line is the item's text in its
+``report.json``, since the log prints only failed items.
+
+::
+
+  s10   fail registers: 2 of 8350 registers' next states differ from the RTL: u_shared_walker.state[0], u_shared_walker.line_level[2]
+        note: 1 registers of the RTL have no partner: u_shared_walker.target_level[2]
+  k11   fail registers: 1 of 8347 registers' next states differ from the RTL: u_shared_walker.state[0]
+  k11b  PASS  rtl          7 of 7 items passed, 384 s
+        registers: 8203 of 8347 registers' next states proved equal to the RTL
+        note: not a full proof: 144 of 30970 compare points rest on 20000 random cycles (u_mac_unit.accumulator[0], u_mac_unit.accumulator[10], u_mac_unit.accumulator[11] and 141 more)
+
 ``target_level`` has no reset and is only ever loaded with 5, 6 or 7, so its
 bit 2 is always written 1, and Yosys's opt_dff replaced that flop by a
 constant. A keep attribute on the flop does not stop it. Left without a
 partner, the RTL's flop is free in the check, and ``line_level[2]``, which is
 loaded from it, differed. From cf92287 the flow gives every bit of the
 registers in ``SYNTH_KEEP_REGISTERS`` (``shared_walker*/target_level`` at the
-top) an initial value of zero until mapping, and the flop stays. The top was
-synthesized again with it as variant ``k11`` and checked on its
-``1_synth.odb`` (``signoff run`` with ``--only rtl,equiv,size,structure
---out build/signoff_k11``, 2026-12-27 17:59). The ``s10`` lines are from
-its run of 17:47 (``--out build/signoff_s10rtl``):
+top) an initial value of zero until mapping, and the flop stays. Without the
+initial value, synthesis stops at the assertion that every bit of a kept
+register still has its flop.
 
-::
+``state[0]`` did not follow from the unpaired flop, as the pending list had
+it. It still differed on ``k11``, where every RTL register has a partner.
+Yosys extracts the walker's ``state`` as a state machine. It finds the 47
+codes of ``state_t`` (0 to 46), keeps their binary encoding and rebuilds the
+next state from the transitions between them, so each of the 17 unused codes
+of the six bits goes to ``S_CLEAR`` (0). The RTL's default branch takes them
+to ``S_IDLE`` (1), and only bit 0 differs. On the walker alone, Yosys's
+``sat`` proved that each of the 17 codes, with the reset released, is
+followed by 0 with the extraction and by 1 without it. From 4d8d0f6 the flow
+sets ``fsm_encoding`` to none on the registers in ``SYNTH_KEEP_STATE_CODES``
+(``shared_walker*/state`` at the top) ahead of the first fsm pass, and the
+walker keeps the RTL's next-state logic. A name that matches nothing stops
+synthesis, which was shown with ``shared_walker*/states``.
 
-  s10  fail registers: 2 of 8350 registers' next states differ from the RTL: u_shared_walker.state[0], u_shared_walker.line_level[2]
-       note: 1 registers of the RTL have no partner: u_shared_walker.target_level[2]
-  k11  fail registers: 1 of 8347 registers' next states differ from the RTL: u_shared_walker.state[0]
+On ``k11b`` 144 of the 30,970 compare points were not decided by the proof
+and rest on 64 random runs of 20,000 cycles, which found no difference: 71
+in the MAC unit (63 accumulator bits and 8 of its word), 60 in the memory
+chain's stages and 13 in the crypto arbiter's stages
+(``build/signoff_k11b/rtl/points.txt``). In the same run equiv (6 of 6) and
+size passed. Structure was not run on ``k11b``. On ``k11`` it failed the
+same three items as on ``s10``'s ``1_synth.odb`` (scan ports 16 to 19 and
+the slices' supply pins, which are connected only after synthesis).
 
-The two register counts come from different stages (``s10`` after its tree,
-``k11`` from synthesis), and their difference was not traced. The two
-synthesis runs compare as follows (``flow/count_cells`` on each
-``synth_stat.json``).
+The three synthesis runs compare as follows (``flow/count_cells`` on each
+``synth_stat.json``). The walker's cells leave out its counter adder (160
+cells in each run), and its area takes it in. The walker's gates before
+mapping (generic gates and 23 clock gates, without flops) were counted in
+scratch syntheses that stopped for a ``stat`` ahead of the last ``abc`` and
+otherwise gave the ``s10``, ``k11`` and ``k11b`` netlists byte for byte.
 
-============================  ================  ================
-Figure                        s10               k11
-============================  ================  ================
-Registers that differ         2                 1
-RTL registers, no partner     1                 0
-Cells of the top              54,339            55,037
-Flops                         8,220             8,221
-Shared walker cells           10,184            10,882
-Shared walker area            1,233.1 um2       1,362.6 um2
-============================  ================  ================
+============================  ================  ================  ================
+Figure                        s10               k11               k11b
+============================  ================  ================  ================
+Registers that differ         2                 1                 0
+RTL registers, no partner     1                 0                 0
+Cells of the top              54,339            55,037            54,216
+Flops                         8,220             8,221             8,221
+Shared walker cells           10,184            10,882            10,097
+Shared walker area            1,233.1 um2       1,362.6 um2       1,231.9 um2
+Walker gates before mapping   14,296            14,299            14,173
+============================  ================  ================  ================
 
-Every added cell is in the shared walker. A scratch synthesis that split the
-wire without the initial value gave ``s10``'s netlist byte for byte, and one
-with the initial value on the unsplit wire gave ``k11``'s, so the 698 cells
-follow from the kept flop itself. Which logic grew was not traced. The slice
-sets no ``SYNTH_KEEP_REGISTERS``, and its synthesis in scratch variants
-before and after the change gave the same netlist as the signed-off slice,
-byte for byte. Without the initial value, synthesis stops at the assertion
-that every bit of a kept register still has its flop.
+The kept flop added one flop, an AND, an OR and an inverter to the walker's
+gates before mapping, and ABC's timing-driven mapping then covered the
+walker with 698 more cells. Counted by fan-in cone in the mapped netlists,
+the growth lies in the counter selects that load ``sum_value``,
+``old_counter`` and ``evict_old`` (178 to 241 cells more each) and in
+``write_line`` (162 more). The kept flop reaches only ``line_level[2]``,
+through three cells, so the growth is a different cover of logic that does
+not read it. The cones overlap, so these figures do not add up to 698.
+``k11b`` is back below ``s10``, with 123 fewer cells at the top and 87 fewer
+in the walker, whose counter select cones are 271 to 329 cells smaller than
+``s10``'s.
 
-``state[0]`` still differs, and it does not come from the flop. Yosys
-extracts the walker's ``state`` register as a state machine (47 of the 64
-codes of its six bits). A scratch synthesis with the kept flop and that
-register marked ``fsm_encoding`` none passed the rtl check, 7 of 7
-items, with 144 of 30,970 compare points resting on random runs (399 s).
-That change is not in the flow, and the codes or transitions where the two
-machines part were not traced. In the same ``k11`` run equiv (6 of 6) and
-size passed, and structure failed the same three items as on ``s10``'s
-``1_synth.odb`` (scan ports 16 to 19 and the slices' supply pins, which are
-connected only after synthesis). The routed top has not been checked with
-the kept flop.
+The two register counts of the check come from different stages (``s10``
+after its tree, ``k11`` and ``k11b`` from synthesis), and their difference
+was not traced. The slice sets neither variable. Its synthesis in a scratch
+variant with the flow of 4d8d0f6 gave the signed-off slice's netlist byte
+for byte, as it did before and after cf92287. The routed top has not been
+checked with either change.
