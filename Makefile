@@ -137,35 +137,34 @@ do-views-tree:
 views: build/ite_slice/views/views.stamp
 
 build/ite/place.stamp: build/ite_slice/views/views.stamp
-build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp flow/ite/slice_window.tcl
 
 # ==============================================================================
 # Slice register window
 # ==============================================================================
-# The top's clock step places the band against the slice's registers after
-# its clock pin. The window is measured on the routed slice and written with
-# the checksums of the slice's database and views, and the clock step stops
-# when the slice it reads differs. The target reads the slice's files as
-# they stand and builds none of them.
-SLICE_WINDOW         = flow/ite/slice_window.tcl
-SLICE_WINDOW_THREADS = 2
+# Measured on the routed slice once it and its views are built, and read by
+# the top's clock step. slice-window measures the slice's files as they
+# stand and builds none of them, for a top run outside this Makefile.
+SLICE_WINDOW         ?= build/ite/slice_window.tcl
+SLICE_WINDOW_THREADS  = 2
+export SLICE_WINDOW
 
-# The tenth pass ran with the window read in the ninth pass's hierarchy,
-# where a BUFx8 delay buffer drove every slice pin (SS 250 to 317 ps, FF 129
-# to 181 ps). Measured with the trunk's BUFx16f at the pin, this slice
-# database gives 1.5 to 3.0 ps less, and the tenth pass has two slices
-# behind each kind of buffer, so the window is kept for this database
-# (Clock tree runs, section 11). Any other database stops the target until
-# the setting is emptied.
-SLICE_WINDOW_KEEP ?= 44d6ec9d9e67ef8264afd3ceeec8f3855a4da36860464426538016be8a219f23 SS 250 317 FF 129 181
+build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp $(SLICE_WINDOW)
+
+MEASURE_SLICE_WINDOW = scripts/slice_window.py --output $(SLICE_WINDOW) --log-dir build/ite_slice/window \
+                         --threads $(SLICE_WINDOW_THREADS) \
+                         --database $(call RESULTS,ite_slice)/6_final.odb \
+                         --parasitics $(call RESULTS,ite_slice)/6_final.spef \
+                         --lef build/ite_slice/views/ite_slice.lef \
+                         --slow build/ite_slice/views/ite_slice_slow.lib \
+                         --fast build/ite_slice/views/ite_slice_fast.lib
+
+$(SLICE_WINDOW): build/ite_slice/final.stamp build/ite_slice/views/views.stamp constraints/ite_slice.sdc \
+                 scripts/slice_window.py scripts/slice_window.tcl
+	$(MEASURE_SLICE_WINDOW)
 
 .PHONY: slice-window
 slice-window:
-	scripts/slice_window.py --output $(SLICE_WINDOW) --log-dir build/ite_slice/window \
-	  --threads $(SLICE_WINDOW_THREADS) \
-	  --database $(call RESULTS,ite_slice)/6_final.odb --parasitics $(call RESULTS,ite_slice)/6_final.spef \
-	  --lef build/ite_slice/views/ite_slice.lef --slow build/ite_slice/views/ite_slice_slow.lib \
-	  --fast build/ite_slice/views/ite_slice_fast.lib --keep '$(SLICE_WINDOW_KEEP)'
+	$(MEASURE_SLICE_WINDOW)
 
 # Bump feed points of the routed top, for the static IR check
 signoff/ite_bumps.toml: build/ite/final.stamp flow/ite/bumps.tcl

@@ -5,7 +5,6 @@
 
 import argparse
 import hashlib
-import math
 import os
 import re
 import subprocess
@@ -74,21 +73,6 @@ def measure(corner, arguments):
     return result
 
 
-# ==============================================================================
-# Kept window
-# ==============================================================================
-# A kept window names the slice database that it was kept for, so that it
-# lapses once the slice changes.
-def parse_keep(text):
-    words = text.split()
-    if len(words) != 7 or words[1] != "SS" or words[4] != "FF":
-        fail(f"SLICE_WINDOW_KEEP takes 'DATABASE_SHA256 SS FIRST LAST FF FIRST LAST', not '{text}'")
-    try:
-        return words[0], {"SS": (float(words[2]), float(words[3])), "FF": (float(words[5]), float(words[6]))}
-    except ValueError:
-        fail(f"SLICE_WINDOW_KEEP has a figure that is not a number: '{text}'")
-
-
 def main():
     parser = argparse.ArgumentParser(description="Measure the slice's register window and write it as Tcl.")
     parser.add_argument("--output", required=True)
@@ -100,7 +84,6 @@ def main():
     parser.add_argument("--fast", required=True)
     parser.add_argument("--driver", default="BUFx16f_ASAP7_75t_SL")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--keep", default="")
     arguments = parser.parse_args()
 
     files = [("database", arguments.database), ("parasitics", arguments.parasitics), ("lef", arguments.lef),
@@ -109,16 +92,11 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"{role} {path} is missing or empty")
     os.makedirs(arguments.log_dir, exist_ok=True)
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
 
     # Checksums before and after the sessions, so that a slice rewritten
     # meanwhile is not recorded
     before = {role: sha256(path) for role, path in files}
-    kept = None
-    if arguments.keep:
-        database, kept = parse_keep(arguments.keep)
-        if database != before["database"]:
-            fail(f"the kept window is for database {database[:16]}..., but {arguments.database} is "
-                 f"{before['database'][:16]}...; measure it without SLICE_WINDOW_KEEP")
     figures = {corner: measure(corner, arguments) for corner in CORNERS}
     after = {role: sha256(path) for role, path in files}
     changed = [role for role in before if before[role] != after[role]]
@@ -126,10 +104,7 @@ def main():
         fail(f"{', '.join(changed)} changed while the window was measured")
 
     # The flow reads late arrivals at SS and early ones at FF
-    measured = {"SS": figures["SS"]["late"][:2], "FF": figures["FF"]["early"][:2]}
-    window = {corner: tuple(math.floor(value + 0.5) for value in pair) for corner, pair in measured.items()}
-    if kept:
-        window = kept
+    window = {"SS": figures["SS"]["late"][:2], "FF": figures["FF"]["early"][:2]}
 
     lines = [
         "# " + "-" * 78,
@@ -156,24 +131,14 @@ def main():
         f"# Latest at SS:   {figures['SS']['late'][4]}",
         "",
         "# Late arrivals at SS and early ones at FF are used.",
-    ]
-    if kept:
-        lines += [
-            "# The window below is kept for this slice database by SLICE_WINDOW_KEEP in",
-            "# the Makefile and was not measured. Measured less kept: "
-            + f"{measured['SS'][0] - kept['SS'][0]:+.1f} and {measured['SS'][1] - kept['SS'][1]:+.1f} ps",
-            f"# at SS, {measured['FF'][0] - kept['FF'][0]:+.1f} and {measured['FF'][1] - kept['FF'][1]:+.1f} ps at FF.",
-        ]
-    else:
-        lines.append("# The window below is the measurement rounded to 1 ps.")
-    lines += [
         f"set ::clock_tree_slice_window {{SS {{{number(window['SS'][0])} {number(window['SS'][1])}}} "
         f"FF {{{number(window['FF'][0])} {number(window['FF'][1])}}}}}",
         "",
         RULE,
         "# Slice files",
         RULE,
-        "# SHA-256 of the files measured and of the views that the top reads",
+        "# The files measured and the views that the top reads, with their SHA-256",
+        "# when measured. The top's clock step compares the paths and dates.",
         "set ::clock_tree_slice_files {",
     ]
     width = max(len(path) for _, path in files)
@@ -187,8 +152,7 @@ def main():
         stream.write("\n".join(lines) + "\n")
     os.replace(temporary, arguments.output)
     for corner in ("SS", "FF"):
-        print(f"slice_window: {corner} {number(measured[corner][0])} to {number(measured[corner][1])} ps measured, "
-              f"{number(window[corner][0])} to {number(window[corner][1])} ps in use")
+        print(f"slice_window: {corner} {number(window[corner][0])} to {number(window[corner][1])} ps")
     print(f"slice_window: wrote {arguments.output}")
 
 

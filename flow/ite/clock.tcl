@@ -132,54 +132,71 @@ proc clock_tree_match_blocks {{buffer BUFx8_ASAP7_75t_SL} {limit 12}} {
 # ==============================================================================
 # Band registers against the slices
 # ==============================================================================
-# The slice's registers after its clock pin come from slice_window.tcl,
-# which make slice-window writes from the routed slice: late arrivals at SS
-# and early ones at FF, since the flow's two corners give the latest arrival
-# at SS and the earliest at FF. The slice's slow and fast views give 229.4
-# and 133.1 ps (max_clock_tree_path), 87 and 74 ps short of its latest
-# registers, and the ninth pass's band was balanced against them.
-source $::env(DESIGN_DIR)/slice_window.tcl
-
-# The step stops before the tree is built when a slice file that this run
-# reads is not the one the window was measured with, since the band would
-# be placed against another slice's registers.
-proc clock_tree_check_slice_files {} {
-  global clock_tree_slice_files
-  set readers {lef BLOCK_LEFS slow BLOCK_SLOW_LIBS fast BLOCK_FAST_LIBS}
+# The slice's registers after its clock pin come from the window file that
+# the Makefile measures on the routed slice (make slice-window): late
+# arrivals at SS and early ones at FF, since the flow's two corners give the
+# latest arrival at SS and the earliest at FF. The slice's slow and fast
+# views give 229.4 and 133.1 ps (max_clock_tree_path), 87 and 74 ps short of
+# its latest registers, and the ninth pass's band was balanced against them.
+#
+# The step stops before the tree when the file is missing, was measured for
+# other views than this run reads, or is older than a slice file that it
+# records. Its checksums are not compared, since a rebuilt slice's
+# parasitics carry a new date line.
+proc clock_tree_read_slice_window {} {
+  global clock_tree_slice_window clock_tree_slice_files
+  if {[info exists ::env(SLICE_WINDOW)] && $::env(SLICE_WINDOW) ne ""} {
+    set window $::env(SLICE_WINDOW)
+  } else {
+    set window [file join $::env(WORK_HOME) slice_window.tcl]
+  }
+  if {![file isfile $window]} {
+    error "slice window: $window is missing; run make slice-window"
+  }
+  unset -nocomplain clock_tree_slice_window clock_tree_slice_files
+  source $window
+  if {![info exists clock_tree_slice_window] || ![info exists clock_tree_slice_files]} {
+    error "slice window: $window sets no window or slice files; run make slice-window"
+  }
+  foreach corner {SS FF} {
+    if {[catch {lassign [dict get $clock_tree_slice_window $corner] first last}]
+        || ![string is double -strict $first] || ![string is double -strict $last] || $first >= $last} {
+      error "slice window: $window gives no $corner window in '$clock_tree_slice_window'"
+    }
+  }
   set roles [lmap {role recorded checksum} $clock_tree_slice_files {set role}]
   if {[lsort $roles] ne {database fast lef parasitics slow}} {
-    error "slice window: slice_window.tcl records '$roles', not the database, parasitics and views"
+    error "slice window: $window records '$roles', not the database, parasitics and views"
   }
+
+  set readers {lef BLOCK_LEFS slow BLOCK_SLOW_LIBS fast BLOCK_FAST_LIBS}
   set differ {}
-  set checked 0
   foreach {role recorded checksum} $clock_tree_slice_files {
-    set path $recorded
     if {[dict exists $readers $role]} {
       set variable [dict get $readers $role]
       if {![info exists ::env($variable)] || [llength $::env($variable)] != 1} {
         error "slice window: $variable must name one file"
       }
-      set path $::env($variable)
+      if {[file normalize $::env($variable)] ne [file normalize $recorded]} {
+        lappend differ "$role: this run reads $::env($variable), the window was measured with $recorded"
+        continue
+      }
     }
-    if {![file isfile $path]} {
-      lappend differ "$role $path is missing"
-      continue
+    if {![file isfile $recorded]} {
+      lappend differ "$role: $recorded is missing"
+    } elseif {[file mtime $recorded] > [file mtime $window]} {
+      lappend differ "$role: $recorded is newer than the window"
     }
-    set actual [lindex [exec sha256sum $path] 0]
-    if {$actual ne $checksum} {
-      lappend differ "$role $path has SHA-256 [string range $actual 0 15]..., the window was measured with [string range $checksum 0 15]... ($recorded)"
-    }
-    incr checked
   }
   if {[llength $differ] > 0} {
     foreach line $differ {
       puts "clock_tree: slice window: $line"
     }
-    error "slice window: the slice differs from the one its window was measured on; run make slice-window"
+    error "slice window: $window does not belong to the slice that this run reads; run make slice-window"
   }
-  puts "clock_tree: slice window $::clock_tree_slice_window ps, $checked slice files match"
+  puts "clock_tree: slice window $clock_tree_slice_window ps from $window"
 }
-clock_tree_check_slice_files
+clock_tree_read_slice_window
 
 # Band target at each corner. The skew limit allows the band's registers
 # from the slices' latest register less 100 ps up to their earliest plus
