@@ -456,16 +456,32 @@ remain open as before.
 
 The top's clock step places the band against the slice's register window,
 the time from a slice's clock pin to its registers. The window is no longer
-typed into the clock script. ``make slice-window`` measures it on the routed
-slice (its final database and parasitics) at SS, FF and TT and writes a
-generated Tcl file with the SHA-256 of the slice's database, parasitics,
-abstract and slow and fast timing views. Before the tree is built, the top's
-clock step compares the abstract and views that it reads, and the database
-and parasitics of the measurement, with those checksums and stops on any
-difference. The slice is measured alone with the sign-off constraints in
-func mode, derates included, and with the trunk's SLVT BUFx16f driving its
-clock pin. The eight SRAMs are left out, and 6,630 register clock pins were
-counted at each corner. The flow of 52efa6e was used throughout.
+typed into the clock script. The Makefile measures it on the routed slice
+(its final database and parasitics) at SS, FF and TT once the slice and its
+views are built, and writes it as Tcl into the top's build folder
+(``build/ite/slice_window.tcl``). The top's final stage depends on that
+file, so a clean ``make signoff`` measures the window on the slice that it
+has just built. ``make slice-window`` measures the slice's files as they
+stand and builds nothing, for a top run outside the Makefile. The file
+records the paths of the slice's database, parasitics, abstract and slow and
+fast timing views, with their SHA-256, as information. The slice is measured
+alone with the sign-off constraints in func mode, derates included, and with
+the trunk's SLVT BUFx16f driving its clock pin. The eight SRAMs are left
+out, and 6,630 register clock pins were counted at each corner. The readings
+in the table below were made with the flow of 52efa6e, and the generator in
+its present form gave the same figures and checksums.
+
+The clock step reads the file that ``SLICE_WINDOW`` names, which the
+Makefile sets, or else ``slice_window.tcl`` in the top's build folder
+(``WORK_HOME``), so a direct call of the installed flow finds the file once
+``make slice-window`` has run. Before the tree is built, the step stops when
+the file is missing, when it names another abstract or other timing views
+than the run reads, or when one of the five slice files that it records is
+newer than the file. In 52efa6e the file was committed to the repository
+and the step stopped when a checksum differed. A clean build would have
+stopped there, since a rebuilt slice's parasitics carry a new ``*DATE`` line
+and nothing makes its database the same bytes, so the checksums are no
+longer compared.
 
 The following table gives the window by each reading of the slice database
 of 2026-12-26 (SHA-256 44d6ec9d...). Late arrivals are given at SS and TT
@@ -489,7 +505,7 @@ Slice alone, sign-off's driver              BUFx4 RVT     273.9 to 340.8   135.0
 ``s10`` hierarchy, M5 wires, slices 1, 2    BUFx8 SLVT    249.4 to 316.3   128.7 to 180.3   187.6 to 246.1
 ``s10`` hierarchy, platform, slices 0, 3    BUFx16f SLVT  248.7 to 315.7   129.0 to 180.8   not run
 ``s10`` hierarchy, platform, slices 1, 2    BUFx8 SLVT    250.6 to 317.6   129.5 to 181.3   not run
-Window in use                                             250 to 317       129 to 181
+Typed window of the tenth pass                            250 to 317       129 to 181
 ==========================================  ============  ===============  ===============  ===============
 
 The slice alone with the trunk's buffer at its pin reads the outer slices of
@@ -511,16 +527,15 @@ arrival, so the clock step sets early arrivals at FF against early arrivals
 at the slice pins, and 129 to 181 ps is the pair that belongs with 250 to
 317 ps (late arrivals at SS). The late side at FF is not used.
 
-The measurement lies 2.9 and 3.0 ps before the window in use at SS, and 1.5
-and 2.3 ps before it at FF. The difference is the pin driver: the window in
-use was read with a BUFx8 at every pin, and the slice alone is measured with
-the trunk's BUFx16f. In the tenth pass two slices stand behind each kind of
-buffer, and the clock step adds one window to the mean of the four pins, so
-neither window fits all four. The window in use is therefore kept for this
-slice database. The Makefile's ``SLICE_WINDOW_KEEP`` names the database's
-SHA-256 and the values, the generated file gives both windows, and the
-generator refuses the kept values for any other database, so a re-hardened
-slice gets its measured window.
+The tenth pass (``s10``) ran with the typed window, 250 to 317 ps at SS and
+129 to 181 ps at FF. The next pass uses the measured window, 247.1 to 314.0
+ps at SS and 127.5 to 178.7 ps at FF, which lies 2.9 and 3.0 ps earlier at
+SS and 1.5 and 2.3 ps earlier at FF. The difference is the pin driver: the
+typed window was read with a BUFx8 at every pin, and the slice alone is
+measured with the trunk's BUFx16f. In the tenth pass two slices stand behind
+each kind of buffer, and the clock step adds one window to the mean of the
+four pins, so neither window fits all four exactly. The measured one follows
+the slice database whenever the slice is built again.
 
 The first delay steps (20.5 and 12.0 ps at the slice pins, 22.9 and 12.5 ps
 at the band's root) and the 90 ps band spread stay typed. A first step
@@ -534,48 +549,78 @@ spread places the band's median above the earliest time allowed, and the
 band's own spread is known only after the alignment that the target steers
 (91.0 ps at SS in the tenth pass), so it stays a setting.
 
-The stop was tried once on a modified copy of the slow view, with the
-maximum clock tree path of ``clk_core`` raised from 229.44125 to 239.44125
-ps, given to the CTS stage of variant ``s10w`` as ``BLOCK_SLOW_LIBS``. The
-stage stopped 17 s after it started, ahead of the tree builder:
+Each stop was shown on the CTS stage of variant ``s10w`` at two threads,
+called directly as in the trials. The stage stopped 29 to 33 s after it
+started, ahead of the tree builder: with ``SLICE_WINDOW`` naming a missing
+file, with a copy of the window file dated before the slice's files, and on
+the views of the slice's tree (``SLICE_VIEW_STAGE=tree``) with the file in
+the build folder. The lines that each log ends with follow, with the same
+line for the other slice files left out.
 
 ::
 
-  clock_tree: slice window: slow .../ite_slice_slow_changed.lib has SHA-256 e77974128a0714f1..., the window was measured with 77b5d373062a1468... (build/ite_slice/views/ite_slice_slow.lib)
-  Error: cts.tcl, 6 slice window: the slice differs from the one its window was measured on; run make slice-window
+  Error: cts.tcl, 6 slice window: .../window2/none/slice_window.tcl is missing; run make slice-window
 
-The generator also stopped, and wrote no file, on a copy of the slice
-database with one byte changed (the kept window names another database), on
-parasitics without the net of the slice's clock root buffer
-(``clkbuf_0_clk_core/Y`` without parasitics) and on a missing parasitics
-file.
+  clock_tree: slice window: database: build/ite_slice/results/asap7/ite_slice/base/6_final.odb is newer than the window
+  Error: cts.tcl, 6 slice window: .../window2/old/slice_window.tcl does not belong to the slice that this run reads; run make slice-window
 
-The CTS stage then ran once on a copy of the tenth pass's placement
-(``3_place.odb`` and ``3_place.sdc`` of ``s10`` in variant ``s10w``) at two
-threads, where ``s10`` ran at eight. Its log equals ``s10``'s line for line
-apart from the thread count, the run times and the new line ``clock_tree:
-slice window SS {250 317} FF {129 181} ps, 5 slice files match``, and its
-database after the tree is the same file. The following table sets the two
-runs side by side.
+  clock_tree: slice window: lef: this run reads build/ite_slice/views_tree/ite_slice.lef, the window was measured with build/ite_slice/views/ite_slice.lef
+  Error: cts.tcl, 6 slice window: build/ite/slice_window.tcl does not belong to the slice that this run reads; run make slice-window
 
-==================================  =====================  =====================
-Figure                              ``s10``                ``s10w``
-==================================  =====================  =====================
-Slice pins, mean, SS and FF         256.4 and 156.0 ps     256.4 and 156.0 ps
-Band target, SS and FF              518.4 and 303.6 ps     518.4 and 303.6 ps
-Root delay buffers                  5                      5
-Band at SS, min, median, max        490.9, 528.7, 581.9    490.9, 528.7, 581.9
-Hold buffers                        10,688                 10,688
-Setup and hold worst slack          +0.4 and +5.0 ps       +0.4 and +5.0 ps
-Stage time                          8 min 16 s             13 min 20 s
-SHA-1 of ``4_1_cts.odb``            0efb8737...            0efb8737...
-==================================  =====================  =====================
+The generator stopped, and wrote no file, on a missing parasitics file and
+on parasitics without the net of the slice's clock root buffer:
+
+::
+
+  slice_window: parasitics .../window2/no_such.spef is missing or empty
+  slice_window: SS session ended with status 1: ['FAIL  1 clock drivers without parasitics: clkbuf_0_clk_core/Y'] (log ...)
+
+A dry run of ``make signoff`` from the present build folders planned the
+window's measurement after the slice's views and the top's placement and
+ahead of the top's final stage. Make runs a recipe line that calls make even
+in a dry run, so the dry run was given a shell that ran only the signoff
+target's own recipe and the file lists that the Makefile reads, and no stamp
+was written.
+
+The CTS stage ran on a copy of the tenth pass's placement (``3_place.odb``
+and ``3_place.sdc`` of ``s10`` in variant ``s10w``) at two threads, where
+``s10`` ran at eight, first with the typed window (the flow of 52efa6e) and
+then with the measured one from the build folder. The first run's log equals
+``s10``'s line for line apart from the thread count, the run times and the
+line of the window, and its database after the tree is the same file. The
+second run's database now stands in ``s10w``. The measured window moves the
+band's target 3.0 ps earlier at SS and 2.5 ps at FF, the band's root gets
+four delay buffers where it got five, and the band's median at SS comes 7.5
+ps earlier. The hold repair then inserted 5,495 buffers against 10,688. That
+is one run on one placement, and the cause of the drop was not analysed.
+The following table sets the runs side by side.
+
+==================================  ===================  ===================  ===================
+Figure                              ``s10``              ``s10w``, typed      ``s10w``, measured
+==================================  ===================  ===================  ===================
+Slice pins, mean, SS and FF         256.4 and 156.0 ps   256.4 and 156.0 ps   256.4 and 156.0 ps
+Band target, SS and FF              518.4 and 303.6 ps   518.4 and 303.6 ps   515.4 and 301.1 ps
+Root delay buffers                  5                    5                    4
+Band at SS, min, median, max        490.9, 528.7, 581.9  490.9, 528.7, 581.9  489.4, 521.2, 570.6
+Band at FF, min, median, max        281.8, 302.4, 344.2  281.8, 302.4, 344.2  286.5, 298.7, 335.7
+Registers moved by the balance      31                   31                   5
+Registers left beyond 35 ps         21                   21                   27
+Hold endpoints before repair        6,150                6,150                5,575
+Hold buffers                        10,688               10,688               5,495
+Setup and hold worst slack          +0.40 and +5.00 ps   +0.40 and +5.00 ps   +0.48 and +5.00 ps
+Stage time                          8 min 16 s           13 min 20 s          12 min 45 s
+SHA-1 of ``4_1_cts.odb``            0efb8737...          0efb8737...          2d22cff1...
+==================================  ===================  ===================  ===================
 
 No route, routed extraction or sign-off ran on ``s10w``, and the window was
 not read on a routed top. A trial of the top on the placed slice's views or
-on the views of its tree (``SLICE_VIEW_STAGE`` of place or tree) now stops
-at the clock step, since its views are not the ones recorded. The target
-builds nothing, so after a re-hardened slice the top's final stage stops at
-its clock step until ``make slice-window`` has been run and its file
-committed. The TT window is written but not used by the flow, and the 0.7 to
-0.8 ps from the driver's output to the pin is not corrected.
+on the views of its tree (``SLICE_VIEW_STAGE`` of place or tree) stops at
+the clock step, as shown above, unless ``SLICE_WINDOW`` names a window
+measured on those views, for which the Makefile has no rule. The stop rests
+on file dates: a slice file replaced by an older copy, or rewritten within
+the same second as the window, is not caught, and the window's figures are
+not compared with the slice. The window is measured again whenever the
+slice's stamps are written again (1 min 35 s at two threads), and the top's
+final stage reruns only when the file's content changes. The TT window is
+written but not used by the flow, and the 0.7 to 0.8 ps from the driver's
+output to the pin is not corrected.
