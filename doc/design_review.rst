@@ -291,24 +291,27 @@ the repairs do not see the regions. The findings are listed below.
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 ID    Failing case                                         Severity  Fix                                                  Test or run                       Result
 ====  ===================================================  ========  ===================================================  ================================  ===========================
-B1    The slices' register window (250 to 317 ps at SS,    high      Derive the window in the flow from the slice's       clock step run against a slice    fixed: make slice-window
+B1    The slices' register window (250 to 317 ps at SS,    high      Derive the window in the flow from the slice's       clock step run against a slice    fixed: the Makefile
       129 to 181 ps at FF after the pin) is typed into               routed database by the flat clock tree check, or     netlist other than the recorded   measures the window on the
-      the clock script from one check of the ninth pass,             keep it in a generated file that records the slice   one must stop                     routed slice and writes it
-      as are the first delay steps (20.5/12.0 and                    netlist it came from and stop the clock step when                                      with the SHA-256 of the
-      22.9/12.5 ps) and the 90 ps band spread. A                     the netlist differs                                                                    slice's database,
-      re-hardened slice moves its registers and the band                                                                                                    parasitics and views; the
-      is still placed against the old window, with no                                                                                                       clock step stopped on a
-      error, where the replaced steps read the slice's                                                                                                      changed slow view, and on
-      view on every run                                                                                                                                     a copy of the tenth pass's
-                                                                                                                                                            placement it built the same
-                                                                                                                                                            tree (Clock tree runs,
-                                                                                                                                                            section 11). The window in
-                                                                                                                                                            use (250 to 317 ps SS, 129
-                                                                                                                                                            to 181 ps FF) is kept for
-                                                                                                                                                            this slice database alone,
+      the clock script from one check of the ninth pass,             keep it in a generated file that records the slice   one must stop                     routed slice into the top's
+      as are the first delay steps (20.5/12.0 and                    netlist it came from and stop the clock step when                                      build folder, and the top's
+      22.9/12.5 ps) and the 90 ps band spread. A                     the netlist differs                                                                    final stage depends on it.
+      re-hardened slice moves its registers and the band                                                                                                    The clock step stops when
+      is still placed against the old window, with no                                                                                                       the file is missing, names
+      error, where the replaced steps read the slice's                                                                                                      other views than the run
+      view on every run                                                                                                                                     reads or is older than the
+                                                                                                                                                            slice files it records
+                                                                                                                                                            (shown on s10w), and no
+                                                                                                                                                            longer compares checksums,
+                                                                                                                                                            which a rebuilt slice
+                                                                                                                                                            changes. The tenth pass ran
+                                                                                                                                                            with the typed 250 to 317
+                                                                                                                                                            ps SS and 129 to 181 ps FF,
+                                                                                                                                                            and the next pass uses the
                                                                                                                                                             measured 247.1 to 314.0 and
-                                                                                                                                                            127.5 to 178.7 ps. First
-                                                                                                                                                            steps and spread stay
+                                                                                                                                                            127.5 to 178.7 ps (Clock
+                                                                                                                                                            tree runs, section 11).
+                                                                                                                                                            First steps and spread stay
                                                                                                                                                             typed, with reasons
 B2    The FF window disagrees between the records of one   medium    Name the check, corner and pin driver of each pair,  flat clock tree check of the      fixed in the text: both
       run. The specification and the script give 129 to              and use the hierarchy's figures at both corners      slice in the hierarchy at FF,     pairs come from one
