@@ -414,17 +414,17 @@ the clock pin along the south edge and up to the slice's pin. One SLVT BUFx16f
 at the clock pin drives the trunks and the tree's roots, so the port drives a
 single input. The inner slices get SLVT BUFx8 delay buffers at their pins
 until they match the outer slices' pins at SS and FF. The band is then
-balanced against the slices' registers, which arrive 250 to 317 ps after the
-slice's pin at SS and 129 to 181 ps at FF. These are the late arrivals at SS
-and the early ones at FF, as the flow's two corners give them, read in the
-hierarchy of the ninth pass with the slice's routed parasitics and an SLVT
-BUFx8 driving each slice pin. The window is kept in a generated file with the
-checksums of the slice's database and views, and the top's clock step stops
-when the slice that it reads differs from them. On the slice alone, with the
-trunk's SLVT BUFx16f at its pin, the window measures 247.1 to 314.0 ps at SS
-and 127.5 to 178.7 ps at FF (Clock tree runs, section 11). The slice's
-timing views give 229.4 and 133.1 ps (max_clock_tree_path) and are not used
-for this. SLVT BUFx8 delay buffers ahead of the band's roots bring its median
+balanced against the slices' registers, which arrive 247.1 to 314.0 ps after
+the slice's pin at SS and 127.5 to 178.7 ps at FF. These are the late
+arrivals at SS and the early ones at FF, as the flow's two corners give them,
+measured by the flow on the routed slice alone with its parasitics and the
+trunk's SLVT BUFx16f at its pin (Clock tree runs, section 11). The
+measurement is written into the build folder after the slice's views, and
+the top's clock step stops when that file is missing, names other views than
+the step reads, or is older than the slice's files. The tenth pass ran with
+the ninth pass's hierarchy reading instead (250 to 317 ps at SS, 129 to 181
+ps at FF, an SLVT BUFx8 at each slice pin). The slice's timing views give
+229.4 and 133.1 ps (max_clock_tree_path) and are not used for this. SLVT BUFx8 delay buffers ahead of the band's roots bring its median
 register 45 ps above the earliest time that the 100 ps skew limit allows, and
 each clock gate and then each leaf buffer of the band is brought to that
 target at SS and FF together. A late one takes its clock from an earlier net
