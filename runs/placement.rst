@@ -108,3 +108,95 @@ levels) and in the table of runs. When this record was written no clock tree,
 routing or extraction had been run, and the south band's congestion (finding
 R8) was known only from a trial global route of the floorplan work, which
 overflowed by 15,885 around the node cache.
+
+4. Lock table in the placement regions
+======================================
+
+The tenth pass (variant ``s10``) placed the top with the MAC unit's and the
+lock table's regions of ``flow/ite/unit_guides.tcl``. Its placed database is
+byte for byte that of the regions trial ``s9h``, which ran the same synthesis
+and placement steps, so the trial's -44.2 ps is the committed flow's own
+figure. The placed timing below was read from each run's ``3_place.odb`` with
+its ``3_place.sdc``, placement parasitics and ideal clocks, worst of SS and
+FF, by ``report_worst_slack``, ``report_tns`` and ``report_checks
+-path_delay max`` to the lock table's input pins. The ninth pass (``s9``)
+has the same synthesis without regions, and the eighth (``s8``) the sixth
+pass's synthesis without regions.
+
+The three placements compare as follows.
+
+================  ==============  ===========  ======================  ===============
+Run               Setup WNS       TNS          Lock table's worst      Its slack
+================  ==============  ===========  ======================  ===============
+s8                +30.3 ps        0            ``entry_count[247]``    +77.8 ps
+s9                +14.6 ps        0            ``entry_count[510]``    +100.1 ps
+s10 (and s9h)     -44.2 ps        -456.1 ps    ``entry_count[310]``    -44.2 ps
+================  ==============  ===========  ======================  ===============
+
+All 27 failing endpoints of ``s10`` are in the lock table (26 register inputs
+and one clock gate's enable), and all 27 paths start at
+``u_slice0/lock_req_node[2]`` or ``[5]``. The worst path at SS, with the
+stages that carry long wires:
+
+::
+
+  Fanout     Cap    Slew   Delay    Time   Description
+       1    6.61   35.21   98.44   98.44 v u_slice0/lock_req_node[2] (ite_slice)
+       8   15.16   58.46  136.27  437.03 v u_lock_table/place28709/Y (BUFx3_ASAP7_75t_L)
+       4   11.02   58.41   50.99  835.47 v u_lock_table/_08882_/Y (OA21x2_ASAP7_75t_L)
+       8   29.10   53.54   45.82  881.29 v u_lock_table/place22313/Y (BUFx6f_ASAP7_75t_L)
+       3    5.94   26.52   81.11  962.39 v u_lock_table/place22310/Y (BUFx3_ASAP7_75t_L)
+      11   20.91   41.63   35.31 1051.01 v u_lock_table/place22205/Y (BUFx6f_ASAP7_75t_L)
+       4    6.19   36.71   77.13 1128.15 v u_lock_table/_09221_/Y (OR2x2_ASAP7_75t_L)
+                                  -44.22   slack (VIOLATED)
+
+The same endpoint and start exist in ``s9``. The table below splits the
+path at the last of the four buffers that bring the slice's output to the
+table. Wire is the sum of the distances from each driver to the next pin.
+
+============================  ======================  ======================
+Part of the path              s9                      s10
+============================  ======================  ======================
+Slack                         +116.5 ps               -44.2 ps
+Slice output to the table     284.4 ps, 290 um        334.4 ps, 347 um
+Inside the table              583.2 ps, 102 um        712.0 ps, 280 um
+Buffers inside the table      3                       3
+============================  ======================  ======================
+
+The cells, their fanout and the buffer count are the same, so the loss is
+wire: 57 um more on the way in, since the region holds the table about 50 um
+east of where the ninth pass put it (x 455 to 524 um against 395 to 479 um,
+10% to 90% of its cells), and 178 um more inside the table. The wire inside
+comes from the table's buffers at the region's edge.
+
+The timing-driven global placement inserted 8,873 and then 3,253 buffers in
+its two repair rounds (at overflows 0.63 and 0.19, log ``3_3_place_gp.log``)
+and kept them. Of these, 534 sit on the lock table's nets, all named
+``u_lock_table/place<n>``, and none exists in ``3_2_place_iop.odb``. The
+regions are made before the global placement, so these buffers are not
+members of the lock table's group, and the global placer keeps them out of
+the region as it keeps every other cell. The following table counts the
+table's cells against the region (x 446.8 to 539.8 um, y 51.1 to 77.1 um).
+
+=======================================  ==================  ==================
+Lock table against its region's box      s10, global place   s10, placed
+=======================================  ==================  ==================
+Own cells inside                         7,938 of 7,938      7,897 of 7,920
+Placement buffers outside                305 of 534          269 of 534
+Placement buffers within 5 um outside    190                 159
+Other cells inside                       35                  200
+=======================================  ==================  ==================
+
+In the eighth pass, placed without regions, 121 of the table's 517 placement
+buffers stood outside the same box and 24 within 5 um of it. On the worst
+path ``place22313`` stands at x 558.5 um, 18.7 um east of the region, and the
+path runs 34.8 um out to it and 55.2 um back. ``place22205`` at the region's
+south edge drives 11 loads across the table, 66.3 um to the path's OR2.
+
+The fix to try is to keep both timing-driven rounds virtual while the regions
+are held (``GPL_KEEP_OVERFLOW`` at 0, which the log then reports as
+``virtual: true``), so that the placement's own repair buffers the table's
+nets after the regions come off. It was not run. The tree's repair closed
+the table's paths in the tenth pass (setup +0.4 ps after the tree), which
+leaves the table no setup margin by the flow's estimate where the re-key
+ECO's merge term lands.
