@@ -592,6 +592,35 @@ way-1 data SRAMs (x 427 to 543 um, y 51 to 82 um) at no more than 48% of any
 10 um bin, and the global route converged with no overflow, with a quarter of
 M2 held back across the band.
 
+From the tenth pass the global placement holds the MAC unit and the lock
+table in two placement regions (``flow/ite/unit_guides.tcl``), which come off
+again before legalization, so that the legalizer, the clock tree and the
+repairs see none. Both are anchored on the way-1 data SRAM at the west edge
+of the SRAM column. Their x offsets count from that SRAM's keep-out edge, its
+west side less its halo (x 427.8 um in the tenth pass), their bottom is the
+SRAMs' top plus the halo (y 51.1 um), and each is 26 um high. The regions are
+the following.
+
+==============  ==================  ================  ==================  ==============
+Region          Cells               From the edge     x (um)              y (um)
+==============  ==================  ================  ==================  ==============
+``mac_guide``   ``u_mac_unit/*``    -43 to +17 um     384.8 to 444.8      51.1 to 77.1
+``lock_guide``  ``u_lock_table/*``  +19 to +112 um    446.8 to 539.8      51.1 to 77.1
+==============  ==================  ================  ==================  ==============
+
+They stand where the eighth pass placed the two units, whose global route
+converged. Without them the same synthesis placed the MAC unit over the
+way-1 data SRAMs and the lock table west of it, their nets crossed the SRAM
+column, where only M6 runs west to east, and the global route overflowed
+3,519 at its fifth iteration. With them it converged after four extra
+iterations, and the tenth pass's after three (Routing of both levels,
+section 12). A region is sized to hold its unit's cells at about 45% of its
+area, below the placement density, and in the tenth pass the MAC unit's
+cells fill 44% and the lock table's 43%. The global placer keeps every other
+cell out of a region, and with them the buffers that the timing-driven
+placement adds on the units' own nets, which costs the lock table setup
+slack at placement (Placement of both levels, section 4).
+
 The top's macros are the following.
 
 ==================  =====  ================  ============
