@@ -348,18 +348,21 @@ B4    The inner slices' pins are matched in BUFx8 steps    medium    A finer las
       slice pin (489.6 - 250 against 577.6 - 317). That
       mismatch takes all 20 ps that the specification
       leaves for slice pins and band clusters
-B5    Hold buffers rose from 7,405 to 10,864 on the ninth  medium    Earliest clock allowed for the memory chain's first  tree, repair and global route of  open
-      pass's placement, and 2,461 of the 6,568 endpoints             stage and the crypto arbiter's slice-facing          the committed flow; hold buffer
-      under margin start in the slices. The cause is                 registers, and the flow's port budgets counted over  count and overflow
-      named (the flow counts port budgets from the band's            the slices' registers
-      mean, sign-off over every register) but the two
-      changes that the record proposes were not tried.
-      The 3,459 extra cells stand in the band, whose cell
-      count already exceeds its estimate (R10) and whose
-      routing is the known limit (R8, K7), and no global
-      route was run with them. With the band centred
-      (clk1) the repair stopped on its buffer limit at
-      -19.3 ps
+B5    Hold buffers rose from 7,405 to 10,864 on the ninth  medium    Earliest clock allowed for the memory chain's first  tree, repair and global route of  open: on the tenth pass's
+      pass's placement, and 2,461 of the 6,568 endpoints             stage and the crypto arbiter's slice-facing          the committed flow; hold buffer   tree 55% of the 10,688 are
+      under margin start in the slices. The cause is                 registers, and the flow's port budgets counted over  count and overflow                on the slices' outputs and
+      named (the flow counts port budgets from the band's            the slices' registers                                                                  61% in the memory chain;
+      mean, sign-off over every register) but the two                                                                                                       the first stage or the
+      changes that the record proposes were not tried.                                                                                                      slice-facing registers
+      The 3,459 extra cells stand in the band, whose cell                                                                                                   earlier by the alignment
+      count already exceeds its estimate (R10) and whose                                                                                                    gave 10,107 and 9,626
+      routing is the known limit (R8, K7), and no global                                                                                                    against 9,945, the band one
+      route was run with them. With the band centred                                                                                                        root delay step earlier
+      (clk1) the repair stopped on its buffer limit at                                                                                                      7,199 with setup met but
+      -19.3 ps                                                                                                                                              its earliest registers 3.9
+                                                                                                                                                            ps below the FF window
+                                                                                                                                                            (Clock tree runs, section
+                                                                                                                                                            10); port budgets not tried
 B6    No corner of shift mode was checked, and the clock   medium    Report the worst slew of every net that the          flat clock tree check in func     open
       slew after the alignment is given only at TT (123.3            alignment loaded, and hold the tree to the kit's     and shift at SS and FF on clk4
       ps at a leaf buffer's input in the memory chain's              limit at SS                                          or the committed flow
@@ -380,15 +383,19 @@ B8    No run has the committed flow. The regions' trial    high      State in ea
       the tree in the regions' commit and the README, and
       the 7,655 and 10,864 hold buffers, come from
       different flows
-G1    With the regions the placed setup fell to -44.2 ps   high      Find the path's cause from the placed reports of     placed timing of the lock         open
-      (TNS -456 ps) at the lock table's entry_count                  s9h and the ninth pass before the regions stay,      table's worst paths in both
-      registers, against +14.6 ps for the same synthesis             then run the re-key ECO stage on the result          runs; re-key ECO stage on the
-      without them and +30.3 ps in the eighth pass, whose                                                                 committed flow's routed top
-      layout the regions copy. No cause is given. The
-      repair closed it to +0.6 ps, so the lock table,
-      where the re-key ECO's merge term lands and must
-      meet the same targets, keeps no setup margin by the
-      flow's estimate
+G1    With the regions the placed setup fell to -44.2 ps   high      Find the path's cause from the placed reports of     placed timing of the lock         open: cause found on the
+      (TNS -456 ps) at the lock table's entry_count                  s9h and the ninth pass before the regions stay,      table's worst paths in both       tenth pass (same as s9h):
+      registers, against +14.6 ps for the same synthesis             then run the re-key ECO stage on the result          runs; re-key ECO stage on the     the table's 534
+      without them and +30.3 ps in the eighth pass, whose                                                                 committed flow's routed top       timing-driven placement
+      layout the regions copy. No cause is given. The                                                                                                       buffers are kept out of its
+      repair closed it to +0.6 ps, so the lock table,                                                                                                       region, 159 stand at its
+      where the re-key ECO's merge term lands and must                                                                                                      edge, and the path's wire
+      meet the same targets, keeps no setup margin by the                                                                                                   inside the table is 280
+      flow's estimate                                                                                                                                       against 102 um (Placement
+                                                                                                                                                            of both levels, section 4);
+                                                                                                                                                            virtual timing-driven
+                                                                                                                                                            rounds not run, ECO stage
+                                                                                                                                                            not run
 G2    The regions' offsets and sizes are typed in um from  medium    Size each region from its unit's cell area at a      the region script run on a        open
       the eighth pass (-43 to 17 um and 19 to 112 um from            stated fill, stop above a stated fill, and require   netlist whose unit overfills its
       the SRAM column, 26 um high). Only the way-1 data              one SRAM match                                       region must stop
@@ -407,14 +414,22 @@ G3    The regions give back the eighth pass's lock table   medium    Report the 
       up to 400 there, and neither the lock table's bin
       density after repair nor a detailed route was
       reported for s9h
-G4    The repair after s9h's global route added 1,641      low       Compare the scan inputs' hold paths of s9h with the  repair after the global route of  open
-      hold buffers, mostly on the memory chain's scan                eighth pass                                          the committed flow
-      inputs, against 57 in the eighth pass, and took 24
-      of the stage's 31 minutes. The record says that the
-      cause was not looked into
-G5    The regions decide where two units stand, but the    low       A paragraph in section 7.3 with the regions, their   none (text)                       open
-      design specification's floorplan (section 7.3) does            anchor and their fill
-      not mention them or their basis
+G4    The repair after s9h's global route added 1,641      low       Compare the scan inputs' hold paths of s9h with the  repair after the global route of  open: counted from the
+      hold buffers, mostly on the memory chain's scan                eighth pass                                          the committed flow                databases the repair added
+      inputs, against 57 in the eighth pass, and took 24                                                                                                    2,724 (s9h), 4,190 (s8) and
+      of the stage's 31 minutes. The record says that the                                                                                                   3,680 (s10); 1,641 and 57
+      cause was not looked into                                                                                                                             were a partial name count
+                                                                                                                                                            and a last-pass message.
+                                                                                                                                                            The band's clock moves
+                                                                                                                                                            later on the global route's
+                                                                                                                                                            parasitics than on the M5
+                                                                                                                                                            estimate, the first stage
+                                                                                                                                                            most (Clock tree runs,
+                                                                                                                                                            section 10)
+G5    The regions decide where two units stand, but the    low       A paragraph in section 7.3 with the regions, their   none (text)                       fixed in the text: section
+      design specification's floorplan (section 7.3) does            anchor and their fill                                                                  7.3 gives both regions,
+      not mention them or their basis                                                                                                                       their anchor, extent, fill
+                                                                                                                                                            and basis
 ====  ===================================================  ========  ===================================================  ================================  ===========================
 
 The flat clock tree figures of ``clk4`` also bear on K1 to K3 of section 4,
