@@ -752,8 +752,12 @@ same synthesis had +14.6 ps in the ninth pass. The tree's repair closed it
 (+0.6 ps of setup and +5.0 ps of hold, 6,222 hold buffers), and the repair
 after the global route found 661 setup endpoints and met setup at +0.6 ps.
 It then found 1,835 hold endpoints, most of them scan inputs of the memory
-chain, and closed hold at +5.0 ps with 1,641 more hold buffers (7,655 in
-all), where the eighth pass's repair added 57. The stage took 31 minutes,
+chain, and closed hold at +5.0 ps with 2,724 more hold buffers, where the
+eighth pass's repair added 4,190. (These counts are read from the
+databases, Clock tree runs, section 10. This record first gave 1,641 and 57:
+the first counted only the buffers named without a module path, and the
+second is the repair's closing message, which counts its last pass
+alone.) The stage took 31 minutes,
 24 of them in that repair. Timed again on the written database with the
 global route's parasitics, setup was +0.9 ps and hold +2.9 ps.
 
