@@ -376,13 +376,14 @@ B7    The trunk table of section 6.3 still gives the       low       Table rebui
       band at 474 and 563 ps and 32 ps of margin, which                                                                                                     slice window
       the changed text says are no longer used. The text
       gives 229.4 ps for the same view
-B8    No run has the committed flow. The regions' trial    high      State in each record which clock steps and           placement, tree, repair and       open
-      (s9h) ran the flow of 7cf1574 with the former clock            placement the figures come from                      global route of the committed
-      steps, and the clock trial (clk4) ran on the ninth                                                                  flow
-      pass's placement without regions. The +0.6 ps after
-      the tree in the regions' commit and the README, and
-      the 7,655 and 10,864 hold buffers, come from
-      different flows
+B8    No run has the committed flow. The regions' trial    high      State in each record which clock steps and           placement, tree, repair and       partly: the tenth pass
+      (s9h) ran the flow of 7cf1574 with the former clock            placement the figures come from                      global route of the committed     (s10, flow of 6491f36) ran
+      steps, and the clock trial (clk4) ran on the ninth                                                                  flow                              both changes through
+      pass's placement without regions. The +0.6 ps after                                                                                                   placement, tree, global
+      the tree in the regions' commit and the README, and                                                                                                   route and detailed route (1
+      the 7,655 and 10,864 hold buffers, come from                                                                                                          violation from the 32nd
+      different flows                                                                                                                                       pass, Routing record 13);
+                                                                                                                                                            not signed off
 G1    With the regions the placed setup fell to -44.2 ps   high      Find the path's cause from the placed reports of     placed timing of the lock         open: cause found on the
       (TNS -456 ps) at the lock table's entry_count                  s9h and the ninth pass before the regions stay,      table's worst paths in both       tenth pass (same as s9h):
       registers, against +14.6 ps for the same synthesis             then run the re-key ECO stage on the result          runs; re-key ECO stage on the     the table's 534
@@ -406,13 +407,13 @@ G2    The regions' offsets and sizes are typed in um from  medium    Size each r
       its region without an error, and a moved walker is
       not followed. The SRAM query keeps its last match
       without checking that exactly one matched
-G3    The regions give back the eighth pass's lock table   medium    Report the lock table's densest 10 um bins (area     detailed route of the committed   open
-      (x 454 to 525 um, y 53 to 75 um at 10% and 90%),               and pins) as section 9 of the routing record does,   flow; re-key ECO stage on it
-      whose detailed route left 535 of its 835 markers in            then detail-route the committed flow
-      the lock table's densest part (x 480 to 500 um, y
-      50 to 70 um). The ECO adds up to 80 cells and moves
-      up to 400 there, and neither the lock table's bin
-      density after repair nor a detailed route was
+G3    The regions give back the eighth pass's lock table   medium    Report the lock table's densest 10 um bins (area     detailed route of the committed   partly: the tenth pass's
+      (x 454 to 525 um, y 53 to 75 um at 10% and 90%),               and pins) as section 9 of the routing record does,   flow; re-key ECO stage on it      detailed route fell to 523
+      whose detailed route left 535 of its 835 markers in            then detail-route the committed flow                                                   after five passes and to 1
+      the lock table's densest part (x 480 to 500 um, y                                                                                                     by the 32nd (Routing record
+      50 to 70 um). The ECO adds up to 80 cells and moves                                                                                                   13); the bins were not
+      up to 400 there, and neither the lock table's bin                                                                                                     reported and the ECO stage
+      density after repair nor a detailed route was                                                                                                         has not run on it
       reported for s9h
 G4    The repair after s9h's global route added 1,641      low       Compare the scan inputs' hold paths of s9h with the  repair after the global route of  open: counted from the
       hold buffers, mostly on the memory chain's scan                eighth pass                                          the committed flow                databases the repair added

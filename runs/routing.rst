@@ -768,23 +768,68 @@ eighth pass was not looked into. The regions' sizes were not varied,
 and neither the tree's non-default rules nor the timing-driven net weights
 were tried, since the placement alone brought the route to convergence.
 
-13. Not done
+13. The tenth pass through detailed route
+=========================================
+
+The tenth pass (variant ``s10``, flow of 6491f36) is the first with both the
+placement regions and the clock balance of the Clock tree runs, section 9.
+It was placed in 22 minutes (MAC unit at x 395 to 434 um, lock table at x 454
+to 525 um, 10% to 90%) and its tree left +0.4 ps of setup and +5.0 ps of hold
+with 10,688 hold buffers. Its global route, run again from the tree's
+database on twelve threads, converged after three extra iterations with no
+overflow (usage 20.05%: M2 27.15%, M4 28.49%, M6 31.20%). Its repair found
+429 setup and 2,911 hold endpoints and added 3,680 hold buffers (Clock tree
+runs, section 10), and the stage took 39 min 9 s, 34 of them in the first
+repair.
+
+The detailed route ran on fourteen threads, alone apart from analyses on one
+or two threads, from 18:11. The violations after each pass are given below
+against the eighth and fourth passes.
+
+===========  ========  ========  ========  ========  ========  ========  ========
+Pass         0         1         2         3         4         5         10
+===========  ========  ========  ========  ========  ========  ========  ========
+Tenth        41,819    12,864    11,154    1,313     523       352       71
+Eighth       45,058    13,806    12,600    2,251     1,036     835       not run
+Fourth       not kept  not kept  not kept  not kept  2,327     not kept  not kept
+===========  ========  ========  ========  ========  ========  ========  ========
+
+The count then fell to 2 at the 22nd pass and to 1 at the 32nd, and stayed
+there. The first five passes took 1 h 55 min, and the passes with fewer than
+15 violations took from 21:00 to the end of the route, mostly in the router's
+passes that rip up a whole region again. DETAILED_ROUTE_END_ITERATION is not
+set by the flow, so the router runs to its limit of 64 passes while a single
+violation remains. The last marker, from the 35th pass's progress report,
+is one M4 spacing error between a lock table net and VSS at x 501.07, y
+72.37 um, by an M5 strap's via stack in the lock table's corner.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:net24026 net:VSS
+           bbox = (501.0680, 72.3720) - (501.1720, 72.3840) on Layer M4
+
+The eleventh pass (variant ``s11``) is the committed synthesis of 7bd85e2
+(the shared walker's level flop kept and its state codes left as written,
+Sign-off runs, section 9) with the slice window measured by the flow (Clock
+tree runs, section 11). It was synthesized and placed in 26 minutes at a
+lowered priority beside the tenth pass's route, and its tree took 8 minutes:
+band target 515.2 ps at SS and 301.0 ps at FF, three root delay buffers
+(five in the tenth pass), setup +0.55 ps and hold +5.0 ps with 10,549 hold
+buffers. Its global route converged with no overflow (usage 20.20%: M2
+27.41%, M4 28.62%, M6 31.24%), and its repair found 394 setup and 2,210 hold
+endpoints, in 29 min 30 s. On its global route's database the sign-off
+command's logic and layout checks that need no route (``--only
+design,size,equiv,rtl,structure,crossings,placement,macros,grid``) passed
+but for grid, whose 26,770 supply pins of the repair's late cells are tied
+only at the final stage: rtl passed 7 of 7 items (144 of 30,974 compare
+points on random runs), where the tenth pass's netlist failed on the shared
+walker's registers. Its detailed route has not been run.
+
+14. Not done
 ============
 
-No pass of the top has routed clean yet. The fourth pass's route (566
-violations) was taken to GDS and through sign-off as it stood (Sign-off runs,
-section 8). The fifth and sixth passes' detailed routes were stopped and wrote
-no database, and the eighth pass's, carried over six passes, ended at 835
-violations (section 11). The ninth pass stopped in its global route. The
-tenth pass (variant ``s10``, flow of 6491f36) is the first with both the
-placement regions and the clock balance of the Clock tree runs, section 9: it
-was placed in 22 minutes (MAC unit at x 395 to 434 um, lock table at x 454 to
-525 um, 10% to 90%) and its tree left +0.4 ps of setup and +5.0 ps of hold
-with 10,688 hold buffers, the band at 490.9 to 581.9 ps at SS and 281.8 to
-344.2 ps at FF by the flow's estimate. Its global route (eight threads,
-from 16:49) converged after three extra iterations with no overflow (usage
-20.05%: M2 27.15%, M4 28.49%, M6 31.20%; 1,520,671 um). The repair after it
-found 429 setup and 2,911 hold endpoints (worst hold -34.9 ps at a memory
-chain stage's data input) and was still inserting hold buffers when the
-session's work landed, so the pass has no global route database yet and its
-detailed route has not been run.
+The tenth pass has not been taken through fill, the final report or GDS, nor
+signed off, and its layout picture is not yet made. The eleventh pass's
+detailed route, the re-key ECO stage on a routed pass of the committed flow,
+and sign-off of the top are still to run.
