@@ -809,7 +809,7 @@ is one M4 spacing error between a lock table net and VSS at x 501.07, y
            srcs: net:net24026 net:VSS
            bbox = (501.0680, 72.3720) - (501.1720, 72.3840) on Layer M4
 
-The eleventh pass (variant ``s11``) is the committed synthesis of 7bd85e2
+The eleventh pass (variant ``s11``, flow of c1ab245) is the committed synthesis
 (the shared walker's level flop kept and its state codes left as written,
 Sign-off runs, section 9) with the slice window measured by the flow (Clock
 tree runs, section 11). It was synthesized and placed in 26 minutes at a
