@@ -48,22 +48,35 @@ the end:
   section 11). With the two units held in regions during global placement
   (70b1ea2), a trial on the same synthesis converged after four extra
   iterations with no overflow (section 12).
-- Clock across the hierarchy: the band is now balanced against the slices'
-  measured registers at SS and FF, clock gate by clock gate and leaf by leaf
-  (9503f43). On the ninth pass's placement the hierarchy check with M5
-  clock wires passes at SS, FF and TT (skew 88.0, 60.7 and 69.3 ps), while
-  on the check's own wire estimate it still fails (114.3 ps at SS), so a
-  routed extraction must settle it; hold buffers rose from 7,405 to 10,864
-  (Clock tree runs, section 9). A fresh reader's review of this change and
-  of the placement regions left thirteen findings open (Design review,
-  section 6), the first being that no pass has yet run both together. The
-  tenth pass (flow of 6491f36) now has both through its tree: setup +0.4 ps,
-  hold +5.0 ps, 10,688 hold buffers; its global route converged after three
-  extra iterations with no overflow, and its repair and detailed route have
-  not been completed.
-- Detailed route of the lock table in small gates: the eighth pass had 835
-  violations after six passes (the fourth pass 2,327 after five), in the
-  lock table's densest 20 um and along the M5 straps' via stacks.
+- Clock across the hierarchy: the band is balanced against the slices'
+  registers at SS and FF, clock gate by clock gate and leaf by leaf
+  (9503f43), and from c1ab245 the slices' register window is measured by the
+  flow on the routed slice (247.1 to 314.0 ps at SS, 127.5 to 178.7 ps at
+  FF) instead of being typed in. On the ninth pass's placement the
+  hierarchy check with M5 clock wires passes at SS, FF and TT (skew 88.0,
+  60.7 and 69.3 ps), while on the check's own wire estimate it still fails
+  (114.3 ps at SS), so a routed extraction must settle it (Clock tree runs,
+  sections 9 and 11). A fresh reader's review of this change and of the
+  placement regions left thirteen findings (Design review, section 6).
+- Hold buffers: the tenth pass's tree needs 10,688 and its global route
+  3,680 more. 61% protect the memory chain, 55% sit on paths from the
+  slices' outputs, and about 30 ps of each gap is the 5% derate over clock
+  paths that share only the clock port's buffer (Clock tree runs, section
+  10). Moving the band one delay step earlier cut them to 7,199 in a trial,
+  but it leaves the band's earliest register 3.9 ps below the FF skew
+  window, so it is not in the flow.
+- Tenth pass (flow of 6491f36, variant s10): placed, tree, global route with
+  no overflow, and a detailed route on fourteen threads that fell to 523
+  violations after five passes (2,327 in the fourth pass) and to one M4
+  spacing marker by the 32nd, by a strap's via stack in the lock table's
+  corner, where the router then ran on towards its 64-pass limit (Routing
+  of both levels, section 13). It carries the synthesis whose shared walker
+  fails the rtl check.
+- Eleventh pass (flow of c1ab245, variant s11): synthesis that keeps the
+  walker's unreset level flop and its state codes, so rtl passes 7 of 7 on
+  its netlist; tree with the measured slice window (setup +0.55 ps, hold
+  +5.0 ps, 10,549 hold buffers) and global route with no overflow. Its
+  detailed route has not been run.
 
 The re-key revision (the functional ECO) is specified (interface
 specification, sections 6.5 and 6.6), reviewed, modelled, proved against
@@ -83,8 +96,8 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean. Trial clk4 on the ninth pass's placement, hierarchy from placement with M5 clock wires: 577.6/88.0 ps SS, 383.2/60.7 FF, 451.8/69.3 TT; with the check's own wire estimate 637.3/114.3 SS | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8); trial of 9503f43 (section 9) | slice met; top open |
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fourth pass 228 ps on 28 pins, from one register 86 um from its leaf (mended in the flow) | `signoff run` of the slice's third pass and the top's fourth | slice met; top open |
 | Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass: 347 pins over, worst 1.648 ns on the scan enable tree (repaired in the flow from 0111224, not yet measured) | `signoff run` of both levels | slice met; top open |
-| Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); the same synthesis with the placement regions: 0 after four extra iterations | flow runs of af9a8e2, e666b32 and 741100e and the trial of 70b1ea2, Routing of both levels, sections 10 to 12 | slice met, top open |
-| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; fifth pass, lock table spread at placement: 381 after eleven passes, in the lock table's new place, stopped | flow runs of 0f5bd3b and 0111224, Routing of both levels, sections 7 and 9 | slice met, top open |
+| Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
+| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; tenth pass 523 after five passes and 1 from the 32nd (one M4 spacing marker by a strap's via stack) | flow runs of 0f5bd3b and 6491f36, Routing of both levels, sections 7 and 13 | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
@@ -110,10 +123,9 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it, and CI also runs the re-key revision's
-bench on its patched copy. A CI run from a fresh clone of commit 70b1ea2,
-with an empty HOME, took 12 min 32 s at a lowered priority beside the top's
-placement on four threads and a global route (22 min 5 s for 741100e beside
-a detailed route on eight threads).
+bench on its patched copy. A CI run from a fresh clone of commit bac8a6b,
+with an empty HOME, took 16 min 16 s at a lowered priority beside a detailed
+route of the top on fourteen threads and a global route on twelve.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
