@@ -799,7 +799,11 @@ there. The first five passes took 1 h 55 min, and the passes with fewer than
 15 violations took from 21:00 to the end of the route, mostly in the router's
 passes that rip up a whole region again. DETAILED_ROUTE_END_ITERATION is not
 set by the flow, so the router runs to its limit of 64 passes while a single
-violation remains. The last marker, from the 35th pass's progress report,
+violation remains. Passes 33 to 41 took 55 minutes for that one marker, one
+of them over 20 minutes, so the route could not end before the session's
+work had to land, and it was stopped at 22:17 during its 41st pass. The
+router writes no database before its last pass, so the tenth pass keeps its
+global route database and these counts only. The last marker, from the 35th pass's progress report,
 is one M4 spacing error between a lock table net and VSS at x 501.07, y
 72.37 um, by an M5 strap's via stack in the lock table's corner.
 
@@ -829,7 +833,10 @@ walker's registers. Its detailed route has not been run.
 14. Not done
 ============
 
-The tenth pass has not been taken through fill, the final report or GDS, nor
-signed off, and its layout picture is not yet made. The eleventh pass's
+The tenth pass has no routed database (its route was stopped at one
+violation), so it was not taken through fill, the final report or GDS, nor
+signed off. A cap on the router's passes, with a scripted stage that
+reroutes the nets of the last markers, would end such a route in about
+three hours instead of over four. The eleventh pass's
 detailed route, the re-key ECO stage on a routed pass of the committed flow,
 and sign-off of the top are still to run.

@@ -83,7 +83,7 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 16:43,ite,tenth pass clock tree,flow of 6491f36,clock tree,0.4,0.0,5.0,,,750.816 x 213.570,,band SS 490.9 to 581.9 ps (1 to 99%: 512.2 to 549.1) and FF 281.8 to 344.2 ps by the flow's estimate; 10688 hold buffers in the first repair and none left for the second; 8 min 16 s on eight threads
 2026-12-27 16:51,ite,tenth pass global route (repair not finished),flow of 6491f36,global route,,,-34.9,0,,750.816 x 213.570,,converged after 3 extra iterations; usage 20.05%; repair found 429 setup and 2911 hold endpoints and was stopped with the session while inserting hold buffers
 2026-12-27 18:11,ite,tenth pass global route and repair (rerun from the tree's database),flow of 6491f36,global route,,,,0,,750.816 x 213.570,,converged after 3 extra iterations; usage 20.05%; repair found 429 setup and 2911 hold endpoints and added 3680 hold buffers; 39 min 9 s on twelve threads
-2026-12-27 21:55,ite,tenth pass detailed route (running at 64-pass limit),flow of 6491f36,detailed route,,,,,1,750.816 x 213.570,,fourteen threads from 18:11; 41819 / 12864 / 11154 / 1313 / 523 / 352 after passes 0 to 5; 2 from pass 22 and 1 from pass 32 (M4 spacing to VSS at x 501.07 y 72.37 um)
+2026-12-27 22:17,ite,tenth pass detailed route (stopped in its 41st pass; no database),flow of 6491f36,detailed route,,,,,1,750.816 x 213.570,,fourteen threads from 18:11; 41819 / 12864 / 11154 / 1313 / 523 / 352 after passes 0 to 5; 2 from pass 22 and 1 from pass 32 (M4 spacing to VSS at x 501.07 y 72.37 um)
 2026-12-27 19:13,ite,eleventh pass synthesis and placement (variant s11),flow of c1ab245 (started at 7bd85e2; synthesis and placement scripts the same),placement,,,,,,750.816 x 213.570,,synthesis with the walker's target_level flop and state codes kept; 26 min on four threads at lowered priority beside the tenth pass's route
 2026-12-27 19:22,ite,eleventh pass clock tree,flow of c1ab245,clock tree,0.55,0.0,5.0,,,750.816 x 213.570,,band target 515.2 ps SS and 301.0 ps FF; three root delay buffers; 10549 hold buffers; 8 min on twelve threads at lowered priority
 2026-12-27 19:51,ite,eleventh pass global route and repair,flow of c1ab245,global route,,,,0,,750.816 x 213.570,,converged with no overflow; usage 20.20%; repair found 394 setup and 2210 hold endpoints; 29 min 30 s; rtl passes 7 of 7 on its database

@@ -69,8 +69,9 @@ the end:
   no overflow, and a detailed route on fourteen threads that fell to 523
   violations after five passes (2,327 in the fourth pass) and to one M4
   spacing marker by the 32nd, by a strap's via stack in the lock table's
-  corner, where the router then ran on towards its 64-pass limit (Routing
-  of both levels, section 13). It carries the synthesis whose shared walker
+  corner. The router then ran on towards its 64-pass limit and was stopped
+  in its 41st pass before the session's work landed, so the pass has no
+  routed database (Routing of both levels, section 13). It carries the synthesis whose shared walker
   fails the rtl check.
 - Eleventh pass (flow of c1ab245, variant s11): synthesis that keeps the
   walker's unreset level flop and its state codes, so rtl passes 7 of 7 on
