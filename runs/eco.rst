@@ -567,3 +567,32 @@ below the base. The committed stage keeps the 79-cell form.
 - On the routed base the stage's cell count can differ, since the spares
   and copies follow the placement and the slack, and the bound leaves one
   cell of room.
+
+9. Trial on the eleventh pass
+=============================
+
+The stage ran as a trial (``make rekey-eco-trial``, four threads, 6 min) on
+the global route database of the eleventh pass (variant ``s11``, flow of
+c1ab245), the first pass of the committed flow with the handle module,
+the placement regions and the measured slice window. Its timing uses the
+placement's parasitics estimate, as in section 8, since that database has
+no extracted parasitics. The report's closing lines are given below.
+
+.. code-block:: text
+
+   rekey_eco: timing before lock table merge registers   setup  -46.9 ps  hold  -3.3 ps
+   rekey_eco: timing after  lock table merge registers   setup  -91.6 ps  hold  -3.3 ps
+   rekey_eco: timing after  every endpoint               setup  -91.6 ps  hold -43.4 ps
+   rekey_eco: 77 cells added, 16 spares reused, 0 moved, 216 nets rerouted, not routed route violations
+
+The counts hold (77 of 80 cells, none moved) and the logic check found the
+gates equal to the revision before and after the resizer. The timing does
+not: on this layout the base's merge registers already read -46.9 ps on the
+placement estimate (the flow's own repair after the global route left the
+whole design at or above 0 ps on the global route's parasitics), and the
+ECO takes them to -91.6 ps, against -23.9 ps and -61.9 ps in section 8 on
+eco2_b. The lock table's placed setup with the regions (Placement runs,
+section 4) leaves the ECO's merge term no margin, so the stage's timing on
+a routed and extracted base is the open question for the revision. The
+base's -43.4 ps hold on this estimate was not looked into, and no routed
+base of the committed flow exists yet.
