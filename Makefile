@@ -237,6 +237,7 @@ pictures:
 
 include flow/signoff.mk
 include flow/eco.mk
+include flow/route_fix.mk
 include eco/rekey.mk
 include eco/rekey_formal.mk
 include eco/rekey_eco.mk

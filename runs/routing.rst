@@ -830,7 +830,54 @@ only at the final stage: rtl passed 7 of 7 items (144 of 30,974 compare
 points on random runs), where the tenth pass's netlist failed on the shared
 walker's registers. Its detailed route has not been run.
 
-14. Not done
+14. Rerouting the last markers
+==============================
+
+The tenth pass's router spent its passes from the 23rd onwards on one or
+two markers, so the plan is to stop it early with DETAILED_ROUTE_END_ITERATION
+and to clear what is left with a stage of its own on the routed database
+(flow/ite/route_fix.tcl, run by ``make route-fix``). The stage reads the
+router's final report first and stops on any line that is not part of a
+marker. With no marker it reads and writes no database. Otherwise it takes
+every signal net that a marker names, and every signal net whose wires come
+within 0.5 um of a marker's box on its layer (a via on any of its three
+layers). A marker that names only supply nets or instances takes the signal
+nets whose wires cross its own box, and the stage stops if there is none, or
+if a named net or instance is missing from the database. The wires of these
+nets are removed, the global router reroutes them incrementally, the guides
+of every other net are cleared, and the detailed router runs a few passes
+(ROUTE_FIX_ITERATIONS, 10 by default). The database is written only if the
+new report has no marker and every net is routed.
+
+A cap of 24 passes is proposed from the tenth pass's counts: 9 markers after
+the 21st pass, 2 after the 22nd, and the following ten passes removed only
+one. Neither the cap nor the stage has been put into ``make final``,
+because the stage does not yet work on a real database.
+
+It was tried on the slice's own routed database (5_2_route.odb, no marker),
+with the 12 markers of the slice route's fifth-pass progress report as
+input, on four threads and without the slice's global route script, which
+repairs the design. The stage parsed the 12 markers and selected 3 named
+nets and 64 more within the halo, and the global router took them without
+error. The detailed router then took up every net again, as a full route
+does: its pin access took 6 min 31 s and its first pass had reached 894
+markers and 14.8 GB resident at 80% after 20 minutes, when it was stopped.
+The slice's own full route took 1 h 29 min with a peak of 15.7 GB. The
+nets without guides were therefore routed again rather than kept, and the
+stage needs another way to hold their wires before it can run on the top.
+
+The stage has not been run on the eighth pass's database (835 markers) or on
+the tenth pass's. The tenth pass's route was stopped in its 41st pass with
+one marker and wrote no database, and a run of the eighth pass would have
+been a full route of the top on four threads. 835 markers is in any case a
+harder case than the one or two that the stage is meant for.
+``make route-fix-fails ROUTE_FIX_VARIANT=s8`` gives the stage a report with
+a malformed box line and one with a marker on a missing net. Run on the
+eighth pass's database, the first stopped before reading it and the second
+after, each with its own message and without writing a database, so the
+target passed.
+
+15. Not done
 ============
 
 The tenth pass has no routed database (its route was stopped at one
