@@ -124,9 +124,9 @@ both levels, the partition's flow through global placement with its
 placement and floorplan checks, the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it, and CI also runs the re-key revision's
-bench on its patched copy. A CI run from a fresh clone of commit bac8a6b,
-with an empty HOME, took 16 min 16 s at a lowered priority beside a detailed
-route of the top on fourteen threads and a global route on twelve.
+bench on its patched copy. A CI run from a fresh clone of commit 06735a5,
+with an empty HOME, took 18 min 25 s at a lowered priority (16 min 16 s for
+bac8a6b beside a detailed route of the top on fourteen threads).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
