@@ -105,6 +105,13 @@ export POST_MACRO_PLACE_TCL      = $(DESIGN_DIR)/pins.tcl
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
 export PRE_GLOBAL_ROUTE_TCL      = $(DESIGN_DIR)/route.tcl
+# The detailed router stops after 24 passes. On the tenth pass it was at two
+# markers after 22 passes (both against supply shapes in the lock table's
+# corner) and one after 32, and the passes after 32 took up to 20 minutes
+# each for that one marker, so an uncapped route did not end within a
+# session. What remains after the cap is left to the sign-off's routing,
+# drc and lvs checks to report (Routing record, tenth pass).
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # ==============================================================================
 # Final report
