@@ -187,7 +187,7 @@ ci-bench:
 	signoff run signoff/ite_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ite.toml --only lock,design,bench,coverage,mutants
 
-ci-flow: place-ite_slice check-place-fails check-floorplan
+ci-flow: place-ite_slice check-place-fails check-floorplan supply-via-fix-fails
 
 ci-early: build/ite_slice/place.stamp build/ite_slice/views_place/views.stamp build/ite/synth.stamp
 	signoff run signoff/ite_slice.toml --early $(SLICE_PLACED)

@@ -52,3 +52,25 @@ route-fix-fails:
 	done
 	grep "unparsed.rpt line 3: cannot parse" $(ROUTE_FIX_FAILS)/unparsed.log
 	grep "unknown_net.rpt line 1: no net no_such_net" $(ROUTE_FIX_FAILS)/unknown_net.log
+
+# ==============================================================================
+# Supply via fix: must stop on a bad report
+# ==============================================================================
+# flow/ite/supply_via_fix.tcl runs before fill on the routed top
+# (PRE_FILLCELL_TCL). Given a report line in no known format, or no report
+# at all, it stops before it touches a database, so this target needs none.
+SUPPLY_FIX_FAILS = build/ite/supply_fix_fails
+
+.PHONY: supply-via-fix-fails
+supply-via-fix-fails:
+	mkdir -p $(SUPPLY_FIX_FAILS)
+	printf 'violation type: Short\n\tsrcs: net:VSS net:n1\n\tbox (1.0, 2.0) - (1.1, 2.1) on Layer M4\n' > $(SUPPLY_FIX_FAILS)/unparsed.rpt
+	echo 'source flow/ite/supply_via_fix.tcl' > $(SUPPLY_FIX_FAILS)/run.tcl
+	for case in unparsed missing; do \
+	  if env SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(SUPPLY_FIX_FAILS) \
+	       SUPPLY_FIX_DRC_IN=$(SUPPLY_FIX_FAILS)/$$case.rpt \
+	       openroad -exit -no_init -no_splash $(SUPPLY_FIX_FAILS)/run.tcl > $(SUPPLY_FIX_FAILS)/$$case.log 2>&1; then \
+	    echo "supply_via_fix.tcl passed the $$case report"; exit 1; fi; \
+	done
+	grep "unparsed.rpt line 3: cannot parse" $(SUPPLY_FIX_FAILS)/unparsed.log
+	grep "no DRC report .*missing.rpt" $(SUPPLY_FIX_FAILS)/missing.log

@@ -112,6 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL      = $(DESIGN_DIR)/route.tcl
 # session. What remains after the cap is left to the sign-off's routing,
 # drc and lvs checks to report (Routing record, tenth pass).
 export DETAILED_ROUTE_END_ITERATION = 24
+# Markers left between a signal wire and a supply via stack are cleared
+# before fill by removing that stack (flow/ite/supply_via_fix.tcl); the stage
+# lists every other marker for sign-off.
+export PRE_FILLCELL_TCL          = $(DESIGN_DIR)/supply_via_fix.tcl
 
 # ==============================================================================
 # Final report

@@ -14,59 +14,10 @@ set halo       [expr {[env_var_exists_and_non_empty ROUTE_FIX_HALO] ? $::env(ROU
 # ==============================================================================
 # Router's report
 # ==============================================================================
-# Each marker is three lines: type, sources, box. Any other line stops the
-# stage, so that a report in another format never reads as clean.
+# Each marker is three lines: type, sources, box (flow/ite/drc_markers.tcl).
+source [file join [file dirname [info script]] drc_markers.tcl]
 proc route_fix_markers {file} {
-  if {![file exists $file]} {
-    error "route_fix: no DRC report $file"
-  }
-  set channel [open $file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-
-  set markers {}
-  set expect type
-  set number 0
-  foreach line $lines {
-    incr number
-    if {$line eq "" && $number == [llength $lines]} {
-      break
-    }
-    switch $expect {
-      type {
-        if {![regexp {^violation type: (.+)$} $line -> type]} {
-          error "route_fix: $file line $number: cannot parse '$line'"
-        }
-        set expect srcs
-      }
-      srcs {
-        if {![regexp {^\s+srcs:(.*)$} $line -> text]} {
-          error "route_fix: $file line $number: cannot parse '$line'"
-        }
-        set sources {}
-        foreach item [regexp -all -inline {\S+} $text] {
-          if {![regexp {^(net|inst):(.+)$} $item -> kind name]} {
-            error "route_fix: $file line $number: cannot parse source '$item'"
-          }
-          lappend sources [list $kind $name]
-        }
-        set expect bbox
-      }
-      bbox {
-        set number_pattern {(-?[0-9]+\.?[0-9]*)}
-        set pattern "^\\s+bbox = \\($number_pattern, $number_pattern\\) - \\($number_pattern, $number_pattern\\) on Layer (\\S+)\$"
-        if {![regexp $pattern $line -> x1 y1 x2 y2 layer]} {
-          error "route_fix: $file line $number: cannot parse '$line'"
-        }
-        lappend markers [dict create type $type sources $sources box [list $x1 $y1 $x2 $y2] layer $layer line [expr {$number - 2}]]
-        set expect type
-      }
-    }
-  }
-  if {$expect ne "type"} {
-    error "route_fix: $file ends inside a marker"
-  }
-  return $markers
+  return [drc_markers $file route_fix]
 }
 
 set markers [route_fix_markers $drc_in]
