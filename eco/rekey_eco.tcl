@@ -751,20 +751,19 @@ if {$routed} {
   puts "rekey_eco: [dict size $touched] nets touched, $unrouted wires removed"
 
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rekey_congestion.rpt
-  foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "rekey_eco: [$net getName] has no global route"
-      }
-    } else {
-      $net clearGuides
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "rekey_eco: $name has no global route"
     }
   }
 
-  # One plain route, in which the router takes up every routed net as it does
-  # in a full route of the top (over 20 GB at twelve threads). Trials that
-  # fenced the untouched nets as special wiring stayed near 7 GB, but the
-  # router aborted after its last iteration in five runs of six.
+  # The router reroutes only the nets with guides and keeps the others'
+  # wires, the clock nets with a non-default rule through a copy
+  # (flow/ite/keep_wires.tcl). Its memory is still that of the whole top,
+  # over 20 GB at twelve threads.
+  source [file join [file dirname [info script]] .. flow ite keep_wires.tcl]
+  set kept [keep_wires_save $touched]
   set detail_args [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
                            VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
@@ -773,7 +772,11 @@ if {$routed} {
     }
   }
   log_cmd detailed_route {*}$detail_args
-  set violations [rekey_markers $drc_report]
+  keep_wires_restore $kept
+  source [file join [file dirname [info script]] .. flow ite drc_markers.tcl]
+  set route_markers [drc_markers $drc_report rekey_eco]
+  set ours [keep_wires_own_markers $route_markers $touched]
+  set violations "[llength $route_markers] ($ours naming a rerouted net, [expr {[llength $route_markers] - $ours}] naming only kept nets)"
   if {![design_is_routed]} {
     error "rekey_eco: unrouted nets after the detailed route"
   }

@@ -1127,7 +1127,7 @@ proc rekey_prove {netlist reference log} {
 # ==============================================================================
 proc rekey_markers {file} {
   if {![file exists $file]} {
-    return 0
+    error "rekey_eco: no router report $file"
   }
   set channel [open $file]
   set count [regexp -all -line {^\s*violation type:} [read $channel]]

@@ -262,18 +262,16 @@ foreach name [dict keys $touched] {
 }
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_fix_congestion.rpt
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} {
-    if {[llength [$net getGuides]] == 0} {
-      error "route_fix: [$net getName] has no global route"
-    }
-  } else {
-    $net clearGuides
+foreach name [dict keys $touched] {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    error "route_fix: $name has no global route"
   }
 }
 
-# Nets without guides are meant to keep their wires. In a trial on the
-# slice the router took every net up again, as in a full route.
+# Only the nets with guides are rerouted; the others keep their wires, the
+# rule nets through a copy (flow/ite/keep_wires.tcl)
+source [file join [file dirname [info script]] keep_wires.tcl]
+set kept [keep_wires_save $touched]
 set detail_args [list -output_drc $drc_out -droute_end_iter $iterations -verbose 1]
 foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
                          VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
@@ -283,14 +281,19 @@ foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -vi
 }
 file delete $drc_out
 log_cmd detailed_route {*}$detail_args
+keep_wires_restore $kept
 
 # ==============================================================================
 # Result
 # ==============================================================================
-set remaining [llength [route_fix_markers $drc_out]]
-puts "route_fix: [llength $markers] markers before, $remaining after"
-if {$remaining > 0} {
-  error "route_fix: $remaining violations remain ($drc_out), no database written"
+# A marker that names a rerouted net stops the stage. The others name only
+# kept nets: the rule nets' tapered vias as the router reads them, or what
+# was there before; the sign-off's routing check judges the written result.
+set after [route_fix_markers $drc_out]
+set ours [keep_wires_own_markers $after $touched]
+puts "route_fix: [llength $markers] markers before; after, $ours name a rerouted net and [expr {[llength $after] - $ours}] only kept nets"
+if {$ours > 0} {
+  error "route_fix: $ours markers on rerouted nets remain ($drc_out), no database written"
 }
 if {![design_is_routed]} {
   error "route_fix: unrouted nets after the detailed route, no database written"
