@@ -596,3 +596,27 @@ section 4) leaves the ECO's merge term no margin, so the stage's timing on
 a routed and extracted base is the open question for the revision. The
 base's -43.4 ps hold on this estimate was not looked into, and no routed
 base of the committed flow exists yet.
+
+10. The stage's route
+=====================
+
+The stage's detailed route (section 6's first row) was taken to work on
+every routed net, as a full route of the top does. Read again with the
+route-fix stage (Routing of both levels, section 15), the router reroutes
+only the nets that keep a global route and keeps the wires of the others,
+which the stage already cleared; what costs the memory and the time of a
+full route is that each pass visits every region of the top. The markers
+it could not clear come from the clock nets that carry the tree's
+non-default rule: the router reads their tapered vias at the pins with the
+rule's spacing, and writes those nets back without their taper. The stage
+now keeps a copy of each rule net's wire and puts it back after the route
+(flow/ite/keep_wires.tcl), and reports the markers that name a rerouted net
+apart from those that name only kept nets. It stops on a missing router
+report, where it counted none before.
+
+The stage has not run with this change: no routed top of the committed flow
+existed until the eleventh pass's route, which ended after the session's
+work had to land (its global route database is section 9's base). On the
+slice, the same route stopped on SRAM pins that had no access point left
+among the kept wires (DRT-1231); the re-key change's nets reach no macro,
+so that stop is not expected here, but it is not shown.

@@ -12,6 +12,70 @@ clock_tree_release_blocks {ite_slice}
 source $::env(DESIGN_DIR)/padding.tcl
 source $::env(DESIGN_DIR)/repair.tcl
 
+# The lock table gates clk_core for each entry's registers through its own
+# ICGx1, 18 clock gates with 10 to 16 registers each. The tree builder gave
+# each a root and two first-level buffers, all BUFx16f, at the centre of its
+# registers; the 18 groups overlap, so about 54 of the largest buffers and
+# their rule nets stood in one 10 um square of the lock table's region, where
+# the eleventh pass's detailed route left 120 of its 140 markers after ten
+# passes (Clock tree runs, section 12). An ICGx1 alone drives its registers
+# with 119 to 271 ps of slew, so each gated clock gets one buffer at its
+# registers' centre instead, and the tree builder leaves both nets alone.
+# The band's balance after the tree then sets their delay as for any other
+# register.
+proc clock_gate_buffers {pattern max_sinks buffer} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} {
+    error "clock_gate_buffers: no master $buffer"
+  }
+  set skip {}
+  set index 0
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]] ||
+        [llength $sinks] == 0 || [llength $sinks] > $max_sinks} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $sinks] - [$master getWidth] / 2.0}]
+    set y [expr {$y / [llength $sinks] - [$master getHeight] / 2.0}]
+    set inst [clock_tree_new_buffer $master clock_gate_buffer_$index $x $y]
+    set output [clock_tree_new_net clock_gate_buffer_${index}_net]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    lappend skip [$net getName] [$output getName]
+    incr index
+  }
+  if {$index == 0} {
+    error "clock_gate_buffers: no clock gate with at most $max_sinks sinks matches $pattern"
+  }
+  set_cts_config -skip_nets $skip
+  puts "clock_gate_buffers: one $buffer for each of $index clock gates ($pattern), the tree builder skips their [llength $skip] nets"
+}
+clock_gate_buffers u_lock_table/* 16 BUFx8_ASAP7_75t_SL
+
 # After the tree: the trunk, the slices matched to each other, then the
 # band's registers brought to the slices' registers at SS and FF
 proc clock_tree_level_after {} {

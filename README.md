@@ -121,12 +121,13 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
 both levels, the partition's flow through global placement with its
-placement and floorplan checks, the placed partition's timing views, the
+placement and floorplan checks, the supply via fix stage on a malformed and a
+missing marker report (it must stop on both), the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it, and CI also runs the re-key revision's
-bench on its patched copy. A CI run from a fresh clone of commit 06735a5,
-with an empty HOME, took 18 min 25 s at a lowered priority (16 min 16 s for
-bac8a6b beside a detailed route of the top on fourteen threads).
+bench on its patched copy. A CI run from a fresh clone of commit b59959b,
+with an empty HOME, took 18 min 6 s at the lowest priority beside a detailed
+route of the top on fourteen threads (06735a5: 18 min 25 s).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
