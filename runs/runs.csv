@@ -87,3 +87,7 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-27 19:13,ite,eleventh pass synthesis and placement (variant s11),flow of c1ab245 (started at 7bd85e2; synthesis and placement scripts the same),placement,,,,,,750.816 x 213.570,,synthesis with the walker's target_level flop and state codes kept; 26 min on four threads at lowered priority beside the tenth pass's route
 2026-12-27 19:22,ite,eleventh pass clock tree,flow of c1ab245,clock tree,0.55,0.0,5.0,,,750.816 x 213.570,,band target 515.2 ps SS and 301.0 ps FF; three root delay buffers; 10549 hold buffers; 8 min on twelve threads at lowered priority
 2026-12-27 19:51,ite,eleventh pass global route and repair,flow of c1ab245,global route,,,,0,,750.816 x 213.570,,converged with no overflow; usage 20.20%; repair found 394 setup and 2210 hold endpoints; 29 min 30 s; rtl passes 7 of 7 on its database
+2026-12-28 04:33,ite,eleventh pass detailed route (capped at 24 passes),flow of c1ab245 with the cap of fe858ea,detailed route,,,,,7,750.816 x 213.570,,fourteen threads; 44321 / 13031 / 11096 / 1718 / 706 / 480 after passes 0 to 5; 140 after 10; 35 after 15 in one spot of the lock table's clock gate trees (x 479.7 to 494.9 um; y 67.8 to 79.2 um); about 16 min a pass from pass 12 on one thread; 15 after 16; 8 after 18; 7 after 21 to 23; ended after 24 passes in 5 h 10 min; 7 markers in x 486.2 to 494.7 um (4 on two clock gate root nets; 2 shorts; 1 to VDD removed by the supply via fix)
+2026-12-28 02:36,ite,trial s12: the lock table's clock gates skipped by the tree builder (not committed),s11's placement; flow of b59959b with a trial pre-tree script,clock tree,0.54,0.0,5.0,,,750.816 x 213.570,,10048 hold buffers; each ICGx1 drives its 10 to 16 registers with 119 to 271 ps of slew (placement estimate); rejected
+2026-12-28 03:40,ite,s13 clock tree (one BUFx8 for each lock table clock gate),s11's placement; flow of 808b76a,clock tree,0.48,0.0,5.0,,,750.816 x 213.570,,9560 hold buffers (10549 in s11); band at SS 496.0 / 522.9 / 580.1 ps (min / median / max); gated clocks 14 to 40 ps of slew (placement estimate); 19 BUFx16f delay buffers of the tree builder's balance in x 470 to 500 um; y 60 to 85 um
+2026-12-28 04:25,ite,s13 global route and repair,s11's placement; flow of 808b76a,global route,0.56,0.0,5.0,0,,750.816 x 213.570,,converged after 5 extra iterations; usage 20.23%; repair found 429 setup and 2974 hold endpoints; 16 more hold buffers; 45 min on eight threads; detailed route not run

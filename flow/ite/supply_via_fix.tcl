@@ -26,6 +26,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] drc_markers.tcl]
 
+# The flow sources this file from within a procedure, and the procedures
+# below read the block as a global
+global block
+
 set fix_report  $::env(REPORTS_DIR)/5_route_supply_fix.rpt
 set fix_drc     $::env(REPORTS_DIR)/5_route_supply_fix_drc.rpt
 set drc_in      [expr {[env_var_exists_and_non_empty SUPPLY_FIX_DRC_IN] ? $::env(SUPPLY_FIX_DRC_IN) : "$::env(REPORTS_DIR)/5_route_drc.rpt"}]

@@ -77,7 +77,29 @@ the end:
   walker's unreset level flop and its state codes, so rtl passes 7 of 7 on
   its netlist; tree with the measured slice window (setup +0.55 ps, hold
   +5.0 ps, 10,549 hold buffers) and global route with no overflow. Its
-  detailed route has not been run.
+  detailed route, capped at 24 passes (fe858ea), fell to 480 markers after
+  five passes, 35 after fifteen and 7 after its 24th (5 h 10 min on
+  fourteen threads), all in one 9 by 8 um spot of the lock table's region,
+  four of them on two clock gates' root nets; the supply via fix took the
+  one against VDD, so six are left (Routing of both levels, section 16).
+- That spot held the trees of the lock table's 18 clock gates, about 54
+  BUFx16f buffers that the tree builder put at the same few centres. The
+  flow now gives each clock gate one BUFx8 and keeps the tree builder off
+  those nets (808b76a). On the eleventh pass's placement (variant s13) the
+  tree closes with setup +0.48 ps and hold +5.0 ps with 9,560 hold buffers,
+  the gated clocks at 14 to 40 ps of slew (Clock tree runs, section 12).
+- Markers that a capped route leaves between a signal wire and a supply
+  via stack are cleared before fill by removing that stack, where its rail
+  and strap keep two more feeds, with the router's checker run over the
+  spot (flow/ite/supply_via_fix.tcl, d4e0637). On the tenth pass's
+  progress report it took 8 of 9 markers. It has not yet run on a routed
+  top.
+- An incremental detailed route (the route-fix stage and the re-key ECO)
+  keeps the untouched nets' wires: the router reroutes only nets with
+  guides, and the clock nets under the tree's non-default rule get their
+  own wires back after it (flow/ite/keep_wires.tcl). Shown on the kit's
+  small example design; on the slice it stopped on SRAM pins without
+  access points (Routing of both levels, section 15).
 
 The re-key revision (the functional ECO) is specified (interface
 specification, sections 6.5 and 6.6), reviewed, modelled, proved against
@@ -98,7 +120,7 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fourth pass 228 ps on 28 pins, from one register 86 um from its leaf (mended in the flow) | `signoff run` of the slice's third pass and the top's fourth | slice met; top open |
 | Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass: 347 pins over, worst 1.648 ns on the scan enable tree (repaired in the flow from 0111224, not yet measured) | `signoff run` of both levels | slice met; top open |
 | Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
-| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; tenth pass 523 after five passes and 1 from the 32nd (one M4 spacing marker by a strap's via stack) | flow runs of 0f5bd3b and 6491f36, Routing of both levels, sections 7 and 13 | slice met, top open |
+| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes, 483 of 484 markers in the lock table's corner; tenth pass 523 after five passes and 1 from the 32nd (one M4 spacing marker by a strap's via stack); eleventh pass 480 after five, 35 after fifteen and 7 after 24 (the cap), in one spot of the lock table's clock gate trees, 6 after the supply via fix | flow runs of 0f5bd3b, 6491f36 and c1ab245, Routing of both levels, sections 7, 13 and 16 | slice met, top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
