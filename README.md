@@ -10,7 +10,7 @@ walker. The top level `ite` holds the shared node cache (four 64x256 and two
 updates to shared nodes, the memory and crypto arbitration, and the register
 port.
 
-![Routed top level, fourth pass, route violations in red](runs/pictures/ite_routed.png)
+![Routed top level, eleventh pass: the four slices above the band, the node cache SRAMs in the band; its six route markers lie in the lock table's corner at x 486 to 495 um and are too small to show](runs/pictures/ite_eleventh_pass.png)
 
 ## Status
 
@@ -92,8 +92,8 @@ the end:
   via stack are cleared before fill by removing that stack, where its rail
   and strap keep two more feeds, with the router's checker run over the
   spot (flow/ite/supply_via_fix.tcl, d4e0637). On the tenth pass's
-  progress report it took 8 of 9 markers. It has not yet run on a routed
-  top.
+  progress report it took 8 of 9 markers, and on the eleventh pass's routed
+  database the one VDD stack at a marker.
 - An incremental detailed route (the route-fix stage and the re-key ECO)
   keeps the untouched nets' wires: the router reroutes only nets with
   guides, and the clock nets under the tree's non-default rule get their
