@@ -554,3 +554,46 @@ was not traced. The slice sets neither variable. Its synthesis in a scratch
 variant with the flow of 4d8d0f6 gave the signed-off slice's netlist byte
 for byte, as it did before and after cf92287. The routed top has not been
 checked with either change.
+
+10. Top, eleventh pass as routed (partial)
+==========================================
+
+On the eleventh pass's final database (variant ``s11``, flow of c1ab245 with
+the route cap of fe858ea and the supply via fix of af16cad; 6 route markers
+left, Routing of both levels, section 16) the sign-off command ran the
+checks that fit before the session's work had to land:
+``signoff run signoff/ite.toml -D variant=s11 -j 9 --out build/signoff_s11q
+--only lock,placement,grid,antenna,parasitics,corners,slack,electrical,lvs``,
+13 min 33 s, verdict SIGNOFF PARTIAL (5 passed; open: lvs, slack,
+electrical). No other check ran on it, so routing, drc, clocks, ir, power,
+rtl and the rest are not known for this pass, and it was not recorded.
+
+==========  ======  ===============================================================
+Check       Result  Figures
+==========  ======  ===============================================================
+placement   pass    4 of 4 items
+grid        pass    7 of 7 items (the repair's late cells are tied at the final
+                    stage)
+parasitics  pass    3 of 3 items
+corners     pass    11 of 11 items
+slack       fail    setup -141.7 ps at SS, u_slice0/lock_req_node[0] to the ENA pin
+                    of a lock table clock gate (843 of 20,403 endpoints); hold -58.8
+                    ps at FF, memory chain scan inputs (845 endpoints), -21.4 ps at
+                    SS on u_slice0/mem_req_data[69] (5); output hold -13.3 ps at FF
+                    on host0_rsp_data[53] (959 of 1,711)
+electrical  fail    slew: 504 pins over at SS, worst u_shared_walker/_08899_/Y
+                    0.491 ns (0.32 allowed); 139 at TT and 160 at FF, worst in
+                    u_lock_table/lock_table_handles (0.46 and 0.48 ns)
+lvs         fail    2 shorts, the route's two signal shorts (net25943 to
+                    u_mem_chain/g_stage[2].u_stage/net22577, u_lock_table/_02528_
+                    to u_lock_table/net28463)
+antenna     n/a     the kit has no antenna rules
+==========  ======  ===============================================================
+
+The worst setup path ends at a clock gate's enable, which the flow's
+repairs after the tree and the global route read as met (+0.55 ps on the
+global route's parasitics); the routed extraction and the slices' final
+views move it by 142 ps. Neither the setup, the hold nor the slew misses
+were analysed further in this session. The eleventh pass is not the pass
+to repair: the next one (``s13``) changes the lock table's clock gates.
+
