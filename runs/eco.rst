@@ -614,9 +614,11 @@ now keeps a copy of each rule net's wire and puts it back after the route
 apart from those that name only kept nets. It stops on a missing router
 report, where it counted none before.
 
-The stage has not run with this change: no routed top of the committed flow
-existed until the eleventh pass's route, which ended after the session's
-work had to land (its global route database is section 9's base). On the
+The stage has not run with this change. The first routed top of the
+committed flow, the eleventh pass (section 9's base, Routing of both
+levels, section 16), was written at 04:33, too late in the session for the
+stage and its sign-off; it keeps six route markers, and its lock table's
+clock gates are built differently from the next pass on. On the
 slice, the same route stopped on SRAM pins that had no access point left
 among the kept wires (DRT-1231); the re-key change's nets reach no macro,
 so that stop is not expected here, but it is not shown.
