@@ -147,9 +147,9 @@ placement and floorplan checks, the supply via fix stage on a malformed and a
 missing marker report (it must stop on both), the placed partition's timing views, the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run`
 installs what it needs and calls it, and CI also runs the re-key revision's
-bench on its patched copy. A CI run from a fresh clone of commit b59959b,
-with an empty HOME, took 18 min 6 s at the lowest priority beside a detailed
-route of the top on fourteen threads (06735a5: 18 min 25 s).
+bench on its patched copy. A CI run from a fresh clone of commit a8cd2ea,
+with an empty HOME, took 15 min 39 s on an otherwise idle machine (b59959b:
+18 min 6 s at the lowest priority beside a detailed route of the top).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
