@@ -78,8 +78,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ------------------------------------------------------------------------------
 
-# The core's M7 straps run over each slice and drop onto its M6 supply pins
-define_pdn_grid -name slice -macro -cells ite_slice -voltage_domains CORE
+# The core's M7 straps run over each slice and drop onto its M6 supply pins.
+# The grid takes the slices' keep-out less one row at the bottom: with the
+# full keep-out the band's M5 straps stopped 0.5 um short of the top row's
+# VDD rail, which lies on the keep-out's edge, and that rail was fed only
+# from the gaps between the slices (6.29% of VDD at sign-off on the eleventh
+# pass, at slice 1's clock pin buffers).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set slice_halo {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ite_slice" && [$inst getHalo] ne "NULL"} {
+    set halo [$inst getHalo]
+    set slice_halo [lmap value [list [$halo xMin] [expr {[$halo yMin] - $row_height}] [$halo xMax] [$halo yMax]] \
+      {expr {$value / double($dbu)}}]
+    break
+  }
+}
+if {$slice_halo eq ""} {
+  error "pdn.tcl: no keep-out on the slices"
+}
+define_pdn_grid -name slice -macro -cells ite_slice -voltage_domains CORE -halo $slice_halo
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ------------------------------------------------------------------------------
