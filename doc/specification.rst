@@ -360,6 +360,17 @@ timing ECO against the sign-off's own parasitics. It mends setup by sizing
 alone, swapping cells for their twins of another threshold voltage in the
 routed database, which keeps every wire, and repairs hold only below 0 ps.
 
+The top's routed extraction reads its long band-crossing nets well above the
+global route's estimate: on the eleventh pass the lock table's clock gate
+enables stood at -142 ps setup at SS, the memory chain's scan inputs at
+-59 ps hold at FF, and 519 pins over the slew limit, where the flow's own
+repair had met them. The top's final stage therefore also ends with a timing
+ECO against the sign-off's parasitics, which may size, buffer and reroute.
+It repairs slew, then setup and hold with 10 ps of margin each, because its
+new nets are timed on a placement estimate until the sign-off extracts them.
+Only the nets that the ECO touches are routed again, and the clock nets keep
+their wires.
+
 6.2 Resets
 ----------
 
@@ -677,7 +688,18 @@ pass), and one pair crosses the middle of the 6 um tall tag SRAMs, which no
 pair crossed. The pitch is the largest on the M6 track grid, up to 8.64 um,
 that puts both in place (8.256 um for this floorplan). The tag SRAMs get M5
 straps of their own at the slice's 2.16 um pitch over their M4 supply bars,
-where the band's 6.48 um pitch left two (VSS 3.66% at the fourth pass).
+where the band's 6.48 um pitch left two (VSS 3.66% at the fourth pass). They
+also get two M6 pairs of their own in place of the band's one and M7 pairs
+at a 5.4 um pitch, since with one pair of each they still stood at 3.04% of
+VSS in the eleventh pass.
+
+The top row of the band lies on the lower edge of the slices' keep-out, and
+its VDD rail on that edge. The slice grid therefore takes the keep-out less
+one row at the bottom, so that the band's M5 straps reach that rail. With the
+full keep-out they stopped 0.5 um short, the rail was fed only from the gaps
+between the slices, and the row stood at 6.29% of VDD in the eleventh pass.
+With both changes the grid, rebuilt on the eleventh pass's layout, measured
+1.81% of VDD and 2.29% of VSS, both worst at a tag SRAM.
 
 8. Port budgets
 ===============

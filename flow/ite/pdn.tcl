@@ -130,7 +130,15 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# With one M6 pair and one M7 pair across each, the tag SRAMs still stood at
+# 3.04% of VSS at sign-off on the eleventh pass, so they get two M6 pairs
+# of their own in place of the band's one, and M7 pairs at a 5.4 um pitch
+# down from the M8 mesh.
 define_pdn_grid -name narrow_sram -macro -cells $narrow_masters -voltage_domains CORE
-add_pdn_stripe -grid narrow_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid narrow_sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid narrow_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.0  -offset 0.9
+add_pdn_stripe -grid narrow_sram -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 3.78
 add_pdn_connect -grid narrow_sram -layers {M4 M5}
 add_pdn_connect -grid narrow_sram -layers {M5 M6}
+add_pdn_connect -grid narrow_sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid narrow_sram -layers {M7 M8}
