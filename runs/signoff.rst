@@ -597,3 +597,48 @@ views move it by 142 ps. Neither the setup, the hold nor the slew misses
 were analysed further in this session. The eleventh pass is not the pass
 to repair: the next one (``s13``) changes the lock table's clock gates.
 
+
+11. Top, static IR on the eleventh pass and a rebuilt grid
+==========================================================
+
+The ir check ran alone on the eleventh pass's final database
+(``signoff run signoff/ite.toml -D variant=s11 -j 1 --out
+build/signoff_s11_ir --only ir``, 43 min) and failed both rails:
+
+::
+
+  fail drop/VDD: 6.2857 % (at most 2.5), 44 mV at clock_tree_block_delay_u_slice1_029101 (282.744, 88.83)
+  fail drop/VSS: 3.0373 % (at most 2.5), 21.3 mV at u_node_cache/g_way[1].u_tag/u_macro (402.703, 4.896)
+
+All 490 instances over 2.5% of VDD stood in the band's top row (y 88.83 um)
+under slices 1 and 2, the drop rising towards the middle of each slice's
+span. That row's VDD rail lies on the lower edge of the slices' keep-out, and
+the band's M5 straps stopped at y 88.313 um, 0.5 um short of it, because the
+grid generator cuts the core straps at the keep-out. The rail was therefore
+fed along M1 and M2 from the gaps between the slices, up to 88 um away. The
+grid of the fourth pass had the same cut, with lighter cells in that row.
+The VSS miss is the way-1 tag SRAM, which one band M6 pair and one M7 pair
+crossed.
+
+The slice grid now takes the keep-out less one row at the bottom, so the
+straps end at y 88.853 um with a via stack on the rail (ef4d767), and the
+tag SRAMs get two M6 pairs of their own and M7 pairs at a 5.4 um pitch
+(5652ae8). To measure the change before a pass is built on it, the
+eleventh pass's supply wires were removed and the committed grid was
+generated again on its final database (variant ``s11g``, a trial only: its
+new straps were not checked against the signal wires). The same check on
+it (44 min, ``--out build/signoff_s11g_ir``) passed both rails and failed
+only on the pending row that now has nothing under it.
+
+The following table compares the two runs.
+
+=========  =====================  =====================
+Rail       Eleventh pass          Grid of 5652ae8
+=========  =====================  =====================
+VDD        6.29% (44.0 mV)        1.81% (12.7 mV)
+VSS        3.04% (21.3 mV)        2.29% (16.0 mV)
+Worst at   band top row, tag SRAM way-1 tag SRAM
+=========  =====================  =====================
+
+The pending row stays until a pass is placed and routed on this grid, and
+the planted one-bump fault has not yet been run against a passing ir.
