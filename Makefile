@@ -12,7 +12,7 @@ SHELL       := /usr/bin/env bash
 LEVELS  = ite_slice ite
 # Levels whose final stage ends with a timing ECO against the sign-off's own
 # parasitics (flow/eco.mk)
-ECO_LEVELS = ite_slice
+ECO_LEVELS = ite_slice ite
 DESIGN  = $(if $(filter ite,$(1)),design.json,designs/$(1).json)
 RESULTS = build/$(1)/results/asap7/$(1)/base
 REPORTS = build/$(1)/reports/asap7/$(1)/base
@@ -63,7 +63,8 @@ build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place
 
 build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl \
                         $(wildcard flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/final_report.tcl) \
-                        $(if $(filter $(1),$(ECO_LEVELS)),flow/eco_repair.tcl flow/eco_swap.tcl flow/eco.mk)
+                        $(if $(filter $(1),$(ECO_LEVELS)),flow/eco_repair.tcl flow/eco_swap.tcl flow/eco.mk \
+                          flow/ite/keep_wires.tcl flow/ite/drc_markers.tcl)
 	$$(call STAGE,do-final-$(1))
 
 do-synth-$(1):

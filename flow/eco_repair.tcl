@@ -26,6 +26,7 @@ if {[eco_env SKIP_ANTENNA_REPAIR_POST_DRT 0]} {
   set antenna_rounds 0
 }
 set setup_args     [eco_env ECO_SETUP_ARGS ""]
+set hold_args      [eco_env ECO_HOLD_ARGS ""]
 set size_only      [eco_env ECO_SIZE_ONLY 0]
 set corners [eco_env CORNERS ""]
 set_thread_count [eco_env ECO_THREADS $::env(NUM_CORES)]
@@ -84,10 +85,21 @@ log_cmd remove_fillers
 # The resizer builds its trees from the global routes, and those read with a
 # routed database miss pins (RSZ-0074), so the design is routed globally
 # afresh. The nets that the repair changes are estimated from those routes,
-# and every other net keeps its extracted parasitics.
+# and every other net keeps its extracted parasitics. On the routed top the
+# incremental global route stopped in the setup repair's 250th move on an
+# edge usage of 65535 (GRT-0228), so its ECO estimates the changed nets from
+# placement (ECO_ESTIMATE), and the global route that the detailed router
+# needs runs once after the repair.
 set global_args [list -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt]
-log_cmd global_route {*}$global_args
-log_cmd estimate_parasitics -global_routing
+set estimate [eco_env ECO_ESTIMATE global_routing]
+if {$estimate eq "global_routing"} {
+  log_cmd global_route {*}$global_args
+  log_cmd estimate_parasitics -global_routing
+} elseif {$estimate eq "placement"} {
+  log_cmd estimate_parasitics -placement
+} else {
+  error "eco_repair: ECO_ESTIMATE is $estimate, not global_routing or placement"
+}
 
 # The routed wires are not extracted in this session, since the detailed
 # router then lost pins on untouched nets and crashed.
@@ -176,18 +188,23 @@ set pins_before  [eco_net_pins]
 # With ECO_SIZE_ONLY set, setup is mended by sizing alone without it, and it
 # starts only if hold needs buffers.
 set incremental 0
+proc eco_start_incremental {} {
+  if {!$::incremental && $::estimate eq "global_routing"} {
+    log_cmd global_route -start_incremental
+    set ::incremental 1
+  }
+}
 if {!$size_only} {
-  log_cmd global_route -start_incremental
-  set incremental 1
+  eco_start_incremental
   log_cmd repair_design -verbose
 }
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
 if {!$size_only || [sta::worst_slack -min] < $hold_margin} {
-  if {!$incremental} {
-    log_cmd global_route -start_incremental
-    set incremental 1
-  }
-  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  eco_start_incremental
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args -verbose
+}
+if {!$size_only} {
+  eco_timing repaired
 }
 
 # ==============================================================================
@@ -211,6 +228,15 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 puts "ECO cells: $added added, $resized resized, $removed removed"
+set added_masters [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    dict incr added_masters [[$inst getMaster] getName]
+  }
+}
+dict for {master count} $added_masters {
+  puts [format "ECO added %6d %s" $count $master]
+}
 
 # Sizing alone: if every change is a swap for a twin, the swaps are written
 # out and applied to the routed input in a session of their own
@@ -322,19 +348,18 @@ puts "ECO nets: [dict size $touched] touched, [eco_unroute [dict keys $touched]]
 if {[dict size $touched] > 0} {
   if {$incremental} {
     log_cmd global_route -end_incremental {*}$global_args
+  } elseif {$estimate eq "placement"} {
+    # On the routed top this route ended in congestion (GRT-0116) after 30
+    # minutes on one thread, so it keeps its guides despite the overflow and
+    # leaves the rest to the detailed router.
+    log_cmd global_route {*}$global_args -congestion_iterations 10 -allow_congestion -verbose
   }
 
   # The fresh global route above gave every net a guide, and the detailed
-  # router then routed the whole slice again. Only the touched nets keep theirs.
-  set guided 0
-  foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-      incr guided
-    } else {
-      $net clearGuides
-    }
-  }
-  puts "ECO guides: $guided nets keep their global routes"
+  # router then routed the whole level again. Only the touched nets keep
+  # theirs, and the clock nets with a non-default rule keep their wires
+  # through a copy (flow/ite/keep_wires.tcl).
+  source [file join [file dirname [info script]] ite keep_wires.tcl]
 
   set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
@@ -364,7 +389,10 @@ if {[dict size $touched] > 0} {
 
   proc eco_route {} {
     for {set round 0} {1} {incr round} {
-      if {![catch {log_cmd detailed_route {*}$::detail_args} message]} {
+      set kept [keep_wires_save $::touched]
+      set failed [catch {log_cmd detailed_route {*}$::detail_args} message]
+      keep_wires_restore $kept
+      if {!$failed} {
         return
       }
       if {![string match *DRT-1231* $message] || $round >= $::route_retries} {
@@ -396,6 +424,11 @@ if {[dict size $touched] > 0} {
     }
   }
   eco_route
+
+  source [file join [file dirname [info script]] ite drc_markers.tcl]
+  set route_markers [drc_markers $::env(REPORTS_DIR)/eco_route_drc.rpt eco_repair]
+  set ours [keep_wires_own_markers $route_markers $touched]
+  puts "ECO route: [llength $route_markers] markers, $ours naming a rerouted net"
 
   # Rerouted long nets can break the antenna rules again.
   for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {

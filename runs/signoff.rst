@@ -642,3 +642,48 @@ Worst at   band top row, tag SRAM way-1 tag SRAM
 
 The pending row stays until a pass is placed and routed on this grid, and
 the planted one-bump fault has not yet been run against a passing ir.
+
+12. Top, timing ECO trial on the eleventh pass
+==============================================
+
+The top's final stage now ends with the timing ECO too (``flow/eco.mk``,
+``flow/eco_repair.tcl``), with its own settings: it may buffer, size and
+reroute, and it repairs slew, setup and hold with 10 ps margins. It ran on
+the eleventh pass's final database on one thread beside the thirteenth
+pass's detailed route, with the parasitics of the partial sign-off run
+(section 10). Its timing before the repair matched sign-off:
+
+::
+
+  ECO before slow  setup WNS   -141.99 TNS   -46744.05   hold WNS    -21.37 TNS      -49.98
+  ECO before fast  setup WNS    222.07 TNS        0.00   hold WNS    -58.77 TNS   -17384.90
+  ECO before slew 519  capacitance 0 violations
+
+The first run estimated the changed nets from an incremental global route,
+which stopped in the setup repair's 250th move:
+
+::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (303, 131) usage=65535 limit=3300
+
+Until then the setup repair swung between -64 ps and -326 ps as its moves
+in the lock table were timed on new routes. The top's ECO now estimates
+changed nets from placement (ECO_ESTIMATE) and routes them globally once
+after the repair. The second run then repaired 323 slew violations (50
+buffers, 133 resized), closed setup on 756 endpoints in 2 min (6 buffers,
+65 resized, 48 of them to a faster threshold voltage, 13 buffers removed)
+and hold on 1,647 endpoints (2,416 BUFx2 added), and legalized 2,661 cells
+with at most 19.1 um of movement. The global route of its 5,205 touched
+nets ended in congestion (GRT-0116) after 30 minutes, where the kept wires
+fill the lock table's region, and now keeps its guides despite the overflow
+(217 edges over, 2 min 24 s on one thread). The router kept the wires of
+206 clock rule nets through copies and started its first pass. At 10% of
+that pass, 17 minutes in, the ECO's router held 17.9 GB beside the
+thirteenth pass's route and was stopped to protect it, so the route, the
+extraction after it and the sign-off of the result were not run.
+
+The hold repair's 2,416 buffers pay for the capture clock's skew in the
+memory chain: on the worst path the capture leaf's wire adds about 90 ps at
+FF after a long clock net (``wire29075`` to ``clkbuf_leaf_24``), and the
+launch register's leaf sits 180 ps earlier. That skew was not analysed
+further in this session.

@@ -164,6 +164,7 @@ Other targets:
 | `make signoff` | `make final`, then `signoff run` on both levels, the clock tree, flat timing, figures and scan shift scripts, then `make handoff` |
 | `make handoff` | the hand-off views of the base and the re-key revision, written from their routed databases into build/handoff |
 | `make do-eco-ite_slice` | the slice's timing ECO alone, on its routed database (part of `make final`): sign-off parasitics, sizing to twins (`flow/eco_repair.tcl`), swaps applied in place (`flow/eco_swap.tcl`), final report |
+| `make do-eco-ite` | the top's timing ECO alone, on its routed database (part of `make final`; `ECO_VARIANT` names another flow variant than base): sign-off parasitics, slew, setup and hold repair with 10 ps margins, legalization, global route and detailed route of the touched nets only (`flow/eco_repair.tcl`), final report |
 | `make model` | the two Murphi models of the lock protocol and pipeline |
 | `make proofs` | the lock table's equivalence and grant-bound proofs |
 | `make unit` | the unit benches of the MAC, lock table, slice and top |
