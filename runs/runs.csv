@@ -91,3 +91,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-28 02:36,ite,trial s12: the lock table's clock gates skipped by the tree builder (not committed),s11's placement; flow of b59959b with a trial pre-tree script,clock tree,0.54,0.0,5.0,,,750.816 x 213.570,,10048 hold buffers; each ICGx1 drives its 10 to 16 registers with 119 to 271 ps of slew (placement estimate); rejected
 2026-12-28 03:40,ite,s13 clock tree (one BUFx8 for each lock table clock gate),s11's placement; flow of 808b76a,clock tree,0.48,0.0,5.0,,,750.816 x 213.570,,9560 hold buffers (10549 in s11); band at SS 496.0 / 522.9 / 580.1 ps (min / median / max); gated clocks 14 to 40 ps of slew (placement estimate); 19 BUFx16f delay buffers of the tree builder's balance in x 470 to 500 um; y 60 to 85 um
 2026-12-28 04:25,ite,s13 global route and repair,s11's placement; flow of 808b76a,global route,0.56,0.0,5.0,0,,750.816 x 213.570,,converged after 5 extra iterations; usage 20.23%; repair found 429 setup and 2974 hold endpoints; 16 more hold buffers; 45 min on eight threads; detailed route not run
+2026-12-28 06:25,ite,eleventh pass static IR (sign-off ir alone),flow of c1ab245 (grid of d8abcc5),sign-off ir,,,,,,750.816 x 213.570,,VDD 6.29% at the band's top row under slices 1 and 2 (its rail on the keep-out edge unfed by M5); VSS 3.04% at the way-1 tag SRAM; 43 min on one job
+2026-12-28 07:16,ite,trial s11g: the eleventh pass's layout with the grid rebuilt by the pdn script of 5652ae8,s11's final database; grid of 5652ae8,sign-off ir,,,,,,750.816 x 213.570,,VDD 1.81% and VSS 2.29% (both at the way-1 tag SRAM); ir passes but for its pending row; new straps not checked against signal wires; 44 min on one job
+2026-12-28 06:05,ite,timing ECO trial on the eleventh pass,s11's final database; ECO of 53c0eab,timing ECO,-142.0,-46744.1,-58.8,217,,750.816 x 213.570,,figures before the repair (sign-off parasitics); the repair closed setup and hold in its own estimate with 2471 cells (2416 BUFx2 hold buffers); global route of 5205 touched nets with 217 edges over; detailed route stopped at 10% of pass 0 for memory beside the s13 route
