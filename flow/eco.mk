@@ -22,6 +22,7 @@ ECO_SIZE_ONLY_ite_slice    ?= 1
 ECO_SETUP_ARGS_ite_slice   ?= -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 ECO_HOLD_ARGS_ite_slice    ?=
 ECO_ESTIMATE_ite_slice     ?= global_routing
+ECO_ROUTE_PASSES_ite_slice ?= 64
 
 # The routed top misses setup, hold and slew on the sign-off's parasitics
 # where the flow's estimate met them (eleventh pass: -141.7 ps setup at SS
@@ -37,6 +38,11 @@ ECO_SIZE_ONLY_ite          ?= 0
 ECO_SETUP_ARGS_ite         ?=
 ECO_HOLD_ARGS_ite          ?= -max_repairs_per_pass 20
 ECO_ESTIMATE_ite           ?= placement
+
+# The routed top keeps the markers that its own route left in the lock
+# table's corner, and the router works those tiles on every pass, so the
+# ECO's route stops after ten.
+ECO_ROUTE_PASSES_ite       ?= 10
 
 # The flow's variant of the routed database (base in make signoff)
 ECO_VARIANT ?= base
@@ -60,6 +66,7 @@ do-eco-$(1):
 	  ECO_LOG=$(call ECO_LOGS,$(1))/6_eco.log \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) \
 	  ECO_SIZE_ONLY=$(ECO_SIZE_ONLY_$(1)) ECO_ESTIMATE=$(ECO_ESTIMATE_$(1)) \
+	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES_$(1)) \
 	  ECO_SETUP_ARGS='$(ECO_SETUP_ARGS_$(1))' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_$(1))' \
 	  ECO_SWAPS=build/$(1)/eco_swaps.txt
 	$(if $(filter 1,$(ECO_SIZE_ONLY_$(1))),ECO_INPUT=$(call ECO_RESULTS,$(1))/6_final.odb ECO_OUTPUT=$(call ECO_RESULTS,$(1))/6_eco.odb \

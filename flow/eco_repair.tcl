@@ -21,6 +21,7 @@ set sdc            [eco_env ECO_SDC $::env(SDC_FILE)]
 set setup_margin   [eco_env ECO_SETUP_MARGIN [eco_env SETUP_SLACK_MARGIN 0]]
 set hold_margin    [eco_env ECO_HOLD_MARGIN [eco_env HOLD_SLACK_MARGIN 0]]
 set route_retries  [eco_env ECO_ROUTE_RETRIES 3]
+set route_passes   [eco_env ECO_ROUTE_PASSES [eco_env DETAILED_ROUTE_END_ITERATION 64]]
 set antenna_rounds [eco_env ECO_ANTENNA_ROUNDS [eco_env MAX_REPAIR_ANTENNAS_ITER_DRT 0]]
 if {[eco_env SKIP_ANTENNA_REPAIR_POST_DRT 0]} {
   set antenna_rounds 0
@@ -361,7 +362,7 @@ if {[dict size $touched] > 0} {
   # through a copy (flow/ite/keep_wires.tcl).
   source [file join [file dirname [info script]] ite keep_wires.tcl]
 
-  set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  set detail_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $route_passes -verbose 1]
   foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
                            VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     if {[env_var_exists_and_non_empty $variable]} {
