@@ -36,8 +36,11 @@ the end:
   the flow's estimate, all of them within 381 to 470 ps in the eighth pass
   (Clock tree runs, section 8).
 - Power grid: M6 pairs across the tag SRAMs and below the slices' keep-out,
-  and M5 straps at 2.16 um over the tag SRAMs, where the fourth pass's drop
-  stood (not yet measured).
+  M5 straps at 2.16 um and M6 and M7 pairs of their own over the tag SRAMs,
+  and M5 straps that reach the band's top row rail on the keep-out's edge
+  (5652ae8). Rebuilt on the eleventh pass's layout, this grid passed
+  sign-off's ir at 1.81% of VDD and 2.29% of VSS (Sign-off runs, section
+  11).
 - Logic and views: registers keep their own names through synthesis (rtl),
   every stage reads the routed slice's views (macros), and the lock table's
   holder masks stay in the layout for the re-key change.
@@ -126,7 +129,7 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
 | Channels between slices | at most 12 um | 10.15 um | scripts/check_targets.tcl | met |
 | SLVT share | at most 32% of cells | slice 0.4%, top 0.8%, engine 0.5% (1,061 of 217,189 cells) in the routed layouts | scripts/check_targets.tcl on the slice's third pass and the top's fourth | met |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fourth pass with its bumps 3.66% (VSS) and 3.32% (VDD), both worst at the two tag SRAMs; on VDD also the band's top row under slices 1 and 2 (up to 3.0%) | `signoff run` of both levels | slice met; top open |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fourth pass 3.66% (VSS) and 3.32% (VDD); eleventh pass 6.29% (VDD, the band's top row, whose rail the M5 straps did not reach) and 3.04% (VSS, a tag SRAM); the grid of 5652ae8 rebuilt on the eleventh pass's layout 1.81% (VDD) and 2.29% (VSS), both at a tag SRAM | `signoff run` of both levels; ir alone on the eleventh pass and on its trial grid s11g, Sign-off runs, section 11 | slice met; top open until a pass is routed on that grid |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 153,833 logic cells by the flow's count (4 x 26,962 + 45,985), which takes each netlist's ten module instances as cells (153,783 without them), at a 32-bit digit, the top's lock table in gates of at most three inputs | synthesis of the flow of d8abcc5 on bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
