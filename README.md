@@ -10,7 +10,7 @@ walker. The top level `ite` holds the shared node cache (four 64x256 and two
 updates to shared nodes, the memory and crypto arbitration, and the register
 port.
 
-![Routed top level, eleventh pass: the four slices above the band, the node cache SRAMs in the band; its six route markers lie in the lock table's corner at x 486 to 495 um and are too small to show](runs/pictures/ite_eleventh_pass.png)
+![Routed top level, thirteenth pass before its timing ECO: the four slices above the band and the node cache SRAMs in it, with the worst setup path of the flow's final report (red) and its launch (cyan) and capture (green) clocks; its one route marker lies in the lock table's corner at x 494.7 um and is too small to show](runs/pictures/ite_thirteenth_pass.png)
 
 ## Status
 
