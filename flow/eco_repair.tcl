@@ -77,6 +77,12 @@ proc eco_read_spef {spefs} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db {*}[hier_options] $input
 source $::env(PLATFORM_DIR)/setRC.tcl
+# A level with a measured wire model (LEVEL_RC_TCL) estimates the nets that
+# the repair changes with it.
+if {[env_var_exists_and_non_empty LEVEL_RC_TCL]} {
+  source $::env(LEVEL_RC_TCL)
+  set_wire_rc -clock -layer M5
+}
 set block [ord::get_db_block]
 
 # Fillers go before any estimate. Removed after it, they leave the estimator

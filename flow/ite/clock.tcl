@@ -8,6 +8,9 @@
 clock_tree_release_srams {fakeram7_64x256 fakeram7_64x28}
 clock_tree_release_blocks {ite_slice}
 
+# The tree and the repair after it estimate with the top's wire model.
+source $::env(DESIGN_DIR)/level_rc.tcl
+
 # The tree's legalization keeps the lock table's padding.
 source $::env(DESIGN_DIR)/padding.tcl
 source $::env(DESIGN_DIR)/repair.tcl

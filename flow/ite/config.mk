@@ -41,7 +41,19 @@ export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
 # ahead of the scan stitch, so that their flops join a chain.
 export PRE_FLOORPLAN_TCL         = $(DESIGN_DIR)/keep.tcl
 export POST_FLOORPLAN_TCL        = $(DESIGN_DIR)/post_floorplan.tcl
-export PRE_RESIZE_TCL            = $(ITE_FLOW)/pre_resize.tcl
+export PRE_RESIZE_TCL            = $(DESIGN_DIR)/pre_resize.tcl
+# Wire resistance and capacitance per layer as measured on a routed top
+# (flow/rc_fit.py); every stage that estimates parasitics sources it.
+export LEVEL_RC_TCL              = $(DESIGN_DIR)/rc.tcl
+# With that model the thirteenth pass's global route database still read
+# 58 ps of setup (the memory chain's enable fanout, -78.6 ps against -136.5
+# at sign-off, SS) and 28 ps of hold (a memory chain scan input, -26.4 ps
+# against -54.9, FF) better than its extracted routes, from wires that the
+# detailed router lays longer than their global routes. The flow's repairs
+# keep margins of about that size, and the ECO on the routed top mends the
+# rest (Timing record, "Estimate against extraction").
+export SETUP_SLACK_MARGIN        = 50
+export HOLD_SLACK_MARGIN         = 20
 
 # The lock table's cells keep a site of room on either side (padding.tcl).
 # A lower density over its area (a partial blockage in the fifth and sixth

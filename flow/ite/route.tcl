@@ -11,6 +11,9 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
 
+# The repair after the global route estimates with the top's wire model.
+source $::env(DESIGN_DIR)/level_rc.tcl
+
 # The repair's legalization keeps the lock table's padding.
 source $::env(DESIGN_DIR)/padding.tcl
 source $::env(DESIGN_DIR)/repair.tcl

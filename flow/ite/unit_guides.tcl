@@ -13,6 +13,9 @@
 # MAC unit alone pushed the shared walker east into the SRAM's pin channel
 # and the lock table west above the way-0 SRAMs. unit_guides_end.tcl removes
 # both regions before legalization.
+# The timing-driven placement estimates nets with the top's wire model.
+source $::env(DESIGN_DIR)/level_rc.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
