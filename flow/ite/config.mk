@@ -51,7 +51,7 @@ export LEVEL_RC_TCL              = $(DESIGN_DIR)/rc.tcl
 # against -54.9, FF) better than its extracted routes, from wires that the
 # detailed router lays longer than their global routes. The flow's repairs
 # keep margins of about that size, and the ECO on the routed top mends the
-# rest (Timing record, "Estimate against extraction").
+# rest (Sign-off runs, section 14).
 export SETUP_SLACK_MARGIN        = 50
 export HOLD_SLACK_MARGIN         = 20
 
@@ -61,6 +61,10 @@ export HOLD_SLACK_MARGIN         = 20
 # of few pins, and the sixth pass's global route did not converge; placed
 # without it, the eighth pass's converged with no overflow.
 export PRE_DETAIL_PLACE_TCL      = $(DESIGN_DIR)/padding.tcl
+# The detailed placer's improvement step ignores the lock table's padding:
+# on the fourteenth pass it left 3 padding violations there (DPL-0033) after
+# gaining 1.1% of wire length. The top keeps the legal placement.
+export ENABLE_DPO                = 0
 
 # The global placer holds the MAC unit and the lock table where the eighth
 # pass placed them (unit_guides.tcl). Without that the ninth pass put the
