@@ -50,10 +50,12 @@ export LEVEL_RC_TCL              = $(DESIGN_DIR)/rc.tcl
 # at sign-off, SS) and 28 ps of hold (a memory chain scan input, -26.4 ps
 # against -54.9, FF) better than its extracted routes, from wires that the
 # detailed router lays longer than their global routes. The flow's repairs
-# keep margins of about that size, and the ECO on the routed top mends the
-# rest (Sign-off runs, section 14).
+# keep a setup margin of about that size (Sign-off runs, section 14). Hold
+# keeps the flow's 5 ps: with 20 ps the repair after the fourteenth pass's
+# tree found 10,943 endpoints short and stopped at the resizer's buffer limit
+# after 13,850 hold buffers (RSZ-0060). The ECO on the routed top mends hold
+# on the extracted routes.
 export SETUP_SLACK_MARGIN        = 50
-export HOLD_SLACK_MARGIN         = 20
 
 # The lock table's cells keep a site of room on either side (padding.tcl).
 # A lower density over its area (a partial blockage in the fifth and sixth
