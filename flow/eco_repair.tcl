@@ -328,6 +328,110 @@ dict for {name pins} [eco_net_pins] {
   }
 }
 
+# A new, moved or resized cell can sit where another net's wire runs on the cell's
+# own layers (ECO_NEAR_LAYERS: M1, its vias to M2 and M2 by default), in the
+# sites that the fillers held. The router cannot move a net that it does not
+# reroute, so such a net's wires are taken off and it is routed again too.
+# Nets with a non-default rule (the clock tree's) are kept and counted.
+proc eco_near_nets {cells layers margin} {
+  set block $::block
+  set bucket 2000
+  set grid [dict create]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [$box yMin]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [$box yMax]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        dict lappend grid "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  proc eco_hits {grid bucket x0 y0 x1 y1} {
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $grid "$bx,$by"]} continue
+        foreach b [dict get $grid "$bx,$by"] {
+          lassign $b a0 b0 a1 b1
+          if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+  set near {}
+  set rule_nets 0
+  set decoder [odb::dbWireDecoder]
+  set half 30
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $::touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set layer ""
+    set prev {}
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+          $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set prev {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $prev] == 2 && $layer in $layers} {
+          lassign $prev px py
+          lassign $point qx qy
+          set hit [eco_hits $grid $bucket [expr {min($px, $qx) - $half}] [expr {min($py, $qy) - $half}] \
+                     [expr {max($px, $qx) + $half}] [expr {max($py, $qy) + $half}]]
+        }
+        set prev $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {[llength $prev] == 2 && ($bottom in $layers || $top in $layers)} {
+          lassign $prev px py
+          set hit [eco_hits $grid $bucket [expr {$px - 2 * $half}] [expr {$py - 2 * $half}] \
+                     [expr {$px + 2 * $half}] [expr {$py + 2 * $half}]]
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+    if {$hit} {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr rule_nets
+      } else {
+        lappend near [$net getName]
+      }
+    }
+  }
+  return [list $near $rule_nets]
+}
+
+set near_layers [eco_env ECO_NEAR_LAYERS {M1 M2}]
+if {[llength $near_layers] > 0} {
+  set placed {}
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+      lappend placed $name
+    }
+  }
+  lassign [eco_near_nets $placed $near_layers 54] near rule_near
+  foreach name $near {
+    dict set touched $name 1
+  }
+  puts "ECO nets: [llength $near] nets with wires on [join $near_layers {, }] over [llength $placed] new or moved cells rerouted; $rule_near rule nets there kept"
+}
+
 # A net of two or more pins that the incremental global route left without
 # a wire is routed again too.
 foreach net [$block getNets] {

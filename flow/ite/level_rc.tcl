@@ -6,8 +6,8 @@
 # micron, and the flow's placement and global route estimates read it. On
 # the thirteenth pass the extracted wires ran 10 to 40% above those figures
 # in capacitance on M4 to M6, and the flow's repair met the memory chain's
-# enable fanout at +0.56 ps that sign-off found 136 ps short (Timing record,
-# "Estimate against extraction"). flow/rc_fit.py measures the figures on a
+# enable fanout at +0.56 ps that sign-off found 136 ps short (Sign-off runs,
+# section 14). flow/rc_fit.py measures the figures on a
 # routed and extracted top and writes LEVEL_RC_TCL, which each stage that
 # estimates sources here after the platform's file. The clock wire follows
 # M5's measured figures, the layer that the tree's trunk uses.
