@@ -95,3 +95,5 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-28 07:16,ite,trial s11g: the eleventh pass's layout with the grid rebuilt by the pdn script of 5652ae8,s11's final database; grid of 5652ae8,sign-off ir,,,,,,750.816 x 213.570,,VDD 1.81% and VSS 2.29% (both at the way-1 tag SRAM); ir passes but for its pending row; new straps not checked against signal wires; 44 min on one job
 2026-12-28 06:05,ite,timing ECO trial on the eleventh pass,s11's final database; ECO of 53c0eab,timing ECO,-142.0,-46744.1,-58.8,217,,750.816 x 213.570,,figures before the repair (sign-off parasitics); the repair closed setup and hold in its own estimate with 2471 cells (2416 BUFx2 hold buffers); global route of 5205 touched nets with 217 edges over; detailed route stopped at 10% of pass 0 for memory beside the s13 route
 2026-12-28 09:09,ite,s13 detailed route (one BUFx8 for each lock table clock gate; capped at 24 passes),s11's placement; flow of 2fe29e5,detailed route,,,,,1,750.816 x 213.570,,fourteen threads; 43603 / 12966 / 11299 / 1438 / 611 / 300 after passes 0 to 5; 76 after 10; 39 after 15; 7 after 18; 1 after 21 to 23; 3 h 33 min (s11 5 h 10 min); one M2 short between two memory chain nets at (494.707; 79.254)
+2026-12-28 09:53,ite,s13 partial sign-off (routed; before ECO),flow of 2fe29e5,sign-off (partial),-136.5,-39570,-54.9,,1,750.816 x 213.570,8966.8,lock placement grid parasitics corners pass; routing and lvs fail on the one M2 short; hold -25.3 SS / -31.5 TT / -54.9 FF (1040 endpoints); output hold -3.7 ps FF; slew 510 pins SS; 32.5 min at -j3
+2026-12-28 14:55,ite,s13 global route database timed with the measured wire model,s13 5_1_grt.odb; model of d6b361b,global route (estimate),-78.6,-866.3,-26.4,,,750.816 x 213.570,,the platform's model gave +0.56 ps / -9.7 ps / 83 slew pins on the same database; the model gave 292 slew pins

@@ -687,3 +687,76 @@ memory chain: on the worst path the capture leaf's wire adds about 90 ps at
 FF after a long clock net (``wire29075`` to ``clkbuf_leaf_24``), and the
 launch register's leaf sits 180 ps earlier. That skew was not analysed
 further in this session.
+
+13. Top, thirteenth pass as routed (partial run)
+================================================
+
+The thirteenth pass (s11's placement, flow of 2fe29e5: one BUFx8 for each
+lock table clock gate; routed in Routing of both levels, section 18) went
+through the checks that need no long runs:
+``signoff run signoff/ite.toml -D variant=s13 --only
+lock,placement,grid,parasitics,corners,slack,electrical,lvs,routing -j3
+--out build/signoff_s13q`` (32.5 min, PARTIAL). Not run on it: drc,
+antenna, clocks, ir, power, rtl, macros, scan and the rest.
+
+==========  ======  =====================================================================
+Check       Result  Figure
+==========  ======  =====================================================================
+lock        pass
+placement   pass    die 160,351.8 um2 (750.816 x 213.570 um)
+grid        pass
+parasitics  pass    0 of 76,901 nets without parasitics
+corners     pass
+routing     fail    1 M2 short, u_mem_chain/g_stage[2] net22577 and net23031 at (494.7, 79.3)
+lvs         fail    the same short; 0 opens of 77,072 nets
+slack       fail    setup -136.5 ps SS (909 endpoints); hold -25.3 ps SS, -31.5 TT, -54.9 FF
+                    (1,040); output hold -3.7 ps FF (320 endpoints)
+electrical  fail    slew: 510 pins SS, 155 TT, 157 FF; capacitance passes
+==========  ======  =====================================================================
+
+The worst setup path starts at the memory chain stage 1's ``out_valid``,
+runs through stage 2's merge logic and back to stage 1's enable fanout
+(``place22625`` and ``place22623``, fanout 40 and 37) and ends at
+``out_data[59]`` (data path 1.24 ns). The worst hold path at FF is a scan
+input of the memory chain's first stage (``u_stage0/entry_data[594]``):
+its capture clock passes two long clock nets, into ``clkbuf_leaf_3`` (107
+ps at FF, wire included) and into ``clkbuf_leaf_24`` (99 ps), which the
+launch register's leaf does not.
+
+14. Top, estimate against extraction
+====================================
+
+The flow's repair after global route met the same paths: on the
+thirteenth pass's global route database (``5_1_grt.odb``) the flow's own
+estimate gave setup +0.56 ps at SS, hold -9.7 ps at FF and 83 slew pins,
+against -136.5 ps, -54.9 ps and 510 pins at sign-off. On the worst setup
+path the data path's stages after long nets took 10 to 55 ps more in the
+extraction (``place22623``, fanout 37: 113 ps estimated, 168 ps extracted).
+
+``flow/rc_fit.py`` measured each layer's wire on the routed top: the
+thirteenth pass's DEF (length per layer and net) against sign-off's SPEF
+(the sum of a net's resistors and its total capacitance), the median over
+default-rule nets of at least 60 um with at least 85% of their wire on one
+layer (8,601 nets):
+
+=====  ===============  ===============  ===============  ===============
+Layer  R platform       R measured       C platform       C measured
+       (ohm/um)         (ohm/um)         (fF/um)          (fF/um)
+=====  ===============  ===============  ===============  ===============
+M2     46.2             31.6 (427 nets)  0.185            0.167
+M3     36.3             33.2 (69)        0.154            0.122
+M4     20.3             23.0 (828)       0.189            0.226
+M5     19.3             21.7 (67)        0.172            0.188
+M6     11.9             13.8 (1,071)     0.176            0.249
+M7     12.5             14.6 (as M6)     0.147            0.208 (as M6)
+=====  ===============  ===============  ===============  ===============
+
+With that model (``flow/ite/rc.tcl``, generated) the same global route
+database read setup -78.6 ps at SS, hold -26.4 ps at FF and 292 slew pins
+(``lead_corr_s13`` in s13's logs; the platform's model in the same script
+gave the figures above). The model closes about half of the gap; the rest
+(58 ps of setup and 28 ps of hold on the worst paths) comes from wires that
+the detailed router lays longer than their global routes, and the top's
+repairs keep margins of that size (50 ps setup, 20 ps hold). Every top
+stage that estimates parasitics reads the model from d6b361b; the slice's
+flow is unchanged. The first pass on it is the fourteenth (s14).
