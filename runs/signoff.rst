@@ -760,3 +760,34 @@ the detailed router lays longer than their global routes, and the top's
 repairs keep margins of that size (50 ps setup, 20 ps hold). Every top
 stage that estimates parasitics reads the model from d6b361b; the slice's
 flow is unchanged. The first pass on it is the fourteenth (s14).
+
+15. Top, timing ECO on the thirteenth pass
+==========================================
+
+The ECO stage (``flow/eco_repair.tcl``, settings of ``flow/eco.mk``) ran on
+the thirteenth pass's final database with the parasitics of section 13.
+
+First run (flow of f730847, twelve threads). Before the repair it read
+setup -136.48 ps at SS, hold -54.89 ps at FF and 521 slew pins, as sign-off
+did. The repair ended at setup +0.46 ps and hold +0.20 ps (SS) and +0.03 ps
+(FF) in its own estimate, with 140 slew pins left: 1,780 cells added (1,726
+BUFx2 hold buffers, 45 BUFx16f), 177 resized, 3,833 nets touched. The
+global route of those nets took 65 s with 120 edges over. The detailed
+router stopped twice on a pin without access (DRT-1231: a scan enable pin
+of ``g_stage[3]`` beside new cells, then a scan input of ``u_stage0``); the
+stage took those nets' wires off and routed again. Its third route's first
+pass ended at 39,348 markers and its second at 9,854, and the third pass
+stood at 9,342 when the run was stopped (23 min a pass, 29.8 GB peak).
+
+Second run, for diagnosis (flow of de9f131 less its commit message, eight
+threads, two passes): the repair gave the same result (setup +0.10 ps, hold
++0.20 and +0.03 ps; 1,717 cells added). This run also rerouted every net
+with a wire on M1 or M2, or a via to them, over a new, moved or resized
+cell: 3,145 nets more (6,850 touched, 5,133 wires taken off, 2 clock rule
+nets there kept). Its first pass ended at 64,832 markers and its second at
+4,007 (3,586 of them naming a rerouted net): end-of-line keep-outs and
+spacing on M2 to M5, cut spacing on V3 and V5, and shorts on M2 to M5,
+spread over the band at y 40 to 100 um. The extraction after it read hold
+-23.2 ps at FF and 441 slew pins on those unfinished routes.
+
+A third run with 24 route passes follows (section 16).
