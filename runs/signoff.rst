@@ -779,7 +779,7 @@ stage took those nets' wires off and routed again. Its third route's first
 pass ended at 39,348 markers and its second at 9,854, and the third pass
 stood at 9,342 when the run was stopped (23 min a pass, 29.8 GB peak).
 
-Second run, for diagnosis (flow of de9f131 less its commit message, eight
+Second run, for diagnosis (ECO of de9f131, eight
 threads, two passes): the repair gave the same result (setup +0.10 ps, hold
 +0.20 and +0.03 ps; 1,717 cells added). This run also rerouted every net
 with a wire on M1 or M2, or a via to them, over a new, moved or resized
