@@ -97,3 +97,10 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-28 09:09,ite,s13 detailed route (one BUFx8 for each lock table clock gate; capped at 24 passes),s11's placement; flow of 2fe29e5,detailed route,,,,,1,750.816 x 213.570,,fourteen threads; 43603 / 12966 / 11299 / 1438 / 611 / 300 after passes 0 to 5; 76 after 10; 39 after 15; 7 after 18; 1 after 21 to 23; 3 h 33 min (s11 5 h 10 min); one M2 short between two memory chain nets at (494.707; 79.254)
 2026-12-28 09:53,ite,s13 partial sign-off (routed; before ECO),flow of 2fe29e5,sign-off (partial),-136.5,-39570,-54.9,,1,750.816 x 213.570,8966.8,lock placement grid parasitics corners pass; routing and lvs fail on the one M2 short; hold -25.3 SS / -31.5 TT / -54.9 FF (1040 endpoints); output hold -3.7 ps FF; slew 510 pins SS; 32.5 min at -j3
 2026-12-28 14:55,ite,s13 global route database timed with the measured wire model,s13 5_1_grt.odb; model of d6b361b,global route (estimate),-78.6,-866.3,-26.4,,,750.816 x 213.570,,the platform's model gave +0.56 ps / -9.7 ps / 83 slew pins on the same database; the model gave 292 slew pins
+2026-12-28 11:12,ite,ECO on s13 (first run),s13 6_final.odb; ECO of f730847,timing ECO,-136.5,-39649.9,-54.9,120,9342,750.816 x 213.570,,figures before the repair; repair to +0.46 / +0.03 ps in its estimate with 1780 cells; route passes 39348 / 9854 / 9342 (stopped in the third); twelve threads
+2026-12-28 16:21,ite,ECO on s13 (diagnosis; near nets rerouted),s13 6_final.odb; ECO of de9f131,timing ECO,0.10,0,0.03,,4007,750.816 x 213.570,,repair figures in its estimate; 6850 nets touched (3145 near nets); route 64832 / 4007 after two passes; extraction after it: hold -23.2 ps FF and 441 slew pins on the unfinished route
+2026-12-28 19:12,ite,ECO on s13 (24 passes),s13 6_final.odb; ECO of de9f131,timing ECO,0.10,0,0.03,,,750.816 x 213.570,,route 64832 / 4007; DRT-1231 in pass 2 on a shared walker scan input; the retry rerouted every guided net (68141 after its first pass); stopped at 19:12; nothing written
+2026-12-28 15:29,ite,s14 placement (measured wire model),flow of d6b361b,placement,,,,,,750.816 x 213.570,,detailed placement failed: improve_placement left 3 padding violations in the lock table (DPL-0033); ENABLE_DPO 0 for the top from c1697ff
+2026-12-28 16:08,ite,s14 clock tree with 20 ps hold margin,flow of c1697ff,clock tree,,,-48.7,,,750.816 x 213.570,,before repair setup -167.5 ps / hold -63.7 ps (s13: -121.7 / -66.1); setup repaired to its 50 ps margin; hold repair found 10943 endpoints and stopped at the buffer limit after 13850 buffers (RSZ-0060)
+2026-12-28 16:51,ite,s14 clock tree,flow of 851ca54,clock tree,50.11,,5.0,,,750.816 x 213.570,,11735 hold buffers (memory chain 5144; crypto arbiter 1752; by sink: gate inputs 6381; scan inputs 3007; D 2316); 10 min on twelve threads
+2026-12-28 18:37,ite,s14 global route and repair,flow of 851ca54,global route,25.8,0.0,0.70,0,,750.816 x 213.570,,no overflow (usage 20.08%); figures by the measured model on 5_1_grt.odb: hold +6.7 ps SS and +0.70 ps FF; 87 slew pins; 1 h 45 min on twelve threads (93 min in one repair_timing); detailed route not run

@@ -791,3 +791,31 @@ spread over the band at y 40 to 100 um. The extraction after it read hold
 -23.2 ps at FF and 441 slew pins on those unfinished routes.
 
 A third run with 24 route passes follows (section 16).
+
+16. Top, timing ECO on the thirteenth pass with 24 route passes
+===============================================================
+
+Third run (ECO of de9f131, eight threads, ECO_ROUTE_PASSES 24, six retries
+allowed), from 16:42: the repair and the near nets as in the second run
+(1,717 cells added, 6,850 nets touched). The route's first two passes ended
+at 64,832 and 4,007 markers, as in the second run. In its third pass the
+router stopped on a pin without access:
+
+::
+
+  [ERROR DRT-1231] Pin u_shared_walker/sum_value\[16\]$_DFFE_PP_/SI does not have access point
+
+The stage took that net's wires off and started the route again, and the
+router then routed every guided net afresh: its first pass ended at 68,141
+markers. The run was stopped at 19:12 in that route's second pass (50,464
+markers at 30%, 28.4 GB peak), so no database, extraction or sign-off of the
+ECO exists.
+
+What this shows: the pin access that the router computes at the start
+reports no pin without access (``#stdCellPinNoAp = 0``), yet a later pass
+finds one, each time on a pin of an untouched register beside the ECO's
+cells; and a retry throws away the passes already made. Not done: keeping
+the routed wires across a retry (the guides of the nets already routed
+cleared before it), and a placement of the hold buffers that keeps a free
+site beside every existing scan and enable pin rather than one beside each
+new cell.
