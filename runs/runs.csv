@@ -103,4 +103,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-28 15:29,ite,s14 placement (measured wire model),flow of d6b361b,placement,,,,,,750.816 x 213.570,,detailed placement failed: improve_placement left 3 padding violations in the lock table (DPL-0033); ENABLE_DPO 0 for the top from c1697ff
 2026-12-28 16:08,ite,s14 clock tree with 20 ps hold margin,flow of c1697ff,clock tree,,,-48.7,,,750.816 x 213.570,,before repair setup -167.5 ps / hold -63.7 ps (s13: -121.7 / -66.1); setup repaired to its 50 ps margin; hold repair found 10943 endpoints and stopped at the buffer limit after 13850 buffers (RSZ-0060)
 2026-12-28 16:51,ite,s14 clock tree,flow of 851ca54,clock tree,50.11,,5.0,,,750.816 x 213.570,,11735 hold buffers (memory chain 5144; crypto arbiter 1752; by sink: gate inputs 6381; scan inputs 3007; D 2316); 10 min on twelve threads
-2026-12-28 18:37,ite,s14 global route and repair,flow of 851ca54,global route,25.8,0.0,0.70,0,,750.816 x 213.570,,no overflow (usage 20.08%); figures by the measured model on 5_1_grt.odb: hold +6.7 ps SS and +0.70 ps FF; 87 slew pins; 1 h 45 min on twelve threads (93 min in one repair_timing); detailed route not run
+2026-12-28 18:37,ite,s14 global route and repair,flow of 851ca54,global route,25.8,0.0,0.70,0,,750.816 x 213.570,,no overflow (usage 20.08%); figures by the measured model on 5_1_grt.odb: hold +6.7 ps SS and +0.70 ps FF; 87 slew pins; 1 h 45 min on twelve threads (93 min in one repair_timing); detailed route started 19:19: 44662 markers after its first pass (s13 43603); not run to the end
