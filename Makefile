@@ -40,10 +40,10 @@ all: final
 # Each stamp holds the hash of its stage's inputs, and a stage reruns only
 # when that content changes (flow/unchanged). The partition is built first,
 # and the top on the partition's views.
-# The top's tree and routes run on twelve threads, everything else on four.
+# The top's tree and routes run on fourteen threads, everything else on four.
 # Each count is fixed, since a run repeats exactly only at the same count.
 ROUTE_THREADS_ite_slice = 4
-ROUTE_THREADS_ite       = 12
+ROUTE_THREADS_ite       = 14
 
 STAGE = flow/unchanged $@ $^ || $(MAKE) --no-print-directory $(1); flow/unchanged --record $@ $^
 

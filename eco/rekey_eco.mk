@@ -7,7 +7,7 @@
 # reads it, and the flow's final report and GDS steps then run there. The
 # revised RTL's own synthesis gives the netlist that the ECO is compared
 # with. The stage's detailed route takes up every routed net, as a full
-# route of the top does (over 20 GB at twelve threads), so it runs alone on
+# route of the top does (about 28 GB at twelve threads), so it runs alone on
 # the machine.
 REKEY_SOURCE  ?= build/rekey/src
 REKEY_BASE    ?= $(call RESULTS,ite)

@@ -141,7 +141,7 @@ check-scan:
 # sign-off and the scripts follow, and the hand-off views of both revisions
 # come last (flow/handoff.mk). Every step runs, and the target fails at the
 # end if one did. Thread counts are pinned: the top's tree and routes take
-# twelve, and each sign-off run takes SIGNOFF_JOBS tools at a time.
+# fourteen, and each sign-off run takes SIGNOFF_JOBS tools at a time.
 SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff signoff-ite_slice signoff-ite signoff-ite_eco
