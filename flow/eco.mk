@@ -14,10 +14,13 @@
 # buffers, clones or pin swaps, and no incremental global route, so that a
 # cell swapped for its twin of another threshold voltage keeps its wires. Any
 # detailed route on the routed slice stopped on SRAM input pins without access
-# (DRT-1231), each time on others, in four ECO runs.
+# (DRT-1231), each time on others, in four ECO runs. Setup is repaired to the
+# slice's own 15 ps margin, which covered the 6.3 ps by which the ECO's
+# estimate read above the sign-off's in the signed-off run. Margins are in
+# the libraries' unit (ps).
 ECO_THREADS_ite_slice      ?= 4
 ECO_HOLD_MARGIN_ite_slice  ?= 0
-ECO_SETUP_MARGIN_ite_slice ?= 0
+ECO_SETUP_MARGIN_ite_slice ?= 15
 ECO_SIZE_ONLY_ite_slice    ?= 1
 ECO_SETUP_ARGS_ite_slice   ?= -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 ECO_HOLD_ARGS_ite_slice    ?=
@@ -32,8 +35,8 @@ ECO_ROUTE_PASSES_ite_slice ?= 64
 # sign-off extracts them. Hold takes twenty fixes per endpoint and pass, as
 # in the flow's own repair (flow/ite/repair.tcl).
 ECO_THREADS_ite            ?= 12
-ECO_HOLD_MARGIN_ite        ?= 0.010
-ECO_SETUP_MARGIN_ite       ?= 0.010
+ECO_HOLD_MARGIN_ite        ?= 10
+ECO_SETUP_MARGIN_ite       ?= 10
 ECO_SIZE_ONLY_ite          ?= 0
 ECO_SETUP_ARGS_ite         ?=
 ECO_HOLD_ARGS_ite          ?= -max_repairs_per_pass 20
