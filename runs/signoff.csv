@@ -26,8 +26,8 @@ ite_slice,exceptions,4
 ite_slice,hold_slack_ns,0.001461
 ite_slice,max_delays_ns,1.176
 ite_slice,period_ns,1.176
-ite_slice,power_mw,50.3828
-ite_slice,setup_slack_ns,0.000859
+ite_slice,power_mw,50.3832
+ite_slice,setup_slack_ns,0.014931
 ite_slice,synth_cells,29275
 ite_slice,timed_endpoints,29428
 ite_slice,wire_length_um,359334
