@@ -104,3 +104,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-28 16:08,ite,s14 clock tree with 20 ps hold margin,flow of c1697ff,clock tree,,,-48.7,,,750.816 x 213.570,,before repair setup -167.5 ps / hold -63.7 ps (s13: -121.7 / -66.1); setup repaired to its 50 ps margin; hold repair found 10943 endpoints and stopped at the buffer limit after 13850 buffers (RSZ-0060)
 2026-12-28 16:51,ite,s14 clock tree,flow of 851ca54,clock tree,50.11,,5.0,,,750.816 x 213.570,,11735 hold buffers (memory chain 5144; crypto arbiter 1752; by sink: gate inputs 6381; scan inputs 3007; D 2316); 10 min on twelve threads
 2026-12-28 18:37,ite,s14 global route and repair,flow of 851ca54,global route,25.8,0.0,0.70,0,,750.816 x 213.570,,no overflow (usage 20.08%); figures by the measured model on 5_1_grt.odb: hold +6.7 ps SS and +0.70 ps FF; 87 slew pins; 1 h 45 min on twelve threads (93 min in one repair_timing); detailed route started 19:19: 44662 markers after its first pass (s13 43603); not run to the end
+2026-12-28 23:55,ite_slice,rebuild from a clean build folder (make final-ite_slice views),flow of 5d866b8 (synthesis and placement at 8995d61 with the same scripts),detailed route,21.20,0.0,1.46,0,0,176.040 x 117.450,,new machine; 29275 cells; 13938 / 2369 / 1576 / 55 markers after passes 0 to 3 and 0 at the end as in the signed-off run; ECO before -17.25 ps and after +21.20 ps in its estimate with the same 8 swaps; 1 h 31 min for the final stage on four threads (route 1 h 13 min)
+2026-12-29 00:44,ite_slice,sign-off run of the rebuild (--record),flow of 5d866b8,sign-off,14.93,,1.46,,0,176.040 x 117.450,5451.2,SIGNOFF PASS with 29 checks passed; the same figures as the signed-off third pass; an earlier rebuild with the ECO's 0 ps setup margin (flow of 8995d61) had passed slack at +0.86 ps
+2026-12-29 00:04,ite,fifteenth pass clock tree (placement by make; tree by the flow's do-cts),flow of 1c8c8d6 (placement at 2a2d583 with the same scripts),clock tree,50.31,0.0,5.0,,,750.816 x 213.570,,placement on the slice views before the ECO fix (the same outline and pins); band SS 517.0 / 540.4 / 572.3 ps and FF 303.8 / 315.5 / 345.5 ps (min / median / max) against targets 532.9 and 317.9; 12809 hold buffers (s14 11735); 7 min 19 s on fourteen threads

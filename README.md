@@ -18,7 +18,10 @@ The RTL is frozen at commit bb36d06. The partition `ite_slice` is signed
 off: its third pass, with a timing ECO at the end of its final stage that
 swapped eight cells for their SLVT twins in the routed database, passed
 `signoff run --record` with every check (SIGNOFF PASS, 28 checks passed,
-setup +14.9 ps at SS, hold +1.5 ps at FF).
+setup +14.9 ps at SS, hold +1.5 ps at FF). Rebuilt by `make` from a clean
+checkout into an empty build folder (flow of 1c8c8d6), it gave the same
+database figures and passed again with 29 checks (Sign-off runs, section
+17).
 
 The top is not signed off. Its fourth pass, taken to GDS with 566 route
 violations in the lock table's corner, failed 11 checks at sign-off
@@ -116,7 +119,7 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it) | `signoff run --record` of the third pass with the ECO (flow of b63cd62), Sign-off runs, section 7 | met |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it), the same after a rebuild from clean | `signoff run --record` of the third pass with the ECO (flow of b63cd62), Sign-off runs, section 7; rebuild of 1c8c8d6, section 17 | met |
 | Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass at sign-off -99.3 ps; thirteenth pass as routed -136.5 ps at SS (909 endpoints, the memory chain's enable fanout), which the flow's estimate read +0.56 ps on the same database; with the wire model measured on that route (d6b361b) the estimate reads -78.6 ps there; the ECO's repair reached +0.46 ps in its own estimate, its route not finished. Fourteenth pass (measured model, 50 ps setup margin): +25.8 ps after its global route by that model, not yet routed | `signoff run --record` of the fourth pass (flow of 0f5bd3b), Sign-off runs, section 8; partial `signoff run` of the thirteenth pass (flow of 2fe29e5), Sign-off runs, sections 13 to 16; flow run of 851ca54, Routing of both levels, section 20 | open |
 | Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fourth pass -87.7 ps at sign-off, flat -46.6 ps; thirteenth pass as routed -54.9 ps at FF (1,040 endpoints, memory chain scan inputs behind two long clock nets), -25.3 ps SS, -31.5 ps TT, output hold -3.7 ps at FF | Sign-off runs, sections 7, 8 and 13 | slice met, top open |
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean. Trial clk4 on the ninth pass's placement, hierarchy from placement with M5 clock wires: 577.6/88.0 ps SS, 383.2/60.7 FF, 451.8/69.3 TT; with the check's own wire estimate 637.3/114.3 SS | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8); trial of 9503f43 (section 9) | slice met; top open |
@@ -138,7 +141,7 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains; 20 of 20 through the top's final netlist and four slices; a copy with a stage bypassed fails | tests/scan/self_test.sh on the slice's second pass and the top's fourth | met |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed; top fourth pass: SIGNOFF FAIL, 19 checks passed, 11 failed (on the pending list) | `signoff run --record` of the slice's third pass with its ECO (flow of b63cd62) and of the top's fourth pass (flow of 0f5bd3b) | slice met, top open |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed, and 29 on the rebuild from clean; top fourth pass: SIGNOFF FAIL, 19 checks passed, 11 failed (on the pending list) | `signoff run --record` of the slice's third pass with its ECO (flow of b63cd62), of its rebuild (1c8c8d6) and of the top's fourth pass (flow of 0f5bd3b) | slice met, top open |
 
 ## Test command
 
