@@ -107,3 +107,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-28 23:55,ite_slice,rebuild from a clean build folder (make final-ite_slice views),flow of 5d866b8 (synthesis and placement at 8995d61 with the same scripts),detailed route,21.20,0.0,1.46,0,0,176.040 x 117.450,,new machine; 29275 cells; 13938 / 2369 / 1576 / 55 markers after passes 0 to 3 and 0 at the end as in the signed-off run; ECO before -17.25 ps and after +21.20 ps in its estimate with the same 8 swaps; 1 h 31 min for the final stage on four threads (route 1 h 13 min)
 2026-12-29 00:44,ite_slice,sign-off run of the rebuild (--record),flow of 5d866b8,sign-off,14.93,,1.46,,0,176.040 x 117.450,5451.2,SIGNOFF PASS with 29 checks passed; the same figures as the signed-off third pass; an earlier rebuild with the ECO's 0 ps setup margin (flow of 8995d61) had passed slack at +0.86 ps
 2026-12-29 00:04,ite,fifteenth pass clock tree (placement by make; tree by the flow's do-cts),flow of 1c8c8d6 (placement at 2a2d583 with the same scripts),clock tree,50.31,0.0,5.0,,,750.816 x 213.570,,placement on the slice views before the ECO fix (the same outline and pins); band SS 517.0 / 540.4 / 572.3 ps and FF 303.8 / 315.5 / 345.5 ps (min / median / max) against targets 532.9 and 317.9; 12809 hold buffers (s14 11735); 7 min 19 s on fourteen threads
+2026-12-29 01:28,ite,fifteenth pass global route and repair,flow of 1c8c8d6,global route,51.7,0.0,5.0,0,,750.816 x 213.570,,no overflow (usage 20.05%); repair found 206 setup endpoints (355 iterations) and 3994 hold endpoints at -52.2 ps / TNS -58.1 ns on global route parasitics (+5 ps after the tree); 81962 to 89511 instances; 1 h 24 min (4672 s in the first repair_timing); detailed route not started
