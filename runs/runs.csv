@@ -108,3 +108,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-29 00:44,ite_slice,sign-off run of the rebuild (--record),flow of 5d866b8,sign-off,14.93,,1.46,,0,176.040 x 117.450,5451.2,SIGNOFF PASS with 29 checks passed; the same figures as the signed-off third pass; an earlier rebuild with the ECO's 0 ps setup margin (flow of 8995d61) had passed slack at +0.86 ps
 2026-12-29 00:04,ite,fifteenth pass clock tree (placement by make; tree by the flow's do-cts),flow of 1c8c8d6 (placement at 2a2d583 with the same scripts),clock tree,50.31,0.0,5.0,,,750.816 x 213.570,,placement on the slice views before the ECO fix (the same outline and pins); band SS 517.0 / 540.4 / 572.3 ps and FF 303.8 / 315.5 / 345.5 ps (min / median / max) against targets 532.9 and 317.9; 12809 hold buffers (s14 11735); 7 min 19 s on fourteen threads
 2026-12-29 01:28,ite,fifteenth pass global route and repair,flow of 1c8c8d6,global route,51.7,0.0,5.0,0,,750.816 x 213.570,,no overflow (usage 20.05%); repair found 206 setup endpoints (355 iterations) and 3994 hold endpoints at -52.2 ps / TNS -58.1 ns on global route parasitics (+5 ps after the tree); 81962 to 89511 instances; 1 h 24 min (4672 s in the first repair_timing); detailed route not started
+2026-12-29 02:52,ite,s15c: the fifteenth pass after three detailed route passes (partial sign-off),s15's global route database; flow of 1c8c8d6,sign-off (partial),-54.3,-1488,-30.8,,12862,750.816 x 213.570,,45577 / 13478 / 12862 markers after passes 0 to 2 (1 h 2 min on fourteen threads); supply via fix refused 1533 stacks so fill ran without it; setup 122 endpoints; hold 45 endpoints at FF; slew pins 524 SS / 344 TT / 415 FF; scan_in[17] without port buffer; parasitics slack electrical only

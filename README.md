@@ -120,11 +120,11 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it), the same after a rebuild from clean | `signoff run --record` of the third pass with the ECO (flow of b63cd62), Sign-off runs, section 7; rebuild of 1c8c8d6, section 17 | met |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass at sign-off -99.3 ps; thirteenth pass as routed -136.5 ps at SS (909 endpoints, the memory chain's enable fanout), which the flow's estimate read +0.56 ps on the same database; with the wire model measured on that route (d6b361b) the estimate reads -78.6 ps there; the ECO's repair reached +0.46 ps in its own estimate, its route not finished. Fourteenth pass (measured model, 50 ps setup margin): +25.8 ps after its global route by that model, not yet routed; fifteenth pass, the same flow from clean: +51.7 ps setup and +5.0 ps hold in the flow's own repair after its global route, with 7,549 more hold buffers there, not yet routed | `signoff run --record` of the fourth pass (flow of 0f5bd3b), Sign-off runs, section 8; partial `signoff run` of the thirteenth pass (flow of 2fe29e5), Sign-off runs, sections 13 to 16; flow runs of 851ca54 and 1c8c8d6, Routing of both levels, sections 20 and 21 | open |
-| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fourth pass -87.7 ps at sign-off, flat -46.6 ps; thirteenth pass as routed -54.9 ps at FF (1,040 endpoints, memory chain scan inputs behind two long clock nets), -25.3 ps SS, -31.5 ps TT, output hold -3.7 ps at FF | Sign-off runs, sections 7, 8 and 13 | slice met, top open |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass at sign-off -99.3 ps; thirteenth pass as routed -136.5 ps at SS (909 endpoints, the memory chain's enable fanout), which the flow's estimate read +0.56 ps on the same database; with the wire model measured on that route (d6b361b) the estimate reads -78.6 ps there; the ECO's repair reached +0.46 ps in its own estimate, its route not finished. Fourteenth pass (measured model, 50 ps setup margin): +25.8 ps after its global route by that model, not yet routed; fifteenth pass, the same flow from clean: +51.7 ps setup and +5.0 ps hold in the flow's own repair after its global route, with 7,549 more hold buffers there; after three detailed route passes only (12,862 markers) -54.3 ps on 122 endpoints at sign-off's extraction | `signoff run --record` of the fourth pass (flow of 0f5bd3b), Sign-off runs, section 8; partial `signoff run` of the thirteenth pass (flow of 2fe29e5), Sign-off runs, sections 13 to 16; flow runs of 851ca54 and 1c8c8d6, Routing of both levels, sections 20 and 21; partial `signoff run` of s15c, Sign-off runs, section 18 | open |
+| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fourth pass -87.7 ps at sign-off, flat -46.6 ps; thirteenth pass as routed -54.9 ps at FF (1,040 endpoints, memory chain scan inputs behind two long clock nets), -25.3 ps SS, -31.5 ps TT, output hold -3.7 ps at FF; fifteenth pass after three route passes -30.8 ps at FF on 45 endpoints | Sign-off runs, sections 7, 8, 13 and 18 | slice met, top open |
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean. Trial clk4 on the ninth pass's placement, hierarchy from placement with M5 clock wires: 577.6/88.0 ps SS, 383.2/60.7 FF, 451.8/69.3 TT; with the check's own wire estimate 637.3/114.3 SS | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8); trial of 9503f43 (section 9) | slice met; top open |
 | Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fourth pass 228 ps on 28 pins, from one register 86 um from its leaf (mended in the flow) | `signoff run` of the slice's third pass and the top's fourth | slice met; top open |
-| Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass 347 pins over; thirteenth pass as routed 510 pins over at SS (worst 0.546 ns in the shared walker), 155 TT, 157 FF; capacitance passes | `signoff run` of both levels; partial run of the thirteenth pass, Sign-off runs, section 13 | slice met; top open |
+| Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass 347 pins over; thirteenth pass as routed 510 pins over at SS (worst 0.546 ns in the shared walker), 155 TT, 157 FF; fifteenth pass after three route passes 524 / 344 / 415 pins, and scan_in[17] without a port buffer; capacitance passes | `signoff run` of both levels; partial run of the thirteenth pass, Sign-off runs, section 13 | slice met; top open |
 | Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
 | Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes in the lock table's corner; eleventh pass 7 after 24 passes; thirteenth pass 300 after five passes and 1 after 24 (an M2 short between two memory chain nets), which routing and lvs at sign-off find alone | flow runs of 0f5bd3b, c1ab245 and 2fe29e5; Routing of both levels, sections 16 to 18; Sign-off runs, section 13 | slice met; top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
