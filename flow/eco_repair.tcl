@@ -201,8 +201,73 @@ proc eco_start_incremental {} {
     set ::incremental 1
   }
 }
+# An input port whose net reaches a cell other than a buffer gets a port
+# buffer of its own, which takes over all of the net's loads. The routed
+# fifteenth pass of the top placed scan_in[17] before the stitch made port
+# buffers, so the port drove a register's SI straight. Clock ports are left
+# to the tree, and ports held by case analysis do not switch.
+proc eco_port_buffers {} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "eco_repair: no master BUFx4_ASAP7_75t_L for port buffers"
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set core  [$::block getCoreArea]
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports ||
+        [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    # A port held by case analysis (scan_en, scan_mode) does not switch.
+    set pin [sta::get_port_pin [get_ports [$bterm getName]]]
+    if {[sta::pin_case_logic_value $pin] in {0 1}} {
+      continue
+    }
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set name [[[$iterm getInst] getMaster] getName]
+        if {![string match BUFx* $name] && ![string match HB*x* $name]} {
+          set bare 1
+        }
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set stem   [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $::block $master "${stem}_eco_port_buffer"]
+    set output [odb::dbNet_create $::block "${stem}_eco_buffered"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: port [$bterm getName] buffered by [$buffer getName] ([llength $loads] loads)"
+    incr count
+  }
+  puts "ECO: $count input ports given a port buffer"
+  return $count
+}
+
 if {!$size_only} {
   eco_start_incremental
+  eco_port_buffers
   log_cmd repair_design -verbose
 }
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose

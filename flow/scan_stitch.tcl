@@ -92,14 +92,24 @@ proc scan_reconnect {pin net} {
   $pin connect $net
 }
 
-# The net that a port reaches, through its port buffer if it feeds only one
+# The net that a port reaches, through its port buffer if it feeds only one.
+# The global placement buffers only ports with a load, and the top's own
+# chains' scan_in ports have none before the stitch, so such a port gets its
+# buffer here: without it the port drove its first register's SI straight.
 proc scan_port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
     error "scan_stitch: no port $name"
   }
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [string map {[ _ ] {}} $name]]
+    $bterm connect $net
+  }
   set loads [scan_loads $net]
+  if {[llength $loads] == 0} {
+    return [scan_input_buffer $bterm $net]
+  }
   if {[llength $loads] == 1 && [scan_is_buffer [scan_master [lindex $loads 0]]]} {
     set buffered [scan_output_net [[lindex $loads 0] getInst]]
     if {$buffered ne "NULL"} {
@@ -307,6 +317,29 @@ proc scan_port_buffer {bterm net index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "Scan: scan_out\[$index\] buffered by [$buffer getName]"
+}
+
+# A port buffer for an input port without a load, placed at the port
+proc scan_input_buffer {bterm net} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no master BUFx4_ASAP7_75t_L for the [$bterm getName] buffer"
+  }
+  set stem   [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "${stem}_port_buffer"]
+  set output [odb::dbNet_create $block "${stem}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  set core [$block getCoreArea]
+  set box  [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Scan: [$bterm getName] buffered by [$buffer getName]"
+  return $output
 }
 
 # Centre of a cell or pin, with x and y swapped where the chains run from
