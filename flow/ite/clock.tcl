@@ -82,6 +82,7 @@ clock_gate_buffers u_lock_table/* 16 BUFx8_ASAP7_75t_SL
 # After the tree: the trunk, the slices matched to each other, then the
 # band's registers brought to the slices' registers at SS and FF
 proc clock_tree_level_after {} {
+  clock_long_wires 100.0
   clock_tree_build_trunk BUFx16f_ASAP7_75t_SL
   clock_input_buffer clk_core
   scan_enable_repair
@@ -92,6 +93,27 @@ proc clock_tree_level_after {} {
   clock_tree_align {*}$target {*}$step BUFx8_ASAP7_75t_SL
   clock_balance_registers
   clock_tree_report_band {*}$target
+}
+
+# The tree builder's own repair split only two clock wires (RSZ-0047), and
+# the fifteenth pass kept 19 clock nets over 100 um of half perimeter, up to
+# 260 um on the trees of the memory chain's first stage, whose two clock
+# gates drive 302 registers each along the band. One such net read 50.2 ps
+# of wire delay at FF on the tree's estimate and 93.0 ps on its global
+# route, which put the stage's capture clock 80 ps later there, and the
+# global route's hold repair met 3,994 endpoints at -52.2 ps that the
+# tree's repair had closed. On the same placement, clock wires split at
+# 100 um (16 buffers) moved the global route's reading of the tree from
+# -58.9 to -46.1 ps hold (TNS -37.9 to -27.8 ns) and from -41.9 to -11.1 ps
+# setup, with the band's registers at 519.7 to 576.6 ps at SS (517.0 to
+# 572.3 before); split at 60 um (57 buffers) the band's latest register
+# came to 592.4 ps, with 21 outside the balance's window (Routing of both
+# levels, section 22).
+proc clock_long_wires {length} {
+  set before [llength [get_cells -hierarchical *]]
+  repair_clock_nets -max_wire_length $length
+  puts [format "clock_long_wires: clock wires split at %.0f um, %d buffers" \
+    $length [expr {[llength [get_cells -hierarchical *]] - $before}]]
 }
 
 # The clock port's net ran 44 fF, 30 of them wire, to the trunk's first
