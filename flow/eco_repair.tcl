@@ -265,9 +265,24 @@ proc eco_port_buffers {} {
   return $count
 }
 
+# A cell made outside the resizer leaves its parasitics estimate
+# inconsistent (EST-0104 in repair_design on the fifteenth pass), so the
+# estimate and the extracted parasitics are read again after a port buffer.
 if {!$size_only} {
+  if {[eco_port_buffers] > 0} {
+    if {$estimate eq "global_routing"} {
+      log_cmd global_route {*}$global_args
+      log_cmd estimate_parasitics -global_routing
+    } else {
+      log_cmd estimate_parasitics -placement
+    }
+    if {[dict size $spefs] > 0} {
+      eco_read_spef $spefs
+    }
+    eco_constraints
+    eco_timing buffered
+  }
   eco_start_incremental
-  eco_port_buffers
   log_cmd repair_design -verbose
 }
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
