@@ -52,14 +52,23 @@ R8    The south band runs out of horizontal tracks         high      90 um band,
                                                                                                                                                             spread at placement, left
                                                                                                                                                             1,353 after six passes
                                                                                                                                                             where it moved (section 9);
-                                                                                                                                                            open
-R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps, 3%  static IR of the first routed     fail: the fourth pass at
-      share                                                          split as 0.5% and 2.5%                               top                               sign-off, VSS 3.66% and VDD
-                                                                                                                                                            3.32% against 2.5%, both
+                                                                                                                                                            the fifteenth pass (lock
+                                                                                                                                                            table in gates of at most
+                                                                                                                                                            three inputs, held in a
+                                                                                                                                                            region) routed to 743 after
+                                                                                                                                                            six passes and 2 M2 shorts
+                                                                                                                                                            after 24 (section 23); open
+R9    IR with one source point per bump exceeds the top's  medium    Pads of 16 um with feed points on the M9 straps, 3%  static IR of the first routed     the fourth pass at
+      share                                                          split as 0.5% and 2.5%                               top                               sign-off, VSS 3.66% and
+                                                                                                                                                            VDD 3.32% against 2.5%,
                                                                                                                                                             worst at the two tag SRAMs
                                                                                                                                                             (Sign-off runs, section 8);
-                                                                                                                                                            the changed grid is not yet
-                                                                                                                                                            measured (K6)
+                                                                                                                                                            with the changed grid (K6,
+                                                                                                                                                            5652ae8) sign-off's ir
+                                                                                                                                                            passes at 2.30% on the
+                                                                                                                                                            routed fifteenth pass
+                                                                                                                                                            (Sign-off runs, section 19)
+
 R10   The top's units exceed its 17,000-cell estimate      medium    32-bit digit in the top's MAC, one response          synthesis cell count of the       open: 43,766 logic cells by
                                                                      register, port and hold buffers counted apart        frozen RTL (bb36d06)              the flow's count, 43,756 by
                                                                                                                                                             the fourth pass's sign-off

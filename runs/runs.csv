@@ -109,3 +109,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-29 00:04,ite,fifteenth pass clock tree (placement by make; tree by the flow's do-cts),flow of 1c8c8d6 (placement at 2a2d583 with the same scripts),clock tree,50.31,0.0,5.0,,,750.816 x 213.570,,placement on the slice views before the ECO fix (the same outline and pins); band SS 517.0 / 540.4 / 572.3 ps and FF 303.8 / 315.5 / 345.5 ps (min / median / max) against targets 532.9 and 317.9; 12809 hold buffers (s14 11735); 7 min 19 s on fourteen threads
 2026-12-29 01:28,ite,fifteenth pass global route and repair,flow of 1c8c8d6,global route,51.7,0.0,5.0,0,,750.816 x 213.570,,no overflow (usage 20.05%); repair found 206 setup endpoints (355 iterations) and 3994 hold endpoints at -52.2 ps / TNS -58.1 ns on global route parasitics (+5 ps after the tree); 81962 to 89511 instances; 1 h 24 min (4672 s in the first repair_timing); detailed route not started
 2026-12-29 02:52,ite,s15c: the fifteenth pass after three detailed route passes (partial sign-off),s15's global route database; flow of 1c8c8d6,sign-off (partial),-54.3,-1488,-30.8,,12862,750.816 x 213.570,,45577 / 13478 / 12862 markers after passes 0 to 2 (1 h 2 min on fourteen threads); supply via fix refused 1533 stacks so fill ran without it; setup 122 endpoints; hold 45 endpoints at FF; slew pins 524 SS / 344 TT / 415 FF; scan_in[17] without port buffer; parasitics slack electrical only
+2026-12-29 04:40,ite,clock long-wire split trials on s15's placement (variants clkrep and clkrep2),flow of 1c8c8d6 with repair_clock_nets -max_wire_length 60 and 100 um in flow/ite/clock.tcl,clock tree and a timing-only global route,50.12 / 50.55,,5.0,,,750.816 x 213.570,,one thread each; global route reading of the tree: hold -41.54 / -46.14 ps (TNS -38.8 / -27.8 ns) and setup -28.18 / -11.08 ps against s15's -58.85 ps (TNS -37.9 ns) and -41.85 ps; band at SS 508.8 to 592.4 (60 um; 21 registers outside the window) and 519.7 to 576.6 ps (100 um) against 517.0 to 572.3; 100 um taken in 95cf025
+2026-12-29 06:21,ite,fifteenth pass detailed route (base),flow of 1c8c8d6,detailed route,,,,,2,750.816 x 213.570,,24 passes on fourteen threads in 2 h 54 min (28.4 GB); 45577 / 13478 / 12862 / 2038 / 1095 / 743 markers after passes 0 to 5 and 2 at the end: two M2 shorts in the lock table's corner at (494.8; 58.7) um; supply via fix removed none
+2026-12-29 07:37,ite,s15f: the fifteenth pass as routed before its ECO (partial sign-off without the bench checks),base's final database; flow of 1c8c8d6,sign-off (partial),-70.2,-2437,-32.3,,2,750.816 x 213.570,9533.1,drc (3902 s) and 24 other checks (2442 s) side by side; pass: lock size structure placement grid equiv crossings parasitics corners power sdc constrained exceptions levels; ir 2.30% rtl macros drc pass every item but their pending rows; open: routing and lvs (2 shorts) slack (143 setup and 53 hold endpoints) clocks (slew 169.1 ps at TT on 24 pins of u_stage0) electrical (508 / 320 / 415 slew pins and scan_in[17]); goals error (bench not run); not recorded

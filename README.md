@@ -10,7 +10,7 @@ walker. The top level `ite` holds the shared node cache (four 64x256 and two
 updates to shared nodes, the memory and crypto arbitration, and the register
 port.
 
-![Routed top level, thirteenth pass before its timing ECO: the four slices above the band and the node cache SRAMs in it, with the worst setup path of the flow's final report (red) and its launch (cyan) and capture (green) clocks; its one route marker lies in the lock table's corner at x 494.7 um and is too small to show](runs/pictures/ite_thirteenth_pass.png)
+![Routed top level, fifteenth pass before its timing ECO: the four slices above the band and the node cache SRAMs in it, with the worst setup path of the flow's final report (red) and its launch (cyan) and capture (green) clocks; its two route markers lie in the lock table's corner at x 494.8 um and are too small to show](runs/pictures/ite_fifteenth_pass.png)
 
 ## Status
 
@@ -23,11 +23,25 @@ checkout into an empty build folder (flow of 1c8c8d6), it gave the same
 database figures and passed again with 29 checks (Sign-off runs, section
 17).
 
-The top is not signed off. Its fourth pass, taken to GDS with 566 route
-violations in the lock table's corner, failed 11 checks at sign-off
-(Sign-off runs, section 8, and the sign-off's pending list). The passes
-since then change the flow at each cause, and none has yet been routed to
-the end:
+The top is not signed off. Its fifteenth pass (flow of 1c8c8d6) is the
+first routed to the end on the committed flow: 24 detailed route passes in
+2 h 54 min on fourteen threads left two M2 shorts in the lock table's
+corner (Routing of both levels, section 23). Before its timing ECO it was
+signed off without the bench checks (variant s15f, Sign-off runs, section
+19): drc, ir (2.30%), rtl, macros, grid, power, sdc, constrained,
+exceptions and the rest pass, and it misses on the two shorts (routing,
+lvs), setup -70.2 ps at SS on 143 endpoints and hold -32.3 ps at FF on 53
+(slack), 508 slew pins at SS and one unbuffered port, scan_in[17]
+(electrical), and 24 clock pins of the memory chain's first stage at up to
+169.1 ps of slew at TT (clocks). Its ECO read the same figures and repaired
+them in its own estimate (setup +10.5 ps, hold +10.0 ps, 269 slew pins
+left, 1,667 cells added); its route of the touched nets did not end before
+this work landed. The flow now buffers the top's own scan_in ports at the
+stitch (bf18140) and splits clock wires over 100 um in the top's tree
+(95cf025), neither yet through a routed pass. Its fourth pass, taken to GDS
+with 566 route violations in the lock table's corner, had failed 11
+checks at sign-off (Sign-off runs, section 8). The passes between them
+changed the flow at each cause:
 
 - Lock table: mapped to gates of at most three inputs and the 2x2 AND-OR
   gates, whose pins the router reaches where the OA33, AND4, OR4 and OA211
@@ -120,19 +134,19 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +14.9 ps at SS after the timing ECO (-17.3 ps on 23 endpoints before it), the same after a rebuild from clean | `signoff run --record` of the third pass with the ECO (flow of b63cd62), Sign-off runs, section 7; rebuild of 1c8c8d6, section 17 | met |
-| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fourth pass at sign-off -99.3 ps; thirteenth pass as routed -136.5 ps at SS (909 endpoints, the memory chain's enable fanout), which the flow's estimate read +0.56 ps on the same database; with the wire model measured on that route (d6b361b) the estimate reads -78.6 ps there; the ECO's repair reached +0.46 ps in its own estimate, its route not finished. Fourteenth pass (measured model, 50 ps setup margin): +25.8 ps after its global route by that model, not yet routed; fifteenth pass, the same flow from clean: +51.7 ps setup and +5.0 ps hold in the flow's own repair after its global route, with 7,549 more hold buffers there; after three detailed route passes only (12,862 markers) -54.3 ps on 122 endpoints at sign-off's extraction | `signoff run --record` of the fourth pass (flow of 0f5bd3b), Sign-off runs, section 8; partial `signoff run` of the thirteenth pass (flow of 2fe29e5), Sign-off runs, sections 13 to 16; flow runs of 851ca54 and 1c8c8d6, Routing of both levels, sections 20 and 21; partial `signoff run` of s15c, Sign-off runs, section 18 | open |
-| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fourth pass -87.7 ps at sign-off, flat -46.6 ps; thirteenth pass as routed -54.9 ps at FF (1,040 endpoints, memory chain scan inputs behind two long clock nets), -25.3 ps SS, -31.5 ps TT, output hold -3.7 ps at FF; fifteenth pass after three route passes -30.8 ps at FF on 45 endpoints | Sign-off runs, sections 7, 8, 13 and 18 | slice met, top open |
+| Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fifteenth pass as routed, before its ECO: -70.2 ps at SS on 143 endpoints (TNS -2.44 ns; slice 0's lock_req_node to the lock table's counters); its ECO repaired it to +10.5 ps in its own estimate, route not finished. Earlier: fourth pass -99.3 ps at sign-off; thirteenth pass as routed -136.5 ps on 909 endpoints | partial `signoff run` of s15f (flow of 1c8c8d6), Sign-off runs, section 19; fourth pass (flow of 0f5bd3b), section 8; thirteenth pass (2fe29e5), sections 13 to 16 | open |
+| Hold at FF | no negative slack | slice +1.5 ps at sign-off; top fifteenth pass as routed -32.3 ps at FF on 53 endpoints (mem_rsp_valid to the memory chain), -15.7 ps SS, -21.5 ps TT, repaired to +10.0 ps in the ECO's estimate, route not finished; fourth pass -87.7 ps, flat -46.6 ps | Sign-off runs, sections 7, 8 and 19 | slice met, top open |
 | Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice: insertion 340.8 ps, register skew 66.9 ps at SS (58.6 TT, 55.6 FF); top fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean. Trial clk4 on the ninth pass's placement, hierarchy from placement with M5 clock wires: 577.6/88.0 ps SS, 383.2/60.7 FF, 451.8/69.3 TT; with the check's own wire estimate 637.3/114.3 SS | scripts/check_clock_tree.tcl on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8); trial of 9503f43 (section 9) | slice met; top open |
-| Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fourth pass 228 ps on 28 pins, from one register 86 um from its leaf (mended in the flow) | `signoff run` of the slice's third pass and the top's fourth | slice met; top open |
-| Electrical | the kit's slew and capacitance limits | slice: worst slew 0.286 ns at SS (limit 0.32); top fourth pass 347 pins over; thirteenth pass as routed 510 pins over at SS (worst 0.546 ns in the shared walker), 155 TT, 157 FF; fifteenth pass after three route passes 524 / 344 / 415 pins, and scan_in[17] without a port buffer; capacitance passes | `signoff run` of both levels; partial run of the thirteenth pass, Sign-off runs, section 13 | slice met; top open |
+| Clock slew | the kit's 60 ps at TT | slice 48.2 ps, no pin over; top fifteenth pass 169.1 ps on 24 of 8,202 pins, all registers of the memory chain's first stage behind leaf nets of up to 183 um (split from 95cf025, not yet routed); fourth pass 228 ps on 28 pins | `signoff run` of the slice's third pass; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
+| Electrical | the kit's slew and capacitance limits, a buffer at each port | slice: worst slew 0.286 ns at SS (limit 0.32); top fifteenth pass as routed 508 / 320 / 415 pins over at SS / TT / FF (worst 0.483 ns in the shared walker) and scan_in[17] unbuffered; the ECO buffers that port and left 269 slew pins in its estimate; capacitance passes | `signoff run` of the slice; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
 | Global route | no overflow | slice 0; top eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
-| Detailed route | no violations | slice 0; top fourth pass 566 after twelve passes in the lock table's corner; eleventh pass 7 after 24 passes; thirteenth pass 300 after five passes and 1 after 24 (an M2 short between two memory chain nets), which routing and lvs at sign-off find alone | flow runs of 0f5bd3b, c1ab245 and 2fe29e5; Routing of both levels, sections 16 to 18; Sign-off runs, section 13 | slice met; top open |
+| Detailed route | no violations | slice 0; top fifteenth pass 743 after six passes and 2 after 24 (two M2 shorts in the lock table's corner), which routing and lvs at sign-off find alone; fourth pass 566 after twelve passes; thirteenth pass 1 after 24 | flow run of 1c8c8d6, Routing of both levels, section 23; Sign-off runs, section 19 | slice met; top open |
 | Port budgets, derates, crossings | the specification's | slice: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run` of the slice | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
 | Channels between slices | at most 12 um | 10.15 um | scripts/check_targets.tcl | met |
 | SLVT share | at most 32% of cells | slice 0.4%, top 0.8%, engine 0.5% (1,061 of 217,189 cells) in the routed layouts | scripts/check_targets.tcl on the slice's third pass and the top's fourth | met |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fourth pass 3.66% (VSS) and 3.32% (VDD); eleventh pass 6.29% (VDD, the band's top row, whose rail the M5 straps did not reach) and 3.04% (VSS, a tag SRAM); the grid of 5652ae8 rebuilt on the eleventh pass's layout 1.81% (VDD) and 2.29% (VSS), both at a tag SRAM | `signoff run` of both levels; ir alone on the eleventh pass and on its trial grid s11g, Sign-off runs, section 11 | slice met; top open until a pass is routed on that grid |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.366% (VDD) and 0.397% (VSS); top fifteenth pass (grid of 5652ae8) 2.30% at sign-off's ir; fourth pass 3.66% (VSS) and 3.32% (VDD) | `signoff run` of the slice; partial run of s15f, Sign-off runs, section 19 | met at both levels by sign-off's ir; the project's sum of slice and top drop not run on the fifteenth pass |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 153,833 logic cells by the flow's count (4 x 26,962 + 45,985), which takes each netlist's ten module instances as cells (153,783 without them), at a 32-bit digit, the top's lock table in gates of at most three inputs | synthesis of the flow of d8abcc5 on bb36d06 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
@@ -141,7 +155,7 @@ run on a routed layout (Re-key ECO on the routed top, sections 4, 7 and 8). The 
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of a62e696 | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04% | CI of a62e696 | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains; 20 of 20 through the top's final netlist and four slices; a copy with a stage bypassed fails | tests/scan/self_test.sh on the slice's second pass and the top's fourth | met |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed, and 29 on the rebuild from clean; top fourth pass: SIGNOFF FAIL, 19 checks passed, 11 failed (on the pending list) | `signoff run --record` of the slice's third pass with its ECO (flow of b63cd62), of its rebuild (1c8c8d6) and of the top's fourth pass (flow of 0f5bd3b) | slice met, top open |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks passed, and 29 on the rebuild from clean; top fifteenth pass before its ECO (partial, without bench, gatesim, faults and record): 14 checks pass, ir, rtl, macros and drc pass every item but their removed pending rows, routing, lvs, slack, clocks and electrical open | `signoff run --record` of the slice's third pass (flow of b63cd62) and its rebuild (1c8c8d6); partial run of s15f, Sign-off runs, section 19 | slice met, top open |
 
 ## Test command
 
