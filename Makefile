@@ -182,11 +182,17 @@ TOP_NETLIST  = $(call RESULTS,ite)/1_2_yosys.v
 
 .PHONY: ci ci-bench ci-flow ci-early check-place-fails check-floorplan
 ci:
-	$(MAKE) --no-print-directory -k -j2 ci-bench ci-flow ci-early
+	$(MAKE) --no-print-directory -k -j2 ci-bench xcheck ci-flow ci-early
 
 ci-bench:
 	signoff run signoff/ite_slice.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ite.toml --only lock,design,bench,coverage,mutants
+
+# Four-state check of the top from both resets at their minimum lengths,
+# written into build/xcheck
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run.sh
 
 ci-flow: place-ite_slice check-place-fails check-floorplan supply-via-fix-fails
 

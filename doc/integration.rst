@@ -268,27 +268,44 @@ passes are not in this figure.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. The block
 asserts each at once and releases it through a two-stage synchronizer in its
-own domain. The two may be applied in any order and may overlap. Their
-lengths and effects are given below (Interface Specification, section 8).
+own domain. The two may be applied in any order and may overlap, and at
+power-up ``rst_reg_n`` must fall before ``rst_core_n`` rises. Their lengths
+and effects are given below (Interface Specification, section 8).
 
 ================  =====================================  ==========================================================
 Reset             Minimum low time                       Effect
 ================  =====================================  ==========================================================
 ``rst_core_n``    4 ``clk_core`` cycles, clocks running  Clears every request in flight, the caches, the lock
-                                                         table, the root, the keys, CONTROL and, in the re-key
-                                                         revision, REKEY. A register access that waits completes
-                                                         after the reset, so a write just before it can take
-                                                         effect twice.
-``rst_reg_n``     4 ``clk_reg`` cycles, clocks running   Returns the register side of the handshake to idle.
+                                                         table, the root, the keys and their shadow registers,
+                                                         CONTROL and, in the re-key revision, REKEY. A register
+                                                         access that waits is taken after the reset, and one
+                                                         whose access cycle came before it is not taken again.
+``rst_reg_n``     4 ``clk_reg`` cycles, clocks running   Returns both sides of the register handshake to idle.
                                                          Every register keeps its value.
 ================  =====================================  ==========================================================
 
-Every ready and valid output of the host, memory and crypto channels is low
-from the second rising edge of ``clk_core`` after ``rst_core_n`` falls. The
-ready outputs stay low up to and including the third rising edge after it
-rises, and ``mem_rsp_ready`` and ``crypto_rsp_ready`` are high from the
-eighth. A core reset empties the tree, so every counter that the block held
-is lost with it.
+The constraints bound the path from the ``rst_core_n`` pin to the reset input
+of every register to one ``clk_core`` period, split as below.
+
+=================================================  ==========  ==========
+Part of the path                                   Top         Slice
+=================================================  ==========  ==========
+Pin to the top's synchronizer or to a slice's pin  300 ps      300 ps
+Slice's pin to its synchronizer                    none        200 ps
+Synchronizer, clear to output                      76 ps       76 ps
+Synchronizer output to the registers               800 ps      600 ps
+Total                                              1,176 ps    1,176 ps
+=================================================  ==========  ==========
+
+Every register therefore takes the reset at the first or second rising edge
+of ``clk_core`` after ``rst_core_n`` falls, and every ready and valid output
+of the host, memory and crypto channels is low after the second. A neighbour
+that samples at the third rising edge after the fall sees it low, and one
+that samples at the second may not. After ``rst_core_n`` rises, a neighbour
+sees every ready output low at each rising edge up to and including the
+third, and ``mem_rsp_ready`` and ``crypto_rsp_ready`` high at every rising
+edge from the eighth on. A core reset empties the tree, so every counter that
+the block held is lost with it.
 
 4.2 Registers
 -------------
@@ -326,18 +343,18 @@ After every core reset, software programs the block in this order:
 4. Set CONTROL.ENABLE.
 
 Without new keys, a replay of lines written before the reset would verify
-again under the same counters. A key is otherwise changed only for a host
-whose protected lines are then rewritten under it, since MACs computed under
-the old key fail afterwards.
+again under the same counters. A hash key is changed only after a core reset,
+since it also checks the nodes in DRAM. A change without one makes every
+access through a node written under the old key answer TREE_FAULT until a
+core reset.
 
 In the re-key revision, firmware tells the revisions apart by writing a
 nonzero value to REKEY and reading it back, since the base reads zero, and
 then writes the bits that it wants. The register port has one master, so a
 host's bit is set or cleared by reading REKEY, changing that bit and writing
 the result back. While a host's bit is set, its updates of shared nodes are
-serialized instead of merged. The order of REKEY, the key commit and the
-rewriting of the host's lines belongs to the host's re-key procedure, and the
-block ties none (Interface Specification, section 6.5).
+serialized instead of merged. When a host's bit is set and cleared belongs to
+the host's re-key procedure (Interface Specification, section 6.5).
 
 5. Scan
 =======

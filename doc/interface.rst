@@ -66,14 +66,15 @@ A line of eight 64-bit words ``w0`` to ``w7`` has the MAC
 
 ``acc = 0; for i in 0..7: acc = (acc xor wi) * H; MAC = acc xor pad``
 
-with multiplication in GF(2^64) modulo ``x^64 + x^4 + x^3 + x + 1``. For a
-data line, word ``i`` is bits ``[64i+63:64i]`` of the line (words 0 to 3
-arrive in the first beat), and the pad is the encryption engine's pad for the
-line's own L0 counter and the crypto address ``{4'hF, 1'b0, A[26:0]}``. For a
-node, word ``i`` is counter ``i`` zero-extended to 64 bits, and the pad is the
-engine's pad for the parent's counter of that node and the node's memory line
-address. Data lines and nodes L0 to L4 use the hash key ``H`` of their slice.
-Nodes L5 to L7 use the top's key.
+with multiplication in GF(2^64) modulo ``x^64 + x^4 + x^3 + x + 1``. Bit i
+of a word is the coefficient of ``x^i``. For a data line, word ``i`` is bits
+``[64i+63:64i]`` of the line (words 0 to 3 arrive in the first beat), and the
+pad is the encryption engine's pad for the line's own L0 counter and the
+crypto address ``{4'hF, 1'b0, A[26:0]}``. For a node, word ``i`` is counter
+``i`` zero-extended to 64 bits, and the pad is the engine's pad for the
+parent's counter of that node and the node's memory line address. Data lines
+and nodes L0 to L4 use the hash key ``H`` of their slice. Nodes L5 to L7 use
+the top's key.
 
 1.4 Unwritten nodes and lines
 -----------------------------
@@ -202,7 +203,8 @@ Code   Name          Meaning
 =====  ============  ==================================================================
 0      PASS          VERIFY: the stored MAC matches. UPDATE: the counter was incremented
 1      MISMATCH      VERIFY: the stored MAC does not match the line
-2      TREE_FAULT    a node on the line's path failed its MAC check, nothing was changed
+2      TREE_FAULT    a node on the line's path, or above a dirty L4 victim of its fill,
+                     failed its MAC check, nothing was changed
 3      UNWRITTEN     VERIFY: the line's counter is zero, its MAC was not checked
 =====  ============  ==================================================================
 
@@ -216,6 +218,13 @@ Every node counter is likewise the number of write-backs of that child since
 the last core reset, since each write-back raises its parent's counter by
 exactly one. A node that has been written back has left the cache, so the
 next access below it fetches it again.
+
+TREE_FAULT can also answer a request whose own path is sound, where its fill
+needs room in a cache set and chooses as its victim a dirty L4 node whose L5
+node, or an ancestor fetched with it, fails its check in the shared walker
+(section 6.4).
+The L4 node then stays cached and dirty, and a later eviction retries its
+write-back.
 
 3.4 Ordering between hosts
 --------------------------
@@ -252,7 +261,8 @@ requester reserves room for its response before it sends a request.
 -----------------
 
 The request and response headers have the same fields. A response repeats its
-request's header, with the beat bit set for its own beat.
+request's header, with the beat bit set for its own beat. A write's response
+has beat 0.
 
 =========  ===================================================================
 Bits       Field
@@ -263,6 +273,8 @@ Bits       Field
 [41:10]    memory line address
 [63:42]    zero
 =========  ===================================================================
+
+A requester never has two outstanding requests with one tag.
 
 4.3 Write-back order
 --------------------
@@ -401,16 +413,22 @@ Completions go to slice ``c mod 4`` for child ``c``, at most one per cycle for
 each slice, and a slice always accepts them.
 
 Where the L5 node or a node above it fails its MAC check, the walker retries
-nothing. An INCREMENT entry then sends its completions with a counter of zero
-and their counts, and the slice writes its L4 node under that counter, which
-no later check accepts. A READ entry sends a counter of zero with a count of
-15, and the slice reports TREE_FAULT for the request that needed the node. A
-normal completion never carries a zero counter with a nonzero count.
+nothing and leaves the L5 node unchanged. An INCREMENT entry then sends its
+completions with a counter of zero and their counts. The request whose fill
+chose the dirty L4 node as its victim ends in TREE_FAULT, and the slice keeps
+that node cached and dirty, so a later eviction retries its write-back. A
+READ entry sends a counter of zero with a count of 15, and the slice reports
+TREE_FAULT for the request that needed the node. A normal completion never
+carries a zero counter with a nonzero count.
 
 A slice can receive two completions from one entry, one for each of its two
 children. The shared walker is the only writer of L5 to L7, so its own
 write-backs of those levels update the parent counter directly and do not use
-the table.
+the table. For a dirty victim of the node cache, the walker raises the counter
+of the lowest cached ancestor, or of the root, first, and then fetches the
+uncached ancestors below it. Where a node fetched for a write-back of the
+shared walker fails its check, the victim is dropped, and every line under the
+failing node answers TREE_FAULT until a core reset.
 
 6.5 Re-key revision
 -------------------
@@ -472,9 +490,9 @@ from the next ``clk_core`` cycle on. ``reg_ack`` rises at the third or fourth
 rising edge of ``clk_reg`` after the end of the access cycle, so the table has
 acted on the new bits for at least two ``clk_reg`` periods when ``reg_ack`` is
 seen high. A read returns the bits as they stand in the access cycle. As for
-any register (section 8.1), a write held across a core reset completes after
-the reset and sets the bits again, and a write cut by a register reset lands
-once or not at all.
+any register (section 8.1), a write whose access cycle came before a core
+reset is cleared by it, a write still waiting at the core reset loads the bits
+after it, and a write cut by a register reset lands once or not at all.
 
 The cycle from which a write acts cannot be told at the ports. The
 testbench's reference model therefore takes the bits as either the old or the
@@ -581,11 +599,9 @@ that the host makes while its bit is set is serialized, and one made after
 the bit is cleared can merge again, even where it carries lines written
 while the bit was set.
 
-The engine ties no order between REKEY, the commit of ``KEY_SLICEh_HI`` and
-the rewriting of the host's lines. REKEY changes only which updates share an
-entry, and a key change applies only to MACs computed after its commit
-(section 7.2). The order belongs to the host's re-key procedure, which this
-specification does not set.
+REKEY changes only which updates share an entry. When a host's bit is set
+and cleared belongs to the host's re-key procedure, which this specification
+does not set. A hash key is changed only after a core reset (section 7.2).
 
 The grant bound of section 6.3 holds with the refusal added to its
 definition, applied with the bits that the table sees in each cycle, which
@@ -650,11 +666,12 @@ key's shadow register, and a write of the ``_HI`` register commits
 key. Each MAC unit samples its key with the
 first word of a line and holds it for the line, so every MAC is computed under
 exactly one key. A key change applies to MACs computed after the commit.
-Lines and nodes whose MACs were computed under the old key fail their checks
-afterwards, so a key is changed only after a core reset, or for a host whose
-protected lines are rewritten under the new key. Host requests are taken only
-while ENABLE is set. Clearing
-ENABLE stops new requests, and requests already taken complete.
+A hash key is changed only after a core reset, since it also checks the nodes
+in DRAM. A change without one makes every access through a node written under
+the old key answer TREE_FAULT until a core reset. Host requests are taken only
+while ENABLE is set. A request is taken with its first beat, and its second
+beat is taken whatever ENABLE then is. Clearing ENABLE stops new requests, and
+requests already taken complete.
 
 8. Resets
 =========
@@ -664,32 +681,38 @@ ENABLE stops new requests, and requests already taken complete.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each level
 asserts its reset at once and releases it through a two-stage synchronizer in
-its own domain. The reset acts at the first rising edge of the clock after
-its input falls, so every ``ready`` and ``valid`` output of the host, memory
-and crypto channels is low from the second rising edge of ``clk_core`` after
-``rst_core_n`` falls, and no port accepts a transfer while the logic behind it
-is in reset. ``ready`` outputs stay low up to and including the third rising
-edge after ``rst_core_n`` rises. ``mem_rsp_ready`` and ``crypto_rsp_ready``
-are high from the eighth rising edge after it rises.
+its own domain. Every register takes the core reset at the first or second
+rising edge of ``clk_core`` after ``rst_core_n`` falls, so every ``ready`` and
+``valid`` output of the host, memory and crypto channels is low after the
+second. A neighbour that samples at the third rising edge after the fall sees
+it low, and one that samples at the second may not. No port accepts a
+transfer while the logic behind it is in reset. After ``rst_core_n`` rises, a
+neighbour sees every ``ready`` output low at each rising edge up to and
+including the third, and ``mem_rsp_ready`` and ``crypto_rsp_ready`` high at
+every rising edge from the eighth on.
 
 The effect of each reset alone is given below.
 
 =================  =================================================================================
 Reset              Effect
 =================  =================================================================================
-``rst_core_n``     Clears every request in flight, the caches, the lock table, the root, the keys,
-                   CONTROL and, in the re-key revision, REKEY. The DRAM controller, the encryption
-                   engine and the CXL transaction layer are reset with it and drop their own requests
-                   in flight. The core side of the register handshake returns to idle. A register
-                   access that is waiting is held and completes after the reset ends, so a write just
-                   before the reset can take effect twice. A write held through the whole reset loads
-                   its register at the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises.
-                   The register side is not reset.
-``rst_reg_n``      Returns the register side of the handshake to idle and drops ``reg_ack``. REKEY and
-                   every other register keep their values. The core side completes any access that it
-                   has started and then returns to idle. The register side takes no new request until
-                   it has seen the core side idle, and samples ``reg_req`` first at the third rising
-                   edge of ``clk_reg`` after ``rst_reg_n`` rises.
+``rst_core_n``     Clears every request in flight, the caches, the lock table, the root, the keys and
+                   their shadow registers, CONTROL and, in the re-key revision, REKEY. The DRAM
+                   controller, the encryption engine and the CXL transaction layer are reset with it
+                   and drop their own requests in flight. Neither side of the register handshake is
+                   reset, and a register access is taken only outside the core reset. An access that
+                   is waiting is held and taken after the reset ends. A write held through the whole
+                   reset loads its register at the third rising edge of ``clk_core`` after
+                   ``rst_core_n`` rises. An access whose access cycle came before the reset is not
+                   taken again. A write whose access cycle came before the reset is cleared by it,
+                   and its ``reg_ack`` can still rise after the reset. A read whose access cycle came
+                   before the reset returns the value before it.
+``rst_reg_n``      Returns both sides of the handshake to idle, the core side through a synchronizer
+                   of its own in the ``clk_core`` domain, and drops ``reg_ack``. REKEY and every other
+                   register keep their values. An access whose core-side access cycle came before the
+                   reset still takes effect. The register side takes no new request until it has seen
+                   the core side idle, and samples ``reg_req`` first at the third rising edge of
+                   ``clk_reg`` after ``rst_reg_n`` rises.
 =================  =================================================================================
 
 8.2 Minimum lengths
@@ -698,7 +721,10 @@ Reset              Effect
 ``rst_core_n`` must stay low for at least 4 cycles of ``clk_core``, and
 ``rst_reg_n`` for at least 4 cycles of ``clk_reg``, with both clocks running.
 These lengths cover the two-stage synchronizers and one cycle of margin. The
-two resets may be applied in any order and may overlap.
+two resets may be applied in any order and may overlap. At power-up,
+``rst_reg_n`` must fall before ``rst_core_n`` rises. After both resets at
+their minimum lengths, from any power-up state, every register then holds its
+reset value until software writes it.
 
 9. Slice ports
 ==============

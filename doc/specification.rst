@@ -79,8 +79,8 @@ pad for (counter, line address), computes the MAC over the eight words and
 compares it with the stored MAC from the request. An UPDATE increments the
 L0 counter in the cache, which marks the counter block dirty, and returns the
 new counter with the MAC of the line under it. A VERIFY whose counter block
-hits costs one MAC, which is eight cycles at the planned 64-bit digit, so a
-slice verifies one line every eight cycles with several requests in flight.
+hits costs one MAC, which is 16 cycles at the 32-bit digit, so a slice
+verifies one line every 16 cycles with several requests in flight.
 
 A miss starts a walk. The walk fetches nodes upward to the first cached
 ancestor, the first node whose parent counter is zero, or the L4 node, whose
@@ -101,7 +101,7 @@ Unit                Function                                        Sizing
 ==================  ==============================================  ==================================================
 ``slice_cache``     4-way metadata cache, 64 sets, 256 lines,       4 x fakeram7_64x28 tags (one a way), 4 x
                     pseudo-LRU, child counts for inclusion          fakeram_256x128 data (128 bits of every line each)
-``mac_unit``        Horner MAC, one multiply step a cycle           ``MAC_DIGIT`` = 64
+``mac_unit``        Horner MAC, one multiply step a cycle           ``MAC_DIGIT`` = 32
 ``slice_merge``     counter increment, write-back merge, dirty      56-bit incrementer
                     eviction, parent increment
 ``slice_walker``    walks up the subtree, verifies down, lock       one walk at a time
@@ -149,10 +149,13 @@ children of the LRU way, recursing down until that way's count is zero.
 A dirty victim at L0 to L3 increments its parent's counter in the cache,
 which makes the parent dirty, and is then written back with its MAC under
 the new counter. A dirty L4 victim sends a lock INCREMENT and waits for the
-completion that carries its new counter. Every dirty victim stays in the
-write-back buffer until its memory write response returns, and a fetch of an
-address in the buffer waits for that response, so the DRAM controller's
-same-address order returns the new copy.
+completion that carries its new counter. Where the completion carries the
+mark of a failed check at L5 or above, the request being served ends in
+TREE_FAULT and the L4 node stays cached and dirty, so a later eviction
+retries its write-back. Every dirty victim stays in the write-back buffer
+until its memory write response returns, and a fetch of an address in the
+buffer waits for that response, so the DRAM controller's same-address order
+returns the new copy.
 
 3.4 One walk at a time
 ----------------------
@@ -196,8 +199,8 @@ Unit                  Function                                     Sizing
                       keys and control
 ====================  ===========================================  ===============================================
 
-The top's MAC unit uses a 32-bit digit, within the accepted range, since one
-walk at a time needs far less than a line every eight cycles.
+The top's MAC unit uses the same 32-bit digit, since one walk at a time needs
+far less than a line every 16 cycles.
 
 4.2 Node cache sets
 -------------------
@@ -212,10 +215,12 @@ Only the nodes of the walk in progress are pinned, and a node with a pending
 lock entry may be evicted, since its counts stay in the table. A walker that
 installed the uncached ancestors of a dirty victim could find both ways of a
 shared set pinned and stop. The shared walker therefore never installs them:
-it fetches each uncached ancestor of a victim, checks it, raises its counter
-and writes it back from its own line register, up to the lowest cached
-ancestor or the root, and it starts every retirement again from L5. A
-write-back therefore never needs a way of a set.
+it raises the counter of the lowest cached ancestor of a victim, or of the
+root, then fetches each uncached ancestor below it, checks it, raises its
+counter and writes it back from its own line register, and it starts every
+retirement again from L5. A write-back therefore never needs a way of a set.
+Where a fetched ancestor fails its check, the victim is dropped (Interface
+Specification, section 6.4).
 
 5. Lock table
 =============
@@ -377,10 +382,13 @@ their wires.
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each
 level asserts them at once and releases them through a two-stage synchronizer
 in its own domain, and all other flops take the result as a synchronous reset,
-since the ASAP7 scan flops have none. The effect of each reset and the minimum
-lengths are given in section 8 of the Interface Specification. In the re-key
-revision REKEY takes the core reset, as CONTROL does, and keeps its value
-through a register reset.
+since the ASAP7 scan flops have none. The core side of the register
+handshake takes ``rst_reg_n`` through a third synchronizer, in the
+``clk_core`` domain, and ``rst_core_n`` does not reset it. The effect of each
+reset and the minimum lengths are given in section 8 of the Interface
+Specification, and the bound on the core reset's assertion in section 4.1 of
+the Integration Notes. In the re-key revision REKEY takes the core reset, as
+CONTROL does, and keeps its value through a register reset.
 
 6.3 Clock tree budgets
 ----------------------
@@ -827,7 +835,21 @@ engine to 153,833 (153,783), within the same margins. No sign-off run has
 counted that netlist yet.
 
 The RTL was frozen at commit bb36d06. A later RTL change needs a reason
-from a report, a review or a failing test, and is listed here with it.
+from a report, a review or a failing test, and is listed here with it. The
+changes since the freeze are listed below, each with the failing test that is
+its reason.
+
+=============================  ==============================================  ===========================
+Files                          Change                                          Failing test
+=============================  ==============================================  ===========================
+``rtl/slice_walker.sv``,       A failed INCREMENT ends the request being       bench run
+``rtl/ite_slice.sv``           served in TREE_FAULT and keeps the dirty L4     ``writeback_fault``
+                               node cached
+``rtl/reg_port.sv``,           The core side of the register handshake         the four-state check, from
+``rtl/ite.sv``                 follows ``rst_reg_n`` through a synchronizer    both resets at their
+                               of its own, and an access is taken only         minimum lengths
+                               outside the core reset
+=============================  ==============================================  ===========================
 
 11. Verification
 ================

@@ -91,6 +91,7 @@ module ite
   // ==========================================================================
   logic core_reset_n;
   logic reg_reset_n;
+  logic port_reset_n;
 
   reset_sync u_core_reset (
     .clk         (clk_core),
@@ -102,6 +103,13 @@ module ite
     .clk         (clk_reg),
     .reset_in_n  (rst_reg_n),
     .reset_out_n (reg_reset_n)
+  );
+
+  // register reset in the clk_core domain
+  reset_sync u_port_reset (
+    .clk         (clk_core),
+    .reset_in_n  (rst_reg_n),
+    .reset_out_n (port_reset_n)
   );
 
   // ==========================================================================
@@ -411,6 +419,7 @@ module ite
     .reg_rdata      (reg_rdata),
     .clk_core       (clk_core),
     .core_reset_n   (core_reset_n),
+    .port_reset_n   (port_reset_n),
     .control_enable (control_enable),
     .key_top        (key_top),
     .key_slice      (key_slice)

@@ -169,7 +169,7 @@ module ite_slice
     lock_done_node_q    <= lock_done_node;
     lock_done_child_q   <= lock_done_child;
     lock_done_counter_q <= lock_done_counter;
-    lock_done_fault_q   <= lock_done_count != 4'd0;
+    lock_done_fault_q   <= lock_done_count != 4'd0 && lock_done_counter == 56'd0;
   end
 
   always_ff @(posedge clk_core) begin

@@ -18,6 +18,7 @@ module reg_port
   // core side
   input  logic                   clk_core,
   input  logic                   core_reset_n,
+  input  logic                   port_reset_n,
   output logic                   control_enable,
   output logic [63:0]            key_top,
   output logic [HOSTS-1:0][63:0] key_slice
@@ -110,20 +111,24 @@ module reg_port
   logic request_seen;
   logic access;
 
+  // The core side of the handshake is reset from rst_reg_n, never by the
+  // core reset. request_level clears only at a clk_reg edge, which can come
+  // after the core reset has ended, and a core reset that cut ack_level short
+  // would let the access run again over read data still being captured.
   sync_cell u_request_sync (
     .clk      (clk_core),
-    .reset_n  (core_reset_n),
+    .reset_n  (port_reset_n),
     .data_in  (request_level),
     .data_out (request_seen)
   );
 
   // An access and its acknowledge happen on the same edge, so the core side
-  // is idle exactly while ack_level is low. A request still high after a
-  // core reset is taken again.
-  assign access = request_seen && !ack_level;
+  // is idle exactly while ack_level is low. A request waiting across a core
+  // reset is taken once the reset ends.
+  assign access = request_seen && !ack_level && core_reset_n;
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
+    if (!port_reset_n) begin
       ack_level <= 1'b0;
     end
     else if (access) begin

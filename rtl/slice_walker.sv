@@ -742,11 +742,12 @@ module slice_walker
           end
         end
 
-        // A READ completion that carries a count marks a failed check at L5
-        // or above, so the L4 fill ends in a tree fault.
+        // A failed check at L5 or above ends the request in a tree fault. A
+        // READ leaves its L4 fill undone, and an INCREMENT keeps its dirty L4
+        // node cached, so that a later eviction retries the write-back.
         S_LOCK_DONE: begin
           if (done_match) begin
-            state <= !lock_req_increment && lock_done_fault ? S_FAULT : return_state;
+            state <= lock_done_fault ? S_FAULT : return_state;
           end
         end
 

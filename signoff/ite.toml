@@ -100,7 +100,7 @@ reason = "each slice takes the raw core reset into a reset synchronizer of its o
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "asynchronous resets, each released through a reset synchronizer of its own clock"
+reason = "asynchronous resets, each released through reset synchronizers of the clocks that it resets"
 
 [[crossing]]
 scheme = "other"

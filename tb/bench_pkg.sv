@@ -22,12 +22,23 @@ package bench_pkg;
     longint        issue_time;
   } host_request_t;
 
+  // A replay order sends a VERIFY with its own line words and MAC
   typedef struct {
     bit            update;
     line_address_t line;
     int            corruption;
     bit            fault;
+    bit            replay;
+    line_t         replay_data;
+    logic [63:0]   replay_mac;
   } host_order_t;
+
+  typedef struct {
+    line_address_t line;
+    bit            update;
+    logic [1:0]    status;
+    logic [55:0]   counter;
+  } host_answer_t;
 
   host_order_t   pending     [HOSTS][$];
   host_request_t outstanding [HOSTS][$];
@@ -41,6 +52,7 @@ package bench_pkg;
   // Statistics
   int            status_count [HOSTS][4];
   int            answers      [HOSTS];
+  host_answer_t  last_answer  [HOSTS];
   bit            record_verify_times = 0;
   real           verify_times [HOSTS][$];
 
@@ -129,6 +141,28 @@ package bench_pkg;
       dram_store[address] = dram_clean[address];
       dram_tampered[address] = 0;
     end
+  endfunction
+
+  // Copies of stored nodes, put back later as an attacker on the bus can.
+  // A copy that differs from the stored node counts as tampering until
+  // restore or the next write.
+  function automatic line_t copy_node(memory_address_t address);
+    if (!dram_store.exists(address)) begin
+      report_error($sformatf("bench: node 0x%08h to copy was never written", address));
+      return '0;
+    end
+    return dram_store[address];
+  endfunction
+
+  function automatic void put_back_node(memory_address_t address, line_t copy);
+    if (dram_store.exists(address) && dram_store[address] == copy) begin
+      return;
+    end
+    if (!dram_tampered.exists(address) || !dram_tampered[address]) begin
+      dram_clean[address] = dram_store[address];
+    end
+    dram_store[address] = copy;
+    dram_tampered[address] = 1;
   endfunction
 
 endpackage

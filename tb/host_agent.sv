@@ -56,6 +56,17 @@ module host_agent #(
     return 0;
   endfunction
 
+  // A slice that writes back a dirty L4 node for its fill answers TREE_FAULT
+  // when the L5 node or one above fails its check, whatever the line.
+  function automatic bit shared_tampered(host_request_t r);
+    foreach (tamper_read[address]) begin
+      if (address_level(address) >= 5 && tamper_read[address] >= r.issue_time) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // ==========================================================================
   // Requests, built when they reach the port
   // ==========================================================================
@@ -123,6 +134,10 @@ module host_agent #(
         flip = $urandom_range(511);
         request.data[flip] = ~request.data[flip];
       end
+      if (order.replay) begin
+        request.data = order.replay_data;
+        request.header1 = order.replay_mac;
+      end
     end
     return request;
   endfunction
@@ -143,6 +158,10 @@ module host_agent #(
     status = rsp_header[HRSP_STATUS_MSB:HRSP_STATUS_LSB];
     counter = rsp_header[HRSP_COUNTER_MSB:HRSP_COUNTER_LSB];
     first_status = status;
+    last_answer[HOST].line = r.line;
+    last_answer[HOST].update = r.update;
+    last_answer[HOST].status = status;
+    last_answer[HOST].counter = counter;
 
     if (rsp_header[HRSP_TAG_MSB:HRSP_TAG_LSB] != r.tag) begin
       report_error($sformatf("%s: response tag %0d, expected %0d (interface 3.1, 3.3: responses in request order)",
@@ -153,6 +172,11 @@ module host_agent #(
       if (status != STATUS_TREE_FAULT || counter != 0) begin
         report_error($sformatf("%s: status %0d counter %0d, expected TREE_FAULT with counter 0 (a tampered node on the path is fetched, interface 3.3)",
                                name, status, counter));
+      end
+    end
+    else if (status == STATUS_TREE_FAULT && shared_tampered(r)) begin
+      if (counter != 0) begin
+        report_error($sformatf("%s: TREE_FAULT with counter %0d, expected 0 (interface 3.3)", name, counter));
       end
     end
     else if (r.update) begin

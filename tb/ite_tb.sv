@@ -1246,7 +1246,12 @@ module ite_tb;
       wait_idle(100000, "after restore");
       end_scenario();
     end
-    report_note("tampered L5 to L7 nodes are not run: the outcome of a retirement that meets one is not specified");
+    report_note("tampered L5 to L7 nodes are not run here: the write-back case of an L5 node follows");
+
+    // The L4 write-back under a failing L5 node, for the slice that the
+    // partition's bench watches and for the host of the worked example
+    writeback_fault_case(0);
+    writeback_fault_case(1);
   endtask
 
   // ==========================================================================
@@ -1335,6 +1340,85 @@ module ite_tb;
       random_traffic(h, count, 0, 16, 50, 5);
     end
     core_cycles(cycles);
+  endtask
+
+  // Both resets fall together 0.1 ns after the clk_reg edge that takes a
+  // CONTROL write of ENABLE, each held for its minimum length. The core side
+  // leaves reset before the next clk_reg edge, so it meets the register
+  // side still holding the request, as at power-up.
+  task automatic resets_behind_write();
+    logic [31:0] unused;
+    bit          done;
+    fork
+      reg_access(1, REG_CONTROL, 32'h1, unused, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk_reg);
+        #0.1;
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        core_reset({$urandom(), $urandom()});
+        fork
+          #(4.0 * period_ns) rst_core_n = 1'b1;
+          #(4.0 * reg_period_ns) rst_reg_n = 1'b1;
+        join
+      end
+    join
+  endtask
+
+  // CONTROL reads 0 and no host request is taken until software writes it
+  task automatic disabled_until_control(line_address_t probe [HOSTS]);
+    bit written;
+    written = 0;
+    fork
+      begin
+        reg_expect(REG_CONTROL, 0, 32'h1);
+        write_keys();
+        written = 1;
+        write_register(REG_CONTROL, 32'h1);
+      end
+      begin
+        bit reported;
+        reported = 0;
+        while (!written) begin
+          @(negedge clk_core);
+          /* verilator unroll_disable */
+          for (int h = 0; h < HOSTS; h++) begin
+            if (!written && !reported && host_req_ready[h]) begin
+              report_error($sformatf("host%0d req_ready high after both resets before CONTROL was written (interface 7.2, 8.1)",
+                                     h));
+              reported = 1;
+            end
+          end
+        end
+      end
+    join
+    wait_idle(40000, "first requests after both resets");
+    /* verilator unroll_disable */
+    for (int h = 0; h < HOSTS; h++) begin
+      send(h, probe[h], 0);
+    end
+    wait_idle(40000, "state empty after both resets");
+  endtask
+
+  // Whether a host's req_ready showed ENABLE after a write's request and
+  // before rst_core_n fell, and whether rst_core_n fell ahead of the clk_reg
+  // edge that can first take the request
+  task automatic watch_core_cut(output bit enabled_before, output bit fell_before_take);
+    realtime take;
+    enabled_before = 0;
+    wait (reg_req === 1'b1);
+    take = $realtime + reg_period_ns / 2.0;
+    while (rst_core_n) begin
+      @(negedge clk_core or negedge rst_core_n);
+      /* verilator unroll_disable */
+      for (int h = 0; h < HOSTS; h++) begin
+        if (rst_core_n && host_req_ready[h]) begin
+          enabled_before = 1;
+        end
+      end
+    end
+    fell_before_take = $realtime < take;
   endtask
 
   task automatic run_resets();
@@ -1475,6 +1559,18 @@ module ite_tb;
     first_cycle_requests();
     after_core_reset(probe);
     end_scenario();
+
+    begin_scenario("both resets at minimum length behind a taken register write");
+    traffic_for(1000);
+    fork
+      resets_behind_write();
+      begin
+        @(posedge rst_core_n);
+        first_cycle_requests();
+      end
+    join
+    disabled_until_control(probe);
+    end_scenario();
   endtask
 
   // ==========================================================================
@@ -1484,10 +1580,14 @@ module ite_tb;
     logic [31:0] value;
     bit          done;
     logic [31:0] control;
+    int          seen_before;
+    int          waiting;
     set_channels(0, 100, 100, 10, 40, 100, 8);
     power_up();
     configure();
     control = 1;
+    seen_before = 0;
+    waiting = 0;
 
     /* verilator unroll_disable */
     for (int kind = 0; kind < 2; kind++) begin
@@ -1497,8 +1597,12 @@ module ite_tb;
       for (int offset = 0; offset < 72; offset++) begin
         logic [31:0] written;
         logic [31:0] previous;
+        bit          enabled_before;
+        bit          fell_before_take;
         written = ~control & 1;
         previous = control;
+        enabled_before = 0;
+        fell_before_take = 0;
         fork
           begin
             reg_access(1, REG_CONTROL, written, value, done);
@@ -1511,6 +1615,11 @@ module ite_tb;
             end
             else begin
               reg_reset_pulse(4);
+            end
+          end
+          begin
+            if (kind == 0 && written[0]) begin
+              watch_core_cut(enabled_before, fell_before_take);
             end
           end
         join
@@ -1531,11 +1640,25 @@ module ite_tb;
         else if (kind == 0 && value[0] != 1'b0 && value[0] != written[0]) begin
           report_error($sformatf("offset %0d: CONTROL 0x%08h after a core reset (interface 8.1)", offset, value));
         end
+        else if (kind == 0 && enabled_before && value[0] != 1'b0) begin
+          report_error($sformatf("offset %0d: a write of ENABLE seen before a core reset took effect again after it (interface 8.1)",
+                                 offset));
+        end
+        else if (kind == 0 && fell_before_take && value[0] != written[0]) begin
+          report_error($sformatf("offset %0d: a write waiting across a core reset was lost, CONTROL 0x%08h (interface 8.1)",
+                                 offset, value));
+        end
         else if (kind == 1 && value[0] != previous[0] && value[0] != written[0]) begin
           report_error($sformatf("offset %0d: CONTROL 0x%08h after a register reset (interface 8.1)", offset, value));
         end
         control = value & 1;
         control_state = int'(control);
+        seen_before += int'(enabled_before);
+        waiting += int'(fell_before_take);
+      end
+      if (kind == 0) begin
+        $display("  writes of ENABLE seen on req_ready before the reset %0d, waiting across it %0d", seen_before,
+                 waiting);
       end
       end_scenario();
     end
@@ -1708,6 +1831,232 @@ module ite_tb;
   endtask
 
   // ==========================================================================
+  // Write-back of a dirty L4 node under a failing L5 node
+  // ==========================================================================
+  // Lines A and B of host 1 lie under L4 nodes X (0x2D9) and Y (0x2DD),
+  // children 1 and 5 of L5 node N (0x5B). The lines that evict X and Y fill
+  // L4 sets 2 and 3 of the slice under L5 nodes outside N's node-cache set,
+  // and keep their L3 nodes in L3 sets 2 and 3, away from those of A and B.
+  // Host 2 evicts N through other L5 nodes of its node-cache set (27).
+  // +host=h moves A, B and the fills to host h, and the evictions of N to
+  // host 3 where h is 2.
+  localparam line_address_t FAILED_LINE_A = 27'h16CCA2C;
+  localparam line_address_t FAILED_LINE_B = 27'h16E9C34;
+
+  int shared_set_nodes [12] = '{27, 59, 123, 155, 187, 219, 251, 283, 315, 379, 411, 443};
+
+  function automatic string status_name(logic [1:0] status);
+    case (status)
+      STATUS_PASS:         return "PASS";
+      STATUS_MAC_MISMATCH: return "MISMATCH";
+      STATUS_TREE_FAULT:   return "TREE_FAULT";
+      default:             return "UNWRITTEN";
+    endcase
+  endfunction
+
+  // Unwritten line below L4 node 16 * tag + 8 + host (set 2) or + 12 + host (set 3)
+  function automatic line_address_t set_line(int host, int l4_set, int tag, int index);
+    return host_line(make_line(2 * tag + 1, 4 * (l4_set % 2), 4096 * l4_set + 512 * (index % 8) + 3), host);
+  endfunction
+
+  // One request at a time, so that every memory read belongs to it
+  task automatic answer_of(int host, line_address_t line, bit update, output host_answer_t answer);
+    send(host, line, update);
+    wait_idle(100000, "single request");
+    answer = last_answer[host];
+  endtask
+
+  task automatic replay_verify(int host, line_address_t line, line_t data, logic [63:0] mac,
+                               output host_answer_t answer);
+    host_order_t order;
+    order.update = 0;
+    order.line = line;
+    order.corruption = 0;
+    order.fault = 0;
+    order.replay = 1;
+    order.replay_data = data;
+    order.replay_mac = mac;
+    pending[host].push_back(order);
+    wait_idle(100000, "replay");
+    answer = last_answer[host];
+  endtask
+
+  // Host 1 fills other L4 nodes of the target's set until the target is
+  // written back. While its L5 node is corrupt, every request whose fill
+  // fetched that node must end in TREE_FAULT with the target kept, and the
+  // loop stops after the second such request.
+  task automatic evict_l4(int host, memory_address_t target, int l4_set, int tag_base, bit corrupt, string step);
+    memory_address_t parent;
+    int unsigned     writes;
+    int              failed;
+    int              sent;
+    bit              written;
+    parent = node_address(5, target[27:0] >> 3);
+    writes = node_writes.exists(target) ? node_writes[target] : 0;
+    failed = 0;
+    sent = 0;
+    written = 0;
+    /* verilator unroll_disable */
+    while (sent < 12 && !written && failed < 2) begin
+      longint        start;
+      line_address_t line;
+      host_answer_t  answer;
+      start = core_cycle;
+      line = set_line(host, l4_set, tag_base + sent, sent);
+      answer_of(host, line, 0, answer);
+      sent++;
+      written = node_writes.exists(target) && node_writes[target] != writes;
+      if (corrupt && node_last_read.exists(parent) && node_last_read[parent] >= start) begin
+        failed++;
+        if (answer.status != STATUS_TREE_FAULT) begin
+          report_error($sformatf("%s: VERIFY of line 0x%07h needed the write-back of L4 node 0x%0h, whose L5 node 0x%0h fails its check, and answered %s with counter %0d; expected TREE_FAULT (interface 3.3, 6.4)",
+                                 step, line, target[27:0], parent[27:0], status_name(answer.status), answer.counter));
+        end
+      end
+    end
+    $display("  %s: L4 node 0x%0h after %0d fills of its set: %0d write-backs failed, node %s", step, target[27:0],
+             sent, failed, written ? "written back" : "still cached");
+    if (corrupt && written) begin
+      report_error($sformatf("%s: L4 node 0x%0h was written back while its L5 node 0x%0h fails its check (interface 6.4)",
+                             step, target[27:0], parent[27:0]));
+    end
+    if (corrupt && failed == 0) begin
+      report_error($sformatf("%s: no fill chose L4 node 0x%0h, so the failed write-back was not run", step, target[27:0]));
+    end
+    if (!corrupt && !written) begin
+      report_error($sformatf("%s: L4 node 0x%0h was not written back after %0d fills of its set", step, target[27:0], sent));
+    end
+  endtask
+
+  task automatic run_writeback_fault();
+    int host;
+    if (!$value$plusargs("host=%d", host)) begin
+      host = 1;
+    end
+    writeback_fault_case(host);
+  endtask
+
+  task automatic writeback_fault_case(int host);
+    int              other;
+    line_address_t   line_a;
+    line_address_t   line_b;
+    memory_address_t node_n;
+    memory_address_t node_x;
+    memory_address_t node_y;
+    memory_address_t path [5];
+    line_t           copies [5];
+    line_t           data_a;
+    logic [63:0]     mac_a;
+    host_answer_t    answer;
+    int              shared_next;
+    other = host == 2 ? 3 : 2;
+    line_a = host_line(FAILED_LINE_A, host);
+    line_b = host_line(FAILED_LINE_B, host);
+    node_n = path_address(line_a, 5);
+    node_x = path_address(line_a, 4);
+    node_y = path_address(line_b, 4);
+    set_channels(0, 100, 100, 10, 60, 100, 8);
+    power_up();
+    configure();
+
+    begin_scenario("path of line A and L5 node N written back");
+    answer_of(host, line_a, 1, answer);
+    evict_l4(host, node_x, 2, 'h30, 0, "first eviction");
+    shared_next = 0;
+    /* verilator unroll_disable */
+    while (shared_next < 6 && !node_writes.exists(node_n)) begin
+      send(other, make_line(shared_set_nodes[shared_next], other, 8 * shared_next), 0);
+      wait_idle(100000, "N evicted");
+      shared_next++;
+    end
+    if (!node_writes.exists(node_n)) begin
+      report_error("L5 node 0x5b was not written back after six L5 nodes of its node-cache set");
+    end
+
+    // copies of A's nodes and A's MAC under counter 1
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++) begin
+      path[k] = path_address(line_a, k);
+      copies[k] = copy_node(path[k]);
+    end
+    data_a = line_data[line_a];
+    mac_a = line_mac(data_a, line_a, 1, current_key(host));
+    end_scenario();
+
+    // N comes back clean and leaves the node cache without a write
+    begin_scenario("lines A and B updated, N evicted clean");
+    send(host, line_a, 1);
+    send(host, line_b, 1);
+    wait_idle(100000, "updates of A and B");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      send(other, make_line(shared_set_nodes[shared_next], other, 8 * shared_next), 0);
+      wait_idle(100000, "N evicted again");
+      shared_next++;
+    end
+    end_scenario();
+
+    begin_scenario("dirty L4 nodes X and Y evicted under a corrupt N");
+    tamper_node(node_n, $urandom_range(511));
+    evict_l4(host, node_x, 2, 'h40, 1, "corrupt N");
+    evict_l4(host, node_y, 3, 'h40, 1, "corrupt N");
+    restore_node(node_n);
+    end_scenario();
+
+    begin_scenario("line B and a replay of line A after N is put back");
+    answer_of(host, line_b, 0, answer);
+    $display("  VERIFY of line B after N was put back answered %s with counter %0d", status_name(answer.status),
+             answer.counter);
+    if (!(answer.status == STATUS_PASS && answer.counter == 1) && answer.status != STATUS_TREE_FAULT) begin
+      report_error($sformatf("VERIFY of line B after N was put back answered %s with counter %0d, expected PASS with counter 1 or TREE_FAULT (interface 3.3)",
+                             status_name(answer.status), answer.counter));
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++) begin
+      put_back_node(path[k], copies[k]);
+    end
+    replay_verify(host, line_a, data_a, mac_a, answer);
+    $display("  replay of line A after N was put back answered %s with counter %0d", status_name(answer.status),
+             answer.counter);
+    if (!(answer.status == STATUS_MAC_MISMATCH && answer.counter == 2) && answer.status != STATUS_TREE_FAULT) begin
+      report_error($sformatf("replay of line A after N was put back: its MAC under counter 1 answered %s with counter %0d, expected MISMATCH with counter 2 or TREE_FAULT (interface 3.3)",
+                             status_name(answer.status), answer.counter));
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++) begin
+      restore_node(path[k]);
+    end
+    end_scenario();
+
+    // The kept write-backs go through once N checks again.
+    begin_scenario("write-backs of X and Y retried");
+    evict_l4(host, node_x, 2, 'h50, 0, "retry");
+    evict_l4(host, node_y, 3, 'h50, 0, "retry");
+    answer_of(host, line_a, 0, answer);
+    $display("  VERIFY of line A after the retries answered %s with counter %0d", status_name(answer.status),
+             answer.counter);
+    answer_of(host, line_b, 0, answer);
+    $display("  VERIFY of line B after the retries answered %s with counter %0d", status_name(answer.status),
+             answer.counter);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++) begin
+      put_back_node(path[k], copies[k]);
+    end
+    replay_verify(host, line_a, data_a, mac_a, answer);
+    $display("  replay of line A after the retries answered %s with counter %0d", status_name(answer.status),
+             answer.counter);
+    if (!(answer.status == STATUS_MAC_MISMATCH && answer.counter == 2) && answer.status != STATUS_TREE_FAULT) begin
+      report_error($sformatf("replay of line A after the retries: its MAC under counter 1 answered %s with counter %0d, expected MISMATCH with counter 2 or TREE_FAULT (interface 3.3)",
+                             status_name(answer.status), answer.counter));
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++) begin
+      restore_node(path[k]);
+    end
+    end_scenario();
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
   initial begin
@@ -1738,6 +2087,7 @@ module ite_tb;
       "resets":   run_resets();
       "crossing": run_crossing();
       "evictions": run_evictions();
+      "writeback_fault": run_writeback_fault();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(200);

@@ -39,10 +39,17 @@ if ! iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
   exit 1
 fi
 
-timeout 600 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
-status=$?
-grep -v '\$finish called' "$out/run.log"
-if [ $status -ne 0 ] || ! grep -q "^XCHECK PASS" "$out/run.log"; then
-  echo "XCHECK FAIL: simulation exit $status"
-  exit 1
-fi
+# From an unknown start state, and from a register side that powers up
+# with a CONTROL write pending
+result=0
+for start in unknown powerup; do
+  echo "== start $start"
+  timeout 600 vvp -n "$out/xcheck.vvp" +start=$start > "$out/run_$start.log" 2>&1
+  status=$?
+  grep -v '\$finish called' "$out/run_$start.log"
+  if [ $status -ne 0 ] || ! grep -q "^XCHECK PASS" "$out/run_$start.log"; then
+    echo "XCHECK FAIL: start $start, simulation exit $status"
+    result=1
+  fi
+done
+exit $result
