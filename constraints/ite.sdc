@@ -135,12 +135,18 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Asynchronous resets
 # ==============================================================================
 # rst_core_n and rst_reg_n are asynchronous and reach only reset
-# synchronizers, so each is bounded to one core period from its pin instead of
-# being timed to a clock.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-# Each slice takes the raw rst_core_n into a synchronizer of its own, so its
-# reset pin ends the top's part of the path, and the slice's own constraint
-# bounds the rest. The synchronizer absorbs the two periods in all.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
+# synchronizers, so each is bounded from its pin instead of being timed to a
+# clock. rst_reg_n, which resets both sides of the register handshake,
+# keeps one core period.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_reg_n]
+# The path from rst_core_n to every register's reset input must fit in one
+# core period. The top takes 300 ps to its own synchronizer and to each
+# slice's pin, whose constraints take 200 ps more to the slice's
+# synchronizer. Each synchronizer is given 76 ps from clear to output, and
+# its output 800 ps to the top's registers or 600 ps to the slice's.
+set_max_delay 300 -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizers absorb any arrival, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# The top's share of the period for the spread of its reset. The bound is
+# tighter than the period, so the synchronous release keeps its check.
+set_max_delay 800 -from [get_cells u_core_reset/reset_out_n*]

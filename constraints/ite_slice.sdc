@@ -98,8 +98,14 @@ set_output_delay {*}$core -min 0   $lock_out
 # ==============================================================================
 # Asynchronous reset
 # ==============================================================================
-# rst_core_n is asynchronous and reaches only the reset synchronizer, so it is
-# bounded to one core period from the pin instead of being timed to a clock.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n]
+# rst_core_n is asynchronous and reaches only the reset synchronizer. The
+# path from the top's pin to every register's reset input must fit in one
+# core period: 300 ps to this pin at the top, 200 ps from here to the
+# synchronizer, 76 ps for its clear to output, and 600 ps from its output to
+# the registers.
+set_max_delay 200 -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer absorbs any arrival, so the reset has no hold check.
 set_false_path -hold -from [get_ports rst_core_n]
+# Its share of the period for the spread of the reset. The bound is tighter
+# than the period, so the synchronous release keeps its check.
+set_max_delay 600 -from [get_cells u_reset_sync/reset_out_n*]

@@ -842,13 +842,14 @@ its reason.
 =============================  ==============================================  ===========================
 Files                          Change                                          Failing test
 =============================  ==============================================  ===========================
-``rtl/slice_walker.sv``,       A failed INCREMENT ends the request being       bench run
-``rtl/ite_slice.sv``           served in TREE_FAULT and keeps the dirty L4     ``writeback_fault``
-                               node cached
+``rtl/slice_walker.sv``,       A failed INCREMENT ends the request being       bench run ``faults``, its
+``rtl/ite_slice.sv``           served in TREE_FAULT and keeps the dirty L4     write-back of an L4 node
+                               node cached                                     under a failing L5 node
 ``rtl/reg_port.sv``,           The core side of the register handshake         the four-state check, from
 ``rtl/ite.sv``                 follows ``rst_reg_n`` through a synchronizer    both resets at their
-                               of its own, and an access is taken only         minimum lengths
-                               outside the core reset
+                               of its own, and an access is taken only         minimum lengths, and the
+                               outside the core reset                          bench runs ``resets`` and
+                                                                               ``crossing``
 =============================  ==============================================  ===========================
 
 11. Verification

@@ -80,7 +80,7 @@
            end
 --- a/rtl/ite.sv
 +++ b/rtl/ite.sv
-@@ -136,6 +136,7 @@
+@@ -144,6 +144,7 @@
    logic                               control_enable;
    logic [63:0]                        key_top;
    logic [HOSTS-1:0][63:0]             key_slice;
@@ -88,8 +88,8 @@
  
    // ==========================================================================
    // Slices, west to east
-@@ -413,7 +414,8 @@
-     .core_reset_n   (core_reset_n),
+@@ -422,7 +423,8 @@
+     .port_reset_n   (port_reset_n),
      .control_enable (control_enable),
      .key_top        (key_top),
 -    .key_slice      (key_slice)
@@ -98,7 +98,7 @@
    );
  
    // ==========================================================================
-@@ -440,6 +442,7 @@
+@@ -449,6 +451,7 @@
      .req_increment  (lock_req_increment),
      .req_node       (lock_req_node),
      .req_child      (lock_req_child),
@@ -133,10 +133,11 @@
    assign allocate = |(pick & allocate_ok);
  
    always_comb begin
-@@ -144,6 +142,31 @@
+@@ -143,6 +141,31 @@
+ 
    assign entry_allocate = {ENTRIES{allocate}} & tail;
  
-   // ==========================================================================
++  // ==========================================================================
 +  // Re-key refusal
 +  // ==========================================================================
 +  // The refusal gates the compare's result, as the ECO on the base layout
@@ -161,10 +162,9 @@
 +  assign merge_any = |entry_join;
 +  assign take      = pick & ({HOSTS{merge_any}} | allocate_ok);
 +
-+  // ==========================================================================
+   // ==========================================================================
    // Entry update
    // ==========================================================================
-   logic [ENTRIES-1:0]                           entry_close;
 @@ -169,7 +192,7 @@
          end
        end
@@ -212,8 +212,8 @@
            assert (!(entry_open[first] && entry_open[second] && entry_node[first] == entry_node[second]));
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
-@@ -20,7 +20,8 @@
-   input  logic                   core_reset_n,
+@@ -21,7 +21,8 @@
+   input  logic                   port_reset_n,
    output logic                   control_enable,
    output logic [63:0]            key_top,
 -  output logic [HOSTS-1:0][63:0] key_slice
@@ -222,7 +222,7 @@
  );
  
    // ==========================================================================
-@@ -140,29 +141,32 @@
+@@ -145,29 +146,32 @@
    localparam int KEYS = HOSTS + 1;
  
    logic            write_control;
@@ -257,7 +257,7 @@
    always_ff @(posedge clk_core) begin
      if (access) begin
        core_rdata <= read_value;
-@@ -178,6 +182,7 @@
+@@ -183,6 +187,7 @@
    always_ff @(posedge clk_core) begin
      if (!core_reset_n) begin
        control_enable <= 1'b0;
@@ -265,7 +265,7 @@
        key_shadow     <= '0;
        key_active     <= '0;
      end
-@@ -185,6 +190,9 @@
+@@ -190,6 +195,9 @@
        if (write_control) begin
          control_enable <= hold_wdata[0];
        end

@@ -32,10 +32,11 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] data);
-@@ -1708,6 +1714,291 @@
+@@ -2056,6 +2062,291 @@
+     end_scenario();
    endtask
  
-   // ==========================================================================
++  // ==========================================================================
 +  // Re-key
 +  // ==========================================================================
 +  // The completions of one lock entry reach the memory port as L4 writes at
@@ -320,14 +321,13 @@
 +    end_scenario();
 +  endtask
 +
-+  // ==========================================================================
+   // ==========================================================================
    // Test selection
    // ==========================================================================
-   initial begin
-@@ -1738,6 +2029,7 @@
-       "resets":   run_resets();
+@@ -2088,6 +2379,7 @@
        "crossing": run_crossing();
        "evictions": run_evictions();
+       "writeback_fault": run_writeback_fault();
 +      "rekey":     run_rekey();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
@@ -350,10 +350,11 @@
      .grant          (grant),
      .head_valid     (head_valid),
      .head_increment (head_increment),
-@@ -48,6 +50,36 @@
+@@ -47,6 +49,36 @@
+     .free           (free)
    );
  
-   // ==========================================================================
++  // ==========================================================================
 +  // Reference on the same inputs
 +  // ==========================================================================
 +  logic [HOSTS-1:0]                      reference_grant;
@@ -383,10 +384,9 @@
 +    .free           (free)
 +  );
 +
-+  // ==========================================================================
+   // ==========================================================================
    // Checks
    // ==========================================================================
-   int passed = 0;
 @@ -64,6 +96,27 @@
      end
    endtask
@@ -431,10 +431,11 @@
      repeat (3) @(posedge clk);
      #(PERIOD / 10);
      reset_n = 1'b1;
-@@ -457,6 +512,237 @@
+@@ -456,6 +511,237 @@
+     check_head("mask: single count", 1'b1, 1'b1, 61, counts(0, 1), 4'b0001);
    endtask
  
-   // ==========================================================================
++  // ==========================================================================
 +  // Re-key
 +  // ==========================================================================
 +  // A re-keying slice's INCREMENT is refused a merge, and so is any INCREMENT
@@ -665,10 +666,9 @@
 +    check(mismatches == 0, $sformatf("re-key random: %0d cycles differ from the reference", mismatches));
 +  endtask
 +
-+  // ==========================================================================
+   // ==========================================================================
    // Main
    // ==========================================================================
-   initial begin
 @@ -484,6 +770,23 @@
      $display("test_four_at_once done at %0d passed, %0d failed", passed, failed);
      test_mask();
@@ -720,10 +720,11 @@
      reg_read_check(12'h040, 32'd0);
      reg_read_check(12'h100, 32'd0);
      reg_read_check(12'h006, 32'd0);
-@@ -1061,6 +1068,46 @@
+@@ -1060,6 +1067,46 @@
+     trace_walker = 1'b0;
    endtask
  
-   // ==========================================================================
++  // ==========================================================================
 +  // Close to free
 +  // ==========================================================================
 +  // The walker frees an entry no earlier than the fourth cycle after its
@@ -763,10 +764,9 @@
 +    end
 +  end
 +
-+  // ==========================================================================
+   // ==========================================================================
    // Sequence
    // ==========================================================================
-   initial begin
 @@ -1119,6 +1166,8 @@
  
    // the result is the last line printed

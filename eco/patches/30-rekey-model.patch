@@ -149,10 +149,11 @@
        endif;
        table_fill := table_fill + 1;
      endif;
-@@ -474,6 +497,27 @@
+@@ -473,6 +496,27 @@
+ end;
  endruleset;
  
- -- ============================================================================
++-- ============================================================================
 +-- Register port: REKEY bits
 +-- ============================================================================
 +
@@ -173,10 +174,9 @@
 +end;
 +endruleset;
 +
-+-- ============================================================================
+ -- ============================================================================
  -- Properties
  -- ============================================================================
- 
 @@ -495,6 +539,13 @@
      endforall
    endforall;
@@ -350,10 +350,11 @@
      table_fill := 1;
      slices[s].reg_state := TAKEN;
      slices[s].grant := true;
-@@ -413,6 +449,39 @@
+@@ -412,6 +448,39 @@
+ 
  endruleset;
  
- -- ============================================================================
++-- ============================================================================
 +-- Register port: REKEY bits
 +-- ============================================================================
 +
@@ -386,10 +387,9 @@
 +  rekey_held := true;
 +end;
 +
-+-- ============================================================================
+ -- ============================================================================
  -- Shared walker: close, read counts, add and free, completions
  -- ============================================================================
- 
 @@ -508,8 +577,22 @@
      nodes[c].state = CLEAN -> (nodes[c].counter = dram[c] & dram[c] = l5_counter[c])
    endforall;
