@@ -249,7 +249,8 @@ specification (sections 6.5, 6.6 and 8.1) unless stated otherwise.
 7. The first edges after each reset were not given. The register side
    samples ``reg_req`` first at the third rising edge of ``clk_reg`` after
    ``rst_reg_n`` rises, and a write held through a core reset loads at the
-   fifth rising edge of ``clk_core`` after ``rst_core_n`` rises. Both were
+   third rising edge of ``clk_core`` after ``rst_core_n`` rises, since the
+   register port takes an access only outside the core reset. Both were
    read from the RTL and seen in a simulation of the register port alone,
    which the repository does not keep.
 8. The outcome table left out the count of 15 and the full table. Both rows
@@ -261,8 +262,9 @@ specification (sections 6.5, 6.6 and 8.1) unless stated otherwise.
 10. "A host sets its bit" ignored the single master. Setting one bit is a
     read, a change and a write of REKEY.
 11. The order of REKEY, the key commit and the rewriting of lines was not
-    given. The engine ties none, and the order belongs to the host's re-key
-    procedure, which the specification does not set.
+    given. REKEY changes only which updates share an entry, and a hash key
+    is changed only after a core reset, since it also checks the nodes in
+    DRAM (interface specification, sections 6.5 and 7.2).
 12. Liveness was not stated. The table cannot deadlock, and a refused
     INCREMENT is taken after at most seven closes of entries of its node
     while the table is not full. No bound in cycles is given.
