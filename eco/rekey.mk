@@ -9,7 +9,7 @@ REKEY_DIRS    = rtl model tb tests designs constraints
 REKEY_PATCHES = $(sort $(wildcard eco/patches/*.patch))
 REKEY_INPUTS  = $(sort $(shell find $(REKEY_DIRS) -type f)) design.json $(REKEY_PATCHES) eco/rekey.mk
 
-.PHONY: rekey-source rekey-bench rekey-unit ci-bench-rekey do-rekey-source
+.PHONY: rekey-source rekey-bench rekey-xcheck rekey-unit ci-bench-rekey do-rekey-source
 
 # The check runs on every call, since a patch taken out of the list leaves
 # no newer file behind.
@@ -42,6 +42,10 @@ do-rekey-source:
 rekey-bench: rekey-source
 	signoff run signoff/ite_eco.toml --only lock,design,bench --out build/rekey/signoff
 
+# Four-state check of the copy, written into $(REKEY_SOURCE)/build/xcheck
+rekey-xcheck: rekey-source
+	$(REKEY_SOURCE)/tests/xcheck/run.sh
+
 # The lock table's unit bench in the copy, outside CI like the base's
 rekey-unit: rekey-source
 	$(REKEY_SOURCE)/tests/lock_table/run.sh > build/rekey/unit_lock_table.log 2>&1 || true
@@ -52,8 +56,9 @@ rekey-unit: rekey-source
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
-# The revision's bench runs in ci-bench ahead of the base's. A failure of it
-# leaves the base's benches of that call unrun.
-ci-bench-rekey: rekey-bench
+# The revision's bench and four-state check run in ci-bench ahead of the
+# base's bench. A failure of either leaves the base's benches of that call
+# unrun.
+ci-bench-rekey: rekey-bench rekey-xcheck
 
 ci-bench: ci-bench-rekey

@@ -32,7 +32,27 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] data);
-@@ -2056,6 +2062,291 @@
+@@ -1343,14 +1349,14 @@
+   endtask
+ 
+   // Both resets fall together 0.1 ns after the clk_reg edge that takes a
+-  // CONTROL write of ENABLE, each held for its minimum length. The core side
+-  // leaves reset before the next clk_reg edge, so it meets the register
+-  // side still holding the request, as at power-up.
+-  task automatic resets_behind_write();
++  // register write (ENABLE unless given), each held for its minimum length.
++  // The core side leaves reset before the next clk_reg edge, so it meets the
++  // register side still holding the request, as at power-up.
++  task automatic resets_behind_write(logic [11:0] address = REG_CONTROL, logic [31:0] data = 32'h1);
+     logic [31:0] unused;
+     bit          done;
+     fork
+-      reg_access(1, REG_CONTROL, 32'h1, unused, done);
++      reg_access(1, address, data, unused, done);
+       begin
+         wait (reg_req === 1'b1);
+         @(posedge clk_reg);
+@@ -2056,6 +2062,376 @@
      end_scenario();
    endtask
  
@@ -192,6 +212,72 @@
 +    end
 +  endtask
 +
++  // A REKEY write of 0xF, or a read of 0xF, with a core reset from each
++  // cycle of the transfer on. Resets of 10 to 13 cycles end while the
++  // register side can still be capturing the read data of an access taken
++  // before them. From outside, an access taken before the reset cannot be
++  // told from one taken after it, so either value is accepted unless the
++  // reset fell ahead of the clk_reg edge that first takes the request.
++  task automatic rekey_cut_sweep(bit is_write);
++    logic [31:0] value;
++    bit          done;
++    int          waiting;
++    waiting = 0;
++    /* verilator unroll_disable */
++    for (int offset = 0; offset < 72; offset++) begin
++      bit enabled_before;
++      bit fell_before_take;
++      write_rekey(is_write ? 32'h0 : 32'hF);
++      fell_before_take = 0;
++      fork
++        reg_access(is_write, REG_REKEY, 32'hF, value, done);
++        begin
++          wait (reg_req === 1'b1);
++          core_cycles(offset);
++          core_reset_pulse(10 + offset % 4);
++        end
++        watch_core_cut(enabled_before, fell_before_take);
++      join
++      waiting += int'(fell_before_take);
++
++      if (is_write) begin
++        reg_access(0, REG_REKEY, 0, value, done);
++        if (!done) begin
++          report_error($sformatf("offset %0d: REKEY read after the reset did not complete (interface 7.1)", offset));
++        end
++        else if (value != 32'h0 && value != 32'hF) begin
++          report_error($sformatf("offset %0d: REKEY 0x%08h after a core reset cut its write of 0xF (interface 8.1)",
++                                 offset, value));
++        end
++        else if (fell_before_take && value != 32'hF) begin
++          report_error($sformatf("offset %0d: a REKEY write waiting across a core reset was lost, REKEY 0x%08h (interface 8.1)",
++                                 offset, value));
++        end
++        rekey_bits = value[HOSTS-1:0];
++      end
++      else begin
++        if (!done) begin
++          report_error($sformatf("offset %0d: REKEY read cut by a core reset did not complete (interface 7.1)", offset));
++        end
++        else if (value != 32'h0 && value != 32'hF) begin
++          report_error($sformatf("offset %0d: REKEY read cut by a core reset returned 0x%08h, held 0xF before the reset and 0 after it (interface 7.1)",
++                                 offset, value));
++        end
++        else if (fell_before_take && value != 32'h0) begin
++          report_error($sformatf("offset %0d: a REKEY read waiting across a core reset returned 0x%08h, not the reset value (interface 8.1)",
++                                 offset, value));
++        end
++        rekey_expect();
++      end
++    end
++    if (is_write) begin
++      $display("  writes of REKEY waiting across the reset %0d of 72", waiting);
++    end
++    else begin
++      $display("  reads of REKEY waiting across the reset %0d of 72", waiting);
++    end
++  endtask
++
 +  task automatic run_rekey();
 +    logic [31:0] value;
 +    bit          done;
@@ -319,12 +405,31 @@
 +    sibling_pass(16);
 +    check_merged();
 +    end_scenario();
++
++    begin_scenario("both resets at minimum length behind a taken REKEY write");
++    resets_behind_write(REG_REKEY, 32'hF);
++    rekey_expect();
++    core_cycles(200);
++    rekey_expect();
++    configure();
++    rekey_expect();
++    write_rekey(32'h6);
++    write_rekey(32'h0);
++    end_scenario();
++
++    begin_scenario("core reset in each cycle of a REKEY write");
++    rekey_cut_sweep(1);
++    end_scenario();
++
++    begin_scenario("core reset in each cycle of a REKEY read");
++    rekey_cut_sweep(0);
++    end_scenario();
 +  endtask
 +
    // ==========================================================================
    // Test selection
    // ==========================================================================
-@@ -2088,6 +2379,7 @@
+@@ -2088,6 +2464,7 @@
        "crossing": run_crossing();
        "evictions": run_evictions();
        "writeback_fault": run_writeback_fault();
@@ -332,6 +437,229 @@
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
      core_cycles(200);
+--- a/tb/xcheck_tb.sv
++++ b/tb/xcheck_tb.sv
+@@ -128,7 +128,7 @@
+   reg         checking = 1'b0;
+   integer     failures = 0;
+   integer     checks = 0;
+-  integer     reported [0:5];
++  integer     reported [0:7];
+   integer     kind;
+ 
+   // Each kind of failure is printed five times at most
+@@ -142,7 +142,7 @@
+ 
+   initial begin
+     $timeformat(-9, 3, " ns", 0);
+-    for (kind = 0; kind < 6; kind = kind + 1) begin
++    for (kind = 0; kind < 8; kind = kind + 1) begin
+       reported[kind] = 0;
+     end
+   end
+@@ -169,8 +169,9 @@
+   // ==========================================================================
+   // Registers
+   // ==========================================================================
+-  // From the second clk_core edge after a core reset falls, ENABLE and every
+-  // host request ready must stay low until the next register write starts.
++  // From the second clk_core edge after a core reset falls, ENABLE, REKEY and
++  // every host request ready must stay low until the next register write
++  // starts.
+   reg         quiet = 1'b0;
+   reg         sweeping = 1'b0;
+   reg         watching = 1'b0;
+@@ -181,12 +182,14 @@
+   reg [159:0] shadow_before;
+   reg [319:0] active_before;
+   reg         reset_before;
++  reg   [3:0] rekey_before;
+   integer     key;
+ 
+   wire         control_now = dut.\u_reg_port.control_enable ;
+   wire [159:0] shadow_now = dut.\u_reg_port.key_shadow ;
+   wire [319:0] active_now = dut.\u_reg_port.key_active ;
+   wire         core_reset_now = dut.\u_core_reset.reset_out_n ;
++  wire   [3:0] rekey_now = dut.\u_reg_port.rekey ;
+ 
+   always @(negedge clk_core) begin
+     if (quiet && (control_now !== 1'b0 || host_req_ready !== 4'h0)) begin
+@@ -195,6 +198,11 @@
+                  host_req_ready);
+       end
+     end
++    if (quiet && rekey_now !== 4'h0) begin
++      if (report(6)) begin
++        $display("XCHECK FAIL %0t: REKEY %b with no register write", $realtime, rekey_now);
++      end
++    end
+   end
+ 
+   // A register changes only by a core reset or by a write to its address
+@@ -240,14 +248,33 @@
+     reset_before = core_reset_now;
+   end
+ 
++  always @(negedge clk_core) begin
++    if (watching) begin
++      if (^rekey_now === 1'bx) begin
++        if (report(6)) begin
++          $display("XCHECK FAIL %0t: unknown REKEY %b", $realtime, rekey_now);
++        end
++      end
++      else if (rekey_now !== rekey_before
++               && !((core_reset_now === 1'b0 || reset_before === 1'b0) && rekey_now === 4'h0)
++               && !(write_open && write_address == 12'h040 && rekey_now === write_data[3:0])) begin
++        if (report(6)) begin
++          $display("XCHECK FAIL %0t: REKEY changed to %b without a register write", $realtime, rekey_now);
++        end
++      end
++    end
++    rekey_before = rekey_now;
++  end
++
+   // Read data held from the core side's access until the register side
+   // captures it
+   reg        rdata_watch = 1'b0;
+   reg [31:0] rdata_held;
++  integer    read_kind = 3;
+ 
+   always @(negedge clk_core) begin
+     if (rdata_watch && dut.\u_reg_port.core_rdata !== rdata_held) begin
+-      if (report(3)) begin
++      if (report(read_kind)) begin
+         $display("XCHECK FAIL %0t: core_rdata 0x%08h changed from 0x%08h before its capture", $realtime,
+                  dut.\u_reg_port.core_rdata , rdata_held);
+       end
+@@ -256,7 +283,7 @@
+ 
+   always @(posedge clk_reg) begin
+     if (rdata_watch && dut.\u_reg_port.core_rdata !== rdata_held) begin
+-      if (report(3)) begin
++      if (report(read_kind)) begin
+         $display("XCHECK FAIL %0t: rdata_q samples core_rdata 0x%08h, loaded as 0x%08h", $realtime,
+                  dut.\u_reg_port.core_rdata , rdata_held);
+       end
+@@ -344,7 +371,7 @@
+       end
+       read_data = reg_rdata;
+       if (rdata_watch && reg_ack === 1'b1 && reg_rdata !== rdata_held) begin
+-        if (report(3)) begin
++        if (report(read_kind)) begin
+           $display("XCHECK FAIL %0t: register read returns 0x%08h, core side loaded 0x%08h", $realtime, reg_rdata,
+                    rdata_held);
+         end
+@@ -380,6 +407,9 @@
+       if (address == 12'h004) begin
+         value = {63'h0, control_now};
+       end
++      else if (address == 12'h040) begin
++        value = {60'h0, rekey_now};
++      end
+       else if (address[2]) begin
+         value = active_now[64 * ((address - 12'h014) >> 3) +: 64];
+       end
+@@ -395,15 +425,15 @@
+     end
+   endtask
+ 
+-  // A CONTROL access whose access cycle is followed, delay cycles later, by
++  // A register access whose access cycle is followed, delay cycles later, by
+   // rst_core_n low for length cycles
+-  task cut_access(input write, input integer delay, input integer length);
++  task cut_access(input write, input [11:0] address, input [31:0] data, input integer delay, input integer length);
+     reg [31:0] value;
+     integer    count;
+     real       fall;
+     begin
+       fork
+-        register_access(write, 12'h004, 32'h1, value);
++        register_access(write, address, data, value);
+         begin
+           count = 0;
+           @(negedge clk_core);
+@@ -413,13 +443,14 @@
+           end
+           if (count >= 400) begin
+             if (report(4)) begin
+-              $display("XCHECK FAIL %0t: no core side access for CONTROL", $realtime);
++              $display("XCHECK FAIL %0t: no core side access for 0x%03h", $realtime, address);
+             end
+           end
+           @(posedge clk_core);
+           #0.1;
+           if (!write) begin
+             rdata_held = dut.\u_reg_port.core_rdata ;
++            read_kind = address == 12'h040 ? 7 : 3;
+             rdata_watch = 1'b1;
+           end
+           repeat (delay) @(posedge clk_core);
+@@ -433,9 +464,9 @@
+           rst_core_n = 1'b1;
+         end
+       join
+-      if (!write && value !== 32'h1 && value !== 32'h0) begin
+-        if (report(3)) begin
+-          $display("XCHECK FAIL %0t: CONTROL read cut by a core reset returns 0x%08h", $realtime, value);
++      if (!write && value !== data && value !== 32'h0) begin
++        if (report(read_kind)) begin
++          $display("XCHECK FAIL %0t: read of 0x%03h cut by a core reset returns 0x%08h", $realtime, address, value);
+         end
+       end
+       repeat (40) @(posedge clk_core);
+@@ -470,8 +501,8 @@
+   integer length;
+   reg [8*16:1] start;
+ 
+-  // Register side that powers up with a CONTROL write of ENABLE pending
+-  // towards the core side
++  // Register side that powers up with a write of ENABLE or of every REKEY
++  // bit pending towards the core side
+   initial begin
+     if (!$value$plusargs("start=%s", start)) begin
+       start = "unknown";
+@@ -482,6 +513,12 @@
+       dut.\u_reg_port.hold_addr = 12'h004;
+       dut.\u_reg_port.hold_wdata = 32'h0000_0001;
+     end
++    if (start == "rekey") begin
++      dut.\u_reg_port.request_level = 1'b1;
++      dut.\u_reg_port.hold_write = 1'b1;
++      dut.\u_reg_port.hold_addr = 12'h040;
++      dut.\u_reg_port.hold_wdata = 32'h0000_000F;
++    end
+   end
+ 
+   initial begin
+@@ -536,11 +573,18 @@
+     for (delay = 0; delay < 4; delay = delay + 1) begin
+       for (length = 10; length < 14; length = length + 1) begin
+         register_write_check(12'h004, 32'h1, 64'h1);
+-        cut_access(1'b0, delay, length);
+-        cut_access(1'b1, delay, length);
++        cut_access(1'b0, 12'h004, 32'h1, delay, length);
++        cut_access(1'b1, 12'h004, 32'h1, delay, length);
+       end
+     end
+ 
++    // REKEY cut in the cycle after its access
++    for (length = 10; length < 14; length = length + 1) begin
++      register_write_check(12'h040, 32'hF, 64'hF);
++      cut_access(1'b0, 12'h040, 32'hF, 0, length);
++      cut_access(1'b1, 12'h040, 32'hF, 0, length);
++    end
++
+     if (failures == 0 && checks > 100) begin
+       $display("XCHECK PASS: %0d core cycles checked", checks);
+       $finish;
+@@ -549,6 +593,7 @@
+     $display("  unknown outputs %0d, ENABLE or ready without a write %0d, register changes %0d, read data %0d",
+              reported[0], reported[1], reported[2], reported[3]);
+     $display("  accesses %0d, ENABLE after a cut write %0d", reported[4], reported[5]);
++    $display("  REKEY without a write %0d, REKEY read data %0d", reported[6], reported[7]);
+     $fatal(1);
+   end
+ 
 --- a/tests/lock_table/lock_table_tb.sv
 +++ b/tests/lock_table/lock_table_tb.sv
 @@ -17,6 +17,7 @@
@@ -776,3 +1104,17 @@
      $display("%0d passed, %0d failed", passed, failed);
    end
  
+--- a/tests/xcheck/run.sh
++++ b/tests/xcheck/run.sh
+@@ -40,9 +40,9 @@
+ fi
+ 
+ # From an unknown start state, and from a register side that powers up
+-# with a CONTROL write pending
++# with a CONTROL or a REKEY write pending
+ result=0
+-for start in unknown powerup; do
++for start in unknown powerup rekey; do
+   echo "== start $start"
+   timeout 600 vvp -n "$out/xcheck.vvp" +start=$start > "$out/run_$start.log" 2>&1
+   status=$?

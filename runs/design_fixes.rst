@@ -1,0 +1,94 @@
+=====================================
+Design fixes after the layout
+=====================================
+
+Two faults of the RTL and two of the constraints and clock checks were found
+after both levels had been laid out. This record gives each test run on the
+RTL before the fix (commit ef06c42) and after it (commit 8d19744), with the
+lines that the runs printed. Each test was first run on the old RTL and seen
+to fail there.
+
+1. A failed INCREMENT
+=====================
+
+A slice that evicts a dirty L4 node sends an INCREMENT of its L5 node. When
+the shared walker fetches that L5 node and its check fails, the completion
+carries counter 0 and a count. The slice walker took that mark only for a
+READ. For an INCREMENT it went on to write the L4 node under counter 0 and
+invalidate it, so the node's counters left the trusted cache. Once the L5
+node was intact in DRAM again, the unchanged counter for that child accepted
+the L4 node's previous copy, and a child that had never been written was read
+as zeros.
+
+The slice now ends the request in TREE_FAULT for both kinds, and the dirty L4
+node stays cached, so a later eviction retries its write-back. The shared
+walker needed no change: a failed retirement changes nothing, and its own
+write-back of a dirty victim raises the lowest cached ancestor before it
+fetches the nodes below it, so a failed fetch leaves a node that no copy
+verifies again.
+
+The faults run of the bench now ends with the case of the worked example
+(host 1, lines 0x16CCA2C and 0x16E9C34, L5 node 0x5B) and the same case on
+host 0, the slice that the partition's sign-off watches. It copies the path
+of line A from the DRAM model, flips one bit of the L5 node, evicts both L4
+nodes, restores the L5 node, and replays the old copies.
+
+=================================  =====================================================  ==========================
+Run                                Lines printed                                          Result
+=================================  =====================================================  ==========================
+old RTL, host 1                    ``VERIFY of line B after N was put back answered       BENCH FAIL, 19 errors
+                                   UNWRITTEN with counter 0``; ``replay of line A after
+                                   N was put back: its MAC under counter 1 answered
+                                   PASS with counter 1``
+new RTL, host 1                    ``L4 node 0x2d9 after 5 fills of its set: 2            BENCH PASS
+                                   write-backs failed, node still cached``; ``VERIFY of
+                                   line B ... answered PASS with counter 1``; ``replay
+                                   of line A ... answered TREE_FAULT``; after the
+                                   retries PASS 2, PASS 1 and MISMATCH 2
+=================================  =====================================================  ==========================
+
+The case was also run on hosts 0, 2 and 3 and with seeds 1 to 8, 21 and 99
+on the new RTL, and passed each time.
+
+2. The register port at power-up and across a core reset
+========================================================
+
+The core side of the register handshake was reset by the core reset alone,
+while the register side clears its request only at an edge of ``clk_reg``.
+With both resets at their minimum lengths from power-up, the core side left
+reset before any ``clk_reg`` edge and took the power-up request with the
+power-up address and data. A core reset also cut the acknowledge short, and
+the access that was taken again after it rewrote the read data while the
+register side could still capture it. The core side of the handshake now
+follows ``rst_reg_n`` through a synchronizer of its own in the ``clk_core``
+domain, and an access is taken only outside the core reset.
+
+==========================================  ========================================================  ==================
+Check                                       Old RTL                                                   New RTL
+==========================================  ========================================================  ==================
+four-state check, unknown start             5,259 failures in 7,313 checks (``ENABLE x host           pass, 6,769 core
+                                            req_ready 0000 with no register write``, ``core_rdata     cycles
+                                            0x00000000 changed from 0x00000001 before its capture``)
+four-state check, power-up values           1,793 failures (``ENABLE changed to 1 without a           pass, 6,769 core
+                                            register write``)                                         cycles
+bench, resets runs (seeds 7 and 10)         BENCH FAIL, 6 errors each (``request taken while          BENCH PASS
+                                            CONTROL.ENABLE is clear``)
+bench, crossing run                         BENCH FAIL, 8 errors (``a write of ENABLE seen before a   BENCH PASS
+                                            core reset took effect again after it``)
+==========================================  ========================================================  ==================
+
+The four-state check (``make xcheck``, now part of ``make ci``) runs on the
+RTL as Yosys lowers it and may reach inside the design. In a simulation
+without delays a torn read cannot show, so a change of the read data between
+the access and its capture stands in for it. The bench cannot set the
+register side's power-up state, so its power-up scenario recreates it with a
+write that the port has taken just before both resets fall.
+
+3. Bench after the fixes
+========================
+
+``signoff run --only design,bench`` on commit 8d19744 with the regenerated
+re-key patches: the base 11 of 11 runs (52 s), the partition's bench, and the
+re-key revision's 12 of 12 pass. The four-state check passes on the re-key
+revision's sources too. Coverage, mutants and gate-level simulation were not
+run in this session.
