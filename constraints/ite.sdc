@@ -142,8 +142,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_reg_n]
 # The path from rst_core_n to every register's reset input must fit in one
 # core period. The top takes 300 ps to its own synchronizer and to each
 # slice's pin, whose constraints take 200 ps more to the slice's
-# synchronizer. Each synchronizer is given 76 ps from clear to output, and
-# its output 800 ps to the top's registers or 600 ps to the slice's.
+# synchronizer. From the synchronizer's clock pin, its clock to output
+# included, 800 ps reach the top's registers and 600 ps the slice's. The 76
+# ps left cover its clear to output beyond its clock to output.
 set_max_delay 300 -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizers absorb any arrival, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

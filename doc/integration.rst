@@ -292,10 +292,17 @@ Part of the path                                   Top         Slice
 =================================================  ==========  ==========
 Pin to the top's synchronizer or to a slice's pin  300 ps      300 ps
 Slice's pin to its synchronizer                    none        200 ps
-Synchronizer, clear to output                      76 ps       76 ps
-Synchronizer output to the registers               800 ps      600 ps
+Clear to output, beyond clock to output            76 ps       76 ps
+Synchronizer's clock pin to the registers          800 ps      600 ps
 Total                                              1,176 ps    1,176 ps
 =================================================  ==========  ==========
+
+The last row is timed as a path from the synchronizer's clock edge, with its
+clock to output, the registers' setup and both clock arrivals. The
+synchronizer's clear to output exceeds its clock to output by less than its
+own clock arrival, so the 76 ps row holds with margin. The project's reset
+path check (``make check-reset-path``) times the whole path through the
+clear arc at each corner.
 
 Every register therefore takes the reset at the first or second rising edge
 of ``clk_core`` after ``rst_core_n`` falls, and every ready and valid output

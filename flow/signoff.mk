@@ -6,7 +6,8 @@
 # at what a signoff run of each level leaves under build/signoff. A SPEF name
 # holds % for the corner (SS, FF, TT). Each session's log goes to
 # $(CHECK_LOGS), and only the verdict lines are echoed. check-targets-fail
-# shows the SLVT and clock slew checks failing on bad inputs.
+# shows the SLVT, clock slew, all-sink skew and reset path checks failing on
+# bad inputs.
 #
 #   SIGNOFF_OUT                the signoff command's output folder
 #   CHECK_SLICE_ODB            the slice's routed database
@@ -20,6 +21,7 @@
 #   CHECK_MODES                modes, each read from its level's SDC
 #   CHECK_CLOCK_CORNERS        corners of the clock tree check
 #   CHECK_FLAT_CORNERS         corners of flat timing
+#   CHECK_RESET_CORNERS        corners of the reset assertion path
 #   CHECK_TIMEOUT              time-out of one session, in seconds
 #   CHECK_LOGS                 folder of the logs
 
@@ -34,6 +36,7 @@ CHECK_TOP_SPEF             ?= $(SIGNOFF_OUT)/ite/parasitics/%.spef
 CHECK_MODES                ?= func shift
 CHECK_CLOCK_CORNERS        ?= SS FF TT
 CHECK_FLAT_CORNERS         ?= SS FF
+CHECK_RESET_CORNERS        ?= SS TT FF
 CHECK_TIMEOUT              ?= 3600
 CHECK_LOGS                 ?= build/scripts/checks
 
@@ -41,11 +44,12 @@ OPENROAD_CHECK = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash -th
 STA_CHECK      = timeout $(CHECK_TIMEOUT) sta -exit -no_init -no_splash -threads 4
 VERDICTS       = grep -E '^(READ|PASS|FAIL|NOTE)' $$log || true
 
-.PHONY: check-targets check-clock-tree check-flat-timing check-figures check-targets-fail
+.PHONY: check-targets check-clock-tree check-flat-timing check-reset-path check-figures check-targets-fail
 
 # Every measurement runs, and the first failure fails the target at the end
 check-targets:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-clock-tree check-flat-timing check-figures
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-clock-tree check-flat-timing \
+	  check-reset-path check-figures
 
 # ==============================================================================
 # Clock tree: the slice alone, then the hierarchy flat
@@ -92,6 +96,28 @@ check-flat-timing:
 	exit $$status
 
 # ==============================================================================
+# Reset assertion: the slice alone, then the hierarchy flat
+# ==============================================================================
+check-reset-path:
+	mkdir -p $(CHECK_LOGS)
+	status=0; \
+	for corner in $(CHECK_RESET_CORNERS); do \
+	  log=$(CHECK_LOGS)/reset_path_ite_slice_$$corner.log; \
+	  echo "== reset path, ite_slice, $$corner"; \
+	  RESET_CORNER=$$corner RESET_ODB=$(CHECK_SLICE_ODB) RESET_SPEF=$(subst %,$$corner,$(CHECK_SLICE_SPEF)) \
+	    $(OPENROAD_CHECK) scripts/check_reset_path.tcl > $$log 2>&1 || status=1; \
+	  $(VERDICTS); \
+	  log=$(CHECK_LOGS)/reset_path_ite_$$corner.log; \
+	  echo "== reset path, ite flat, $$corner"; \
+	  RESET_CORNER=$$corner \
+	  RESET_NETLIST=$(CHECK_TOP_NETLIST) RESET_BLOCK_NETLIST=$(CHECK_SLICE_NETLIST) \
+	  RESET_SPEF=$(subst %,$$corner,$(CHECK_TOP_SPEF)) RESET_BLOCK_SPEF=$(subst %,$$corner,$(CHECK_SLICE_SPEF)) \
+	    $(STA_CHECK) scripts/check_reset_path.tcl > $$log 2>&1 || status=1; \
+	  $(VERDICTS); \
+	done; \
+	exit $$status
+
+# ==============================================================================
 # SLVT share, slice outline and channels
 # ==============================================================================
 check-figures:
@@ -115,6 +141,21 @@ check-targets-fail:
 	     $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $(CHECK_LOGS)/clock_slew_limit.log 2>&1; then \
 	  echo "check_clock_tree.tcl passed a 20 ps clock slew limit"; exit 1; fi
 	grep '^FAIL  clock_slew' $(CHECK_LOGS)/clock_slew_limit.log
+	if CLOCK_CORNER=SS CLOCK_MODE=func CLOCK_ODB=$(CHECK_SLICE_ODB) CLOCK_SPEF=$(subst %,SS,$(CHECK_SLICE_SPEF)) \
+	     CLOCK_SDC=tests/scripts/sram_clock_late.sdc \
+	     $(OPENROAD_CHECK) scripts/check_clock_tree.tcl > $(CHECK_LOGS)/sram_clock_late.log 2>&1; then \
+	  echo "check_clock_tree.tcl passed an SRAM clocked far behind the other sinks"; exit 1; fi
+	grep '^FAIL  ite_slice/skew_all' $(CHECK_LOGS)/sram_clock_late.log
+	if RESET_CORNER=SS RESET_ODB=$(CHECK_SLICE_ODB) RESET_SPEF=$(subst %,SS,$(CHECK_SLICE_SPEF)) \
+	     RESET_SDC=tests/scripts/reset_clear_slow.sdc \
+	     $(OPENROAD_CHECK) scripts/check_reset_path.tcl > $(CHECK_LOGS)/reset_clear_slow.log 2>&1; then \
+	  echo "check_reset_path.tcl passed a synchronizer slower than a core period"; exit 1; fi
+	grep '^FAIL  reset/SS' $(CHECK_LOGS)/reset_clear_slow.log
+	if RESET_CORNER=SS RESET_NETLIST=$(CHECK_TOP_NETLIST) RESET_BLOCK_NETLIST=$(CHECK_SLICE_NETLIST) \
+	     RESET_SPEF=$(CHECK_LOGS)/no_such.spef RESET_BLOCK_SPEF=$(subst %,SS,$(CHECK_SLICE_SPEF)) \
+	     $(STA_CHECK) scripts/check_reset_path.tcl > $(CHECK_LOGS)/reset_no_spef.log 2>&1; then \
+	  echo "check_reset_path.tcl passed without the top's SPEF"; exit 1; fi
+	grep '^FAIL  read .*RESET_SPEF' $(CHECK_LOGS)/reset_no_spef.log
 
 # ==============================================================================
 # Scan shift of the final netlists

@@ -310,10 +310,15 @@ proc tree_figures {sinks} {
   set early [lsort -real -index 2 $sinks]
   set late_spread  [expr {[lindex $late end 1] - [lindex $late 0 1]}]
   set early_spread [expr {[lindex $early end 2] - [lindex $early 0 2]}]
+  if {$late_spread >= $early_spread} {
+    set side [list late [lindex $late end 0] [lindex $late end 1] [lindex $late 0 0] [lindex $late 0 1]]
+  } else {
+    set side [list early [lindex $early end 0] [lindex $early end 2] [lindex $early 0 0] [lindex $early 0 2]]
+  }
   return [dict create \
     insertion [lindex $late end 1] latest [lindex $late end 0] \
     earliest [lindex $late 0 0] minimum [lindex $late 0 1] \
-    skew [expr {max($late_spread, $early_spread)}] count [llength $sinks]]
+    skew [expr {max($late_spread, $early_spread)}] count [llength $sinks] spread $side]
 }
 
 proc check_tree {name sinks insertion_limit skew_limit {skewed ""}} {
@@ -334,25 +339,46 @@ proc check_tree {name sinks insertion_limit skew_limit {skewed ""}} {
   }
 }
 
+# Skew over every sink, SRAMs included, named by the side that sets it
+proc check_all_sinks {name sinks skew_limit} {
+  global sram_names
+  set figures [tree_figures $sinks]
+  set srams 0
+  foreach sink $sinks {
+    if {[dict exists $sram_names [lindex $sink 0]]} {
+      incr srams
+    }
+  }
+  lassign [dict get $figures spread] side latest latest_time earliest earliest_time
+  report [expr {[dict get $figures skew] <= $skew_limit}] $name/skew_all \
+    [format "%.1f ps over %d sinks (%d SRAMs), limit %d: latest %s %.1f ps, earliest %s %.1f ps, %s arrivals" \
+      [dict get $figures skew] [llength $sinks] $srams $skew_limit $latest $latest_time \
+      $earliest $earliest_time $side]
+}
+
 # ==============================================================================
 # Insertion and skew
 # ==============================================================================
 # The flow hangs each SRAM ahead of the registers that launch into it, which
 # holds its hold time without buffers, so the SRAMs are useful skew and not
 # part of the registers' skew. Each must still arrive within the skew budget
-# before the earliest register and no later than the latest one.
+# before the earliest register and no later than the latest one. The skew
+# over all sinks, SRAMs included, is held to the same budget as well.
 set budget [dict get $budgets $design]
 set registers {}
 set srams {}
+set sram_names {}
 foreach sink $sinks {
   set cell [get_cells -quiet [file dirname [lindex $sink 0]]]
   if {$cell ne "" && [string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]} {
     lappend srams $sink
+    dict set sram_names [lindex $sink 0] 1
   } else {
     lappend registers $sink
   }
 }
 check_tree $design $sinks [dict get $budget insertion] [dict get $budget skew] $registers
+check_all_sinks $design $sinks [dict get $budget skew]
 if {[llength $srams] > 0} {
   set figures [tree_figures $registers]
   set low  [expr {[dict get $figures minimum] - [dict get $budget skew]}]
@@ -390,6 +416,13 @@ if {$flat} {
       continue
     }
     check_tree $name $own "" [dict get $budget block_skew]
+    set own_all {}
+    foreach sink $sinks {
+      if {[string first "$name/" [lindex $sink 0]] == 0} {
+        lappend own_all $sink
+      }
+    }
+    check_all_sinks $name $own_all [dict get $budget block_skew]
     set net [get_nets -of_objects [get_pins $name/clk_core]]
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
     if {$driver ne ""} {
