@@ -10,10 +10,10 @@ in the Ventoux-ITE Interface Specification, and this note gives what the chip
 team needs to place the block, clock and supply it, meet its port budgets,
 program it and test it.
 
-The partition is signed off. The top level is not. Its only pass taken to
-GDS and through sign-off is the fourth (flow of 0f5bd3b on the frozen RTL
-bb36d06), and the passes since then have been placed and globally routed but
-not routed to the end. Each figure below names the run that made it, and
+The RTL was changed after the layout at commit 8d19744 (Design
+Specification, section 10), so both levels are laid out again on it. The top
+level is not signed off, and its figures below are of passes on the RTL
+before that change. Each figure below names the run that made it, and
 section 7.3 lists the figures that will change with the signed-off pass.
 
 1. Outline
@@ -420,8 +420,8 @@ The state of each revision is given below.
 ===========  ===================================  ===================================================
 Item         Base                                 Re-key revision
 ===========  ===================================  ===================================================
-RTL          bb36d06                              the base with the revision's patches
-Bench        11 of 11 runs pass (CI of a62e696)   passes, 16 of 16 items (``make rekey-bench``)
+RTL          8d19744                              the base with the revision's patches
+Bench        11 of 11 runs pass (CI of bdb22fc)   12 of 12 runs pass (``make rekey-bench``)
 Proofs       lock table equivalence and grant     grant bound, equivalence with the reference and
              bound pass                           with the base (REKEY clear) pass
 Layout       fourth pass, routed with 566         ECO trial on an unrouted tree with the handles

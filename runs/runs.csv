@@ -112,3 +112,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-29 04:40,ite,clock long-wire split trials on s15's placement (variants clkrep and clkrep2),flow of 1c8c8d6 with repair_clock_nets -max_wire_length 60 and 100 um in flow/ite/clock.tcl,clock tree and a timing-only global route,50.12 / 50.55,,5.0,,,750.816 x 213.570,,one thread each; global route reading of the tree: hold -41.54 / -46.14 ps (TNS -38.8 / -27.8 ns) and setup -28.18 / -11.08 ps against s15's -58.85 ps (TNS -37.9 ns) and -41.85 ps; band at SS 508.8 to 592.4 (60 um; 21 registers outside the window) and 519.7 to 576.6 ps (100 um) against 517.0 to 572.3; 100 um taken in 95cf025
 2026-12-29 06:21,ite,fifteenth pass detailed route (base),flow of 1c8c8d6,detailed route,,,,,2,750.816 x 213.570,,24 passes on fourteen threads in 2 h 54 min (28.4 GB); 45577 / 13478 / 12862 / 2038 / 1095 / 743 markers after passes 0 to 5 and 2 at the end: two M2 shorts in the lock table's corner at (494.8; 58.7) um; supply via fix removed none
 2026-12-29 07:37,ite,s15f: the fifteenth pass as routed before its ECO (partial sign-off without the bench checks),base's final database; flow of 1c8c8d6,sign-off (partial),-70.2,-2437,-32.3,,2,750.816 x 213.570,9533.1,drc (3902 s) and 24 other checks (2442 s) side by side; pass: lock size structure placement grid equiv crossings parasitics corners power sdc constrained exceptions levels; ir 2.30% rtl macros drc pass every item but their pending rows; open: routing and lvs (2 shorts) slack (143 setup and 53 hold endpoints) clocks (slew 169.1 ps at TT on 24 pins of u_stage0) electrical (508 / 320 / 415 slew pins and scan_in[17]); goals error (bench not run); not recorded
+2026-12-29 09:07,ite,fifteenth pass timing ECO (make do-eco-ite on 14 threads),base's final database; flow of c3fa189,ECO,10.53,,10.01,,462,750.816 x 213.570,,read -70.18 / -30.82 ps and 573 slew pins; repaired in its own estimate to setup +10.53 and hold +10.01 ps (FF) with 269 slew pins left; scan_in[17] buffered; 1667 cells added (1648 BUFx2 hold buffers) and 44 resized; 8344 nets touched and 6677 wires removed; ECO route passes 76211 / 4952 / 2523 / 661 / 499 / 473 / 467 / 463 markers and 462 in its eighth pass when the session ended; no database kept and its logs were lost with the machine
