@@ -127,6 +127,23 @@ the slices' registers to 431.8 to 440.9 ps. That tree has not been measured
 flat or at sign-off, and the chip team should take the mean arrival from the
 signed-off pass.
 
+The skew limits (80 ps within a partition, 100 ps across the hierarchy) are
+missed when every sink is counted, the SRAMs included. The tag SRAMs are
+clocked early on purpose, so that they sample their inputs before their
+launching registers change them (useful skew). On the partition laid out on
+the fixed RTL (flow of 3ca8fba, sign-off parasitics of its partial run), the
+project's clock tree check gives the figures below. The hierarchy's skew over
+all sinks has not been measured on a layout of the fixed RTL.
+
+====================================================  ==========  ==========  ==========
+Partition figure                                      SS          TT          FF
+====================================================  ==========  ==========  ==========
+Latest sink (limit 350 ps)                            354.6 ps    256.1 ps    208.1 ps
+Register skew (limit 80 ps)                           87.6 ps     63.0 ps     56.0 ps
+Skew over all sinks, SRAMs included (limit 80 ps)     114.1 ps    85.3 ps     75.1 ps
+Earliest sink, a tag SRAM                             240.5 ps    170.8 ps    132.9 ps
+====================================================  ==========  ==========  ==========
+
 2.3 Port budgets
 ----------------
 

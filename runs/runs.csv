@@ -113,3 +113,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-29 06:21,ite,fifteenth pass detailed route (base),flow of 1c8c8d6,detailed route,,,,,2,750.816 x 213.570,,24 passes on fourteen threads in 2 h 54 min (28.4 GB); 45577 / 13478 / 12862 / 2038 / 1095 / 743 markers after passes 0 to 5 and 2 at the end: two M2 shorts in the lock table's corner at (494.8; 58.7) um; supply via fix removed none
 2026-12-29 07:37,ite,s15f: the fifteenth pass as routed before its ECO (partial sign-off without the bench checks),base's final database; flow of 1c8c8d6,sign-off (partial),-70.2,-2437,-32.3,,2,750.816 x 213.570,9533.1,drc (3902 s) and 24 other checks (2442 s) side by side; pass: lock size structure placement grid equiv crossings parasitics corners power sdc constrained exceptions levels; ir 2.30% rtl macros drc pass every item but their pending rows; open: routing and lvs (2 shorts) slack (143 setup and 53 hold endpoints) clocks (slew 169.1 ps at TT on 24 pins of u_stage0) electrical (508 / 320 / 415 slew pins and scan_in[17]); goals error (bench not run); not recorded
 2026-12-29 09:07,ite,fifteenth pass timing ECO (make do-eco-ite on 14 threads),base's final database; flow of c3fa189,ECO,10.53,,10.01,,462,750.816 x 213.570,,read -70.18 / -30.82 ps and 573 slew pins; repaired in its own estimate to setup +10.53 and hold +10.01 ps (FF) with 269 slew pins left; scan_in[17] buffered; 1667 cells added (1648 BUFx2 hold buffers) and 44 resized; 8344 nets touched and 6677 wires removed; ECO route passes 76211 / 4952 / 2523 / 661 / 499 / 473 / 467 / 463 markers and 462 in its eighth pass when the session ended; no database kept and its logs were lost with the machine
+2026-12-29 22:18,ite_slice,slice on the fixed RTL: synthesis to global route (make views),flow of 3ca8fba,global route,15.4,,5.0,0,,176.040 x 117.450,,new machine with an empty build folder; 26966 logic cells; placed setup +14.6 ps at SS; the tree's repair inserted 5760 hold buffers; global route converged after 7 extra iterations with no overflow
+2026-12-30 01:44,ite_slice,slice on the fixed RTL: detailed route,flow of 3ca8fba,detailed route,,,,,0,176.040 x 117.450,18211.3,14380 / 2522 / 1992 / 61 / 6 / 5 / 0 markers after passes 0 to 6; 3 h 25 min on four threads (the same route took 1 h 13 min on the last machine); 92834 instances with fill
+2026-12-30 01:55,ite_slice,slice on the fixed RTL: timing ECO (make final),flow of 3ca8fba,ECO,13.57,0,-2.68,,0,176.040 x 117.450,,read on the sign-off's parasitics: setup +13.57 ps at SS and hold -2.68 ps at FF on 8 endpoints (scan inputs and cfg_key); hold needs 5 buffers and the slice's ECO sizes only, so it stopped (eco_repair.tcl: size-only ECO added 6 and removed 0 cells); GDS and views written by hand from the routed database without the ECO; the final stamp is not recorded
