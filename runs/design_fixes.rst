@@ -90,5 +90,63 @@ write that the port has taken just before both resets fall.
 ``signoff run --only design,bench`` on commit 8d19744 with the regenerated
 re-key patches: the base 11 of 11 runs (52 s), the partition's bench, and the
 re-key revision's 12 of 12 pass. The four-state check passes on the re-key
-revision's sources too. Coverage, mutants and gate-level simulation were not
-run in this session.
+revision's sources too, and it fails there on the earlier RTL with the
+earlier patches (``core_rdata 0x00000000 changed from 0x0000000f before its
+capture``, and REKEY set by a write cut by a core reset). The re-key run's
+new scenario with a REKEY write behind both resets fails there too (BENCH
+FAIL, 3 errors: ``REKEY reads 0x0000000f, expected 0x00000000``). CI of
+commit bdb22fc ran coverage and mutants on both levels: top 99.45% of lines
+and 97.46% of branches, 26 of 30 and 19 of 20 mutants; slice 99.46% and
+98.04%, 29 of 30 and 19 of 20. The shared walker's drop of a write-back
+victim is the only new branch that no run reaches. Gate-level simulation was
+not run.
+
+4. Slice layout on the fixed RTL
+================================
+
+The machine had been replaced, so the slice was built again from the
+committed flow into an empty build folder (flow of 3ca8fba). The table gives
+its figures.
+
+=====================================  =======================================================
+Stage                                  Figure
+=====================================  =======================================================
+synthesis                              26,966 logic cells by the flow's count
+placement                              setup +14.6 ps at SS by the placement check
+tree                                   5,760 hold buffers, setup +15.4 ps
+global route                           no overflow after 7 extra iterations
+detailed route                         14,380, 2,522, 1,992, 61, 6, 5 and 0 markers after
+                                       passes 0 to 6, 3 h 25 min on four threads
+timing ECO, sign-off parasitics        setup +13.57 ps at SS, hold -2.68 ps at FF on 8
+                                       endpoints (scan inputs and ``cfg_key_q``), stopped
+=====================================  =======================================================
+
+The slice's ECO only swaps cells for their twins, since every incremental
+detailed route tried on the routed slice had stopped on SRAM pins without
+access. Hold needed five buffers, so the ECO stopped with ``size-only ECO
+added 6 and removed 0 cells``, and the slice has no repaired database. The
+GDS and the views for the top were written from the routed database as it
+stands, by the flow's own GDS and view targets run by hand.
+
+The sign-off ran on that database in two partial runs (``--only``), without
+the bench checks and the record. Lock, design, size, structure, placement,
+grid, crossings, macros, parasitics, electrical, corners, power, ir (0.40%),
+clocks, sdc, constrained, exceptions, equiv, lvs, routing, rtl and drc pass,
+and antenna is not applicable. Slack fails on the hold miss alone: -2.7 ps at
+FF in func and shift on 8 of 13,962 endpoints
+(``u_walker/u_mem_buffer/out_data[285]`` to the scan input of
+``skid_valid``), with setup +13.6 ps at SS. Gate-level simulation, faults and
+the record were not run.
+
+The project's checks on the sign-off's parasitics give the core reset's
+assertion path from the slice's pin to its registers at 296.9 ps at SS, 220.0
+ps at TT and 178.0 ps at FF, within the 1,176 ps period (pin to clear 28.7
+ps, clear to output 99.4 ps, output to register 168.8 ps at SS). The clock
+tree check finds the latest sink at 354.6 ps at SS (limit 350), the register
+skew at 87.6 ps at SS, 63.0 ps at TT and 56.0 ps at FF (limit 80), and the
+skew over all sinks, the eight SRAMs included, at 114.1, 85.3 and 75.1 ps.
+The earliest sink is a tag SRAM at every corner (240.5 ps at SS), clocked
+early on purpose so that it samples its inputs before its launching
+registers change them. The all-sink skew misses the 80 ps limit at SS and
+TT, and the register skew and insertion miss at SS on this layout.
+
