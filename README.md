@@ -106,8 +106,9 @@ checks, the supply via fix stage on a malformed and a missing marker report
 synthesis, and `signoff run --early` on both levels. `.ci/run` installs what
 it needs and calls it, and CI also runs the re-key revision's bench and
 four-state check on its patched copy. A CI run from a fresh clone of commit
-bdb22fc, with an empty HOME, took 27 min 22 s at the lowest priority beside
-the partition's detailed route.
+78b2ade, with an empty HOME, took 23 min 29 s at a lowered priority beside
+the top's placement (bdb22fc: 27 min 22 s beside the partition's detailed
+route).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
