@@ -31,7 +31,7 @@ PLACE_SCRIPTS = flow/post_floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl 
                 flow/post_place.tcl flow/spares.tcl flow/pre_resize.tcl
 CTS_SCRIPTS   = flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl
 
-.PHONY: all synth place final views ci clean
+.PHONY: all synth place route final views ci clean
 all: final
 
 # ==============================================================================
@@ -48,9 +48,13 @@ ROUTE_THREADS_ite       = 14
 STAGE = flow/unchanged $@ $^ || $(MAKE) --no-print-directory $(1); flow/unchanged --record $@ $^
 
 define LEVEL_RULES
-.PHONY: synth-$(1) place-$(1) final-$(1) do-synth-$(1) do-place-$(1) do-final-$(1)
+.PHONY: synth-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: do-synth-$(1) do-place-$(1) do-cts-$(1) do-grt-$(1) do-route-$(1) do-final-$(1)
 synth-$(1): build/$(1)/synth.stamp
 place-$(1): build/$(1)/place.stamp
+cts-$(1): build/$(1)/cts.stamp
+grt-$(1): build/$(1)/grt.stamp
+route-$(1): build/$(1)/route.stamp
 final-$(1): build/$(1)/final.stamp
 
 build/$(1)/synth.stamp: $(call DESIGN,$(1)) $(shell flow/design_files $(call DESIGN,$(1))) \
@@ -61,8 +65,16 @@ build/$(1)/place.stamp: build/$(1)/synth.stamp $(PLACE_SCRIPTS) scripts/ci_place
                         $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/bumps.tcl flow/$(1)/final_report.tcl,$(wildcard flow/$(1)/*.tcl))
 	$$(call STAGE,do-place-$(1))
 
-build/$(1)/final.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl \
-                        $(wildcard flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/final_report.tcl) \
+build/$(1)/cts.stamp: build/$(1)/place.stamp $(CTS_SCRIPTS) flow/$(1)/clock.tcl $(wildcard flow/$(1)/repair.tcl)
+	$$(call STAGE,do-cts-$(1))
+
+build/$(1)/grt.stamp: build/$(1)/cts.stamp $(wildcard flow/$(1)/route.tcl)
+	$$(call STAGE,do-grt-$(1))
+
+build/$(1)/route.stamp: build/$(1)/grt.stamp $(wildcard flow/$(1)/final_report.tcl)
+	$$(call STAGE,do-route-$(1))
+
+build/$(1)/final.stamp: build/$(1)/route.stamp \
                         $(if $(filter $(1),$(ECO_LEVELS)),flow/eco_repair.tcl flow/eco_swap.tcl flow/eco.mk \
                           flow/ite/keep_wires.tcl flow/ite/drc_markers.tcl)
 	$$(call STAGE,do-final-$(1))
@@ -80,12 +92,29 @@ do-place-$(1):
 
 # The flow's own rules would restart from synthesis whenever a partition
 # view is newer than the netlist, so the stages after placement run through
-# its do- targets, which check no dependencies.
-do-final-$(1):
+# its do- targets, which check no dependencies. Each stage keeps its
+# database: the tree (4_cts), the global route (5_1_grt), and the detailed
+# route with fill and the flow's report, kept as 6_routed. The final stage
+# (the timing ECO and the GDS) starts from that copy each time, so that a
+# change to the ECO alone reruns only the ECO.
+do-cts-$(1):
 	$(call ORFS,$(1)) clean_cts clean_route clean_finish
 	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-cts
-	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-route
+
+do-grt-$(1):
+	$(call ORFS,$(1)) clean_route clean_finish
+	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-grt
+
+do-route-$(1):
+	$(call ORFS,$(1)) clean_finish
+	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call ORFS,$(1)) NUM_CORES=$(ROUTE_THREADS_$(1)) do-finish
+	cp $(call RESULTS,$(1))/6_final.odb $(call RESULTS,$(1))/6_routed.odb
+	cp $(call RESULTS,$(1))/6_final.sdc $(call RESULTS,$(1))/6_routed.sdc
+
+do-final-$(1):
+	cp $(call RESULTS,$(1))/6_routed.odb $(call RESULTS,$(1))/6_final.odb
+	cp $(call RESULTS,$(1))/6_routed.sdc $(call RESULTS,$(1))/6_final.sdc
 	$(if $(filter $(1),$(ECO_LEVELS)),$(MAKE) --no-print-directory do-eco-$(1))
 	$(call ORFS,$(1)) do-gds
 endef
@@ -93,6 +122,7 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 
 # ==============================================================================
@@ -124,7 +154,7 @@ endef
 $(eval $(call VIEW_RULES,place,views_place))
 $(eval $(call VIEW_RULES,final,views))
 
-build/ite_slice/views_tree/views.stamp: build/ite_slice/final.stamp flow/write_views.tcl
+build/ite_slice/views_tree/views.stamp: build/ite_slice/grt.stamp flow/write_views.tcl
 	$(call STAGE,do-views-tree)
 
 .PHONY: do-views-tree

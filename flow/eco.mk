@@ -9,17 +9,22 @@
 # corners. The result replaces the level's 6_final files: the flow's final
 # report and GDS steps run again on it.
 
-# The routed slice passes hold at sign-off, so the ECO repairs hold only where
-# it is negative, and it mends setup by sizing alone (ECO_SIZE_ONLY): no
-# buffers, clones or pin swaps, and no incremental global route, so that a
-# cell swapped for its twin of another threshold voltage keeps its wires. Any
-# detailed route on the routed slice stopped on SRAM input pins without access
-# (DRT-1231), each time on others, in four ECO runs. Setup is repaired to the
-# slice's own 15 ps margin, which covered the 6.3 ps by which the ECO's
-# estimate read above the sign-off's in the signed-off run. Margins are in
+# The slice's ECO changes no wire: it mends setup by sizing alone
+# (ECO_SIZE_ONLY: no buffers, clones or pin swaps, and no incremental global
+# route), and hold by swapping cells of the failing paths for their twins of
+# a higher threshold voltage (flow/eco_repair.tcl), so that every swapped
+# cell keeps its wires. Any detailed route on the routed slice stopped on
+# SRAM input pins without access (DRT-1231), each time on others, in four ECO
+# runs. Setup is repaired to the slice's own 15 ps margin, which covered the
+# 6.3 ps by which the ECO's estimate read above the sign-off's in an earlier
+# signed-off run. Hold is held to 2 ps: the ECO reads the sign-off's own
+# parasitics, and a twin's input capacitance differs a little from its
+# cell's. On the slice of the fixed RTL (flow of 3ca8fba) the ECO read hold
+# at -2.68 ps at FF on 8 scan-input and port endpoints, which the swaps took
+# to +2.10 ps with 24 swaps, setup staying at +17.84 ps at SS. Margins are in
 # the libraries' unit (ps).
 ECO_THREADS_ite_slice      ?= 4
-ECO_HOLD_MARGIN_ite_slice  ?= 0
+ECO_HOLD_MARGIN_ite_slice  ?= 2
 ECO_SETUP_MARGIN_ite_slice ?= 15
 ECO_SIZE_ONLY_ite_slice    ?= 1
 ECO_SETUP_ARGS_ite_slice   ?= -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal

@@ -286,6 +286,105 @@ if {!$size_only} {
   log_cmd repair_design -verbose
 }
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
+
+# Hold by threshold voltage: with ECO_SIZE_ONLY, a path under the hold margin
+# first gets its cells, the launching register included and the capturing one
+# left out, swapped for their twin of the next higher threshold voltage (SL
+# to L, L to R), nearest the endpoint first. A twin has the pins of its cell,
+# so every wire stays. A swap is kept only if the endpoint's hold slack rises,
+# no output of the cell falls below the lower of the setup margin and its
+# setup slack before, the worst setup slack stays at or above the lower of
+# the setup margin and its value before the swaps, and no slew or capacitance
+# violation is added; otherwise the cell goes back. The platform's unusable
+# cells are named by drive and family, never by threshold voltage, so a twin
+# of a usable cell is usable. What the swaps leave under the margin goes to
+# the hold repair below, which adds buffers and so stops a size-only ECO.
+proc eco_slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    return ""
+  }
+  set twin [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+  if {![eco_same_footprint $master $twin] || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+proc eco_output_slacks {cell} {
+  return [lmap pin [get_pins -of_objects $cell -filter "direction == output"] {get_property $pin slack_max}]
+}
+
+proc eco_hold_swaps {margin setup_margin} {
+  set floor [expr {min($setup_margin, [sta::worst_slack -max])}]
+  set slew0 [sta::max_slew_violation_count]
+  set cap0  [sta::max_capacitance_violation_count]
+  set kept 0
+  set undone 0
+  for {set round 0} {$round < 4} {incr round} {
+    # Path objects do not outlive a change of the netlist, so every path
+    # is read into names before the first swap.
+    set work {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      # Cells by the names of their pins on the path: a hierarchical pin
+      # names a module instance, which has no twin and is passed over.
+      set endname [get_full_name [get_property $end endpoint]]
+      set endcell [file dirname $endname]
+      set cells {}
+      foreach point [get_property $end points] {
+        set name [file dirname [get_full_name [get_property $point pin]]]
+        if {$name ne "." && $name ne $endcell && $name ni $cells} {
+          lappend cells $name
+        }
+      }
+      lappend work [list $endname $cells]
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set progress 0
+    foreach item $work {
+      lassign $item endname cells
+      set endpin [sta::find_pin $endname]
+      foreach name [lreverse $cells] {
+        set before [get_property $endpin slack_min]
+        if {$before >= $margin} break
+        set cell [sta::find_instance $name]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set master [get_property $cell ref_name]
+        set twin [eco_slower_twin $master]
+        if {$twin eq ""} continue
+        set outputs [eco_output_slacks $cell]
+        replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+        set after [get_property $endpin slack_min]
+        set ok [expr {$after > $before && [sta::worst_slack -max] >= $floor &&
+                      [sta::max_slew_violation_count] <= $slew0 &&
+                      [sta::max_capacitance_violation_count] <= $cap0}]
+        foreach old $outputs new [eco_output_slacks $cell] {
+          if {$new < min($setup_margin, $old)} {
+            set ok 0
+          }
+        }
+        if {$ok} {
+          puts [format "ECO hold swap: %s %s to %s, %s slack %.2f to %.2f" $name $master $twin \
+                  [get_full_name $endpin] $before $after]
+          incr kept
+          set progress 1
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          incr undone
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts "ECO hold swaps: $kept kept, $undone undone"
+}
+if {$size_only && [sta::worst_slack -min] < $hold_margin} {
+  eco_hold_swaps $hold_margin $setup_margin
+  eco_timing swapped
+}
 if {!$size_only || [sta::worst_slack -min] < $hold_margin} {
   eco_start_incremental
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args -verbose

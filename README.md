@@ -119,12 +119,12 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | both levels through placement, the partition first |
-| `make final` | both levels through the clock tree, routing, fill and GDS |
+| `make final` | both levels through the clock tree, routing, fill, timing ECO and GDS, in stages that each keep their database and rerun only when their inputs' content changes: `cts-LEVEL` (tree), `grt-LEVEL` (global route), `route-LEVEL` (detailed route, fill and the flow's report, kept as 6_routed), `final-LEVEL` (timing ECO from 6_routed, and GDS) |
 | `make signoff` | `make final`, then `signoff run` on both levels, the clock tree (registers and all sinks), flat timing, reset assertion path, figures and scan shift scripts, then `make handoff` |
 | `make xcheck` | the four-state check of the RTL from both resets at their minimum lengths (`make rekey-xcheck` for the re-key revision) |
 | `make handoff` | the hand-off views of the base and the re-key revision, written from their routed databases into build/handoff |
-| `make do-eco-ite_slice` | the slice's timing ECO alone, on its routed database (part of `make final`): sign-off parasitics, sizing to twins (`flow/eco_repair.tcl`), swaps applied in place (`flow/eco_swap.tcl`), final report |
-| `make do-eco-ite` | the top's timing ECO alone, on its routed database (part of `make final`; `ECO_VARIANT` names another flow variant than base): sign-off parasitics, slew, setup and hold repair with 10 ps margins, legalization, global route and detailed route of the touched nets only (`flow/eco_repair.tcl`), final report |
+| `make do-eco-ite_slice` | the slice's timing ECO alone, on the database in 6_final (part of `make final-ite_slice`, which first copies 6_routed there): sign-off parasitics, setup by sizing to twins and hold by swapping path cells for their twins of a higher threshold voltage (`flow/eco_repair.tcl`), swaps applied in place with every wire kept (`flow/eco_swap.tcl`), final report |
+| `make do-eco-ite` | the top's timing ECO alone, on the database in 6_final (part of `make final-ite`, which first copies 6_routed there; `ECO_VARIANT` names another flow variant than base): sign-off parasitics, slew, setup and hold repair with 10 ps margins, legalization, global route and detailed route of the touched nets only (`flow/eco_repair.tcl`), final report |
 | `make model` | the two Murphi models of the lock protocol and pipeline |
 | `make proofs` | the lock table's equivalence and grant-bound proofs |
 | `make unit` | the unit benches of the MAC, lock table, slice and top |
