@@ -179,7 +179,7 @@ SLICE_WINDOW         ?= build/ite/slice_window.tcl
 SLICE_WINDOW_THREADS  = 2
 export SLICE_WINDOW
 
-build/ite/final.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp $(SLICE_WINDOW)
+build/ite/cts.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp $(SLICE_WINDOW)
 
 MEASURE_SLICE_WINDOW = scripts/slice_window.py --output $(SLICE_WINDOW) --log-dir build/ite_slice/window \
                          --threads $(SLICE_WINDOW_THREADS) \
