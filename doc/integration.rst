@@ -131,7 +131,7 @@ The skew limits (80 ps within a partition, 100 ps across the hierarchy) are
 missed when every sink is counted, the SRAMs included. The tag SRAMs are
 clocked early on purpose, so that they sample their inputs before their
 launching registers change them (useful skew). On the partition laid out on
-the fixed RTL (flow of 3ca8fba, sign-off parasitics of its partial run), the
+the fixed RTL (flow of 3ca8fba, parasitics of its recorded sign-off run), the
 project's clock tree check gives the figures below. The hierarchy's skew over
 all sinks has not been measured on a layout of the fixed RTL.
 

@@ -117,28 +117,42 @@ tree                                   5,760 hold buffers, setup +15.4 ps
 global route                           no overflow after 7 extra iterations
 detailed route                         14,380, 2,522, 1,992, 61, 6, 5 and 0 markers after
                                        passes 0 to 6, 3 h 25 min on four threads
-timing ECO, sign-off parasitics        setup +13.57 ps at SS, hold -2.68 ps at FF on 8
-                                       endpoints (scan inputs and ``cfg_key_q``), stopped
+timing ECO, sign-off parasitics        read setup +13.57 ps at SS, hold -2.68 ps at FF on 8
+                                       endpoints; after 2 setup and 24 hold swaps, setup
+                                       +17.84 ps, hold +2.10 ps (commit 122bad1)
+sign-off (whole run, recorded)         SIGNOFF PASS: setup +17.9 ps at SS, hold +1.5 ps at
+                                       FF in func and shift
 =====================================  =======================================================
 
-The slice's ECO only swaps cells for their twins, since every incremental
-detailed route tried on the routed slice had stopped on SRAM pins without
-access. Hold needed five buffers, so the ECO stopped with ``size-only ECO
-added 6 and removed 0 cells``, and the slice has no repaired database. The
-GDS and the views for the top were written from the routed database as it
-stands, by the flow's own GDS and view targets run by hand.
+The slice's ECO changes no wire, since every incremental detailed route
+tried on the routed slice had stopped on SRAM pins without access. Its first
+run mended setup by sizing and stopped on hold, which the resizer mends only
+with buffers (``size-only ECO added 6 and removed 0 cells``). The ECO now
+mends hold first by swapping cells of each failing path, the launching
+register included, for their twin of the next higher threshold voltage, which
+has the same pins, and keeps a swap only if the endpoint's hold slack rises
+and no setup slack, slew or capacitance suffers (``flow/eco_repair.tcl``).
+On the slice of the fixed RTL, 24 endpoints lay under its 2 ps hold margin
+(a probe of the same database and parasitics). The ECO swapped 24 cells from
+L to R for them (15 launching registers and 9 buffers and gates, among them
+the input buffers of ``host_req_data[215]``, ``[228]``, ``[230]`` and
+``[156]``), after the setup repair had swapped two cells the other way, and
+the 26 swaps were applied to the routed database with every wire kept. The flow's stages after placement were
+split at the same commit, so that the ECO reran alone on the routed
+database of the flow of 3ca8fba (``make final-ite_slice views``, 12 minutes
+with the views), whose route stage's inputs are unchanged since then.
 
-The sign-off ran on that database in two partial runs (``--only``), without
-the bench checks and the record. Lock, design, size, structure, placement,
-grid, crossings, macros, parasitics, electrical, corners, power, ir (0.40%),
-clocks, sdc, constrained, exceptions, equiv, lvs, routing, rtl and drc pass,
-and antenna is not applicable. Slack fails on the hold miss alone: -2.7 ps at
-FF in func and shift on 8 of 13,962 endpoints
-(``u_walker/u_mem_buffer/out_data[285]`` to the scan input of
-``skid_valid``), with setup +13.6 ps at SS. Gate-level simulation, faults and
-the record were not run.
+The whole sign-off then ran with ``--record`` (``signoff run
+signoff/ite_slice.toml --record -j 6``, 54 minutes) and ended in SIGNOFF
+PASS: 29 checks pass, and frozen, antenna (the kit has no antenna rules),
+rebuilt, levels and record (its figures are written to runs/signoff.csv and
+not compared) are not applicable. Its slack is +17.9 ps setup at
+SS and +1.5 ps hold at FF in func and shift (+32.0 ps setup in shift at SS); its static IR drop is 0.397% on VSS and 0.366% on VDD (limit 0.5%).
+An earlier run of the same command was stopped once its slack check had
+failed on the pending row that listed the hold miss ("nothing fails under
+the pending row"); the row was removed and the run started again.
 
-The project's checks on the sign-off's parasitics give the core reset's
+The project's checks on the signed-off run's parasitics give the core reset's
 assertion path from the slice's pin to its registers at 296.9 ps at SS, 220.0
 ps at TT and 178.0 ps at FF, within the 1,176 ps period (pin to clear 28.7
 ps, clear to output 99.4 ps, output to register 168.8 ps at SS). The clock

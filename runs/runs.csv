@@ -116,3 +116,5 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-29 22:18,ite_slice,slice on the fixed RTL: synthesis to global route (make views),flow of 3ca8fba,global route,15.4,,5.0,0,,176.040 x 117.450,,new machine with an empty build folder; 26966 logic cells; placed setup +14.6 ps at SS; the tree's repair inserted 5760 hold buffers; global route converged after 7 extra iterations with no overflow
 2026-12-30 01:44,ite_slice,slice on the fixed RTL: detailed route,flow of 3ca8fba,detailed route,,,,,0,176.040 x 117.450,18211.3,14380 / 2522 / 1992 / 61 / 6 / 5 / 0 markers after passes 0 to 6; 3 h 25 min on four threads (the same route took 1 h 13 min on the last machine); 92834 instances with fill
 2026-12-30 01:55,ite_slice,slice on the fixed RTL: timing ECO (make final),flow of 3ca8fba,ECO,13.57,0,-2.68,,0,176.040 x 117.450,,read on the sign-off's parasitics: setup +13.57 ps at SS and hold -2.68 ps at FF on 8 endpoints (scan inputs and cfg_key); hold needs 5 buffers and the slice's ECO sizes only, so it stopped (eco_repair.tcl: size-only ECO added 6 and removed 0 cells); GDS and views written by hand from the routed database without the ECO; the final stamp is not recorded
+2026-12-30 03:49,ite_slice,slice on the fixed RTL: timing ECO with hold swaps (make final-ite_slice views),flow of 3ca8fba routed; ECO of 122bad1,ECO,17.84,0,2.10,,0,176.040 x 117.450,,read setup +13.57 ps at SS and hold -2.68 ps at FF (24 endpoints under the 2 ps margin); 2 setup swaps and 24 hold swaps (L to R: 15 launching registers and 9 buffers and gates); 26 twins swapped in place with every wire kept; stages after placement split at 122bad1 and the route stage's stamps recorded for the routed database of 3ca8fba (inputs unchanged since); 12 min with the views
+2026-12-30 04:58,ite_slice,slice on the fixed RTL: whole sign-off (signoff run --record -j 6),flow of 3ca8fba; ECO of 122bad1,sign-off,17.9,0,1.5,,0,176.040 x 117.450,5457.7,SIGNOFF PASS: 29 checks pass; frozen antenna rebuilt levels record not applicable; ir 0.397% VSS 0.366% VDD; 54 min; an earlier run of the same command was stopped after slack failed on the stale pending row ite_slice:slack

@@ -167,7 +167,7 @@ ite     97 (c)   write slot 3 of the shared walker never      not reached: needs
                  matches a fetch (shared_walker.sv:254)       sits in slot 3, with four shared writes in
                                                               flight; the evictions run meets slots 0 to 2
 slice   24       PLRU touched on a miss as well as a hit      replacement order only: the fill that follows
-                 (slice_walker.sv:815)                        touches its own way, and every response and
+                 (slice_walker.sv:816)                        touches its own way, and every response and
                                                               node write stays correct
 slice   104 (c)  PLRU bits lose their reset                   equivalent in use: fills take invalid ways first,
                  (slice_cache.sv:105)                         and the four touches that fill a set write every

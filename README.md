@@ -37,14 +37,15 @@ included (commit 5bef994).
 Both levels must be laid out again on this RTL. The partition was built
 again on it from an empty build folder (flow of 3ca8fba) and routed with no
 violations after seven detailed route passes (3 h 25 min on four threads).
-Its setup is +13.6 ps at SS, but hold misses by 2.7 ps at FF on eight
-scan-input endpoints, and its timing ECO, which only swaps cells for their
-twins, stopped because hold needs buffers. The partition is therefore not
-signed off on the fixed RTL: its partial sign-off fails slack on that hold
-miss alone (Design fixes after the layout, section 4). The partition that
-was signed off (third pass, SIGNOFF PASS) carries the RTL before the fixes.
+Its timing ECO, which changes no wire, mended a hold miss of 2.7 ps at FF by
+swapping 24 cells of the failing paths for their twins of a higher threshold
+voltage (commit 122bad1), and the partition is signed off on the fixed RTL:
+SIGNOFF PASS in a whole recorded run, setup +17.9 ps at SS and hold +1.5 ps
+at FF (Design fixes after the layout, section 4). Its clock tree misses the
+specification's insertion and skew at SS, and its skew over all sinks at SS
+and TT (table below).
 
-![Routed partition on the fixed RTL, before its timing ECO: the four data SRAMs in two columns on either side, the four tag SRAMs at the top centre](runs/pictures/ite_slice_routed.png)
+![Routed partition on the fixed RTL, signed off (its ECO swapped cells for twins of the same shape and changed no wire): the four data SRAMs in two columns on either side, the four tag SRAMs at the top centre](runs/pictures/ite_slice_routed.png)
 
 The top is synthesized on the new RTL (46,342 logic cells by the flow's count, commit 5bef994) and not yet placed. Every
 top figure in the table below is of the fifteenth pass, on the RTL before
@@ -69,21 +70,21 @@ its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +13.6 ps at SS on the fixed RTL; the earlier RTL's third pass +14.9 ps after its ECO | partial `signoff run` of the slice on the fixed RTL (flow of 3ca8fba), Design fixes after the layout, section 4; Sign-off runs, sections 7 and 17 | met on the fixed RTL |
+| Core clock at SS, slice | 1.176 ns, no negative slack at sign-off | setup +17.9 ps at SS on the fixed RTL (+32.0 ps in shift); the earlier RTL's third pass +14.9 ps after its ECO | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; Sign-off runs, sections 7 and 17 | met on the fixed RTL |
 | Core clock at SS, top | 1.176 ns, WNS no worse than 0 at sign-off | fifteenth pass as routed, before its ECO: -70.2 ps at SS on 143 endpoints (TNS -2.44 ns; slice 0's lock_req_node to the lock table's counters); its ECO repaired it to +10.5 ps in its own estimate, route not finished. Earlier: fourth pass -99.3 ps at sign-off; thirteenth pass as routed -136.5 ps on 909 endpoints | partial `signoff run` of s15f (flow of 1c8c8d6), Sign-off runs, section 19; fourth pass (flow of 0f5bd3b), section 8; thirteenth pass (2fe29e5), sections 13 to 16 | open |
-| Hold at FF | no negative slack | slice on the fixed RTL -2.7 ps at FF on 8 of 13,962 endpoints (scan inputs, u_walker/u_mem_buffer/skid_valid), which its size-only ECO cannot repair; top, earlier RTL, fifteenth pass as routed -32.3 ps at FF on 53 endpoints (mem_rsp_valid to the memory chain), -15.7 ps SS, -21.5 ps TT, repaired to +10.0 ps in the ECO's estimate, route not finished; fourth pass -87.7 ps, flat -46.6 ps | Sign-off runs, sections 7, 8 and 19 | open at both levels |
-| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice on the fixed RTL: insertion 354.6 ps at SS, register skew 87.6 ps at SS, 63.0 TT, 56.0 FF; over all sinks with the SRAMs 114.1 ps SS, 85.3 TT, 75.1 FF, a miss at SS and TT since the tag SRAMs are clocked early for useful skew (earliest sink a tag SRAM at 240.5 ps SS); earlier RTL's third pass: 340.8 ps and 66.9 ps at SS; top, earlier RTL, fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean. Trial clk4 on the ninth pass's placement, hierarchy from placement with M5 clock wires: 577.6/88.0 ps SS, 383.2/60.7 FF, 451.8/69.3 TT; with the check's own wire estimate 637.3/114.3 SS | scripts/check_clock_tree.tcl on the slice of 3ca8fba (sign-off parasitics of its partial run) and on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8); trial of 9503f43 (section 9) | open: slice misses at SS on the fixed RTL, all-sink skew missed at SS and TT; top open |
-| Reset assertion | the core reset reaches every register within one core period of the top's pin | slice, pin to registers through its synchronizer: 296.9 ps SS, 220.0 TT, 178.0 FF; top and flat not yet measured (no layout on the fixed RTL) | scripts/check_reset_path.tcl on the slice of 3ca8fba | slice within its share; top open |
-| Clock slew | the kit's 60 ps at TT | slice on the fixed RTL 44.7 ps, clocks passes at sign-off; top, earlier RTL, fifteenth pass 169.1 ps on 24 of 8,202 pins, all registers of the memory chain's first stage behind leaf nets of up to 183 um (split from 95cf025, not yet routed); fourth pass 228 ps on 28 pins | `signoff run` of the slice's third pass; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
-| Electrical | the kit's slew and capacitance limits, a buffer at each port | slice on the fixed RTL: electrical passes at sign-off; top, earlier RTL, fifteenth pass as routed 508 / 320 / 415 pins over at SS / TT / FF (worst 0.483 ns in the shared walker) and scan_in[17] unbuffered; the ECO buffers that port and left 269 slew pins in its estimate; capacitance passes | partial `signoff run` of the slice on the fixed RTL (flow of 3ca8fba), Design fixes after the layout, section 4; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
+| Hold at FF | no negative slack | slice on the fixed RTL +1.5 ps at FF after its ECO swapped 24 cells of the failing paths for higher-threshold twins (it read -2.7 ps on 8 of 13,962 endpoints before); top, earlier RTL, fifteenth pass as routed -32.3 ps at FF on 53 endpoints (mem_rsp_valid to the memory chain), -15.7 ps SS, -21.5 ps TT, repaired to +10.0 ps in the ECO's estimate, route not finished; fourth pass -87.7 ps, flat -46.6 ps | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; Sign-off runs, sections 7, 8 and 19 | met for the slice; open at the top |
+| Insertion and skew | 595 ps and 100 ps overall, 350 ps and 80 ps in a slice | slice on the fixed RTL: insertion 354.6 ps at SS, register skew 87.6 ps at SS, 63.0 TT, 56.0 FF; over all sinks with the SRAMs 114.1 ps SS, 85.3 TT, 75.1 FF, a miss at SS and TT since the tag SRAMs are clocked early for useful skew (earliest sink a tag SRAM at 240.5 ps SS); earlier RTL's third pass: 340.8 ps and 66.9 ps at SS; top, earlier RTL, fourth pass, flat: insertion 801.3 ps SS, 622.0 TT, 522.8 FF, skew 226.4, 196.2 and 179.5 ps. Eighth pass after the tree, flow's estimate at SS: band registers 381 to 470 ps, slices' registers balanced to 432 to 441 ps mean. Trial clk4 on the ninth pass's placement, hierarchy from placement with M5 clock wires: 577.6/88.0 ps SS, 383.2/60.7 FF, 451.8/69.3 TT; with the check's own wire estimate 637.3/114.3 SS | scripts/check_clock_tree.tcl on the signed-off slice of 3ca8fba (parasitics of its recorded run) and on the slice's third pass and on the top's fourth pass; flow run of af9a8e2 (Clock tree runs, section 8); trial of 9503f43 (section 9) | open: slice misses at SS on the fixed RTL, all-sink skew missed at SS and TT; top open |
+| Reset assertion | the core reset reaches every register within one core period of the top's pin | slice, pin to registers through its synchronizer: 296.9 ps SS, 220.0 TT, 178.0 FF; top and flat not yet measured (no layout on the fixed RTL) | scripts/check_reset_path.tcl on the signed-off slice of 3ca8fba (parasitics of its recorded run) | slice within its share; top open |
+| Clock slew | the kit's 60 ps at TT | slice on the fixed RTL 44.7 ps at its 6,630 register clock pins, clocks passes at sign-off (the project's clock tree check notes 77.9 ps at TT at a leaf buffer's input, clkbuf_leaf_41_clk_core_regs/A, which sign-off's slew item does not measure); top, earlier RTL, fifteenth pass 169.1 ps on 24 of 8,202 pins, all registers of the memory chain's first stage behind leaf nets of up to 183 um (split from 95cf025, not yet routed); fourth pass 228 ps on 28 pins | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1); scripts/check_clock_tree.tcl on its parasitics; partial run of s15f, Sign-off runs, section 19 | slice met at its sinks; top open |
+| Electrical | the kit's slew and capacitance limits, a buffer at each port | slice on the fixed RTL: electrical passes at sign-off; top, earlier RTL, fifteenth pass as routed 508 / 320 / 415 pins over at SS / TT / FF (worst 0.483 ns in the shared walker) and scan_in[17] unbuffered; the ECO buffers that port and left 269 slew pins in its estimate; capacitance passes | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
 | Global route | no overflow | slice 0 on the fixed RTL after 7 extra iterations; top, earlier RTL: eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow run of 3ca8fba (slice); flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
 | Detailed route | no violations | slice 0 on the fixed RTL after seven passes (3 h 25 min on four threads), routing passes at sign-off; top, earlier RTL, fifteenth pass 743 after six passes and 2 after 24 (two M2 shorts in the lock table's corner), which routing and lvs at sign-off find alone; fourth pass 566 after twelve passes; thirteenth pass 1 after 24 | flow run of 3ca8fba (slice); flow run of 1c8c8d6, Routing of both levels, section 23; Sign-off runs, section 19 | slice met; top open |
-| Port budgets, derates, crossings | the specification's | slice on the fixed RTL: sdc, constrained, exceptions and crossings pass at sign-off | partial `signoff run` of the slice on the fixed RTL (flow of 3ca8fba), Design fixes after the layout, section 4 | met for the slice |
+| Port budgets, derates, crossings | the specification's | slice on the fixed RTL: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4 | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
 | Channels between slices | at most 12 um | 10.15 um | scripts/check_targets.tcl | met |
 | SLVT share | at most 32% of cells | slice 0.4%, top 0.8%, engine 0.5% (1,061 of 217,189 cells) in the routed layouts | scripts/check_targets.tcl on the slice's third pass and the top's fourth | met |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice on the fixed RTL 0.397% at sign-off's ir; top fifteenth pass (grid of 5652ae8) 2.30% at sign-off's ir; fourth pass 3.66% (VSS) and 3.32% (VDD) | partial `signoff run` of the slice on the fixed RTL (flow of 3ca8fba), Design fixes after the layout, section 4; partial run of s15f, Sign-off runs, section 19 | met at both levels by sign-off's ir; the project's sum of slice and top drop not run on the fifteenth pass |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice on the fixed RTL 0.397% (VSS) at sign-off's ir; top fifteenth pass (grid of 5652ae8) 2.30% at sign-off's ir; fourth pass 3.66% (VSS) and 3.32% (VDD) | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; partial run of s15f, Sign-off runs, section 19 | met at both levels by sign-off's ir; the project's sum of slice and top drop not run on the fifteenth pass |
 | SRAM macros | 38 | 38 (8 in each slice, 6 in the top) | synthesis of bb36d06 | met |
 | Cells | about 117,000 | 154,206 logic cells by the flow's count on the fixed RTL (4 x 26,966 + 46,342), which takes each netlist's ten module instances as cells, at a 32-bit digit, the top's lock table in gates of at most three inputs | synthesis of the flow of 5bef994 | planned size corrected in the specification, section 10 |
 | Throughput | at most 16 cycles per line (32-bit digit) | 16.0 cycles per line | bench workload, `signoff run` of the slice | met |
@@ -92,7 +93,7 @@ its latest measured figure.
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | CI of bdb22fc | met |
 | Coverage | 90% of lines and branches | top 99.45% and 97.46%, slice 99.46% and 98.04%; the shared walker's drop of a write-back victim (rtl/shared_walker.sv, lines 583 and 584) is not reached | CI of bdb22fc | met |
 | Scan chains | every chain shifts on the final netlist | 4 of 4 slice chains; 20 of 20 through the top's final netlist and four slices; a copy with a stage bypassed fails | tests/scan/self_test.sh on the slice's second pass and the top's fourth | met |
-| Sign-off | SIGNOFF PASS at every level | slice on the fixed RTL, partial runs without the bench checks and the record: lock, design, size, structure, placement, grid, crossings, macros, parasitics, electrical, corners, power, ir (0.40%), clocks, sdc, constrained, exceptions, equiv, lvs, routing, rtl and drc pass, antenna is not applicable, and slack fails on the hold miss alone (-2.7 ps at FF on 8 of 13,962 endpoints, setup +13.6 ps at SS); gatesim, faults and the record were not run, and the bench, coverage and mutants pass in CI; top: no run on the fixed RTL (earlier RTL, fifteenth pass before its ECO: 14 checks pass, routing, lvs, slack, clocks and electrical open) | partial `signoff run` of the slice on the fixed RTL (flow of 3ca8fba), Design fixes after the layout, section 4; Sign-off runs, section 19 | open at both levels |
+| Sign-off | SIGNOFF PASS at every level | slice on the fixed RTL: SIGNOFF PASS in a whole recorded run (29 checks pass; frozen, antenna, rebuilt, levels and record not applicable), setup +17.9 ps at SS, hold +1.5 ps at FF, 54 min at -j 6; top: no run on the fixed RTL (earlier RTL, fifteenth pass before its ECO: 14 checks pass, routing, lvs, slack, clocks and electrical open) | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; Sign-off runs, section 19 | slice signed off; top open |
 
 ## Test command
 
