@@ -148,6 +148,12 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_max_delay 300 -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizers absorb any arrival, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-# The top's share of the period for the spread of its reset. The bound is
-# tighter than the period, so the synchronous release keeps its check.
-set_max_delay 800 -from [get_cells u_core_reset/reset_out_n*]
+# The top's share of the period for the spread of its reset to its own
+# registers. The bound is tighter than the period, so the synchronous release
+# keeps its check. It ends at the registers: the synchronizer also gates
+# ready and valid outputs (mem_rsp_ready, for one), which keep their port
+# budgets, since a neighbour samples them at the next edge like any other
+# output. Bounded at 800 ps from the clock pin, such a port lost the clock
+# latency of the top's tree and its own output delay (-675 ps after the tree
+# at SS).
+set_max_delay 800 -from [get_cells u_core_reset/reset_out_n*] -to [all_registers]
