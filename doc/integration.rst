@@ -319,7 +319,10 @@ clock to output, the registers' setup and both clock arrivals. The
 synchronizer's clear to output exceeds its clock to output by less than its
 own clock arrival, so the 76 ps row holds with margin. The project's reset
 path check (``make check-reset-path``) times the whole path through the
-clear arc at each corner.
+clear arc at each corner. At the top the 800 ps row ends at the registers,
+and the ready and valid outputs that the synchronizer gates keep their port
+budgets like any other output. In the slice the 600 ps row covers those
+outputs as well as the registers.
 
 Every register therefore takes the reset at the first or second rising edge
 of ``clk_core`` after ``rst_core_n`` falls, and every ready and valid output
