@@ -107,9 +107,8 @@ checks, the supply via fix stage on a malformed and a missing marker report
 synthesis, and `signoff run --early` on both levels. `.ci/run` installs what
 it needs and calls it, and CI also runs the re-key revision's bench and
 four-state check on its patched copy. A CI run from a fresh clone of commit
-78b2ade, with an empty HOME, took 23 min 29 s at a lowered priority beside
-the top's placement (bdb22fc: 27 min 22 s beside the partition's detailed
-route).
+ec5efa6, with an empty HOME, took 24 min 15 s at a lowered priority beside
+the top's placement (8a322b3: 27 min 54 s beside the partition's sign-off).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
