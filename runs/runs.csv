@@ -118,3 +118,5 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-30 01:55,ite_slice,slice on the fixed RTL: timing ECO (make final),flow of 3ca8fba,ECO,13.57,0,-2.68,,0,176.040 x 117.450,,read on the sign-off's parasitics: setup +13.57 ps at SS and hold -2.68 ps at FF on 8 endpoints (scan inputs and cfg_key); hold needs 5 buffers and the slice's ECO sizes only, so it stopped (eco_repair.tcl: size-only ECO added 6 and removed 0 cells); GDS and views written by hand from the routed database without the ECO; the final stamp is not recorded
 2026-12-30 03:49,ite_slice,slice on the fixed RTL: timing ECO with hold swaps (make final-ite_slice views),flow of 3ca8fba routed; ECO of 122bad1,ECO,17.84,0,2.10,,0,176.040 x 117.450,,read setup +13.57 ps at SS and hold -2.68 ps at FF (24 endpoints under the 2 ps margin); 2 setup swaps and 24 hold swaps (L to R: 15 launching registers and 9 buffers and gates); 26 twins swapped in place with every wire kept; stages after placement split at 122bad1 and the route stage's stamps recorded for the routed database of 3ca8fba (inputs unchanged since); 12 min with the views
 2026-12-30 04:58,ite_slice,slice on the fixed RTL: whole sign-off (signoff run --record -j 6),flow of 3ca8fba; ECO of 122bad1,sign-off,17.9,0,1.5,,0,176.040 x 117.450,5457.7,SIGNOFF PASS: 29 checks pass; frozen antenna rebuilt levels record not applicable; ir 0.397% VSS 0.366% VDD; 54 min; an earlier run of the same command was stopped after slack failed on the stale pending row ite_slice:slack
+2026-12-30 04:38,ite,top on the fixed RTL: placement (make place-ite),flow of 8a322b3 with the constraints before 79e0f07,placement,-148.3,-1113.1,-3.4,,,750.816 x 213.570,,placement check; worst on mem_rsp_ready and mem_req_valid under the reset synchronizer's 800 ps bound; a probe of this database read -125.3 ps with those constraints and -39.6 ps (lock table counters) with those of 79e0f07; the tree's repair on it read -674.8 ps on 932 endpoints and was stopped; database overwritten by the next placement
+2026-12-30 07:14,ite,top on the fixed RTL: synthesis and placement (make place-ite),flow of 79e0f07,placement,-260.4,-85358.9,-3.7,,,750.816 x 213.570,,placement check; worst u_mem_chain/g_stage[1] to g_stage[2] entry_data (-293.8 ps in a probe; stage 2 cells at x 485 to 669 um); place stamp recorded; its tree was started and stopped when the work landed

@@ -47,7 +47,16 @@ and TT (table below).
 
 ![Routed partition on the fixed RTL, signed off (its ECO swapped cells for twins of the same shape and changed no wire): the four data SRAMs in two columns on either side, the four tag SRAMs at the top centre](runs/pictures/ite_slice_routed.png)
 
-The top is synthesized on the new RTL (46,342 logic cells by the flow's count, commit 5bef994) and not yet placed. Every
+The top is synthesized and placed on the new RTL (46,342 logic cells by the
+flow's count; flow of 7a411d1, placement stamp recorded) but has no tree or
+route yet. Its placement check reads setup -260.4 ps at SS (TNS -85.4 ns) and
+hold -3.7 ps at FF on estimated parasitics with ideal clocks, worst on the
+memory chain's third stage, whose cells spread over 184 um of the band
+(u_mem_chain/g_stage[2], x 485 to 669 um between the 5th and 95th
+percentiles). An earlier placement of the same netlist, made under the
+constraints before commit 79e0f07, read -39.6 ps at SS once probed with the
+present constraints, so the timing-driven placement itself is the suspect;
+it has not been examined further. Every
 top figure in the table below is of the fifteenth pass, on the RTL before
 the fixes (flow of 1c8c8d6, run records of Routing of both levels, section
 23, and Sign-off runs, section 19), and stands only until a pass on the new
