@@ -48,7 +48,7 @@ and TT (table below).
 ![Routed partition on the fixed RTL, signed off (its ECO swapped cells for twins of the same shape and changed no wire): the four data SRAMs in two columns on either side, the four tag SRAMs at the top centre](runs/pictures/ite_slice_routed.png)
 
 The top is synthesized and placed on the new RTL (46,342 logic cells by the
-flow's count; flow of 7a411d1, placement stamp recorded) but has no tree or
+flow's count; flow of 79e0f07, placement stamp recorded) but has no tree or
 route yet. Its placement check reads setup -260.4 ps at SS (TNS -85.4 ns) and
 hold -3.7 ps at FF on estimated parasitics with ideal clocks, worst on the
 memory chain's third stage, whose cells spread over 184 um of the band
