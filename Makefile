@@ -167,7 +167,15 @@ do-views-tree:
 
 views: build/ite_slice/views/views.stamp
 
-build/ite/place.stamp: build/ite_slice/views/views.stamp
+# The top's stages hash the content of the views that they read, not the
+# partition's stamps: a change to a script of the partition's stages that
+# leaves its views as they were (the ECO script, which both levels share)
+# reruns the partition's stages but none of the top's. The stamps stay
+# order-only prerequisites, so that the partition is built first.
+SLICE_VIEW_FILES = $(addprefix build/ite_slice/views/ite_slice,.lef _slow.lib _typical.lib _fast.lib)
+$(SLICE_VIEW_FILES): build/ite_slice/views/views.stamp ;
+
+build/ite/place.stamp: $(SLICE_VIEW_FILES) | build/ite_slice/views/views.stamp
 
 # ==============================================================================
 # Slice register window
@@ -179,7 +187,7 @@ SLICE_WINDOW         ?= build/ite/slice_window.tcl
 SLICE_WINDOW_THREADS  = 2
 export SLICE_WINDOW
 
-build/ite/cts.stamp: build/ite_slice/final.stamp build/ite_slice/views/views.stamp $(SLICE_WINDOW)
+build/ite/cts.stamp: $(SLICE_VIEW_FILES) $(SLICE_WINDOW) | build/ite_slice/final.stamp build/ite_slice/views/views.stamp
 
 MEASURE_SLICE_WINDOW = scripts/slice_window.py --output $(SLICE_WINDOW) --log-dir build/ite_slice/window \
                          --threads $(SLICE_WINDOW_THREADS) \

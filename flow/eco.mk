@@ -27,6 +27,7 @@ ECO_THREADS_ite_slice      ?= 4
 ECO_HOLD_MARGIN_ite_slice  ?= 2
 ECO_SETUP_MARGIN_ite_slice ?= 15
 ECO_SIZE_ONLY_ite_slice    ?= 1
+ECO_HOLD_SWAPS_ite_slice   ?= 1
 ECO_SETUP_ARGS_ite_slice   ?= -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 ECO_HOLD_ARGS_ite_slice    ?=
 ECO_ESTIMATE_ite_slice     ?= global_routing
@@ -38,11 +39,17 @@ ECO_ROUTE_PASSES_ite_slice ?= 64
 # ECO sizes, buffers and reroutes the nets it changes. The margins cover the
 # new nets, which are timed on a placement estimate until the
 # sign-off extracts them. Hold takes twenty fixes per endpoint and pass, as
-# in the flow's own repair (flow/ite/repair.tcl).
+# in the flow's own repair (flow/ite/repair.tcl). Hold is first mended by
+# swapping path cells for their twins of a higher threshold voltage, as in
+# the slice's ECO, which keeps their wires: the fifteenth pass's hold repair
+# added 1,648 buffers, touched 8,344 nets and left its ECO route at 462
+# markers after eight passes. The buffers then mend only what the swaps
+# leave.
 ECO_THREADS_ite            ?= 12
 ECO_HOLD_MARGIN_ite        ?= 10
 ECO_SETUP_MARGIN_ite       ?= 10
 ECO_SIZE_ONLY_ite          ?= 0
+ECO_HOLD_SWAPS_ite         ?= 1
 ECO_SETUP_ARGS_ite         ?=
 ECO_HOLD_ARGS_ite          ?= -max_repairs_per_pass 20
 ECO_ESTIMATE_ite           ?= placement
@@ -73,7 +80,8 @@ do-eco-$(1):
 	  ECO_SPEF_FAST=build/$(1)/eco_parasitics/parasitics/FF.spef \
 	  ECO_LOG=$(call ECO_LOGS,$(1))/6_eco.log \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) \
-	  ECO_SIZE_ONLY=$(ECO_SIZE_ONLY_$(1)) ECO_ESTIMATE=$(ECO_ESTIMATE_$(1)) \
+	  ECO_SIZE_ONLY=$(ECO_SIZE_ONLY_$(1)) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS_$(1)) \
+	  ECO_ESTIMATE=$(ECO_ESTIMATE_$(1)) \
 	  ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES_$(1)) \
 	  ECO_SETUP_ARGS='$(ECO_SETUP_ARGS_$(1))' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS_$(1))' \
 	  ECO_SWAPS=build/$(1)/eco_swaps.txt

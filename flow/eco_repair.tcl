@@ -29,6 +29,7 @@ if {[eco_env SKIP_ANTENNA_REPAIR_POST_DRT 0]} {
 set setup_args     [eco_env ECO_SETUP_ARGS ""]
 set hold_args      [eco_env ECO_HOLD_ARGS ""]
 set size_only      [eco_env ECO_SIZE_ONLY 0]
+set hold_swaps     [eco_env ECO_HOLD_SWAPS $size_only]
 set corners [eco_env CORNERS ""]
 set_thread_count [eco_env ECO_THREADS $::env(NUM_CORES)]
 
@@ -287,8 +288,8 @@ if {!$size_only} {
 }
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
 
-# Hold by threshold voltage: with ECO_SIZE_ONLY, a path under the hold margin
-# first gets its cells, the launching register included and the capturing one
+# Hold by threshold voltage: with ECO_HOLD_SWAPS (set by ECO_SIZE_ONLY), a
+# path under the hold margin first gets its cells, the launching register included and the capturing one
 # left out, swapped for their twin of the next higher threshold voltage (SL
 # to L, L to R), nearest the endpoint first. A twin has the pins of its cell,
 # so every wire stays. A swap is kept only if the endpoint's hold slack rises,
@@ -298,7 +299,9 @@ log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
 # violation is added; otherwise the cell goes back. The platform's unusable
 # cells are named by drive and family, never by threshold voltage, so a twin
 # of a usable cell is usable. What the swaps leave under the margin goes to
-# the hold repair below, which adds buffers and so stops a size-only ECO.
+# the hold repair below, which adds buffers and so stops a size-only ECO;
+# in an ECO that reroutes, a swapped twin keeps its wires and only the
+# buffers' nets are routed again.
 proc eco_slower_twin {master} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
     return ""
@@ -381,7 +384,7 @@ proc eco_hold_swaps {margin setup_margin} {
   }
   puts "ECO hold swaps: $kept kept, $undone undone"
 }
-if {$size_only && [sta::worst_slack -min] < $hold_margin} {
+if {$hold_swaps && [sta::worst_slack -min] < $hold_margin} {
   eco_hold_swaps $hold_margin $setup_margin
   eco_timing swapped
 }
