@@ -22,10 +22,18 @@ def fail(text):
 
 
 def sha256(path):
+    """SHA-256 of a file; a SPEF's *DATE line is left out, since the flow's
+    report writes the same parasitics again with a new date, and the top's
+    stages hash this file."""
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
+        if path.endswith(".spef"):
+            for line in stream:
+                if not line.startswith(b"*DATE "):
+                    digest.update(line)
+        else:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
     return digest.hexdigest()
 
 
@@ -138,7 +146,8 @@ def main():
         "# Slice files",
         RULE,
         "# The files measured and the views that the top reads, with their SHA-256",
-        "# when measured. The top's clock step compares the paths and dates.",
+        "# when measured (the parasitics' without their *DATE line). The top's clock",
+        "# step compares the paths and dates.",
         "set ::clock_tree_slice_files {",
     ]
     width = max(len(path) for _, path in files)
