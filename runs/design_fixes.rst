@@ -164,3 +164,46 @@ early on purpose so that it samples its inputs before its launching
 registers change them. The all-sink skew misses the 80 ps limit at SS and
 TT, and the register skew and insertion miss at SS on this layout.
 
+
+5. Top layout on the fixed RTL
+==============================
+
+The top was synthesized and placed on the fixed RTL with the corrected
+constraints (flow of 79e0f07; 46,342 logic cells by the flow's count). The
+placement check read setup -260.4 ps at SS (TNS -85.4 ns) and hold -3.7 ps
+at FF, worst from the memory chain's second stage into its third.
+
+Its global placement log shows why that placement reads worse than the
+earlier one of the same netlist: the timing-driven, routability-driven
+Nesterov placement ran 4,100 iterations in 2,928 s, inflated cells by 52.3%
+for routability, then stopped on a divergence (``GPL-0324``, ``Revert to
+iter: 4083 overflow: 0.248``) and kept a snapshot that still overlapped.
+A trial with the timing-driven mode off (variant gtd0, not committed)
+converged in 825 s with 14.4% inflation, but its placement check read setup
+-371.7 ps at SS (TNS -153.0 ns), so the timing-driven placement was kept.
+
+The tree (``do-cts`` of the committed flow on ten threads in a variant,
+copied to the base folder and its stamp recorded; the flow runs it on
+fourteen) read setup -347.6 ps and hold -76.6 ps before its repair and
++42.2 ps and +5.0 ps after it, with 13,359 hold buffers in 24 min 28 s. The
+band's registers arrive at 510.2 / 543.9 / 639.4 ps at SS (min / median /
+max, target 539.8 ps), the latest in the memory chain's first and second
+stages, whose leaf nets span the spread cells.
+
+The first global route converged with no overflow after 16 extra
+iterations (usage 21.20%). Its repair mended setup to +41.2 ps (the flow
+keeps 50 ps of margin; worst ``u_slice0/mem_rsp_header[1]``) and hold from
+-78.4 ps on 4,324 endpoints to -3.2 ps on one (``u_lock_table/tail[11]``,
+SI) on the global route's parasitics, in 2 h 40 min, of which 7,265 s went
+to the first repair's hold passes, one fix per endpoint and pass, each with
+an incremental global route. That database was lost: the partition's final
+stage had been rerun for a change to the shared ECO script (same 26 swaps,
+byte-identical database and views), its report wrote the partition's
+parasitics again with a new date line, the measured register window
+recorded their checksum, and ``make route-ite`` saw a changed tree input,
+reran the tree and deleted the global route before it was stopped. Since
+commit d46fde9 the window's checksum leaves out that date line, and since
+6c96515 the top's stages hash the partition's views rather than its
+stamps. The tree was restored from the variant's copy (the same database,
+checksum 25287875c1f4962a2be0) and the global route started again
+(``make do-grt-ite``, fourteen threads).

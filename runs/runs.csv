@@ -120,3 +120,6 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-30 04:58,ite_slice,slice on the fixed RTL: whole sign-off (signoff run --record -j 6),flow of 3ca8fba; ECO of 122bad1,sign-off,17.9,0,1.5,,0,176.040 x 117.450,5457.7,SIGNOFF PASS: 29 checks pass; frozen antenna rebuilt levels record not applicable; ir 0.397% VSS 0.366% VDD; 54 min; an earlier run of the same command was stopped after slack failed on the stale pending row ite_slice:slack
 2026-12-30 04:38,ite,top on the fixed RTL: placement (make place-ite),flow of 8a322b3 with the constraints before 79e0f07,placement,-148.3,-1113.1,-3.4,,,750.816 x 213.570,,placement check; worst on mem_rsp_ready and mem_req_valid under the reset synchronizer's 800 ps bound; a probe of this database read -125.3 ps with those constraints and -39.6 ps (lock table counters) with those of 79e0f07; the tree's repair on it read -674.8 ps on 932 endpoints and was stopped; database overwritten by the next placement
 2026-12-30 07:14,ite,top on the fixed RTL: synthesis and placement (make place-ite),flow of 79e0f07,placement,-260.4,-85358.9,-3.7,,,750.816 x 213.570,,placement check; worst u_mem_chain/g_stage[1] to g_stage[2] entry_data (-293.8 ps in a probe; stage 2 cells at x 485 to 669 um); place stamp recorded; its tree was started and stopped when the work landed
+2026-12-30 16:02,ite,top on the fixed RTL: trial gtd0 (timing-driven global placement off; not committed),base's floorplan; flow of c6336a5 with GPL_TIMING_DRIVEN 0,placement,-371.7,-152989.2,-2.7,,,750.816 x 213.570,,placement check; global placement converged in 825 s with 14.4% routability inflation; base's timing-driven placement had diverged and reverted to its iteration 4083 (overflow 0.248) after 2928 s with 52.3% inflation and read -260.4 ps; rejected and the base placement kept
+2026-12-30 15:57,ite,top on the fixed RTL: clock tree (do-cts on ten threads in variant bcts; copied to base and cts stamp recorded),flow of c6336a5 (tree scripts as at 79e0f07),clock tree,42.2,0.0,5.0,,,750.816 x 213.570,,before repair setup -347.6 ps and hold -76.6 ps (1844 setup and 6611 hold endpoints); 13359 hold buffers; band SS 510.2 / 543.9 / 639.4 ps and FF 290.6 / 314.1 / 376.4 ps (min / median / max) against targets 539.8 and 309.5; latest registers in the memory chain's stages 1 and 2; 24 min 28 s
+2026-12-30 18:41,ite,top on the fixed RTL: first global route and repair (make grt-ite on fourteen threads),flow of c6336a5,global route,41.2,0.0,-3.2,0,,750.816 x 213.570,,converged after 16 extra iterations (usage 21.20%); repair_design 532 buffers on 434 nets; setup repair on 288 endpoints to +41.2 ps (margin 50; worst u_slice0/mem_rsp_header[1]); hold from -78.4 ps on 4324 endpoints to -3.2 ps on 1 (u_lock_table/tail[11] SI); 2 h 40 min (7265 s in the first repair_timing); database deleted at 18:43 when make route-ite reran the tree on a changed window checksum (the slice's SPEF date line); fixed at d46fde9
