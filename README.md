@@ -59,7 +59,9 @@ repair took it to setup +42.2 ps and hold +5.0 ps. A first global route
 converged with no overflow and read setup +41.2 ps and hold -3.2 ps on its
 own parasitics, but that database was lost when a stamp fault (mended at
 d46fde9) made make rerun the tree, and the global route was started again
-(GLOBAL_ROUTE_STATE). Every
+(`make do-grt-ite` on the same tree, flow of d46fde9; it was still running
+when this was written, so no detailed route, ECO or sign-off of the top on
+the fixed RTL exists yet). Every
 top figure in the table below is of the fifteenth pass, on the RTL before
 the fixes (flow of 1c8c8d6, run records of Routing of both levels, section
 23, and Sign-off runs, section 19), and stands only until a pass on the new
@@ -119,8 +121,8 @@ checks, the supply via fix stage on a malformed and a missing marker report
 synthesis, and `signoff run --early` on both levels. `.ci/run` installs what
 it needs and calls it, and CI also runs the re-key revision's bench and
 four-state check on its patched copy. A CI run from a fresh clone of commit
-ec5efa6, with an empty HOME, took 24 min 15 s at a lowered priority beside
-the top's placement (8a322b3: 27 min 54 s beside the partition's sign-off).
+0be80cd, with an empty HOME, took 27 min 18 s at a lowered priority beside
+the top's global route (6c96515: 32 min 22 s).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
