@@ -61,7 +61,7 @@ own parasitics, but that database was lost when a stamp fault (mended at
 d46fde9) made make rerun the tree, and the global route was started again
 (`make do-grt-ite` on the same tree, flow of d46fde9; it was still running
 when this was written, so no detailed route, ECO or sign-off of the top on
-the fixed RTL exists yet). Every
+the fixed RTL exists yet). Apart from the global route's overflow, every
 top figure in the table below is of the fifteenth pass, on the RTL before
 the fixes (flow of 1c8c8d6, run records of Routing of both levels, section
 23, and Sign-off runs, section 19), and stands only until a pass on the new
