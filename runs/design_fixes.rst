@@ -206,4 +206,9 @@ commit d46fde9 the window's checksum leaves out that date line, and since
 6c96515 the top's stages hash the partition's views rather than its
 stamps. The tree was restored from the variant's copy (the same database,
 checksum 25287875c1f4962a2be0) and the global route started again
-(``make do-grt-ite``, fourteen threads).
+(``make do-grt-ite``, fourteen threads, flow of d46fde9). It ran the same
+sequence of repairs and ended with the same figures in 2 h 51 min: no
+overflow after 16 extra iterations (usage 21.20%), setup +41.2 ps and hold
+-3.2 ps on one endpoint. Its stamp was recorded by hand after the run, since
+it ran through the stage's own target. The detailed route, the ECO and the
+sign-off of the top on the fixed RTL have not been run.

@@ -123,3 +123,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-30 16:02,ite,top on the fixed RTL: trial gtd0 (timing-driven global placement off; not committed),base's floorplan; flow of c6336a5 with GPL_TIMING_DRIVEN 0,placement,-371.7,-152989.2,-2.7,,,750.816 x 213.570,,placement check; global placement converged in 825 s with 14.4% routability inflation; base's timing-driven placement had diverged and reverted to its iteration 4083 (overflow 0.248) after 2928 s with 52.3% inflation and read -260.4 ps; rejected and the base placement kept
 2026-12-30 15:57,ite,top on the fixed RTL: clock tree (do-cts on ten threads in variant bcts; copied to base and cts stamp recorded),flow of c6336a5 (tree scripts as at 79e0f07),clock tree,42.2,0.0,5.0,,,750.816 x 213.570,,before repair setup -347.6 ps and hold -76.6 ps (1844 setup and 6611 hold endpoints); 13359 hold buffers; band SS 510.2 / 543.9 / 639.4 ps and FF 290.6 / 314.1 / 376.4 ps (min / median / max) against targets 539.8 and 309.5; latest registers in the memory chain's stages 1 and 2; 24 min 28 s
 2026-12-30 18:41,ite,top on the fixed RTL: first global route and repair (make grt-ite on fourteen threads),flow of c6336a5,global route,41.2,0.0,-3.2,0,,750.816 x 213.570,,converged after 16 extra iterations (usage 21.20%); repair_design 532 buffers on 434 nets; setup repair on 288 endpoints to +41.2 ps (margin 50; worst u_slice0/mem_rsp_header[1]); hold from -78.4 ps on 4324 endpoints to -3.2 ps on 1 (u_lock_table/tail[11] SI); 2 h 40 min (7265 s in the first repair_timing); database deleted at 18:43 when make route-ite reran the tree on a changed window checksum (the slice's SPEF date line); fixed at d46fde9
+2026-12-30 21:38,ite,top on the fixed RTL: global route and repair again (make do-grt-ite on fourteen threads; restored tree),flow of d46fde9,global route,41.2,0.0,-3.2,0,,750.816 x 213.570,,the same repair sequence and figures as the first run: no overflow after 16 extra iterations (usage 21.20%); hold -5.7 ps after the first repair and -3.2 ps on u_lock_table/tail[11] SI after the second; 2 h 51 min (10260 s); grt stamp recorded by hand; detailed route not started

@@ -59,9 +59,10 @@ repair took it to setup +42.2 ps and hold +5.0 ps. A first global route
 converged with no overflow and read setup +41.2 ps and hold -3.2 ps on its
 own parasitics, but that database was lost when a stamp fault (mended at
 d46fde9) made make rerun the tree, and the global route was started again
-(`make do-grt-ite` on the same tree, flow of d46fde9; it was still running
-when this was written, so no detailed route, ECO or sign-off of the top on
-the fixed RTL exists yet). Apart from the global route's overflow, every
+(`make do-grt-ite` on the same tree, flow of d46fde9; 2 h 51 min). The rerun
+gave the same figures (no overflow, setup +41.2 ps, hold -3.2 ps), and its
+database is the top's global route; no detailed route, ECO or sign-off of
+the top on the fixed RTL exists yet. Apart from the global route's overflow, every
 top figure in the table below is of the fifteenth pass, on the RTL before
 the fixes (flow of 1c8c8d6, run records of Routing of both levels, section
 23, and Sign-off runs, section 19), and stands only until a pass on the new
@@ -91,7 +92,7 @@ its latest measured figure.
 | Reset assertion | the core reset reaches every register within one core period of the top's pin | slice, pin to registers through its synchronizer: 296.9 ps SS, 220.0 TT, 178.0 FF; top and flat not yet measured (no layout on the fixed RTL) | scripts/check_reset_path.tcl on the signed-off slice of 3ca8fba (parasitics of its recorded run) | slice within its share; top open |
 | Clock slew | the kit's 60 ps at TT | slice on the fixed RTL 44.7 ps at its 6,630 register clock pins, clocks passes at sign-off (the project's clock tree check notes 77.9 ps at TT at a leaf buffer's input, clkbuf_leaf_41_clk_core_regs/A, which sign-off's slew item does not measure); top, earlier RTL, fifteenth pass 169.1 ps on 24 of 8,202 pins, all registers of the memory chain's first stage behind leaf nets of up to 183 um (split from 95cf025, not yet routed); fourth pass 228 ps on 28 pins | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1); scripts/check_clock_tree.tcl on its parasitics; partial run of s15f, Sign-off runs, section 19 | slice met at its sinks; top open |
 | Electrical | the kit's slew and capacitance limits, a buffer at each port | slice on the fixed RTL: electrical passes at sign-off; top, earlier RTL, fifteenth pass as routed 508 / 320 / 415 pins over at SS / TT / FF (worst 0.483 ns in the shared walker) and scan_in[17] unbuffered; the ECO buffers that port and left 269 slew pins in its estimate; capacitance passes | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
-| Global route | no overflow | slice 0 on the fixed RTL after 7 extra iterations; top on the fixed RTL 0 after 16 extra iterations (usage 21.20%; its first global route, whose database was lost); top, earlier RTL: eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow run of 3ca8fba (slice); flow run of c6336a5 (top, fixed RTL), Design fixes after the layout, section 5; flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
+| Global route | no overflow | slice 0 on the fixed RTL after 7 extra iterations; top on the fixed RTL 0 after 16 extra iterations (usage 21.20%, the same in both runs of its global route); top, earlier RTL: eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow run of 3ca8fba (slice); flow run of c6336a5 (top, fixed RTL), Design fixes after the layout, section 5; flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
 | Detailed route | no violations | slice 0 on the fixed RTL after seven passes (3 h 25 min on four threads), routing passes at sign-off; top, earlier RTL, fifteenth pass 743 after six passes and 2 after 24 (two M2 shorts in the lock table's corner), which routing and lvs at sign-off find alone; fourth pass 566 after twelve passes; thirteenth pass 1 after 24 | flow run of 3ca8fba (slice); flow run of 1c8c8d6, Routing of both levels, section 23; Sign-off runs, section 19 | slice met; top open |
 | Port budgets, derates, crossings | the specification's | slice on the fixed RTL: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4 | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
