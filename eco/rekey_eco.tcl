@@ -130,6 +130,16 @@ if {[env_var_exists_and_non_empty REKEY_BREAK] && $::env(REKEY_BREAK)} {
 # Every object the ECO needs is looked up before any edit. What is missing
 # or unusable is collected, written to the report, and stops the stage.
 set blockers {}
+set merged_clones {}
+set merged_nets {}
+proc rekey_unclone {name net} {
+  set clones [rekey_merge_copies $net]
+  if {[llength $clones] > 0} {
+    lappend ::merged_clones {*}$clones
+    lappend ::merged_nets [$net getName]
+    puts "rekey_eco: $name: the loads of [join $clones {, }], a clone of its driver, moved back onto it"
+  }
+}
 proc rekey_need {script} {
   if {[catch {uplevel 1 $script} message]} {
     lappend ::blockers $message
@@ -142,13 +152,18 @@ proc rekey_need {script} {
 # module, each found by its driver (eco/rekey_query.tcl). A gated net must
 # still reach exactly the registers that it decides: the entry's 32 count
 # and 4 holder flops for entry_merge[e], the grant flop for merge_ok[s]. A
-# repair that cloned its driver would leave some of them off the net.
+# repair that cloned its driver would leave some of them off the net, so a
+# clone's loads (the same function on the same nets, pin by pin) go back
+# onto the handle first (rekey_merge_copies in eco/rekey_query.tcl), and any
+# other copy stops the stage.
 # entry_holders[4 * entry + host] is one flop a bit, whose QN holds its
 # complement.
 for {set host 0} {$host < $hosts} {incr host} {
   rekey_need {set pick($host) [rekey_handle $scope "u_lock_table/pick\[$host\]"]}
   if {[rekey_need {set merge_ok($host) [rekey_handle $scope "u_lock_table/merge_ok\[$host\]"]}]} {
-    rekey_need {rekey_check_reach "u_lock_table/merge_ok\[$host\]" $merge_ok($host) [list [rekey_grant_register $host]]}
+    if {[rekey_need {rekey_unclone "u_lock_table/merge_ok\[$host\]" $merge_ok($host)}]} {
+      rekey_need {rekey_check_reach "u_lock_table/merge_ok\[$host\]" $merge_ok($host) [list [rekey_grant_register $host]]}
+    }
   }
 }
 for {set entry 0} {$entry < $entries} {incr entry} {
@@ -158,14 +173,21 @@ for {set entry 0} {$entry < $entries} {incr entry} {
   }
   set name "u_lock_table/entry_merge\[$entry\]"
   if {[rekey_need {set entry_merge($entry) [rekey_handle $scope $name]}]} {
-    rekey_need {rekey_check_reach $name $entry_merge($entry) [rekey_entry_registers $entry $hosts]}
+    if {[rekey_need {rekey_unclone $name $entry_merge($entry)}]} {
+      rekey_need {rekey_check_reach $name $entry_merge($entry) [rekey_entry_registers $entry $hosts]}
+    }
   }
 }
 
-# Register port. access is read as it stands. The read-back of bit 0 goes in
+# Register port. access is read as it stands, found by its named driver, or
+# where the timing-driven global placement removed that buffer with the
+# other synthesis buffers, as the output of the gate that fed it in the
+# base's synthesis netlist (rekey_kept_net). The read-back of bit 0 goes in
 # at core_rdata[0]'s D pin, so the register's existing read mux is left as
 # synthesis built it.
-rekey_need {set access [rekey_handle u_reg_port u_reg_port/access]}
+rekey_need {set access [rekey_kept_net u_reg_port u_reg_port/access [file join [file dirname $input] 1_2_yosys.v]]}
+rekey_need {set request_seen [rekey_inverse [rekey_pin_net [rekey_register u_reg_port/u_request_sync/data_out] QN]]}
+rekey_need {set ack_level_n [rekey_pin_net [rekey_register u_reg_port/ack_level] QN]}
 for {set bit 0} {$bit < 12} {incr bit} {
   rekey_need {set address_n($bit) [rekey_pin_net [rekey_register "u_reg_port/hold_addr\[$bit\]"] QN]}
 }
@@ -285,6 +307,8 @@ proc rekey_output {port inst pin} {
 }
 
 rekey_role $access access
+rekey_role $request_seen request_seen
+rekey_role $ack_level_n ack_level_n
 rekey_role $write_held_n write_held_n
 for {set bit 0} {$bit < 12} {incr bit} {
   rekey_role $address_n($bit) address_n_$bit
@@ -298,7 +322,12 @@ set address_high [rekey_gate AND5x1_ASAP7_75t_L rekey_address_high \
 set zero_n     [rekey_gate NAND3x1_ASAP7_75t_L rekey_address_zero_n [list A $address_low B $address_high C $address_n(11)]]
 set hit        [rekey_gate NOR2x1_ASAP7_75t_L rekey_hit [list A $zero_n B $address_n(6)]]
 set read_hit_n [rekey_gate NAND2x1_ASAP7_75t_L rekey_read_hit_n [list A $hit B $access]]
-set write      [rekey_gate NOR2x1_ASAP7_75t_L rekey_write [list A $read_hit_n B $write_held_n]]
+
+# The write reads access's terms but its core reset: access's reset input
+# comes late through the reset tree, and the next state below is cleared by
+# the core reset anyway (R is 0 in reset whatever the write).
+set write_hit_n [rekey_gate NAND3x1_ASAP7_75t_L rekey_write_hit_n [list A $hit B $request_seen C $ack_level_n]]
+set write      [rekey_gate NOR2x1_ASAP7_75t_L rekey_write [list A $write_hit_n B $write_held_n]]
 set write_n    [rekey_gate INVx1_ASAP7_75t_L rekey_write_n [list A $write]]
 
 # Next state
@@ -553,7 +582,7 @@ puts $channel "  wire        picked_rekey = |(pick & rekey);"
 puts $channel "  wire \[3:0\]  rekey_free   = ~rekey & ~{4{picked_rekey}};"
 puts $channel "  wire \[11:0\] address      = ~{[join [lmap bit {11 10 9 8 7 6 5 4 3 2 1 0} {set _ address_n_$bit}] {, }]};"
 puts $channel "  wire        hit          = address == 12'h040;"
-puts $channel "  wire        write        = access & ~write_held_n & hit;"
+puts $channel "  wire        write        = request_seen & ack_level_n & reset_n & ~write_held_n & hit;"
 puts $channel "  wire \[15:0\] entry_join;"
 for {set entry 0} {$entry < $entries} {incr entry} {
   puts $channel "  assign entry_join\[$entry\] = merge_$entry &\
@@ -731,6 +760,9 @@ dict for {name pins} [rekey_net_pins] {
     dict set touched $name 1
   }
 }
+foreach name $merged_nets {
+  dict set touched $name 1
+}
 foreach name [concat $moved $rekey_added] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -856,6 +888,7 @@ foreach name $rekey_reused {
   puts $channel [format "  %-36s %-22s %s" $name [rekey_master [$block findInst $name]] $role]
 }
 puts $channel "Of the added cells, [llength $copies] are gates copied for fanout; the resizer changed the size or threshold voltage of $resized"
+puts $channel "Clones of handle drivers left in place with their loads moved back onto the handle: [llength $merged_clones][expr {[llength $merged_clones] ? " ([join $merged_clones {, }])" : ""}]"
 puts $channel "Cells moved (placed in the base, place, orientation or master changed): [llength $moved]"
 foreach name $moved {
   puts $channel "  $name"

@@ -43,6 +43,63 @@ proc rekey_handle {scope name} {
   error "rekey_eco: no driver $scope/${net}_driver and no net $name"
 }
 
+# A kept net whose named driver (a buffer that synthesis put on it) is gone:
+# the timing-driven global placement removes synthesis buffers, so the net
+# is the output of the gate that fed that buffer, found in the synthesis
+# netlist and required to keep its function. A net found by its driver or
+# name, as in rekey_handle, is returned first.
+proc rekey_kept_net {scope name netlist} {
+  if {![catch {rekey_handle $scope $name} net]} {
+    return $net
+  }
+  set net_name [lindex [split $name /] end]
+  set driver_name ${net_name}_driver
+  if {![file readable $netlist]} {
+    error "rekey_eco: no driver $scope/$driver_name, and no synthesis netlist $netlist"
+  }
+  set channel [open $netlist r]
+  set text [read $channel]
+  close $channel
+  set at [string first " $driver_name (" $text]
+  if {$at < 0 || [string first " $driver_name (" $text [expr {$at + 1}]] >= 0} {
+    error "rekey_eco: $netlist has no single instance $driver_name"
+  }
+  set start [string last "\nmodule " $text $at]
+  set end [string first "\nendmodule" $text $at]
+  set statement [string range $text $at [string first ";" $text $at]]
+  if {![regexp {\.A\(([^()]+)\)} $statement -> input] || ![regexp {\.Y\(([^()]+)\)} $statement -> output]} {
+    error "rekey_eco: $driver_name in $netlist has no A and Y"
+  }
+  if {[string trim $output] ne $net_name} {
+    error "rekey_eco: $driver_name in $netlist drives [string trim $output], not $net_name"
+  }
+  set found {}
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {[string first ".Y($input)" $statement] >= 0 &&
+        [regexp {^\s*(?:\(\*[^*]*\*\)\s*)*(\S+)\s+(\\\S+|\S+)\s*\(} $statement -> master instance]} {
+      lappend found [list $master [string trimleft $instance \\]]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "rekey_eco: $netlist has [llength $found] drivers of [string trim $input], the input of $driver_name"
+  }
+  lassign [lindex $found 0] master instance
+  set inst [[ord::get_db_block] findInst [rekey_escaped "$scope/$instance"]]
+  if {$inst eq "NULL"} {
+    error "rekey_eco: no driver $scope/$driver_name, and no $scope/$instance, which fed it in $netlist"
+  }
+  regsub {x[0-9p]+(f)?_ASAP7_75t_\w+$} $master {} function
+  if {[lindex [rekey_function $inst] 0] ne $function} {
+    error "rekey_eco: $scope/$instance is [rekey_master $inst], not the $master that fed $driver_name in $netlist"
+  }
+  set output_net [rekey_output_net $inst]
+  if {$output_net eq "NULL"} {
+    error "rekey_eco: $scope/$instance drives no net"
+  }
+  puts "rekey_eco: $name is [rekey_plain [$output_net getName]], the output of $scope/$instance, which fed $driver_name in synthesis"
+  return $output_net
+}
+
 # Registers, ports and blocks that a net reaches through logic. A clock gate
 # is followed to the registers that it clocks.
 proc rekey_reached {net} {
@@ -98,13 +155,18 @@ proc rekey_function {inst} {
 # in the RTL. One that misses some was built again beside the handle, and
 # gating it would leave those registers ungated. One that reaches others
 # would gate them too. A copy of its driver on the same inputs, as a repair
-# clones a gate, can share the registers with it and is looked for apart.
+# clones a gate, can share the registers with it and is looked for apart;
+# one that drives nothing decides nothing.
 proc rekey_check_reach {name net registers} {
   set driver [[rekey_driver $net] getInst]
   set function [rekey_function $driver]
   foreach input [lindex $function 1] {
     foreach iterm [rekey_loads [[ord::get_db_block] findNet $input]] {
       set inst [$iterm getInst]
+      set copy_net [rekey_output_net $inst]
+      if {$copy_net eq "NULL" || [llength [rekey_loads $copy_net]] == 0} {
+        continue
+      }
       if {$inst ne $driver && [rekey_function $inst] eq $function} {
         error "rekey_eco: $name has a copy of its driver [$driver getName]: [$inst getName]"
       }
@@ -138,14 +200,31 @@ proc rekey_check_reach {name net registers} {
 }
 
 # A bad input for the checks: the handle's function built a second time for
-# one of its loads, as the mapper did without a handle module
+# one of its loads, as the mapper did without a handle module. The copy
+# reads its first input through a buffer of its own, so it is no clone of
+# the driver (rekey_merge_copies leaves it), and the handle then misses that
+# load's register.
 proc rekey_break_handle {net} {
   set block  [ord::get_db_block]
   set driver [[rekey_driver $net] getInst]
   set copy   [odb::dbInst_create $block [$driver getMaster] rekey_break_copy]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$buffer_master eq "NULL"} {
+    error "rekey_eco: no master BUFx2_ASAP7_75t_R for the bad input"
+  }
+  set buffered 0
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      set input [$iterm getNet]
+      if {!$buffered} {
+        set buffer [odb::dbInst_create $block $buffer_master rekey_break_buffer]
+        set buffered_net [odb::dbNet_create $block rekey_break_buffer]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $buffered_net
+        set input $buffered_net
+        set buffered 1
+      }
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $input
     }
   }
   set copy_net [odb::dbNet_create $block rekey_break_copy]
@@ -158,6 +237,67 @@ proc rekey_break_handle {net} {
   $load disconnect
   $load connect $copy_net
   puts "rekey_eco: bad input, [[$load getInst] getName] takes a copy of [$driver getName]"
+}
+
+# A repair's gate cloning leaves a clone of a handle's driver: a cell of the
+# same function with the same net on each input pin, which drives some of
+# the handle's loads. The clone's loads go back onto the handle, which
+# changes no function, and the gates that the ECO puts on the handle then
+# drive every load. The clone stays in its place with its output net
+# removed, as no cell of the base may go. A copy on other nets or pins is
+# left for rekey_check_reach, which stops on it. Returns the clones' names.
+proc rekey_merge_copies {net} {
+  set driver [[rekey_driver $net] getInst]
+  set function [lindex [rekey_function $driver] 0]
+  set pins [dict create]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set pins [[$iterm getMTerm] getName] [[$iterm getNet] getId]
+    }
+  }
+  set clones [dict create]
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [rekey_loads [$iterm getNet]] {
+      set inst [$load getInst]
+      if {$inst eq $driver || [dict exists $clones [$inst getName]]} {
+        continue
+      }
+      if {[lindex [rekey_function $inst] 0] ne $function} {
+        continue
+      }
+      set same 1
+      set count 0
+      foreach copy_iterm [$inst getITerms] {
+        if {[$copy_iterm isInputSignal] && [$copy_iterm getNet] ne "NULL"} {
+          incr count
+          set pin [[$copy_iterm getMTerm] getName]
+          if {![dict exists $pins $pin] || [dict get $pins $pin] != [[$copy_iterm getNet] getId]} {
+            set same 0
+          }
+        }
+      }
+      if {$same && $count == [dict size $pins]} {
+        dict set clones [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $clones {
+    set clone_net [rekey_output_net $inst]
+    if {$clone_net ne "NULL"} {
+      if {[llength [$clone_net getBTerms]] > 0} {
+        error "rekey_eco: clone $name of [$driver getName] drives a port"
+      }
+      foreach load [rekey_loads $clone_net] {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbNet_destroy $clone_net
+    }
+  }
+  return [dict keys $clones]
 }
 
 # The registers that the merge term decides: the count and holder flops of

@@ -622,3 +622,80 @@ clock gates are built differently from the next pass on. On the
 slice, the same route stopped on SRAM pins that had no access point left
 among the kept wires (DRT-1231); the re-key change's nets reach no macro,
 so that stop is not expected here, but it is not shown.
+
+11. Trial on the fixed RTL
+==========================
+
+The stage ran as a trial (``make rekey-eco-trial``, two threads) on the
+top's tree database of the fixed RTL (``4_cts.odb`` of the base, synthesis
+and placement of the flow of 79e0f07, tree of c6336a5) on 2026-12-30. The
+first run stopped before any edit on two objects:
+
+.. code-block:: text
+
+   rekey_eco: u_lock_table/entry_merge[10] has a copy of its driver u_lock_table/lock_table_handles/entry_merge\[10\]_driver: clone21739
+   rekey_eco: no driver u_reg_port/access_driver and no net u_reg_port/access
+
+- ``clone21739`` is a gate copy that the tree's timing repair made of
+  ``entry_merge[10]``'s driver (it is not in ``3_place.odb``): the same
+  AO21 on the same nets, driving some of the entry's registers.
+- The fixed register port builds ``access`` as ``request_seen &
+  ~ack_level & core_reset_n``. Synthesis mapped it to an AND3
+  (``u_reg_port/_0913_``) and the named buffer ``access_driver`` behind
+  it. The timing-driven global placement removes synthesis buffers
+  (``remove_buffers`` in the flow's global placement step), which took
+  ``access_driver`` out between ``3_2_place_iop.odb`` and
+  ``3_3_place_gp.odb``, and the net kept the AND3's name ``_0740_``.
+
+The stage now handles both (eco/rekey_query.tcl):
+
+- ``rekey_merge_copies`` moves the loads of a clone back onto the handle: a
+  cell of the driver's function with the same net on every input pin.
+  The clone stays in its place with its output net removed, since the
+  stage may not remove a cell of the base. Any other copy still stops the
+  stage. The bad input of ``make rekey-eco-fails`` and ``make
+  rekey-handles-fails`` now feeds its copy's first input through a buffer
+  of its own, so that it is no clone; both stop on it (``entry_merge[0]
+  reaches 35 of the 36 registers``, and 27 of 36 in ``1_synth.odb``).
+- ``rekey_kept_net`` finds ``access`` as the output of the gate that fed
+  ``access_driver`` in the base's synthesis netlist (``1_2_yosys.v`` beside
+  the input database), and requires that gate to keep its function. Run on
+  a copy of the netlist with that gate written as an OR3 (``make
+  rekey-eco-fails`` with ``REKEY_BASE`` on a folder that links the tree
+  database), the stage stopped before any edit with ``u_reg_port/_0913_ is
+  AND3x1_ASAP7_75t_L, not the OR3x1_ASAP7_75t_L that fed access_driver``;
+  with no netlist there, it stopped with ``no synthesis netlist``.
+
+The second run (8 min 41 s) added 85 cells, over the bound of 80. Its
+REKEY flops read +5.9 ps of setup: ``access`` now takes the core reset,
+which comes through the reset tree, and the REKEY write strobe went through
+five gates after it, so none of the REKEY gates was free for a spare (8
+spares reused). The write strobe now reads ``access``'s other two terms
+(``request_seen``, as the inverter of its synchronizer's QN, and
+``ack_level``'s QN) in one NAND3 with the address decode; the REKEY flops'
+next state is cleared by the core reset anyway, and the logic check's model
+writes the strobe with all three terms. The read-back still reads
+``access``.
+
+The third run (9 min 14 s) gave:
+
+.. code-block:: text
+
+   rekey_eco: timing before lock table merge registers         setup    -14.4 ps  hold    -20.8 ps
+   rekey_eco: timing after  lock table merge registers         setup    -44.3 ps  hold    -20.8 ps
+   rekey_eco: timing after  REKEY flops                        setup    219.9 ps  hold     95.0 ps
+   rekey_eco: timing after  core_rdata[0]                      setup    326.3 ps  hold     52.5 ps
+   rekey_eco: timing after  read-back flops, bits 1 to 3       setup    681.2 ps  hold     31.0 ps
+   rekey_eco: timing after  every endpoint                     setup    -44.3 ps  hold    -51.6 ps
+   rekey_eco: 78 cells added, 16 spares reused, 0 moved, 218 nets rerouted, not routed route violations
+
+The logic check found the gates equal to the revision before and after the
+resizer (72 and 75 gates, 113 nets read, 183 pins driven). The register
+side's read-back takes three cells a bit on this RTL (an inverter for the
+port and copies of bit 0's AOI21 and AND3, which both read
+``core_rdata``), against one before. Timing is the placement's estimate on
+a tree database, as in sections 8 and 9; the merge registers' -44.3 ps and
+the base's -51.6 ps hold are of that estimate. ``make
+rekey-eco-logic-fails`` on the same database stopped the stage at its
+logic check (2 min 8 s). The stage has not yet run on a routed top of the
+fixed RTL.
