@@ -666,7 +666,10 @@ The stage now handles both (eco/rekey_query.tcl):
   AND3x1_ASAP7_75t_L, not the OR3x1_ASAP7_75t_L that fed access_driver``;
   with no netlist there, it stopped with ``no synthesis netlist``.
 
-The second run (8 min 41 s) added 85 cells, over the bound of 80. Its
+An intermediate run built ``access`` again from its three registers (two
+new gates) instead of finding it; it added 87 cells and its REKEY flops
+read -168.9 ps, and that way was dropped. The second run with
+``rekey_kept_net`` (8 min 41 s) added 85 cells, over the bound of 80. Its
 REKEY flops read +5.9 ps of setup: ``access`` now takes the core reset,
 which comes through the reset tree, and the REKEY write strobe went through
 five gates after it, so none of the REKEY gates was free for a spare (8
@@ -699,3 +702,22 @@ the base's -51.6 ps hold are of that estimate. ``make
 rekey-eco-logic-fails`` on the same database stopped the stage at its
 logic check (2 min 8 s). The stage has not yet run on a routed top of the
 fixed RTL.
+
+The same stage ran as a trial on the top's global route database of the
+fixed RTL (``5_1_grt.odb``, flow of d46fde9; 6 min 33 s on two threads,
+beside the top's detailed route). It moved ``clone21739``'s loads back as
+on the tree, and gave:
+
+.. code-block:: text
+
+   rekey_eco: timing before lock table merge registers         setup      2.8 ps  hold     -9.1 ps
+   rekey_eco: timing after  lock table merge registers         setup    -36.7 ps  hold     -9.1 ps
+   rekey_eco: timing after  REKEY flops                        setup    218.4 ps  hold     94.3 ps
+   rekey_eco: timing after  every endpoint                     setup    -36.7 ps  hold    -44.8 ps
+   rekey_eco: 78 cells added, 16 spares reused, 0 moved, 218 nets rerouted, not routed route violations
+
+The logic check again found the gates equal (72 and 75 gates, 113 nets
+read, 180 pins driven). On this estimate the merge term costs the lock
+table's merge registers 39.5 ps, which the stage, sizing only, does not
+win back; whether the routed and extracted top leaves that margin is not
+known until the stage runs on it.

@@ -124,3 +124,8 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-30 15:57,ite,top on the fixed RTL: clock tree (do-cts on ten threads in variant bcts; copied to base and cts stamp recorded),flow of c6336a5 (tree scripts as at 79e0f07),clock tree,42.2,0.0,5.0,,,750.816 x 213.570,,before repair setup -347.6 ps and hold -76.6 ps (1844 setup and 6611 hold endpoints); 13359 hold buffers; band SS 510.2 / 543.9 / 639.4 ps and FF 290.6 / 314.1 / 376.4 ps (min / median / max) against targets 539.8 and 309.5; latest registers in the memory chain's stages 1 and 2; 24 min 28 s
 2026-12-30 18:41,ite,top on the fixed RTL: first global route and repair (make grt-ite on fourteen threads),flow of c6336a5,global route,41.2,0.0,-3.2,0,,750.816 x 213.570,,converged after 16 extra iterations (usage 21.20%); repair_design 532 buffers on 434 nets; setup repair on 288 endpoints to +41.2 ps (margin 50; worst u_slice0/mem_rsp_header[1]); hold from -78.4 ps on 4324 endpoints to -3.2 ps on 1 (u_lock_table/tail[11] SI); 2 h 40 min (7265 s in the first repair_timing); database deleted at 18:43 when make route-ite reran the tree on a changed window checksum (the slice's SPEF date line); fixed at d46fde9
 2026-12-30 21:38,ite,top on the fixed RTL: global route and repair again (make do-grt-ite on fourteen threads; restored tree),flow of d46fde9,global route,41.2,0.0,-3.2,0,,750.816 x 213.570,,the same repair sequence and figures as the first run: no overflow after 16 extra iterations (usage 21.20%); hold -5.7 ps after the first repair and -3.2 ps on u_lock_table/tail[11] SI after the second; 2 h 51 min (10260 s); grt stamp recorded by hand; detailed route not started
+2026-12-30 22:50,ite,re-key ECO trial on the fixed RTL's tree (first run),base 4_cts.odb (flow of 79e0f07 and c6336a5); ECO of cd13df6,re-key ECO trial,,,,,,750.816 x 213.570,,stopped before any edit on two objects: clone21739 (a tree repair's copy of entry_merge[10]'s driver) and no u_reg_port/access_driver (removed with the synthesis buffers by the timing-driven global placement)
+2026-12-30 23:16,ite,re-key ECO trial on the fixed RTL's tree (access built from its registers; dropped),base 4_cts.odb; working tree before 6d7b0ae,re-key ECO trial,-168.9,,,,,750.816 x 213.570,,87 cells added (bound 80) and 8 spares; REKEY flops -168.9 ps at SS on the placement estimate; clone's loads moved back onto entry_merge[10]
+2026-12-30 23:33,ite,re-key ECO trial on the fixed RTL's tree (access by the gate that fed its buffer),base 4_cts.odb; working tree before 6d7b0ae,re-key ECO trial,-44.3,,-51.6,,,750.816 x 213.570,,85 cells added (bound 80) and 8 spares; REKEY flops +5.9 ps (the write strobe went through five gates after access's late core reset); 8 min 41 s on two threads
+2026-12-30 23:47,ite,re-key ECO trial on the fixed RTL's tree,base 4_cts.odb; ECO of 6d7b0ae,re-key ECO trial,-44.3,,-51.6,,,750.816 x 213.570,,78 cells added (bound 80); 16 spares reused; 0 moved; logic check equal before and after the resizer (72 and 75 gates); merge registers -14.4 ps before and -44.3 ps after at SS on the placement estimate; REKEY flops +219.9 ps; 9 min 14 s; make rekey-eco-logic-fails stopped at the logic check
+2026-12-31 02:40,ite,re-key ECO trial on the fixed RTL's global route database,base 5_1_grt.odb (flow of d46fde9); ECO of 6d7b0ae,re-key ECO trial,-36.7,,-44.8,,,750.816 x 213.570,,78 cells added; 16 spares; 0 moved; logic check equal (72 and 75 gates); merge registers +2.8 ps before and -36.7 ps after at SS on the placement estimate; 6 min 33 s on two threads
