@@ -210,5 +210,13 @@ checksum 25287875c1f4962a2be0) and the global route started again
 sequence of repairs and ended with the same figures in 2 h 51 min: no
 overflow after 16 extra iterations (usage 21.20%), setup +41.2 ps and hold
 -3.2 ps on one endpoint. Its stamp was recorded by hand after the run, since
-it ran through the stage's own target. The detailed route, the ECO and the
-sign-off of the top on the fixed RTL have not been run.
+it ran through the stage's own target.
+
+Its detailed route (``make route-ite``, fourteen threads) was started on
+2026-12-30 at 22:35 and stopped during its twelfth pass (5 h 22 min) at
+1,159 markers after the eleventh, all but one in the lock table's corner (Routing of both levels, section
+24), since it could not end in that session. The re-key ECO stage ran as a
+trial on this tree and global route (Re-key ECO on the routed top, section
+11): 78 cells added, 16 spares, none moved, and its logic check equal,
+after the changes of commit 6d7b0ae. The top's detailed route, its ECO and
+the sign-off of both revisions on the fixed RTL have not been run.

@@ -129,3 +129,4 @@ date,level,run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,d
 2026-12-30 23:33,ite,re-key ECO trial on the fixed RTL's tree (access by the gate that fed its buffer),base 4_cts.odb; working tree before 6d7b0ae,re-key ECO trial,-44.3,,-51.6,,,750.816 x 213.570,,85 cells added (bound 80) and 8 spares; REKEY flops +5.9 ps (the write strobe went through five gates after access's late core reset); 8 min 41 s on two threads
 2026-12-30 23:47,ite,re-key ECO trial on the fixed RTL's tree,base 4_cts.odb; ECO of 6d7b0ae,re-key ECO trial,-44.3,,-51.6,,,750.816 x 213.570,,78 cells added (bound 80); 16 spares reused; 0 moved; logic check equal before and after the resizer (72 and 75 gates); merge registers -14.4 ps before and -44.3 ps after at SS on the placement estimate; REKEY flops +219.9 ps; 9 min 14 s; make rekey-eco-logic-fails stopped at the logic check
 2026-12-31 02:40,ite,re-key ECO trial on the fixed RTL's global route database,base 5_1_grt.odb (flow of d46fde9); ECO of 6d7b0ae,re-key ECO trial,-36.7,,-44.8,,,750.816 x 213.570,,78 cells added; 16 spares; 0 moved; logic check equal (72 and 75 gates); merge registers +2.8 ps before and -36.7 ps after at SS on the placement estimate; 6 min 33 s on two threads
+2026-12-31 03:50,ite,top on the fixed RTL: detailed route (make route-ite on fourteen threads; stopped in pass 11),flow of cd13df6,detailed route,,,,,1159,750.816 x 213.570,,46673 / 16366 / 14628 / 4674 / 3293 / 2764 / 2458 / 2218 / 2092 / 1713 / 1159 markers after passes 0 to 10 (s15: 743 after pass 5 and 177 after pass 10); 1158 of 1159 in x 450 to 525 um and y 50 to 75 um (the lock table's corner: 7580 cells at 55.1% in the global route database; 6591 of the lock table's 8310); stopped by its process id since it could not end within the session; no database written

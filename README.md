@@ -61,8 +61,12 @@ own parasitics, but that database was lost when a stamp fault (mended at
 d46fde9) made make rerun the tree, and the global route was started again
 (`make do-grt-ite` on the same tree, flow of d46fde9; 2 h 51 min). The rerun
 gave the same figures (no overflow, setup +41.2 ps, hold -3.2 ps), and its
-database is the top's global route; no detailed route, ECO or sign-off of
-the top on the fixed RTL exists yet. Apart from the global route's overflow, every
+database is the top's global route. Its detailed route (`make route-ite`,
+fourteen threads) was stopped during its twelfth pass, after 5 h 22 min,
+at 1,159 markers after the eleventh, all but one in a 75 um by 25 um box of the lock table's corner where the
+fifteenth pass had 177 at that point, because it could not end within the
+session (Routing of both levels, section 24); no detailed route, ECO or
+sign-off of the top on the fixed RTL exists yet. Apart from the global route's overflow, every
 top figure in the table below is of the fifteenth pass, on the RTL before
 the fixes (flow of 1c8c8d6, run records of Routing of both levels, section
 23, and Sign-off runs, section 19), and stands only until a pass on the new
@@ -79,9 +83,13 @@ Specification, sections 6.5 and 6.6), modelled, proved against its
 reference and tested on RTL (eco/, `make rekey-bench rekey-xcheck
 rekey-unit rekey-model rekey-proofs`). Its patches were regenerated on the
 new base, and its bench (12 of 12 runs) and four-state check pass. Its
-physical ECO stage has run only on trial trees of the earlier RTL (Re-key ECO
-on the routed top, sections 4, 7 and 8). The table gives each target against
-its latest measured figure.
+physical ECO stage ran as a trial on the fixed RTL's tree database: 78
+cells added (bound 80), 16 spares reused, none moved, and its logic check
+found the gates equal to the revision, once it learned to take back a
+repair's clone of a merge term's driver and to find `access` after the
+placement had removed its named buffer (commit 6d7b0ae; Re-key ECO on the
+routed top, section 11). It has not yet run on a routed top of the fixed
+RTL. The table gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -93,7 +101,7 @@ its latest measured figure.
 | Clock slew | the kit's 60 ps at TT | slice on the fixed RTL 44.7 ps at its 6,630 register clock pins, clocks passes at sign-off (the project's clock tree check notes 77.9 ps at TT at a leaf buffer's input, clkbuf_leaf_41_clk_core_regs/A, which sign-off's slew item does not measure); top, earlier RTL, fifteenth pass 169.1 ps on 24 of 8,202 pins, all registers of the memory chain's first stage behind leaf nets of up to 183 um (split from 95cf025, not yet routed); fourth pass 228 ps on 28 pins | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1); scripts/check_clock_tree.tcl on its parasitics; partial run of s15f, Sign-off runs, section 19 | slice met at its sinks; top open |
 | Electrical | the kit's slew and capacitance limits, a buffer at each port | slice on the fixed RTL: electrical passes at sign-off; top, earlier RTL, fifteenth pass as routed 508 / 320 / 415 pins over at SS / TT / FF (worst 0.483 ns in the shared walker) and scan_in[17] unbuffered; the ECO buffers that port and left 269 slew pins in its estimate; capacitance passes | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4; partial run of s15f, Sign-off runs, section 19 | slice met; top open |
 | Global route | no overflow | slice 0 on the fixed RTL after 7 extra iterations; top on the fixed RTL 0 after 16 extra iterations (usage 21.20%, the same in both runs of its global route); top, earlier RTL: eighth pass 0 with 25% of M2 held back (the sixth pass, with the lock table under the band's buses, ended with 70); ninth pass, committed synthesis: not converged (overflow 3,519 at the fifth extra iteration, stopped at the 23rd); with the placement regions 0 in the tenth and eleventh passes | flow run of 3ca8fba (slice); flow run of c6336a5 (top, fixed RTL), Design fixes after the layout, section 5; flow runs of af9a8e2, e666b32, 741100e, 6491f36 and c1ab245, Routing of both levels, sections 10 to 13 | slice met; top met at global route |
-| Detailed route | no violations | slice 0 on the fixed RTL after seven passes (3 h 25 min on four threads), routing passes at sign-off; top, earlier RTL, fifteenth pass 743 after six passes and 2 after 24 (two M2 shorts in the lock table's corner), which routing and lvs at sign-off find alone; fourth pass 566 after twelve passes; thirteenth pass 1 after 24 | flow run of 3ca8fba (slice); flow run of 1c8c8d6, Routing of both levels, section 23; Sign-off runs, section 19 | slice met; top open |
+| Detailed route | no violations | slice 0 on the fixed RTL after seven passes (3 h 25 min on four threads), routing passes at sign-off; top on the fixed RTL: stopped at 1,159 markers after eleven passes, all but one in the lock table's corner (no database); top, earlier RTL, fifteenth pass 743 after six passes and 2 after 24 (two M2 shorts in the lock table's corner), which routing and lvs at sign-off find alone; fourth pass 566 after twelve passes; thirteenth pass 1 after 24 | flow run of 3ca8fba (slice); flow run of cd13df6 (top, fixed RTL), Routing of both levels, section 24; flow run of 1c8c8d6, section 23; Sign-off runs, section 19 | slice met; top open |
 | Port budgets, derates, crossings | the specification's | slice on the fixed RTL: sdc, constrained, exceptions and crossings pass at sign-off | `signoff run --record` of the slice on the fixed RTL (flow of 3ca8fba, ECO of 122bad1), Design fixes after the layout, section 4 | met for the slice |
 | Slice outline | 1.5:1 at 53% | 176.040 x 117.450 um (1.499:1), 52.95% | scripts/check_targets.tcl on the second pass | met |
 | Top outline | from the slices at 53% | 750.816 x 213.570 um | flow runs of bb36d06 and later | recorded |
@@ -122,8 +130,9 @@ checks, the supply via fix stage on a malformed and a missing marker report
 synthesis, and `signoff run --early` on both levels. `.ci/run` installs what
 it needs and calls it, and CI also runs the re-key revision's bench and
 four-state check on its patched copy. A CI run from a fresh clone of commit
-0be80cd, with an empty HOME, took 27 min 18 s at a lowered priority beside
-the top's global route (6c96515: 32 min 22 s).
+6d7b0ae, with an empty HOME, passed in 73 min 31 s at the lowest priority
+beside the top's fourteen-thread detailed route (0be80cd: 27 min 18 s
+beside its global route).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
